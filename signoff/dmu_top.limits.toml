@@ -1,0 +1,92 @@
+# Demura engine top level: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned 9,000 cells outside the slices; the ceiling is twice that
+cells = 18000
+
+# 3% static drop per rail, shared equally with the slices
+[limits]
+ir_drop_pct = 1.5
+
+# Signals up to TopMetal1, TopMetal2 for power only
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+# Core clock, 137 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.30
+uncertainty_ns = [0.05, 0.22]
+
+# APB clock, 50 MHz, asynchronous to clk
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.22]
+
+# Scan shift, 25 MHz on both clocks
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+# Pixel streams from the frame buffer
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Coefficient bus from the decompressor
+[[timing.port]]
+name = "coef_data*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "coef_valid"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "coef_frame_start"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Codes and strobes to the source-driver latches
+[[timing.port]]
+name = "code_*"
+modes = ["func"]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# APB3, 9 ns each way
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Sustained throughput from the workload run
+[[goal]]
+figure = "bench_code_clocks"
+max = 135
+
+[[goal]]
+figure = "bench_coef_clocks"
+max = 270
