@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+"""Test case generator"""
+
+import argparse
+import random
+import re
+import sys
+from pathlib import Path
+
+import dmu_model as model
+
+SEED = 0x44D0
+CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+PIXEL_DIGITS = 15
+COEF_DIGITS = 64
+CODE_DIGITS = 12
+WORD_DIGITS = 8
+
+
+class Case:
+
+    def __init__(self, name, seed, config, pixels, coefs, config_b=None):
+        self.name = name
+        self.seed = seed
+        self.config = list(config)
+        self.pixels = pixels
+        self.coefs = coefs
+        self.config_b = None if config_b is None else list(config_b)
+        self.frames = len(pixels)
+        self.lines = len(pixels[0])
+
+
+# Random stimulus
+
+def random_level(rng):
+    draw = rng.random()
+    if draw < 0.06:
+        return 0
+    if draw < 0.12:
+        return 1023
+    if draw < 0.24:
+        return rng.randrange(24)
+    return rng.randrange(1024)
+
+
+def random_streams(rng):
+    return [[model.pack_pixel(random_level(rng), random_level(rng), random_level(rng))
+             for _ in range(model.PIXELS)] for _ in range(model.SLICES)]
+
+
+def random_coef_line(rng):
+    return [[rng.getrandbits(64) for _ in range(model.WORDS)] for _ in range(model.SLICES)]
+
+
+def reciprocal(width):
+    return min(65535, (2 * 65536 + width) // (2 * width))
+
+
+def random_config(rng):
+    weights = [tuple(rng.randrange(256) for _ in range(3)) for _ in range(3)]
+    anchors = [tuple(sorted(rng.sample(range(4096), 4))) for _ in range(3)]
+
+    # Nudge about a quarter of the reciprocals, as software rounding might
+    recips = []
+    for points in anchors:
+        values = []
+        for seg in range(3):
+            value = reciprocal(points[seg + 1] - points[seg])
+            if rng.random() < 0.25:
+                value = min(65535, max(0, value + rng.choice((-2, -1, 1, 2))))
+            values.append(value)
+        recips.append(tuple(values))
+
+    lane_map = []
+    for _ in range(2):
+        slots = list(range(model.LANES))
+        rng.shuffle(slots)
+        lane_map.append(tuple((slot, rng.randrange(4), rng.randrange(2)) for slot in slots))
+    return model.encode_config(weights, anchors, recips, lane_map)
+
+
+def random_frames(rng, frames, lines):
+    pixels = []
+    coefs = []
+    for _ in range(frames):
+        pixels.append([random_streams(rng) for _ in range(lines)])
+        coefs.append([random_coef_line(rng) for _ in range(lines)])
+    return pixels, coefs
+
+
+# Cases
+
+def workload_case(seed):
+    rng = random.Random(seed)
+    config = random_config(rng)
+    pixels, coefs = random_frames(rng, 2, 4)
+    return Case("workload", seed, config, pixels, coefs)
+
+
+def commit_case(seed):
+    rng = random.Random(seed)
+    config_a = random_config(rng)
+    config_b = random_config(rng)
+    pixels, coefs = random_frames(rng, 3, 2)
+    return Case("commit", seed, config_a, pixels, coefs, config_b)
+
+
+def reset_case(seed):
+    rng = random.Random(seed)
+    pixels, coefs = random_frames(rng, 3, 4)
+    return Case("reset", seed, model.RESET_CONFIG, pixels, coefs)
+
+
+def edge_streams(number):
+    streams = []
+    for s in range(model.SLICES):
+        line = []
+        for x in range(model.PIXELS):
+            column = s * model.PIXELS + x
+            if number == 0:
+                levels = (1023, 1023, 1023)
+            elif number == 1:
+                levels = (0, 0, 0)
+            elif number == 2:
+                levels = (1023 * (column % 2), 1023 * ((column // 2) % 2), 1023 * (column % 3 == 0))
+            else:
+                red = column * 1023 // (model.SLICES * model.PIXELS - 1)
+                levels = (red, 1023 - red, (column * 7) % 1024)
+            line.append(model.pack_pixel(*levels))
+        streams.append(line)
+    return streams
+
+
+def edges_case(seed):
+    rng = random.Random(seed)
+
+    # Red overflows, green and blue have anchors out of order
+    weights = ((255, 255, 255), (64, 128, 64), (128, 0, 127))
+    anchors = ((100, 1100, 2100, 3100), (3000, 1000, 2000, 3500), (512, 2600, 1800, 3600))
+    recips = ((65535, 0, 66), (7, 65, 43), (0, 65535, 36))
+    lane_map = (
+        ((3, 0, 1), (2, 3, 0), (1, 1, 1), (0, 2, 0)),
+        ((0, 1, 0), (1, 0, 0), (2, 2, 1), (3, 3, 1)),
+    )
+    config = model.encode_config(weights, anchors, recips, lane_map)
+
+    extremes = (-128, 127, -128, 127, 0, 1, -1)
+    coef_lines = []
+    for _ in range(4):
+        slices = []
+        for _ in range(model.SLICES):
+            words = []
+            for _ in range(model.WORDS):
+                halves = []
+                for _ in range(2):
+                    offsets = [rng.choice(extremes) if rng.random() < 0.8 else rng.randrange(-128, 128)
+                               for _ in range(4)]
+                    halves.append(model.pack_offsets(offsets))
+                words.append(model.pack_word(*halves))
+            slices.append(words)
+        coef_lines.append(slices)
+
+    pixels = [[edge_streams(number) for number in range(4)]]
+    return Case("edges", seed, config, pixels, [coef_lines])
+
+
+CASES = (
+    ("workload", workload_case),
+    ("edges", edges_case),
+    ("commit", commit_case),
+    ("reset", reset_case),
+)
+
+
+# Coverage of the correction steps
+
+def statistics(config_words, case):
+    config = model.decode_config(config_words)
+    counts = dict.fromkeys((
+        "segment 0", "segment 1", "segment 2", "at or above A3", "below A0",
+        "render limit", "fraction limit", "clamp 0", "clamp 4095",
+        "offset -128", "offset 127", "reciprocal 0", "reciprocal 65535"), 0)
+    for frame in range(case.frames):
+        for number in range(case.lines):
+            parity = number % 2
+            streams = case.pixels[frame][number]
+            for k in range(model.SLICES):
+                left, right = model.halos(streams, k)
+                words = case.coefs[frame][number][k]
+                for group in range(model.GROUPS):
+                    taps = model.window(streams[k], left, right, group)
+                    coefficients = model.group_coefficients(words, group)
+                    for lane in range(model.LANES):
+                        result = model.emitter(config, parity, lane, taps, coefficients)
+                        slot, colour, _ = config.lane_map[parity][lane]
+                        anchors = config.anchors[model.colour_set(colour)]
+                        recips = config.recips[model.colour_set(colour)]
+                        offsets = model.unpack_offsets(coefficients[slot])
+                        level = result.level
+                        if result.segment == 3:
+                            counts["at or above A3"] += 1
+                        else:
+                            counts[f"segment {result.segment}"] += 1
+                            distance = max(0, level - anchors[result.segment])
+                            if distance * recips[result.segment] // 16 > 4095:
+                                counts["fraction limit"] += 1
+                            counts["reciprocal 0"] += recips[result.segment] == 0
+                            counts["reciprocal 65535"] += recips[result.segment] == 65535
+                        counts["below A0"] += level < anchors[0] and result.segment == 0
+                        counts["render limit"] += (result.total + 32) // 64 > 4095
+                        counts["clamp 0"] += level + result.offset < 0
+                        counts["clamp 4095"] += level + result.offset > 4095
+                        counts["offset -128"] += -128 in offsets
+                        counts["offset 127"] += 127 in offsets
+    return counts
+
+
+def anchors_out_of_order(config_words):
+    config = model.decode_config(config_words)
+    return any(list(points) != sorted(points) for points in config.anchors)
+
+
+def require(case, counts, names):
+    missing = [name for name in names if counts[name] == 0]
+    if missing:
+        raise SystemExit(f"{case.name}: stimulus never reaches {', '.join(missing)}")
+
+
+# Files
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def pixel_entries(case):
+    for frame in case.pixels:
+        for streams in frame:
+            for line in streams:
+                yield from model.pixel_beats(line)
+
+
+def coef_entries(case):
+    for frame in case.coefs:
+        for slices in frame:
+            yield from model.coef_beats(slices)
+
+
+def code_entries(codes):
+    for frame in codes:
+        for slices in frame:
+            for groups in slices:
+                yield from groups
+
+
+def write_case(case, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    files = {
+        "meta.hex": hex_lines((case.frames, case.lines), WORD_DIGITS),
+        "config.hex": hex_lines(case.config, WORD_DIGITS),
+        "pixels.hex": hex_lines(pixel_entries(case), PIXEL_DIGITS),
+        "coef.hex": hex_lines(coef_entries(case), COEF_DIGITS),
+    }
+
+    print(f"{case.name}: rendering {case.frames} frames of {case.lines} lines with set A")
+    codes = model.codes_for_frames(case.config, case.pixels, case.coefs)
+    files["codes.hex"] = hex_lines(code_entries(codes), CODE_DIGITS)
+
+    if case.config_b is not None:
+        print(f"{case.name}: rendering {case.frames} frames of {case.lines} lines with set B")
+        codes_b = model.codes_for_frames(case.config_b, case.pixels, case.coefs)
+        files["config_b.hex"] = hex_lines(case.config_b, WORD_DIGITS)
+        files["codes_b.hex"] = hex_lines(code_entries(codes_b), CODE_DIGITS)
+        differing = sum(a != b for a, b in zip(code_entries(codes), code_entries(codes_b)))
+        print(f"{case.name}: {differing} of {case.frames * case.lines * model.SLICES * model.GROUPS} "
+              f"code words differ between sets A and B")
+        if differing == 0:
+            raise SystemExit(f"{case.name}: sets A and B give the same codes")
+
+    files["README.txt"] = (f"Generated by model/gen_cases.py (case {case.name}, seed {case.seed:#x}). "
+                           f"Run python3 model/gen_cases.py to regenerate it.\n")
+
+    for name, text in files.items():
+        (folder / name).write_text(text)
+        if name.endswith(".hex"):
+            print(f"{case.name}: wrote {name}, {text.count(chr(10))} entries")
+        else:
+            print(f"{case.name}: wrote {name}")
+
+
+# Reading back
+
+def read_hex(path, digits, count):
+    lines = path.read_text().splitlines()
+    if len(lines) != count:
+        raise ValueError(f"{path}: {len(lines)} lines, expected {count}")
+    pattern = re.compile(f"[0-9a-f]{{{digits}}}")
+    for number, line in enumerate(lines):
+        if not pattern.fullmatch(line):
+            raise ValueError(f"{path}:{number + 1}: not {digits} lower-case hex digits: {line!r}")
+    return [int(line, 16) for line in lines]
+
+
+def verify_case(folder):
+    frames, lines = read_hex(folder / "meta.hex", WORD_DIGITS, 2)
+    config = read_hex(folder / "config.hex", WORD_DIGITS, len(model.CONFIG_NAMES))
+    total_lines = frames * lines
+    pixel_beats = read_hex(folder / "pixels.hex", PIXEL_DIGITS, total_lines * model.SLICES * model.BEATS)
+    coef_beats = read_hex(folder / "coef.hex", COEF_DIGITS, total_lines * model.WORDS)
+
+    pixels = []
+    coefs = []
+    for frame in range(frames):
+        pixel_frame = []
+        coef_frame = []
+        for number in range(lines):
+            line_index = frame * lines + number
+            streams = []
+            for s in range(model.SLICES):
+                start = (line_index * model.SLICES + s) * model.BEATS
+                streams.append(model.beat_pixels(pixel_beats[start:start + model.BEATS]))
+            pixel_frame.append(streams)
+            start = line_index * model.WORDS
+            coef_frame.append(model.beat_words(coef_beats[start:start + model.WORDS]))
+        pixels.append(pixel_frame)
+        coefs.append(coef_frame)
+
+    sets = [("codes.hex", config)]
+    if (folder / "config_b.hex").exists():
+        sets.append(("codes_b.hex", read_hex(folder / "config_b.hex", WORD_DIGITS, len(model.CONFIG_NAMES))))
+
+    failures = 0
+    for name, words in sets:
+        expected = read_hex(folder / name, CODE_DIGITS, total_lines * model.SLICES * model.GROUPS)
+        codes = list(code_entries(model.codes_for_frames(words, pixels, coefs)))
+        wrong = [index for index, (a, b) in enumerate(zip(codes, expected)) if a != b]
+        if wrong:
+            index = wrong[0]
+            print(f"{folder.name}: {name} differs from the model in {len(wrong)} entries, "
+                  f"first at entry {index} (file {expected[index]:012x}, model {codes[index]:012x})")
+            failures += 1
+        else:
+            print(f"{folder.name}: {name} matches the model ({len(codes)} code words)")
+    return failures
+
+
+# Command line
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the case folders of the demura engine.")
+    parser.add_argument("--out", type=Path, default=CASE_DIR, help="folder that holds the case folders")
+    parser.add_argument("--verify", action="store_true",
+                        help="check the existing case folders against the model instead of writing them")
+    arguments = parser.parse_args()
+
+    if arguments.verify:
+        failures = 0
+        for name, _ in CASES:
+            try:
+                failures += verify_case(arguments.out / name)
+            except (OSError, ValueError) as error:
+                print(f"{name}: {error}")
+                failures += 1
+        print("verify: FAIL" if failures else "verify: PASS")
+        return 1 if failures else 0
+
+    for index, (name, build) in enumerate(CASES):
+        case = build(SEED + index)
+        print(f"{name}: seed {case.seed:#x}")
+
+        counts = statistics(case.config, case)
+        print(f"{name}: " + ", ".join(f"{key} {value}" for key, value in counts.items()))
+        if name == "workload":
+            require(case, counts, ("segment 0", "segment 1", "segment 2", "at or above A3", "below A0",
+                                   "fraction limit", "clamp 0", "clamp 4095"))
+        if name == "edges":
+            require(case, counts, ("below A0", "at or above A3", "render limit", "fraction limit",
+                                   "clamp 0", "clamp 4095", "offset -128", "offset 127",
+                                   "reciprocal 0", "reciprocal 65535"))
+            if not anchors_out_of_order(case.config):
+                raise SystemExit("edges: anchors are in order")
+
+        write_case(case, arguments.out / name)
+    print(f"wrote {len(CASES)} cases to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
