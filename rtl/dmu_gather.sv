@@ -1,0 +1,84 @@
+// Gather crossbar
+
+module dmu_gather (
+  input  logic         clk,
+
+  input  logic [119:0] window,
+  input  logic         odd,
+  input  logic [19:0]  map_even,
+  input  logic [19:0]  map_odd,
+  output logic [119:0] lane_taps,
+  output logic [7:0]   lane_colour,
+  output logic [7:0]   lane_slot,
+
+  input  logic [255:0] bank_data,
+  input  logic [3:0]   bank_fresh,
+  input  logic [7:0]   operand_slot,
+  output logic [127:0] lane_coef
+);
+
+  // Select the taps of each lane
+  logic [19:0] map;
+
+  assign map = odd ? map_odd : map_even;
+
+  for (genvar l = 0; l < 4; l++) begin : g_taps
+    logic [1:0]  slot;
+    logic [1:0]  colour;
+    logic        base;
+    logic [29:0] first;
+    logic [29:0] second;
+    logic [29:0] third;
+
+    assign slot = map[5*l +: 2];
+    assign colour = map[5*l+2 +: 2];
+    assign base = map[5*l+4];
+
+    assign first = base ? window[30 +: 30] : window[0 +: 30];
+    assign second = base ? window[60 +: 30] : window[30 +: 30];
+    assign third = base ? window[90 +: 30] : window[60 +: 30];
+
+    always_comb begin
+      case (colour)
+        2'd0: lane_taps[30*l +: 30] = {third[29:20], second[29:20], first[29:20]};
+        2'd1: lane_taps[30*l +: 30] = {third[19:10], second[19:10], first[19:10]};
+        default: lane_taps[30*l +: 30] = {third[9:0], second[9:0], first[9:0]};
+      endcase
+    end
+
+    assign lane_colour[2*l +: 2] = colour;
+    assign lane_slot[2*l +: 2] = slot;
+  end
+
+  // Load the crossbar input register. Only the banks read for the group
+  // hold fresh words, so a word that was not read gives zero.
+  logic [63:0] low_word_q;
+  logic [63:0] high_word_q;
+
+  always_ff @(posedge clk) begin
+    if (bank_fresh[0]) begin
+      low_word_q <= bank_data[0 +: 64];
+    end else if (bank_fresh[2]) begin
+      low_word_q <= bank_data[128 +: 64];
+    end else begin
+      low_word_q <= 64'd0;
+    end
+    if (bank_fresh[1]) begin
+      high_word_q <= bank_data[64 +: 64];
+    end else if (bank_fresh[3]) begin
+      high_word_q <= bank_data[192 +: 64];
+    end else begin
+      high_word_q <= 64'd0;
+    end
+  end
+
+  // Select the coefficient of each lane
+  logic [127:0] coefs;
+
+  assign coefs = {high_word_q, low_word_q};
+
+  for (genvar l = 0; l < 4; l++) begin : g_coef
+    assign lane_coef[32*l +: 32] = coefs[32*operand_slot[2*l +: 2] +: 32];
+  end
+
+endmodule
