@@ -1,0 +1,20 @@
+# Tools and their command lines
+
+# Synthesis
+SYNTHESIZER := gatesyn
+SYNTH_COMMAND = $(SYNTHESIZER) tools/synth.tcl
+
+# Placement and routing, in the ORFS flow and in the project's own steps
+PLACE_ROUTE := /usr/local/bin/laypnr
+PLACE_ROUTE_COMMAND = $(PLACE_ROUTE) -no_splash -threads $(THREADS) -exit
+
+# Simulation and equivalence: $(call SIMULATE,FILELIST,TOP,SEED) and $(call PROVE,JOB)
+SIMULATOR := poppy
+SIMULATE = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+EQUIVALENCE := eqcheck
+PROVE = $(EQUIVALENCE) --config $(1)
+
+# Open tools for pictures and the floorplan check, which read DEF
+OPEN_LAYOUT := openroad
+OPEN_LAYOUT_COMMAND = QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) -no_splash -threads $(THREADS) -exit
+OPEN_LAYOUT_PYTHON = $(OPEN_LAYOUT) -no_splash -threads $(THREADS) -python -exit
