@@ -1,0 +1,82 @@
+# Top-level constraints, functional mode
+
+# Core clock, 137 MHz
+create_clock -name clk -period 7.30 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB clock, 50 MHz, asynchronous to clk
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# Hold the test controls inactive
+# scan_en and test_mode are 0 in functional operation (interface description, Integration requirements).
+set_case_analysis 0 [get_ports scan_en]
+# See scan_en above.
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports code_*]
+set_max_fanout 8 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Pixel streams
+set_input_delay {*}$core -max 2.9 [get_ports pix_*]
+set_input_delay {*}$core -min 0.0 [get_ports pix_*]
+
+# Coefficient bus
+set_input_delay {*}$core -max 3.3 [get_ports {coef_data* coef_valid coef_frame_start}]
+set_input_delay {*}$core -min 0.0 [get_ports {coef_data* coef_valid coef_frame_start}]
+set_output_delay {*}$core -max 3.3 [get_ports coef_ready]
+set_output_delay {*}$core -min 0.0 [get_ports coef_ready]
+
+# Codes and strobes to the latches
+set_output_delay {*}$core -max 2.6 [get_ports code_*]
+set_output_delay {*}$core -min 0.0 [get_ports code_*]
+
+# APB3
+set_input_delay {*}$apb -max 9.0 [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
+set_input_delay {*}$apb -min 0.0 [get_ports {apb_addr* apb_sel apb_enable apb_write apb_wdata*}]
+set_output_delay {*}$apb -max 9.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
+set_output_delay {*}$apb -min 0.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
+
+# Test ports, inactive but timed like the pixel inputs and the codes
+set_input_delay {*}$core -max 2.9 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 2.6 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# Asynchronous resets
+# rst_n and presetn are asserted asynchronously and released through two-stage synchronizers in their
+# own domain. The bound keeps the raw reset's spread within one core period; hold is not checked
+# because the release is resampled by the synchronizer.
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$apb 0.0 [get_ports presetn]
+set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold of the raw resets: see the bound above.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB bridge crossings
+# The request, the acknowledge and the synchronized core reset pass two-stage synchronizers; the
+# address, data and direction that cross beside them are held until the request has been seen. The
+# bound of one core period keeps every crossing settled before the synchronized request can use it.
+set_max_delay 7.30 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Read data and acknowledge back to the bridge, held until the bridge has seen the acknowledge.
+set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Hold across the crossings: the synchronizers resample, so no hold relation exists between the clocks.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# See the crossing from pclk to clk above.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,263 @@
+Slice floorplan
+===============
+
+The slice ``dmu_slice`` is a strip of 2,200.32 x 619.92 um (3.5:1). Its four
+SRAM banks stand in two columns at the west and east ends, two banks a column,
+with their pins facing a channel at mid-height. Between the columns lies the
+centre column, which holds the bank controller, the crossbar, the slice
+registers, the pixel input at its north end and the code output at its south
+end. The two channels hold the read-capture registers beside the bank pins and,
+in their inner part, the rendering and correction lanes: lanes 0 and 1 in the
+west channel, lanes 2 and 3 in the east one. Every input enters on the north
+edge over the centre column, and the codes leave on the south edge under it.
+
+The scripts that build this floorplan are the slice's flow hooks
+(``flow/slice``). They find every object by query: the banks by their master,
+the read-capture registers by their connection to the banks' ``A_DOUT`` pins,
+the lanes by instance name and the ports by name. Every size below follows from
+the die, the SRAM's own size and the margins in ``flow/slice/config.mk``.
+
+Outline
+-------
+
+The rows are 3.78 um high and the sites 0.48 um wide, so every edge of the
+outline and of the core lies on that grid. The width is held by the latch array
+under the slices: a slice and the gap to its neighbour span a quarter of the
+array, 540 source outputs at 4.11 um (2,219.4 um), and the gap may not exceed
+30 um. 2,200.32 um (4,584 sites) leaves a gap of 20.16 um at a slice pitch of
+2,220.48 um, as the Top floorplan (Outline) sets it. The height is the free
+dimension and follows from the cell area.
+
+============================== ================= ==========================================
+item                           size (um)         derivation
+============================== ================= ==========================================
+SRAM RM_IHPSG13_1P_256x64...   784.48 x 118.78   the kit's view
+die                            2,200.32 x 619.92 4,584 sites by 164 rows
+core                           2,194.56 x 612.36 one row and six sites inside the die
+SRAM halo                      10.0 on all sides rows are cut back by it; no cell stands in it
+macro edge margin              10.56 x 11.34     macro to die edge, inside the core with its halo
+channel between the banks      359.68            619.92 - 2 x 11.34 - 2 x 118.78
+channel free for cells         339.68            minus the two halos
+centre column between banks    610.24            2,200.32 - 2 x (10.56 + 784.48)
+centre column free for cells   590.24            minus the two halos
+============================== ================= ==========================================
+
+The free core, that is the core less the macros and their halos, splits into
+three regions, and utilization is counted against these areas:
+
+================ ============================ ================
+region           extent (um)                  free area (um2)
+================ ============================ ================
+centre column    x 805.04 to 1,395.28         361,439
+west channel     x 2.88 to 805.04,            272,478
+                 y 140.12 to 479.80
+east channel     x 1,395.28 to 2,197.44,      272,478
+                 y 140.12 to 479.80
+whole slice                                   906,395
+================ ============================ ================
+
+Utilization is the area of all standard cells, scan flops, clock gates and
+buffers included, divided by the free area. It is not the sign-off command's
+``utilisation_pct``, which counts the macros. The target is 52% for the slice
+at RTL freeze, and no region may exceed 60%.
+
+With the width fixed, each micron of height adds 2,194.56 um2 of free core (the
+core width), and the banks, halos and margins take a fixed 454,057 um2 less than
+that. For a cell area A (um2) the height at 52% is therefore
+
+.. math::
+
+   H = \frac{A / 0.52 + 454{,}057}{2{,}194.56}
+
+rounded up to whole rows. The implementation plan's 320,000 um2 gives 487.3 um,
+which is the plan's outline of 2,200 x 480 um at 53.4%. The slice RTL as first
+synthesized holds 25,087 cells and 469,853 um2 after scan replacement and
+placement repair (before the clock tree), which needs 618.6 um: 164 rows, at
+51.8%. Change ``SLICE_ROWS`` in the flow's settings at RTL freeze; the scripts
+place everything else from the outline.
+
+Banks
+-----
+
+Bank b is the SRAM instance whose name holds ``bank`` followed by b. Banks 0 and
+2 stand in the west column and banks 1 and 3 in the east one, so each of the
+pairs {0,1} and {2,3} is split between the two columns. The upper bank of a
+column is placed R0, with its signal pins on Metal2 along its bottom edge facing
+down, and the lower bank MX, with its pins facing up.
+
+============ =========== ========== =================== ===========
+bank         column      row        origin (um)         orientation
+============ =========== ========== =================== ===========
+0            west        upper      10.56, 489.80       R0
+1            east        upper      1,405.28, 489.80    R0
+2            west        lower      10.56, 11.34        MX
+3            east        lower      1,405.28, 11.34     MX
+============ =========== ========== =================== ===========
+
+The split follows from the crossbar. A group's two words come from one pair,
+and the crossbar input register of the low word takes bank 0 or bank 2, that of
+the high word bank 1 or bank 3. With the pairs split, both sources of each word
+lie in one column, and its crossbar input register can stand at that column's
+edge of the centre column. The farthest read-capture register (at ``A_DOUT[0]``,
+x = 21.2 um) is then 784 um from the register that takes it. With each pair
+kept in one column, each word has one source at each end, its register has to
+stand in the middle of the centre column, and the worst wire to the centre
+column grows to 1,079 um. The split is therefore used.
+
+The split moves the longer wire into cycle 4 instead, from a word register at
+the column's edge out to the far lanes, which is up to 1,140 um with the first
+RTL's lane fences against 845 um with kept pairs. Placed with ideal clocks, the
+two choices compare as follows:
+
+===================================== ============== ==============
+worst slack at the slow corner (ns)   pairs split    pairs kept
+===================================== ============== ==============
+cycle 3, capture to crossbar          5.04           4.11
+cycle 4, crossbar to lane register    0.96           1.79
+whole slice (WNS / TNS)               -0.42 / -7.87  -0.50 / -6.91
+===================================== ============== ==============
+
+Both cycles meet either way, and the worst paths lie inside the lanes. If
+cycle 4 becomes the slice's worst path after repair, the choice should be
+revisited by moving banks 1 and 2 (``bank_places`` in ``flow/slice/macros.tcl``).
+
+Read-capture registers
+----------------------
+
+Each ``A_DOUT`` pin drives exactly one register, because the pin allows only
+64 fF. The macro step finds each register through that connection and places it
+in the rows just outside the halo on the pin side, as close to its own pin as a
+free site allows, and fixes it there. A 16.8 um scan flop is wider than the
+12.1 um pin pitch, so the registers fill two rows. The limit is 60 um from the
+pin; the placement gives about 20 um (10 um halo, two rows and the pin offset).
+The 15 um band beside each halo stays free of the lane fences, for these rows
+and for the hold buffers that the SRAM inputs need.
+
+Lanes
+-----
+
+The lanes' cells are found by instance name (``SLICE_LANE_PATTERN`` in the
+flow's settings), which is why synthesis keeps the lane modules as their own
+units. Each channel gets one exclusive fence for its two lanes, sized for 55%
+density and starting at the centre column. Lanes that fit the inner 400 um get a
+fence of that width and the height they need, centred between the capture
+bands; larger ones get the full height between the bands (309.7 um) and a fence
+that grows outward along the channel. If they need more than the whole channel,
+the macro step stops. The first RTL's lanes hold 93,400 um2 a channel, which
+makes each fence about 550 um wide.
+
+Clock and repair buffers join no group, so the legalizer would push a buffer
+that repair put inside a fence out of it. Before detailed placement, every new
+cell that stands inside a fence joins that fence's group. The 45% left free in a
+fence is room for those buffers.
+
+Pins
+----
+
+All signal pins are on Metal2 at the die edge, spread evenly over the centre
+column (from x = 810 um to x = 1,390 um), 2.1 um apart on the north edge.
+
+=============== ======================================================================
+edge            pins from west to east
+=============== ======================================================================
+north, west     ``halo_left_*``, ``cfg_*``, ``rst_n``, ``scan_en``, ``test_mode``,
+                ``scan_in``, ``pix_*``
+north, centre   ``clk`` at x = 1,100.16 um
+north, east     ``coef_*``, ``ctl_*``, ``stat_*``, ``scan_out``, ``halo_right_*``
+south           ``code_data[23:0]`` (lanes 0 and 1), ``code_strobe`` at the centre,
+                ``code_data[47:24]`` (lanes 2 and 3)
+=============== ======================================================================
+
+The left halo comes from the slice to the west and the right halo from the one
+to the east, so each enters at its own end. The supply pins are the TopMetal1
+straps.
+
+Power grid
+----------
+
+============== ================================== =============================================
+layer          shapes                             joins
+============== ================================== =============================================
+Metal1         0.44 um rails on every row         cell supply pins
+TopMetal1      4.0 um straps, VDD and VSS 4.0 um  Metal1 rails by via stacks; the slice's supply
+               apart, a pair every 75.6 um        pins, which the top joins from TopMetal2
+Metal5         2.0 um straps across each SRAM,    the SRAM's upright Metal4 ``VDD!``,
+               a pair every 24 um                 ``VDDARRAY!`` and ``VSS!`` pins, and TopMetal1
+============== ================================== =============================================
+
+The strap pitch of 75.6 um is 20 rows, so no rail runs more than 37.8 um from a
+via stack. ``VDDARRAY!`` joins VDD. The Metal5 straps take 4 of every 24 um of
+Metal5 over the SRAMs, where Metal5 is the only signal layer. Signals route on
+Metal2 to Metal5; the static drop inside the slice is limited to 1.5%.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the floorplan
+(``sg13g2_dfrbp_1`` by ``sg13g2_sdfrbp_1``, ``sg13g2_dfrbpq_1`` by
+``sg13g2_sdfrbpq_1``, and the same for the _2 cells), pin for pin. Synthesis
+maps no flop that lacks a twin.
+
+After a first global placement the flops are stitched into four chains from
+``scan_in[3:0]`` to ``scan_out[3:0]``. The flops are divided by their angle
+around the scan ports at the middle of the north edge, in four sectors of equal
+count, so the chains differ by one flop at most. Each chain runs outward through
+one half of its sector and back through the other, so that it starts and ends
+near its ports. A flop in an instance whose name holds ``sync``, whose data input
+does not come from another flop of that instance, is a synchronizer's first
+stage, and no chain ends on one. ``scan_en`` reaches every SCE pin (flops and
+clock gates) through a tree of buffers built by location, eight loads a buffer
+at most.
+
+Slice budgets
+-------------
+
+The slice's port budgets are set in its constraints, against the mean clock
+arrival at its registers, and hold in all four placements because every input is
+captured in a register beside its pin and every output leaves from a register.
+
+================================ ========== ===============================================
+ports                            budget     derivation
+================================ ========== ===============================================
+``pix_*``, ``halo_*``,           4.5 ns     the spine's register (0.6 ns to Q), up to 1 mm of
+``coef_*``, ``cfg_*``, ``ctl_*`` input      buffered wire (0.6 ns) and 0.3 ns of skew between
+                                            the spine and the slice arrive by 1.5 ns; the top
+                                            keeps 3 ns for the differences between the four
+                                            placements, and the slice 2.6 ns for its port
+                                            buffer, a short wire and setup (0.8 ns used)
+``code_*``, ``stat_*``           leave by   register (0.6 ns) and port buffer (0.4 ns) take
+                                 2.0 ns     1.0 ns; the spine 1 mm away captures by 3.5 ns;
+                                            ``code_*`` meet the top's 2.6 ns output budget
+                                            with 2.5 ns to spare
+``rst_n``                        3.5 ns     the top's synchronized reset crosses up to
+                                 input      4.5 mm of the strip (3.2 ns); the slice keeps
+                                            3.3 ns for its own reset tree
+``scan_in``, ``scan_en``,        4.5 ns     as the spine's inputs; inactive in the
+``test_mode``                    input      functional mode
+``scan_out``                     leave by   as the spine's outputs
+                                 2.0 ns
+all, shift mode                  25 ns in,  the tester's quarter period each way at the top
+                                 leave by   and up to 5 ns of the top's wiring fit within
+                                 10 ns      these
+================================ ========== ===============================================
+
+The minimum delays are 0 ns: a launch at the mean arrival is assumed to reach the
+slice at once, and the slice must hold it. A budget that leaves by t ns is
+written as an output delay of the period less t.
+
+Checks
+------
+
+The flow through global placement runs ``flow/common/check_placed.tcl`` on the
+placed database and fails on a constraint that matches nothing, any gap that
+``check_setup`` reports (an unconstrained endpoint among them), a macro that is
+not fixed, lies outside the core, is off the manufacturing grid or overlaps
+another, and a supply pin or grid that is not connected. The same check runs
+again after detailed placement, where the cells' rails must join the grid too.
+
+``flow/check_floorplan.py`` holds the placed DEF and the flow's settings to this
+description: the routing layers, the banks' places and orientations, the halos,
+the utilization of the slice and of each region, the lane fences, the distance of
+each read-capture register from its pin, the pin edges, the four chains and the
+scan enable tree. Run it as ``make slice-check``; ``--frozen`` also holds the
+slice to 52% within three points.

@@ -1,0 +1,70 @@
+# Slice partition dmu_slice, ORFS settings by stage
+
+export DESIGN_NAME = dmu_slice
+export DESIGN_NICKNAME = dmu_slice
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SLICE_FLOW = $(PROJECT_ROOT)/flow/slice
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+
+# Netlist and constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dmu_slice_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+
+# Macros and corners
+export SLICE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# Floorplan: outline, tracks, pins and scan replacement
+# The width follows the latch array under the slice; the height, in rows of 3.78 um, follows the
+# cell area (Slice floorplan, Outline).
+SLICE_WIDTH = 2200.32
+SLICE_ROWS = 164
+SLICE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(SLICE_ROWS) * 3.78 }')
+export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA = 2.88 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLICE_WIDTH) - 2.88, $(SLICE_HEIGHT) - 3.78 }')
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
+
+# Macro placement, capture registers and lane fences
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export SLICE_MACRO_EDGE = 10.56 11.34
+export SLICE_CAPTURE_DISTANCE = 60
+export SLICE_CAPTURE_BAND = 15
+export SLICE_LANE_SPAN = 400
+export SLICE_LANE_DENSITY = 0.55
+export SLICE_LANE_PATTERN = (?:^|\.)(?:g_lanes?\[([0-9]+)\]|u_(?:render|correct)(?:_lane)?_?\[?([0-9]+)\]?|u_lane_?\[?([0-9]+)\]?)\.
+export TAPCELL_TCL = $(SLICE_FLOW)/rows.tcl
+
+# Power grid
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/adopt.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

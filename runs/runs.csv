@@ -1,0 +1,7 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+slice_synth_3,dmu_slice,synth,,,,,,388318,ac4dac7+work tree,first slice RTL; 25087 cells of which 3925 registers
+slice_place_4,dmu_slice,2_2_floorplan_macro,,,,,,,ac4dac7+work tree,failed: first RTL's lanes need more than the 2200 x 480 channels
+slice_place_5,dmu_slice,3_5_place_dp,-1.217,-46.469,-0.249,,,469099,ac4dac7+work tree,156 rows (589.68 um): 55.8%; worst path the reset's recovery
+slice_place_6,dmu_slice,3_5_place_dp,-0.495,-6.914,-0.250,,,,ac4dac7+work tree,164 rows with the bank pairs kept in one column; cycle 4 slack 1.79 ns
+slice_place_7,dmu_slice,3_5_place_dp,-0.417,-7.872,-0.248,,,469853,ac4dac7+work tree,164 rows (619.92 um) with the pairs split: 51.8%; regions 53.3/50.8/50.9%
+slice_cts_2,dmu_slice,4_1_cts,-0.93,-43.46,,,,,ac4dac7+work tree,first RTL through the later hooks; worst end again an output port
