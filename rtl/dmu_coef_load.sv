@@ -1,0 +1,339 @@
+// Coefficient loader
+
+module dmu_coef_load (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Coefficient bus
+  input  logic [255:0]      coef_data,
+  input  logic              coef_frame_start,
+  input  logic              coef_valid,
+  output logic              coef_ready,
+
+  // Settings and requests from the registers
+  input  logic [11:0]       frame_lines,
+  input  logic              resync,
+  output logic              resync_done,
+  output logic              coef_align,
+  output logic [10:0]       ring_words,
+  output logic [2:0]        ring_lines,
+
+  // Lines in the ring, oldest at the head
+  output logic [1:0]        list_head,
+  output logic [2:0]        list_count,
+  output logic [3:0][9:0]   line_base,
+  output logic [3:0][11:0]  line_number,
+  output logic [3:0]        line_marked,
+  output logic [3:0]        line_loading,
+  output logic [3:0]        line_abandoned,
+  output logic [3:0][8:0]   line_present,
+  input  logic              free_line,
+
+  // Writes, one word to each slice
+  output logic [3:0]        slice_valid,
+  output logic [3:0][9:0]   slice_addr,
+  output logic [3:0][63:0]  slice_data
+);
+
+  localparam logic [8:0]  LINE_WORDS = 9'd270;
+  localparam logic [10:0] RING_WORDS = 11'd1024;
+  localparam logic [2:0]  MAX_LINES = 3'd4;
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+
+  logic         ready_q;
+  logic         input_valid;
+  logic         input_fresh;
+  logic         input_mark;
+  logic [255:0] input_data;
+  logic         accept;
+  logic         stall;
+
+  assign accept = coef_valid && ready_q;
+  assign coef_ready = ready_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_fresh <= 1'b0;
+      input_mark <= 1'b0;
+    end else begin
+      input_valid <= accept || (input_valid && stall);
+      input_fresh <= accept;
+      if (accept) begin
+        input_mark <= coef_frame_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_data <= coef_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream state and the line list
+
+  logic             aligned;
+  logic             resync_pending;
+  logic [11:0]      next_number;
+  logic [9:0]       write_addr;
+  logic [10:0]      held;
+  logic [1:0]       head;
+  logic [2:0]       count;
+  logic [3:0][9:0]  base_q;
+  logic [3:0][11:0] number_q;
+  logic [3:0]       marked_q;
+  logic [3:0]       loading_q;
+  logic [3:0]       abandoned_q;
+  logic [3:0][8:0]  words_q;
+
+  logic [1:0] tail;
+  logic [1:0] slot;
+  logic       tail_loading;
+  logic       loading_now;
+  logic       aligned_now;
+  logic [2:0] count_left;
+  logic       starts_line;
+  logic       go;
+  logic       start;
+  logic       extend;
+  logic       write;
+  logic       completes;
+  logic       abandon;
+  logic       expected;
+  logic       misaligned;
+  logic       answer;
+  logic [11:0] start_number;
+  logic [1:0] write_entry;
+  logic [8:0] freed_words;
+
+  assign tail = head + count[1:0] - 2'd1;
+  assign slot = head + count[1:0];
+  assign tail_loading = count != 3'd0 && loading_q[tail];
+
+  // A resynchronization request acts before the beat of the same clock
+  assign loading_now = tail_loading && !resync;
+  assign aligned_now = aligned && !resync;
+  assign count_left = count - {2'd0, free_line};
+
+  // A beat that needs a new list entry waits in the input register for one.
+  // Its mark is judged, and the line it cuts abandoned, when it arrives.
+  assign starts_line = input_mark || (aligned_now && !loading_now);
+  assign stall = input_valid && starts_line && count_left == MAX_LINES;
+  assign go = input_valid && !stall;
+  assign start = go && starts_line;
+  assign extend = go && !starts_line && aligned_now && loading_now;
+  assign write = start || extend;
+  assign completes = extend && words_q[tail] == LINE_WORDS - 9'd1;
+  assign abandon = tail_loading && (resync || (input_valid && input_fresh && input_mark));
+
+  assign expected = next_number == frame_lines;
+  assign misaligned = input_valid && input_fresh && aligned_now
+                      && (input_mark ? (loading_now || !expected) : (!loading_now && expected));
+  assign answer = go && input_mark && (resync_pending || resync);
+  assign start_number = input_mark ? 12'd0 : next_number;
+  assign write_entry = start ? slot : tail;
+  assign freed_words = free_line ? words_q[head] : 9'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      resync_pending <= 1'b0;
+      next_number <= 12'd0;
+      write_addr <= 10'd0;
+      held <= 11'd0;
+      head <= 2'd0;
+      count <= 3'd0;
+      marked_q <= 4'd0;
+      loading_q <= 4'd0;
+      abandoned_q <= 4'd0;
+      words_q <= '0;
+      resync_done <= 1'b0;
+      coef_align <= 1'b0;
+    end else begin
+      // Align on marks
+      if (go && input_mark) begin
+        aligned <= 1'b1;
+      end else if (resync) begin
+        aligned <= 1'b0;
+      end
+      if (answer) begin
+        resync_pending <= 1'b0;
+      end else if (resync) begin
+        resync_pending <= 1'b1;
+      end
+      resync_done <= answer;
+      coef_align <= misaligned;
+
+      // Count ring space and lines
+      write_addr <= write_addr + {9'd0, write};
+      held <= held + {10'd0, write} - {2'd0, freed_words};
+      head <= head + {1'b0, free_line};
+      count <= count + {2'd0, start} - {2'd0, free_line};
+
+      // Update the line being loaded
+      if (abandon) begin
+        loading_q[tail] <= 1'b0;
+        abandoned_q[tail] <= 1'b1;
+      end
+      if (extend) begin
+        words_q[tail] <= words_q[tail] + 9'd1;
+      end
+      if (completes) begin
+        loading_q[tail] <= 1'b0;
+      end
+
+      // A new line takes the entry after the tail
+      if (start) begin
+        next_number <= start_number + 12'd1;
+        marked_q[slot] <= input_mark;
+        loading_q[slot] <= 1'b1;
+        abandoned_q[slot] <= 1'b0;
+        words_q[slot] <= 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      base_q[slot] <= write_addr;
+      number_q[slot] <= start_number;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decide on the next beat
+
+  // Count the beat in the input register and the one at the pins as written,
+  // and keep room for the beat after them.
+  logic       space_ok;
+  logic [2:0] count_next;
+  logic       aligned_next;
+  logic       loading_next;
+  logic       mark_next;
+  logic       beat_next;
+  logic       stall_next;
+
+  assign space_ok = held + {10'd0, input_valid} + {10'd0, accept} < RING_WORDS;
+  assign count_next = count + {2'd0, start} - {2'd0, free_line};
+  assign aligned_next = (aligned && !resync) || (go && input_mark);
+  assign loading_next = start || (tail_loading && !abandon && !completes);
+  assign mark_next = accept ? coef_frame_start : input_mark;
+  assign beat_next = accept || (input_valid && stall);
+  assign stall_next = beat_next && (mark_next || (aligned_next && !loading_next)) && count_next == MAX_LINES;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= space_ok && !stall_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Writes, through one stage west and one east of the centre
+
+  // The stage registers west and east hold the same write on purpose,
+  // because each drives the two slices on its side, 2.2 mm from the centre.
+  logic        west_valid;
+  logic        east_valid;
+  logic [9:0]  west_addr;
+  logic [9:0]  east_addr;
+  logic [127:0] west_data;
+  logic [127:0] east_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_valid <= 1'b0;
+      east_valid <= 1'b0;
+    end else begin
+      west_valid <= write;
+      east_valid <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_addr <= write_addr;
+    east_addr <= write_addr;
+    west_data <= input_data[127:0];
+    east_data <= input_data[255:128];
+  end
+
+  assign slice_valid = {east_valid, east_valid, west_valid, west_valid};
+  assign slice_addr = {east_addr, east_addr, west_addr, west_addr};
+  assign slice_data = {east_data, west_data};
+
+  // ---------------------------------------------------------------------------
+  // Count the words present at the slices, four clocks after they were sent
+
+  // A write decided here reaches the slice pins one clock later, and the
+  // count reaches them two clocks after it leaves the centre. A reused
+  // entry forgets the writes of its previous line.
+  logic [3:0] hit_1;
+  logic [3:0] hit_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_1 <= 4'd0;
+      hit_2 <= 4'd0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        hit_1[e] <= write && write_entry == 2'(e);
+        hit_2[e] <= hit_1[e] && !(start && slot == 2'(e));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      line_present[e] = words_q[e] - {8'd0, hit_1[e]} - {8'd0, hit_2[e]};
+    end
+  end
+
+  assign list_head = head;
+  assign list_count = count;
+  assign line_base = base_q;
+  assign line_number = number_q;
+  assign line_marked = marked_q;
+  assign line_loading = loading_q;
+  assign line_abandoned = abandoned_q;
+  assign ring_words = held;
+  assign ring_lines = count;
+
+  // ---------------------------------------------------------------------------
+  // Invariants
+
+  logic [10:0] words_listed;
+  logic        overwrites;
+
+  always_comb begin
+    words_listed = 11'd0;
+    overwrites = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] e;
+      logic [9:0] offset;
+      e = head + 2'(j);
+      offset = write_addr - base_q[e];
+      if (3'(j) < count) begin
+        words_listed = words_listed + {2'd0, words_q[e]};
+        if (!(extend && e == tail) && offset < {1'b0, words_q[e]}) begin
+          overwrites = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A beat is never written over a word of a line not yet freed
+  assert property (@(posedge clk) disable iff (!rst_n) !(write && overwrites));
+
+  // The ring never holds more than four lines or 1024 words
+  assert property (@(posedge clk) disable iff (!rst_n) count <= MAX_LINES && held <= RING_WORDS);
+  assert property (@(posedge clk) disable iff (!rst_n) held == words_listed);
+
+  // Only a complete or abandoned line is freed
+  assert property (@(posedge clk) disable iff (!rst_n) !free_line || (count != 3'd0 && !loading_q[head]));
+
+endmodule

@@ -1,0 +1,164 @@
+// Pixel distributor
+
+module dmu_pixel_dist (
+  input  logic              clk,
+  input  logic [3:0]        rst_n,
+
+  // Pixel streams at the pins above each slice
+  input  logic [239:0]      pix_data,
+  input  logic [3:0]        pix_valid,
+  input  logic [3:0]        pix_line_start,
+  input  logic [3:0]        pix_frame_start,
+
+  // Stream flags to the centre
+  output logic [3:0]        stream_valid,
+  output logic [3:0]        stream_line_start,
+  output logic [3:0]        stream_frame_start,
+
+  // Accepted beats and line choices from the centre
+  input  logic [3:0]        centre_valid,
+  input  logic [3:0]        centre_line_start,
+  input  logic [3:0]        centre_frame_start,
+  input  logic [3:0]        centre_commit,
+  input  logic [3:0]        centre_last_beat,
+  input  logic [3:0]        centre_found,
+  input  logic [3:0][9:0]   centre_base,
+  input  logic [3:0]        centre_odd,
+  input  logic [3:0][8:0]   centre_avail,
+
+  // Slice ports
+  output logic [3:0]        slice_valid,
+  output logic [3:0][59:0]  slice_data,
+  output logic [3:0]        slice_line_start,
+  output logic [3:0]        slice_frame_start,
+  output logic [3:0]        slice_commit,
+  output logic [3:0]        slice_halo_left_valid,
+  output logic [3:0][29:0]  slice_halo_left_data,
+  output logic [3:0]        slice_halo_right_valid,
+  output logic [3:0][29:0]  slice_halo_right_data,
+  output logic [3:0]        slice_found,
+  output logic [3:0][9:0]   slice_base,
+  output logic [3:0]        slice_odd,
+  output logic [3:0][8:0]   slice_avail
+);
+
+  // Each section sits above its slice. The flags go to the centre and back
+  // through two registers each way, and the pixels wait beside them.
+  logic [3:0][59:0] data_1;
+  logic [3:0][59:0] data_2;
+  logic [3:0][59:0] data_3;
+  logic [3:0][59:0] data_4;
+  logic [3:0]       last_4;
+
+  for (genvar k = 0; k < 4; k++) begin : g_section
+
+    // Input registers
+    logic valid_1;
+    logic line_start_1;
+    logic frame_start_1;
+
+    always_ff @(posedge clk or negedge rst_n[k]) begin
+      if (!rst_n[k]) begin
+        valid_1 <= 1'b0;
+        line_start_1 <= 1'b0;
+        frame_start_1 <= 1'b0;
+      end else begin
+        valid_1 <= pix_valid[k];
+        line_start_1 <= pix_line_start[k];
+        frame_start_1 <= pix_frame_start[k];
+      end
+    end
+
+    // Stage towards the centre
+    logic valid_2;
+    logic line_start_2;
+    logic frame_start_2;
+
+    always_ff @(posedge clk or negedge rst_n[k]) begin
+      if (!rst_n[k]) begin
+        valid_2 <= 1'b0;
+        line_start_2 <= 1'b0;
+        frame_start_2 <= 1'b0;
+      end else begin
+        valid_2 <= valid_1;
+        line_start_2 <= line_start_1;
+        frame_start_2 <= frame_start_1;
+      end
+    end
+
+    assign stream_valid[k] = valid_2;
+    assign stream_line_start[k] = line_start_2;
+    assign stream_frame_start[k] = frame_start_2;
+
+    // Delay the pixels to meet the flags
+    always_ff @(posedge clk) begin
+      data_1[k] <= pix_data[60*k +: 60];
+      data_2[k] <= data_1[k];
+      data_3[k] <= data_2[k];
+      data_4[k] <= data_3[k];
+    end
+
+    // Stage back from the centre to the slice pins
+    always_ff @(posedge clk or negedge rst_n[k]) begin
+      if (!rst_n[k]) begin
+        slice_valid[k] <= 1'b0;
+        slice_line_start[k] <= 1'b0;
+        slice_frame_start[k] <= 1'b0;
+        slice_commit[k] <= 1'b0;
+        slice_found[k] <= 1'b0;
+        slice_base[k] <= 10'd0;
+        slice_odd[k] <= 1'b0;
+        slice_avail[k] <= 9'd0;
+        last_4[k] <= 1'b0;
+      end else begin
+        slice_valid[k] <= centre_valid[k];
+        slice_line_start[k] <= centre_line_start[k];
+        slice_frame_start[k] <= centre_frame_start[k];
+        slice_commit[k] <= centre_commit[k];
+        slice_found[k] <= centre_found[k];
+        slice_base[k] <= centre_base[k];
+        slice_odd[k] <= centre_odd[k];
+        slice_avail[k] <= centre_avail[k];
+        last_4[k] <= centre_last_beat[k];
+      end
+    end
+
+    assign slice_data[k] = data_4[k];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Extract the halos, one register beyond the pixel path
+
+  logic [3:0] left_source;
+  logic [3:0] right_source;
+
+  // Left halo: pixel 269 of the stream to the west, pixel 0 of its own at the west edge
+  assign left_source = {last_4[2:0], slice_line_start[0]};
+
+  // Right halo: pixel 0 of the stream to the east, pixel 269 of its own at the east edge
+  assign right_source = {last_4[3], slice_line_start[3:1]};
+
+  for (genvar k = 0; k < 4; k++) begin : g_halo
+    always_ff @(posedge clk or negedge rst_n[k]) begin
+      if (!rst_n[k]) begin
+        slice_halo_left_valid[k] <= 1'b0;
+        slice_halo_right_valid[k] <= 1'b0;
+      end else begin
+        slice_halo_left_valid[k] <= left_source[k];
+        slice_halo_right_valid[k] <= right_source[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_halo_left_data[0] <= data_4[0][29:0];
+    slice_halo_left_data[1] <= data_4[0][59:30];
+    slice_halo_left_data[2] <= data_4[1][59:30];
+    slice_halo_left_data[3] <= data_4[2][59:30];
+    slice_halo_right_data[0] <= data_4[1][29:0];
+    slice_halo_right_data[1] <= data_4[2][29:0];
+    slice_halo_right_data[2] <= data_4[3][29:0];
+    slice_halo_right_data[3] <= data_4[3][59:30];
+  end
+
+endmodule
