@@ -16,6 +16,7 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports code_*]
 set_max_fanout 8 [current_design]
+set_max_transition 0.75 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -313,23 +313,35 @@ def sync_first_stages(flops):
     return first
 
 
+def repeater(master):
+    """1 for an inverter, 0 for a buffer, None for any other cell."""
+    name = master.getName()
+    if name.startswith("sg13g2_buf"):
+        return 0
+    if name.startswith("sg13g2_inv"):
+        return 1
+    return None
+
+
 def downstream(net):
-    """Scan data inputs and output ports that a net reaches, through buffers."""
+    """Scan data inputs and output ports that a net reaches through buffers and inverters, with
+    the number of inversions on the way."""
     scan_inputs = []
     ports = []
-    pending = [net]
+    pending = [(net, 0)]
     while pending:
-        current = pending.pop()
-        ports.extend(plain(b.getName()) for b in current.getBTerms())
+        current, parity = pending.pop()
+        ports.extend((plain(b.getName()), parity) for b in current.getBTerms())
         for iterm in current.getITerms():
             if not iterm.isInputSignal():
                 continue
+            kind = repeater(iterm.getInst().getMaster())
             if iterm.getMTerm().getName() == "SCD":
-                scan_inputs.append(iterm.getInst())
-            elif iterm.getInst().getMaster().getName().startswith("sg13g2_buf"):
-                following = iterm.getInst().findITerm("X").getNet()
-                if following is not None:
-                    pending.append(following)
+                scan_inputs.append((iterm.getInst(), parity))
+            elif kind is not None:
+                following = [t.getNet() for t in iterm.getInst().getITerms()
+                             if t.isOutputSignal() and t.getNet() is not None]
+                pending.extend((n, parity ^ kind) for n in following)
     return scan_inputs, ports
 
 
@@ -355,14 +367,19 @@ def check_chains(block, findings):
         reached = False
         while True:
             followers, ports = downstream(net)
-            if out_name in ports:
-                reached = True
+            for name, parity in ports:
+                if name == out_name:
+                    reached = True
+                    if parity:
+                        findings.fail("chain %d reaches %s inverted" % (chain, out_name))
             if len(followers) > 1:
                 findings.fail("chain %d forks after %s" % (chain, plain(net.getName())))
                 break
             if not followers:
                 break
-            last = followers[0]
+            last, parity = followers[0]
+            if parity:
+                findings.fail("chain %d is inverted before %s" % (chain, plain(last.getName())))
             if last.getName() in seen:
                 findings.fail("chain %d loops at %s" % (chain, plain(last.getName())))
                 break
@@ -393,20 +410,25 @@ def check_scan_enable(block, findings):
         findings.fail("scan_en is not connected")
         return
     reached = 0
+    inverted = 0
     worst_fanout = 0
-    pending = [port.getNet()]
+    pending = [(port.getNet(), 0)]
     buffers = 0
     while pending:
-        net = pending.pop()
+        net, parity = pending.pop()
         loads = [i for i in net.getITerms() if i.isInputSignal()]
         worst_fanout = max(worst_fanout, len(loads))
         for iterm in loads:
-            master = iterm.getInst().getMaster().getName()
+            kind = repeater(iterm.getInst().getMaster())
             if iterm.getMTerm().getName() == "SCE":
                 reached += 1
-            elif master.startswith("sg13g2_buf"):
+                inverted += parity
+            elif kind is not None:
                 buffers += 1
-                pending.append(iterm.getInst().findITerm("X").getNet())
+                pending.extend((t.getNet(), parity ^ kind) for t in iterm.getInst().getITerms()
+                               if t.isOutputSignal() and t.getNet() is not None)
+    if inverted:
+        findings.fail("scan_en reaches %d SCE pins inverted" % inverted)
     total = sum(1 for i in block.getInsts() for t in i.getITerms() if t.getMTerm().getName() == "SCE")
     if reached != total:
         findings.fail("scan_en reaches %d of %d SCE pins" % (reached, total))

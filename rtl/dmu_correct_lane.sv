@@ -23,7 +23,6 @@ module dmu_correct_lane (
   logic [11:0] anchor2;
   logic [11:0] anchor3;
   logic [1:0]  segment;
-  logic [11:0] segment_anchor;
   logic [15:0] segment_recip;
   logic [12:0] distance;
 
@@ -39,14 +38,22 @@ module dmu_correct_lane (
   assign anchor2 = anchor_set[24 +: 12];
   assign anchor3 = anchor_set[36 +: 12];
 
-  assign segment = (level >= anchor3) ? 2'd3
-                 : (level >= anchor2) ? 2'd2
-                 : (level >= anchor1) ? 2'd1
-                 : 2'd0;
+  // Subtract every anchor at once and choose by the borrows, to keep the
+  // compare off the subtract's path
+  logic [12:0] above0;
+  logic [12:0] above1;
+  logic [12:0] above2;
+  logic        at_top;
 
-  assign segment_anchor = (segment == 2'd2) ? anchor2
-                        : (segment == 2'd1) ? anchor1
-                        : anchor0;
+  assign above0 = {1'b0, level} - {1'b0, anchor0};
+  assign above1 = {1'b0, level} - {1'b0, anchor1};
+  assign above2 = {1'b0, level} - {1'b0, anchor2};
+  assign at_top = level >= anchor3;
+
+  assign segment = at_top ? 2'd3
+                 : !above2[12] ? 2'd2
+                 : !above1[12] ? 2'd1
+                 : 2'd0;
 
   // Force the position to zero above the last anchor, where the offset is o3
   assign segment_recip = (segment == 2'd3) ? 16'd0
@@ -54,7 +61,9 @@ module dmu_correct_lane (
                        : (segment == 2'd1) ? recip_set[16 +: 16]
                        : recip_set[0 +: 16];
 
-  assign distance = {1'b0, level} - {1'b0, segment_anchor};
+  assign distance = (segment == 2'd2) ? above2
+                  : (segment == 2'd1) ? above1
+                  : above0;
 
   logic [1:0]  segment_q;
   logic [11:0] distance_q;

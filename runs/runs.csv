@@ -5,3 +5,6 @@ slice_place_5,dmu_slice,3_5_place_dp,-1.217,-46.469,-0.249,,,469099,ac4dac7+work
 slice_place_6,dmu_slice,3_5_place_dp,-0.495,-6.914,-0.250,,,,ac4dac7+work tree,164 rows with the bank pairs kept in one column; cycle 4 slack 1.79 ns
 slice_place_7,dmu_slice,3_5_place_dp,-0.417,-7.872,-0.248,,,469853,ac4dac7+work tree,164 rows (619.92 um) with the pairs split: 51.8%; regions 53.3/50.8/50.9%
 slice_cts_2,dmu_slice,4_1_cts,-0.93,-43.46,,,,,ac4dac7+work tree,first RTL through the later hooks; worst end again an output port
+slice_place_8,dmu_slice,3_5_place_dp,-1.135,-34.934,-0.239,,,,daaa9f5+work tree,anchors subtracted in parallel; worst path a nand4_1 driving 89 fF into a lane register
+slice_place_9,dmu_slice,3_5_place_dp,0.465,0.000,-0.237,,,,daaa9f5+work tree,timing-driven global placement; its buffer removal broke the scan-enable tree and buffered A_DOUT
+slice_place_10,dmu_slice,3_5_place_dp,0.500,0.000,-0.232,,,485548,daaa9f5+work tree,stitching after global placement and A_DOUT nets kept from repair: 53.8%; regions 55.2/52.9/52.8%

@@ -52,9 +52,9 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
 

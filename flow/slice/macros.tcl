@@ -71,6 +71,9 @@ dict for {number inst} $banks {
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     lappend flops [list $pin_x [lindex $loads 0]]
+
+    # Keep repair from buffering the pin's net
+    $net setDoNotTouch 1
   }
 
   # Rows outward from the halo on the pin side

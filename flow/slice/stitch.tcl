@@ -1,4 +1,4 @@
-# Scan stitching after the first global placement
+# Scan stitching after global placement
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 
 # Place the cells once if the step had nothing to do
