@@ -40,6 +40,7 @@ SLICE_WORK := $(abspath $(BUILD)/dmu_slice)
 SLICE_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 SLICE_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
 SLICE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
+SLICE_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
 SLICE_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/dmu_slice/base
 SLICE_LOGS := $(SLICE_WORK)/logs/ihp-sg13g2/dmu_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/ihp-sg13g2/dmu_slice/base
@@ -110,8 +111,8 @@ slice-report: $(SLICE_RESULTS)/3_place.odb
 # Early abstract for the top: LEF and a timing view at each corner, ideal clocks
 SLICE_VIEWS ?= $(BUILD)/dmu_slice/abstract
 slice-abstract: $(SLICE_RESULTS)/3_place.odb
-	for corner in slow fast; do \
-	  libs='$(SLICE_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(SLICE_FAST_LIBS)'; \
+	for corner in slow fast typ; do \
+	  libs='$(SLICE_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(SLICE_FAST_LIBS)'; [ $$corner = typ ] && libs='$(SLICE_TYP_LIBS)'; \
 	  ABSTRACT_DB=$(SLICE_RESULTS)/3_5_place_dp.odb ABSTRACT_SDC=$(SLICE_SDC) ABSTRACT_LIBS="$$libs" \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_VIEWS) $(PLACE_ROUTE_COMMAND) flow/common/abstract.tcl \
 	    > $(SLICE_LOGS)/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_LOGS)/abstract_$$corner.log; exit 1; }; \

@@ -61,12 +61,16 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # Asynchronous resets
 # rst_n and presetn are asserted asynchronously and released through two-stage synchronizers in their
-# own domain. The bound keeps the raw reset's spread within one core period; hold is not checked
-# because the release is resampled by the synchronizer.
+# own domain, so only the assertion reaches the registers straight from the pin. rst_n runs the length
+# of the 8.9 mm strip to every section's reset gate; the bound of two core periods keeps every section
+# in reset within two clocks of the pin. presetn stays at the west end and keeps the bound of one
+# core period. Hold is not checked because the release is resampled by the synchronizers.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# Hold of the raw resets: see the bound above.
+set_max_delay 14.60 -ignore_clock_latency -from [get_ports rst_n]
+# See the bound on rst_n above.
+set_max_delay 7.30 -ignore_clock_latency -from [get_ports presetn]
+# Hold of the raw resets: see the bounds above.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB bridge crossings

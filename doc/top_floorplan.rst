@@ -1,0 +1,236 @@
+Top floorplan
+=============
+
+The top level ``dmu_top`` is a strip that lies between the frame-buffer and
+decompressor strip in the north and the latch array in the south. The four
+slices sit in one row along its south edge, ``u_slice0`` in the west to
+``u_slice3`` in the east, all in orientation R0. The spine, which holds all of
+the top's own logic, runs along the north edge over the full width. Inputs
+enter on the north edge, the codes leave on the south edge right under the
+slice that makes them, and APB enters at the west end.
+
+Every size on this page follows from the slice's size, which the flow reads
+from the slice's LEF, and from the settings at the head of
+``flow/top/outline.tcl``. If the slice changes size, you rebuild the top and
+the outline follows. The figures below are for the slice outline of the
+slice floorplan description, 2200.32 x 619.92 um (4584 sites by 164 rows).
+
+Outline
+-------
+
+================================ ============ ======================================
+item                             size (um)    from
+================================ ============ ======================================
+site, row                        0.48, 3.78   the cell library
+slice                            2200.32 x    the slice's LEF
+                                 619.92
+gap between slices               20.16        ``slice_gap``, 42 sites
+slice pitch                      2220.48      slice width plus gap, on the site grid
+core margin, west and east       4.80         ``edge_x``, 10 sites
+core margin, north and south     3.78         ``edge_rows``, one row
+band under the slices            15.12        ``band_rows``, four rows
+spine                            128.52       ``spine_rows``, 34 rows
+die width                        8871.36      2 x 4.80 + 3 x 2220.48 + 2200.32
+die height                       771.12       3.78 + 15.12 + 619.92 + 128.52 + 3.78
+die area                         6.841 mm2
+aspect ratio                     11.5 : 1
+================================ ============ ======================================
+
+The slice pitch must be a whole number of sites, so that every slice sees
+the same rows and tracks of the top and its pins fall on the top's tracks.
+Nothing crosses the gaps, and their rows are removed. A pitch of 2220.48 um
+puts each slice over a quarter of a latch array of 4 x 540 source outputs at
+4.11 um. If the latch array has another pitch, you change ``slice_gap`` to
+match it, within 0 to 30 um.
+
+The strip is shorter than the 15 : 1 of the plan because the slice has grown
+from the planned 480 um to 619.92 um, and the spine from about 110 um to the
+128.52 um derived below. With the slice at its planned height the same spine
+would give 14.1 : 1.
+
+Slice placement
+---------------
+
+================ ============ ==========
+slice            x (um)       y (um)
+================ ============ ==========
+``u_slice0``     4.80         18.90
+``u_slice1``     2225.28      18.90
+``u_slice2``     4445.76      18.90
+``u_slice3``     6666.24      18.90
+================ ============ ==========
+
+The slices are identical and are not mirrored, so that every slice has its
+inputs on the north edge and its codes on the south edge. The strip centre
+(x = 4435.68 um) falls in the middle of the gap between ``u_slice1`` and
+``u_slice2``. The floorplan script finds the slices as the block instances
+named ``u_slice<k>``, places them by their index and fails if the die does
+not match the slice's size.
+
+Band under the slices
+---------------------
+
+The 15.12 um band between the die's south edge and the slices holds the
+buffers of the code outputs and the wires from each slice's code pins straight
+down to the top's code ports. Its upper row is kept free of cells, so that
+the slice's south pins stay open to the router. The three rows below it give
+1800 um of row under each slice's 600 um of code pins, which is room for the
+49 port buffers of a slice and the hold buffers that the fast corner may ask
+for on outputs with a minimum delay of 0 ns.
+
+Spine height
+------------
+
+The spine must carry every wire that runs along the strip. The most crowded
+place is just west of the strip centre, where the coefficient input registers
+send two slices' words west, the halos cross the centre boundary, and the
+centre's line timing talks to the two western slices. Counted from the slice
+ports, the wires across the centre are these.
+
+============================================== =======
+wires across the centre                        count
+============================================== =======
+coefficient words of slices 0 and 1            128
+their write strobe and ring address            11
+left and right halos of the centre boundary    62
+``cfg_`` bus                                   38
+``ctl_`` of slices 0 and 1                     42
+``stat_`` of slices 0 and 1                    6
+stream events and status, about                13
+total, about                                   300
+============================================== =======
+
+In the placed top, 312 nets cross a line 10 um west of the centre, and the
+height is derived from that figure. Wires along the strip run on the
+horizontal layers Metal3 and Metal5, both at a 0.42 um pitch, that is 2.381
+tracks per um of spine height on each. The global router keeps 50% of Metal3
+and 15% of Metal5 free for the cells' own pins and the grid's vias, which
+leaves 1.190 + 2.024 = 3.214 tracks per um. If the through wires may take at
+most 80% of these, so that the spine's own nets keep a fifth, the spine needs
+312 / (0.8 x 3.214) = 121 um, which is 33 rows. With the row kept free over
+the slices that makes 34 rows (128.52 um), in which the through wires take 76%
+of the tracks. Further from the centre fewer words and no halo of
+that boundary pass, so the centre binds.
+
+A spine of 30 rows (113.40 um), as first planned, left 792 gcell edges short
+of free tracks after global routing, most of them over the centre and over the
+register block. With 34 rows 50 were left, and none once the clock tree was
+built and the flow had repaired the placement.
+
+The spine's cells need far less than its area: the top's 13,389 placed cells
+take 24% of the spine's and the band's rows.
+
+Pins
+----
+
+Each pin sits where its wire is shortest. The pins above and below a slice
+are placed by query at the x of the slice pin that they feed, so they follow
+the slice's own pin order.
+
+================================================ ====== ================================================ =========
+ports                                            edge   place                                            layer
+================================================ ====== ================================================ =========
+``pix_data[60k+59:60k]``, ``pix_valid[k]``,      north  over slice k's pin of the same name              Metal4
+``pix_line_start[k]``, ``pix_frame_start[k]``
+``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``      north  over slice k's scan pins                         Metal4
+``coef_data[127:0]``, ``coef_frame_start``,      north  west of the centre, 0.96 um apart                Metal4
+``coef_valid``, ``rst_n``
+``clk``                                          north  strip centre                                     Metal4
+``coef_ready``, ``scan_en``, ``test_mode``,      north  east of the centre, 0.96 um apart                Metal4
+``coef_data[255:128]``
+``pclk``, ``presetn``, ``apb_*``                 west   from 2 um below the core's top, 0.84 um apart    Metal3
+``code_data[48k+47:48k]``, ``code_strobe[k]``    south  under slice k's pin of the same name             Metal4
+``scan_in[19:16]``, ``scan_out[19:16]``          any    edge point nearest to the chain's end flop       Metal3 or
+                                                        after the first placement                        Metal4
+================================================ ====== ================================================ =========
+
+The coefficient group spans 4309.9 to 4561.4 um. The top's own scan ports are
+placed once the chains are stitched, because only then are their end flops
+known.
+
+Registers placed with the slices
+--------------------------------
+
+Every slice input is driven from a register of the spine. Each register that
+drives one slice input and nothing else is placed in the spine's lowest rows
+right above that pin, as close to it as a free place allows, so that all four
+slices see the same short wire. The placer would otherwise leave some of them
+next to their source at the centre, up to 4.6 mm from the pin.
+
+Two kinds of reset register are placed the same way. The register behind one
+slice's reset pin alone (``west_release`` and ``east_release``) goes above
+that pin, because it also resets the spine's section over the slice and those
+loads would pull it away from the pin. The reset synchronizers, whose flops
+take their reset straight from a port, go next to that port's pin: the core's
+at the strip centre, the bridge's at the west end. About 640 registers are
+placed so, all found by their connections.
+
+Power grid
+----------
+
+=============== ========= ============ ============ ============================================
+layer           direction width (um)   pitch (um)   where
+=============== ========= ============ ============ ============================================
+Metal1 rails    along     0.44         3.78         every row of the spine and the band
+TopMetal1       upright   2.2          76.57 a pair spine, band and the gaps, VDD then VSS
+                                                    2.0 um apart, one pair in the middle of
+                                                    every gap
+TopMetal2       along     6.0          37.8 a pair  over the whole core, VDD then VSS 2.0 um
+                                                    apart, the first pair centred on the band
+=============== ========= ============ ============ ============================================
+
+The slices bring their own TopMetal1 straps, which are their supply pins. A
+routing blockage on TopMetal1 over each slice keeps the top's straps and wires
+off them. Where a TopMetal2 strap crosses a slice strap of its net, a TopVia2
+joins them, so each slice is fed at every crossing. The spine's and the
+band's rails reach TopMetal1 through via stacks, and TopMetal1 reaches
+TopMetal2 at each crossing.
+
+The TopMetal1 pitch is the slice pitch divided by 29, 76.57 um, so that one
+pair runs up the middle of every gap. Those three pairs are the only metal
+that joins the band, the straps over the slices and the spine, and without
+them the net falls into three parts that only the chip's rails would join.
+TopMetal2 carries power only and covers 32% of the area, above the layer's
+minimum density of 25%.
+
+The top's share of the static drop, 1.5% of the supply, is measured from feed
+points that model the chip's rails: on every TopMetal2 strap, one point every
+302.4 um along its centre line, the first 151.2 um from the strap's west end.
+That gives 29 points a strap, 609 on VDD (21 straps) and 580 on VSS (20
+straps). The flow writes them after the grid, in the form of the sign-off
+configuration's ``power.sources``, to ``feed_points.toml`` in the top's
+reports, and as source files for the drop analysis beside it.
+
+Scan chains
+-----------
+
+Every flop of the top is replaced by its scan twin after the floorplan, and
+the chains are stitched after the first global placement, when the flops have
+places.
+
+======= ====== ===================================================== ======
+chain   clock  flops                                                 length
+======= ====== ===================================================== ======
+16      clk    western third of the ``clk`` flops, by x              1057
+17      clk    middle third                                          1057
+18      clk    eastern third                                         1057
+19      pclk   every ``pclk`` flop (the APB bridge and its reset)    92
+======= ====== ===================================================== ======
+
+Each chain runs west to east through columns 20 um wide, up one column and
+down the next. A flop that takes a constant or a register of the other clock
+is a synchronizer's first stage, and so is one that the common scan script
+finds by name. No chain ends on one: such a flop is moved off the end. The
+scan enable gets a buffer tree with at most eight loads a buffer.
+
+Building and checking
+---------------------
+
+You build the top with ``make top-place``, which synthesizes it with the
+slices as black boxes, runs the layout flow through detailed placement, saves
+a database after each stage, checks the constraints, macros and supplies after
+global and detailed placement, and reports the placed timing at both corners.
+``make top-picture`` draws the floorplan and the placement, and
+``make top-global-route`` takes the top through the clock tree and global
+routing. The scripts stop with an error if the die does not fit the slice, if
+a slice is missing or a port has no place, or if a chain would be empty.

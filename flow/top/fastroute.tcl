@@ -1,0 +1,8 @@
+# Global routing layers
+
+# Keep Metal2 and Metal3 for the cells' own pins, so that the spine's long
+# runs take Metal5.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,7 @@
+# Rows around the slices
+
+source [file join [file dirname [info script]] outline.tcl]
+
+# Cut the rows in the gaps between slices, and one row above and below each
+# slice, which stays free for the wires to its pins.
+cut_rows -halo_width_x $::outline::slice_gap -halo_width_y $::outline::row_height
