@@ -13,3 +13,4 @@ top_place_2,dmu_top,3_5_place_dp,0.000,0.000,0.088,29086 (66 over tracks),,29786
 top_spine_30,dmu_top,3_5_place_dp,-0.289,-3.848,,29002 (792 over tracks),,,94e3ff3+work tree,slice 619.92 um; 30-row spine; density 0.55; overflow without a clock tree
 top_spine_34,dmu_top,3_5_place_dp,0.000,0.000,,8260 (50 over tracks),,,94e3ff3+work tree,34-row spine; density 0.75; overflow without a clock tree
 top_place_3,dmu_top,3_5_place_dp,-0.775,-2.322,0.088,7543 (0 over tracks),,292078,daaa9f5+work tree,34-row spine; reset synchronizers at their pins; all 4 misses are the raw rst_n bound
+top_place_4,dmu_top,3_5_place_dp,0.101,0.000,0.088,,,,fd26dbe,raw rst_n assertion bounded at two core periods; worst path inside the line timing
