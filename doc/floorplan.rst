@@ -21,11 +21,11 @@ Outline
 -------
 
 The rows are 3.78 um high and the sites 0.48 um wide, so every edge of the
-outline and of the core lies on that grid. The width is held by the latch array
-under the slices: a slice and the gap to its neighbour span a quarter of the
-array, 540 source outputs at 4.11 um (2,219.4 um), and the gap may not exceed
-30 um. 2,200.32 um (4,584 sites) leaves a gap of 20.16 um at a slice pitch of
-2,220.48 um, as the Top floorplan (Outline) sets it. The height is the free
+outline and of the core lies on that grid. The width is the plan's: two bank
+columns of 784.48 um with their halos and margins, and a centre column of about
+600 um between them. 2,200.32 um (4,584 sites) leaves a gap of 20.16 um to the
+next slice at a slice pitch of 2,220.48 um, within the 30 um that the
+requirements allow, as the Top floorplan (Outline) sets it. The height is the free
 dimension and follows from the cell area.
 
 ============================== ================= ==========================================

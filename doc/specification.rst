@@ -101,7 +101,13 @@ marked beat arrives. From a marked beat on, the stream is counted in lines of
 the first beat of line ``FRAME_LINES``. A marked beat anywhere else sets
 ``STATUS.COEF_ALIGN``, abandons the line being loaded and starts line 0 of a
 new frame. An unmarked beat where a mark was expected also sets
-``STATUS.COEF_ALIGN``, and counting goes on.
+``STATUS.COEF_ALIGN``, and counting goes on past ``FRAME_LINES``. A
+resynchronization request abandons the line being loaded as well.
+
+The engine cannot tell which frame a mark belongs to. After a reset or a
+resynchronization, the decompressor must therefore start at the mark of the
+first pixel frame that the engine will accept (see Pixel acceptance), or of an
+earlier one.
 
 Coefficient storage
 -------------------
@@ -109,12 +115,14 @@ Coefficient storage
 Each slice stores its words in four banks, each a 256 x 64 single-port SRAM
 (RM_IHPSG13_1P_256x64_c2_bm_bist). The banks form a ring of 1024 words: ring
 address g lies in bank g mod 4 at row (g / 4) mod 256, and the ring holds
-3.79 lines. Each line of the stream takes a slot of 270 consecutive ring
-addresses, starting where the previous slot ended, so the first slot after
-reset starts at 0 and slot n at 270n mod 1024. Because 270 is even, the two
-words of a group always lie in one bank pair, {0,1} or {2,3}, and the pairs
-alternate from group to group. A line that is abandoned keeps its slot until
-it is freed.
+3.79 lines. Each line of the stream takes consecutive ring addresses,
+starting where the previous line ended, so the first line after reset starts at
+0 and, while no line is abandoned, line n at 270n mod 1024. A line abandoned
+after w words keeps those w words until it is freed, and the next line starts
+after them. Every line starts at an even address, because 270 is even and the
+top abandons a line only after an even number of words or pads it to one, so
+the two words of a group always lie in one bank pair, {0,1} or {2,3}, and the
+pairs alternate from group to group.
 
 The top keeps a list of the lines in the ring (at most four): each has its
 slot, its number within its frame, whether it carried the mark, and whether it
@@ -148,8 +156,9 @@ word and sets ``STATUS.UNDERRUN``. The late beats are still accepted and
 written, so that the stream stays aligned.
 
 A slice reports the end of each line on ``stat_line_done`` once it will issue
-no more reads for it, whether the line ended normally (after group 0's read)
-or was cut short. A line is freed, and its words made available to the
+no more reads for it, whether the line ended normally (after group 0's read),
+was cut short or was dropped: exactly one report for each line start, in
+order. A line is freed, and its words made available to the
 loader, when every slice has passed it or reported the end of its use of it.
 So slices need not run in lockstep, and a line that one slice still reads is
 never overwritten.
@@ -186,14 +195,17 @@ of the line until then. The top extracts the halos from the streams and sends
 the left halo on a path exactly one register longer than the slice's own pixel
 path, so with aligned streams group 0 follows group 134 in the next clock. A
 halo that arrives before the slice can use it is held, and it is consumed by
-the group that uses it.
+the group that uses it. A right halo that arrives before the slice's own line
+start is held for that line.
 
 Every line gives exactly 135 strobes on ``code_strobe``, in the order 1, 2,
 ..., 134, 0. The latch array under each slice counts strobes into its column
 groups and must have its counter cleared by ``rst_n``.
 
 A line start that arrives before the open line has issued group 0 cuts that
-line short. The slice then
+line short. With aligned streams and no blanking between lines, the left halo
+arrives in the clock after group 134, so a line start in that clock waits one
+clock for it before it cuts the line. The slice then
 
 1. drops the beats of the line that started early,
 2. sends the cut line's missing groups as zero codes, one group a clock, in
@@ -203,9 +215,13 @@ line short. The slice then
 
 A further line start while zero codes are still owed drops that line too and
 adds 135 to the owed count. Beats after the 135th of a line are dropped. All
-of these set the slice's ``STATUS.ALIGN`` bit. So does a stream whose line
-start comes more than 16 clocks after the first of the four for the same line
-(``STATUS.SKEW``). A frame start is a line start as well.
+of these set the slice's ``STATUS.ALIGN`` bit. A stream whose line start comes
+more than 16 clocks after the first of the four for the same line sets
+``STATUS.SKEW`` and that slice's ``STATUS.ALIGN``. A frame start is a line start
+as well.
+
+Note that a cut line in one stream also costs the slice to its east its left
+halo, so that slice sends group 0 as a zero code and drops its next line.
 
 Configuration
 -------------
@@ -218,11 +234,17 @@ set, the commit is ready. The next frame start moves the shadow copies into the
 working set in every slice: the first stream's frame start of a frame decides,
 and the top marks that frame's start in all four streams with ``pix_commit``.
 While the frame starts of the four streams are being passed to the slices, no
-transfer is sent on the ``cfg_`` bus. So every slice renders every frame with
-exactly the same working set, and a set written before the first frame takes
-effect at the first frame. ``CTRL.COMMIT`` reads 1 from the request until the
-frame start that applies it. A write to a configuration register during a
-transfer waits (``apb_ready`` low) until the transfer has ended.
+transfer is sent on the ``cfg_`` bus: the window lasts 20 clocks from the
+first stream's frame start at the top's inputs, which covers the permitted
+skew of 16 clocks and the path to the slices. So every slice renders every
+frame with exactly the same working set, and a set written before the first
+frame takes effect at the first frame. ``CTRL.COMMIT`` reads 1 from the
+request until the frame start that applies it. A read or write of a
+configuration register during a transfer waits (``apb_ready`` low) until the
+transfer has ended. In each slice the map, the weights and the anchors with
+their reciprocals switch to the new set when the first group of the new frame
+reaches the stage that uses them, so groups of the last line of the old frame
+that are still in flight finish with the old set.
 
 Pixel acceptance
 ----------------
@@ -267,8 +289,19 @@ Lane count
 lane a clock. The ports carry two pixels and four codes a slice a clock, so
 only ``LANES = 4`` meets the throughput of a line in 135 clocks with the
 stated interface: two lanes would take 270 clocks a line, and six lanes would
-need three pixels a clock, which the streams do not deliver. ``LANES = 4`` is
-used, and the trial synthesis in the run records gives its cell count.
+need three pixels a clock, which the streams do not deliver. Neither was
+built, because the port widths of requirement 2 fix the lane count. ``LANES =
+4`` is used.
+
+The trial synthesis gave 25,087 cells for the slice (3,925 registers) and
+9,583 for the top outside the slices (``slice_synth_3`` and the top's first
+synthesis in the run records), against 15,500 and 9,000 planned. The slice's
+planned size is therefore corrected to 25,000 cells, within the limit of
+31,000. Most of the difference lies in the configuration, which a slice holds
+three times (shadow copy, working set, and the set of each pipeline stage) so
+that a commit is exact at every frame start, about 1,240 registers, and in the
+load-enable multiplexers of registers that hold their value, since the kit has
+no flip-flop with an enable.
 
 Test and clocking
 -----------------

@@ -39,9 +39,8 @@ aspect ratio                     11.5 : 1
 The slice pitch must be a whole number of sites, so that every slice sees
 the same rows and tracks of the top and its pins fall on the top's tracks.
 Nothing crosses the gaps, and their rows are removed. A pitch of 2220.48 um
-puts each slice over a quarter of a latch array of 4 x 540 source outputs at
-4.11 um. If the latch array has another pitch, you change ``slice_gap`` to
-match it, within 0 to 30 um.
+keeps the gaps at 20.16 um. If the latch array under the strip needs another
+slice pitch, you change ``slice_gap`` to match it, within 0 to 30 um.
 
 The strip is shorter than the 15 : 1 of the plan because the slice has grown
 from the planned 480 um to 619.92 um, and the spine from about 110 um to the

@@ -89,6 +89,7 @@ module dmu_coef_load (
   logic [3:0]       loading_q;
   logic [3:0]       abandoned_q;
   logic [3:0][8:0]  words_q;
+  logic [3:0]       padded_q;
 
   logic [1:0] tail;
   logic [1:0] slot;
@@ -109,6 +110,8 @@ module dmu_coef_load (
   logic [11:0] start_number;
   logic [1:0] write_entry;
   logic [8:0] freed_words;
+  logic       pad;
+  logic [9:0] write_at;
 
   assign tail = head + count[1:0] - 2'd1;
   assign slot = head + count[1:0];
@@ -136,7 +139,14 @@ module dmu_coef_load (
   assign answer = go && input_mark && (resync_pending || resync);
   assign start_number = input_mark ? 12'd0 : next_number;
   assign write_entry = start ? slot : tail;
-  assign freed_words = free_line ? words_q[head] : 9'd0;
+  assign freed_words = free_line ? words_q[head] + {8'd0, padded_q[head]} : 9'd0;
+
+  // Start every line at an even ring address, so that a group's two words
+  // stay in one bank pair. Only a line abandoned after an odd number of
+  // words leaves the address odd; the word skipped then counts with the new
+  // line until it is freed.
+  assign pad = start && write_addr[0];
+  assign write_at = write_addr + {9'd0, pad};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,6 +161,7 @@ module dmu_coef_load (
       loading_q <= 4'd0;
       abandoned_q <= 4'd0;
       words_q <= '0;
+      padded_q <= 4'd0;
       resync_done <= 1'b0;
       coef_align <= 1'b0;
     end else begin
@@ -169,8 +180,8 @@ module dmu_coef_load (
       coef_align <= misaligned;
 
       // Count ring space and lines
-      write_addr <= write_addr + {9'd0, write};
-      held <= held + {10'd0, write} - {2'd0, freed_words};
+      write_addr <= write_at + {9'd0, write};
+      held <= held + {10'd0, write} + {10'd0, pad} - {2'd0, freed_words};
       head <= head + {1'b0, free_line};
       count <= count + {2'd0, start} - {2'd0, free_line};
 
@@ -193,13 +204,14 @@ module dmu_coef_load (
         loading_q[slot] <= 1'b1;
         abandoned_q[slot] <= 1'b0;
         words_q[slot] <= 9'd1;
+        padded_q[slot] <= pad;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      base_q[slot] <= write_addr;
+      base_q[slot] <= write_at;
       number_q[slot] <= start_number;
     end
   end
@@ -208,7 +220,8 @@ module dmu_coef_load (
   // Decide on the next beat
 
   // Count the beat in the input register and the one at the pins as written,
-  // and keep room for the beat after them.
+  // keep room for the beat after them, and for the word that the next line
+  // skips while the address is odd.
   logic       space_ok;
   logic [2:0] count_next;
   logic       aligned_next;
@@ -217,7 +230,7 @@ module dmu_coef_load (
   logic       beat_next;
   logic       stall_next;
 
-  assign space_ok = held + {10'd0, input_valid} + {10'd0, accept} < RING_WORDS;
+  assign space_ok = held + {10'd0, write_addr[0]} + {10'd0, input_valid} + {10'd0, accept} < RING_WORDS;
   assign count_next = count + {2'd0, start} - {2'd0, free_line};
   assign aligned_next = (aligned && !resync) || (go && input_mark);
   assign loading_next = start || (tail_loading && !abandon && !completes);
@@ -256,8 +269,8 @@ module dmu_coef_load (
   end
 
   always_ff @(posedge clk) begin
-    west_addr <= write_addr;
-    east_addr <= write_addr;
+    west_addr <= write_at;
+    east_addr <= write_at;
     west_data <= input_data[127:0];
     east_data <= input_data[255:128];
   end
@@ -316,10 +329,10 @@ module dmu_coef_load (
       logic [1:0] e;
       logic [9:0] offset;
       e = head + 2'(j);
-      offset = write_addr - base_q[e];
+      offset = write_at - base_q[e] + {9'd0, padded_q[e]};
       if (3'(j) < count) begin
-        words_listed = words_listed + {2'd0, words_q[e]};
-        if (!(extend && e == tail) && offset < {1'b0, words_q[e]}) begin
+        words_listed = words_listed + {2'd0, words_q[e]} + {10'd0, padded_q[e]};
+        if (!(extend && e == tail) && offset < words_q[e] + {8'd0, padded_q[e]}) begin
           overwrites = 1'b1;
         end
       end

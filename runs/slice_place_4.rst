@@ -11,8 +11,8 @@ Each channel's two lanes hold 93,400 um2 of cells, and at the fence density of
 55% that is 170,000 um2, more than the whole 160,288 um2 channel. The slice as a
 whole would be at 78% of its 599,464 um2 of free core.
 
-The width cannot grow: a slice and its gap span a quarter of the latch array
-(2,219.4 um), and the gap may not exceed 30 um. The height was therefore derived
+The width was kept at the plan's 2,200 um, which the two bank columns and the
+centre column set, so that the strip does not grow longer. The height was therefore derived
 from the cell area, in rows. A first try at 156 rows placed at 55.8% with every
 region under 60%; the area after placement, 469,853 um2, gives 164 rows for 52%.
 

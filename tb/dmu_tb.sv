@@ -1325,10 +1325,10 @@ module dmu_tb;
     start_bench();
     configure();
 
-    // Coefficients: frame 3 ends with 100 words of line middle, frame 4 lacks its last line
+    // Coefficients: frame 3 ends with 101 words of line middle, an odd count, frame 4 lacks its last line
     for (int frame = 0; frame < frames; frame++)
       if (frame == 3)
-        plan_coef_frame(frame, middle + 1, 100);
+        plan_coef_frame(frame, middle + 1, 101);
       else if (frame == 4)
         plan_coef_frame(frame, case_lines - 1);
       else
