@@ -7,7 +7,8 @@ Each finding below came with a concrete failing case. The fix is in the
 specification, and the last column names the testbench run (``+test=NAME`` of
 ``tb/dmu_tb.sv``), assertion or layout run that covers it. A second reading of
 the plan added cases S1 to S6, and the commit rule was changed once more
-during the specification (C1).
+during the specification (C1). C2 was found by the testbench and S7 by
+reasoning while it was written.
 
 Findings
 --------
@@ -82,6 +83,13 @@ C1   serious  A commit sent on the ``cfg_`` bus reached      The bus carries the
               a commit issued just before a frame start      in every stream with ``pix_commit``; no
               applied to that frame in slice 0 and to the    transfer runs while the frame starts pass.
               next in slice 3.
+C2   serious  A mark in mid-line abandoned a line after 101   The loader skips a word so that every line    ``resync`` (mark after an
+              words, so the next line started at an odd ring  starts at an even address; the skipped word   odd number of words)
+              address, its groups' words fell into two bank   is freed with the new line.
+              pairs, and the slices read the wrong banks.
+S7   minor    A line cut short in stream k also takes the     None: the slice cannot hold a second line.    specification (Halo and
+              left halo of slice k+1, which then sends group  The behaviour is stated, and the flag is set.  output order); not tested
+              0 as zero and drops its next line.
 ==== ======== ============================================== ============================================= ==========================
 
 Points recomputed and found sound: two-entry write queues suffice at full
