@@ -8,6 +8,9 @@ SYNTH_COMMAND = $(SYNTHESIZER) tools/synth.tcl
 PLACE_ROUTE := /usr/local/bin/laypnr
 PLACE_ROUTE_COMMAND = $(PLACE_ROUTE) -no_splash -threads $(THREADS) -exit
 
+# The router's tree builder spends skew on data paths unless a bound is given
+SLICE_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
+
 # Simulation and equivalence: $(call SIMULATE,FILELIST,TOP,SEED) and $(call PROVE,JOB)
 SIMULATOR := poppy
 SIMULATE = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
