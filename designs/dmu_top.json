@@ -65,7 +65,8 @@
       "+test=presetn",
       "+test=cutline",
       "+test=core_reset",
-      "+test=underrun"
+      "+test=underrun",
+      "+test=backtoback"
     ]
   },
   "spec": "doc/specification.rst",

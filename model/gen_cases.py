@@ -98,11 +98,167 @@ def workload_case(seed):
     return Case("workload", seed, config, pixels, coefs)
 
 
+# Two sets for the commit run, in which every register bit takes both values
+def commit_configs(rng):
+    weights = []
+    anchors = []
+    recips = []
+    for _ in range(3):
+        # The last tap steers the level onto a target, and both sets reach the top anchor
+        while True:
+            triple = (rng.randrange(256), rng.randrange(256), rng.randrange(48, 208))
+            if 300 <= sum(triple) <= 465:
+                break
+        weights.append(triple)
+
+        # One anchor in the middle of each 1024-wide quarter, so that flipping the low ten bits keeps them
+        # in order and away from the darkest levels
+        points = tuple(1024 * quarter + rng.randrange(256, 768) for quarter in range(4))
+        anchors.append(points)
+
+        # Reciprocals below the segment width's, so that the offset steps at each anchor
+        recips.append(tuple(rng.randrange(32) for _ in range(3)))
+    # Odd rows take all four colours, so that both sets render every colour there
+    lane_map = []
+    for parity in range(2):
+        slots = list(range(model.LANES))
+        rng.shuffle(slots)
+        colours = list(range(4))
+        rng.shuffle(colours)
+        if parity == 0:
+            colours = [rng.randrange(4) for _ in range(model.LANES)]
+        lane_map.append(tuple((slot, colour, rng.randrange(2)) for slot, colour in zip(slots, colours)))
+    config_a = model.encode_config(weights, anchors, recips, lane_map)
+
+    # Set B holds the complement of every weight, map field and low anchor bit of set A
+    weights_b = [tuple(255 - w for w in triple) for triple in weights]
+    anchors_b = [tuple(point ^ 0x3FF for point in points) for points in anchors]
+    recips_b = [tuple(~r & 0x1F for r in triple) for triple in recips]
+    map_b = [tuple((3 - slot, 3 - colour, 1 - base) for slot, colour, base in lanes) for lanes in lane_map]
+    config_b = model.encode_config(weights_b, anchors_b, recips_b, map_b)
+    return config_a, config_b
+
+
+def steer(weights, taps, target):
+    """Value of the last tap that renders target from the first two, or None."""
+    rest = weights[0] * taps[0] + weights[1] * taps[1]
+    low = -(-(64 * target - 32 - rest) // weights[2])
+    high = (64 * target + 31 - rest) // weights[2]
+    low = max(low, 0)
+    high = min(high, 1023)
+    return None if low > high else (low, high)
+
+
+def anchor_targets(config):
+    """Levels at each anchor and one below it, for each colour set."""
+    targets = set()
+    for index in range(3):
+        for point in config.anchors[index]:
+            for level in (point - 1, point):
+                if 0 <= level <= model.CODE_MAX:
+                    targets.add((index, level))
+    return targets
+
+
+def channel_level(weights, taps):
+    return min(model.CODE_MAX, (weights[0] * taps[0] + weights[1] * taps[1] + weights[2] * taps[2] + 32) // 64)
+
+
+def steered_stream(rng, configs, parity):
+    """One stream's pixels whose levels hit the anchors of both sets.
+
+    Groups 1 to 67 aim at the first set and groups 68 to 133 at the second.
+    Each group chooses the channels of its pixels 2c+1 and 2c+2 among
+    candidates steered onto the remaining targets, keeping the one that hits
+    the most of them.
+    """
+    pixels = [[random_level(rng) for _ in range(3)] for _ in range(model.PIXELS)]
+    remaining = [anchor_targets(config) for config in configs]
+    for group in range(1, model.GROUPS - 1):
+        number = 0 if group < 68 else 1
+        config = configs[number]
+        for channel in range(3):
+            bases = {lane.base for lane in config.lane_map[parity] if model.colour_set(lane.colour) == channel}
+            weights = config.weights[channel]
+            goals = sorted(level for index, level in remaining[number] if index == channel)
+            if not bases or not goals:
+                continue
+            before = (pixels[2 * group - 1][channel], pixels[2 * group][channel])
+
+            # Candidates: the middle pixel steered for a base-0 lane, or at random or at an end,
+            # and the last one steered for a base-1 lane
+            middles = [rng.randrange(1024) for _ in range(8)] + [0, 1023]
+            if 0 in bases:
+                for level in goals:
+                    span = steer(weights, before, level)
+                    if span is not None:
+                        middles.append(rng.randint(*span))
+            candidates = []
+            for middle in middles:
+                if 1 in bases:
+                    for level in goals:
+                        span = steer(weights, (before[1], middle), level)
+                        if span is not None:
+                            candidates.append((middle, rng.randint(*span)))
+                candidates.append((middle, rng.randrange(1024)))
+
+            # Keep the candidate that hits the most targets. With none in reach, drive both
+            # pixels, every other time, towards the end of the range that one of them needs.
+            rest = sum(weights) * before[1]
+            end = 0 if 64 * rng.choice(goals) < rest else 1023
+            best = (set(), end, end) if rng.random() < 0.5 else (set(), *rng.choice(candidates))
+            for middle, last in candidates:
+                hits = set()
+                if 0 in bases:
+                    hits.add(channel_level(weights, (before[0], before[1], middle)))
+                if 1 in bases:
+                    hits.add(channel_level(weights, (before[1], middle, last)))
+                hits &= set(goals)
+                if len(hits) > len(best[0]):
+                    best = (hits, middle, last)
+            hits, pixels[2 * group + 1][channel], pixels[2 * group + 2][channel] = best
+            remaining[number] -= {(channel, level) for level in hits}
+    return [model.pack_pixel(*levels) for levels in pixels]
+
+
+def anchor_hits(configs, parity, streams, slices=range(model.SLICES)):
+    """Targets of each set that a slice of the line misses."""
+    missed = []
+    for number, config in enumerate(configs):
+        targets = anchor_targets(config)
+        for k in slices:
+            left, right = model.halos(streams, k)
+            seen = set()
+            for group in range(model.GROUPS):
+                taps = model.window(streams[k], left, right, group)
+                for lane in range(model.LANES):
+                    result = model.emitter(config, parity, lane, taps, (0, 0, 0, 0))
+                    seen.add((model.colour_set(config.lane_map[parity][lane].colour), result.level))
+            missed += [(number, k, target) for target in targets - seen]
+    return missed
+
+
 def commit_case(seed):
     rng = random.Random(seed)
-    config_a = random_config(rng)
-    config_b = random_config(rng)
+    config_a, config_b = commit_configs(rng)
+    configs = (model.decode_config(config_a), model.decode_config(config_b))
     pixels, coefs = random_frames(rng, 3, 2)
+
+    # Line 1 of each frame puts levels on every anchor and just below it, in every slice
+    for frame in pixels:
+        streams = []
+        for k in range(model.SLICES):
+            for attempt in range(50):
+                stream = steered_stream(rng, configs, 1)
+                if not anchor_hits(configs, 1, [stream] * model.SLICES, [k]):
+                    break
+            else:
+                raise SystemExit(f"commit: slice {k} misses an anchor level")
+            streams.append(stream)
+        missed = anchor_hits(configs, 1, streams)
+        if missed:
+            raise SystemExit(f"commit: anchor levels missed, for example {missed[:4]}")
+        frame[1] = streams
     return Case("commit", seed, config_a, pixels, coefs, config_b)
 
 

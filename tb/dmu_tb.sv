@@ -16,7 +16,7 @@ module dmu_tb;
 
   // Table sizes
   localparam int MAX_CASE_LINES = 32;
-  localparam int MAX_LINES = 128;
+  localparam int MAX_LINES = 192;
   localparam int MAX_FRAMES = 40;
   localparam int MAX_POLLS = 256;
   localparam int MAX_ERRORS = 40;
@@ -191,6 +191,8 @@ module dmu_tb;
   int exp_keep [MAX_LINES];
   bit exp_set_b [MAX_LINES];
   bit exp_split [MAX_LINES];
+  int slice_kind [MAX_LINES][SLICES];
+  int slice_keep [MAX_LINES][SLICES];
   int frame_cycle [MAX_FRAMES];
   int frame_first_line [MAX_FRAMES];
   int line_cycle [MAX_LINES];
@@ -562,6 +564,15 @@ module dmu_tb;
     end
   endfunction
 
+  // A slice may be given its own kind of line, where one stream's timing differs
+  function automatic int kind_of(int m, int k);
+    return (slice_kind[m][k] >= 0) ? slice_kind[m][k] : exp_kind[m];
+  endfunction
+
+  function automatic int keep_of(int m, int k);
+    return (slice_keep[m][k] >= 0) ? slice_keep[m][k] : exp_keep[m];
+  endfunction
+
   function automatic void check_strobe(int k, logic [47:0] got);
     int m;
     int j;
@@ -583,14 +594,14 @@ module dmu_tb;
                        k, line_name(m), cycle, line_cycle[m]));
     end
 
-    case (exp_kind[m])
+    case (kind_of(m, k))
       KIND_MODEL: begin
         want = model_code(exp_set_b[m], exp_case[m], k, c);
         if (got !== want)
           code_error(k, m, c, want, got);
       end
       KIND_CUT: begin
-        want = (j < exp_keep[m]) ? model_code(exp_set_b[m], exp_case[m], k, c) : '0;
+        want = (j < keep_of(m, k)) ? model_code(exp_set_b[m], exp_case[m], k, c) : '0;
         if (got !== want)
           code_error(k, m, c, want, got);
       end
@@ -627,7 +638,7 @@ module dmu_tb;
 
     strobe_count[k]++;
     if (strobe_count[k] == GROUPS) begin
-      if (measure_code_clocks && exp_kind[m] == KIND_MODEL && cycle - line_begin[k] + 1 > code_clocks)
+      if (measure_code_clocks && kind_of(m, k) == KIND_MODEL && cycle - line_begin[k] + 1 > code_clocks)
         code_clocks = cycle - line_begin[k] + 1;
       strobe_count[k] = 0;
       line_pointer[k]++;
@@ -921,6 +932,12 @@ module dmu_tb;
     expect_register(REG_CTRL, 32'h1, 32'h1, "CTRL.COMMIT before the first frame");
   endtask
 
+  // Line of the case data for a line of a frame. Frames longer than the case repeat its
+  // lines, which keeps the row parity because a case has an even number of lines.
+  function automatic int case_line(int frame, int number);
+    return (frame % case_frames) * case_lines + number % case_lines;
+  endfunction
+
   // Coefficient lines of frame i, the last one possibly cut to a number of words
   function automatic void plan_coef_frame(int frame, int lines, int last_words = WORDS);
     if (coef_count + lines > MAX_LINES || frame >= MAX_FRAMES) begin
@@ -929,7 +946,7 @@ module dmu_tb;
     end
     coef_frame_index[frame] = coef_count;
     for (int number = 0; number < lines; number++) begin
-      coef_case[coef_count] = (frame % case_frames) * case_lines + number;
+      coef_case[coef_count] = case_line(frame, number);
       coef_words[coef_count] = (number == lines - 1) ? last_words : WORDS;
       coef_mark[coef_count] = (number == 0);
       coef_hold[coef_count] = 0;
@@ -947,7 +964,7 @@ module dmu_tb;
   function automatic int plan_line(int frame, int number, int start, int kind);
     int n;
     int m;
-    n = (frame % case_frames) * case_lines + number;
+    n = case_line(frame, number);
     if (exp_count >= MAX_LINES || frame >= MAX_FRAMES) begin
       fail("bench: the run plans more lines or frames than its tables hold");
       finish_run();
@@ -975,6 +992,8 @@ module dmu_tb;
     exp_split[m] = 1'b0;
     line_cycle[m] = start + min_skew();
     for (int k = 0; k < SLICES; k++) begin
+      slice_kind[m][k] = -1;
+      slice_keep[m][k] = -1;
       bad_a[m][k] = 1'b0;
       bad_b[m][k] = 1'b0;
       words_present[m][k] = 0;
@@ -1162,7 +1181,10 @@ module dmu_tb;
 
   task automatic run_commit();
     int offsets [7] = '{-200, -40, -16, -6, -1, 2, 12};
+    int trial_offsets [6] = '{-4, 4, 8, 12, 16, 24};
     int requests;
+    int trials;
+    int replaced;
     int frames;
     int start;
     int request_begin [7];
@@ -1172,21 +1194,25 @@ module dmu_tb;
     int switch_frame;
     int after;
     requests = 7;
-    frames = 2 + 2 * requests;
+    trials = 6;
+    replaced = 2 + 2 * requests;
+    frames = replaced + 1 + 2 * trials;
     start_bench();
     configure();
     for (int frame = 0; frame < frames; frame++)
       plan_coef_frame(frame, case_lines);
     wait_first_line();
 
-    // Frame starts skewed by up to 12 clocks, so that the first stream decides
+    // Frame starts skewed by up to 12 clocks, so that the first stream decides. The frames of the
+    // replacing requests have slower lines, to leave time for writing two sets, and streams 2 and 3
+    // 12 clocks late.
     start = cycle + 8;
     for (int frame = 0; frame < frames; frame++)
       for (int number = 0; number < case_lines; number++) begin
         for (int s = 0; s < SLICES; s++)
-          next_skew[s] = (frame == 0) ? 0 : (frame * 5 + s * 7) % 13;
+          next_skew[s] = (frame == 0) ? 0 : (frame >= replaced) ? 12 * (s / 2) : (frame * 5 + s * 7) % 13;
         void'(plan_line(frame, number, start, KIND_EITHER));
-        start += LINE_CLOCKS;
+        start += (frame >= replaced) ? 800 : LINE_CLOCKS;
       end
     watchdog = start + 6 * LINE_CLOCKS;
 
@@ -1236,6 +1262,36 @@ module dmu_tb;
         end
         if (cycle > frame_cycle[s + 1] + 2 * LINE_CLOCKS) begin
           fail($sformatf("request %0d: CTRL.COMMIT still reads 1 at clock %0d", r, cycle));
+          break;
+        end
+      end while (apb_result[0] === 1'b1);
+    end
+
+    // A commit ready and pending when a new request arrives around the frame start, so that the frame
+    // start may take the pending set while the new transfer begins. Set X is committed a frame ahead,
+    // then the staging registers are written back to the set in use and committed again.
+    for (int t = 0; t < trials; t++) begin
+      int s;
+      int advance;
+      int now_set;
+      s = replaced + 1 + 2 * t;
+      now_set = target;
+      wait_until(frame_cycle[s - 1] + 20);
+      write_config(now_set == 0);
+      write_register(REG_CTRL, 32'h1);
+      write_config(now_set == 1);
+      advance = apb_end_cycle - apb_begin_cycle + 2;
+      if (cycle >= frame_cycle[s] + trial_offsets[t] - advance)
+        fail($sformatf("replacing request %0d: staging writes ended at clock %0d, after the planned commit at %0d",
+                       t, cycle, frame_cycle[s] + trial_offsets[t]));
+      wait_until(frame_cycle[s] + trial_offsets[t] - advance);
+      write_register(REG_CTRL, 32'h1);
+      $display("%s: %s pending, commit of %s issued at clock %0d, frame %0d starts at %0d", run_name,
+               set_name(1 - now_set), set_name(now_set), apb_begin_cycle, s, frame_cycle[s]);
+      do begin
+        read_register(REG_CTRL);
+        if (cycle > frame_cycle[s + 1] + 2 * LINE_CLOCKS) begin
+          fail($sformatf("replacing request %0d: CTRL.COMMIT still reads 1 at clock %0d", t, cycle));
           break;
         end
       end while (apb_result[0] === 1'b1);
@@ -1308,6 +1364,16 @@ module dmu_tb;
                            r, poll_begin[p], poll_end[p], switch_frame, frame_cycle[switch_frame]));
         end
     end
+
+    // The frame of a replacing request has either set, and the one after it the set in use
+    for (int t = 0; t < trials; t++) begin
+      int s;
+      s = replaced + 1 + 2 * t;
+      if (frame_set[s - 1] != target || frame_set[s + 1] != target || frame_set[s] < 0)
+        fail($sformatf("replacing request %0d: frames %0d to %0d have %s, %s and %s, expected %s, either set, %s",
+                       t, s - 1, s + 1, set_name(frame_set[s - 1]), set_name(frame_set[s]), set_name(frame_set[s + 1]),
+                       set_name(target), set_name(target)));
+    end
     expect_status(32'h3FF, 32'h0, "after the commits");
     expect_empty_ring();
   endtask
@@ -1320,6 +1386,7 @@ module dmu_tb;
     int m;
     int stuck;
     int stuck_words;
+    logic [31:0] ring_before;
     frames = 7;
     middle = case_lines / 2;
     start_bench();
@@ -1384,6 +1451,22 @@ module dmu_tb;
     expect_status(32'h100, 32'h100, "COEF_ALIGN after a mark in mid-line");
     write_register(REG_STATUS, 32'h100);
     expect_status(32'h100, 32'h0, "COEF_ALIGN after clearing");
+
+    // The line that the mark abandoned is freed by the first pixel line that walks over it. The
+    // source pauses meanwhile, so that the ring holds fewer words after that line start.
+    m = line_index(3, middle);
+    if (cycle >= line_cycle[m] - 60)
+      fail($sformatf("bench: the mark in mid-line came after clock %0d", line_cycle[m] - 60));
+    wait_until(line_cycle[m] - 60);
+    coef_pause = 1'b1;
+    read_register(REG_RING);
+    ring_before = apb_result;
+    wait_until(line_cycle[m] + 80);
+    read_register(REG_RING);
+    if (apb_result[10:0] + 100 > ring_before[10:0])
+      fail($sformatf("RING reads %h after %s started and %h before it: the abandoned line of 101 words is held",
+                     apb_result, line_name(m), ring_before));
+    coef_pause = 1'b0;
 
     // A coefficient frame one line short
     while (coef_first[coef_index(5, 0)] < 0)
@@ -1801,6 +1884,177 @@ module dmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lines that follow each other closely
+
+  task automatic wait_received(int m);
+    for (int k = 0; k < SLICES; k++)
+      while (line_pointer[k] <= m)
+        @(posedge clk);
+  endtask
+
+  // Let the source refill the ring once the lines before have been freed
+  task automatic refill_ring(int m);
+    wait_received(m);
+    wait_clocks(64);
+    wait_ring_full();
+  endtask
+
+  task automatic run_backtoback();
+    int frames;
+    int lines;
+    int start;
+    int m;
+    frames = 6;
+    lines = 70;
+    if (case_lines != 4) begin
+      fail("the backtoback run needs frames of 4 lines");
+      finish_run();
+    end
+    start_bench();
+    configure();
+    for (int frame = 0; frame < frames + 2; frame++)
+      plan_coef_frame(frame, frame < frames ? case_lines : lines);
+    coef_hold[coef_index(frames, 0)] = NEVER;
+
+    // Line 1 right behind line 0, line 2 one clock after line 1 and line 3 two clocks after line 2
+    wait_ring_full();
+    start = cycle + 8;
+    for (int number = 0; number < case_lines; number++) begin
+      m = plan_line(0, number, start, KIND_MODEL);
+      start += BEATS + number;
+    end
+    watchdog = start + 6 * LINE_CLOCKS;
+    refill_ring(m);
+    expect_status(32'h3FF, 32'h0, "after lines back to back");
+
+    // A clock between lines, with each stream a clock ahead of the one to its west. The left halo
+    // then comes with the next line start, and group 0 takes it in the same clock.
+    start = cycle + 8;
+    for (int number = 0; number < case_lines; number++) begin
+      next_skew = '{3, 2, 1, 0};
+      m = plan_line(1, number, start, KIND_MODEL);
+      start += BEATS + 1;
+    end
+    watchdog = start + 6 * LINE_CLOCKS;
+    refill_ring(m);
+    expect_status(32'h3FF, 32'h0, "after lines a clock apart with the halos a clock late");
+
+    // Back to back with streams 1 and 3 late. Slice 2's left halo then comes three clocks after
+    // its line, so it cuts line 0 at group 0 and drops the lines that follow while zeros are owed.
+    start = cycle + 8;
+    for (int number = 0; number < case_lines; number++) begin
+      next_skew = '{0, 3, 0, 5};
+      m = plan_line(2, number, start, KIND_MODEL);
+      slice_kind[m][2] = (number == 0) ? KIND_CUT : KIND_ZERO;
+      slice_keep[m][2] = GROUPS - 1;
+      start += BEATS;
+    end
+    watchdog = start + 6 * LINE_CLOCKS;
+    refill_ring(m);
+    expect_status(32'h3FF, 32'h040, "after back-to-back lines with slice 2's halo late");
+    write_register(REG_STATUS, 32'h3FF);
+
+    // Line 1 of one beat right behind line 0, and line 2 in the next clock. Each stream leads the one
+    // to its west by two clocks, so that every right halo comes before its own line start. Slice 0
+    // still completes line 0; slices 1 to 3 see their left halo two clocks late and cut it at group 0.
+    start = cycle + 8;
+    next_skew = '{6, 4, 2, 0};
+    m = plan_line(3, 0, start, KIND_CUT);
+    exp_keep[m] = GROUPS - 1;
+    slice_kind[m][0] = KIND_MODEL;
+    next_skew = '{6, 4, 2, 0};
+    next_beats = '{default: 1};
+    void'(plan_line(3, 1, start + BEATS, KIND_ZERO));
+    next_skew = '{6, 4, 2, 0};
+    void'(plan_line(3, 2, start + BEATS + 1, KIND_ZERO));
+    next_skew = '{6, 4, 2, 0};
+    m = plan_line(3, 3, start + 2 * BEATS + 400, KIND_MODEL);
+    watchdog = start + 2 * BEATS + 400 + 6 * LINE_CLOCKS;
+    refill_ring(m);
+
+    // SKEW after one-beat lines is left to the shortline run
+    expect_status(32'h1FF, 32'h0F0, "after a line start in the clock after a back-to-back one");
+    write_register(REG_STATUS, 32'h3FF);
+
+    // Twenty one-beat lines, one a clock, cut line 1 after 50 beats. Each adds 135 zero codes.
+    start = cycle + 8;
+    next_skew = '{6, 4, 2, 0};
+    void'(plan_line(4, 0, start, KIND_MODEL));
+    next_skew = '{6, 4, 2, 0};
+    m = plan_line(4, 1, start + LINE_CLOCKS, KIND_CUT);
+    exp_keep[m] = 48;
+    start += LINE_CLOCKS + 50;
+    for (int number = 2; number < 22; number++) begin
+      next_skew = '{6, 4, 2, 0};
+      next_beats = '{default: 1};
+      void'(plan_line(4, number, start, KIND_ZERO));
+      start++;
+    end
+    start += (GROUPS - 48) + 20 * GROUPS + 200;
+    watchdog = plan_frames(5, 1, start) + 6 * LINE_CLOCKS;
+    wait_until(start - 100);
+    expect_status(32'h0F0, 32'h0F0, "after twenty line starts in a row");
+
+    // Lines beyond the coefficient frame have no line, so UNDERRUN is left open here
+    write_register(REG_STATUS, 32'h3FF);
+    wait_received(line_index(5, case_lines - 1));
+
+    // Two frames of 70 lines, so that the line numbers pass 64. Lines come every 280 clocks,
+    // a little slower than the coefficients.
+    // The new length counts from the mark of the first long frame
+    coef_hold[coef_index(frames, 0)] = 0;
+    while (coef_first[coef_index(frames, 0)] < 0)
+      @(posedge clk);
+    write_register(REG_FRAME_LINES, lines);
+    while (coef_last[coef_index(frames, 0)] < 0)
+      @(posedge clk);
+    start = cycle + 8;
+    for (int frame = frames; frame < frames + 2; frame++)
+      for (int number = 0; number < lines; number++) begin
+        void'(plan_line(frame, number, start, KIND_MODEL));
+        start += 280;
+      end
+    watchdog = start + 6 * LINE_CLOCKS;
+    finish_traffic();
+    expect_status(32'h3FF, 32'h0, "after the run");
+    expect_empty_ring();
+  endtask
+
+  // A line of one beat with the next line start in the clock after it, first with each stream two
+  // clocks ahead of the one to its west, then aligned. Line starts of the same line stay within six
+  // clocks, so SKEW must stay clear. With aligned streams the right halo of the short line comes with
+  // the next line start, and must not be taken for that line's.
+  task automatic run_shortline();
+    int start;
+    int m;
+    start_bench();
+    configure();
+    for (int frame = 0; frame < 4; frame++)
+      plan_coef_frame(frame, case_lines);
+    wait_first_line();
+    start = cycle + 8;
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int number = 0; number < case_lines; number++) begin
+        if (frame == 0)
+          next_skew = '{6, 4, 2, 0};
+        if (number == 1)
+          next_beats = '{default: 1};
+        m = plan_line(frame, number, start + (number == 2 ? 1 - LINE_CLOCKS : 0),
+                      (number == 1 || number == 2) ? KIND_ZERO : KIND_MODEL);
+        start += (number == 2) ? 1 : LINE_CLOCKS;
+      end
+      start += 2 * LINE_CLOCKS;
+    end
+    watchdog = plan_frames(2, 2, start) + 6 * LINE_CLOCKS;
+    wait_received(line_index(0, case_lines - 1));
+    expect_status(32'h2F0, 32'h0F0, "after one-beat lines with the streams six clocks apart");
+    write_register(REG_STATUS, 32'h3FF);
+    finish_traffic();
+    expect_status(32'h3FF, 32'h0F0, "after the run");
+    expect_empty_ring();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -1817,7 +2071,8 @@ module dmu_tb;
     plan_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
     $display("%s: seed %0d, cases from %s", run_name, seed, case_dir);
     case (test)
-      "workload", "skew", "resync", "cutline", "underrun": folder = "workload";
+      "workload", "skew", "resync", "cutline", "underrun", "backtoback", "shortline":
+        folder = "workload";
       "edges": folder = "edges";
       "commit": folder = "commit";
       "presetn", "core_reset": folder = "reset";
@@ -1835,6 +2090,8 @@ module dmu_tb;
       "cutline": run_cutline();
       "core_reset": run_core_reset();
       "underrun": run_underrun();
+      "backtoback": run_backtoback();
+      "shortline": run_shortline();
       default: fail($sformatf("unknown run '%s'", test));
     endcase
     finish_run();

@@ -1,0 +1,94 @@
+# Project checks: scan shift, reset, equivalence, and the bench's open runs
+
+.PHONY: checks scan-slice scan-top reset-x-slice reset-x-top equivalence-slice bench-pending
+
+TESTS_BUILD := $(BUILD)/verif
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETLIST_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+checks: scan-slice scan-top reset-x-slice reset-x-top equivalence-slice
+
+# ---------------------------------------------------------------------------------------------
+# Netlists of the layout stages
+
+# The scan and reset checks read the placed netlist, the equivalence check the last one of global
+# placement. Set CHECK_STAGE to 6_final once a level is routed.
+CHECK_STAGE ?= 3_5_place_dp
+EQUIV_STAGE ?= 3_3_place_gp
+SLICE_CHECK_NETLIST := $(TESTS_BUILD)/netlists/dmu_slice_$(CHECK_STAGE).v
+TOP_CHECK_NETLIST := $(TESTS_BUILD)/netlists/dmu_top_$(CHECK_STAGE).v
+
+$(TESTS_BUILD)/netlists/dmu_slice_%.v: $(SLICE_RESULTS)/%.odb tests/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PLACE_ROUTE_COMMAND) tests/write_netlist.tcl > $@.log 2>&1 \
+	  || (tail -5 $@.log; exit 1)
+
+$(TESTS_BUILD)/netlists/dmu_top_%.v: $(TOP_RESULTS)/%.odb tests/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PLACE_ROUTE_COMMAND) tests/write_netlist.tcl > $@.log 2>&1 \
+	  || (tail -5 $@.log; exit 1)
+
+# ---------------------------------------------------------------------------------------------
+# Scan shift through every chain, test_mode and scan_en held at 1
+
+# Each run traces the chains back from scan_out, simulates the shift from unknown state and reads
+# the log; the simulator's own failure is reported after the log.
+define scan_check
+	python3 tests/scan_chains.py prepare --netlist $(1) --top $(2) --chains $(3) --all-flops $(4) \
+	  --models $(NETLIST_MODELS) --out $(TESTS_BUILD)/$(5)
+	$(call SIMULATE,$(TESTS_BUILD)/$(5)/files.f,scan_tb,1) > $(TESTS_BUILD)/$(5)/sim.log 2>&1; status=$$?; \
+	  python3 tests/scan_chains.py check --log $(TESTS_BUILD)/$(5)/sim.log --out $(TESTS_BUILD)/$(5) && exit $$status
+endef
+
+SCAN_SLICE_CHAINS := 0,1,2,3
+SCAN_TOP_CHAINS := 0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19
+
+scan-slice: $(SLICE_CHECK_NETLIST)
+	$(call scan_check,$<,dmu_slice,$(SCAN_SLICE_CHAINS),,scan_slice)
+
+# The top's chains 16 to 19, and the slices' chains through the top's wiring
+scan-top: $(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST)
+	$(call scan_check,$<,dmu_top,$(SCAN_TOP_CHAINS),--macro $(SLICE_CHECK_NETLIST),scan_top)
+
+# ---------------------------------------------------------------------------------------------
+# Control outputs known after reset, in four states from unknown flops
+
+define reset_check
+	python3 tests/reset_x.py files --models $(NETLIST_MODELS) --netlists $(1) --bench tests/$(2).sv \
+	  --out $(TESTS_BUILD)/reset_x/$(2).f
+	$(call SIMULATE,$(TESTS_BUILD)/reset_x/$(2).f,$(2),1) > $(TESTS_BUILD)/reset_x/$(2).log 2>&1; status=$$?; \
+	  python3 tests/reset_x.py check --log $(TESTS_BUILD)/reset_x/$(2).log && exit $$status
+endef
+
+reset-x-slice: $(SLICE_CHECK_NETLIST)
+	$(call reset_check,$<,reset_x_slice_tb)
+
+reset-x-top: $(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST)
+	$(call reset_check,$^,reset_x_top_tb)
+
+# ---------------------------------------------------------------------------------------------
+# Equivalence of the slice's netlist after global placement with the RTL
+
+# The chains are stitched by then, so scan_en is held at 0 and scan_out left out on both sides.
+equivalence-slice: $(TESTS_BUILD)/netlists/dmu_slice_$(EQUIV_STAGE).v $(SLICE_NETLIST)
+	EQUIV_TOP=dmu_slice EQUIV_SOURCES="$(addprefix rtl/,$(shell cat $(SLICE_FILES)))" \
+	  EQUIV_LIBS="$(SLICE_SLOW_LIBS)" EQUIV_NETLIST=$< EQUIV_STAGES=$(SLICE_SYNTH)/stages \
+	  EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE=scan_out EQUIV_THREADS=$(THREADS) \
+	  EQUIV_DIR=$(TESTS_BUILD)/equiv_slice sh tools/equiv.sh
+
+# ---------------------------------------------------------------------------------------------
+# Runs of the bench that fail on the RTL, listed in tb/pending
+
+BENCH_PENDING ?= shortline
+
+bench-pending:
+	@mkdir -p $(TESTS_BUILD)/pending
+	(echo "-nospecify"; echo "+define+FUNCTIONAL"; echo $(NETLIST_MODELS) | tr ' ' '\n'; \
+	  cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|'; echo tb/dmu_tb.sv) > $(TESTS_BUILD)/pending/files.f
+	status=0; for run in $(BENCH_PENDING); do \
+	  $(call SIMULATE,$(TESTS_BUILD)/pending/files.f,dmu_tb,1) +test=$$run > $(TESTS_BUILD)/pending/$$run.log 2>&1; \
+	  if tail -1 $(TESTS_BUILD)/pending/$$run.log | grep -q "^BENCH PASS"; then echo "$$run: BENCH PASS"; \
+	  else grep -m 6 "ERROR\|BENCH FAIL" $(TESTS_BUILD)/pending/$$run.log; status=1; fi; \
+	done; exit $$status
