@@ -194,9 +194,30 @@ group 0 after group 134 once the left halo is present. It holds pixels 0 to 2
 of the line until then. The top extracts the halos from the streams and sends
 the left halo on a path exactly one register longer than the slice's own pixel
 path, so with aligned streams group 0 follows group 134 in the next clock. A
-halo that arrives before the slice can use it is held, and it is consumed by
-the group that uses it. A right halo that arrives before the slice's own line
-start is held for that line.
+halo that arrives before the slice can use it is held until its group is
+issued.
+
+The slice pairs each halo with a line by the clock in which it arrives at the
+slice's ports, so that no pairing outlasts a line:
+
+* A right halo that arrives 1 to 32 clocks after the latest line start, or in
+  the clock after that line's 135th beat, belongs to that line unless the line
+  already has one. This holds in the clock of the next line start as well.
+  Slice 3 receives its own pixel 269 in the clock after the 135th beat.
+* Any other right halo is held for the next line start. That line takes the
+  held halo if it arrived at most 32 clocks before, and otherwise a right halo
+  that arrives in the clock of the line start. A newer right halo replaces a
+  held one, and a held one that the line start does not take is dropped.
+* A left halo belongs to the open line, and is dropped if no line is open or
+  that line is cut. A left halo that arrives in the clock of a line start
+  belongs to the line before. In the clock that a line start waits for group
+  0, the line before takes the left halo if it has none, and the new line
+  takes it otherwise. Slice 0 receives its own pixel 0 in the clock after its
+  line start.
+
+While the four streams carry the same line starts, and those of neighbouring
+streams lie within 31 clocks of each other, every line that a slice completes
+therefore takes its own halos, whatever happened to the lines before it.
 
 Every line gives exactly 135 strobes on ``code_strobe``, in the order 1, 2,
 ..., 134, 0. The latch array under each slice counts strobes into its column

@@ -34,6 +34,10 @@ module dmu_pixel_in (
   localparam logic [7:0] LAST_GROUP = 8'd134;
   localparam logic [7:0] LINE_BEATS = 8'd135;
 
+  // Right halo window, in clocks either side of a line start
+  localparam logic [5:0] HALO_WINDOW = 6'd32;
+  localparam logic [5:0] HALO_EXPIRED = HALO_WINDOW + 6'd1;
+
   // Register the inputs at the pins
   logic        beat_q;
   logic        line_start_q;
@@ -106,10 +110,11 @@ module dmu_pixel_in (
   logic        left_held_q;
   logic [29:0] left_q;
   logic        right_held_q;
-  logic        right_taken_q;
   logic [29:0] right_q;
-  logic        right_next_q;
-  logic [29:0] right_next_data_q;
+  logic [5:0]  right_early_age_q;
+  logic [29:0] right_early_q;
+  logic [5:0]  line_age_q;
+  logic        last_beat_q;
 
   // Tap window and the pixels held for group 0
   logic [29:0] window0_q;
@@ -122,7 +127,7 @@ module dmu_pixel_in (
   // Choose the group of this clock
   logic        beat_in_line;
   logic        beat_issue;
-  logic        right_ready;
+  logic        right_take;
   logic [29:0] right_pixel;
   logic        left_ready;
   logic [29:0] left_pixel;
@@ -134,9 +139,13 @@ module dmu_pixel_in (
   assign beat_in_line = beat_q && !start && receiving_q && beats_q < LINE_BEATS;
   assign beat_issue = beat_in_line && open_q && !pending_q && beats_q >= 8'd2;
 
-  assign right_ready = right_held_q || (halo_right_q && !right_taken_q);
+  // Give a right halo to the latest line start if it comes within the window,
+  // or in the clock after the line's last beat, when slice 3 receives its own
+  // pixel 269. Only the first one counts.
+  assign right_take = halo_right_q && !right_held_q && (line_age_q <= HALO_WINDOW || last_beat_q);
   assign right_pixel = right_held_q ? right_q : halo_right_data_q;
-  assign group134_issue = open_q && !pending_q && next_group_q == LAST_GROUP && beats_q == LINE_BEATS && right_ready;
+  assign group134_issue = open_q && !pending_q && next_group_q == LAST_GROUP && beats_q == LINE_BEATS &&
+                          (right_held_q || right_take);
 
   assign left_ready = left_held_q || halo_left_q;
   assign left_pixel = left_held_q ? left_q : halo_left_data_q;
@@ -320,20 +329,22 @@ module dmu_pixel_in (
     end
   end
 
-  // Hold the left halo for the open line
+  // Hold the left halo for the open line. One that comes in the clock of a
+  // line start belongs to the line before, so it is not held for the new
+  // line. Slice 0 receives its own pixel 0 a clock after its start.
   logic left_used;
   logic left_kept;
-  logic open_next;
+  logic left_open;
 
   assign left_used = group0_issue && !left_held_q;
   assign left_kept = left_held_q && !group0_issue && !cut;
-  assign open_next = (open_q && !group0_issue && !cut && !drop) || accept || resolve;
+  assign left_open = (open_q && !group0_issue && !cut && !drop) || resolve;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       left_held_q <= 1'b0;
     end else begin
-      left_held_q <= left_kept || (halo_left_q && !left_used && open_next);
+      left_held_q <= left_kept || (halo_left_q && !left_used && left_open);
     end
   end
 
@@ -343,43 +354,43 @@ module dmu_pixel_in (
     end
   end
 
-  // Hold the right halo of the latest line start, and one that arrives
-  // early for the next line. Each line start moves the early one up, so
-  // a halo of a dropped line never reaches a later line.
-  logic right_used;
-  logic right_to_next;
+  // Keep a right halo that no line took as the early one. The next line
+  // start takes it if it is at most HALO_WINDOW clocks old and drops it
+  // otherwise, so no pairing outlives the window.
+  logic right_early_fresh;
+  logic right_spare;
 
-  assign right_used = group134_issue && !right_held_q;
-  assign right_to_next = halo_right_q && !right_used && (start ? right_next_q : right_taken_q);
+  assign right_early_fresh = right_early_age_q <= HALO_WINDOW;
+  assign right_spare = halo_right_q && !right_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       right_held_q <= 1'b0;
-      right_taken_q <= 1'b1;
-      right_next_q <= 1'b0;
-    end else if (start) begin
-      right_held_q <= right_next_q || (halo_right_q && !right_used);
-      right_taken_q <= right_next_q || (halo_right_q && !right_used);
-      right_next_q <= right_to_next;
+      right_early_age_q <= HALO_EXPIRED;
+      line_age_q <= HALO_EXPIRED;
+      last_beat_q <= 1'b0;
     end else begin
-      right_held_q <= (right_held_q && !group134_issue) || (halo_right_q && !right_taken_q && !right_used);
-      right_taken_q <= right_taken_q || halo_right_q;
-      right_next_q <= right_next_q || right_to_next;
+      last_beat_q <= beat_in_line && beats_q == LINE_BEATS - 8'd1;
+      if (start) begin
+        right_held_q <= right_early_fresh || right_spare;
+        right_early_age_q <= (right_early_fresh && right_spare) ? 6'd1 : HALO_EXPIRED;
+        line_age_q <= 6'd1;
+      end else begin
+        right_held_q <= right_held_q || right_take;
+        right_early_age_q <= right_spare ? 6'd1 : right_early_fresh ? right_early_age_q + 6'd1 : HALO_EXPIRED;
+        line_age_q <= (line_age_q == HALO_EXPIRED) ? HALO_EXPIRED : line_age_q + 6'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      if (right_next_q) begin
-        right_q <= right_next_data_q;
-      end else if (halo_right_q) begin
-        right_q <= halo_right_data_q;
-      end
-    end else if (halo_right_q && !right_taken_q) begin
+      right_q <= right_early_fresh ? right_early_q : halo_right_data_q;
+    end else if (right_take) begin
       right_q <= halo_right_data_q;
     end
-    if (right_to_next) begin
-      right_next_data_q <= halo_right_data_q;
+    if (right_spare) begin
+      right_early_q <= halo_right_data_q;
     end
   end
 
