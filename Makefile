@@ -7,11 +7,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD := build
-FLOW_FILES := $(wildcard flow/common/*.tcl) $(wildcard flow/slice/*.tcl) flow/slice/config.mk
+SLICE_OWN_STEPS := flow/common/abstract.tcl flow/common/check_placed.tcl flow/common/report_placed.tcl \
+  flow/common/picture.tcl flow/slice/eco.tcl flow/slice/check_routed.tcl
+FLOW_FILES := $(filter-out $(SLICE_OWN_STEPS),$(wildcard flow/common/*.tcl) $(wildcard flow/slice/*.tcl)) \
+  flow/slice/config.mk tools/tools.mk
 
 .PHONY: all slice-synth slice-floorplan slice-place-global slice-place slice-check slice-report slice-abstract \
         slice-picture \
-        slice-cts slice-route slice-finish slice-clean
+        slice-cts slice-global-route slice-route slice-finish slice-views slice-routed-check \
+        slice-signoff slice-clean
 
 all: slice-place
 
@@ -42,11 +46,12 @@ SLICE_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLAT
 SLICE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
 SLICE_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
 SLICE_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/dmu_slice/base
+SLICE_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SLICE_LOGS := $(SLICE_WORK)/logs/ihp-sg13g2/dmu_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/ihp-sg13g2/dmu_slice/base
 ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/slice/config.mk) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(THREADS) \
-  OPENROAD_EXE=$(PLACE_ROUTE) SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST))
+  OPENROAD_EXE=$(PLACE_ROUTE) SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) CTS_ARGS='$(SLICE_CTS_ARGS)'
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SDC)
 	@mkdir -p $(SLICE_RESULTS)
@@ -121,17 +126,93 @@ slice-abstract: $(SLICE_RESULTS)/3_place.odb
 
 slice-picture: $(SLICE_RESULTS)/3_place.odb
 	PICTURE_DEF=$(SLICE_RESULTS)/3_5_place_dp.def PICTURE_PNG=$(SLICE_REPORTS)/3_place.png \
-	  $(OPEN_LAYOUT_COMMAND) flow/common/picture.tcl
+	  $(OPEN_LAYOUT_COMMAND) -gui flow/common/picture.tcl
 
-# Later stages, through the stock steps and the hooks of config.mk
-slice-cts: $(SLICE_RESULTS)/3_place.odb
-	$(ORFS_SLICE) do-cts
+# Clock tree, routing and fill, each stage from the database of the one before
+$(eval $(call slice_stage,4_1_cts,3_place))
+$(eval $(call slice_stage,5_1_grt,4_cts))
+$(eval $(call slice_stage,5_2_route,5_1_grt))
+$(eval $(call slice_stage,5_3_fillcell,5_2_route))
 
-slice-route: slice-cts
-	$(ORFS_SLICE) do-route
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/4_1_cts.odb
+	$(ORFS_SLICE) do-4_cts
 
-slice-finish: slice-route
-	$(ORFS_SLICE) do-finish
+# Routed ECO: repair what the extracted wires show, route the touched nets again and refill
+SLICE_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/slice/config.mk)
+
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb flow/slice/eco.tcl
+	ECO_IN=$< ECO_OUT=$@ ECO_SDC=$(SLICE_RESULTS)/5_1_grt.sdc ECO_SLOW_LIBS='$(SLICE_SLOW_LIBS)' \
+	  ECO_FAST_LIBS='$(SLICE_FAST_LIBS)' ECO_RULES=$(SLICE_RULES) ECO_HOLD_MARGIN=0.05 \
+	  FILL_CELLS='$(SLICE_FILL_CELLS)' $(PLACE_ROUTE_COMMAND) flow/slice/eco.tcl > $(SLICE_LOGS)/5_4_eco.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/5_4_eco.log; exit 1)
+	@grep "^eco:" $(SLICE_LOGS)/5_4_eco.log
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_4_eco.odb
+	cp $< $@
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_RESULTS)/5_route.sdc
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-global-route: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+# Final database, netlist, DEF and parasitics, then the merged GDS
+$(SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/5_route.odb
+	$(ORFS_SLICE) do-6_1_fill do-6_1_fill.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_1_fill.odb
+	$(ORFS_SLICE) do-6_final.sdc do-6_report
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(ORFS_SLICE) do-gds
+
+slice-finish: $(SLICE_RESULTS)/6_final.gds
+
+# Views for the top: routed DEF, merged GDS, abstract, timing views at each corner, netlist
+# Each timing view is written in a session of its own, since with several corners loaded the fast
+# view takes the slow delays. Their constraints leave out the driving cell, which names the slow
+# library and would count into every arc.
+SLICE_FINAL := $(BUILD)/dmu_slice/final
+SLICE_FINAL_DB := $(SLICE_RESULTS)/6_final.odb
+
+$(SLICE_FINAL)/dmu_slice.lef: $(SLICE_FINAL_DB) $(SLICE_SDC) flow/common/abstract.tcl
+	@mkdir -p $(SLICE_FINAL)
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_FINAL)/views.sdc
+	for corner in slow fast typ; do \
+	  libs='$(SLICE_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(SLICE_FAST_LIBS)'; [ $$corner = typ ] && libs='$(SLICE_TYP_LIBS)'; \
+	  ABSTRACT_DB=$(SLICE_FINAL_DB) ABSTRACT_SDC=$(SLICE_FINAL)/views.sdc ABSTRACT_LIBS="$$libs" \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_FINAL) ABSTRACT_RULES=$(SLICE_RULES) \
+	    $(PLACE_ROUTE_COMMAND) flow/common/abstract.tcl \
+	    > $(SLICE_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
+$(SLICE_FINAL)/dmu_slice.gds: $(SLICE_RESULTS)/6_final.gds flow/common/gds_pins.py
+	@mkdir -p $(SLICE_FINAL)
+	python3 flow/common/gds_pins.py $< --out $@
+
+$(SLICE_FINAL)/dmu_slice.png: $(SLICE_FINAL)/dmu_slice.lef
+	PICTURE_DEF=$(SLICE_FINAL)/dmu_slice.def PICTURE_PNG=$@ PICTURE_WIRES=1 PICTURE_PIXELS=1200 \
+	  $(OPEN_LAYOUT_COMMAND) -gui flow/common/picture.tcl > $(SLICE_LOGS)/picture_final.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/picture_final.log; exit 1)
+
+slice-views: $(SLICE_FINAL)/dmu_slice.lef $(SLICE_FINAL)/dmu_slice.gds $(SLICE_FINAL)/dmu_slice.png
+	@ls $(SLICE_FINAL)
+
+# Checks of the routed slice at each corner: each SRAM clocked no later than its read-capture
+# registers, and the four cycles of the read met by bank
+$(SLICE_REPORTS)/routed_%.rpt: $(SLICE_FINAL_DB) flow/slice/check_routed.tcl $(SLICE_SDC)
+	CHECK_LIBS='$(if $(filter fast,$*),$(SLICE_FAST_LIBS),$(SLICE_SLOW_LIBS))' CHECK_DB=$(SLICE_FINAL_DB) \
+	  CHECK_CORNER=$* CHECK_SDC=$(SLICE_SDC) CHECK_RULES=$(SLICE_RULES) CHECK_SRAM=$(SLICE_SRAM) \
+	  CHECK_REPORT=$@.tmp $(PLACE_ROUTE_COMMAND) flow/slice/check_routed.tcl > $(SLICE_LOGS)/routed_$*.log 2>&1 \
+	  || (grep "routed:" $(SLICE_LOGS)/routed_$*.log; exit 1)
+	mv $@.tmp $@
+
+slice-routed-check: $(SLICE_REPORTS)/routed_slow.rpt $(SLICE_REPORTS)/routed_fast.rpt
+	@cat $^
+
+# Sign-off of the slice, the whole run
+SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_full
+slice-signoff: slice-views slice-routed-check
+	signoff run signoff/dmu_slice.toml -j $(THREADS) --out $(SLICE_SIGNOFF)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects
@@ -140,3 +221,7 @@ slice-clean:
 # Top level
 
 -include flow/top/top.mk
+
+# Project checks and continuous integration
+-include tests/tests.mk
+-include ci.mk

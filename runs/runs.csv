@@ -14,3 +14,19 @@ top_spine_30,dmu_top,3_5_place_dp,-0.289,-3.848,,29002 (792 over tracks),,,94e3f
 top_spine_34,dmu_top,3_5_place_dp,0.000,0.000,,8260 (50 over tracks),,,94e3ff3+work tree,34-row spine; density 0.75; overflow without a clock tree
 top_place_3,dmu_top,3_5_place_dp,-0.775,-2.322,0.088,7543 (0 over tracks),,292078,daaa9f5+work tree,34-row spine; reset synchronizers at their pins; all 4 misses are the raw rst_n bound
 top_place_4,dmu_top,3_5_place_dp,0.101,0.000,0.088,,,,fd26dbe,raw rst_n assertion bounded at two core periods; worst path inside the line timing
+top_line_timing_1,dmu_top,3_5_place_dp,0.955,0.000,0.089,,,,fd26dbe+work tree,line walk a clock ahead; line timing +1.465 at density 0.75; early abstract
+top_line_timing_2,dmu_top,3_5_place_dp,0.977,0.000,0.089,,,,fd26dbe+work tree,same at density 0.65; line timing +1.069
+top_line_timing_3,dmu_top,3_5_place_dp,0.258,0.000,0.089,,,,fd26dbe+work tree,same at density 0.85; worst end the skew flag's wire
+top_place_5,dmu_top,3_5_place_dp,0.313,0.000,0.088,,,,62d1f54+work tree,routed slice's views; worst end u_slice2/rst_n
+top_clock_1,dmu_top,4_cts,0.840,0.000,0.100,,,,62d1f54+work tree,own trunk and eight taps; slices balanced with 16 delay cells; placement wires
+top_grt_1,dmu_top,5_1_grt,0.750,0.000,,10049 (0 over tracks),,,62d1f54+work tree,1072 diodes at slice inputs and 224 beside cells that slices drive
+top_route_1,dmu_top,6_final,-0.320,-0.550,0.061,,0,339590,62d1f54+work tree,sign-off timing with 1.12 x capacitance; 5 pins over their capacitance limit
+top_route_2,dmu_top,6_final,0.137,0.000,0.052,10049 (0 over tracks),0,,62d1f54+work tree,flow scales capacitance as sign-off does; margins at global route; repair_design in the ECO
+slice_cts_3,dmu_slice,4_1_cts,0.873,0.000,0.100,,,,fd26dbe+work tree,tree skew bound 200 ps: latency 1251-1451 ps against 776-1634 unbounded; each SRAM clocked 100-160 ps ahead of its capture registers
+slice_route_1,dmu_slice,6_final,0.607,0.000,0.059,0 (34 edges over adjusted capacity),0,510226,fd26dbe+work tree,sign-off timing and layout; 310 scan-enable pins over the slew limit
+slice_route_2,dmu_slice,6_final,0.680,0.000,0.046,0 (39 edges over adjusted capacity),0,512200,fd26dbe+work tree,test controls freed for repair after the tree; 16 slew misses at 1.12 x capacitance
+slice_decks_1,dmu_slice,6_final,,,,,0,,fd26dbe+work tree,KLayout DRC and LVS of slice_route_2 clean; 18 minutes
+slice_route_3,dmu_slice,6_final,0.292,0.000,0.081,,0,514900,fd26dbe+work tree,slew and load margins of 20%; 22 slew misses behind hold delay cells; 2 chain ports unbuffered
+slice_route_4,dmu_slice,6_final,0.451,0.000,0.049,,0,516870,fd26dbe+work tree,flow slew limit 0.6 ns and chain port buffers; every timing and layout check passes
+slice_full_1,dmu_slice,6_final,0.605,0.000,0.069,,0,517099,fd26dbe+work tree,routed ECO (8 slews; 86 nets rerouted); whole sign-off fails structure (2 unread inputs) mutants (24 of 30) record
+slice_full_2,dmu_slice,6_final,0.560,0.000,0.056,0 (26 edges over adjusted capacity),0,517314,e3d3c6f+work tree,RTL of e3d3c6f; routed ECO (8 slews; 271 nets); SIGNOFF PASS in 22 minutes; IR 0.047%

@@ -15,6 +15,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7300
 # Macros and corners
 export SLICE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SLICE_SRAM).gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.lib
@@ -58,13 +59,23 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
 
+# Repair keeps a fifth of each slew and load limit in hand, because sign-off reads the slow corner
+# with 12% more wire capacitance than the extraction rules that the flow estimates with.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree and repair
+# The fanout limit of 8 binds the tree's leaves too; the tools' tree arguments repeat it. Port
+# budgets count from the mean clock arrival, which exists only once the tree is built, so timing is
+# repaired after it, in the hook.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routing and fill
+# Global routing: layer adjustments for routing alone, and a diode at each input pin
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+
+# Fill cells without decap, which breaks Metal1 spacing (M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,28 @@
+# Continuous integration: checks on every landing, about 20 minutes
+
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
+
+ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
+	@echo "ci: all checks passed"
+
+# Lock, design, testbench and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/dmu_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/dmu_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci_slice_function
+
+# Slice through placement, with the checks after global and detailed placement
+ci-slice-flow: slice-place-global slice-place
+
+# The placed slice's netlist against the RTL
+ci-equivalence: equivalence-slice
+
+# Constraints of every level on its placed or synthesized design
+ci-early: slice-place slice-abstract top-synth
+	$(SIGNOFF) run signoff/dmu_slice.toml --early $(SLICE_RESULTS)/3_5_place_dp.def -j $(THREADS) --out $(CI_OUT)/ci_slice_early
+	$(SIGNOFF) run signoff/dmu_top.toml -D slice_views=$(SLICE_VIEWS) --early $(TOP_NETLIST) -j $(THREADS) --out $(CI_OUT)/ci_top_early
+
+# The project's floorplan and scan check on the placed slice
+ci-floorplan: slice-check
