@@ -314,9 +314,9 @@ def sync_first_stages(flops):
 
 
 def repeater(master):
-    """1 for an inverter, 0 for a buffer, None for any other cell."""
+    """1 for an inverter, 0 for a buffer or delay cell, None for any other cell."""
     name = master.getName()
-    if name.startswith("sg13g2_buf"):
+    if name.startswith("sg13g2_buf") or name.startswith("sg13g2_dlygate"):
         return 0
     if name.startswith("sg13g2_inv"):
         return 1
