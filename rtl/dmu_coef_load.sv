@@ -27,6 +27,9 @@ module dmu_coef_load (
   output logic [3:0]        line_loading,
   output logic [3:0]        line_abandoned,
   output logic [3:0][8:0]   line_present,
+  output logic              new_line,
+  output logic [1:0]        new_entry,
+  output logic [11:0]       new_number,
   input  logic              free_line,
 
   // Writes, one word to each slice
@@ -284,28 +287,32 @@ module dmu_coef_load (
 
   // A write decided here reaches the slice pins one clock later, and the
   // count reaches them two clocks after it leaves the centre. A reused
-  // entry forgets the writes of its previous line.
-  logic [3:0] hit_1;
-  logic [3:0] hit_2;
+  // entry forgets the writes of its previous line. The count is registered,
+  // so it leaves out only the write of the clock before.
+  logic [3:0]      hit_1;
+  logic [3:0][8:0] present_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_1 <= 4'd0;
-      hit_2 <= 4'd0;
+      present_q <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
         hit_1[e] <= write && write_entry == 2'(e);
-        hit_2[e] <= hit_1[e] && !(start && slot == 2'(e));
+        if (start && slot == 2'(e)) begin
+          present_q[e] <= 9'd0;
+        end else begin
+          present_q[e] <= words_q[e] - {8'd0, hit_1[e]};
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      line_present[e] = words_q[e] - {8'd0, hit_1[e]} - {8'd0, hit_2[e]};
-    end
-  end
+  assign line_present = present_q;
 
+  assign new_line = start;
+  assign new_entry = slot;
+  assign new_number = start_number;
   assign list_head = head;
   assign list_count = count;
   assign line_base = base_q;

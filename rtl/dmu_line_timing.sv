@@ -34,6 +34,9 @@ module dmu_line_timing (
   input  logic [3:0]        line_loading,
   input  logic [3:0]        line_abandoned,
   input  logic [3:0][8:0]   line_present,
+  input  logic              new_line,
+  input  logic [1:0]        new_entry,
+  input  logic [11:0]       new_number,
   output logic              free_line,
 
   // Status and commit
@@ -74,17 +77,16 @@ module dmu_line_timing (
   // Pixel acceptance
 
   // The stream registers hold reset values for the first clocks after reset,
-  // so idle clocks are counted from real samples only.
+  // so idle clocks are counted from real samples only. The gate opens in the
+  // clock in which the count reaches IDLE_CLOCKS.
   logic [1:0] warm;
   logic [5:0] idle_count;
-  logic       idle_met;
   logic [3:0] accepted;
   logic       gate_open;
   logic [3:0] beat;
   logic [3:0] line_start;
   logic [3:0] frame_start;
 
-  assign gate_open = idle_met || idle_count == IDLE_CLOCKS;
   assign beat = stream_valid & (accepted | (gate_open ? stream_frame_start : 4'd0));
   assign line_start = beat & (stream_line_start | stream_frame_start);
   assign frame_start = beat & stream_frame_start;
@@ -93,7 +95,7 @@ module dmu_line_timing (
     if (!rst_n) begin
       warm <= 2'd0;
       idle_count <= 6'd0;
-      idle_met <= 1'b0;
+      gate_open <= 1'b0;
       accepted <= 4'd0;
     end else begin
       if (warm != WARM_CLOCKS) begin
@@ -104,8 +106,8 @@ module dmu_line_timing (
       end else if (idle_count != IDLE_CLOCKS) begin
         idle_count <= idle_count + 6'd1;
       end
-      if (idle_count == IDLE_CLOCKS) begin
-        idle_met <= 1'b1;
+      if (warm == WARM_CLOCKS && stream_valid == 4'd0 && idle_count == IDLE_CLOCKS - 6'd1) begin
+        gate_open <= 1'b1;
       end
       accepted <= accepted | frame_start;
     end
@@ -114,29 +116,27 @@ module dmu_line_timing (
   // ---------------------------------------------------------------------------
   // Count beats and lines of each stream
 
+  // Each stream keeps the number that its next line will have, saturating at
+  // 4095, and the row parity of its current line.
   logic [3:0][7:0]  beat_index;
-  logic [3:0][11:0] line_count;
-  logic [3:0][11:0] line_next;
+  logic [3:0][11:0] wanted;
+  logic [3:0]       line_odd;
+  logic [3:0]       wanted_full;
   logic [3:0]       searching;
   logic [3:0]       last_beat;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       last_beat[k] = beat[k] && !line_start[k] && beat_index[k] == HALO_BEAT - 8'd1;
-      if (frame_start[k]) begin
-        line_next[k] = 12'd0;
-      end else if (line_count[k] == 12'hFFF) begin
-        line_next[k] = line_count[k];
-      end else begin
-        line_next[k] = line_count[k] + 12'd1;
-      end
+      wanted_full[k] = wanted[k] == 12'hFFF;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_index <= '0;
-      line_count <= '0;
+      wanted <= {4{12'd1}};
+      line_odd <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (line_start[k]) begin
@@ -144,8 +144,68 @@ module dmu_line_timing (
         end else if (beat[k] && beat_index[k] != 8'hFF) begin
           beat_index[k] <= beat_index[k] + 8'd1;
         end
-        if (line_start[k]) begin
-          line_count[k] <= line_next[k];
+        if (frame_start[k]) begin
+          wanted[k] <= 12'd1;
+          line_odd[k] <= 1'b0;
+        end else if (line_start[k]) begin
+          wanted[k] <= wanted_full[k] ? wanted[k] : wanted[k] + 12'd1;
+          line_odd[k] <= wanted[k][0];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Compare each line's number with each stream's next line, a clock ahead
+
+  // The walk below would otherwise compare twelve-bit numbers in series over
+  // four entries, behind the stream flags that cross the spine. Instead each
+  // entry keeps, for each stream, whether its number lies below or equals the
+  // wanted number. When the wanted number steps on by one, below takes in
+  // equal and equal is compared afresh with the number after the wanted one.
+  // A frame start sets the wanted number to 1, and a new entry is compared in
+  // full when the loader opens it.
+  logic [3:0][11:0] wanted_plus_one;
+  logic [3:0][3:0]  below;
+  logic [3:0][3:0]  equal;
+  logic [3:0]       new_below;
+  logic [3:0]       new_equal;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [12:0] difference;
+      wanted_plus_one[k] = wanted[k] + 12'd1;
+      difference = {1'b0, new_number} - {1'b0, wanted[k]};
+      if (frame_start[k]) begin
+        new_below[k] = new_number == 12'd0;
+        new_equal[k] = new_number == 12'd1;
+      end else if (line_start[k] && !wanted_full[k]) begin
+        new_below[k] = difference[12] || difference == 13'd0;
+        new_equal[k] = difference == 13'd1;
+      end else begin
+        new_below[k] = difference[12];
+        new_equal[k] = difference == 13'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      below <= '0;
+      equal <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        for (int e = 0; e < 4; e++) begin
+          if (new_line && new_entry == 2'(e)) begin
+            below[k][e] <= new_below[k];
+            equal[k][e] <= new_equal[k];
+          end else if (frame_start[k]) begin
+            below[k][e] <= line_number[e] == 12'd0;
+            equal[k][e] <= line_number[e] == 12'd1;
+          end else if (line_start[k] && !wanted_full[k]) begin
+            below[k][e] <= below[k][e] || equal[k][e];
+            equal[k][e] <= line_number[e] == wanted_plus_one[k];
+          end
         end
       end
     end
@@ -154,53 +214,113 @@ module dmu_line_timing (
   // ---------------------------------------------------------------------------
   // Walk the list from the oldest line each slice has not passed
 
+  // Every entry is judged at once, for a frame start and for another line
+  // start, and the stream flags pick one at the end. An abandoned line is
+  // passed, and so is an unmarked line during a search. The marked line that
+  // ends a search counts as line 0: it is chosen after a frame start, and
+  // passed after a later line start, whose number is at least 1. After that
+  // a marked line stops the walk, a line numbered below the wanted number is
+  // passed, an equal one is chosen and a higher one stops the walk.
   logic [3:0][2:0] passed;
   logic [3:0][2:0] passed_walk;
   logic [3:0]      found;
   logic [3:0][1:0] chosen;
+  logic [3:0][9:0] chosen_base;
+  logic [3:0][8:0] chosen_present;
   logic [3:0]      searching_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic        search;
-      logic        walking;
-      logic [1:0]  e;
-      logic [11:0] number;
-      search = frame_start[k] || searching[k];
-      walking = line_start[k];
-      e = list_head;
-      number = 12'd0;
-      passed_walk[k] = passed[k];
-      found[k] = 1'b0;
-      chosen[k] = 2'd0;
+      logic [1:0] e;
+      logic [3:0] in_range;
+      logic [3:0] abandoned;
+      logic [3:0] marked;
+      logic [3:0] older;
+      logic [3:0] same;
+      logic [3:0] mark_found;
+      logic [3:0] first_mark;
+      logic [3:0] after_mark;
+      logic [3:0] looked_at;
+      logic [3:0] blocking;
+      logic [3:0] first_block;
+      logic [3:0] pick_frame;
+      logic [3:0] pick_line;
+      logic [1:0] mark_index;
+      logic [1:0] block_index;
+      logic [2:0] range_end;
+      logic [2:0] passed_frame;
+      logic [2:0] passed_line;
+      logic [9:0] base_frame;
+      logic [9:0] base_line;
+      logic [8:0] present_frame;
+      logic [8:0] present_line;
+
       for (int j = 0; j < 4; j++) begin
         e = list_head + 2'(j);
-        if (walking && 3'(j) >= passed[k] && 3'(j) < list_count) begin
-          if (line_abandoned[e]) begin
-            passed_walk[k] = 3'(j + 1);
-          end else if (search && !line_marked[e]) begin
-            // Left from an earlier frame
-            passed_walk[k] = 3'(j + 1);
-          end else if (!search && line_marked[e]) begin
-            // A later frame
-            walking = 1'b0;
-          end else begin
-            number = search ? 12'd0 : line_number[e];
-            search = 1'b0;
-            if (number < line_next[k]) begin
-              passed_walk[k] = 3'(j + 1);
-            end else if (number == line_next[k]) begin
-              passed_walk[k] = 3'(j + 1);
-              found[k] = 1'b1;
-              chosen[k] = e;
-              walking = 1'b0;
-            end else begin
-              walking = 1'b0;
-            end
-          end
+        in_range[j] = 3'(j) >= passed[k] && 3'(j) < list_count;
+        abandoned[j] = line_abandoned[e];
+        marked[j] = line_marked[e];
+        older[j] = below[k][e];
+        same[j] = equal[k][e];
+      end
+      range_end = passed[k] < list_count ? list_count : passed[k];
+
+      // Find the marked line that ends a search
+      mark_found = in_range & ~abandoned & marked;
+      first_mark = mark_found & (~mark_found + 4'd1);
+      after_mark = ~(first_mark | (first_mark - 4'd1));
+      mark_index = {first_mark[3] | first_mark[2], first_mark[3] | first_mark[1]};
+      pick_frame = first_mark;
+      passed_frame = first_mark != 4'd0 ? {1'b0, mark_index} + 3'd1 : range_end;
+
+      // Find the first line that the walk by number cannot pass
+      looked_at = searching[k] ? after_mark : 4'hF;
+      blocking = in_range & looked_at & ~abandoned & (marked | ~older);
+      first_block = blocking & (~blocking + 4'd1);
+      block_index = {first_block[3] | first_block[2], first_block[3] | first_block[1]};
+      pick_line = first_block & ~marked & same;
+      passed_line = first_block != 4'd0 ? {1'b0, block_index} + {2'd0, pick_line != 4'd0} : range_end;
+
+      // Read the base and the words present of either choice
+      base_frame = 10'd0;
+      base_line = 10'd0;
+      present_frame = 9'd0;
+      present_line = 9'd0;
+      for (int j = 0; j < 4; j++) begin
+        e = list_head + 2'(j);
+        if (pick_frame[j]) begin
+          base_frame = base_frame | line_base[e];
+          present_frame = present_frame | line_present[e];
+        end
+        if (pick_line[j]) begin
+          base_line = base_line | line_base[e];
+          present_line = present_line | line_present[e];
         end
       end
-      searching_next[k] = line_start[k] ? search : searching[k];
+
+      // Pick by the stream flags
+      if (frame_start[k]) begin
+        passed_walk[k] = passed_frame;
+        found[k] = pick_frame != 4'd0;
+        chosen[k] = list_head + mark_index;
+        chosen_base[k] = base_frame;
+        chosen_present[k] = present_frame;
+        searching_next[k] = first_mark == 4'd0;
+      end else if (line_start[k]) begin
+        passed_walk[k] = passed_line;
+        found[k] = pick_line != 4'd0;
+        chosen[k] = list_head + block_index;
+        chosen_base[k] = base_line;
+        chosen_present[k] = present_line;
+        searching_next[k] = searching[k] && first_mark == 4'd0;
+      end else begin
+        passed_walk[k] = passed[k];
+        found[k] = 1'b0;
+        chosen[k] = list_head + block_index;
+        chosen_base[k] = base_line;
+        chosen_present[k] = present_line;
+        searching_next[k] = searching[k];
+      end
     end
   end
 
@@ -269,10 +389,10 @@ module dmu_line_timing (
         if (line_start[k]) begin
           current[k] <= chosen[k];
           slice_found[k] <= found[k];
-          slice_base[k] <= line_base[chosen[k]];
-        end
-        if (line_start[k] ? found[k] : slice_found[k]) begin
-          slice_avail[k] <= line_present[line_start[k] ? chosen[k] : current[k]];
+          slice_base[k] <= chosen_base[k];
+          slice_avail[k] <= chosen_present[k];
+        end else if (slice_found[k]) begin
+          slice_avail[k] <= line_present[current[k]];
         end else begin
           slice_avail[k] <= 9'd0;
         end
@@ -282,7 +402,7 @@ module dmu_line_timing (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slice_odd[k] = line_count[k][0];
+      slice_odd[k] = line_odd[k];
     end
   end
 

@@ -200,6 +200,9 @@ module dmu_top (
   logic [3:0]        line_loading;
   logic [3:0]        line_abandoned;
   logic [3:0][8:0]   line_present;
+  logic              new_line;
+  logic [1:0]        new_entry;
+  logic [11:0]       new_number;
   logic              free_line;
   logic              coef_align;
   logic [3:0]        slice_coef_valid;
@@ -227,6 +230,9 @@ module dmu_top (
     .line_loading(line_loading),
     .line_abandoned(line_abandoned),
     .line_present(line_present),
+    .new_line(new_line),
+    .new_entry(new_entry),
+    .new_number(new_number),
     .free_line(free_line),
     .slice_valid(slice_coef_valid),
     .slice_addr(slice_coef_addr),
@@ -275,6 +281,9 @@ module dmu_top (
     .line_loading(line_loading),
     .line_abandoned(line_abandoned),
     .line_present(line_present),
+    .new_line(new_line),
+    .new_entry(new_entry),
+    .new_number(new_number),
     .free_line(free_line),
     .coef_align(coef_align),
     .status_clear(status_clear),
