@@ -222,6 +222,101 @@ is a synchronizer's first stage, and so is one that the common scan script
 finds by name. No chain ends on one: such a flop is moved off the end. The
 scan enable gets a buffer tree with at most eight loads a buffer.
 
+Clock tree
+----------
+
+The core clock ``clk`` enters at the north edge centre and runs along the
+spine as a trunk of ``sg13g2_buf_8`` cells that the flow places itself. The
+trunk is a tree of equal segments, so that every slice and every tap sees
+the same trunk delay. The registers of the spine hang on eight taps, and the
+tree builder builds a tree of its own below each tap.
+
+=============== ======================================= ========= ==================
+level           place (x in um)                         count     wire before it
+=============== ======================================= ========= ==================
+root            below the clock pin, 4435.68            1         pin, 68 um
+pair node       over each pair of slices, 2215.20 and   2         two of 1110.24 um
+                6656.16
+slice node      over each slice centre, 1104.96 to      4         1110.24 um
+                7766.40
+slice driver    lowest spine row, over the slice's      4         64 um
+                clock pin
+spine buffer    beside the slice node                   4         none
+tap             555.12 um west and east of each slice   8         555.12 um
+                node
+=============== ======================================= ========= ==================
+
+The trunk runs in the spine row nearest to its middle. Each register of the
+top is moved to the tap nearest to it in x, and the tree builder then works
+on the eight tap nets and on ``pclk`` alone (``-clk_nets``), with clusters
+of eight sinks and a skew bound of 0.08 ns. The trunk's cells and nets are
+held against repair. ``pclk`` enters at the west end and reaches only the
+APB bridge, so the tree builder's own tree serves it.
+
+A slice's registers see its clock pin later by the slice's own insertion
+delay, which the flow reads from the slice's slow timing view: the middle of
+``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk`` at the
+smallest slew, taken as the mean arrival at the slice's registers, since the
+slice's budgets count from that mean as the top's do. After the tree is
+built, the flow adds delay cells (``sg13g2_dlygate4sd*`` and
+``sg13g2_buf_1``) ahead of each tap and each slice driver until the mean
+arrival at every tap's registers and the arrival at every slice pin plus its
+insertion delay lie within about 0.1 ns of the latest of them. The trunk
+above stays as it is, so the whole trunk delay is common to each slice and
+the registers that talk to it. The constraints are then read again, so that
+the port budgets count from the mean arrival of the built tree, and setup
+and hold are repaired at both corners.
+
+You check the arrivals with ``make top-clock-report`` after the tree, and the
+routed stages report them with the extracted wires. Sign-off holds every
+register on a port path to within 0.3 ns of the mean arrival (the larger of
+2% of the period and 300 ps). The figures of the routed top are these.
+
+=========================================== ============= =============
+figure                                      slow corner   fast corner
+=========================================== ============= =============
+mean arrival, top's ``clk`` registers       2.77 ns       1.10 ns
+``clk`` port registers, farthest from mean  0.138 ns      0.049 ns
+``pclk`` port registers, farthest from mean 0.004 ns      0.002 ns
+slice pin plus insertion, from the mean     -0.098 to     -0.007 to
+                                            -0.039 ns     +0.019 ns
+=========================================== ============= =============
+
+The stock tree, built from the pin over the whole strip, was 27 to 51
+buffers deep with 3.6 to 4.6 ns of insertion and 1 ns of skew.
+
+Routing and antennas
+--------------------
+
+Signals are routed on Metal2 to TopMetal1, and TopMetal2 carries only the
+grid. Before global routing the flow puts an ``sg13g2_antennanp`` diode in
+the spine row above each slice input pin and beside each cell input that a
+slice output drives (1,072 and 224 of them), because a slice's view shows the
+router only its pins. The router then repairs its own antenna faults. The
+fill uses ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, since the decap cells
+break the kit's rule M1.b.
+
+Repair at global routing keeps 0.3 ns of setup and 15% of every capacitance
+limit in hand, because the extraction rules are nominal and sign-off takes
+the slow corner's wires at 1.12 times their capacitance (and the fast
+corner's at 0.88 times). The flow's own reports of the routed stages scale
+the extracted capacitance the same way (``flow/top/spef_scale.py``).
+
+Timing ECO and hand-off
+-----------------------
+
+The last repair is a scripted ECO on the routed database
+(``flow/top/eco.tcl``). It reads the routed wires, extracted in a session of
+their own, repairs loads and edges, setup and hold of the functional mode and
+hold of the shift mode with 0.05 ns in hand, and puts a delay cell ahead of
+each reset pin that misses the hold margin, since repair leaves removal
+checks alone (in shift mode ``rst_n`` reaches the core reset synchronizer
+directly). Only new and resized cells move, and only the nets whose cells
+changed or moved are routed again. The flow then writes the final database,
+the DEF and the netlist, extracts the wires, and merges the slices' GDS into
+the top's. The merged GDS keeps each pin on its drawing layer and on its pin
+datatype, as the kit's layer map writes them.
+
 Building and checking
 ---------------------
 
@@ -229,7 +324,32 @@ You build the top with ``make top-place``, which synthesizes it with the
 slices as black boxes, runs the layout flow through detailed placement, saves
 a database after each stage, checks the constraints, macros and supplies after
 global and detailed placement, and reports the placed timing at both corners.
-``make top-picture`` draws the floorplan and the placement, and
-``make top-global-route`` takes the top through the clock tree and global
-routing. The scripts stop with an error if the die does not fit the slice, if
-a slice is missing or a port has no place, or if a chain would be empty.
+``make top-picture`` draws the floorplan and the placement. The flow takes the
+routed slice's views from ``build/dmu_slice/final`` once they exist, and the
+early abstract before.
+
+The later stages follow one from the other, each from the database that the
+stage before saved, so that a change reruns only the stages after it:
+
+================================ ==============================================
+target                           what it makes
+================================ ==============================================
+``make top-cts``                 trunk, trees, balance and repair, with the
+                                 clock report at three corners
+``make top-global-route``        diodes, global route and its repair
+``make top-route``               detailed route and fill
+``make top-route-report``        timing of the routed stage with extracted
+                                 wires, both modes and corners
+``make top-final``               the ECO, the final database, the merged GDS,
+                                 their timing, and ``build/dmu_top/final``
+                                 with ``dmu_top.def``, ``.gds``, ``.v`` and
+                                 ``.png``
+``make flat-timing``             the flat timing of the top with the four
+                                 slices, from the sign-off runs of both levels
+================================ ==============================================
+
+The scripts stop with an error if the die does not fit the slice, if a slice
+is missing or a port has no place, if a chain would be empty, if the clock
+reaches anything other than a register or a slice, if the balance does not
+settle, or if a port register of either clock lies outside the sign-off
+rule.

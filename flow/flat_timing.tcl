@@ -192,8 +192,6 @@ if {$block ne "none"} {
 }
 read_verilog [dict get $inputs netlist]
 link_design $design
-read_sdc [dict get $inputs sdc_$mode]
-set_propagated_clock [all_clocks]
 
 # Find the slices, or take the design as the one slice
 if {$block eq "none"} {
@@ -218,6 +216,12 @@ foreach corner $corners {
     }
   }
 }
+
+# Read the constraints once the wires are known, so that the port budgets count from the mean
+# arrival of the routed trees
+set ::clock_tree_built 1
+read_sdc [dict get $inputs sdc_$mode]
+set_propagated_clock [all_clocks]
 
 # Time each bank of each slice
 set table [open $out/$mode.tsv w]

@@ -28,6 +28,20 @@ lef = "$slice_views/dmu_slice.lef"
 gds = "build/dmu_slice/final/dmu_slice.gds"
 lib = { slow = "$slice_views/dmu_slice_slow.lib", fast = "$slice_views/dmu_slice_fast.lib", typical = "$slice_views/dmu_slice_typ.lib" }
 
+# Static drop fed from points that model the chip's rails: one every 302.4 um along the centre line of
+# each TopMetal2 strap, as the flow writes them after the grid (top floorplan description, Power grid)
+[power]
+sources.VDD = [["TopMetal2", 156.00, 763.34], ["TopMetal2", 458.40, 763.34], ["TopMetal2", 760.80, 763.34], ["TopMetal2", 1063.20, 763.34], ["TopMetal2", 1365.60, 763.34], ["TopMetal2", 1668.00, 763.34], ["TopMetal2", 1970.40, 763.34], ["TopMetal2", 2272.80, 763.34], ["TopMetal2", 2575.20, 763.34], ["TopMetal2", 2877.60, 763.34], ["TopMetal2", 3180.00, 763.34], ["TopMetal2", 3482.40, 763.34], ["TopMetal2", 3784.80, 763.34], ["TopMetal2", 4087.20, 763.34], ["TopMetal2", 4389.60, 763.34], ["TopMetal2", 4692.00, 763.34], ["TopMetal2", 4994.40, 763.34], ["TopMetal2", 5296.80, 763.34], ["TopMetal2", 5599.20, 763.34], ["TopMetal2", 5901.60, 763.34], ["TopMetal2", 6204.00, 763.34], ["TopMetal2", 6506.40, 763.34], ["TopMetal2", 6808.80, 763.34], ["TopMetal2", 7111.20, 763.34], ["TopMetal2", 7413.60, 763.34], ["TopMetal2", 7716.00, 763.34], ["TopMetal2", 8018.40, 763.34], ["TopMetal2", 8320.80, 763.34], ["TopMetal2", 8623.20, 763.34], ["TopMetal2", 156.00, 725.54], ["TopMetal2", 458.40, 725.54], ["TopMetal2", 760.80, 725.54], ["TopMetal2", 1063.20, 725.54], ["TopMetal2", 1365.60, 725.54], ["TopMetal2", 1668.00, 725.54], ["TopMetal2", 1970.40, 725.54], ["TopMetal2", 2272.80, 725.54], ["TopMetal2", 2575.20, 725.54], ["TopMetal2", 2877.60, 725.54], ["TopMetal2", 3180.00, 725.54], ["TopMetal2", 3482.40, 725.54], ["TopMetal2", 3784.80, 725.54], ["TopMetal2", 4087.20, 725.54], ["TopMetal2", 4389.60, 725.54], ["TopMetal2", 4692.00, 725.54], ["TopMetal2", 4994.40, 725.54], ["TopMetal2", 5296.80, 725.54], ["TopMetal2", 5599.20, 725.54], ["TopMetal2", 5901.60, 725.54], ["TopMetal2", 6204.00, 725.54], ["TopMetal2", 6506.40, 725.54], ["TopMetal2", 6808.80, 725.54], ["TopMetal2", 7111.20, 725.54], ["TopMetal2", 7413.60, 725.54], ["TopMetal2", 7716.00, 725.54], ["TopMetal2", 8018.40, 725.54], ["TopMetal2", 8320.80, 725.54], ["TopMetal2", 8623.20, 725.54], ["TopMetal2", 156.00, 687.74], ["TopMetal2", 458.40, 687.74], ["TopMetal2", 760.80, 687.74], ["TopMetal2", 1063.20, 687.74], ["TopMetal2", 1365.60, 687.74], ["TopMetal2", 1668.00, 687.74], ["TopMetal2", 1970.40, 687.74], ["TopMetal2", 2272.80, 687.74], ["TopMetal2", 2575.20, 687.74], ["TopMetal2", 2877.60, 687.74], ["TopMetal2", 3180.00, 687.74], ["TopMetal2", 3482.40, 687.74], ["TopMetal2", 3784.80, 687.74], ["TopMetal2", 4087.20, 687.74], ["TopMetal2", 4389.60, 687.74], ["TopMetal2", 4692.00, 687.74], ["TopMetal2", 4994.40, 687.74], ["TopMetal2", 5296.80, 687.74], ["TopMetal2", 5599.20, 687.74], ["TopMetal2", 5901.60, 687.74], ["TopMetal2", 6204.00, 687.74], ["TopMetal2", 6506.40, 687.74], ["TopMetal2", 6808.80, 687.74], ["TopMetal2", 7111.20, 687.74], ["TopMetal2", 7413.60, 687.74], ["TopMetal2", 7716.00, 687.74], ["TopMetal2", 8018.40, 687.74], ["TopMetal2", 8320.80, 687.74], ["TopMetal2", 8623.20, 687.74], ["TopMetal2", 156.00, 649.94], ["TopMetal2", 458.40, 649.94], ["TopMetal2", 760.80, 649.94], ["TopMetal2", 1063.20, 649.94], ["TopMetal2", 1365.60, 649.94], ["TopMetal2", 1668.00, 649.94], ["TopMetal2", 1970.40, 649.94], ["TopMetal2", 2272.80, 649.94], ["TopMetal2", 2575.20, 649.94], ["TopMetal2", 2877.60, 649.94], ["TopMetal2", 3180.00, 649.94], ["TopMetal2", 3482.40, 649.94], ["TopMetal2", 3784.80, 649.94], ["TopMetal2", 4087.20, 649.94], ["TopMetal2", 4389.60, 649.94], ["TopMetal2", 4692.00, 649.94], ["TopMetal2", 4994.40, 649.94], ["TopMetal2", 5296.80, 649.94], ["TopMetal2", 5599.20, 649.94], ["TopMetal2", 5901.60, 649.94], ["TopMetal2", 6204.00, 649.94], ["TopMetal2", 6506.40, 649.94], ["TopMetal2", 6808.80, 649.94], ["TopMetal2", 7111.20, 649.94], ["TopMetal2", 7413.60, 649.94], ["TopMetal2", 7716.00, 649.94], ["TopMetal2", 8018.40, 649.94], ["TopMetal2", 8320.80, 649.94], ["TopMetal2", 8623.20, 649.94], ["TopMetal2", 156.00, 612.14], ["TopMetal2", 458.40, 612.14], ["TopMetal2", 760.80, 612.14], ["TopMetal2", 1063.20, 612.14], ["TopMetal2", 1365.60, 612.14], ["TopMetal2", 1668.00, 612.14], ["TopMetal2", 1970.40, 612.14], ["TopMetal2", 2272.80, 612.14], ["TopMetal2", 2575.20, 612.14], ["TopMetal2", 2877.60, 612.14], ["TopMetal2", 3180.00, 612.14], ["TopMetal2", 3482.40, 612.14], ["TopMetal2", 3784.80, 612.14], ["TopMetal2", 4087.20, 612.14], ["TopMetal2", 4389.60, 612.14], ["TopMetal2", 4692.00, 612.14], ["TopMetal2", 4994.40, 612.14], ["TopMetal2", 5296.80, 612.14], ["TopMetal2", 5599.20, 612.14], ["TopMetal2", 5901.60, 612.14], ["TopMetal2", 6204.00, 612.14], ["TopMetal2", 6506.40, 612.14], ["TopMetal2", 6808.80, 612.14], ["TopMetal2", 7111.20, 612.14], ["TopMetal2", 7413.60, 612.14], ["TopMetal2", 7716.00, 612.14], ["TopMetal2", 8018.40, 612.14], ["TopMetal2", 8320.80, 612.14], ["TopMetal2", 8623.20, 612.14], ["TopMetal2", 156.00, 574.34], ["TopMetal2", 458.40, 574.34], ["TopMetal2", 760.80, 574.34], ["TopMetal2", 1063.20, 574.34], ["TopMetal2", 1365.60, 574.34], ["TopMetal2", 1668.00, 574.34], ["TopMetal2", 1970.40, 574.34], ["TopMetal2", 2272.80, 574.34], ["TopMetal2", 2575.20, 574.34], ["TopMetal2", 2877.60, 574.34], ["TopMetal2", 3180.00, 574.34], ["TopMetal2", 3482.40, 574.34], ["TopMetal2", 3784.80, 574.34], ["TopMetal2", 4087.20, 574.34], ["TopMetal2", 4389.60, 574.34], ["TopMetal2", 4692.00, 574.34], ["TopMetal2", 4994.40, 574.34], ["TopMetal2", 5296.80, 574.34], ["TopMetal2", 5599.20, 574.34], ["TopMetal2", 5901.60, 574.34], ["TopMetal2", 6204.00, 574.34], ["TopMetal2", 6506.40, 574.34], ["TopMetal2", 6808.80, 574.34], ["TopMetal2", 7111.20, 574.34], ["TopMetal2", 7413.60, 574.34], ["TopMetal2", 7716.00, 574.34], ["TopMetal2", 8018.40, 574.34], ["TopMetal2", 8320.80, 574.34], ["TopMetal2", 8623.20, 574.34], ["TopMetal2", 156.00, 536.54], ["TopMetal2", 458.40, 536.54], ["TopMetal2", 760.80, 536.54], ["TopMetal2", 1063.20, 536.54], ["TopMetal2", 1365.60, 536.54], ["TopMetal2", 1668.00, 536.54], ["TopMetal2", 1970.40, 536.54], ["TopMetal2", 2272.80, 536.54], ["TopMetal2", 2575.20, 536.54], ["TopMetal2", 2877.60, 536.54], ["TopMetal2", 3180.00, 536.54], ["TopMetal2", 3482.40, 536.54], ["TopMetal2", 3784.80, 536.54], ["TopMetal2", 4087.20, 536.54], ["TopMetal2", 4389.60, 536.54], ["TopMetal2", 4692.00, 536.54], ["TopMetal2", 4994.40, 536.54], ["TopMetal2", 5296.80, 536.54], ["TopMetal2", 5599.20, 536.54], ["TopMetal2", 5901.60, 536.54], ["TopMetal2", 6204.00, 536.54], ["TopMetal2", 6506.40, 536.54], ["TopMetal2", 6808.80, 536.54], ["TopMetal2", 7111.20, 536.54], ["TopMetal2", 7413.60, 536.54], ["TopMetal2", 7716.00, 536.54], ["TopMetal2", 8018.40, 536.54], ["TopMetal2", 8320.80, 536.54], ["TopMetal2", 8623.20, 536.54], ["TopMetal2", 156.00, 498.74], ["TopMetal2", 458.40, 498.74], ["TopMetal2", 760.80, 498.74], ["TopMetal2", 1063.20, 498.74], ["TopMetal2", 1365.60, 498.74], ["TopMetal2", 1668.00, 498.74], ["TopMetal2", 1970.40, 498.74], ["TopMetal2", 2272.80, 498.74], ["TopMetal2", 2575.20, 498.74], ["TopMetal2", 2877.60, 498.74], ["TopMetal2", 3180.00, 498.74], ["TopMetal2", 3482.40, 498.74], ["TopMetal2", 3784.80, 498.74], ["TopMetal2", 4087.20, 498.74], ["TopMetal2", 4389.60, 498.74], ["TopMetal2", 4692.00, 498.74], ["TopMetal2", 4994.40, 498.74], ["TopMetal2", 5296.80, 498.74], ["TopMetal2", 5599.20, 498.74], ["TopMetal2", 5901.60, 498.74], ["TopMetal2", 6204.00, 498.74], ["TopMetal2", 6506.40, 498.74], ["TopMetal2", 6808.80, 498.74], ["TopMetal2", 7111.20, 498.74], ["TopMetal2", 7413.60, 498.74], ["TopMetal2", 7716.00, 498.74], ["TopMetal2", 8018.40, 498.74], ["TopMetal2", 8320.80, 498.74], ["TopMetal2", 8623.20, 498.74], ["TopMetal2", 156.00, 460.94], ["TopMetal2", 458.40, 460.94], ["TopMetal2", 760.80, 460.94], ["TopMetal2", 1063.20, 460.94], ["TopMetal2", 1365.60, 460.94], ["TopMetal2", 1668.00, 460.94], ["TopMetal2", 1970.40, 460.94], ["TopMetal2", 2272.80, 460.94], ["TopMetal2", 2575.20, 460.94], ["TopMetal2", 2877.60, 460.94], ["TopMetal2", 3180.00, 460.94], ["TopMetal2", 3482.40, 460.94], ["TopMetal2", 3784.80, 460.94], ["TopMetal2", 4087.20, 460.94], ["TopMetal2", 4389.60, 460.94], ["TopMetal2", 4692.00, 460.94], ["TopMetal2", 4994.40, 460.94], ["TopMetal2", 5296.80, 460.94], ["TopMetal2", 5599.20, 460.94], ["TopMetal2", 5901.60, 460.94], ["TopMetal2", 6204.00, 460.94], ["TopMetal2", 6506.40, 460.94], ["TopMetal2", 6808.80, 460.94], ["TopMetal2", 7111.20, 460.94], ["TopMetal2", 7413.60, 460.94], ["TopMetal2", 7716.00, 460.94], ["TopMetal2", 8018.40, 460.94], ["TopMetal2", 8320.80, 460.94], ["TopMetal2", 8623.20, 460.94], ["TopMetal2", 156.00, 423.14], ["TopMetal2", 458.40, 423.14], ["TopMetal2", 760.80, 423.14], ["TopMetal2", 1063.20, 423.14], ["TopMetal2", 1365.60, 423.14], ["TopMetal2", 1668.00, 423.14], ["TopMetal2", 1970.40, 423.14], ["TopMetal2", 2272.80, 423.14], ["TopMetal2", 2575.20, 423.14], ["TopMetal2", 2877.60, 423.14], ["TopMetal2", 3180.00, 423.14], ["TopMetal2", 3482.40, 423.14], ["TopMetal2", 3784.80, 423.14], ["TopMetal2", 4087.20, 423.14], ["TopMetal2", 4389.60, 423.14], ["TopMetal2", 4692.00, 423.14], ["TopMetal2", 4994.40, 423.14], ["TopMetal2", 5296.80, 423.14], ["TopMetal2", 5599.20, 423.14], ["TopMetal2", 5901.60, 423.14], ["TopMetal2", 6204.00, 423.14], ["TopMetal2", 6506.40, 423.14], ["TopMetal2", 6808.80, 423.14], ["TopMetal2", 7111.20, 423.14], ["TopMetal2", 7413.60, 423.14], ["TopMetal2", 7716.00, 423.14], ["TopMetal2", 8018.40, 423.14], ["TopMetal2", 8320.80, 423.14], ["TopMetal2", 8623.20, 423.14], ["TopMetal2", 156.00, 385.34], ["TopMetal2", 458.40, 385.34], ["TopMetal2", 760.80, 385.34], ["TopMetal2", 1063.20, 385.34], ["TopMetal2", 1365.60, 385.34], ["TopMetal2", 1668.00, 385.34], ["TopMetal2", 1970.40, 385.34], ["TopMetal2", 2272.80, 385.34], ["TopMetal2", 2575.20, 385.34], ["TopMetal2", 2877.60, 385.34], ["TopMetal2", 3180.00, 385.34], ["TopMetal2", 3482.40, 385.34], ["TopMetal2", 3784.80, 385.34], ["TopMetal2", 4087.20, 385.34], ["TopMetal2", 4389.60, 385.34], ["TopMetal2", 4692.00, 385.34], ["TopMetal2", 4994.40, 385.34], ["TopMetal2", 5296.80, 385.34], ["TopMetal2", 5599.20, 385.34], ["TopMetal2", 5901.60, 385.34], ["TopMetal2", 6204.00, 385.34], ["TopMetal2", 6506.40, 385.34], ["TopMetal2", 6808.80, 385.34], ["TopMetal2", 7111.20, 385.34], ["TopMetal2", 7413.60, 385.34], ["TopMetal2", 7716.00, 385.34], ["TopMetal2", 8018.40, 385.34], ["TopMetal2", 8320.80, 385.34], ["TopMetal2", 8623.20, 385.34], ["TopMetal2", 156.00, 347.54], ["TopMetal2", 458.40, 347.54], ["TopMetal2", 760.80, 347.54], ["TopMetal2", 1063.20, 347.54], ["TopMetal2", 1365.60, 347.54], ["TopMetal2", 1668.00, 347.54], ["TopMetal2", 1970.40, 347.54], ["TopMetal2", 2272.80, 347.54], ["TopMetal2", 2575.20, 347.54], ["TopMetal2", 2877.60, 347.54], ["TopMetal2", 3180.00, 347.54], ["TopMetal2", 3482.40, 347.54], ["TopMetal2", 3784.80, 347.54], ["TopMetal2", 4087.20, 347.54], ["TopMetal2", 4389.60, 347.54], ["TopMetal2", 4692.00, 347.54], ["TopMetal2", 4994.40, 347.54], ["TopMetal2", 5296.80, 347.54], ["TopMetal2", 5599.20, 347.54], ["TopMetal2", 5901.60, 347.54], ["TopMetal2", 6204.00, 347.54], ["TopMetal2", 6506.40, 347.54], ["TopMetal2", 6808.80, 347.54], ["TopMetal2", 7111.20, 347.54], ["TopMetal2", 7413.60, 347.54], ["TopMetal2", 7716.00, 347.54], ["TopMetal2", 8018.40, 347.54], ["TopMetal2", 8320.80, 347.54], ["TopMetal2", 8623.20, 347.54], ["TopMetal2", 156.00, 309.74], ["TopMetal2", 458.40, 309.74], ["TopMetal2", 760.80, 309.74], ["TopMetal2", 1063.20, 309.74], ["TopMetal2", 1365.60, 309.74], ["TopMetal2", 1668.00, 309.74], ["TopMetal2", 1970.40, 309.74], ["TopMetal2", 2272.80, 309.74], ["TopMetal2", 2575.20, 309.74], ["TopMetal2", 2877.60, 309.74], ["TopMetal2", 3180.00, 309.74], ["TopMetal2", 3482.40, 309.74], ["TopMetal2", 3784.80, 309.74], ["TopMetal2", 4087.20, 309.74], ["TopMetal2", 4389.60, 309.74], ["TopMetal2", 4692.00, 309.74], ["TopMetal2", 4994.40, 309.74], ["TopMetal2", 5296.80, 309.74], ["TopMetal2", 5599.20, 309.74], ["TopMetal2", 5901.60, 309.74], ["TopMetal2", 6204.00, 309.74], ["TopMetal2", 6506.40, 309.74], ["TopMetal2", 6808.80, 309.74], ["TopMetal2", 7111.20, 309.74], ["TopMetal2", 7413.60, 309.74], ["TopMetal2", 7716.00, 309.74], ["TopMetal2", 8018.40, 309.74], ["TopMetal2", 8320.80, 309.74], ["TopMetal2", 8623.20, 309.74], ["TopMetal2", 156.00, 271.94], ["TopMetal2", 458.40, 271.94], ["TopMetal2", 760.80, 271.94], ["TopMetal2", 1063.20, 271.94], ["TopMetal2", 1365.60, 271.94], ["TopMetal2", 1668.00, 271.94], ["TopMetal2", 1970.40, 271.94], ["TopMetal2", 2272.80, 271.94], ["TopMetal2", 2575.20, 271.94], ["TopMetal2", 2877.60, 271.94], ["TopMetal2", 3180.00, 271.94], ["TopMetal2", 3482.40, 271.94], ["TopMetal2", 3784.80, 271.94], ["TopMetal2", 4087.20, 271.94], ["TopMetal2", 4389.60, 271.94], ["TopMetal2", 4692.00, 271.94], ["TopMetal2", 4994.40, 271.94], ["TopMetal2", 5296.80, 271.94], ["TopMetal2", 5599.20, 271.94], ["TopMetal2", 5901.60, 271.94], ["TopMetal2", 6204.00, 271.94], ["TopMetal2", 6506.40, 271.94], ["TopMetal2", 6808.80, 271.94], ["TopMetal2", 7111.20, 271.94], ["TopMetal2", 7413.60, 271.94], ["TopMetal2", 7716.00, 271.94], ["TopMetal2", 8018.40, 271.94], ["TopMetal2", 8320.80, 271.94], ["TopMetal2", 8623.20, 271.94], ["TopMetal2", 156.00, 234.14], ["TopMetal2", 458.40, 234.14], ["TopMetal2", 760.80, 234.14], ["TopMetal2", 1063.20, 234.14], ["TopMetal2", 1365.60, 234.14], ["TopMetal2", 1668.00, 234.14], ["TopMetal2", 1970.40, 234.14], ["TopMetal2", 2272.80, 234.14], ["TopMetal2", 2575.20, 234.14], ["TopMetal2", 2877.60, 234.14], ["TopMetal2", 3180.00, 234.14], ["TopMetal2", 3482.40, 234.14], ["TopMetal2", 3784.80, 234.14], ["TopMetal2", 4087.20, 234.14], ["TopMetal2", 4389.60, 234.14], ["TopMetal2", 4692.00, 234.14], ["TopMetal2", 4994.40, 234.14], ["TopMetal2", 5296.80, 234.14], ["TopMetal2", 5599.20, 234.14], ["TopMetal2", 5901.60, 234.14], ["TopMetal2", 6204.00, 234.14], ["TopMetal2", 6506.40, 234.14], ["TopMetal2", 6808.80, 234.14], ["TopMetal2", 7111.20, 234.14], ["TopMetal2", 7413.60, 234.14], ["TopMetal2", 7716.00, 234.14], ["TopMetal2", 8018.40, 234.14], ["TopMetal2", 8320.80, 234.14], ["TopMetal2", 8623.20, 234.14], ["TopMetal2", 156.00, 196.34], ["TopMetal2", 458.40, 196.34], ["TopMetal2", 760.80, 196.34], ["TopMetal2", 1063.20, 196.34], ["TopMetal2", 1365.60, 196.34], ["TopMetal2", 1668.00, 196.34], ["TopMetal2", 1970.40, 196.34], ["TopMetal2", 2272.80, 196.34], ["TopMetal2", 2575.20, 196.34], ["TopMetal2", 2877.60, 196.34], ["TopMetal2", 3180.00, 196.34], ["TopMetal2", 3482.40, 196.34], ["TopMetal2", 3784.80, 196.34], ["TopMetal2", 4087.20, 196.34], ["TopMetal2", 4389.60, 196.34], ["TopMetal2", 4692.00, 196.34], ["TopMetal2", 4994.40, 196.34], ["TopMetal2", 5296.80, 196.34], ["TopMetal2", 5599.20, 196.34], ["TopMetal2", 5901.60, 196.34], ["TopMetal2", 6204.00, 196.34], ["TopMetal2", 6506.40, 196.34], ["TopMetal2", 6808.80, 196.34], ["TopMetal2", 7111.20, 196.34], ["TopMetal2", 7413.60, 196.34], ["TopMetal2", 7716.00, 196.34], ["TopMetal2", 8018.40, 196.34], ["TopMetal2", 8320.80, 196.34], ["TopMetal2", 8623.20, 196.34], ["TopMetal2", 156.00, 158.54], ["TopMetal2", 458.40, 158.54], ["TopMetal2", 760.80, 158.54], ["TopMetal2", 1063.20, 158.54], ["TopMetal2", 1365.60, 158.54], ["TopMetal2", 1668.00, 158.54], ["TopMetal2", 1970.40, 158.54], ["TopMetal2", 2272.80, 158.54], ["TopMetal2", 2575.20, 158.54], ["TopMetal2", 2877.60, 158.54], ["TopMetal2", 3180.00, 158.54], ["TopMetal2", 3482.40, 158.54], ["TopMetal2", 3784.80, 158.54], ["TopMetal2", 4087.20, 158.54], ["TopMetal2", 4389.60, 158.54], ["TopMetal2", 4692.00, 158.54], ["TopMetal2", 4994.40, 158.54], ["TopMetal2", 5296.80, 158.54], ["TopMetal2", 5599.20, 158.54], ["TopMetal2", 5901.60, 158.54], ["TopMetal2", 6204.00, 158.54], ["TopMetal2", 6506.40, 158.54], ["TopMetal2", 6808.80, 158.54], ["TopMetal2", 7111.20, 158.54], ["TopMetal2", 7413.60, 158.54], ["TopMetal2", 7716.00, 158.54], ["TopMetal2", 8018.40, 158.54], ["TopMetal2", 8320.80, 158.54], ["TopMetal2", 8623.20, 158.54], ["TopMetal2", 156.00, 120.74], ["TopMetal2", 458.40, 120.74], ["TopMetal2", 760.80, 120.74], ["TopMetal2", 1063.20, 120.74], ["TopMetal2", 1365.60, 120.74], ["TopMetal2", 1668.00, 120.74], ["TopMetal2", 1970.40, 120.74], ["TopMetal2", 2272.80, 120.74], ["TopMetal2", 2575.20, 120.74], ["TopMetal2", 2877.60, 120.74], ["TopMetal2", 3180.00, 120.74], ["TopMetal2", 3482.40, 120.74], ["TopMetal2", 3784.80, 120.74], ["TopMetal2", 4087.20, 120.74], ["TopMetal2", 4389.60, 120.74], ["TopMetal2", 4692.00, 120.74], ["TopMetal2", 4994.40, 120.74], ["TopMetal2", 5296.80, 120.74], ["TopMetal2", 5599.20, 120.74], ["TopMetal2", 5901.60, 120.74], ["TopMetal2", 6204.00, 120.74], ["TopMetal2", 6506.40, 120.74], ["TopMetal2", 6808.80, 120.74], ["TopMetal2", 7111.20, 120.74], ["TopMetal2", 7413.60, 120.74], ["TopMetal2", 7716.00, 120.74], ["TopMetal2", 8018.40, 120.74], ["TopMetal2", 8320.80, 120.74], ["TopMetal2", 8623.20, 120.74], ["TopMetal2", 156.00, 82.94], ["TopMetal2", 458.40, 82.94], ["TopMetal2", 760.80, 82.94], ["TopMetal2", 1063.20, 82.94], ["TopMetal2", 1365.60, 82.94], ["TopMetal2", 1668.00, 82.94], ["TopMetal2", 1970.40, 82.94], ["TopMetal2", 2272.80, 82.94], ["TopMetal2", 2575.20, 82.94], ["TopMetal2", 2877.60, 82.94], ["TopMetal2", 3180.00, 82.94], ["TopMetal2", 3482.40, 82.94], ["TopMetal2", 3784.80, 82.94], ["TopMetal2", 4087.20, 82.94], ["TopMetal2", 4389.60, 82.94], ["TopMetal2", 4692.00, 82.94], ["TopMetal2", 4994.40, 82.94], ["TopMetal2", 5296.80, 82.94], ["TopMetal2", 5599.20, 82.94], ["TopMetal2", 5901.60, 82.94], ["TopMetal2", 6204.00, 82.94], ["TopMetal2", 6506.40, 82.94], ["TopMetal2", 6808.80, 82.94], ["TopMetal2", 7111.20, 82.94], ["TopMetal2", 7413.60, 82.94], ["TopMetal2", 7716.00, 82.94], ["TopMetal2", 8018.40, 82.94], ["TopMetal2", 8320.80, 82.94], ["TopMetal2", 8623.20, 82.94], ["TopMetal2", 156.00, 45.14], ["TopMetal2", 458.40, 45.14], ["TopMetal2", 760.80, 45.14], ["TopMetal2", 1063.20, 45.14], ["TopMetal2", 1365.60, 45.14], ["TopMetal2", 1668.00, 45.14], ["TopMetal2", 1970.40, 45.14], ["TopMetal2", 2272.80, 45.14], ["TopMetal2", 2575.20, 45.14], ["TopMetal2", 2877.60, 45.14], ["TopMetal2", 3180.00, 45.14], ["TopMetal2", 3482.40, 45.14], ["TopMetal2", 3784.80, 45.14], ["TopMetal2", 4087.20, 45.14], ["TopMetal2", 4389.60, 45.14], ["TopMetal2", 4692.00, 45.14], ["TopMetal2", 4994.40, 45.14], ["TopMetal2", 5296.80, 45.14], ["TopMetal2", 5599.20, 45.14], ["TopMetal2", 5901.60, 45.14], ["TopMetal2", 6204.00, 45.14], ["TopMetal2", 6506.40, 45.14], ["TopMetal2", 6808.80, 45.14], ["TopMetal2", 7111.20, 45.14], ["TopMetal2", 7413.60, 45.14], ["TopMetal2", 7716.00, 45.14], ["TopMetal2", 8018.40, 45.14], ["TopMetal2", 8320.80, 45.14], ["TopMetal2", 8623.20, 45.14], ["TopMetal2", 156.00, 7.34], ["TopMetal2", 458.40, 7.34], ["TopMetal2", 760.80, 7.34], ["TopMetal2", 1063.20, 7.34], ["TopMetal2", 1365.60, 7.34], ["TopMetal2", 1668.00, 7.34], ["TopMetal2", 1970.40, 7.34], ["TopMetal2", 2272.80, 7.34], ["TopMetal2", 2575.20, 7.34], ["TopMetal2", 2877.60, 7.34], ["TopMetal2", 3180.00, 7.34], ["TopMetal2", 3482.40, 7.34], ["TopMetal2", 3784.80, 7.34], ["TopMetal2", 4087.20, 7.34], ["TopMetal2", 4389.60, 7.34], ["TopMetal2", 4692.00, 7.34], ["TopMetal2", 4994.40, 7.34], ["TopMetal2", 5296.80, 7.34], ["TopMetal2", 5599.20, 7.34], ["TopMetal2", 5901.60, 7.34], ["TopMetal2", 6204.00, 7.34], ["TopMetal2", 6506.40, 7.34], ["TopMetal2", 6808.80, 7.34], ["TopMetal2", 7111.20, 7.34], ["TopMetal2", 7413.60, 7.34], ["TopMetal2", 7716.00, 7.34], ["TopMetal2", 8018.40, 7.34], ["TopMetal2", 8320.80, 7.34], ["TopMetal2", 8623.20, 7.34]]
+sources.VSS = [["TopMetal2", 156.00, 733.54], ["TopMetal2", 458.40, 733.54], ["TopMetal2", 760.80, 733.54], ["TopMetal2", 1063.20, 733.54], ["TopMetal2", 1365.60, 733.54], ["TopMetal2", 1668.00, 733.54], ["TopMetal2", 1970.40, 733.54], ["TopMetal2", 2272.80, 733.54], ["TopMetal2", 2575.20, 733.54], ["TopMetal2", 2877.60, 733.54], ["TopMetal2", 3180.00, 733.54], ["TopMetal2", 3482.40, 733.54], ["TopMetal2", 3784.80, 733.54], ["TopMetal2", 4087.20, 733.54], ["TopMetal2", 4389.60, 733.54], ["TopMetal2", 4692.00, 733.54], ["TopMetal2", 4994.40, 733.54], ["TopMetal2", 5296.80, 733.54], ["TopMetal2", 5599.20, 733.54], ["TopMetal2", 5901.60, 733.54], ["TopMetal2", 6204.00, 733.54], ["TopMetal2", 6506.40, 733.54], ["TopMetal2", 6808.80, 733.54], ["TopMetal2", 7111.20, 733.54], ["TopMetal2", 7413.60, 733.54], ["TopMetal2", 7716.00, 733.54], ["TopMetal2", 8018.40, 733.54], ["TopMetal2", 8320.80, 733.54], ["TopMetal2", 8623.20, 733.54], ["TopMetal2", 156.00, 695.74], ["TopMetal2", 458.40, 695.74], ["TopMetal2", 760.80, 695.74], ["TopMetal2", 1063.20, 695.74], ["TopMetal2", 1365.60, 695.74], ["TopMetal2", 1668.00, 695.74], ["TopMetal2", 1970.40, 695.74], ["TopMetal2", 2272.80, 695.74], ["TopMetal2", 2575.20, 695.74], ["TopMetal2", 2877.60, 695.74], ["TopMetal2", 3180.00, 695.74], ["TopMetal2", 3482.40, 695.74], ["TopMetal2", 3784.80, 695.74], ["TopMetal2", 4087.20, 695.74], ["TopMetal2", 4389.60, 695.74], ["TopMetal2", 4692.00, 695.74], ["TopMetal2", 4994.40, 695.74], ["TopMetal2", 5296.80, 695.74], ["TopMetal2", 5599.20, 695.74], ["TopMetal2", 5901.60, 695.74], ["TopMetal2", 6204.00, 695.74], ["TopMetal2", 6506.40, 695.74], ["TopMetal2", 6808.80, 695.74], ["TopMetal2", 7111.20, 695.74], ["TopMetal2", 7413.60, 695.74], ["TopMetal2", 7716.00, 695.74], ["TopMetal2", 8018.40, 695.74], ["TopMetal2", 8320.80, 695.74], ["TopMetal2", 8623.20, 695.74], ["TopMetal2", 156.00, 657.94], ["TopMetal2", 458.40, 657.94], ["TopMetal2", 760.80, 657.94], ["TopMetal2", 1063.20, 657.94], ["TopMetal2", 1365.60, 657.94], ["TopMetal2", 1668.00, 657.94], ["TopMetal2", 1970.40, 657.94], ["TopMetal2", 2272.80, 657.94], ["TopMetal2", 2575.20, 657.94], ["TopMetal2", 2877.60, 657.94], ["TopMetal2", 3180.00, 657.94], ["TopMetal2", 3482.40, 657.94], ["TopMetal2", 3784.80, 657.94], ["TopMetal2", 4087.20, 657.94], ["TopMetal2", 4389.60, 657.94], ["TopMetal2", 4692.00, 657.94], ["TopMetal2", 4994.40, 657.94], ["TopMetal2", 5296.80, 657.94], ["TopMetal2", 5599.20, 657.94], ["TopMetal2", 5901.60, 657.94], ["TopMetal2", 6204.00, 657.94], ["TopMetal2", 6506.40, 657.94], ["TopMetal2", 6808.80, 657.94], ["TopMetal2", 7111.20, 657.94], ["TopMetal2", 7413.60, 657.94], ["TopMetal2", 7716.00, 657.94], ["TopMetal2", 8018.40, 657.94], ["TopMetal2", 8320.80, 657.94], ["TopMetal2", 8623.20, 657.94], ["TopMetal2", 156.00, 620.14], ["TopMetal2", 458.40, 620.14], ["TopMetal2", 760.80, 620.14], ["TopMetal2", 1063.20, 620.14], ["TopMetal2", 1365.60, 620.14], ["TopMetal2", 1668.00, 620.14], ["TopMetal2", 1970.40, 620.14], ["TopMetal2", 2272.80, 620.14], ["TopMetal2", 2575.20, 620.14], ["TopMetal2", 2877.60, 620.14], ["TopMetal2", 3180.00, 620.14], ["TopMetal2", 3482.40, 620.14], ["TopMetal2", 3784.80, 620.14], ["TopMetal2", 4087.20, 620.14], ["TopMetal2", 4389.60, 620.14], ["TopMetal2", 4692.00, 620.14], ["TopMetal2", 4994.40, 620.14], ["TopMetal2", 5296.80, 620.14], ["TopMetal2", 5599.20, 620.14], ["TopMetal2", 5901.60, 620.14], ["TopMetal2", 6204.00, 620.14], ["TopMetal2", 6506.40, 620.14], ["TopMetal2", 6808.80, 620.14], ["TopMetal2", 7111.20, 620.14], ["TopMetal2", 7413.60, 620.14], ["TopMetal2", 7716.00, 620.14], ["TopMetal2", 8018.40, 620.14], ["TopMetal2", 8320.80, 620.14], ["TopMetal2", 8623.20, 620.14], ["TopMetal2", 156.00, 582.34], ["TopMetal2", 458.40, 582.34], ["TopMetal2", 760.80, 582.34], ["TopMetal2", 1063.20, 582.34], ["TopMetal2", 1365.60, 582.34], ["TopMetal2", 1668.00, 582.34], ["TopMetal2", 1970.40, 582.34], ["TopMetal2", 2272.80, 582.34], ["TopMetal2", 2575.20, 582.34], ["TopMetal2", 2877.60, 582.34], ["TopMetal2", 3180.00, 582.34], ["TopMetal2", 3482.40, 582.34], ["TopMetal2", 3784.80, 582.34], ["TopMetal2", 4087.20, 582.34], ["TopMetal2", 4389.60, 582.34], ["TopMetal2", 4692.00, 582.34], ["TopMetal2", 4994.40, 582.34], ["TopMetal2", 5296.80, 582.34], ["TopMetal2", 5599.20, 582.34], ["TopMetal2", 5901.60, 582.34], ["TopMetal2", 6204.00, 582.34], ["TopMetal2", 6506.40, 582.34], ["TopMetal2", 6808.80, 582.34], ["TopMetal2", 7111.20, 582.34], ["TopMetal2", 7413.60, 582.34], ["TopMetal2", 7716.00, 582.34], ["TopMetal2", 8018.40, 582.34], ["TopMetal2", 8320.80, 582.34], ["TopMetal2", 8623.20, 582.34], ["TopMetal2", 156.00, 544.54], ["TopMetal2", 458.40, 544.54], ["TopMetal2", 760.80, 544.54], ["TopMetal2", 1063.20, 544.54], ["TopMetal2", 1365.60, 544.54], ["TopMetal2", 1668.00, 544.54], ["TopMetal2", 1970.40, 544.54], ["TopMetal2", 2272.80, 544.54], ["TopMetal2", 2575.20, 544.54], ["TopMetal2", 2877.60, 544.54], ["TopMetal2", 3180.00, 544.54], ["TopMetal2", 3482.40, 544.54], ["TopMetal2", 3784.80, 544.54], ["TopMetal2", 4087.20, 544.54], ["TopMetal2", 4389.60, 544.54], ["TopMetal2", 4692.00, 544.54], ["TopMetal2", 4994.40, 544.54], ["TopMetal2", 5296.80, 544.54], ["TopMetal2", 5599.20, 544.54], ["TopMetal2", 5901.60, 544.54], ["TopMetal2", 6204.00, 544.54], ["TopMetal2", 6506.40, 544.54], ["TopMetal2", 6808.80, 544.54], ["TopMetal2", 7111.20, 544.54], ["TopMetal2", 7413.60, 544.54], ["TopMetal2", 7716.00, 544.54], ["TopMetal2", 8018.40, 544.54], ["TopMetal2", 8320.80, 544.54], ["TopMetal2", 8623.20, 544.54], ["TopMetal2", 156.00, 506.74], ["TopMetal2", 458.40, 506.74], ["TopMetal2", 760.80, 506.74], ["TopMetal2", 1063.20, 506.74], ["TopMetal2", 1365.60, 506.74], ["TopMetal2", 1668.00, 506.74], ["TopMetal2", 1970.40, 506.74], ["TopMetal2", 2272.80, 506.74], ["TopMetal2", 2575.20, 506.74], ["TopMetal2", 2877.60, 506.74], ["TopMetal2", 3180.00, 506.74], ["TopMetal2", 3482.40, 506.74], ["TopMetal2", 3784.80, 506.74], ["TopMetal2", 4087.20, 506.74], ["TopMetal2", 4389.60, 506.74], ["TopMetal2", 4692.00, 506.74], ["TopMetal2", 4994.40, 506.74], ["TopMetal2", 5296.80, 506.74], ["TopMetal2", 5599.20, 506.74], ["TopMetal2", 5901.60, 506.74], ["TopMetal2", 6204.00, 506.74], ["TopMetal2", 6506.40, 506.74], ["TopMetal2", 6808.80, 506.74], ["TopMetal2", 7111.20, 506.74], ["TopMetal2", 7413.60, 506.74], ["TopMetal2", 7716.00, 506.74], ["TopMetal2", 8018.40, 506.74], ["TopMetal2", 8320.80, 506.74], ["TopMetal2", 8623.20, 506.74], ["TopMetal2", 156.00, 468.94], ["TopMetal2", 458.40, 468.94], ["TopMetal2", 760.80, 468.94], ["TopMetal2", 1063.20, 468.94], ["TopMetal2", 1365.60, 468.94], ["TopMetal2", 1668.00, 468.94], ["TopMetal2", 1970.40, 468.94], ["TopMetal2", 2272.80, 468.94], ["TopMetal2", 2575.20, 468.94], ["TopMetal2", 2877.60, 468.94], ["TopMetal2", 3180.00, 468.94], ["TopMetal2", 3482.40, 468.94], ["TopMetal2", 3784.80, 468.94], ["TopMetal2", 4087.20, 468.94], ["TopMetal2", 4389.60, 468.94], ["TopMetal2", 4692.00, 468.94], ["TopMetal2", 4994.40, 468.94], ["TopMetal2", 5296.80, 468.94], ["TopMetal2", 5599.20, 468.94], ["TopMetal2", 5901.60, 468.94], ["TopMetal2", 6204.00, 468.94], ["TopMetal2", 6506.40, 468.94], ["TopMetal2", 6808.80, 468.94], ["TopMetal2", 7111.20, 468.94], ["TopMetal2", 7413.60, 468.94], ["TopMetal2", 7716.00, 468.94], ["TopMetal2", 8018.40, 468.94], ["TopMetal2", 8320.80, 468.94], ["TopMetal2", 8623.20, 468.94], ["TopMetal2", 156.00, 431.14], ["TopMetal2", 458.40, 431.14], ["TopMetal2", 760.80, 431.14], ["TopMetal2", 1063.20, 431.14], ["TopMetal2", 1365.60, 431.14], ["TopMetal2", 1668.00, 431.14], ["TopMetal2", 1970.40, 431.14], ["TopMetal2", 2272.80, 431.14], ["TopMetal2", 2575.20, 431.14], ["TopMetal2", 2877.60, 431.14], ["TopMetal2", 3180.00, 431.14], ["TopMetal2", 3482.40, 431.14], ["TopMetal2", 3784.80, 431.14], ["TopMetal2", 4087.20, 431.14], ["TopMetal2", 4389.60, 431.14], ["TopMetal2", 4692.00, 431.14], ["TopMetal2", 4994.40, 431.14], ["TopMetal2", 5296.80, 431.14], ["TopMetal2", 5599.20, 431.14], ["TopMetal2", 5901.60, 431.14], ["TopMetal2", 6204.00, 431.14], ["TopMetal2", 6506.40, 431.14], ["TopMetal2", 6808.80, 431.14], ["TopMetal2", 7111.20, 431.14], ["TopMetal2", 7413.60, 431.14], ["TopMetal2", 7716.00, 431.14], ["TopMetal2", 8018.40, 431.14], ["TopMetal2", 8320.80, 431.14], ["TopMetal2", 8623.20, 431.14], ["TopMetal2", 156.00, 393.34], ["TopMetal2", 458.40, 393.34], ["TopMetal2", 760.80, 393.34], ["TopMetal2", 1063.20, 393.34], ["TopMetal2", 1365.60, 393.34], ["TopMetal2", 1668.00, 393.34], ["TopMetal2", 1970.40, 393.34], ["TopMetal2", 2272.80, 393.34], ["TopMetal2", 2575.20, 393.34], ["TopMetal2", 2877.60, 393.34], ["TopMetal2", 3180.00, 393.34], ["TopMetal2", 3482.40, 393.34], ["TopMetal2", 3784.80, 393.34], ["TopMetal2", 4087.20, 393.34], ["TopMetal2", 4389.60, 393.34], ["TopMetal2", 4692.00, 393.34], ["TopMetal2", 4994.40, 393.34], ["TopMetal2", 5296.80, 393.34], ["TopMetal2", 5599.20, 393.34], ["TopMetal2", 5901.60, 393.34], ["TopMetal2", 6204.00, 393.34], ["TopMetal2", 6506.40, 393.34], ["TopMetal2", 6808.80, 393.34], ["TopMetal2", 7111.20, 393.34], ["TopMetal2", 7413.60, 393.34], ["TopMetal2", 7716.00, 393.34], ["TopMetal2", 8018.40, 393.34], ["TopMetal2", 8320.80, 393.34], ["TopMetal2", 8623.20, 393.34], ["TopMetal2", 156.00, 355.54], ["TopMetal2", 458.40, 355.54], ["TopMetal2", 760.80, 355.54], ["TopMetal2", 1063.20, 355.54], ["TopMetal2", 1365.60, 355.54], ["TopMetal2", 1668.00, 355.54], ["TopMetal2", 1970.40, 355.54], ["TopMetal2", 2272.80, 355.54], ["TopMetal2", 2575.20, 355.54], ["TopMetal2", 2877.60, 355.54], ["TopMetal2", 3180.00, 355.54], ["TopMetal2", 3482.40, 355.54], ["TopMetal2", 3784.80, 355.54], ["TopMetal2", 4087.20, 355.54], ["TopMetal2", 4389.60, 355.54], ["TopMetal2", 4692.00, 355.54], ["TopMetal2", 4994.40, 355.54], ["TopMetal2", 5296.80, 355.54], ["TopMetal2", 5599.20, 355.54], ["TopMetal2", 5901.60, 355.54], ["TopMetal2", 6204.00, 355.54], ["TopMetal2", 6506.40, 355.54], ["TopMetal2", 6808.80, 355.54], ["TopMetal2", 7111.20, 355.54], ["TopMetal2", 7413.60, 355.54], ["TopMetal2", 7716.00, 355.54], ["TopMetal2", 8018.40, 355.54], ["TopMetal2", 8320.80, 355.54], ["TopMetal2", 8623.20, 355.54], ["TopMetal2", 156.00, 317.74], ["TopMetal2", 458.40, 317.74], ["TopMetal2", 760.80, 317.74], ["TopMetal2", 1063.20, 317.74], ["TopMetal2", 1365.60, 317.74], ["TopMetal2", 1668.00, 317.74], ["TopMetal2", 1970.40, 317.74], ["TopMetal2", 2272.80, 317.74], ["TopMetal2", 2575.20, 317.74], ["TopMetal2", 2877.60, 317.74], ["TopMetal2", 3180.00, 317.74], ["TopMetal2", 3482.40, 317.74], ["TopMetal2", 3784.80, 317.74], ["TopMetal2", 4087.20, 317.74], ["TopMetal2", 4389.60, 317.74], ["TopMetal2", 4692.00, 317.74], ["TopMetal2", 4994.40, 317.74], ["TopMetal2", 5296.80, 317.74], ["TopMetal2", 5599.20, 317.74], ["TopMetal2", 5901.60, 317.74], ["TopMetal2", 6204.00, 317.74], ["TopMetal2", 6506.40, 317.74], ["TopMetal2", 6808.80, 317.74], ["TopMetal2", 7111.20, 317.74], ["TopMetal2", 7413.60, 317.74], ["TopMetal2", 7716.00, 317.74], ["TopMetal2", 8018.40, 317.74], ["TopMetal2", 8320.80, 317.74], ["TopMetal2", 8623.20, 317.74], ["TopMetal2", 156.00, 279.94], ["TopMetal2", 458.40, 279.94], ["TopMetal2", 760.80, 279.94], ["TopMetal2", 1063.20, 279.94], ["TopMetal2", 1365.60, 279.94], ["TopMetal2", 1668.00, 279.94], ["TopMetal2", 1970.40, 279.94], ["TopMetal2", 2272.80, 279.94], ["TopMetal2", 2575.20, 279.94], ["TopMetal2", 2877.60, 279.94], ["TopMetal2", 3180.00, 279.94], ["TopMetal2", 3482.40, 279.94], ["TopMetal2", 3784.80, 279.94], ["TopMetal2", 4087.20, 279.94], ["TopMetal2", 4389.60, 279.94], ["TopMetal2", 4692.00, 279.94], ["TopMetal2", 4994.40, 279.94], ["TopMetal2", 5296.80, 279.94], ["TopMetal2", 5599.20, 279.94], ["TopMetal2", 5901.60, 279.94], ["TopMetal2", 6204.00, 279.94], ["TopMetal2", 6506.40, 279.94], ["TopMetal2", 6808.80, 279.94], ["TopMetal2", 7111.20, 279.94], ["TopMetal2", 7413.60, 279.94], ["TopMetal2", 7716.00, 279.94], ["TopMetal2", 8018.40, 279.94], ["TopMetal2", 8320.80, 279.94], ["TopMetal2", 8623.20, 279.94], ["TopMetal2", 156.00, 242.14], ["TopMetal2", 458.40, 242.14], ["TopMetal2", 760.80, 242.14], ["TopMetal2", 1063.20, 242.14], ["TopMetal2", 1365.60, 242.14], ["TopMetal2", 1668.00, 242.14], ["TopMetal2", 1970.40, 242.14], ["TopMetal2", 2272.80, 242.14], ["TopMetal2", 2575.20, 242.14], ["TopMetal2", 2877.60, 242.14], ["TopMetal2", 3180.00, 242.14], ["TopMetal2", 3482.40, 242.14], ["TopMetal2", 3784.80, 242.14], ["TopMetal2", 4087.20, 242.14], ["TopMetal2", 4389.60, 242.14], ["TopMetal2", 4692.00, 242.14], ["TopMetal2", 4994.40, 242.14], ["TopMetal2", 5296.80, 242.14], ["TopMetal2", 5599.20, 242.14], ["TopMetal2", 5901.60, 242.14], ["TopMetal2", 6204.00, 242.14], ["TopMetal2", 6506.40, 242.14], ["TopMetal2", 6808.80, 242.14], ["TopMetal2", 7111.20, 242.14], ["TopMetal2", 7413.60, 242.14], ["TopMetal2", 7716.00, 242.14], ["TopMetal2", 8018.40, 242.14], ["TopMetal2", 8320.80, 242.14], ["TopMetal2", 8623.20, 242.14], ["TopMetal2", 156.00, 204.34], ["TopMetal2", 458.40, 204.34], ["TopMetal2", 760.80, 204.34], ["TopMetal2", 1063.20, 204.34], ["TopMetal2", 1365.60, 204.34], ["TopMetal2", 1668.00, 204.34], ["TopMetal2", 1970.40, 204.34], ["TopMetal2", 2272.80, 204.34], ["TopMetal2", 2575.20, 204.34], ["TopMetal2", 2877.60, 204.34], ["TopMetal2", 3180.00, 204.34], ["TopMetal2", 3482.40, 204.34], ["TopMetal2", 3784.80, 204.34], ["TopMetal2", 4087.20, 204.34], ["TopMetal2", 4389.60, 204.34], ["TopMetal2", 4692.00, 204.34], ["TopMetal2", 4994.40, 204.34], ["TopMetal2", 5296.80, 204.34], ["TopMetal2", 5599.20, 204.34], ["TopMetal2", 5901.60, 204.34], ["TopMetal2", 6204.00, 204.34], ["TopMetal2", 6506.40, 204.34], ["TopMetal2", 6808.80, 204.34], ["TopMetal2", 7111.20, 204.34], ["TopMetal2", 7413.60, 204.34], ["TopMetal2", 7716.00, 204.34], ["TopMetal2", 8018.40, 204.34], ["TopMetal2", 8320.80, 204.34], ["TopMetal2", 8623.20, 204.34], ["TopMetal2", 156.00, 166.54], ["TopMetal2", 458.40, 166.54], ["TopMetal2", 760.80, 166.54], ["TopMetal2", 1063.20, 166.54], ["TopMetal2", 1365.60, 166.54], ["TopMetal2", 1668.00, 166.54], ["TopMetal2", 1970.40, 166.54], ["TopMetal2", 2272.80, 166.54], ["TopMetal2", 2575.20, 166.54], ["TopMetal2", 2877.60, 166.54], ["TopMetal2", 3180.00, 166.54], ["TopMetal2", 3482.40, 166.54], ["TopMetal2", 3784.80, 166.54], ["TopMetal2", 4087.20, 166.54], ["TopMetal2", 4389.60, 166.54], ["TopMetal2", 4692.00, 166.54], ["TopMetal2", 4994.40, 166.54], ["TopMetal2", 5296.80, 166.54], ["TopMetal2", 5599.20, 166.54], ["TopMetal2", 5901.60, 166.54], ["TopMetal2", 6204.00, 166.54], ["TopMetal2", 6506.40, 166.54], ["TopMetal2", 6808.80, 166.54], ["TopMetal2", 7111.20, 166.54], ["TopMetal2", 7413.60, 166.54], ["TopMetal2", 7716.00, 166.54], ["TopMetal2", 8018.40, 166.54], ["TopMetal2", 8320.80, 166.54], ["TopMetal2", 8623.20, 166.54], ["TopMetal2", 156.00, 128.74], ["TopMetal2", 458.40, 128.74], ["TopMetal2", 760.80, 128.74], ["TopMetal2", 1063.20, 128.74], ["TopMetal2", 1365.60, 128.74], ["TopMetal2", 1668.00, 128.74], ["TopMetal2", 1970.40, 128.74], ["TopMetal2", 2272.80, 128.74], ["TopMetal2", 2575.20, 128.74], ["TopMetal2", 2877.60, 128.74], ["TopMetal2", 3180.00, 128.74], ["TopMetal2", 3482.40, 128.74], ["TopMetal2", 3784.80, 128.74], ["TopMetal2", 4087.20, 128.74], ["TopMetal2", 4389.60, 128.74], ["TopMetal2", 4692.00, 128.74], ["TopMetal2", 4994.40, 128.74], ["TopMetal2", 5296.80, 128.74], ["TopMetal2", 5599.20, 128.74], ["TopMetal2", 5901.60, 128.74], ["TopMetal2", 6204.00, 128.74], ["TopMetal2", 6506.40, 128.74], ["TopMetal2", 6808.80, 128.74], ["TopMetal2", 7111.20, 128.74], ["TopMetal2", 7413.60, 128.74], ["TopMetal2", 7716.00, 128.74], ["TopMetal2", 8018.40, 128.74], ["TopMetal2", 8320.80, 128.74], ["TopMetal2", 8623.20, 128.74], ["TopMetal2", 156.00, 90.94], ["TopMetal2", 458.40, 90.94], ["TopMetal2", 760.80, 90.94], ["TopMetal2", 1063.20, 90.94], ["TopMetal2", 1365.60, 90.94], ["TopMetal2", 1668.00, 90.94], ["TopMetal2", 1970.40, 90.94], ["TopMetal2", 2272.80, 90.94], ["TopMetal2", 2575.20, 90.94], ["TopMetal2", 2877.60, 90.94], ["TopMetal2", 3180.00, 90.94], ["TopMetal2", 3482.40, 90.94], ["TopMetal2", 3784.80, 90.94], ["TopMetal2", 4087.20, 90.94], ["TopMetal2", 4389.60, 90.94], ["TopMetal2", 4692.00, 90.94], ["TopMetal2", 4994.40, 90.94], ["TopMetal2", 5296.80, 90.94], ["TopMetal2", 5599.20, 90.94], ["TopMetal2", 5901.60, 90.94], ["TopMetal2", 6204.00, 90.94], ["TopMetal2", 6506.40, 90.94], ["TopMetal2", 6808.80, 90.94], ["TopMetal2", 7111.20, 90.94], ["TopMetal2", 7413.60, 90.94], ["TopMetal2", 7716.00, 90.94], ["TopMetal2", 8018.40, 90.94], ["TopMetal2", 8320.80, 90.94], ["TopMetal2", 8623.20, 90.94], ["TopMetal2", 156.00, 53.14], ["TopMetal2", 458.40, 53.14], ["TopMetal2", 760.80, 53.14], ["TopMetal2", 1063.20, 53.14], ["TopMetal2", 1365.60, 53.14], ["TopMetal2", 1668.00, 53.14], ["TopMetal2", 1970.40, 53.14], ["TopMetal2", 2272.80, 53.14], ["TopMetal2", 2575.20, 53.14], ["TopMetal2", 2877.60, 53.14], ["TopMetal2", 3180.00, 53.14], ["TopMetal2", 3482.40, 53.14], ["TopMetal2", 3784.80, 53.14], ["TopMetal2", 4087.20, 53.14], ["TopMetal2", 4389.60, 53.14], ["TopMetal2", 4692.00, 53.14], ["TopMetal2", 4994.40, 53.14], ["TopMetal2", 5296.80, 53.14], ["TopMetal2", 5599.20, 53.14], ["TopMetal2", 5901.60, 53.14], ["TopMetal2", 6204.00, 53.14], ["TopMetal2", 6506.40, 53.14], ["TopMetal2", 6808.80, 53.14], ["TopMetal2", 7111.20, 53.14], ["TopMetal2", 7413.60, 53.14], ["TopMetal2", 7716.00, 53.14], ["TopMetal2", 8018.40, 53.14], ["TopMetal2", 8320.80, 53.14], ["TopMetal2", 8623.20, 53.14], ["TopMetal2", 156.00, 15.34], ["TopMetal2", 458.40, 15.34], ["TopMetal2", 760.80, 15.34], ["TopMetal2", 1063.20, 15.34], ["TopMetal2", 1365.60, 15.34], ["TopMetal2", 1668.00, 15.34], ["TopMetal2", 1970.40, 15.34], ["TopMetal2", 2272.80, 15.34], ["TopMetal2", 2575.20, 15.34], ["TopMetal2", 2877.60, 15.34], ["TopMetal2", 3180.00, 15.34], ["TopMetal2", 3482.40, 15.34], ["TopMetal2", 3784.80, 15.34], ["TopMetal2", 4087.20, 15.34], ["TopMetal2", 4389.60, 15.34], ["TopMetal2", 4692.00, 15.34], ["TopMetal2", 4994.40, 15.34], ["TopMetal2", 5296.80, 15.34], ["TopMetal2", 5599.20, 15.34], ["TopMetal2", 5901.60, 15.34], ["TopMetal2", 6204.00, 15.34], ["TopMetal2", 6506.40, 15.34], ["TopMetal2", 6808.80, 15.34], ["TopMetal2", 7111.20, 15.34], ["TopMetal2", 7413.60, 15.34], ["TopMetal2", 7716.00, 15.34], ["TopMetal2", 8018.40, 15.34], ["TopMetal2", 8320.80, 15.34], ["TopMetal2", 8623.20, 15.34]]
+
+# APB inputs that the bridge does not read: bits 1:0 of the byte address are ignored (interface
+# description, Top-level ports), and an access starts on apb_sel alone, since APB3 always follows the
+# setup phase with the access phase that apb_enable marks
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_enable"]
+reason = "APB byte-address bits are ignored by the interface; the bridge starts an access on apb_sel alone"
+
 # Derived budget of the ready output, with the coefficient bus
 [[timing.port]]
 name = "coef_ready"

@@ -12,7 +12,8 @@ export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/dmu_top_func.sdc
 
 # Slices as macros, with their views at both corners
-export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/dmu_slice/abstract
+SLICE_FINAL := $(PROJECT_ROOT)/build/dmu_slice/final
+export SLICE_VIEWS ?= $(if $(wildcard $(SLICE_FINAL)/dmu_slice.lef),$(SLICE_FINAL),$(PROJECT_ROOT)/build/dmu_slice/abstract)
 export SLICE_LEF ?= $(SLICE_VIEWS)/dmu_slice.lef
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(SLICE_VIEWS)/dmu_slice_slow.lib
@@ -43,10 +44,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree and repair
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+# Timing repair at every stage: the constraints and the hold margin
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+
+# Later stages
+include $(TOP_FLOW)/settings_clock.mk
+include $(TOP_FLOW)/settings_route.mk

@@ -1,19 +1,24 @@
 # Top level dmu_top
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-report top-picture top-cts \
-        top-global-route top-route top-finish top-clean flat-timing
+        top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing
 
 # ---------------------------------------------------------------------------------------------
 # Slice views
-# The slice's abstract (LEF) and its timing views at both corners, from the slice's own layout.
+# The routed slice's LEF and timing views once its back end has written them, else the early
+# abstract from its placement.
 
-SLICE_VIEWS ?= $(BUILD)/dmu_slice/abstract
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/dmu_slice.lef $(SLICE_VIEWS)/dmu_slice_slow.lib $(SLICE_VIEWS)/dmu_slice_fast.lib
-TOP_SLOW_LIBS = $(SLICE_SLOW_LIBS) $(SLICE_VIEWS)/dmu_slice_slow.lib
-TOP_FAST_LIBS = $(SLICE_FAST_LIBS) $(SLICE_VIEWS)/dmu_slice_fast.lib
+SLICE_FINAL := $(BUILD)/dmu_slice/final
+TOP_SLICE_VIEWS ?= $(if $(wildcard $(SLICE_FINAL)/dmu_slice.lef),$(SLICE_FINAL),$(BUILD)/dmu_slice/abstract)
+SLICE_VIEW_FILES := $(TOP_SLICE_VIEWS)/dmu_slice.lef $(TOP_SLICE_VIEWS)/dmu_slice_slow.lib $(TOP_SLICE_VIEWS)/dmu_slice_fast.lib
+TOP_SLOW_LIBS = $(SLICE_SLOW_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_slow.lib
+TOP_FAST_LIBS = $(SLICE_FAST_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_fast.lib
 
+# Only the early abstract is made from here; the routed slice's views come from its own back end.
+ifeq ($(TOP_SLICE_VIEWS),$(BUILD)/dmu_slice/abstract)
 $(SLICE_VIEW_FILES):
 	$(MAKE) --no-print-directory slice-abstract
+endif
 
 # ---------------------------------------------------------------------------------------------
 # Top synthesis
@@ -35,8 +40,8 @@ $(TOP_SYNTH)/files.f: $(TOP_FILES)
 
 $(TOP_NETLIST): $(TOP_SYNTH)/files.f $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $(SLICE_VIEW_FILES)
 	SYNTH_TOP=dmu_top SYNTH_RESETS='rst_n presetn' SYNTH_FILELIST=$(TOP_SYNTH)/files.f SYNTH_SDC=$(TOP_SDC) \
-	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_BLACKBOXES=dmu_slice SYNTH_EXTRA_LIBS=$(SLICE_VIEWS)/dmu_slice_slow.lib \
-	  SYNTH_EXTRA_LEFS=$(SLICE_VIEWS)/dmu_slice.lef SYNTH_THREADS=$(THREADS) \
+	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_BLACKBOXES=dmu_slice SYNTH_EXTRA_LIBS=$(TOP_SLICE_VIEWS)/dmu_slice_slow.lib \
+	  SYNTH_EXTRA_LEFS=$(TOP_SLICE_VIEWS)/dmu_slice.lef SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_COMMAND) > $(TOP_SYNTH)/synth.log 2>&1 \
 	  || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log
@@ -48,11 +53,16 @@ TOP_WORK := $(abspath $(BUILD)/dmu_top)
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/dmu_top/base
 TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/dmu_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/dmu_top/base
-TOP_FLOW_FILES := $(wildcard flow/common/*.tcl) $(wildcard flow/top/*.tcl) flow/top/config.mk
+# Each stage depends on the scripts and settings that it runs; earlier ones reach it through its input
+TOP_FLOW_FILES := $(wildcard flow/common/*.tcl) flow/top/config.mk flow/top/outline.tcl flow/top/floorplan.tcl \
+  flow/top/scan_swap.tcl flow/top/anchors.tcl flow/top/rows.tcl flow/top/pdn.tcl flow/top/feeds.tcl \
+  flow/top/fastroute.tcl flow/top/scan_stitch.tcl
+TOP_CLOCK_FILES := flow/top/settings_clock.mk flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl
+TOP_ROUTE_FILES := flow/top/settings_route.mk flow/top/antenna_diodes.tcl
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(PLACE_ROUTE) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+  SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEW_FILES)
 	@mkdir -p $(TOP_RESULTS)
@@ -107,7 +117,7 @@ top-report: $(TOP_RESULTS)/3_place.odb
 
 # Pictures of the floorplan and the placement, drawn from DEF by the open tools
 TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(abspath $(SLICE_VIEWS))/dmu_slice.lef
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(abspath $(TOP_SLICE_VIEWS))/dmu_slice.lef
 
 top-picture: $(TOP_RESULTS)/3_place.odb
 	DEF_DB=$(TOP_RESULTS)/2_floorplan.odb DEF_OUT=$(TOP_RESULTS)/2_floorplan.def \
@@ -117,18 +127,123 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_5_place_dp.def \
 	  PICTURE_STEM=$(TOP_REPORTS)/3_place $(OPEN_LAYOUT_COMMAND) -gui flow/top/picture.tcl
 
-# Later stages, through the stock steps and the hooks of config.mk
-top-cts: $(TOP_RESULTS)/3_place.odb
+# ---------------------------------------------------------------------------------------------
+# Clock tree: the trunk, the trees below its taps, the balance and the repair (config.mk's hooks)
+
+TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCK_FILES)
 	$(ORFS_TOP) do-cts
 
-top-global-route: top-cts
+top-cts: $(TOP_RESULTS)/4_cts.odb top-clock-report
+
+# Clock arrivals at the port registers, one corner a session
+define top_clock_report
+$(TOP_REPORTS)/$(1)_clock_$(2).rpt: $(TOP_RESULTS)/$(1).odb flow/top/clock_report.tcl
+	CLOCK_CORNER=$(2) CLOCK_LIBS='$(3)' CLOCK_DB=$$< CLOCK_SDC=$(TOP_SDC) CLOCK_SPEF=$(4) \
+	  CLOCK_SLICE_LIB=$(TOP_SLICE_VIEWS)/dmu_slice_$(2).lib $$(PLACE_ROUTE_COMMAND) flow/top/clock_report.tcl \
+	  > $$@.log 2>&1 || (grep "^clock:" $$@.log; exit 1)
+	grep "^clock:" $$@.log > $$@
+endef
+$(eval $(call top_clock_report,4_cts,slow,$(TOP_SLOW_LIBS),))
+$(eval $(call top_clock_report,4_cts,fast,$(TOP_FAST_LIBS),))
+$(eval $(call top_clock_report,4_cts,typ,$(TOP_TYP_LIBS),))
+
+top-clock-report: $(foreach corner,slow fast typ,$(TOP_REPORTS)/4_cts_clock_$(corner).rpt)
+	@cat $^
+
+# ---------------------------------------------------------------------------------------------
+# Routing: global route with the antenna diodes at the slice pins, detailed route, fill
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES)
 	$(ORFS_TOP) do-5_1_grt
 
-top-route: top-cts
-	$(ORFS_TOP) do-route
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_FILES)
+	$(ORFS_TOP) do-5_2_route
 
-top-finish: top-route
-	$(ORFS_TOP) do-finish
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_FILES)
+	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-global-route: $(TOP_RESULTS)/5_1_grt.odb
+
+# Timing of a routed stage with extracted wires, one mode and corner a session
+TOP_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+TOP_CAP_FACTOR_slow := 1.12
+TOP_CAP_FACTOR_fast := 0.88
+TOP_SHIFT_SDC := constraints/dmu_top_shift.sdc
+
+define top_routed_timing
+$(TOP_REPORTS)/$(1)_$(2)_$(3).rpt: $(TOP_RESULTS)/$(1).odb flow/top/routed_timing.tcl flow/top/spef_scale.py $(5)
+	@mkdir -p $(TOP_RESULTS)/$(1)_parasitics
+	ROUTED_CORNER=$(3) ROUTED_MODE=$(2) ROUTED_LIBS='$(4)' ROUTED_DB=$$< ROUTED_SDC=$(5) \
+	  ROUTED_CAP_FACTOR=$(TOP_CAP_FACTOR_$(3)) \
+	  ROUTED_RULES=$(TOP_RULES) ROUTED_OUT=$(TOP_RESULTS)/$(1)_parasitics \
+	  $$(PLACE_ROUTE_COMMAND) flow/top/routed_timing.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	mv $$@.log $$@
+endef
+define top_routed_stage
+$(eval $(call top_routed_timing,$(1),func,slow,$(TOP_SLOW_LIBS),$(TOP_SDC)))
+$(eval $(call top_routed_timing,$(1),func,fast,$(TOP_FAST_LIBS),$(TOP_SDC)))
+$(eval $(call top_routed_timing,$(1),shift,slow,$(TOP_SLOW_LIBS),$(TOP_SHIFT_SDC)))
+$(eval $(call top_routed_timing,$(1),shift,fast,$(TOP_FAST_LIBS),$(TOP_SHIFT_SDC)))
+$(eval $(call top_clock_report,$(1),slow,$(TOP_SLOW_LIBS),$(TOP_RESULTS)/$(1)_parasitics/slow.spef))
+$(eval $(call top_clock_report,$(1),fast,$(TOP_FAST_LIBS),$(TOP_RESULTS)/$(1)_parasitics/fast.spef))
+$(TOP_REPORTS)/$(1)_clock_slow.rpt: $(TOP_REPORTS)/$(1)_func_slow.rpt
+$(TOP_REPORTS)/$(1)_clock_fast.rpt: $(TOP_REPORTS)/$(1)_func_fast.rpt
+TOP_ROUTED_REPORTS_$(1) := $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORTS)/$(1)_$(mode)_$(corner).rpt)) \
+  $(TOP_REPORTS)/$(1)_clock_slow.rpt $(TOP_REPORTS)/$(1)_clock_fast.rpt
+endef
+$(eval $(call top_routed_stage,5_route))
+
+top-route-report: $(TOP_ROUTED_REPORTS_5_route)
+	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$^)
+	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$^)
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# ---------------------------------------------------------------------------------------------
+# Timing ECO on the routed database, then the final database, netlist, DEF and merged GDS
+
+TOP_ECO_SETUP_MARGIN ?= 0.25
+TOP_ECO_HOLD_MARGIN ?= 0.05
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_func_slow.rpt flow/top/top.mk \
+  $(TOP_REPORTS)/5_route_func_fast.rpt flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)' ECO_DB=$< \
+	  ECO_SPEF_SLOW=$(TOP_RESULTS)/5_route_parasitics/slow.spef ECO_SPEF_FAST=$(TOP_RESULTS)/5_route_parasitics/fast.spef \
+	  ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_OUT=$(TOP_REPORTS) ECO_RESULT=$@ ECO_RESULT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
+	  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' $(PLACE_ROUTE_COMMAND) flow/top/eco.tcl \
+	  > $(TOP_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(TOP_LOGS)/6_0_eco.log; exit 1)
+	@grep "^eco:" $(TOP_LOGS)/6_0_eco.log
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
+	$(ORFS_TOP) do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(ORFS_TOP) do-gds
+
+$(eval $(call top_routed_stage,6_final))
+
+# The hand-off: routed DEF, netlist and merged GDS, as the sign-off configuration names them
+TOP_FINAL := $(BUILD)/dmu_top/final
+
+$(TOP_FINAL)/dmu_top.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dmu_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/dmu_top.v
+	cp $< $@
+
+$(TOP_FINAL)/dmu_top.png: $(TOP_FINAL)/dmu_top.gds flow/top/final_picture.tcl
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP_FINAL)/dmu_top.def PICTURE_PNG=$@ \
+	  $(OPEN_LAYOUT_COMMAND) -gui flow/top/final_picture.tcl > $(TOP_LOGS)/picture_final.log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/picture_final.log; exit 1)
+
+top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORTS_6_final)
+	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
+	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
+	@ls -l $(TOP_FINAL)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
@@ -138,10 +253,17 @@ top-clean:
 # and extracted parasitics
 
 FLAT_DIR := $(BUILD)/flat_timing
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/topbe_full
+FLAT_SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_full
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	FLAT_OUT=$(FLAT_DIR) FLAT_RUN="$(PLACE_ROUTE_COMMAND)" \
+	  FLAT_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_BLOCK_NETLIST=$(TOP_SLICE_VIEWS)/dmu_slice.v \
+	  FLAT_SPEF_SLOW=$(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  FLAT_SPEF_FAST=$(FLAT_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  FLAT_BLOCK_SPEF_SLOW=$(FLAT_SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  FLAT_BLOCK_SPEF_FAST=$(FLAT_SLICE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 	  $(PLACE_ROUTE_COMMAND) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1 \
 	  || (tail -30 $(FLAT_DIR)/flat_timing.log; exit 1)
 	@cat $(FLAT_DIR)/flat_timing.rpt

@@ -1,0 +1,129 @@
+# Timing ECO on the routed top
+
+# Repairs what the routed layout misses with its extracted wires: setup and
+# hold of the functional mode and hold of the shift mode, at both corners.
+# Only new and resized cells move, and only the nets whose pins changed or
+# moved are routed again.
+
+set block_libs [dict create slow $::env(ECO_SLOW_LIBS) fast $::env(ECO_FAST_LIBS)]
+define_corners slow fast
+dict for {corner libs} $block_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Read the routed wires, extracted in a session of their own, since extraction here would drop the
+# router's patches from the database that this stage writes. Their capacitance is the corner's.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+proc read_mode {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc slack_summary {label} {
+  puts [format "eco: %-28s setup %.3f ns, hold %.3f ns" $label \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Note every cell's master and place, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Take the fill out and open the routing for repair
+remove_fillers
+global_route -start_incremental
+
+# Note the reset pins that miss the hold margin in either mode. Repair leaves removal checks alone,
+# so these keep their slack through it and get a delay cell afterwards.
+set removal {}
+foreach sdc [list $::env(ECO_SHIFT_SDC) $::env(ECO_FUNC_SDC)] {
+  read_mode $sdc
+  slack_summary "[file rootname [file tail $sdc]] before"
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[catch {$pin is_top_level_port} top_level] || $top_level} continue
+    if {[string match */RESET_B [get_full_name $pin]]} {
+      dict set removal [get_full_name $pin] [get_property $path slack]
+    }
+  }
+}
+
+# Repair loads and edges, then the timing of the functional mode, then hold of the shift mode
+read_mode $::env(ECO_FUNC_SDC)
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
+read_mode $::env(ECO_SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Put a delay cell ahead of each such reset pin where setup and recovery have room for it
+set mended 0
+read_mode $::env(ECO_FUNC_SDC)
+dict for {name slack} $removal {
+  set pin [get_pins $name]
+  set late [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  if {$late ne "" && [get_property $late slack] < 1.0} {
+    puts "eco: $name holds [format %.3f $slack] ns, no room for a delay cell"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_removal_$mended -net_name eco_removal_$mended
+  puts "eco: $name holds [format %.3f $slack] ns, delay cell added"
+  incr mended
+}
+
+# Let only new and resized cells move while legalizing
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moving $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moving {
+  $inst setPlacementStatus PLACED
+}
+
+# Route again each net whose cells were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt -verbose 1
+
+# Fill again and join the new cells to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Save the stage; its timing with fresh extraction is reported in a session of its own
+read_mode $::env(ECO_FUNC_SDC)
+write_db $::env(ECO_RESULT)
+write_sdc $::env(ECO_RESULT_SDC)

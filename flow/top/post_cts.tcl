@@ -1,0 +1,27 @@
+# Clock balance and timing repair after the tree
+
+source $::env(TOP_FLOW)/clock_balance.tcl
+
+# Balance the taps and the slice pins at the slow corner
+set block [ord::get_db_block]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tap_\d+_\d+$} [$inst getName]]} {
+    lappend taps [$inst getName]
+  }
+}
+set slices [lmap k {0 1 2 3} {list u_slice$k/clk clock_slice_$k}]
+::clock_balance::run [lsort -dictionary $taps] $slices [::clock_balance::slice_insertion $::env(SLICE_SLOW_LIB)]
+detailed_placement
+
+# Read the constraints again, now that the budgets count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
