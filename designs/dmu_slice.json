@@ -55,7 +55,8 @@
       "+test=cutline",
       "+test=core_reset",
       "+test=underrun",
-      "+test=backtoback"
+      "+test=backtoback",
+      "+test=shortline"
     ]
   },
   "spec": "doc/specification.rst",

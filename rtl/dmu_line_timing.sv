@@ -463,31 +463,52 @@ module dmu_line_timing (
   // ---------------------------------------------------------------------------
   // Check the skew between the line starts of the four streams
 
-  logic       skew_open;
-  logic [3:0] skew_seen;
-  logic [4:0] skew_timer;
-  logic [3:0] late;
-  logic       skew_restart;
+  // One window for each line number modulo four, so that short lines of
+  // streams a few clocks apart are still compared line by line
+  logic [3:0][1:0] start_residue;
+  logic [3:0]      skew_open;
+  logic [3:0][3:0] skew_seen;
+  logic [3:0][4:0] skew_timer;
+  logic [3:0][3:0] starting;
+  logic [3:0]      skew_restart;
+  logic [3:0]      late;
 
-  assign skew_restart = line_start != 4'd0 && (!skew_open || (line_start & skew_seen) != 4'd0);
-  assign late = (skew_open && !skew_restart && skew_timer > SKEW_LIMIT) ? line_start : 4'd0;
+  always_comb begin
+    late = 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      start_residue[k] = frame_start[k] ? 2'd0 : wanted[k][1:0];
+    end
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        starting[r][k] = line_start[k] && start_residue[k] == 2'(r);
+      end
+      skew_restart[r] = starting[r] != 4'd0 && (!skew_open[r] || (starting[r] & skew_seen[r]) != 4'd0);
+      if (skew_open[r] && !skew_restart[r] && skew_timer[r] > SKEW_LIMIT) begin
+        late = late | starting[r];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skew_open <= 1'b0;
-      skew_seen <= 4'd0;
-      skew_timer <= 5'd0;
-    end else if (skew_restart) begin
-      skew_open <= line_start != 4'hF;
-      skew_seen <= line_start;
-      skew_timer <= 5'd1;
-    end else if (skew_open) begin
-      skew_seen <= skew_seen | line_start;
-      if ((skew_seen | line_start) == 4'hF) begin
-        skew_open <= 1'b0;
-      end
-      if (skew_timer != 5'h1F) begin
-        skew_timer <= skew_timer + 5'd1;
+      skew_open <= 4'd0;
+      skew_seen <= '0;
+      skew_timer <= '0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        if (skew_restart[r]) begin
+          skew_open[r] <= starting[r] != 4'hF;
+          skew_seen[r] <= starting[r];
+          skew_timer[r] <= 5'd1;
+        end else if (skew_open[r]) begin
+          skew_seen[r] <= skew_seen[r] | starting[r];
+          if ((skew_seen[r] | starting[r]) == 4'hF) begin
+            skew_open[r] <= 1'b0;
+          end
+          if (skew_timer[r] != 5'h1F) begin
+            skew_timer[r] <= skew_timer[r] + 5'd1;
+          end
+        end
       end
     end
   end

@@ -81,7 +81,7 @@ equivalence-slice: $(TESTS_BUILD)/netlists/dmu_slice_$(EQUIV_STAGE).v $(SLICE_NE
 # ---------------------------------------------------------------------------------------------
 # Runs of the bench that fail on the RTL, listed in tb/pending
 
-BENCH_PENDING ?= shortline
+BENCH_PENDING ?=
 
 bench-pending:
 	@mkdir -p $(TESTS_BUILD)/pending
