@@ -50,7 +50,22 @@ output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# Test ports, inactive in functional mode and timed like the pixel inputs and the codes
+# Test ports, inactive in functional mode and timed like the pixel inputs and the codes; the pclk
+# chain like the APB ports
+[[timing.port]]
+name = "scan_in[19]"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out[19]"
+modes = ["func"]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -134,3 +149,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# APB bridge: the four-phase handshake and the core reset seen by the bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_ready"]
+reason = "request, acknowledge and the core's ready state each pass a two-stage synchronizer"
+
+# Address, write data and direction are held from the request until the clk side has seen it fall
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
+reason = "held unchanged, through presetn too, from the request until the clk side has seen the request low; read only after the synchronized request"
+
+# Read data is held by the clk side until the bridge has seen the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.read_data"]
+to = ["u_apb_bridge.rdata_q"]
+reason = "held from the acknowledge until the request falls; captured only after the synchronized acknowledge"
+
+# Raw resets: every section's reset is its synchronized release ANDed with the pin, so assertion is
+# asynchronous and release is timed on the section's own clock
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+reason = "assertion is asynchronous by design; release comes from the two-stage synchronizer of the same domain, which holds the AND low until two clocks after the pin"
