@@ -225,3 +225,4 @@ slice-clean:
 # Project checks and continuous integration
 -include tests/tests.mk
 -include ci.mk
+-include signoff.mk

@@ -17,15 +17,18 @@ committed.
 view                     file
 ======================== ====================================================
 GDS                      ``build/dmu_top/final/dmu_top.gds`` (slices merged)
-LEF                      ``build/dmu_top/final/dmu_top.lef``
-Liberty                  ``build/dmu_top/final/dmu_top_{slow,fast,typ}.lib``
+LEF                      ``build/dmu_top/final/views/dmu_top.lef``
+Liberty                  ``build/dmu_top/final/views/dmu_top_{slow,fast,typ}.lib``
 netlist                  ``build/dmu_top/final/dmu_top.v``
-parasitics               ``build/dmu_top/final/dmu_top_{slow,fast}.spef``
+parasitics               ``build/dmu_top/final/views/dmu_top_{slow,fast,typ}.spef``
 constraints              ``constraints/dmu_top_func.sdc``,
                          ``constraints/dmu_top_shift.sdc``
 slice abstract and model ``build/dmu_slice/final/dmu_slice.lef``,
                          ``build/dmu_slice/final/dmu_slice_{slow,fast,typ}.lib``
 ======================== ====================================================
+
+The Liberty views are written one corner a session from the constraints
+without their driving cells, so that each carries its own corner's delays.
 
 Requirements on the chip
 ------------------------

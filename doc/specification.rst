@@ -335,3 +335,16 @@ registers are clock-gated through ``dmu_clock_gate``, whose test enable is
 ``scan_en``. The SRAMs' BIST inputs are tied inactive (``A_BIST_EN`` and every
 other ``A_BIST_`` input 0), their bit masks ``A_BM`` to all ones (active
 high), and ``A_DLY`` to 1. Memory test is not part of this block.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that bounds the skew flag's windows by line
+number (the last change, made for a failing testbench run). Later changes
+need a reason from a report, a review or a failing test. At freeze the routed
+slice holds 517,314 um2 of cells, so the outline that gives 52% utilization by
+the floorplan description's definition is 175 rows, 2,200.32 x 661.50 um
+(1.456 mm2), and the top that follows from it is 8,871.36 x 812.70 um
+(7.210 mm2). These are the die-area goals. The layouts of this release still
+use 164 rows (2,200.32 x 619.92 um and 8,871.36 x 771.12 um), at 57.1%.
+

@@ -1,0 +1,35 @@
+# Full rebuild and sign-off of every level, the project's own checks, and the hand-off views
+
+TOP_SIGNOFF ?= $(BUILD)/signoff/topbe_full
+TOP_VIEWS := $(BUILD)/dmu_top/final/views
+TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
+
+.PHONY: signoff top-signoff own-checks handoff
+
+# Sign-off of the top, the whole run, after the slice's
+top-signoff: top-final
+	$(SIGNOFF) run signoff/dmu_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
+
+# Checks that the sign-off command does not make: flat timing across both levels, scan shift and
+# reset state of the routed netlists, equivalence, floorplan and scan targets
+own-checks:
+	$(MAKE) flat-timing
+	$(MAKE) checks CHECK_STAGE=6_final
+	$(MAKE) slice-check
+
+signoff: slice-signoff top-signoff
+	$(MAKE) own-checks
+	@echo "signoff: every level signed and every own check run"
+
+# Views of the routed top, one corner a session, from constraints without the driving cells
+handoff: top-final slice-views
+	@mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/views.sdc
+	for corner in slow fast typ; do \
+	  libs='$(TOP_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(TOP_FAST_LIBS)'; [ $$corner = typ ] && libs='$(TOP_TYP_LIBS)'; \
+	  ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(TOP_VIEWS)/views.sdc ABSTRACT_LIBS="$$libs" \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(TOP_VIEWS) ABSTRACT_RULES=$(SLICE_RULES) \
+	    $(PLACE_ROUTE_COMMAND) flow/common/abstract.tcl \
+	    > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(TOP_VIEWS) $(SLICE_FINAL)
