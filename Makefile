@@ -26,7 +26,7 @@ SLICE_FILES ?= rtl/slice.f
 SLICE_SDC := constraints/dmu_slice_func.sdc
 SLICE_SYNTH := $(BUILD)/dmu_slice/synth
 SLICE_NETLIST := $(SLICE_SYNTH)/dmu_slice.v
-SLICE_SOURCES := $(wildcard $(dir $(SLICE_FILES))*.sv $(dir $(SLICE_FILES))*.v)
+SLICE_SOURCES := $(addprefix $(dir $(SLICE_FILES)),$(shell cat $(SLICE_FILES)))
 
 slice-synth: $(SLICE_NETLIST)
 
