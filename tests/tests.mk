@@ -79,7 +79,7 @@ equivalence-slice: $(TESTS_BUILD)/netlists/dmu_slice_$(EQUIV_STAGE).v $(SLICE_NE
 	  EQUIV_DIR=$(TESTS_BUILD)/equiv_slice sh tools/equiv.sh
 
 # ---------------------------------------------------------------------------------------------
-# Runs of the bench that fail on the RTL, listed in tb/pending
+# Runs of the bench that fail on the RTL, listed in signoff/pending
 
 BENCH_PENDING ?=
 

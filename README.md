@@ -51,7 +51,7 @@ The strip and the slices are squatter than the requirement asks because the
 slice came out at 25,000 cells instead of 15,500 (the configuration is held
 three times for an exact commit, and the kit has no flip-flop with an
 enable), and the spine needs 128.5 um for the wires that cross the strip
-centre. The open items are listed in `signoff/pending` and `tb/pending`.
+centre. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
