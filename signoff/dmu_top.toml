@@ -175,3 +175,9 @@ reason = "held from the acknowledge until the request falls; captured only after
 scheme = "other"
 from = ["rst_n", "presetn"]
 reason = "assertion is asynchronous by design; release comes from the two-stage synchronizer of the same domain, which holds the AND low until two clocks after the pin"
+
+# The kit's extra DRC rules ran for over two hours on the whole strip without finishing. The slices'
+# own sign-off runs them on every slice cell and wire, and a release of over 10,000 cells leaves them
+# out, so the top checks the main rules only.
+[decks]
+extra_rules = false
