@@ -30,3 +30,4 @@ slice_route_3,dmu_slice,6_final,0.292,0.000,0.081,,0,514900,fd26dbe+work tree,sl
 slice_route_4,dmu_slice,6_final,0.451,0.000,0.049,,0,516870,fd26dbe+work tree,flow slew limit 0.6 ns and chain port buffers; every timing and layout check passes
 slice_full_1,dmu_slice,6_final,0.605,0.000,0.069,,0,517099,fd26dbe+work tree,routed ECO (8 slews; 86 nets rerouted); whole sign-off fails structure (2 unread inputs) mutants (24 of 30) record
 slice_full_2,dmu_slice,6_final,0.560,0.000,0.056,0 (26 edges over adjusted capacity),0,517314,e3d3c6f+work tree,RTL of e3d3c6f; routed ECO (8 slews; 271 nets); SIGNOFF PASS in 22 minutes; IR 0.047%
+top_clock_2,dmu_top,6_final,0.289,0.000,0.068,,,,62d1f54+work tree,slices balanced at their mean register; slice's views of 09:01; flow's own extraction scaled to the corners
