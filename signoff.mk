@@ -16,6 +16,7 @@ own-checks:
 	$(MAKE) flat-timing
 	$(MAKE) checks CHECK_STAGE=6_final
 	$(MAKE) slice-check
+	$(MAKE) drc-macros-top TOP_DRC_RUN=$(TOP_SIGNOFF)
 
 signoff: slice-signoff top-signoff
 	$(MAKE) own-checks

@@ -1,6 +1,6 @@
 # Project checks: scan shift, reset, equivalence, and the bench's open runs
 
-.PHONY: checks scan-slice scan-top reset-x-slice reset-x-top equivalence-slice bench-pending
+.PHONY: checks scan-slice scan-top reset-x-slice reset-x-top equivalence-slice bench-pending drc-macros-top
 
 TESTS_BUILD := $(BUILD)/verif
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -92,3 +92,13 @@ bench-pending:
 	  if tail -1 $(TESTS_BUILD)/pending/$$run.log | grep -q "^BENCH PASS"; then echo "$$run: BENCH PASS"; \
 	  else grep -m 6 "ERROR\|BENCH FAIL" $(TESTS_BUILD)/pending/$$run.log; status=1; fi; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------------------------------
+# DRC markers of the top that lie inside the kit's SRAMs, which the slice's own run checks as
+# black boxes; fails on any marker outside them or any marker it cannot read
+
+TOP_DRC_RUN ?= $(BUILD)/signoff/lead_top_drc
+PYTHON_EXE ?= python3
+
+drc-macros-top:
+	$(PYTHON_EXE) tests/drc_in_macros.py --gds $(TOP_DRC_RUN)/drc/checked.gds --lyrdb $(TOP_DRC_RUN)/drc/back.lyrdb
