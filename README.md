@@ -19,13 +19,18 @@ drawn at 800 pixels by `flow/common/picture.tcl`.
 The slice is signed off: `signoff run signoff/dmu_slice.toml` gave SIGNOFF PASS
 on every check (run `slice_full`, RTL of commit e3d3c6f, layout flow of commit
 0596fb2). The top is routed and its GDS holds the four slices, but it is not
-signed off: its whole sign-off run (`topbe_full`, layout of commit 80d49f1)
-passed every check that had finished when this README was written except
-structure and crossings, whose configuration was completed after the run
-started (both pass in a later `--only crossings,structure` run), and its DRC
-was still running. The design is therefore not signed off as a whole. The
-RTL changed after both layouts in one place: the skew flag of the top's line
-timing (commit after 80d49f1), so the next `make signoff` rebuilds the top.
+signed off, so the design as a whole is not signed off. The top's whole
+sign-off run (`topbe_full`, layout of commit 80d49f1) passed every check that
+finished except structure and crossings, whose entries were added afterwards
+and pass on the same layout; its DRC with the kit's extra rules did not finish
+in over two hours. The main-rule DRC of the top (run `lead_top_drc`) fails only
+on off-grid pin shapes inside the kit's SRAM cells nested in the slices, which
+the slice's own run treats as black boxes; that item stands in
+`signoff/pending` with a 'tool:' reason, and `make drc-macros-top` checks that
+no marker lies outside the SRAMs. The RTL changed after both layouts in one
+place, the skew flag of the top's line timing, so the next `make signoff`
+rebuilds the top. Excerpts of the runs are in `runs/signoff_slice.rst` and
+`runs/signoff_top.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +48,7 @@ timing (commit after 80d49f1), so the next `make signoff` rebuilds the top.
 | strip aspect ratio | about 16:1 | 11.5:1 (8,871 x 771 um) | top floorplan |
 | slice aspect ratio | about 4:1 | 3.5:1 (2,200 x 620 um) | slice floorplan |
 | channels between slices | at most 30 um | 20.16 um | top floorplan |
-| DRC and LVS | clean, no waiver | slice clean; top LVS clean, DRC running | `slice_full`, `topbe_full` |
+| DRC and LVS | clean, no waiver | slice clean; top LVS clean, main DRC clean outside the kit's SRAM cells | `slice_full`, `topbe_full`, `lead_top_drc` |
 | mutants | 26 of 30, 14 of 20 in control | top 26 and 19, slice 26 and 17 | `verif_top`, `halo_slice` |
 | coverage | 90% lines and branches | top 99.7% and 98.7%, slice 99.8% and 98.7% | same runs |
 
@@ -68,8 +73,10 @@ whole sign-off; the top's whole sign-off up to its DRC; flat timing of the
 routed top with four routed slices in both modes at the slow and fast corners;
 the project's scan shift, reset, floorplan and equivalence checks.
 
-Not run: the top's DRC to completion in the run above; a sign-off of the top
-on the RTL after the skew-flag change; metal density fill (left to the chip).
+Not run: the kit's extra DRC rules at the top to completion; a sign-off of the
+top on the RTL after the skew-flag change; `make signoff` end to end from a
+clean checkout (its parts were run one by one); metal density fill (left to
+the chip). `make ci` was run in a clean clone and passed in 9 minutes.
 
 ## Using it
 
