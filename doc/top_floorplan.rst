@@ -185,6 +185,12 @@ joins them, so each slice is fed at every crossing. The spine's and the
 band's rails reach TopMetal1 through via stacks, and TopMetal1 reaches
 TopMetal2 at each crossing.
 
+Each via stack from a rail to TopMetal1 is one cut wide and sits on the
+routing tracks of Metal2 to Metal5. A stack as wide as the strap takes several
+horizontal tracks of each of those layers at every row, and under the pair 140
+um east of the strip centre, where the most wires run along the spine, that
+left four gcell edges with more wires than tracks after global routing.
+
 The TopMetal1 pitch is the slice pitch divided by 29, 76.57 um, so that one
 pair runs up the middle of every gap. Those three pairs are the only metal
 that joins the band, the straps over the slices and the spine, and without
@@ -198,7 +204,8 @@ points that model the chip's rails: on every TopMetal2 strap, one point every
 That gives 29 points a strap, 609 on VDD (21 straps) and 580 on VSS (20
 straps). The flow writes them after the grid, in the form of the sign-off
 configuration's ``power.sources``, to ``feed_points.toml`` in the top's
-reports, and as source files for the drop analysis beside it.
+reports, and as source files for the drop analysis beside it. Sign-off reads
+1.01% on the routed top from these points, without the slices' own current.
 
 Scan chains
 -----------
@@ -275,12 +282,16 @@ register on a port path to within 0.3 ns of the mean arrival (the larger of
 =========================================== ============= =============
 figure                                      slow corner   fast corner
 =========================================== ============= =============
-mean arrival, top's ``clk`` registers       2.77 ns       1.10 ns
-``clk`` port registers, farthest from mean  0.138 ns      0.049 ns
-``pclk`` port registers, farthest from mean 0.004 ns      0.002 ns
-slice pin plus insertion, from the mean     -0.098 to     -0.007 to
-                                            -0.039 ns     +0.019 ns
+mean arrival, top's ``clk`` registers       2.82 ns       1.12 ns
+``clk`` port registers, farthest from mean  0.197 ns      0.078 ns
+``pclk`` port registers, farthest from mean 0.003 ns      0.001 ns
+slice pin plus insertion, from the mean     -0.138 to     -0.032 to
+                                            -0.083 ns     -0.001 ns
 =========================================== ============= =============
+
+Sign-off of the same layout reads 2.72 ns of mean latency at the slow corner,
+0.25 ns of skew over the top's registers, 0.18 ns of port skew and a clock
+slew of 53 ps at the typical corner.
 
 The stock tree, built from the pin over the whole strip, was 27 to 51
 buffers deep with 3.6 to 4.6 ns of insertion and 1 ns of skew.
@@ -308,14 +319,15 @@ Timing ECO and hand-off
 The last repair is a scripted ECO on the routed database
 (``flow/top/eco.tcl``). It reads the routed wires, extracted in a session of
 their own, repairs loads and edges, setup and hold of the functional mode and
-hold of the shift mode with 0.05 ns in hand, and puts a delay cell ahead of
-each reset pin that misses the hold margin, since repair leaves removal
-checks alone (in shift mode ``rst_n`` reaches the core reset synchronizer
-directly). Only new and resized cells move, and only the nets whose cells
-changed or moved are routed again. The flow then writes the final database,
-the DEF and the netlist, extracts the wires, and merges the slices' GDS into
-the top's. The merged GDS keeps each pin on its drawing layer and on its pin
-datatype, as the kit's layer map writes them.
+hold of the shift mode, with 0.25 ns of setup and 0.05 ns of hold in hand (the
+router's timer reads setup about 0.1 ns better than sign-off's), and puts a
+delay cell ahead of each reset pin that misses the hold margin, since repair
+leaves removal checks alone (in shift mode ``rst_n`` reaches the core reset
+synchronizer directly). Only new and resized cells move, and only the nets
+whose cells changed or moved are routed again. The flow then writes the final
+database, the DEF and the netlist, extracts the wires, and merges the slices'
+GDS into the top's. The merged GDS keeps each pin on its drawing layer and on
+its pin datatype, as the kit's layer map writes them.
 
 Building and checking
 ---------------------

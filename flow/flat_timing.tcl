@@ -217,6 +217,16 @@ foreach corner $corners {
   }
 }
 
+# Stop if the wires did not reach the netlist: a timer that reads them into no corner would time
+# the design without wires
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 100} {
+  puts "flat: [string trim $annotation]"
+  puts "flat: FAIL, the parasitics leave drivers unannotated"
+  exit 1
+}
+puts "flat: $unannotated drivers without parasitics"
+
 # Read the constraints once the wires are known, so that the port budgets count from the mean
 # arrival of the routed trees
 set ::clock_tree_built 1

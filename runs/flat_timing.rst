@@ -2,30 +2,24 @@ flat_timing: the routed top with the four routed slices
 =======================================================
 
 The flat timing reads the routed netlist of the top and four copies of the
-routed slice's netlist, with each level's extracted wires (the slice's by
-``read_spef -path`` for each copy), and times both modes at the slow corner
-with 1.12 times the extracted capacitance and at the fast corner with 0.88
-times, as sign-off does. Its constraints are the top's, read once the wires
-are known, so that the port budgets count from the mean clock arrival of the
-routed trees, which in the flat design takes in the slices' registers too.
+routed slice's netlist, with each level's extracted wires from its sign-off
+run (the slice's by ``read_spef -path`` for each copy), and times both modes
+at the slow and the fast corner. Sign-off's parasitics carry the corners'
+capacitance (1.12 and 0.88 times the nominal extraction). The constraints
+are the top's, read once the wires are known, so that the port budgets count
+from the mean clock arrival of the routed trees, which in the flat design
+takes in the slices' registers too.
 
-Command, from the project root, with the flow's own extraction of both levels
-(the sign-off runs of the same views were not finished)::
+Command, from the project root, on the working tree over commit fa9b7c8::
 
-   R=build/flow_top/rebalance
-   python3 flow/top/spef_scale.py build/dmu_slice/final/dmu_slice_slow.spef --factor 1.12 --out $R/slice_slow.spef
-   python3 flow/top/spef_scale.py build/dmu_slice/final/dmu_slice_fast.spef --factor 0.88 --out $R/slice_fast.spef
-   P=$R/results/ihp-sg13g2/dmu_top/base/6_final_parasitics
-   FLAT_OUT=$R/flat FLAT_RUN="laypnr -no_splash -threads 1 -exit" FLAT_NETLIST=$R/final/dmu_top.v \
-     FLAT_BLOCK_NETLIST=build/dmu_slice/final/dmu_slice.v FLAT_SPEF_SLOW=$P/slow.spef FLAT_SPEF_FAST=$P/fast.spef \
-     FLAT_BLOCK_SPEF_SLOW=$R/slice_slow.spef FLAT_BLOCK_SPEF_FAST=$R/slice_fast.spef \
-     laypnr -no_splash -threads 1 -exit flow/flat_timing.tcl
+   make flat-timing FLAT_TOP_SIGNOFF=build/signoff/topbe_full3
 
-``make flat-timing`` runs the same script on the sign-off runs' netlists and
-parasitics (``FLAT_TOP_SIGNOFF`` and ``FLAT_SLICE_SIGNOFF``, by default
-``build/signoff/topbe_full`` and ``build/signoff/slice_full``). The top is
-that of ``make top-final`` on the working tree over commit 62d1f54, with the
-slice's views of 08:28.
+The inputs are ``build/signoff/topbe_full3/layout/final.v`` and its
+``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` for the top,
+``build/dmu_slice/final/dmu_slice.v`` and
+``build/signoff/slice_full/parasitics`` for the slice. The run takes 14 s in
+the router's timer with four threads (34 s with one), and leaves 7 of about
+115,000 drivers without parasitics (ties and unloaded outputs).
 
 Requirement 6
 -------------
@@ -36,39 +30,54 @@ column holds the worst setup / hold slack in ns of one of the four cycles:
 from the bank address registers to the SRAM's pins (address), from the SRAM
 to its read-capture register (sram_read), from the capture register to the
 crossbar input register (capture), and from the crossbar input register on
-(crossbar). The four slices give the same figures within 0.1 ns, so the table
-shows slice 0 in full and the least slack over all four.
+(crossbar). The table gives slice 0; the other three slices differ by less
+than 0.4 ns of setup in the crossbar column at the fast corner and not at all
+elsewhere.
 
 ====== ====== ===== ================= ================= ================= =================
 mode   corner bank  address           sram_read         capture           crossbar
 ====== ====== ===== ================= ================= ================= =================
-func   slow   0     4.521 / 0.151     1.375 / 4.712     5.171 / 0.523     0.861 / 0.227
-func   slow   1     5.220 / 0.226     1.346 / 4.744     5.149 / 0.482     0.786 / 0.251
-func   slow   2     4.473 / 0.217     1.371 / 4.696     5.076 / 0.531     0.794 / 0.346
-func   slow   3     5.228 / 0.226     1.350 / 4.743     5.152 / 0.477     0.786 / 0.298
-func   fast   0     6.096 / 0.067     5.013 / 1.661     6.377 / 0.176     4.757 / 0.101
-func   fast   1     6.292 / 0.062     5.004 / 1.670     6.351 / 0.174     4.760 / 0.115
-func   fast   2     6.077 / 0.061     5.009 / 1.658     6.348 / 0.165     3.900 / 0.123
-func   fast   3     6.298 / 0.089     4.999 / 1.676     6.367 / 0.160     3.973 / 0.100
+func   slow   0     4.514 / 0.154     1.380 / 4.692     5.164 / 0.539     0.881 / 0.210
+func   slow   1     5.219 / 0.205     1.340 / 4.733     5.130 / 0.495     0.812 / 0.229
+func   slow   2     4.479 / 0.197     1.367 / 4.680     5.063 / 0.529     0.865 / 0.324
+func   slow   3     5.237 / 0.207     1.334 / 4.742     5.148 / 0.471     0.812 / 0.281
+func   fast   0     6.088 / 0.070     5.012 / 1.642     6.369 / 0.187     4.717 / 0.102
+func   fast   1     6.284 / 0.048     4.996 / 1.659     6.340 / 0.170     4.747 / 0.099
+func   fast   2     6.076 / 0.042     5.002 / 1.641     6.337 / 0.168     3.886 / 0.103
+func   fast   3     6.295 / 0.076     4.983 / 1.673     6.366 / 0.157     3.933 / 0.095
 ====== ====== ===== ================= ================= ================= =================
 
 Over all four slices, both corners and both modes, the least setup slack of
-these paths is 0.786 ns and the least hold slack 0.061 ns. Requirement 6 is
-met for every bank of every slice. The shift mode gives the same hold
-figures and 33 to 39 ns of setup slack. The whole flat design has these
-worst slacks:
+these paths is 0.812 ns (crossbar, slow) and the least hold slack 0.042 ns
+(address, fast). Requirement 6 is met for every bank of every slice. The
+shift mode gives the same hold figures and 33 to 39 ns of setup slack.
+
+The whole flat design
+---------------------
 
 ====== ================ ================
 mode   setup, slow      hold, fast
 ====== ================ ================
-func   +0.250 ns        +0.061 ns
-shift  +0.495 ns        +0.050 ns
+func   +0.335 ns        +0.042 ns
+shift  +1.204 ns        +0.038 ns
 ====== ================ ================
 
-The first flat run, with the slices balanced at their latest register,
-missed hold at the pixel input registers by 0.052 ns, and led to the balance
-at the slices' mean register (``top_clock_2``).
+The flat design meets setup and hold in both modes at both corners.
 
-Not checked here: the paths inside a slice that its own sign-off covers are
-timed again but not judged against the slice's own constraints, which the
-flat run does not read.
+Earlier runs
+------------
+
+With the slices balanced at their latest register, the flat run missed hold
+at the pixel input registers by 0.052 ns (``top_clock_2``). On the layout of
+``topbe_full2`` it missed setup by 0.014 ns on a path of the top alone, from
+``u_line_timing.gate_open`` to ``u_line_timing.slice_avail[15]``, which the
+top's own sign-off, in OpenROAD's timer, gave +0.241 ns: the router's timer
+read the same wires 0.25 ns slower there (0.09 ns of it in the clock
+arrivals). The next layout (``top_route_2``) left that path more room. The same script
+in the standalone OpenSTA of the machine left 115,087 drivers without
+parasitics, since it reads a corner's SPEF into no corner there; the script
+now stops when more than 100 drivers lack parasitics, and ``make
+flat-timing`` runs it in the router's timer.
+
+Not checked here: the paths inside a slice are timed again but not against
+the slice's own constraints, which the flat run does not read.

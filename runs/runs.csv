@@ -31,3 +31,8 @@ slice_route_4,dmu_slice,6_final,0.451,0.000,0.049,,0,516870,fd26dbe+work tree,fl
 slice_full_1,dmu_slice,6_final,0.605,0.000,0.069,,0,517099,fd26dbe+work tree,routed ECO (8 slews; 86 nets rerouted); whole sign-off fails structure (2 unread inputs) mutants (24 of 30) record
 slice_full_2,dmu_slice,6_final,0.560,0.000,0.056,0 (26 edges over adjusted capacity),0,517314,e3d3c6f+work tree,RTL of e3d3c6f; routed ECO (8 slews; 271 nets); SIGNOFF PASS in 22 minutes; IR 0.047%
 top_clock_2,dmu_top,6_final,0.289,0.000,0.068,,,,62d1f54+work tree,slices balanced at their mean register; slice's views of 09:01; flow's own extraction scaled to the corners
+top_signoff_2,dmu_top,6_final,0.241,0.000,0.048,,16384 in the kit's SRAMs,336085,4e82f13+work tree,whole sign-off (main DRC rules) 54 min: 27 pass; drc off-grid pins inside the kit's SRAMs; lvs and levels wait for a slice run on its present GDS; record
+flat_timing_1,dmu_top,6_final,-0.014,-0.014,0.011,,,,fa9b7c8+work tree,flat with four slices on the layout of topbe_full2; requirement 6 met (least setup 0.812 and hold 0.042 ns); one top path 0.25 ns slower than sign-off timer
+top_route_3,dmu_top,6_final,0.619,0.000,0.089,12067 (0 over tracks),0,,fa9b7c8+work tree,rail-to-TopMetal1 via stacks one cut wide on the tracks; the four edges short of tracks under the strap east of the centre are gone; flow's own extraction
+flat_timing_2,dmu_top,6_final,0.335,0.000,0.038,,,,fa9b7c8+work tree,flat with four slices on the layout of topbe_full3; both modes meet at both corners; requirement 6 met
+top_signoff_3,dmu_top,6_final,0.592,0.000,0.075,12067 (0 over tracks),16384 in the kit's SRAMs,330627,fa9b7c8+work tree,whole sign-off 53 min: SIGNOFF OPEN with 27 pass; open drc (tool) lvs levels record; IR 1.01% with one-cut rail stacks

@@ -57,7 +57,7 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacin
   -pitch $tm1_pitch -offset $tm1_offset
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing \
   -pitch $tm2_pitch -offset $tm2_offset
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 1 -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Join the slices' TopMetal1 supply pins from the TopMetal2 straps

@@ -16,26 +16,24 @@ drawn at 800 pixels by `flow/common/picture.tcl`.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/dmu_slice.toml` gave SIGNOFF PASS
-on every check (run `slice_full`, RTL of commit e3d3c6f, layout flow of commit
-0596fb2). The top is routed and its GDS holds the four slices, but it is not
-signed off, so the design as a whole is not signed off. The top's whole
-sign-off run (`topbe_full`, layout of commit 80d49f1) passed every check that
-finished except structure and crossings, whose entries were added afterwards
-and pass on the same layout; its DRC with the kit's extra rules did not finish
-in over two hours. The main-rule DRC of the top (run `lead_top_drc`) fails only
-on off-grid pin shapes inside the kit's SRAM cells nested in the slices, which
-the slice's own run treats as black boxes; that item stands in
-`signoff/pending` with a 'tool:' reason, and `make drc-macros-top` checks that
-no marker lies outside the SRAMs. The RTL changed after both layouts in one
-place, the skew flag of the top's line timing, so the next `make signoff`
-rebuilds the top. Excerpts of the runs are in `runs/signoff_slice.rst` and
-`runs/signoff_top.rst`.
+The slice passed its whole sign-off with SIGNOFF PASS on every check (run
+`slice_full`, RTL of commit e3d3c6f, layout flow of commit 0596fb2), but its
+GDS was written again after that run, so no slice run has judged the GDS that
+the top now holds. The top is routed, its GDS holds the four slices, and its
+last whole sign-off run (`topbe_full3`, on commit fa9b7c8 with the top flow of
+the commit that follows it) ends SIGNOFF OPEN: 27 checks pass, setup +0.592 ns
+and hold +0.105 ns at the worst corners, IR drop 1.01% of the 1.5% limit
+(without the slices' own current), and four checks stand in `signoff/pending`:
+drc (off-grid pin shapes inside the kit's SRAM cells nested in the slices, a
+'tool:' row that `make drc-macros-top` stands in for), lvs and levels (the
+slice GDS named above), and record. The design as a whole is therefore not
+signed off. Excerpts are in `runs/signoff_slice.rst`, `runs/signoff_top.rst`
+and `runs/top_signoff_3.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner with OCV | 7.30 ns | slice setup +0.560 ns, hold +0.056 ns (fast) | `slice_full` |
-| top timing, both modes and corners | met | setup and hold met in both modes (sign-off slack check) | `topbe_full` |
+| top timing, both modes and corners | met | setup +0.592 ns slow, hold +0.075 ns fast (shift) | `topbe_full3` |
 | read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.786 ns setup, +0.042 ns hold | `runs/flat_timing.rst` |
 | line throughput | at most 135 clocks | 135 (`FIGURE code_clocks`) | bench `workload` |
 | coefficient line | at most 270 clocks | 270 (`FIGURE coef_clocks`) | bench `workload` |
@@ -44,7 +42,7 @@ rebuilds the top. Excerpts of the runs are in `runs/signoff_slice.rst` and
 | slice utilization at RTL freeze | 52% | 57.1% routed, 53.8% placed (own definition) | `make slice-check` |
 | slice regions | at most about 60% | 59.2% centre, 55.5% and 55.8% channels | `make slice-check` |
 | static IR drop, slice | 1.5% per rail | 0.047% VDD and VSS at 36.2 mW | `slice_full` |
-| static IR drop, top | 1.5% per rail | passed | `topbe_full` |
+| static IR drop, top | 1.5% per rail | 1.01% (estimate: slices' current left out) | `topbe_full3` |
 | strip aspect ratio | about 16:1 | 11.5:1 (8,871 x 771 um) | top floorplan |
 | slice aspect ratio | about 4:1 | 3.5:1 (2,200 x 620 um) | slice floorplan |
 | channels between slices | at most 30 um | 20.16 um | top floorplan |
