@@ -25,7 +25,7 @@ export CORNERS = slow fast
 # The width follows the latch array under the slice; the height, in rows of 3.78 um, follows the
 # cell area (Slice floorplan, Outline).
 SLICE_WIDTH = 2200.32
-SLICE_ROWS = 164
+SLICE_ROWS = 175
 SLICE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(SLICE_ROWS) * 3.78 }')
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 2.88 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLICE_WIDTH) - 2.88, $(SLICE_HEIGHT) - 3.78 }')
