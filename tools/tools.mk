@@ -10,6 +10,8 @@ PLACE_ROUTE_COMMAND = $(PLACE_ROUTE) -no_splash -threads $(THREADS) -exit
 
 # The router's tree builder spends skew on data paths unless a bound is given
 SLICE_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
+# The top's trees below its own trunk: the same bound, tighter since they drive the slices' pins
+TOP_CTS_EXTRA_ARGS = -max_skew 0.08
 
 # Simulation and equivalence: $(call SIMULATE,FILELIST,TOP,SEED) and $(call PROVE,JOB)
 SIMULATOR := poppy
