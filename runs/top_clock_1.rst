@@ -15,7 +15,8 @@ Clock tree): a trunk of equal segments from the pin to one node over each
 pair of slices, one over each slice and two taps per slice, the slice pins
 driven from the node over them, the spine's registers moved to the nearest
 tap, and the tree builder run on the eight tap nets and ``pclk`` alone
-(``-clk_nets``, clusters of eight, ``-max_skew 0.08``).
+(``-clk_nets``, clusters of eight, and a skew bound of 80 ps that the tools' make
+include passes).
 
 Three trials decided the details, each judged after the tree with placement
 wires at the slow corner:

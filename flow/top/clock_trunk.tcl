@@ -172,8 +172,9 @@ puts "clock_trunk: [llength $trunk_cells] trunk cells, [llength $taps] taps"
 set tree_nets [concat [lmap tap $taps {[lindex $tap 1] getName}] [[[$block findBTerm pclk] getNet] getName]]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 8]
 
-# Bound the skew below the taps, since the tree builder otherwise spends skew on timing
-if {[info exists ::env(CTS_MAX_SKEW)] && $::env(CTS_MAX_SKEW) ne ""} {
-  lappend ::env(CTS_ARGS) -max_skew $::env(CTS_MAX_SKEW)
+# Arguments that the tree builder in use needs beyond these (the skew bound below the taps, since
+# it otherwise spends skew on timing), from the make include of the tools
+if {[info exists ::env(CTS_EXTRA_ARGS)] && $::env(CTS_EXTRA_ARGS) ne ""} {
+  lappend ::env(CTS_ARGS) {*}$::env(CTS_EXTRA_ARGS)
 }
 puts "clock_trunk: tree builder arguments $::env(CTS_ARGS)"

@@ -62,7 +62,7 @@ TOP_ROUTE_FILES := flow/top/settings_route.mk flow/top/antenna_diodes.tcl
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(PLACE_ROUTE) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
-  SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
+  SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) CTS_EXTRA_ARGS='$(TOP_CTS_EXTRA_ARGS)'
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEW_FILES)
 	@mkdir -p $(TOP_RESULTS)
