@@ -7,13 +7,28 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD := build
+
+# Content stamps: $(call content,NAME,FILES) defines and names a stamp that holds the files' SHA-256
+# sums and is rewritten only when they change. A stage that lists stamps instead of the files is
+# redone when its inputs' content changes, not when their dates move (a checkout, a copy or a
+# rebuild that wrote the same bytes). The files' own rules run first.
+STAMPS = $(BUILD)/stamps
+define content_rule
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "content: $(1) changed"; fi
+endef
+content = $(eval $(call content_rule,$(1),$(2)))$(STAMPS)/$(1).sha256
+.PHONY: FORCE
+FORCE:
 SLICE_OWN_STEPS := flow/common/abstract.tcl flow/common/check_placed.tcl flow/common/report_placed.tcl \
   flow/common/picture.tcl flow/slice/eco.tcl flow/slice/check_routed.tcl
 FLOW_FILES := $(filter-out $(SLICE_OWN_STEPS),$(wildcard flow/common/*.tcl) $(wildcard flow/slice/*.tcl)) \
   flow/slice/config.mk tools/tools.mk
 
 .PHONY: all slice-synth slice-floorplan slice-place-global slice-place slice-check slice-report slice-abstract \
-        slice-picture \
+        slice-picture slice-check-routed \
         slice-cts slice-global-route slice-route slice-finish slice-views slice-routed-check \
         slice-signoff slice-clean
 
@@ -27,10 +42,11 @@ SLICE_SDC := constraints/dmu_slice_func.sdc
 SLICE_SYNTH := $(BUILD)/dmu_slice/synth
 SLICE_NETLIST := $(SLICE_SYNTH)/dmu_slice.v
 SLICE_SOURCES := $(addprefix $(dir $(SLICE_FILES)),$(shell cat $(SLICE_FILES)))
+SLICE_SYNTH_INPUTS := $(call content,slice_synth,$(SLICE_FILES) $(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl)
 
 slice-synth: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_FILES) $(SLICE_SOURCES) $(SLICE_SDC) tools/synth.tcl
+$(SLICE_NETLIST): $(SLICE_SYNTH_INPUTS)
 	@mkdir -p $(SLICE_SYNTH)
 	SYNTH_TOP=dmu_slice SYNTH_RESETS=rst_n SYNTH_KEEP_MODULES='dmu_*lane*' SYNTH_FILELIST=$(SLICE_FILES) \
 	  SYNTH_SDC=$(SLICE_SDC) SYNTH_OUT=$(SLICE_SYNTH) SYNTH_THREADS=$(THREADS) $(SYNTH_COMMAND) > $(SLICE_SYNTH)/synth.log 2>&1 \
@@ -53,14 +69,17 @@ ORFS_SLICE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/slice/config.mk) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(PLACE_ROUTE) SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) CTS_ARGS='$(SLICE_CTS_ARGS)'
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SDC)
+SLICE_FLOW_INPUTS := $(call content,slice_flow,$(FLOW_FILES))
+SLICE_NETLIST_INPUT := $(call content,slice_netlist,$(SLICE_NETLIST) $(SLICE_SDC))
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST_INPUT)
 	@mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(ORFS_SLICE) do-1_synth
 
 define slice_stage
-$(SLICE_RESULTS)/$(1).odb: $(SLICE_RESULTS)/$(2).odb $(FLOW_FILES)
+$(SLICE_RESULTS)/$(1).odb: $(SLICE_RESULTS)/$(2).odb $(SLICE_FLOW_INPUTS)
 	$$(ORFS_SLICE) do-$(1)
 endef
 $(eval $(call slice_stage,2_1_floorplan,1_synth))
@@ -82,7 +101,8 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_5_place_dp.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 
 # Checks after global placement: constraints, macros and supplies
-$(SLICE_REPORTS)/3_3_checks.rpt: $(SLICE_RESULTS)/3_3_place_gp.odb flow/common/check_placed.tcl $(SLICE_SDC)
+SLICE_CHECK_INPUTS := $(call content,slice_check,flow/common/check_placed.tcl $(SLICE_SDC))
+$(SLICE_REPORTS)/3_3_checks.rpt: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_CHECK_INPUTS)
 	@mkdir -p $(SLICE_REPORTS)
 	CHECK_DB=$< CHECK_SDC=$(SLICE_SDC) CHECK_LIBS='$(SLICE_SLOW_LIBS)' CHECK_REPORT=$@.tmp CHECK_LEGALIZED=0 \
 	  $(PLACE_ROUTE_COMMAND) flow/common/check_placed.tcl > $(SLICE_LOGS)/3_3_checks.log 2>&1 \
@@ -90,7 +110,7 @@ $(SLICE_REPORTS)/3_3_checks.rpt: $(SLICE_RESULTS)/3_3_place_gp.odb flow/common/c
 	mv $@.tmp $@
 
 # The same checks on the legalized placement
-$(SLICE_REPORTS)/3_5_checks.rpt: $(SLICE_RESULTS)/3_5_place_dp.odb flow/common/check_placed.tcl $(SLICE_SDC)
+$(SLICE_REPORTS)/3_5_checks.rpt: $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE_CHECK_INPUTS)
 	@mkdir -p $(SLICE_REPORTS)
 	CHECK_DB=$< CHECK_SDC=$(SLICE_SDC) CHECK_LIBS='$(SLICE_SLOW_LIBS)' CHECK_REPORT=$@.tmp CHECK_LEGALIZED=1 \
 	  $(PLACE_ROUTE_COMMAND) flow/common/check_placed.tcl > $(SLICE_LOGS)/3_5_checks.log 2>&1 \
@@ -105,6 +125,11 @@ slice-place: $(SLICE_REPORTS)/3_3_checks.rpt $(SLICE_REPORTS)/3_5_checks.rpt $(S
 slice-check: $(SLICE_RESULTS)/3_place.odb
 	$(OPEN_LAYOUT_PYTHON) flow/check_floorplan.py --config flow/slice/config.mk \
 	  --def $(SLICE_RESULTS)/3_5_place_dp.def --report $(SLICE_REPORTS)/floorplan_check.rpt
+
+# The same check on the routed slice's DEF, for the utilization at sign-off
+slice-check-routed: $(BUILD)/dmu_slice/final/dmu_slice.lef
+	$(OPEN_LAYOUT_PYTHON) flow/check_floorplan.py --config flow/slice/config.mk \
+	  --def $(SLICE_FINAL)/dmu_slice.def --report $(SLICE_REPORTS)/floorplan_check_routed.rpt
 
 # Timing of the placed slice at both corners
 slice-report: $(SLICE_RESULTS)/3_place.odb
@@ -140,7 +165,9 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/4_1_cts.odb
 # Routed ECO: repair what the extracted wires show, route the touched nets again and refill
 SLICE_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/slice/config.mk)
 
-$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb flow/slice/eco.tcl
+SLICE_ECO_INPUTS := $(call content,slice_eco,flow/slice/eco.tcl)
+
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_ECO_INPUTS)
 	ECO_IN=$< ECO_OUT=$@ ECO_SDC=$(SLICE_RESULTS)/5_1_grt.sdc ECO_SLOW_LIBS='$(SLICE_SLOW_LIBS)' \
 	  ECO_FAST_LIBS='$(SLICE_FAST_LIBS)' ECO_RULES=$(SLICE_RULES) ECO_HOLD_MARGIN=0.05 \
 	  FILL_CELLS='$(SLICE_FILL_CELLS)' $(PLACE_ROUTE_COMMAND) flow/slice/eco.tcl > $(SLICE_LOGS)/5_4_eco.log 2>&1 \
@@ -174,7 +201,10 @@ slice-finish: $(SLICE_RESULTS)/6_final.gds
 SLICE_FINAL := $(BUILD)/dmu_slice/final
 SLICE_FINAL_DB := $(SLICE_RESULTS)/6_final.odb
 
-$(SLICE_FINAL)/dmu_slice.lef: $(SLICE_FINAL_DB) $(SLICE_SDC) flow/common/abstract.tcl
+SLICE_VIEWS_INPUTS := $(call content,slice_views,$(SLICE_SDC) flow/common/abstract.tcl)
+SLICE_GDS_INPUTS := $(call content,slice_gds,flow/common/gds_pins.py)
+
+$(SLICE_FINAL)/dmu_slice.lef: $(SLICE_FINAL_DB) $(SLICE_VIEWS_INPUTS)
 	@mkdir -p $(SLICE_FINAL)
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_FINAL)/views.sdc
 	for corner in slow fast typ; do \
@@ -185,7 +215,7 @@ $(SLICE_FINAL)/dmu_slice.lef: $(SLICE_FINAL_DB) $(SLICE_SDC) flow/common/abstrac
 	    > $(SLICE_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 
-$(SLICE_FINAL)/dmu_slice.gds: $(SLICE_RESULTS)/6_final.gds flow/common/gds_pins.py
+$(SLICE_FINAL)/dmu_slice.gds: $(SLICE_RESULTS)/6_final.gds $(SLICE_GDS_INPUTS)
 	@mkdir -p $(SLICE_FINAL)
 	python3 flow/common/gds_pins.py $< --out $@
 
@@ -199,7 +229,9 @@ slice-views: $(SLICE_FINAL)/dmu_slice.lef $(SLICE_FINAL)/dmu_slice.gds $(SLICE_F
 
 # Checks of the routed slice at each corner: each SRAM clocked no later than its read-capture
 # registers, and the four cycles of the read met by bank
-$(SLICE_REPORTS)/routed_%.rpt: $(SLICE_FINAL_DB) flow/slice/check_routed.tcl $(SLICE_SDC)
+SLICE_ROUTED_INPUTS := $(call content,slice_routed,flow/slice/check_routed.tcl $(SLICE_SDC))
+
+$(SLICE_REPORTS)/routed_%.rpt: $(SLICE_FINAL_DB) $(SLICE_ROUTED_INPUTS)
 	CHECK_LIBS='$(if $(filter fast,$*),$(SLICE_FAST_LIBS),$(SLICE_SLOW_LIBS))' CHECK_DB=$(SLICE_FINAL_DB) \
 	  CHECK_CORNER=$* CHECK_SDC=$(SLICE_SDC) CHECK_RULES=$(SLICE_RULES) CHECK_SRAM=$(SLICE_SRAM) \
 	  CHECK_REPORT=$@.tmp $(PLACE_ROUTE_COMMAND) flow/slice/check_routed.tcl > $(SLICE_LOGS)/routed_$*.log 2>&1 \

@@ -15,7 +15,7 @@ top-signoff: top-final
 own-checks:
 	$(MAKE) flat-timing
 	$(MAKE) checks CHECK_STAGE=6_final
-	$(MAKE) slice-check
+	$(MAKE) slice-check slice-check-routed
 	$(MAKE) drc-macros-top TOP_DRC_RUN=$(TOP_SIGNOFF)
 
 signoff: slice-signoff top-signoff

@@ -20,12 +20,14 @@ EQUIV_STAGE ?= 3_3_place_gp
 SLICE_CHECK_NETLIST := $(TESTS_BUILD)/netlists/dmu_slice_$(CHECK_STAGE).v
 TOP_CHECK_NETLIST := $(TESTS_BUILD)/netlists/dmu_top_$(CHECK_STAGE).v
 
-$(TESTS_BUILD)/netlists/dmu_slice_%.v: $(SLICE_RESULTS)/%.odb tests/write_netlist.tcl
+NETLIST_INPUTS := $(call content,netlists,tests/write_netlist.tcl)
+
+$(TESTS_BUILD)/netlists/dmu_slice_%.v: $(SLICE_RESULTS)/%.odb $(NETLIST_INPUTS)
 	@mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PLACE_ROUTE_COMMAND) tests/write_netlist.tcl > $@.log 2>&1 \
 	  || (tail -5 $@.log; exit 1)
 
-$(TESTS_BUILD)/netlists/dmu_top_%.v: $(TOP_RESULTS)/%.odb tests/write_netlist.tcl
+$(TESTS_BUILD)/netlists/dmu_top_%.v: $(TOP_RESULTS)/%.odb $(NETLIST_INPUTS)
 	@mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(PLACE_ROUTE_COMMAND) tests/write_netlist.tcl > $@.log 2>&1 \
 	  || (tail -5 $@.log; exit 1)

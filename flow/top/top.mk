@@ -33,12 +33,16 @@ TOP_SOURCES := $(sort $(foreach list,$(TOP_FILES),$(wildcard $(dir $(list))*.sv 
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_SYNTH)/files.f: $(TOP_FILES)
+TOP_LIST_INPUTS := $(call content,top_lists,$(TOP_FILES))
+TOP_SYNTH_INPUTS := $(call content,top_synth,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl)
+TOP_VIEW_INPUTS := $(call content,top_slice_views,$(SLICE_VIEW_FILES))
+
+$(TOP_SYNTH)/files.f: $(TOP_LIST_INPUTS)
 	@mkdir -p $(TOP_SYNTH)
 	for list in $(TOP_FILES); do grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*#' -e '^[[:space:]]*//' $$list \
 	  | sed "s|^[[:space:]]*|$$(dirname $$list)/|"; done | awk '!seen[$$0]++' > $@
 
-$(TOP_NETLIST): $(TOP_SYNTH)/files.f $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $(SLICE_VIEW_FILES)
+$(TOP_NETLIST): $(TOP_SYNTH)/files.f $(TOP_SYNTH_INPUTS) $(TOP_VIEW_INPUTS)
 	SYNTH_TOP=dmu_top SYNTH_RESETS='rst_n presetn' SYNTH_FILELIST=$(TOP_SYNTH)/files.f SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_OUT=$(TOP_SYNTH) SYNTH_BLACKBOXES=dmu_slice SYNTH_EXTRA_LIBS=$(TOP_SLICE_VIEWS)/dmu_slice_slow.lib \
 	  SYNTH_EXTRA_LEFS=$(TOP_SLICE_VIEWS)/dmu_slice.lef SYNTH_THREADS=$(THREADS) \
@@ -64,14 +68,21 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PLACE_ROUTE) SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) \
   SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) CTS_EXTRA_ARGS='$(TOP_CTS_EXTRA_ARGS)'
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEW_FILES)
+TOP_NETLIST_INPUT := $(call content,top_netlist,$(TOP_NETLIST) $(TOP_SDC))
+TOP_FLOW_INPUTS := $(call content,top_flow,$(TOP_FLOW_FILES))
+TOP_CLOCK_INPUTS := $(call content,top_clock,$(TOP_CLOCK_FILES))
+TOP_ROUTE_INPUTS := $(call content,top_route,$(TOP_ROUTE_FILES))
+TOP_CHECK_INPUTS := $(call content,top_check,flow/common/check_placed.tcl $(TOP_SDC))
+TOP_CLOCK_REPORT_INPUTS := $(call content,top_clock_report,flow/top/clock_report.tcl)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST_INPUT) $(TOP_VIEW_INPUTS)
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(ORFS_TOP) do-1_synth
 
 define top_stage
-$(TOP_RESULTS)/$(1).odb: $(TOP_RESULTS)/$(2).odb $(TOP_FLOW_FILES)
+$(TOP_RESULTS)/$(1).odb: $(TOP_RESULTS)/$(2).odb $(TOP_FLOW_INPUTS)
 	$$(ORFS_TOP) do-$(1)
 endef
 $(eval $(call top_stage,2_1_floorplan,1_synth))
@@ -94,7 +105,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Checks after global placement and after legalization: constraints, macros and supplies
 define top_checks
-$(TOP_REPORTS)/$(1)_checks.rpt: $(TOP_RESULTS)/$(2).odb flow/common/check_placed.tcl $(TOP_SDC)
+$(TOP_REPORTS)/$(1)_checks.rpt: $(TOP_RESULTS)/$(2).odb $(TOP_CHECK_INPUTS)
 	@mkdir -p $(TOP_REPORTS)
 	CHECK_DB=$$< CHECK_SDC=$(TOP_SDC) CHECK_LIBS='$$(TOP_SLOW_LIBS)' CHECK_REPORT=$$@.tmp CHECK_LEGALIZED=$(3) \
 	  $$(PLACE_ROUTE_COMMAND) flow/common/check_placed.tcl > $(TOP_LOGS)/$(1)_checks.log 2>&1 \
@@ -132,14 +143,14 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 
 TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCK_FILES)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCK_INPUTS)
 	$(ORFS_TOP) do-cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb top-clock-report
 
 # Clock arrivals at the port registers, one corner a session
 define top_clock_report
-$(TOP_REPORTS)/$(1)_clock_$(2).rpt: $(TOP_RESULTS)/$(1).odb flow/top/clock_report.tcl
+$(TOP_REPORTS)/$(1)_clock_$(2).rpt: $(TOP_RESULTS)/$(1).odb $(TOP_CLOCK_REPORT_INPUTS)
 	CLOCK_CORNER=$(2) CLOCK_LIBS='$(3)' CLOCK_DB=$$< CLOCK_SDC=$(TOP_SDC) CLOCK_SPEF=$(4) \
 	  CLOCK_SLICE_LIB=$(TOP_SLICE_VIEWS)/dmu_slice_$(2).lib $$(PLACE_ROUTE_COMMAND) flow/top/clock_report.tcl \
 	  > $$@.log 2>&1 || (grep "^clock:" $$@.log; exit 1)
@@ -155,13 +166,13 @@ top-clock-report: $(foreach corner,slow fast typ,$(TOP_REPORTS)/4_cts_clock_$(co
 # ---------------------------------------------------------------------------------------------
 # Routing: global route with the antenna diodes at the slice pins, detailed route, fill
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_INPUTS)
 	$(ORFS_TOP) do-5_1_grt
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_FILES)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_INPUTS)
 	$(ORFS_TOP) do-5_2_route
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_FILES)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_ROUTE_INPUTS)
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
@@ -172,8 +183,11 @@ TOP_CAP_FACTOR_slow := 1.12
 TOP_CAP_FACTOR_fast := 0.88
 TOP_SHIFT_SDC := constraints/dmu_top_shift.sdc
 
+TOP_ROUTED_INPUTS_func := $(call content,top_routed_func,flow/top/routed_timing.tcl flow/top/spef_scale.py $(TOP_SDC))
+TOP_ROUTED_INPUTS_shift := $(call content,top_routed_shift,flow/top/routed_timing.tcl flow/top/spef_scale.py $(TOP_SHIFT_SDC))
+
 define top_routed_timing
-$(TOP_REPORTS)/$(1)_$(2)_$(3).rpt: $(TOP_RESULTS)/$(1).odb flow/top/routed_timing.tcl flow/top/spef_scale.py $(5)
+$(TOP_REPORTS)/$(1)_$(2)_$(3).rpt: $(TOP_RESULTS)/$(1).odb $(TOP_ROUTED_INPUTS_$(2))
 	@mkdir -p $(TOP_RESULTS)/$(1)_parasitics
 	ROUTED_CORNER=$(3) ROUTED_MODE=$(2) ROUTED_LIBS='$(4)' ROUTED_DB=$$< ROUTED_SDC=$(5) \
 	  ROUTED_CAP_FACTOR=$(TOP_CAP_FACTOR_$(3)) \
@@ -207,8 +221,10 @@ top-route: $(TOP_RESULTS)/5_route.odb
 TOP_ECO_SETUP_MARGIN ?= 0.25
 TOP_ECO_HOLD_MARGIN ?= 0.05
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_func_slow.rpt flow/top/top.mk \
-  $(TOP_REPORTS)/5_route_func_fast.rpt flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+TOP_ECO_INPUTS := $(call content,top_eco,flow/top/top.mk flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_func_slow.rpt \
+  $(TOP_REPORTS)/5_route_func_fast.rpt $(TOP_ECO_INPUTS)
 	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)' ECO_DB=$< \
 	  ECO_SPEF_SLOW=$(TOP_RESULTS)/5_route_parasitics/slow.spef ECO_SPEF_FAST=$(TOP_RESULTS)/5_route_parasitics/fast.spef \
 	  ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=$(TOP_SHIFT_SDC) \
@@ -235,7 +251,9 @@ $(TOP_FINAL)/dmu_top.gds: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/dmu_top.v
 	cp $< $@
 
-$(TOP_FINAL)/dmu_top.png: $(TOP_FINAL)/dmu_top.gds flow/top/final_picture.tcl
+TOP_PICTURE_INPUTS := $(call content,top_picture,flow/top/final_picture.tcl)
+
+$(TOP_FINAL)/dmu_top.png: $(TOP_FINAL)/dmu_top.gds $(TOP_PICTURE_INPUTS)
 	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP_FINAL)/dmu_top.def PICTURE_PNG=$@ \
 	  $(OPEN_LAYOUT_COMMAND) -gui flow/top/final_picture.tcl > $(TOP_LOGS)/picture_final.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/picture_final.log; exit 1)
