@@ -1,7 +1,7 @@
 Slice floorplan
 ===============
 
-The slice ``dmu_slice`` is a strip of 2,200.32 x 619.92 um (3.5:1). Its four
+The slice ``dmu_slice`` is a strip of 2,200.32 x 661.50 um (3.3:1). Its four
 SRAM banks stand in two columns at the west and east ends, two banks a column,
 with their pins facing a channel at mid-height. Between the columns lies the
 centre column, which holds the bank controller, the crossbar, the slice
@@ -32,12 +32,12 @@ dimension and follows from the cell area.
 item                           size (um)         derivation
 ============================== ================= ==========================================
 SRAM RM_IHPSG13_1P_256x64...   784.48 x 118.78   the kit's view
-die                            2,200.32 x 619.92 4,584 sites by 164 rows
-core                           2,194.56 x 612.36 one row and six sites inside the die
+die                            2,200.32 x 661.50 4,584 sites by 175 rows
+core                           2,194.56 x 653.94 one row and six sites inside the die
 SRAM halo                      10.0 on all sides rows are cut back by it; no cell stands in it
 macro edge margin              10.56 x 11.34     macro to die edge, inside the core with its halo
-channel between the banks      359.68            619.92 - 2 x 11.34 - 2 x 118.78
-channel free for cells         339.68            minus the two halos
+channel between the banks      401.26            661.50 - 2 x 11.34 - 2 x 118.78
+channel free for cells         381.26            minus the two halos
 centre column between banks    610.24            2,200.32 - 2 x (10.56 + 784.48)
 centre column free for cells   590.24            minus the two halos
 ============================== ================= ==========================================
@@ -48,12 +48,12 @@ three regions, and utilization is counted against these areas:
 ================ ============================ ================
 region           extent (um)                  free area (um2)
 ================ ============================ ================
-centre column    x 805.04 to 1,395.28         361,439
-west channel     x 2.88 to 805.04,            272,478
-                 y 140.12 to 479.80
-east channel     x 1,395.28 to 2,197.44,      272,478
-                 y 140.12 to 479.80
-whole slice                                   906,395
+centre column    x 805.04 to 1,395.28         385,982
+west channel     x 2.88 to 805.04,            305,832
+                 y 140.12 to 521.38
+east channel     x 1,395.28 to 2,197.44,      305,832
+                 y 140.12 to 521.38
+whole slice                                   997,645
 ================ ============================ ================
 
 Utilization is the area of all standard cells, scan flops, clock gates and
@@ -73,8 +73,11 @@ rounded up to whole rows. The implementation plan's 320,000 um2 gives 487.3 um,
 which is the plan's outline of 2,200 x 480 um at 53.4%. The slice RTL as first
 synthesized holds 25,087 cells and 469,853 um2 after scan replacement and
 placement repair (before the clock tree), which needs 618.6 um: 164 rows, at
-51.8%. Change ``SLICE_ROWS`` in the flow's settings at RTL freeze; the scripts
-place everything else from the outline.
+51.8%. At RTL freeze the routed slice held 517,314 um2, which needs 175 rows
+(661.50 um); ``SLICE_ROWS`` in the flow's settings was set to that, and the
+scripts place everything else from the outline. The slice routed at 175 rows
+holds 518,808 um2 of cells, 52.0% of the free area (centre column 56.0%, west
+channel 48.8%, east channel 50.1%; ``make slice-check-routed``).
 
 Banks
 -----
@@ -88,8 +91,8 @@ down, and the lower bank MX, with its pins facing up.
 ============ =========== ========== =================== ===========
 bank         column      row        origin (um)         orientation
 ============ =========== ========== =================== ===========
-0            west        upper      10.56, 489.80       R0
-1            east        upper      1,405.28, 489.80    R0
+0            west        upper      10.56, 531.38       R0
+1            east        upper      1,405.28, 531.38    R0
 2            west        lower      10.56, 11.34        MX
 3            east        lower      1,405.28, 11.34     MX
 ============ =========== ========== =================== ===========
@@ -141,7 +144,7 @@ flow's settings), which is why synthesis keeps the lane modules as their own
 units. Each channel gets one exclusive fence for its two lanes, sized for 55%
 density and starting at the centre column. Lanes that fit the inner 400 um get a
 fence of that width and the height they need, centred between the capture
-bands; larger ones get the full height between the bands (309.7 um) and a fence
+bands; larger ones get the full height between the bands (351.3 um) and a fence
 that grows outward along the channel. If they need more than the whole channel,
 the macro step stops. The first RTL's lanes hold 93,400 um2 a channel, which
 makes each fence about 550 um wide.

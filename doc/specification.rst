@@ -345,6 +345,7 @@ need a reason from a report, a review or a failing test. At freeze the routed
 slice holds 517,314 um2 of cells, so the outline that gives 52% utilization by
 the floorplan description's definition is 175 rows, 2,200.32 x 661.50 um
 (1.456 mm2), and the top that follows from it is 8,871.36 x 812.70 um
-(7.210 mm2). These are the die-area goals. The layouts of this release still
-use 164 rows (2,200.32 x 619.92 um and 8,871.36 x 771.12 um), at 57.1%.
+(7.210 mm2). These are the die-area goals, and the layouts are built to them:
+the slice routed at 175 rows holds 518,808 um2 of cells, 52.0% of its free
+area.
 

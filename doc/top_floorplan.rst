@@ -13,7 +13,7 @@ Every size on this page follows from the slice's size, which the flow reads
 from the slice's LEF, and from the settings at the head of
 ``flow/top/outline.tcl``. If the slice changes size, you rebuild the top and
 the outline follows. The figures below are for the slice outline of the
-slice floorplan description, 2200.32 x 619.92 um (4584 sites by 164 rows).
+slice floorplan description, 2200.32 x 661.50 um (4584 sites by 175 rows).
 
 Outline
 -------
@@ -23,7 +23,7 @@ item                             size (um)    from
 ================================ ============ ======================================
 site, row                        0.48, 3.78   the cell library
 slice                            2200.32 x    the slice's LEF
-                                 619.92
+                                 661.50
 gap between slices               20.16        ``slice_gap``, 42 sites
 slice pitch                      2220.48      slice width plus gap, on the site grid
 core margin, west and east       4.80         ``edge_x``, 10 sites
@@ -31,9 +31,9 @@ core margin, north and south     3.78         ``edge_rows``, one row
 band under the slices            15.12        ``band_rows``, four rows
 spine                            128.52       ``spine_rows``, 34 rows
 die width                        8871.36      2 x 4.80 + 3 x 2220.48 + 2200.32
-die height                       771.12       3.78 + 15.12 + 619.92 + 128.52 + 3.78
-die area                         6.841 mm2
-aspect ratio                     11.5 : 1
+die height                       812.70       3.78 + 15.12 + 661.50 + 128.52 + 3.78
+die area                         7.210 mm2
+aspect ratio                     10.9 : 1
 ================================ ============ ======================================
 
 The slice pitch must be a whole number of sites, so that every slice sees
@@ -43,7 +43,7 @@ keeps the gaps at 20.16 um. If the latch array under the strip needs another
 slice pitch, you change ``slice_gap`` to match it, within 0 to 30 um.
 
 The strip is shorter than the 15 : 1 of the plan because the slice has grown
-from the planned 480 um to 619.92 um, and the spine from about 110 um to the
+from the planned 480 um to 661.50 um, and the spine from about 110 um to the
 128.52 um derived below. With the slice at its planned height the same spine
 would give 14.1 : 1.
 
