@@ -1,7 +1,8 @@
 # Top level dmu_top
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-report top-picture top-cts \
-        top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing
+        top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing \
+        top-sources top-sources-check
 
 # ---------------------------------------------------------------------------------------------
 # Slice views
@@ -258,7 +259,17 @@ $(TOP_FINAL)/dmu_top.png: $(TOP_FINAL)/dmu_top.gds $(TOP_PICTURE_INPUTS)
 	  $(OPEN_LAYOUT_COMMAND) -gui flow/top/final_picture.tcl > $(TOP_LOGS)/picture_final.log 2>&1 \
 	  || (tail -20 $(TOP_LOGS)/picture_final.log; exit 1)
 
-top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORTS_6_final)
+# The sign-off configuration's power sources are the feed points that the grid step wrote: the
+# check fails while they differ, and top-sources copies them in
+TOP_FEEDS := $(TOP_REPORTS)/feed_points.toml
+
+top-sources: $(TOP_RESULTS)/2_floorplan.odb
+	python3 flow/top/power_sources.py write --feeds $(TOP_FEEDS) --config signoff/dmu_top.toml
+
+top-sources-check: $(TOP_RESULTS)/2_floorplan.odb
+	python3 flow/top/power_sources.py check --feeds $(TOP_FEEDS) --config signoff/dmu_top.toml
+
+top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORTS_6_final) top-sources-check
 	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@ls -l $(TOP_FINAL)
