@@ -4,7 +4,7 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/topbe_full
 TOP_VIEWS := $(BUILD)/dmu_top/final/views
 TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 
-.PHONY: signoff top-signoff own-checks handoff
+.PHONY: signoff top-signoff own-checks handoff pictures
 
 # Sign-off of the top, the whole run, after the slice's
 top-signoff: top-final
@@ -34,3 +34,11 @@ handoff: top-final slice-views
 	    > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	@ls -l $(TOP_VIEWS) $(SLICE_FINAL)
+
+# The layout pictures of the README (generated; committed under doc/images), drawn from the routed
+# DEFs by the open tools
+pictures: slice-views top-final
+	PICTURE_DEF=$(SLICE_FINAL)/dmu_slice.def PICTURE_PNG=doc/images/dmu_slice_routed.png PICTURE_WIRES=1 \
+	  PICTURE_PIXELS=800 $(OPEN_LAYOUT_COMMAND) -gui flow/common/picture.tcl > $(SLICE_LOGS)/picture_doc.log 2>&1 \
+	  || (tail -20 $(SLICE_LOGS)/picture_doc.log; exit 1)
+	cp $(TOP_FINAL)/dmu_top.png doc/images/dmu_top_routed.png

@@ -36,3 +36,7 @@ flat_timing_1,dmu_top,6_final,-0.014,-0.014,0.011,,,,fa9b7c8+work tree,flat with
 top_route_3,dmu_top,6_final,0.619,0.000,0.089,12067 (0 over tracks),0,,fa9b7c8+work tree,rail-to-TopMetal1 via stacks one cut wide on the tracks; the four edges short of tracks under the strap east of the centre are gone; flow's own extraction
 flat_timing_2,dmu_top,6_final,0.335,0.000,0.038,,,,fa9b7c8+work tree,flat with four slices on the layout of topbe_full3; both modes meet at both corners; requirement 6 met
 top_signoff_3,dmu_top,6_final,0.592,0.000,0.075,12067 (0 over tracks),16384 in the kit's SRAMs,330627,fa9b7c8+work tree,whole sign-off 53 min: SIGNOFF OPEN with 27 pass; open drc (tool) lvs levels record; IR 1.01% with one-cut rail stacks
+slice_route_6,dmu_slice,6_final,0.700,0.000,0.093,0 (84 edges over adjusted capacity),0,518808,9211b8c,175 rows (52% outline of RTL freeze); routed 52.0% (regions 56.0/48.8/50.1%); routed ECO 70 nets; whole flow 1 min 49 s at 4 threads
+slice_full_3,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,9211b8c,whole sign-off SIGNOFF PASS in 20 minutes at 8 cores; IR 0.051%; mutants 26/30 and 17/20; --record
+top_route_4,dmu_top,6_final,0.452,0.000,0.046,,0,,976cbe9,top on frozen RTL (10297 synth cells) and the 175-row slice: die 8871.36 x 812.70; flow's own extraction; rebuilt byte for byte after the tree-builder settings moved
+top_timing_1,dmu_top,6_final,0.310,0.000,0.045,,,,9211b8c+work tree,signoff --only slack electrical clocks on top_route_4: pass; hold worst in shift at fast
