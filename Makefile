@@ -3,6 +3,10 @@
 include tools/tools.mk
 
 THREADS ?= 4
+# Layouts repeat exactly at a fixed thread count, so THREADS stays pinned for the flow; the sign-off
+# command's cores may differ without changing what it judges
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= $(THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -244,7 +248,7 @@ slice-routed-check: $(SLICE_REPORTS)/routed_slow.rpt $(SLICE_REPORTS)/routed_fas
 # Sign-off of the slice, the whole run
 SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_full
 slice-signoff: slice-views slice-routed-check
-	signoff run signoff/dmu_slice.toml -j $(THREADS) --out $(SLICE_SIGNOFF)
+	$(SIGNOFF) run signoff/dmu_slice.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects

@@ -8,7 +8,7 @@ TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 
 # Sign-off of the top, the whole run, after the slice's
 top-signoff: top-final
-	$(SIGNOFF) run signoff/dmu_top.toml -j $(THREADS) --out $(TOP_SIGNOFF)
+	$(SIGNOFF) run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF)
 
 # Checks that the sign-off command does not make: flat timing across both levels, scan shift and
 # reset state of the routed netlists, equivalence, floorplan and scan targets
