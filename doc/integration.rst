@@ -56,6 +56,14 @@ clock arrival at the port registers: pixel inputs 2.9 ns, coefficient inputs
 are asynchronous. In mode ``shift`` both run at 25 MHz with ``test_mode`` and
 ``scan_en`` at 1.
 
+The mean clock arrival that the budgets count from is that of the top's own
+registers (2.876 ns slow, 1.189 ns fast, in the top's sign-off). Timed flat
+with the slices, the register nearest the mean of all registers lies inside a
+slice, 0.15 ns later at the fast corner, which takes that much from the
+output ports' hold budget (flat timing record: -0.006 ns at ``scan_out[16]``
+against +0.045 ns or more in the top's sign-off). A chip-level flat run should
+take the reference from the top's registers, or allow for that shift.
+
 Power
 -----
 

@@ -169,10 +169,50 @@ if {![info exists ::env(FLAT_MODE)]} {
   foreach item $empty {
     puts $report "EMPTY $item"
   }
+
+  # The whole flat design by path class. Register paths (flops and SRAMs at both ends) decide. The
+  # port budgets count from the mean clock arrival at the registers, which in the flat design takes
+  # in the slices' registers, while the top's sign-off counts from the top's own registers: the port
+  # rows are shown with the flat mean, and judged by that sign-off.
+  set whole_missed 0
+  set whole_rows 0
+  puts $report ""
+  puts $report "Whole flat design, worst slack in ns, setup / hold, by path class"
+  puts $report ""
+  puts $report [format "%-6s %-6s %-10s %-17s %s" mode corner class "setup / hold" "mean clk arrival (ns)"]
+  foreach mode $modes {
+    set file [open $out/$mode.whole.tsv]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {[llength $line] != 6 || [lindex $line 2] ni {registers inputs outputs}} {
+        puts "flat: FAIL, unreadable line in $out/$mode.whole.tsv: $line"
+        exit 1
+      }
+      lassign $line row_mode corner class setup hold mean
+      incr whole_rows
+      puts $report [format "%-6s %-6s %-10s %7s / %-7s %s" $row_mode $corner $class $setup $hold $mean]
+      if {$class eq "registers" && ($setup eq "-" || $hold eq "-" || $setup < 0 || $hold < 0)} {
+        incr whole_missed
+      }
+    }
+    close $file
+  }
+  if {$whole_rows != 3 * [llength $modes] * [llength $corners]} {
+    puts "flat: FAIL, $whole_rows rows of whole-design figures"
+    exit 1
+  }
+  if {$whole_missed} {
+    puts $report "Register paths miss in $whole_missed rows."
+  } else {
+    puts $report "Register paths meet setup and hold in both modes at both corners."
+  }
   close $report
   puts "flat: wrote $out/flat_timing.rpt"
   if {[llength $empty]} {
     puts "flat: FAIL, [llength $empty] empty sections"
+    exit 1
+  }
+  if {$whole_missed} {
+    puts "flat: FAIL, register paths miss in $whole_missed rows"
     exit 1
   }
   puts "flat: PASS, [llength $rows] rows"
@@ -281,8 +321,18 @@ foreach {index prefix} $slices {
 }
 close $table
 
-# Whole-design figures of the mode, for the log
+# Whole-design figures of the mode by path class, with the mean clock arrival that the port budgets
+# count from here
+set whole [open $out/$mode.whole.tsv w]
 foreach corner $corners {
-  puts "flat: $mode $corner worst setup [worst -path_delay max -corner $corner] hold [worst -path_delay min -corner $corner]"
+  set mean [format %.3f [mean_clock_arrival clk $corner]]
+  foreach {class selection} [list registers [list -from [all_registers] -to [all_registers]] \
+                                  inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]] {
+    set row [list $mode $corner $class [worst {*}$selection -path_delay max -corner $corner] \
+      [worst {*}$selection -path_delay min -corner $corner] $mean]
+    puts $whole $row
+    puts "flat: whole $row"
+  }
 }
+close $whole
 exit 0

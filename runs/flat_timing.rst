@@ -10,16 +10,19 @@ are the top's, read once the wires are known, so that the port budgets count
 from the mean clock arrival of the routed trees, which in the flat design
 takes in the slices' registers too.
 
-Command, from the project root, on the working tree over commit fa9b7c8::
+Command, from the project root, on commit fce1d20 with this change to the
+script (the whole-design table)::
 
-   make flat-timing FLAT_TOP_SIGNOFF=build/signoff/topbe_full3
+   make flat-timing
 
-The inputs are ``build/signoff/topbe_full3/layout/final.v`` and its
-``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` for the top,
-``build/dmu_slice/final/dmu_slice.v`` and
-``build/signoff/slice_full/parasitics`` for the slice. The run takes 14 s in
-the router's timer with four threads (34 s with one), and leaves 7 of about
-115,000 drivers without parasitics (ties and unloaded outputs).
+The inputs are the whole sign-off runs ``topbe_full`` (SIGNOFF PASS) and
+``slice_full`` (SIGNOFF PASS): ``build/signoff/topbe_full/layout/final.v``
+and its ``parasitics/slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef`` for
+the top, ``build/dmu_slice/final/dmu_slice.v`` and
+``build/signoff/slice_full/parasitics`` for the slice, which is the 175-row
+slice of commit 9211b8c. The run takes 20 s in the router's timer with four
+threads, and leaves 7 of about 115,000 drivers without parasitics (ties and
+unloaded outputs).
 
 Requirement 6
 -------------
@@ -30,39 +33,61 @@ column holds the worst setup / hold slack in ns of one of the four cycles:
 from the bank address registers to the SRAM's pins (address), from the SRAM
 to its read-capture register (sram_read), from the capture register to the
 crossbar input register (capture), and from the crossbar input register on
-(crossbar). The table gives slice 0; the other three slices differ by less
-than 0.4 ns of setup in the crossbar column at the fast corner and not at all
-elsewhere.
+(crossbar). The table gives slice 0; the other three slices give the same
+figures but for the crossbar column of bank 3 at the fast corner (3.959 to
+4.009 ns of setup).
 
 ====== ====== ===== ================= ================= ================= =================
 mode   corner bank  address           sram_read         capture           crossbar
 ====== ====== ===== ================= ================= ================= =================
-func   slow   0     4.514 / 0.154     1.380 / 4.692     5.164 / 0.539     0.881 / 0.210
-func   slow   1     5.219 / 0.205     1.340 / 4.733     5.130 / 0.495     0.812 / 0.229
-func   slow   2     4.479 / 0.197     1.367 / 4.680     5.063 / 0.529     0.865 / 0.324
-func   slow   3     5.237 / 0.207     1.334 / 4.742     5.148 / 0.471     0.812 / 0.281
-func   fast   0     6.088 / 0.070     5.012 / 1.642     6.369 / 0.187     4.717 / 0.102
-func   fast   1     6.284 / 0.048     4.996 / 1.659     6.340 / 0.170     4.747 / 0.099
-func   fast   2     6.076 / 0.042     5.002 / 1.641     6.337 / 0.168     3.886 / 0.103
-func   fast   3     6.295 / 0.076     4.983 / 1.673     6.366 / 0.157     3.933 / 0.095
+func   slow   0     4.796 / 0.274     1.290 / 4.772     4.965 / 0.402     0.955 / 0.402
+func   slow   1     5.302 / 0.257     1.370 / 4.722     4.889 / 0.384     1.213 / 0.307
+func   slow   2     5.053 / 0.253     1.304 / 4.762     4.989 / 0.411     0.955 / 0.355
+func   slow   3     5.248 / 0.261     1.399 / 4.685     5.265 / 0.451     1.213 / 0.273
+func   fast   0     6.154 / 0.080     4.946 / 1.707     6.265 / 0.140     4.730 / 0.125
+func   fast   1     6.347 / 0.075     4.962 / 1.706     6.281 / 0.109     4.753 / 0.078
+func   fast   2     6.230 / 0.038     4.953 / 1.702     6.298 / 0.135     4.730 / 0.115
+func   fast   3     6.346 / 0.060     4.972 / 1.692     6.407 / 0.145     3.962 / 0.078
 ====== ====== ===== ================= ================= ================= =================
 
 Over all four slices, both corners and both modes, the least setup slack of
-these paths is 0.812 ns (crossbar, slow) and the least hold slack 0.042 ns
+these paths is 0.955 ns (crossbar, slow) and the least hold slack 0.038 ns
 (address, fast). Requirement 6 is met for every bank of every slice. The
 shift mode gives the same hold figures and 33 to 39 ns of setup slack.
 
 The whole flat design
 ---------------------
 
-====== ================ ================
-mode   setup, slow      hold, fast
-====== ================ ================
-func   +0.335 ns        +0.042 ns
-shift  +1.204 ns        +0.038 ns
-====== ================ ================
+The script now also writes the worst slack of the whole flat design by path
+class, and fails when a register path (flops and SRAMs at both ends) misses;
+it was seen to fail with the clock tightened to 6.90 ns (func, slow: register
+setup -0.175 ns).
 
-The flat design meets setup and hold in both modes at both corners.
+====== ====== ========== ================= ===========================
+mode   corner class      setup / hold (ns) mean clk arrival, flat (ns)
+====== ====== ========== ================= ===========================
+func   slow   registers  0.225 / 0.253     2.987
+func   slow   inputs     0.242 / 0.222     2.987
+func   slow   outputs    2.764 / 0.203     2.987
+func   fast   registers  4.388 / 0.038     1.258
+func   fast   inputs     2.401 / 0.039     1.258
+func   fast   outputs    3.381 / -0.006    1.258
+shift  slow   registers  0.577 / 0.253     2.987
+shift  fast   registers  4.773 / 0.038     1.258
+shift  fast   outputs    29.209 / -0.006   1.258
+====== ====== ========== ================= ===========================
+
+Register paths meet setup and hold in both modes at both corners. The output
+rows show -0.006 ns of hold at the fast corner (``scan_out[16]`` from
+``u_regs.ring_words_seen[2]``, through one buffer). That is not a miss of the
+top's budget: the port budgets count from the register nearest the mean
+clock arrival (``at_mean_arrival`` in the constraints), and in the flat design
+that register is one inside a slice, clocked at 1.337 ns at the fast corner,
+while the top's own sign-off, which judges the budgets, counts from the top's
+registers, whose mean is 1.189 ns there. The same path has positive hold in
+the top's sign-off, whose least hold slack is +0.045 ns (shift, fast). A chip
+that times the strip flat with these budgets moves their reference by up to
+0.15 ns at the fast corner; the integration notes say so.
 
 Earlier runs
 ------------
