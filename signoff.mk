@@ -11,12 +11,13 @@ top-signoff: top-final
 	$(SIGNOFF) run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF)
 
 # Checks that the sign-off command does not make: flat timing across both levels, scan shift and
-# reset state of the routed netlists, equivalence, floorplan and scan targets
+# reset state of the routed netlists, equivalence, floorplan and scan targets. (drc-macros-top stood
+# in while the top's DRC read the slices' contents; the top's run now takes the signed-off slice as
+# a black box, so it is no longer run here.)
 own-checks:
 	$(MAKE) flat-timing
 	$(MAKE) checks CHECK_STAGE=6_final
 	$(MAKE) slice-check slice-check-routed
-	$(MAKE) drc-macros-top TOP_DRC_RUN=$(TOP_SIGNOFF)
 
 signoff: slice-signoff top-signoff
 	$(MAKE) own-checks

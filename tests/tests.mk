@@ -97,7 +97,9 @@ bench-pending:
 
 # ---------------------------------------------------------------------------------------------
 # DRC markers of the top that lie inside the kit's SRAMs, which the slice's own run checks as
-# black boxes; fails on any marker outside them or any marker it cannot read
+# black boxes; fails on any marker outside them or any marker it cannot read. Only for a top DRC run
+# that draws the slices' contents: the sign-off run takes a signed-off slice as a black box, and
+# this check then fails, since no SRAM is in its GDS.
 
 TOP_DRC_RUN ?= $(BUILD)/signoff/lead_top_drc
 PYTHON_EXE ?= python3
