@@ -40,3 +40,5 @@ slice_route_6,dmu_slice,6_final,0.700,0.000,0.093,0 (84 edges over adjusted capa
 slice_full_3,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,9211b8c,whole sign-off SIGNOFF PASS in 20 minutes at 8 cores; IR 0.051%; mutants 26/30 and 17/20; --record
 top_route_4,dmu_top,6_final,0.452,0.000,0.046,,0,,976cbe9,top on frozen RTL (10297 synth cells) and the 175-row slice: die 8871.36 x 812.70; flow's own extraction; rebuilt byte for byte after the tree-builder settings moved
 top_timing_1,dmu_top,6_final,0.310,0.000,0.045,,,,9211b8c+work tree,signoff --only slack electrical clocks on top_route_4: pass; hold worst in shift at fast
+top_signoff_4,dmu_top,6_final,0.310,0.000,0.045,,0,336312,2a9a151,whole sign-off SIGNOFF PASS in 10 minutes at 10 cores (30 pass; the signed-off slice a black box in drc and lvs); IR 0.885% with the slices' current; --record
+flat_timing_3,dmu_top,6_final,0.225,0.000,0.038,,,,a3205e9,flat on topbe_full and slice_full; requirement 6 met (least 0.955 / 0.038 ns); register paths meet; output hold -0.006 ns against the flat mean (port reference inside a slice)
