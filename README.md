@@ -9,72 +9,82 @@ four 256 x 64 SRAM banks, hardened once and placed four times under the top
 level `dmu_top`, which holds the APB registers, the pixel distributor with the
 halo exchange, the coefficient loader and the line timing.
 
-![Routed slice, 2,200 x 620 um: banks at both ends, lanes in the mid-height channels](doc/images/dmu_slice_routed.png)
+![Routed slice, 2,200 x 662 um: banks at both ends, lanes in the mid-height channels](doc/images/dmu_slice_routed.png)
 
-The picture is the routed slice of `make slice-views` (build/dmu_slice/final),
-drawn at 800 pixels by `flow/common/picture.tcl`.
+![Routed top, 8,871 x 813 um: the four slices in a row under the spine](doc/images/dmu_top_routed.png)
+
+The pictures are the routed slice and top, drawn from their final DEFs by
+`make pictures` (`flow/common/picture.tcl`, `flow/top/final_picture.tcl`).
 
 ## Status
 
-The slice passed its whole sign-off with SIGNOFF PASS on every check (run
-`slice_full`, RTL of commit e3d3c6f, layout flow of commit 0596fb2), but its
-GDS was written again after that run, so no slice run has judged the GDS that
-the top now holds. The top is routed, its GDS holds the four slices, and its
-last whole sign-off run (`topbe_full3`, on commit fa9b7c8 with the top flow of
-the commit that follows it) ends SIGNOFF OPEN: 27 checks pass, setup +0.592 ns
-and hold +0.105 ns at the worst corners, IR drop 1.01% of the 1.5% limit
-(without the slices' own current), and four checks stand in `signoff/pending`:
-drc (off-grid pin shapes inside the kit's SRAM cells nested in the slices, a
-'tool:' row that `make drc-macros-top` stands in for), lvs and levels (the
-slice GDS named above), and record. The design as a whole is therefore not
-signed off. Excerpts are in `runs/signoff_slice.rst`, `runs/signoff_top.rst`
-and `runs/top_signoff_3.rst`.
+Both levels are signed off: the sign-off command ends with SIGNOFF PASS on
+the slice (run `slice_full`, 28 checks pass, the rest not applicable) and on
+the top with the four slices (run `topbe_full`, 30 checks pass), on the frozen
+RTL and the layouts of commit 2a9a151 (slice flow of commit 9211b8c). The
+figures below come from those two runs and from the flat timing of the same
+layouts (`runs/flat_timing.rst`); excerpts of the reports are in
+`runs/signoff_slice.rst` and `runs/signoff_top.rst`, and every run that
+decided something has a row in `runs/runs.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.30 ns | slice setup +0.560 ns, hold +0.056 ns (fast) | `slice_full` |
-| top timing, both modes and corners | met | setup +0.592 ns slow, hold +0.075 ns fast (shift) | `topbe_full3` |
-| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.786 ns setup, +0.042 ns hold | `runs/flat_timing.rst` |
+| core clock, slow corner with OCV | 7.30 ns | slice setup +0.545 ns, hold +0.064 ns (fast) | `slice_full` |
+| top timing, both modes and corners | met | setup +0.310 ns slow, hold +0.045 ns fast (shift) | `topbe_full` |
+| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.955 ns setup, +0.038 ns hold | `flat_timing` |
+| flat design, register paths | met | setup +0.225 ns, hold +0.038 ns | `flat_timing` |
 | line throughput | at most 135 clocks | 135 (`FIGURE code_clocks`) | bench `workload` |
 | coefficient line | at most 270 clocks | 270 (`FIGURE coef_clocks`) | bench `workload` |
 | slice cells | 15,500 planned, 31,000 limit | 25,240 after synthesis, 24,256 logic | `slice_full` |
-| top cells outside the slices | 9,000 planned, 18,000 limit | 9,583 after synthesis | top synthesis |
-| slice utilization at RTL freeze | 52% | 57.1% routed, 53.8% placed (own definition) | `make slice-check` |
-| slice regions | at most about 60% | 59.2% centre, 55.5% and 55.8% channels | `make slice-check` |
-| static IR drop, slice | 1.5% per rail | 0.047% VDD and VSS at 36.2 mW | `slice_full` |
-| static IR drop, top | 1.5% per rail | 1.01% (estimate: slices' current left out) | `topbe_full3` |
-| strip aspect ratio | about 16:1 | 11.5:1 (8,871 x 771 um) | top floorplan |
-| slice aspect ratio | about 4:1 | 3.5:1 (2,200 x 620 um) | slice floorplan |
+| top cells outside the slices | 9,000 planned, 18,000 limit | 10,293 after synthesis | `topbe_full` |
+| slice utilization at RTL freeze | 52% | 52.0% routed (own definition) | `make slice-check-routed` |
+| slice regions | at most about 60% | 56.0% centre, 48.8% and 50.1% channels | `make slice-check-routed` |
+| static IR drop, slice | 1.5% per rail | 0.051% VDD, 0.046% VSS at 35.7 mW | `slice_full` |
+| static IR drop, top | 1.5% per rail | 0.885% VDD, 0.874% VSS at 184 mW, slices' current included | `topbe_full` |
+| die | slice at 52%, top from it | slice 2,200.32 x 661.50 um, top 8,871.36 x 812.70 um (7.210 mm2) | both |
+| strip aspect ratio | about 16:1 | 10.9:1 | top floorplan |
+| slice aspect ratio | about 4:1 | 3.3:1 | slice floorplan |
 | channels between slices | at most 30 um | 20.16 um | top floorplan |
-| DRC and LVS | clean, no waiver | slice clean; top LVS clean, main DRC clean outside the kit's SRAM cells | `slice_full`, `topbe_full`, `lead_top_drc` |
-| mutants | 26 of 30, 14 of 20 in control | top 26 and 19, slice 26 and 17 | `verif_top`, `halo_slice` |
-| coverage | 90% lines and branches | top 99.7% and 98.7%, slice 99.8% and 98.7% | same runs |
+| DRC and LVS | clean, no waiver | clean at both levels (the top takes the signed-off slice as a black box; main rules at the top, all rules in the slice) | `slice_full`, `topbe_full` |
+| mutants | 85% (70% in control) | top 27/30 and 19/20, slice 26/30 and 17/20 | same runs |
+| coverage | 90% lines and branches | top 99.7% and 98.8%, slice 99.8% and 98.7% | same runs |
 
-The strip and the slices are squatter than the requirement asks because the
-slice came out at 25,000 cells instead of 15,500 (the configuration is held
-three times for an exact commit, and the kit has no flip-flop with an
-enable), and the spine needs 128.5 um for the wires that cross the strip
-centre. The open items are listed in `signoff/pending`.
+Open, in `signoff/pending`: the strip (10.9:1) and the slices (3.3:1) are
+squatter than the requirement asks, because the slice came out at 25,000
+cells instead of 15,500 (the configuration is held three times for an exact
+commit, and the kit has no flip-flop with an enable) and the spine needs
+128.5 um for the wires that cross the strip centre.
 
 ## RTL freeze
 
-The RTL is frozen at the skew-flag change. The die-area goals are the outlines
-that give 52% slice utilization at freeze: slice 2,200.32 x 661.50 um (175
-rows), top 8,871.36 x 812.70 um. The layouts above still use 164 rows.
+The RTL is frozen at the skew-flag change (commit 05e87b2). The die-area
+goals are the outlines that give 52% slice utilization at freeze, and the
+layouts are built to them: slice 2,200.32 x 661.50 um (175 rows, 1.456 mm2),
+top 8,871.36 x 812.70 um (7.210 mm2).
 
 ## What was run and what was not
 
 Run: the testbench (12 runs) on the RTL in the simulator and in Verilator;
 gate-level simulation of both levels; mutants and coverage at both levels;
-equivalence and the RTL check of both levels' final netlists; the slice's
-whole sign-off; the top's whole sign-off up to its DRC; flat timing of the
-routed top with four routed slices in both modes at the slow and fast corners;
-the project's scan shift, reset, floorplan and equivalence checks.
+equivalence and the RTL check of both levels' final netlists; the whole
+sign-off of both levels; flat timing of the routed top with four routed
+slices in both modes at the slow and fast corners; the project's scan shift
+(all 24 chains through the routed netlists), four-state reset, floorplan and
+equivalence checks; `make ci` in a clean clone (passed).
 
-Not run: the kit's extra DRC rules at the top to completion; a sign-off of the
-top on the RTL after the skew-flag change; `make signoff` end to end from a
-clean checkout (its parts were run one by one); metal density fill (left to
-the chip). `make ci` was run in a clean clone and passed in 9 minutes.
+Not run: the kit's extra DRC rules at the top (they ran over two hours
+without finishing on the strip; the slice's run applies them to every slice
+cell and wire, and the top's own logic has only the main rules); metal
+density fill (left to the chip). The top's static drop counts each slice at
+the power of its own run, and the slices' own drop (0.05%) comes on top of
+it.
+
+Known weaknesses: the layouts repeat exactly only at the pinned thread count
+(`THREADS = 4`); mutants that survive the testbench (slice 4 of 30 and 3 of
+20 in control logic, top 3 of 30 and 1 of 20; listed in the sign-off
+reports) are above the bars but still open for better tests; in the flat design the output ports' hold reads
+-0.006 ns at the fast corner because the reference register of the port
+budgets moves into a slice (see `doc/integration.rst`).
 
 ## Using it
 
@@ -88,7 +98,9 @@ and the step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make ci` (or `.ci/run`) | the test command: lock, design, testbench and mutants at both levels, the slice flow through placement with its checks, equivalence, early sign-off of every level, and the floorplan check |
 | `make slice-place`, `make top-place` | synthesis and placement of each level |
 | `make slice-signoff` | the slice to GDS, its views for the top, and its sign-off |
-| `make signoff` | every level from a clean checkout to GDS, sign-off of both, and the project's own checks |
+| `make top-final`, `make top-signoff` | the top to GDS with the four slices, and its sign-off |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of both, and the project's own checks (`THREADS=4 SIGNOFF_CORES=10` as run) |
+| `make pictures` | the layout pictures of this page |
 | `make handoff` | the top's GDS, LEF, Liberty, netlist and parasitics |
 
 `build/` is where everything is built; make it a link to a scratch disk.
