@@ -4,11 +4,15 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/topbe_full
 TOP_VIEWS := $(BUILD)/dmu_top/final/views
 TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 
-.PHONY: signoff top-signoff own-checks handoff pictures
+.PHONY: signoff top-signoff top-views-final own-checks handoff handoff-views pictures
 
-# Sign-off of the top, the whole run, after the slice's
-top-signoff: top-final
+# Sign-off of the top, the whole run, after the slice's; never on the slice's early abstract
+top-signoff: top-views-final top-final
 	$(SIGNOFF) run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF)
+
+top-views-final:
+	@test "$(TOP_SLICE_VIEWS)" = "$(SLICE_FINAL)" || \
+	  { echo "top-signoff: the top would be built on $(TOP_SLICE_VIEWS); run make slice-views first"; exit 1; }
 
 # Checks that the sign-off command does not make: flat timing across both levels, scan shift and
 # reset state of the routed netlists, equivalence, floorplan and scan targets. (drc-macros-top stood
@@ -19,12 +23,19 @@ own-checks:
 	$(MAKE) checks CHECK_STAGE=6_final
 	$(MAKE) slice-check slice-check-routed
 
-signoff: slice-signoff top-signoff
+# Each level in a make of its own: the top picks the slice's views when make reads its files, so it
+# must start after the slice's back end has written them
+signoff:
+	$(MAKE) slice-signoff
+	$(MAKE) top-signoff
 	$(MAKE) own-checks
 	@echo "signoff: every level signed and every own check run"
 
 # Views of the routed top, one corner a session, from constraints without the driving cells
-handoff: top-final slice-views
+handoff: slice-views
+	$(MAKE) handoff-views
+
+handoff-views: top-final
 	@mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/views.sdc
 	for corner in slow fast typ; do \
@@ -38,7 +49,8 @@ handoff: top-final slice-views
 
 # The layout pictures of the README (generated; committed under doc/images), drawn from the routed
 # DEFs by the open tools
-pictures: slice-views top-final
+pictures: slice-views
+	$(MAKE) top-final
 	PICTURE_DEF=$(SLICE_FINAL)/dmu_slice.def PICTURE_PNG=doc/images/dmu_slice_routed.png PICTURE_WIRES=1 \
 	  PICTURE_PIXELS=800 $(OPEN_LAYOUT_COMMAND) -gui flow/common/picture.tcl > $(SLICE_LOGS)/picture_doc.log 2>&1 \
 	  || (tail -20 $(SLICE_LOGS)/picture_doc.log; exit 1)
