@@ -26,6 +26,10 @@ module dmu_tb;
   // Group 1 needs beat 2 of its line, and codes leave from a register
   localparam int EARLIEST_CODE = 3;
 
+  // A line start reaches the line state of the slices five clocks after the pins, so a line that
+  // has to wait for group 0 of the line before it waits in the clock after that
+  localparam int WAIT_STATE_CLOCKS = 5;
+
   // Expected content of a line
   localparam int KIND_MODEL = 0;
   localparam int KIND_EITHER = 1;
@@ -1599,13 +1603,25 @@ module dmu_tb;
   // presetn pulses in mid-frame, one of them in mid-access
   task automatic run_presetn();
     int frames;
+    int start;
     frames = 4;
     start_bench();
     configure();
     for (int frame = 0; frame < frames; frame++)
       plan_coef_frame(frame, case_lines);
     wait_first_line();
-    watchdog = plan_frames(0, frames, cycle + 8) + 6 * LINE_CLOCKS;
+
+    // In frames 2 and 3 stream 0 starts each line one to four clocks after the others, so that
+    // slice 0 holds its right halo for as many clocks before its line start
+    start = cycle + 8;
+    for (int frame = 0; frame < frames; frame++)
+      for (int number = 0; number < case_lines; number++) begin
+        if (frame >= 2)
+          next_skew[0] = 1 + number % 4;
+        void'(plan_line(frame, number, start, KIND_MODEL));
+        start += LINE_CLOCKS;
+      end
+    watchdog = start + 6 * LINE_CLOCKS;
 
     wait_until(line_cycle[line_index(1, 1)] + 100);
     fork
@@ -1657,7 +1673,18 @@ module dmu_tb;
     int frames;
     int start;
     int skew [SLICES] = '{0, 4, 12, 16};
-    frames = 5;
+    int cut;
+    int waiting;
+    frames = 8;
+    if (case_lines < 4) begin
+      fail("the core_reset run needs frames of at least 4 lines");
+      finish_run();
+    end
+    for (int i = 0; i < config_count; i++)
+      if ((config_a[i] & CONFIG_MASK[i]) !== CONFIG_RESET[i]) begin
+        fail("bench: the core_reset run needs a case that holds the reset configuration");
+        finish_run();
+      end
     start_bench();
     configure();
     for (int frame = 0; frame < frames; frame++)
@@ -1666,10 +1693,12 @@ module dmu_tb;
     // The decompressor is not reset, and waits before the marks that follow each reset
     coef_hold[coef_index(2, 0)] = NEVER;
     coef_hold[coef_index(4, 0)] = NEVER;
+    coef_hold[coef_index(6, 0)] = NEVER;
+    coef_hold[coef_index(7, 0)] = NEVER;
     wait_first_line();
 
     start = cycle + 8;
-    for (int frame = 0; frame < frames; frame++)
+    for (int frame = 0; frame < 5; frame++)
       for (int number = 0; number < case_lines; number++) begin
         if (frame == 3)
           for (int s = 0; s < SLICES; s++)
@@ -1677,6 +1706,23 @@ module dmu_tb;
         void'(plan_line(frame, number, start, (frame == 1 && number > 0) || frame == 3 ? KIND_SKIP : KIND_MODEL));
         start += LINE_CLOCKS;
       end
+
+    // Frame 5: line 1 cut by line 2 after 50 beats, so that zero codes are owed
+    void'(plan_line(5, 0, start, KIND_MODEL));
+    cut = plan_line(5, 1, start + LINE_CLOCKS, KIND_CUT);
+    exp_keep[cut] = 48;
+    void'(plan_line(5, 2, start + LINE_CLOCKS + 50, KIND_SKIP));
+    for (int number = 3; number < case_lines; number++)
+      void'(plan_line(5, number, start + number * LINE_CLOCKS, KIND_SKIP));
+    start += case_lines * LINE_CLOCKS;
+
+    // Frame 6: line 1 right behind line 0, so that it waits a clock for group 0 of line 0
+    void'(plan_line(6, 0, start, KIND_MODEL));
+    waiting = plan_line(6, 1, start + BEATS, KIND_SKIP);
+    for (int number = 2; number < case_lines; number++)
+      void'(plan_line(6, number, start + number * LINE_CLOCKS, KIND_SKIP));
+    start += case_lines * LINE_CLOCKS;
+    start = plan_frames(7, 1, start);
     watchdog = start + 6 * LINE_CLOCKS;
 
     // Reset in line 0 of frame 1, traffic goes on
@@ -1686,6 +1732,11 @@ module dmu_tb;
     // Reset in the last line of frame 2, released between the frame starts of frame 3
     core_reset(line_index(2, case_lines - 1), line_index(4, 0), coef_index(3, 0), coef_index(4, 0),
                line_cycle[line_index(2, case_lines - 1)] + 60, frame_cycle[3] + 5);
+
+    // Pulses in test mode, while the zero codes of the cut line are sent and while line 1 of
+    // frame 6 waits for group 0 of line 0
+    reset_pulse(cut, line_index(6, 0), coef_index(5, 0), coef_index(6, 0), line_cycle[cut + 1] + 60);
+    reset_pulse(waiting, line_index(7, 0), coef_index(6, 0), coef_index(7, 0), line_cycle[waiting] + WAIT_STATE_CLOCKS);
     finish_traffic();
     expect_status(32'h3FF, 32'h0, "after the run");
     expect_empty_ring();
@@ -1718,6 +1769,32 @@ module dmu_tb;
     configure(1'b1);
     expect_status(32'h3FF, 32'h0, "after rst_n");
     coef_hold[next_mark] = 0;
+  endtask
+
+  // rst_n low for a fraction of a clock in test mode, where no synchronizer stretches it, so that
+  // no clock edge comes while it is asserted. The whole clk domain must still start afresh.
+  task automatic reset_pulse(int during, int resume, int passed_mark, int next_mark, int when);
+    wait_until(when);
+    if (coef_first[passed_mark] < 0 || coef_first[next_mark] >= 0)
+      fail("bench: the coefficient source is not between the marks around the reset pulse");
+    test_mode = 1'b1;
+    #(0.2 * clk_period);
+    rst_n = 1'b0;
+    #(0.2 * clk_period);
+    rst_n = 1'b1;
+    for (int k = 0; k < SLICES; k++) begin
+      line_pointer[k] = resume;
+      strobe_count[k] = 0;
+    end
+    $display("%s: rst_n pulse in test mode at clock %0d in %s", run_name, cycle, line_name(during));
+
+    // Leave test mode once the synchronizers have filled, so that they do not assert the reset again
+    wait_clocks(4);
+    test_mode = 1'b0;
+    expect_register(REG_FRAME_LINES, 32'hFFFF_FFFF, FRAME_LINES_RESET, "FRAME_LINES after a reset pulse");
+    write_register(REG_FRAME_LINES, case_lines);
+    coef_hold[next_mark] = 0;
+    expect_status(32'h3FF, 32'h0, "after a reset pulse");
   endtask
 
   // Each reset alone in mid-access, and an access in the first pclk cycle after each
@@ -1912,8 +1989,8 @@ module dmu_tb;
     end
     start_bench();
     configure();
-    for (int frame = 0; frame < frames + 2; frame++)
-      plan_coef_frame(frame, frame < frames ? case_lines : lines);
+    for (int frame = 0; frame < frames + 3; frame++)
+      plan_coef_frame(frame, (frame < frames || frame == frames + 2) ? case_lines : lines);
     coef_hold[coef_index(frames, 0)] = NEVER;
 
     // Line 1 right behind line 0, line 2 one clock after line 1 and line 3 two clocks after line 2
@@ -2011,9 +2088,22 @@ module dmu_tb;
     start = cycle + 8;
     for (int frame = frames; frame < frames + 2; frame++)
       for (int number = 0; number < lines; number++) begin
-        void'(plan_line(frame, number, start, KIND_MODEL));
+        m = plan_line(frame, number, start, KIND_MODEL);
         start += 280;
       end
+    watchdog = start + 6 * LINE_CLOCKS;
+    refill_ring(m);
+    expect_status(32'h3FF, 32'h0, "after two frames of 70 lines");
+
+    // Back to back with stream 0 a clock late. Slice 1's left halo then comes in the clock in which
+    // the next line start waits for group 0, so group 0 takes it there, and the next line waits for
+    // its own. No line is cut.
+    start = cycle + 8;
+    for (int number = 0; number < case_lines; number++) begin
+      next_skew = '{1, 0, 0, 0};
+      void'(plan_line(frames + 2, number, start, KIND_MODEL));
+      start += BEATS;
+    end
     watchdog = start + 6 * LINE_CLOCKS;
     finish_traffic();
     expect_status(32'h3FF, 32'h0, "after the run");
