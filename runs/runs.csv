@@ -42,3 +42,5 @@ top_route_4,dmu_top,6_final,0.452,0.000,0.046,,0,,976cbe9,top on frozen RTL (102
 top_timing_1,dmu_top,6_final,0.310,0.000,0.045,,,,9211b8c+work tree,signoff --only slack electrical clocks on top_route_4: pass; hold worst in shift at fast
 top_signoff_4,dmu_top,6_final,0.310,0.000,0.045,,0,336312,2a9a151,whole sign-off SIGNOFF PASS in 10 minutes at 10 cores (30 pass; the signed-off slice a black box in drc and lvs); IR 0.885% with the slices' current; --record
 flat_timing_3,dmu_top,6_final,0.225,0.000,0.038,,,,a3205e9,flat on topbe_full and slice_full; requirement 6 met (least 0.955 / 0.038 ns); register paths meet; output hold -0.006 ns against the flat mean (port reference inside a slice)
+top_signoff_5,dmu_top,6_final,0.310,0.000,0.045,,0,336312,b98450b+work tree,whole top sign-off repeated on the same layout (started by a misplaced recipe) while the bench was being changed: SIGNOFF PASS 31; record 17 of 17
+make_signoff_1,both,6_final,0.310,0.000,0.045,,0,,997d85d,make signoff from a clean clone in 31 min: both levels SIGNOFF PASS with record compared; DEFs identical to the working build; own checks pass
