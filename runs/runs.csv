@@ -44,3 +44,5 @@ top_signoff_4,dmu_top,6_final,0.310,0.000,0.045,,0,336312,2a9a151,whole sign-off
 flat_timing_3,dmu_top,6_final,0.225,0.000,0.038,,,,a3205e9,flat on topbe_full and slice_full; requirement 6 met (least 0.955 / 0.038 ns); register paths meet; output hold -0.006 ns against the flat mean (port reference inside a slice)
 top_signoff_5,dmu_top,6_final,0.310,0.000,0.045,,0,336312,b98450b+work tree,whole top sign-off repeated on the same layout (started by a misplaced recipe) while the bench was being changed: SIGNOFF PASS 31; record 17 of 17
 make_signoff_1,both,6_final,0.310,0.000,0.045,,0,,997d85d,make signoff from a clean clone in 31 min: both levels SIGNOFF PASS with record compared; DEFs identical to the working build; own checks pass
+slice_full_4,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,287a8a1,whole sign-off with the stronger bench: SIGNOFF PASS 29 (record compared); mutants 29/30 and 18/20
+top_signoff_6,dmu_top,6_final,0.310,0.000,0.045,,0,336312,287a8a1,whole sign-off with the stronger bench: SIGNOFF PASS 31 (record compared); mutants 27/30 and 19/20

@@ -19,13 +19,17 @@ The pictures are the routed slice and top, drawn from their final DEFs by
 ## Status
 
 Both levels are signed off: the sign-off command ends with SIGNOFF PASS on
-the slice (run `slice_full`, 28 checks pass, the rest not applicable) and on
-the top with the four slices (run `topbe_full`, 30 checks pass), on the frozen
-RTL and the layouts of commit 2a9a151 (slice flow of commit 9211b8c). The
-figures below come from those two runs and from the flat timing of the same
-layouts (`runs/flat_timing.rst`); excerpts of the reports are in
-`runs/signoff_slice.rst` and `runs/signoff_top.rst`, and every run that
-decided something has a row in `runs/runs.csv`.
+the slice (run `slice_full`, 29 checks pass, the rest not applicable) and on
+the top with the four slices (run `topbe_full`, 31 checks pass), on commit
+287a8a1: the frozen RTL, the layouts that the flow of commit 2a9a151 builds
+(the slice's from commit 9211b8c on), and the testbench of 287a8a1. Both runs
+compared their figures with `runs/signoff.csv`. `make signoff` from a clean
+checkout rebuilt both layouts byte for byte and passed at both levels with
+every own check (`runs/make_signoff_1.rst`). The figures below come from those
+runs and from the flat timing of the same layouts (`runs/flat_timing.rst`);
+excerpts of the reports are in `runs/signoff_slice.rst` and
+`runs/signoff_top.rst`, and every run that decided something has a row in
+`runs/runs.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,7 +50,7 @@ decided something has a row in `runs/runs.csv`.
 | slice aspect ratio | about 4:1 | 3.3:1 | slice floorplan |
 | channels between slices | at most 30 um | 20.16 um | top floorplan |
 | DRC and LVS | clean, no waiver | clean at both levels (the top takes the signed-off slice as a black box; main rules at the top, all rules in the slice) | `slice_full`, `topbe_full` |
-| mutants | 85% (70% in control) | top 27/30 and 19/20, slice 26/30 and 17/20 | same runs |
+| mutants | 85% (70% in control) | top 27/30 and 19/20, slice 29/30 and 18/20 | same runs |
 | coverage | 90% lines and branches | top 99.7% and 98.8%, slice 99.8% and 98.7% | same runs |
 
 Open, in `signoff/pending`: the strip (10.9:1) and the slices (3.3:1) are
@@ -70,7 +74,8 @@ equivalence and the RTL check of both levels' final netlists; the whole
 sign-off of both levels; flat timing of the routed top with four routed
 slices in both modes at the slow and fast corners; the project's scan shift
 (all 24 chains through the routed netlists), four-state reset, floorplan and
-equivalence checks; `make ci` in a clean clone (passed).
+equivalence checks; `make signoff` and `make ci` in clean clones (both
+passed).
 
 Not run: the kit's extra DRC rules at the top (they ran over two hours
 without finishing on the strip; the slice's run applies them to every slice
@@ -80,9 +85,10 @@ the power of its own run, and the slices' own drop (0.05%) comes on top of
 it.
 
 Known weaknesses: the layouts repeat exactly only at the pinned thread count
-(`THREADS = 4`); mutants that survive the testbench (slice 4 of 30 and 3 of
-20 in control logic, top 3 of 30 and 1 of 20; listed in the sign-off
-reports) are above the bars but still open for better tests; in the flat design the output ports' hold reads
+(`THREADS = 4`); seven mutants survive the testbench (slice 1 of 30 and 2 of
+20 in control logic, top 3 of 30 and 1 of 20), and `tb/README.rst` gives for
+each why no test within the bench's limits catches it (six are equivalent by
+reasoning, not by proof); in the flat design the output ports' hold reads
 -0.006 ns at the fast corner because the reference register of the port
 budgets moves into a slice (see `doc/integration.rst`).
 
