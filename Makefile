@@ -133,7 +133,7 @@ slice-check: $(SLICE_RESULTS)/3_place.odb
 # The same check on the routed slice's DEF, for the utilization at sign-off
 slice-check-routed: $(BUILD)/dmu_slice/final/dmu_slice.lef
 	$(OPEN_LAYOUT_PYTHON) flow/check_floorplan.py --config flow/slice/config.mk \
-	  --def $(SLICE_FINAL)/dmu_slice.def --report $(SLICE_REPORTS)/floorplan_check_routed.rpt
+	  --def $(SLICE_FINAL)/dmu_slice.def --report $(SLICE_REPORTS)/floorplan_check_routed.rpt --frozen
 
 # Timing of the placed slice at both corners
 slice-report: $(SLICE_RESULTS)/3_place.odb

@@ -15,13 +15,13 @@ top-views-final:
 	  { echo "top-signoff: the top would be built on $(TOP_SLICE_VIEWS); run make slice-views first"; exit 1; }
 
 # Checks that the sign-off command does not make: flat timing across both levels, scan shift and
-# reset state of the routed netlists, equivalence, floorplan and scan targets. (drc-macros-top stood
+# reset state of the routed netlists, equivalence, floorplan and scan targets of both levels. (drc-macros-top stood
 # in while the top's DRC read the slices' contents; the top's run now takes the signed-off slice as
 # a black box, so it is no longer run here.)
 own-checks:
 	$(MAKE) flat-timing
 	$(MAKE) checks CHECK_STAGE=6_final
-	$(MAKE) slice-check slice-check-routed
+	$(MAKE) slice-check slice-check-routed top-check
 
 # Each level in a make of its own: the top picks the slice's views when make reads its files, so it
 # must start after the slice's back end has written them

@@ -2,7 +2,7 @@
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-report top-picture top-cts \
         top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing \
-        top-sources top-sources-check
+        top-sources top-sources-check top-check
 
 # ---------------------------------------------------------------------------------------------
 # Slice views
@@ -219,10 +219,9 @@ top-route: $(TOP_RESULTS)/5_route.odb
 # ---------------------------------------------------------------------------------------------
 # Timing ECO on the routed database, then the final database, netlist, DEF and merged GDS
 
-TOP_ECO_SETUP_MARGIN ?= 0.25
-TOP_ECO_HOLD_MARGIN ?= 0.05
+include flow/top/settings_eco.mk
 
-TOP_ECO_INPUTS := $(call content,top_eco,flow/top/top.mk flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+TOP_ECO_INPUTS := $(call content,top_eco,flow/top/settings_eco.mk flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_func_slow.rpt \
   $(TOP_REPORTS)/5_route_func_fast.rpt $(TOP_ECO_INPUTS)
@@ -231,7 +230,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_f
 	  ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_OUT=$(TOP_REPORTS) ECO_RESULT=$@ ECO_RESULT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
-	  FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' $(PLACE_ROUTE_COMMAND) flow/top/eco.tcl \
+	  FILL_CELLS='$(TOP_ECO_FILL_CELLS)' $(PLACE_ROUTE_COMMAND) flow/top/eco.tcl \
 	  > $(TOP_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(TOP_LOGS)/6_0_eco.log; exit 1)
 	@grep "^eco:" $(TOP_LOGS)/6_0_eco.log
 
@@ -273,6 +272,11 @@ top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORT
 	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@ls -l $(TOP_FINAL)
+
+# The project's top floorplan check on the routed DEF: the slice row, the gaps and the aspect ratios
+top-check: $(TOP_FINAL)/dmu_top.gds
+	python3 flow/check_top_floorplan.py --def $(TOP_FINAL)/dmu_top.def --lef $(TOP_SLICE_VIEWS)/dmu_slice.lef \
+	  --report $(TOP_REPORTS)/top_floorplan_check.rpt
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -46,9 +46,9 @@ excerpts of the reports are in `runs/signoff_slice.rst` and
 | static IR drop, slice | 1.5% per rail | 0.051% VDD, 0.046% VSS at 35.7 mW | `slice_full` |
 | static IR drop, top | 1.5% per rail | 0.885% VDD, 0.874% VSS at 184 mW, slices' current included | `topbe_full` |
 | die | slice at 52%, top from it | slice 2,200.32 x 661.50 um, top 8,871.36 x 812.70 um (7.210 mm2) | both |
-| strip aspect ratio | about 16:1 | 10.9:1 | top floorplan |
-| slice aspect ratio | about 4:1 | 3.3:1 | slice floorplan |
-| channels between slices | at most 30 um | 20.16 um | top floorplan |
+| strip aspect ratio | about 16:1 | 10.9:1 | `make top-check` |
+| slice aspect ratio | about 4:1 | 3.3:1 | `make top-check` |
+| channels between slices | at most 30 um | 20.16 um | `make top-check` |
 | DRC and LVS | clean, no waiver | clean at both levels (the top takes the signed-off slice as a black box; main rules at the top, all rules in the slice) | `slice_full`, `topbe_full` |
 | mutants | 85% (70% in control) | top 27/30 and 19/20, slice 29/30 and 18/20 | same runs |
 | coverage | 90% lines and branches | top 99.7% and 98.8%, slice 99.8% and 98.7% | same runs |
@@ -73,8 +73,8 @@ gate-level simulation of both levels; mutants and coverage at both levels;
 equivalence and the RTL check of both levels' final netlists; the whole
 sign-off of both levels; flat timing of the routed top with four routed
 slices in both modes at the slow and fast corners; the project's scan shift
-(all 24 chains through the routed netlists), four-state reset, floorplan and
-equivalence checks; `make signoff` and `make ci` in clean clones (both
+(all 24 chains through the routed netlists), four-state reset, floorplan
+(slice placed and routed, top routed) and equivalence checks; `make signoff` and `make ci` in clean clones (both
 passed).
 
 Not run: the kit's extra DRC rules at the top (they ran over two hours
