@@ -37,5 +37,9 @@ for index in list(layout.layer_indexes()):
 if not pins:
     print(f"gds_pins: FAIL, no pin shapes on datatype {args.pin_datatype} in {top.name}")
     sys.exit(1)
-layout.write(args.out)
+
+# Write no dates, so that the same layout always gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds_pins: {pins} pin shapes, {copied} copied to datatype {args.drawing_datatype}; wrote {args.out}")

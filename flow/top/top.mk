@@ -237,7 +237,10 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_f
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	$(ORFS_TOP) do-6_final.sdc do-6_report
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+# The merge takes in the slice's GDS, so a new slice GDS is merged again
+TOP_SLICE_GDS_INPUT := $(call content,top_slice_gds,$(wildcard $(TOP_SLICE_VIEWS)/dmu_slice.gds) flow/common/gds_rewrite.py)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS_INPUT)
 	$(ORFS_TOP) do-gds
 
 $(eval $(call top_routed_stage,6_final))
@@ -249,7 +252,7 @@ $(TOP_FINAL)/dmu_top.gds: $(TOP_RESULTS)/6_final.gds
 	@mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dmu_top.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/dmu_top.v
-	cp $< $@
+	python3 flow/common/gds_rewrite.py $< --out $@
 
 TOP_PICTURE_INPUTS := $(call content,top_picture,flow/top/final_picture.tcl)
 
