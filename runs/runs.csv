@@ -46,3 +46,5 @@ top_signoff_5,dmu_top,6_final,0.310,0.000,0.045,,0,336312,b98450b+work tree,whol
 make_signoff_1,both,6_final,0.310,0.000,0.045,,0,,997d85d,make signoff from a clean clone in 31 min: both levels SIGNOFF PASS with record compared; DEFs identical to the working build; own checks pass
 slice_full_4,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,287a8a1,whole sign-off with the stronger bench: SIGNOFF PASS 29 (record compared); mutants 29/30 and 18/20
 top_signoff_6,dmu_top,6_final,0.310,0.000,0.045,,0,336312,287a8a1,whole sign-off with the stronger bench: SIGNOFF PASS 31 (record compared); mutants 27/30 and 19/20
+slice_full_5,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 29 (record compared)
+top_signoff_7,dmu_top,6_final,0.310,0.000,0.045,,0,336312,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 31 (record and levels)

@@ -21,9 +21,9 @@ The pictures are the routed slice and top, drawn from their final DEFs by
 Both levels are signed off: the sign-off command ends with SIGNOFF PASS on
 the slice (run `slice_full`, 29 checks pass, the rest not applicable) and on
 the top with the four slices (run `topbe_full`, 31 checks pass), on commit
-287a8a1: the frozen RTL, the layouts that the flow of commit 2a9a151 builds
-(the slice's from commit 9211b8c on), and the testbench of 287a8a1. Both runs
-compared their figures with `runs/signoff.csv`. `make signoff` from a clean
+ed0ac54: the frozen RTL, the layouts that the flow builds (routed as since
+commit 2a9a151, the GDS written without dates), and the testbench of
+287a8a1. Both runs compared their figures with `runs/signoff.csv`. `make signoff` from a clean
 checkout rebuilt both layouts byte for byte and passed at both levels with
 every own check (`runs/make_signoff_1.rst`). The figures below come from those
 runs and from the flat timing of the same layouts (`runs/flat_timing.rst`);
