@@ -29,6 +29,8 @@ slice abstract and model ``build/dmu_slice/final/dmu_slice.lef``,
 
 The Liberty views are written one corner a session from the constraints
 without their driving cells, so that each carries its own corner's delays.
+Both levels' GDS files are written without dates, so a rebuild of an
+unchanged layout gives the same file.
 
 Requirements on the chip
 ------------------------
