@@ -34,3 +34,14 @@ The first attempt, on commit b98450b, failed after the slice: make had read
 the top's files before the slice's views existed, so the top was built on the
 early abstract, and its clock report failed (slice pins 3.1 ns late, no
 insertion). Commit 997d85d starts the top in a make of its own.
+
+Second clean run, on commit 6e21874
+-----------------------------------
+
+With both GDS files written without dates, the same command
+(``SIGNOFF_CORES=12``) ended ``signoff: every level signed and every own check
+run`` after 33 minutes 58 seconds: ``SIGNOFF PASS dmu_slice: 28 passed``,
+``SIGNOFF PASS dmu_top: 30 passed``, record compared at both levels, flat
+timing and every own check as above. The clone's GDS, DEF, LEF and Liberty
+files of both levels are byte for byte those of the working build that the
+committed sign-off runs judged.

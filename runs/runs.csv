@@ -48,3 +48,4 @@ slice_full_4,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,287a8a1,whole sign-of
 top_signoff_6,dmu_top,6_final,0.310,0.000,0.045,,0,336312,287a8a1,whole sign-off with the stronger bench: SIGNOFF PASS 31 (record compared); mutants 27/30 and 19/20
 slice_full_5,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 29 (record compared)
 top_signoff_7,dmu_top,6_final,0.310,0.000,0.045,,0,336312,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 31 (record and levels)
+make_signoff_2,both,6_final,0.310,0.000,0.045,,0,,6e21874,make signoff from a clean clone in 34 min: both levels SIGNOFF PASS with record compared; GDS DEF LEF and Liberty of both levels identical to the working build

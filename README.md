@@ -24,8 +24,9 @@ the top with the four slices (run `topbe_full`, 31 checks pass), on commit
 ed0ac54: the frozen RTL, the layouts that the flow builds (routed as since
 commit 2a9a151, the GDS written without dates), and the testbench of
 287a8a1. Both runs compared their figures with `runs/signoff.csv`. `make signoff` from a clean
-checkout rebuilt both layouts byte for byte and passed at both levels with
-every own check (`runs/make_signoff_1.rst`). The figures below come from those
+checkout (commit 6e21874) rebuilt both levels' GDS, DEF, LEF and Liberty byte
+for byte and passed at both levels with every own check in 34 minutes
+(`runs/make_signoff_1.rst`). The figures below come from those
 runs and from the flat timing of the same layouts (`runs/flat_timing.rst`);
 excerpts of the reports are in `runs/signoff_slice.rst` and
 `runs/signoff_top.rst`, and every run that decided something has a row in
