@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 52% standard-cell utilization of the free core
+# (2,200.32 x 661.50 um at 175 rows); a reshaped outline keeps this area
+[[goal]]
+figure = "die_area_um2"
+max = 1456000

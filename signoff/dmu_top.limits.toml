@@ -90,3 +90,10 @@ max = 135
 [[goal]]
 figure = "bench_coef_clocks"
 max = 270
+
+# Outline at RTL freeze: four slices at their 52% outline, from 3.3:1 to
+# 4.5:1, in one row with channels of at most 30 um, under the spine that
+# carries the strip's through wires
+[[goal]]
+figure = "die_area_um2"
+max = 7450000
