@@ -1,7 +1,7 @@
 Slice floorplan
 ===============
 
-The slice ``dmu_slice`` is a strip of 2,200.32 x 661.50 um (3.3:1). Its four
+The slice ``dmu_slice`` is a strip of 2,484.96 x 585.90 um (4.24:1). Its four
 SRAM banks stand in two columns at the west and east ends, two banks a column,
 with their pins facing a channel at mid-height. Between the columns lies the
 centre column, which holds the bank controller, the crossbar, the slice
@@ -21,26 +21,50 @@ Outline
 -------
 
 The rows are 3.78 um high and the sites 0.48 um wide, so every edge of the
-outline and of the core lies on that grid. The width is the plan's: two bank
-columns of 784.48 um with their halos and margins, and a centre column of about
-600 um between them. 2,200.32 um (4,584 sites) leaves a gap of 20.16 um to the
-next slice at a slice pitch of 2,220.48 um, within the 30 um that the
-requirements allow, as the Top floorplan (Outline) sets it. The height is the free
-dimension and follows from the cell area.
+outline and of the core lies on that grid. The outline is set in the flow's
+settings as ``SLICE_SITES`` by ``SLICE_ROWS``, and the scripts place everything
+else from it. Its area is that of the outline at RTL freeze, 2,200.32 x 661.50
+um (4,584 sites by 175 rows, 1,455,512 um2), which gave 52% utilization, and
+its shape follows from the requirements: slices of about 4:1, in a strip of
+about 16:1.
+
+Three shapes of that area were placed and globally routed, each with the
+same settings (runs ``slice_shape_159``, ``slice_shape_155`` and
+``slice_shape_151``):
+
+====== ======= ================= ====== ======================= ===============
+rows   sites   outline (um)      ratio  global-route overflow   placed setup
+====== ======= ================= ====== ======================= ===============
+175    4,584   2,200.32 x 661.50 3.33   104                     +0.306 ns
+159    5,045   2,421.60 x 601.02 4.03   87                      +0.468 ns
+155    5,177   2,484.96 x 585.90 4.24   212                     +0.516 ns
+151    5,314   2,550.72 x 570.78 4.47   671                     +0.035 ns
+====== ======= ================= ====== ======================= ===============
+
+The channels lose height as the slice widens, and the wires between the lanes
+and the centre column cross a shorter edge. At 151 rows the congestion gathers
+at the corners where the capture bands meet the centre column (up to 105% of
+what the router can fill), and the reset's recovery path across the wider slice
+leaves 0.035 ns. 155 rows is used: it is the widest of the three that routes
+as easily as the frozen outline, and it brings the strip 0.7 points nearer
+16:1 than 159 rows (Top floorplan, Outline).
 
 ============================== ================= ==========================================
 item                           size (um)         derivation
 ============================== ================= ==========================================
 SRAM RM_IHPSG13_1P_256x64...   784.48 x 118.78   the kit's view
-die                            2,200.32 x 661.50 4,584 sites by 175 rows
-core                           2,194.56 x 653.94 one row and six sites inside the die
+die                            2,484.96 x 585.90 5,177 sites by 155 rows, 1,455,938 um2
+core                           2,479.20 x 578.34 one row and six sites inside the die
 SRAM halo                      10.0 on all sides rows are cut back by it; no cell stands in it
 macro edge margin              10.56 x 11.34     macro to die edge, inside the core with its halo
-channel between the banks      401.26            661.50 - 2 x 11.34 - 2 x 118.78
-channel free for cells         381.26            minus the two halos
-centre column between banks    610.24            2,200.32 - 2 x (10.56 + 784.48)
-centre column free for cells   590.24            minus the two halos
+channel between the banks      325.66            585.90 - 2 x 11.34 - 2 x 118.78
+channel free for cells         305.66            minus the two halos
+centre column between banks    894.88            2,484.96 - 2 x (10.56 + 784.48)
+centre column free for cells   874.88            minus the two halos
 ============================== ================= ==========================================
+
+A gap of 20.16 um to the next slice gives a slice pitch of 2,505.12 um, within
+the 30 um that the requirements allow, as the Top floorplan (Outline) sets it.
 
 The free core, that is the core less the macros and their halos, splits into
 three regions, and utilization is counted against these areas:
@@ -48,36 +72,21 @@ three regions, and utilization is counted against these areas:
 ================ ============================ ================
 region           extent (um)                  free area (um2)
 ================ ============================ ================
-centre column    x 805.04 to 1,395.28         385,982
-west channel     x 2.88 to 805.04,            305,832
-                 y 140.12 to 521.38
-east channel     x 1,395.28 to 2,197.44,      305,832
-                 y 140.12 to 521.38
-whole slice                                   997,645
+centre column    x 805.04 to 1,679.92         505,979
+west channel     x 2.88 to 805.04,            245,188
+                 y 140.12 to 445.78
+east channel     x 1,679.92 to 2,482.08,      245,188
+                 y 140.12 to 445.78
+whole slice                                   996,355
 ================ ============================ ================
 
 Utilization is the area of all standard cells, scan flops, clock gates and
 buffers included, divided by the free area. It is not the sign-off command's
 ``utilisation_pct``, which counts the macros. The target is 52% for the slice
-at RTL freeze, and no region may exceed 60%.
-
-With the width fixed, each micron of height adds 2,194.56 um2 of free core (the
-core width), and the banks, halos and margins take a fixed 454,057 um2 less than
-that. For a cell area A (um2) the height at 52% is therefore
-
-.. math::
-
-   H = \frac{A / 0.52 + 454{,}057}{2{,}194.56}
-
-rounded up to whole rows. The implementation plan's 320,000 um2 gives 487.3 um,
-which is the plan's outline of 2,200 x 480 um at 53.4%. The slice RTL as first
-synthesized holds 25,087 cells and 469,853 um2 after scan replacement and
-placement repair (before the clock tree), which needs 618.6 um: 164 rows, at
-51.8%. At RTL freeze the routed slice held 517,314 um2, which needs 175 rows
-(661.50 um); ``SLICE_ROWS`` in the flow's settings was set to that, and the
-scripts place everything else from the outline. The slice routed at 175 rows
-holds 518,808 um2 of cells, 52.0% of the free area (centre column 56.0%, west
-channel 48.8%, east channel 50.1%; ``make slice-check-routed``).
+at RTL freeze, and no region may exceed 60%. The free area of this outline is
+within 0.2% of the frozen outline's 997,645 um2, so the routed slice stays at
+the 52% of RTL freeze; the figures of the routed slice are in the Checks
+section below.
 
 Banks
 -----
@@ -91,10 +100,10 @@ down, and the lower bank MX, with its pins facing up.
 ============ =========== ========== =================== ===========
 bank         column      row        origin (um)         orientation
 ============ =========== ========== =================== ===========
-0            west        upper      10.56, 531.38       R0
-1            east        upper      1,405.28, 531.38    R0
+0            west        upper      10.56, 455.78       R0
+1            east        upper      1,689.92, 455.78    R0
 2            west        lower      10.56, 11.34        MX
-3            east        lower      1,405.28, 11.34     MX
+3            east        lower      1,689.92, 11.34     MX
 ============ =========== ========== =================== ===========
 
 The split follows from the crossbar. A group's two words come from one pair,
@@ -144,10 +153,10 @@ flow's settings), which is why synthesis keeps the lane modules as their own
 units. Each channel gets one exclusive fence for its two lanes, sized for 55%
 density and starting at the centre column. Lanes that fit the inner 400 um get a
 fence of that width and the height they need, centred between the capture
-bands; larger ones get the full height between the bands (351.3 um) and a fence
+bands; larger ones get the full height between the bands (275.66 um) and a fence
 that grows outward along the channel. If they need more than the whole channel,
-the macro step stops. The first RTL's lanes hold 93,400 um2 a channel, which
-makes each fence about 550 um wide.
+the macro step stops. The lanes hold about 94,300 um2 a channel after synthesis,
+which makes each fence about 622 um wide of the 802 um that the channel offers.
 
 Clock and repair buffers join no group, so the legalizer would push a buffer
 that repair put inside a fence out of it. Before detailed placement, every new
@@ -158,14 +167,15 @@ Pins
 ----
 
 All signal pins are on Metal2 at the die edge, spread evenly over the centre
-column (from x = 810 um to x = 1,390 um), 2.1 um apart on the north edge.
+column (from x = 810.04 um to x = 1,674.92 um), about 3.1 um apart on the north
+edge.
 
 =============== ======================================================================
 edge            pins from west to east
 =============== ======================================================================
 north, west     ``halo_left_*``, ``cfg_*``, ``rst_n``, ``scan_en``, ``test_mode``,
                 ``scan_in``, ``pix_*``
-north, centre   ``clk`` at x = 1,100.16 um
+north, centre   ``clk`` at x = 1,242.48 um
 north, east     ``coef_*``, ``ctl_*``, ``stat_*``, ``scan_out``, ``halo_right_*``
 south           ``code_data[23:0]`` (lanes 0 and 1), ``code_strobe`` at the centre,
                 ``code_data[47:24]`` (lanes 2 and 3)

@@ -80,13 +80,14 @@ proc scan_connect {order in_port out_port first_stages} {
   set block [ord::get_db_block]
 
   # Keep a synchronizer's first stage off the end of the chain
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [dict exists $first_stages [[lindex $order $last] getName]]} {
-    set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-    incr last -1
+  # The flop nearest the end that is no first stage moves to the end.
+  set pick [expr {[llength $order] - 1}]
+  while {$pick >= 0 && [dict exists $first_stages [[lindex $order $pick] getName]]} {
+    incr pick -1
   }
-  set tail [lindex $order end]
-  if {[dict exists $first_stages [$tail getName]]} { error "scan: every flop of $out_port is a first stage" }
+  if {$pick < 0} { error "scan: every flop of $out_port is a first stage" }
+  set tail [lindex $order $pick]
+  set order [concat [lreplace $order $pick $pick] [list $tail]]
 
   # Input port to the head
   set in_term [$block findBTerm $in_port]

@@ -22,10 +22,11 @@ export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SLICE_SRAM)_fast_1p32V_m55C.
 export CORNERS = slow fast
 
 # Floorplan: outline, tracks, pins and scan replacement
-# The width follows the latch array under the slice; the height, in rows of 3.78 um, follows the
-# cell area (Slice floorplan, Outline).
-SLICE_WIDTH = 2200.32
-SLICE_ROWS = 175
+# The outline in sites of 0.48 um and rows of 3.78 um keeps the area of the 52% outline at RTL freeze
+# and sets the slice's shape (Slice floorplan, Outline).
+SLICE_SITES = 5177
+SLICE_ROWS = 155
+SLICE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(SLICE_SITES) * 0.48 }')
 SLICE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(SLICE_ROWS) * 3.78 }')
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 2.88 3.78 $(shell awk 'BEGIN { printf "%.2f %.2f", $(SLICE_WIDTH) - 2.88, $(SLICE_HEIGHT) - 3.78 }')

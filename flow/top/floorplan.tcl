@@ -110,10 +110,18 @@ foreach port [ports_matching code_*] {
   }
 }
 
-# Place the coefficient bus, clock and test controls at the strip centre
+# Place each slice's coefficient word over that slice's word pins
+# Each word and its input register then stay over their slice, and only the handshake, the strobe and
+# the ring address run along the spine from the centre.
+foreach port [ports_matching coef_data*] {
+  set bit [bit_of $port]
+  place_over $port [slice_of [expr {$bit / 64}]] "coef_data\[[expr {$bit % 64}]\]" north
+}
+
+# Place the handshake, clock and test controls at the strip centre
 set centre [dict get $outline centre]
-set west [concat [lrange [ports_matching coef_data*] 0 127] coef_frame_start coef_valid rst_n]
-set east [concat coef_ready scan_en test_mode [lrange [ports_matching coef_data*] 128 end]]
+set west [list coef_frame_start coef_valid rst_n]
+set east [list coef_ready scan_en test_mode]
 set step 0.96
 set x [expr {$centre - $step * [llength $west]}]
 foreach port $west {
