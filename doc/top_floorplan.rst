@@ -22,30 +22,46 @@ Outline
 item                             size (um)    from
 ================================ ============ ======================================
 site, row                        0.48, 3.78   the cell library
-slice                            2200.32 x    the slice's LEF
-                                 661.50
+slice                            2484.96 x    the slice's LEF
+                                 585.90
 gap between slices               20.16        ``slice_gap``, 42 sites
-slice pitch                      2220.48      slice width plus gap, on the site grid
+slice pitch                      2505.12      slice width plus gap, on the site grid
 core margin, west and east       4.80         ``edge_x``, 10 sites
 core margin, north and south     3.78         ``edge_rows``, one row
 band under the slices            15.12        ``band_rows``, four rows
-spine                            128.52       ``spine_rows``, 34 rows
-die width                        8871.36      2 x 4.80 + 3 x 2220.48 + 2200.32
-die height                       812.70       3.78 + 15.12 + 661.50 + 128.52 + 3.78
-die area                         7.210 mm2
-aspect ratio                     10.9 : 1
+spine                            83.16        ``spine_rows``, 22 rows
+die width                        10009.92     2 x 4.80 + 3 x 2505.12 + 2484.96
+die height                       691.74       3.78 + 15.12 + 585.90 + 83.16 + 3.78
+die area                         6.924 mm2
+aspect ratio                     14.47 : 1
 ================================ ============ ======================================
 
 The slice pitch must be a whole number of sites, so that every slice sees
 the same rows and tracks of the top and its pins fall on the top's tracks.
-Nothing crosses the gaps, and their rows are removed. A pitch of 2220.48 um
+Nothing crosses the gaps, and their rows are removed. A pitch of 2505.12 um
 keeps the gaps at 20.16 um. If the latch array under the strip needs another
 slice pitch, you change ``slice_gap`` to match it, within 0 to 30 um.
 
-The strip is shorter than the 15 : 1 of the plan because the slice has grown
-from the planned 480 um to 661.50 um, and the spine from about 110 um to the
-128.52 um derived below. With the slice at its planned height the same spine
-would give 14.1 : 1.
+The strip is shorter than 16 : 1 because the slice holds 25,000 cells
+instead of the planned 15,500, so that at the frozen area a slice of 4 : 1
+is 601 um high, and the spine needs 83 um for the wires along the strip.
+The outline was chosen in three attempts, each judged at global route on the
+routed slice's views:
+
+======= ========================== ===== ========= ================ ===========
+attempt slice                      spine ratio     global-route     setup after
+                                   rows            overflow         global route
+======= ========================== ===== ========= ================ ===========
+1       2200.32 x 661.50 (3.3 : 1) 34    10.9 : 1  14,969           met
+2       2421.60 x 601.02 (4.0 : 1) 34    13.0 : 1  11,136           +0.83 ns
+3       2484.96 x 585.90 (4.2 : 1) 22    14.5 : 1  16,765           +0.43 ns
+======= ========================== ===== ========= ================ ===========
+
+Attempt 3 places each slice's coefficient word over its slice (Pins below),
+which takes 128 wires off the strip centre, and the spine could then shrink
+from 34 to 22 rows (Spine height). Its overflow is that of the global
+router, which holds back half of Metal3 and more than half of Metal2 for the
+cells' pins; detailed routing ended with no violation in each attempt.
 
 Slice placement
 ---------------
@@ -54,14 +70,14 @@ Slice placement
 slice            x (um)       y (um)
 ================ ============ ==========
 ``u_slice0``     4.80         18.90
-``u_slice1``     2225.28      18.90
-``u_slice2``     4445.76      18.90
-``u_slice3``     6666.24      18.90
+``u_slice1``     2509.92      18.90
+``u_slice2``     5015.04      18.90
+``u_slice3``     7520.16      18.90
 ================ ============ ==========
 
 The slices are identical and are not mirrored, so that every slice has its
 inputs on the north edge and its codes on the south edge. The strip centre
-(x = 4435.68 um) falls in the middle of the gap between ``u_slice1`` and
+(x = 5004.96 um) falls in the middle of the gap between ``u_slice1`` and
 ``u_slice2``. The floorplan script finds the slices as the block instances
 named ``u_slice<k>``, places them by their index and fails if the die does
 not match the slice's size.
@@ -80,44 +96,46 @@ for on outputs with a minimum delay of 0 ns.
 Spine height
 ------------
 
-The spine must carry every wire that runs along the strip. The most crowded
-place is just west of the strip centre, where the coefficient input registers
-send two slices' words west, the halos cross the centre boundary, and the
-centre's line timing talks to the two western slices. Counted from the slice
-ports, the wires across the centre are these.
+The spine must carry every wire that runs along the strip. With the
+coefficient words entering over their own slices, the wires that cross the
+strip centre are these, counted from the slice ports.
 
 ============================================== =======
 wires across the centre                        count
 ============================================== =======
-coefficient words of slices 0 and 1            128
-their write strobe and ring address            11
+write strobe and ring address of slices 0, 1   11
 left and right halos of the centre boundary    62
 ``cfg_`` bus                                   38
 ``ctl_`` of slices 0 and 1                     42
 ``stat_`` of slices 0 and 1                    6
 stream events and status, about                13
-total, about                                   300
+total, about                                   172
 ============================================== =======
 
-In the placed top, 312 nets cross a line 10 um west of the centre, and the
-height is derived from that figure. Wires along the strip run on the
-horizontal layers Metal3 and Metal5, both at a 0.42 um pitch, that is 2.381
-tracks per um of spine height on each. The global router keeps 50% of Metal3
-and 15% of Metal5 free for the cells' own pins and the grid's vias, which
-leaves 1.190 + 2.024 = 3.214 tracks per um. If the through wires may take at
-most 80% of these, so that the spine's own nets keep a fifth, the spine needs
-312 / (0.8 x 3.214) = 121 um, which is 33 rows. With the row kept free over
-the slices that makes 34 rows (128.52 um), in which the through wires take 76%
-of the tracks. Further from the centre fewer words and no halo of
-that boundary pass, so the centre binds.
+Counted on the placed top as the nets whose pins lie on both sides of a line
+across the strip, the busiest line carried 532 nets with the words at the
+centre and carries 376 with the words over their slices, now over
+``u_slice2``, where the line timing and the pixel distributor's east half
+meet the halos.
 
-A spine of 30 rows (113.40 um), as first planned, left 792 gcell edges short
-of free tracks after global routing, most of them over the centre and over the
-register block. With 34 rows 50 were left, and none once the clock tree was
-built and the flow had repaired the placement.
+The height was found at global route, on the routed slice's views:
 
-The spine's cells need far less than its area: the top's 13,389 placed cells
-take 24% of the spine's and the band's rows.
+============ ================ ====================================================
+spine rows   overflow         outcome
+============ ================ ====================================================
+20           31,114           the global router stops (GRT-0116), up to 161% of
+                              what detailed routing can fill over ``u_slice2``
+22           16,765           routes; detailed routing leaves no violation
+26           5,531            routes
+34 (words    14,969           the signed-off layout of the frozen outline
+at centre)
+============ ================ ====================================================
+
+The global router holds back half of Metal3 and 65% of Metal2 for the cells'
+own pins (``flow/top/fastroute.tcl``), so its overflow overstates what
+detailed routing meets: 22 rows leave about the frozen layout's overflow,
+which routed clean there, and 22 rows are used. The top's 13,400 placed
+cells then take about 40% of the spine's and the band's rows.
 
 Pins
 ----
@@ -132,18 +150,22 @@ ports                                            edge   place                   
 ``pix_data[60k+59:60k]``, ``pix_valid[k]``,      north  over slice k's pin of the same name              Metal4
 ``pix_line_start[k]``, ``pix_frame_start[k]``
 ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``      north  over slice k's scan pins                         Metal4
-``coef_data[127:0]``, ``coef_frame_start``,      north  west of the centre, 0.96 um apart                Metal4
-``coef_valid``, ``rst_n``
+``coef_data[64k+63:64k]``                        north  over slice k's ``coef_data`` pin of that bit     Metal4
+``coef_frame_start``, ``coef_valid``, ``rst_n``  north  west of the centre, 0.96 um apart                Metal4
 ``clk``                                          north  strip centre                                     Metal4
-``coef_ready``, ``scan_en``, ``test_mode``,      north  east of the centre, 0.96 um apart                Metal4
-``coef_data[255:128]``
+``coef_ready``, ``scan_en``, ``test_mode``       north  east of the centre, 0.96 um apart                Metal4
 ``pclk``, ``presetn``, ``apb_*``                 west   from 2 um below the core's top, 0.84 um apart    Metal3
 ``code_data[48k+47:48k]``, ``code_strobe[k]``    south  under slice k's pin of the same name             Metal4
 ``scan_in[19:16]``, ``scan_out[19:16]``          any    edge point nearest to the chain's end flop       Metal3 or
                                                         after the first placement                        Metal4
 ================================================ ====== ================================================ =========
 
-The coefficient group spans 4309.9 to 4561.4 um. The top's own scan ports are
+Each coefficient word then meets its input register over its own slice, and
+only the handshake (``coef_valid``, ``coef_ready``), the frame mark, the write
+strobe and the ring address run along the spine from the centre. The input
+register's load enable, ``coef_valid`` with the registered ready, reaches the
+far end of the strip within the 3.3 ns input budget of ``coef_valid``; it is
+timed like every other path, with no exception. The top's own scan ports are
 placed once the chains are stitched, because only then are their end flops
 known.
 

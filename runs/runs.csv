@@ -49,3 +49,11 @@ top_signoff_6,dmu_top,6_final,0.310,0.000,0.045,,0,336312,287a8a1,whole sign-off
 slice_full_5,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 29 (record compared)
 top_signoff_7,dmu_top,6_final,0.310,0.000,0.045,,0,336312,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 31 (record and levels)
 make_signoff_2,both,6_final,0.310,0.000,0.045,,0,,6e21874,make signoff from a clean clone in 34 min: both levels SIGNOFF PASS with record compared; GDS DEF LEF and Liberty of both levels identical to the working build
+slice_shape_159,dmu_slice,6_final,0.253,0.000,0.097,87,0,,082e044+outline settings,routed at 159 rows by 5045 sites (4.03:1); router's timer after the ECO
+slice_shape_155,dmu_slice,6_final,0.520,0.000,0.084,212,0,,15366b3,routed at 155 rows by 5177 sites (4.24:1); router's timer after the ECO; chosen
+slice_shape_151,dmu_slice,6_final,0.764,0.000,0.096,671,0,,15366b3+outline settings,routed at 151 rows by 5314 sites (4.47:1); congestion at the capture-band corners
+top_strip_2,dmu_top,5_2_route,0.830,0.000,,11136,0,,082e044+outline settings,attempt 2: 4:1 slices under the 34-row spine; 13.0:1; setup after global-route repair
+top_strip_3_20,dmu_top,5_1_grt,,,,31114,,,15366b3+spine 20,attempt 3 with a 20-row spine: global route stopped (GRT-0116)
+top_strip_3_26,dmu_top,5_1_grt,1.000,0.000,,5531,,,15366b3+spine 26,attempt 3 with a 26-row spine (14.2:1)
+top_strip_3,dmu_top,5_2_route,0.430,0.000,,16765,0,,15366b3,attempt 3: coefficient words over their slices and a 22-row spine (14.5:1); chosen
+top_strip_3_151,dmu_top,5_2_route,-0.260,,,19973,0,,15366b3+151-row slice,attempt 3's spine over 151-row slices (15.2:1); global route 0.26 ns short
