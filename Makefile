@@ -33,7 +33,7 @@ FLOW_FILES := $(filter-out $(SLICE_OWN_STEPS),$(wildcard flow/common/*.tcl) $(wi
 
 .PHONY: all slice-synth slice-floorplan slice-place-global slice-place slice-check slice-report slice-abstract \
         slice-picture slice-check-routed \
-        slice-cts slice-global-route slice-route slice-finish slice-views slice-routed-check \
+        slice-cts slice-global-route slice-route slice-finish slice-views slice-routed-check slice-placed-check \
         slice-signoff slice-clean
 
 all: slice-place
@@ -243,6 +243,17 @@ $(SLICE_REPORTS)/routed_%.rpt: $(SLICE_FINAL_DB) $(SLICE_ROUTED_INPUTS)
 	mv $@.tmp $@
 
 slice-routed-check: $(SLICE_REPORTS)/routed_slow.rpt $(SLICE_REPORTS)/routed_fast.rpt
+	@cat $^
+
+# The same read pipeline on the placed slice with its tree, before routing
+$(SLICE_REPORTS)/placed_%.rpt: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTED_INPUTS)
+	CHECK_LIBS='$(if $(filter fast,$*),$(SLICE_FAST_LIBS),$(SLICE_SLOW_LIBS))' CHECK_DB=$< CHECK_PLACED=1 \
+	  CHECK_CORNER=$* CHECK_SDC=$(SLICE_SDC) CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_SRAM=$(SLICE_SRAM) \
+	  CHECK_REPORT=$@.tmp $(PLACE_ROUTE_COMMAND) flow/slice/check_routed.tcl > $(SLICE_LOGS)/placed_$*.log 2>&1 \
+	  || (grep "routed:" $(SLICE_LOGS)/placed_$*.log; exit 1)
+	mv $@.tmp $@
+
+slice-placed-check: $(SLICE_REPORTS)/placed_slow.rpt $(SLICE_REPORTS)/placed_fast.rpt
 	@cat $^
 
 # Sign-off of the slice, the whole run

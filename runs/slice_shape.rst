@@ -43,3 +43,26 @@ slice at 4.47:1 and the top's global route 0.26 ns short (record
 The routed slice at 155 rows holds 52.2% of its free area (centre column
 52.7%, west channel 50.6%, east channel 53.0%; ``make slice-check-routed``),
 against 52.0% at the frozen outline, and the lane fences are 622 x 276 um.
+
+Cycles 3 and 4 of the read at placement
+---------------------------------------
+
+The wider centre column puts the crossbar input registers further from the
+far lanes, so cycles 3 (capture register to crossbar register) and 4
+(crossbar register to the lanes) were checked on the placed slice with its
+tree, before routing (``make slice-placed-check``: the routed slice's read
+check with wires estimated from the placement), and again on the routed
+slice (``make slice-routed-check``). Least setup / hold slack over the four
+banks, in ns:
+
+=================== ============== ============== =============== ==============
+stage, corner       cycle 3        cycle 4        frozen cycle 3  frozen cycle 4
+=================== ============== ============== =============== ==============
+placed, slow        4.990 / 0.402  0.959 / 0.258  ..              ..
+placed, fast        6.223 / 0.125  4.524 / 0.117  ..              ..
+routed, slow        4.960 / 0.408  0.786 / 0.288  4.889 / 0.384   0.955 / 0.273
+=================== ============== ============== =============== ==============
+
+The frozen figures are those of the flat run on the frozen layout. Cycle 4
+keeps the least margin, at bank 2 (the west column's lower bank, whose group
+words go farthest east), and stays above 0.78 ns.

@@ -1,4 +1,4 @@
-# Checks of the routed slice at one corner
+# Checks of the routed or placed slice at one corner
 
 set failures 0
 proc fail {text} {
@@ -11,10 +11,16 @@ proc fail {text} {
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_db $::env(CHECK_DB)
 set corner $::env(CHECK_CORNER)
-set spef [file rootname $::env(CHECK_REPORT)].spef
-extract_parasitics -ext_model_file $::env(CHECK_RULES)
-write_spef $spef
-read_spef $spef
+# A placed stage has no wires yet: estimate them from the placement
+if {[info exists ::env(CHECK_PLACED)] && $::env(CHECK_PLACED)} {
+  source $::env(CHECK_RC)
+  estimate_parasitics -placement
+} else {
+  set spef [file rootname $::env(CHECK_REPORT)].spef
+  extract_parasitics -ext_model_file $::env(CHECK_RULES)
+  write_spef $spef
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
@@ -53,7 +59,8 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3}} {
 }
 
 set report [open $::env(CHECK_REPORT) w]
-puts $report "Read pipeline of the routed slice, $corner corner: worst slack in ns, setup / hold"
+set stage [expr {[info exists ::env(CHECK_PLACED)] && $::env(CHECK_PLACED) ? "placed slice with the tree, wires estimated" : "routed slice"}]
+puts $report "Read pipeline of the $stage, $corner corner: worst slack in ns, setup / hold"
 puts $report ""
 puts $report [format "%-5s %-9s %-9s %-8s %-17s %-17s %-17s %-17s" bank A_CLK capture ahead \
   "1 address" "2 SRAM read" "3 capture" "4 crossbar"]
