@@ -59,12 +59,14 @@ are asynchronous. In mode ``shift`` both run at 25 MHz with ``test_mode`` and
 ``scan_en`` at 1.
 
 The mean clock arrival that the budgets count from is that of the top's own
-registers (2.876 ns slow, 1.189 ns fast, in the top's sign-off). Timed flat
-with the slices, the register nearest the mean of all registers lies inside a
-slice, 0.15 ns later at the fast corner, which takes that much from the
-output ports' hold budget (flat timing record: -0.006 ns at ``scan_out[16]``
-against +0.045 ns or more in the top's sign-off). A chip-level flat run should
-take the reference from the top's registers, or allow for that shift.
+registers (2.876 ns slow, 1.189 ns fast, in the top's sign-off). If you time
+the strip flat with the slices, the register nearest the mean of all
+registers lies inside a slice, 0.148 ns later at the fast corner, and the
+reference of the output budgets moves with it. The layout allows for that
+shift. Its ``clk`` outputs are repaired to 0.20 ns more hold than their
+budgets ask, and timed flat they hold at least +0.215 ns in both modes. The
+``pclk`` ports see no such shift, because ``pclk`` reaches only the APB
+bridge.
 
 Power
 -----

@@ -329,6 +329,38 @@ database, the DEF and the netlist, extracts the wires, and merges the slices'
 GDS into the top's. The merged GDS keeps each pin on its drawing layer and on
 its pin datatype, as the kit's layer map writes them.
 
+The ECO asks more hold of the ``clk`` output ports than their budgets do. The
+budgets count from the register nearest the mean clock arrival, and the top's
+own sign-off takes that mean over the top's registers. A chip that times the
+strip flat with the slices takes it over the slices' registers too, which lie
+later, so the reference register moves into a slice and every output loses
+the difference in hold. For its repairs only, the ECO therefore sets the
+minimum output delay of the 216 ``clk`` outputs to -0.20 ns in both modes
+(``TOP_ECO_OUTPUT_HOLD_MARGIN`` in ``flow/top/settings_eco.mk``), against the
+same reference register. The committed constraints keep 0 ns, and the ECO
+reads them again before it saves the stage. The ``pclk`` outputs keep their
+target, because ``pclk`` reaches only the APB bridge.
+
+The margin comes from the fast corner, where the outputs have the least hold.
+
+============================================== ========
+figure                                         value
+============================================== ========
+mean arrival of the top's ``clk`` registers    1.189 ns
+reference register of the flat design          1.337 ns
+shift of the reference                         0.148 ns
+output hold margin, rounded up with 0.05 ns    0.20 ns
+============================================== ========
+
+With the ECO's own hold margin of 0.05 ns, the ``clk`` outputs are repaired
+to at least 0.25 ns over the top's reference, which leaves about 0.1 ns once
+the reference moves. Timed flat, the rebuilt top's ``clk`` outputs hold at
+least +0.215 ns (``coef_ready``), where ``scan_out[16]`` read -0.006 ns
+before. The change adds 484 cells (220 delay cells and 264 buffers), and the
+least output setup slack falls from 2.971 to 2.462 ns (``coef_ready``, slow
+corner), far from binding. The top's own least setup and hold slack stay at
++0.309 and +0.045 ns.
+
 Building and checking
 ---------------------
 
@@ -359,6 +391,12 @@ target                           what it makes
 ``make flat-timing``             the flat timing of the top with the four
                                  slices, from the sign-off runs of both levels
 ================================ ==============================================
+
+``make flat-timing`` fails on a negative setup or hold slack in any path class
+(registers, inputs, outputs), in either mode at either corner. It reads the
+top from ``build/signoff/topbe_full`` unless ``FLAT_TOP_SIGNOFF`` names
+another sign-off run, which must hold ``layout/final.v`` and
+``parasitics/*.spef`` (``--only slack,electrical`` writes both).
 
 The scripts stop with an error if the die does not fit the slice, if a slice
 is missing or a port has no place, if a chain would be empty, if the clock

@@ -170,12 +170,13 @@ if {![info exists ::env(FLAT_MODE)]} {
     puts $report "EMPTY $item"
   }
 
-  # The whole flat design by path class. Register paths (flops and SRAMs at both ends) decide. The
-  # port budgets count from the mean clock arrival at the registers, which in the flat design takes
-  # in the slices' registers, while the top's sign-off counts from the top's own registers: the port
-  # rows are shown with the flat mean, and judged by that sign-off.
-  set whole_missed 0
+  # Judge the whole flat design by path class. A negative slack or a class without paths fails in
+  # every class, mode and corner. The ports count from the flat mean clock arrival, which takes in
+  # the slices' later registers, so their reference lies later than in the top's own sign-off.
+  set classes {registers inputs outputs}
+  set whole_missed {}
   set whole_rows 0
+  set least {}
   puts $report ""
   puts $report "Whole flat design, worst slack in ns, setup / hold, by path class"
   puts $report ""
@@ -183,27 +184,48 @@ if {![info exists ::env(FLAT_MODE)]} {
   foreach mode $modes {
     set file [open $out/$mode.whole.tsv]
     foreach line [split [string trim [read $file]] "\n"] {
-      if {[llength $line] != 6 || [lindex $line 2] ni {registers inputs outputs}} {
+      if {[llength $line] != 6 || [lindex $line 2] ni $classes} {
         puts "flat: FAIL, unreadable line in $out/$mode.whole.tsv: $line"
         exit 1
       }
       lassign $line row_mode corner class setup hold mean
       incr whole_rows
       puts $report [format "%-6s %-6s %-10s %7s / %-7s %s" $row_mode $corner $class $setup $hold $mean]
-      if {$class eq "registers" && ($setup eq "-" || $hold eq "-" || $setup < 0 || $hold < 0)} {
-        incr whole_missed
+      foreach {check slack} [list setup $setup hold $hold] {
+        if {$slack eq "-" || $slack < 0} {
+          lappend whole_missed "$row_mode $corner $class $check $slack"
+        }
+        if {$slack ne "-" && (![dict exists $least $class $check] || $slack < [dict get $least $class $check])} {
+          dict set least $class $check $slack
+        }
       }
     }
     close $file
   }
-  if {$whole_rows != 3 * [llength $modes] * [llength $corners]} {
+  if {$whole_rows != [llength $classes] * [llength $modes] * [llength $corners]} {
     puts "flat: FAIL, $whole_rows rows of whole-design figures"
     exit 1
   }
-  if {$whole_missed} {
-    puts $report "Register paths miss in $whole_missed rows."
+
+  # Least slack of each class over both modes and corners
+  puts $report ""
+  puts $report [format "%-10s %-13s %s" class "least setup" "least hold (ns)"]
+  foreach class $classes {
+    set figures {}
+    foreach check {setup hold} {
+      lappend figures [expr {[dict exists $least $class $check] ? [dict get $least $class $check] : "-"}]
+    }
+    puts $report [format "%-10s %-13s %s" $class {*}$figures]
+    puts "flat: least $class setup [lindex $figures 0] ns, hold [lindex $figures 1] ns"
+  }
+  puts $report ""
+  foreach item $whole_missed {
+    puts $report "MISS $item"
+  }
+  if {[llength $whole_missed]} {
+    puts $report "The flat design misses in [llength $whole_missed] checks of mode, corner and class."
   } else {
-    puts $report "Register paths meet setup and hold in both modes at both corners."
+    puts $report "Every class meets setup and hold in both modes at both corners."
   }
   close $report
   puts "flat: wrote $out/flat_timing.rpt"
@@ -211,11 +233,14 @@ if {![info exists ::env(FLAT_MODE)]} {
     puts "flat: FAIL, [llength $empty] empty sections"
     exit 1
   }
-  if {$whole_missed} {
-    puts "flat: FAIL, register paths miss in $whole_missed rows"
+  if {[llength $whole_missed]} {
+    foreach item $whole_missed {
+      puts "flat: miss $item"
+    }
+    puts "flat: FAIL, [llength $whole_missed] checks miss in the whole flat design"
     exit 1
   }
-  puts "flat: PASS, [llength $rows] rows"
+  puts "flat: PASS, [llength $rows] rows, no negative slack in any class"
   exit 0
 }
 

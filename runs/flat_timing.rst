@@ -58,10 +58,11 @@ shift mode gives the same hold figures and 33 to 39 ns of setup slack.
 The whole flat design
 ---------------------
 
-The script now also writes the worst slack of the whole flat design by path
-class, and fails when a register path (flops and SRAMs at both ends) misses;
-it was seen to fail with the clock tightened to 6.90 ns (func, slow: register
-setup -0.175 ns).
+The script also writes the worst slack of the whole flat design by path
+class. In this run it failed only when a register path (flops and SRAMs at
+both ends) missed, and it was seen to fail with the clock tightened to 6.90 ns
+(func, slow: register setup -0.175 ns). It now fails on every class (see
+below).
 
 ====== ====== ========== ================= ===========================
 mode   corner class      setup / hold (ns) mean clk arrival, flat (ns)
@@ -88,6 +89,86 @@ registers, whose mean is 1.189 ns there. The same path has positive hold in
 the top's sign-off, whose least hold slack is +0.045 ns (shift, fast). A chip
 that times the strip flat with these budgets moves their reference by up to
 0.15 ns at the fast corner; the integration notes say so.
+
+Output hold against the flat reference
+--------------------------------------
+
+The script now fails on a negative setup or hold slack in every class
+(registers, inputs, outputs), in both modes at both corners, and on a class
+without paths. It also writes the least slack of each class. On the layouts
+above (``topbe_full``, ``slice_full``) it fails on the output hold::
+
+   flat: least registers setup 0.225 ns, hold 0.038 ns
+   flat: least inputs setup 0.242 ns, hold 0.039 ns
+   flat: least outputs setup 2.764 ns, hold -0.006 ns
+   flat: wrote build/flat_timing/flat_timing.rpt
+   flat: miss func fast outputs hold -0.006
+   flat: miss shift fast outputs hold -0.006
+   flat: FAIL, 2 checks miss in the whole flat design
+
+The fix is in the top's routed ECO. For its repairs only, the ECO sets the
+minimum output delay of the 216 ``clk`` outputs to -0.20 ns, against the same
+reference register, in both modes (``TOP_ECO_OUTPUT_HOLD_MARGIN``). That is
+the 0.148 ns shift of the reference at the fast corner, rounded up, with
+0.05 ns to spare (top floorplan description, Timing ECO and hand-off). The
+committed constraints are unchanged. ``make top-final THREADS=4`` redid the
+ECO and the stages after it in 33 s::
+
+   eco: 216 clk outputs, hold target 0.200 ns later, worst hold -0.104 ns
+   eco: dmu_top_func after           setup 0.450 ns, hold 0.103 ns
+   eco: 216 clk outputs, hold target 0.200 ns later, worst hold 0.170 ns
+   eco: 1059 nets to route again
+
+The repair put in 527 hold buffers in the functional mode and 98 in shift
+(127 and 14 before), and the router left no violation. The final netlist has
+484 more cells than that of ``topbe_full``: 220 delay cells and 264 buffers.
+
+The top was then timed by sign-off alone, which also writes
+``layout/final.v`` and ``parasitics/*.spef``, and the flat run took those::
+
+   signoff run signoff/dmu_top.toml --only slack,electrical -j 4 --out build/signoff/flat_top_timing
+   make flat-timing FLAT_TOP_SIGNOFF=build/signoff/flat_top_timing THREADS=4
+
+Sign-off ended with ``SIGNOFF PARTIAL dmu_top (not signed off): 2 passed``
+(slack 48 of 48, electrical 19 of 19), ``setup_slack_ns=0.30933
+hold_slack_ns=0.044931``. The flat run passed with ``flat: PASS, 64 rows, no
+negative slack in any class``. Least slack in ns over both modes at each
+corner, setup / hold:
+
+========== ====== ================= =================
+class      corner before            after
+========== ====== ================= =================
+registers  slow   0.225 / 0.253     0.224 / 0.253
+registers  fast   4.388 / 0.038     4.388 / 0.038
+inputs     slow   0.242 / 0.222     0.241 / 0.222
+inputs     fast   2.401 / 0.039     2.402 / 0.039
+outputs    slow   2.764 / 0.203     2.258 / 0.475
+outputs    fast   3.381 / -0.006    3.165 / 0.136
+========== ====== ================= =================
+
+The least output hold after the change, +0.136 ns, is ``scan_out[19]`` on
+``pclk``, which the change leaves alone and which read the same before. The
+least ``clk`` output hold is now +0.215 ns (``coef_ready``), and
+``scan_out[16]`` holds +0.241 ns. In the top's own sign-off the least output
+setup slack fell from 2.971 to 2.462 ns (``coef_ready``, slow), and the
+least output hold, +0.172 ns on ``scan_out[19]``, did not move. Requirement 6
+keeps its least slack (0.955 / 0.038 ns). Only the crossbar column of bank 3
+at the fast corner moved, to 3.643 to 3.777 ns of setup over the four slices,
+since those paths end at the code outputs.
+
+A whole sign-off of the rebuilt top (``signoff run signoff/dmu_top.toml -j 4
+--out build/signoff/flat_top_full``, 16 minutes) ended with ``SIGNOFF PASS
+dmu_top: 30 passed; not applicable: lock, frozen, rebuilt, faults``, with the
+record compared (17 of 17) and ``cell_area_um2=3.4157e+05`` against 336,312
+before. ``lock`` had nothing to compare in this work tree, which has no
+locked files beside it.
+
+Note that the script reads the kit's Liberty files (revision 0.1.4), while
+the flow and sign-off read the platform's copies (revision 0.1.3). On the
+layout of ``topbe_full`` the clock arrivals of ``scan_out[16]``'s path differ
+by about 15 ps between the two, and the output hold read +0.025 ns with the
+platform's files against -0.006 ns with the kit's. The flat figures above are
+the kit's.
 
 Earlier runs
 ------------

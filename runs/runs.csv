@@ -49,3 +49,7 @@ top_signoff_6,dmu_top,6_final,0.310,0.000,0.045,,0,336312,287a8a1,whole sign-off
 slice_full_5,dmu_slice,6_final,0.545,0.000,0.064,,0,518808,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 29 (record compared)
 top_signoff_7,dmu_top,6_final,0.310,0.000,0.045,,0,336312,ed0ac54,whole sign-off of the GDS written without dates: SIGNOFF PASS 31 (record and levels)
 make_signoff_2,both,6_final,0.310,0.000,0.045,,0,,6e21874,make signoff from a clean clone in 34 min: both levels SIGNOFF PASS with record compared; GDS DEF LEF and Liberty of both levels identical to the working build
+flat_timing_4,dmu_top,6_final,0.225,0.000,-0.006,,,,082e044+work tree,check now fails on every path class; on topbe_full and slice_full it fails on output hold -0.006 ns at fast in both modes (scan_out[16]); registers and inputs meet
+top_timing_2,dmu_top,6_final,0.309,0.000,0.045,,,,082e044+work tree,signoff --only slack electrical after the ECO that asks 0.20 ns more hold of the 216 clk outputs: pass; 484 more cells; least output setup 2.462 ns
+flat_timing_5,dmu_top,6_final,0.224,0.000,0.038,,,,082e044+work tree,flat on flat_top_timing and slice_full: no negative slack in any class; output hold 0.136 ns (scan_out[19] on pclk) and clk outputs 0.215 ns
+top_signoff_8,dmu_top,6_final,0.309,0.000,0.045,,0,341570,082e044+work tree,whole sign-off with the ECO's output hold margin: SIGNOFF PASS 30 (record compared); lock not applicable in the work tree

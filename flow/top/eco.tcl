@@ -27,6 +27,26 @@ proc read_mode {sdc} {
   set_propagated_clock [all_clocks]
 }
 
+# Raise the hold target of the core clock's outputs for this session's repairs only. A chip that
+# times the strip flat takes the mean clock arrival over the slices' later registers too, which moves
+# the outputs' reference later; the committed -min 0.0 comes back with the next read_mode. pclk
+# reaches only the bridge, so its outputs keep their target.
+proc tighten_output_hold {} {
+  set ports {}
+  set worst ""
+  foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 10000 -endpoint_path_count 1] {
+    if {[get_name [get_property $path endpoint_clock]] eq "clk"} {
+      lappend ports [get_property $path endpoint]
+    }
+  }
+  set_output_delay {*}[at_mean_arrival clk] -min [expr {-$::env(ECO_OUTPUT_HOLD_MARGIN)}] $ports
+  foreach path [find_timing_paths -to $ports -path_delay min -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  puts [format "eco: %d clk outputs, hold target %.3f ns later, worst hold %.3f ns" \
+          [llength $ports] $::env(ECO_OUTPUT_HOLD_MARGIN) $worst]
+}
+
 proc slack_summary {label} {
   puts [format "eco: %-28s setup %.3f ns, hold %.3f ns" $label \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -59,9 +79,12 @@ foreach sdc [list $::env(ECO_SHIFT_SDC) $::env(ECO_FUNC_SDC)] {
 
 # Repair loads and edges, then the timing of the functional mode, then hold of the shift mode
 read_mode $::env(ECO_FUNC_SDC)
+tighten_output_hold
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
+slack_summary "dmu_top_func after"
 read_mode $::env(ECO_SHIFT_SDC)
+tighten_output_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Put a delay cell ahead of each such reset pin where setup and recovery have room for it

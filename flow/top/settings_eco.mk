@@ -4,5 +4,10 @@
 TOP_ECO_SETUP_MARGIN ?= 0.25
 TOP_ECO_HOLD_MARGIN ?= 0.05
 
+# Extra hold asked of the clk output ports in the ECO only, since their reference register lies
+# later when the strip is timed flat with the slices (top floorplan description, Timing ECO and
+# hand-off)
+TOP_ECO_OUTPUT_HOLD_MARGIN ?= 0.20
+
 # Refill with the narrow fill cells only, since no decap may stand beside the new cells (M1.b)
 TOP_ECO_FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2

@@ -229,6 +229,7 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_f
 	  ECO_SPEF_SLOW=$(TOP_RESULTS)/5_route_parasitics/slow.spef ECO_SPEF_FAST=$(TOP_RESULTS)/5_route_parasitics/fast.spef \
 	  ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) \
 	  ECO_OUT=$(TOP_REPORTS) ECO_RESULT=$@ ECO_RESULT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
 	  FILL_CELLS='$(TOP_ECO_FILL_CELLS)' $(PLACE_ROUTE_COMMAND) flow/top/eco.tcl \
 	  > $(TOP_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(TOP_LOGS)/6_0_eco.log; exit 1)
