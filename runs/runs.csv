@@ -57,3 +57,7 @@ top_strip_3_20,dmu_top,5_1_grt,,,,31114,,,15366b3+spine 20,attempt 3 with a 20-r
 top_strip_3_26,dmu_top,5_1_grt,1.000,0.000,,5531,,,15366b3+spine 26,attempt 3 with a 26-row spine (14.2:1)
 top_strip_3,dmu_top,5_2_route,0.430,0.000,,16765,0,,15366b3,attempt 3: coefficient words over their slices and a 22-row spine (14.5:1); chosen
 top_strip_3_151,dmu_top,5_2_route,-0.260,,,19973,0,,15366b3+151-row slice,attempt 3's spine over 151-row slices (15.2:1); global route 0.26 ns short
+flat_timing_4,dmu_top,6_final,0.225,0.000,-0.006,,,,082e044+work tree,check now fails on every path class; on topbe_full and slice_full it fails on output hold -0.006 ns at fast in both modes (scan_out[16]); registers and inputs meet
+top_timing_2,dmu_top,6_final,0.309,0.000,0.045,,,,082e044+work tree,signoff --only slack electrical after the ECO that asks 0.20 ns more hold of the 216 clk outputs: pass; 484 more cells; least output setup 2.462 ns
+flat_timing_5,dmu_top,6_final,0.224,0.000,0.038,,,,082e044+work tree,flat on flat_top_timing and slice_full: no negative slack in any class; output hold 0.136 ns (scan_out[19] on pclk) and clk outputs 0.215 ns
+top_signoff_8,dmu_top,6_final,0.309,0.000,0.045,,0,341570,082e044+work tree,whole sign-off with the ECO's output hold margin: SIGNOFF PASS 30 (record compared); lock not applicable in the work tree
