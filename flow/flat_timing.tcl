@@ -34,11 +34,10 @@ foreach corner $corners {
 foreach mode $modes {
   dict set inputs sdc_$mode [setting FLAT_SDC_[string toupper $mode] constraints/${design}_$mode.sdc]
 }
-set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-dict set inputs lib_slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                               $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
-dict set inputs lib_fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                               $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
+# Read the platform's Liberty files, which the flow and sign-off read, not the kit's newer revision
+set libs [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
+dict set inputs lib_slow [list $libs/sg13g2_stdcell_slow_1p08V_125C.lib $libs/${sram}_slow_1p08V_125C.lib]
+dict set inputs lib_fast [list $libs/sg13g2_stdcell_fast_1p32V_m40C.lib $libs/${sram}_fast_1p32V_m55C.lib]
 
 # Sections of the table. Shift mode must have the address paths alone, since
 # the scan mux may take the capture and crossbar registers off their data inputs.
