@@ -34,7 +34,7 @@ FLOW_FILES := $(filter-out $(SLICE_OWN_STEPS),$(wildcard flow/common/*.tcl) $(wi
 .PHONY: all slice-synth slice-floorplan slice-place-global slice-place slice-check slice-report slice-abstract \
         slice-picture slice-check-routed \
         slice-cts slice-global-route slice-route slice-finish slice-views slice-routed-check slice-placed-check \
-        slice-signoff slice-clean
+        slice-signoff slice-sources slice-sources-check slice-clean
 
 all: slice-place
 
@@ -256,9 +256,16 @@ $(SLICE_REPORTS)/placed_%.rpt: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTED_INPUTS)
 slice-placed-check: $(SLICE_REPORTS)/placed_slow.rpt $(SLICE_REPORTS)/placed_fast.rpt
 	@cat $^
 
+# Sign-off power sources: the crossings of the top's TopMetal2 straps with the slice's own straps
+slice-sources: $(SLICE_FINAL)/dmu_slice.lef
+	python3 flow/slice/power_sources.py write --def $(SLICE_FINAL)/dmu_slice.def --config signoff/dmu_slice.toml
+
+slice-sources-check: $(SLICE_FINAL)/dmu_slice.lef
+	python3 flow/slice/power_sources.py check --def $(SLICE_FINAL)/dmu_slice.def --config signoff/dmu_slice.toml
+
 # Sign-off of the slice, the whole run
 SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_full
-slice-signoff: slice-views slice-routed-check
+slice-signoff: slice-views slice-routed-check slice-sources-check
 	$(SIGNOFF) run signoff/dmu_slice.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF)
 
 slice-clean:

@@ -80,6 +80,10 @@ foreach sdc [list $::env(ECO_SHIFT_SDC) $::env(ECO_FUNC_SDC)] {
 # Repair loads and edges, then the timing of the functional mode, then hold of the shift mode
 read_mode $::env(ECO_FUNC_SDC)
 tighten_output_hold
+
+# Buffer the long nets whose edges are slow, in this session only. Sign-off reads such a net up to
+# 0.9 ns slower than the router's timer, and a limit for the whole flow overflows the spine.
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 slack_summary "dmu_top_func after"

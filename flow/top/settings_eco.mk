@@ -9,5 +9,8 @@ TOP_ECO_HOLD_MARGIN ?= 0.05
 # hand-off)
 TOP_ECO_OUTPUT_HOLD_MARGIN ?= 0.20
 
+# Largest edge left on a routed net, as the slices' own pins allow
+TOP_ECO_MAX_TRANSITION ?= 0.75
+
 # Refill with the narrow fill cells only, since no decap may stand beside the new cells (M1.b)
 TOP_ECO_FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2
