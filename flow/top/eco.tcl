@@ -77,7 +77,7 @@ foreach sdc [list $::env(ECO_SHIFT_SDC) $::env(ECO_FUNC_SDC)] {
   }
 }
 
-# Repair loads and edges, then the timing of the functional mode, then hold of the shift mode
+# Repair loads and edges, then the timing of the functional mode, then edges and hold of the shift mode
 read_mode $::env(ECO_FUNC_SDC)
 tighten_output_hold
 
@@ -87,6 +87,12 @@ set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 slack_summary "dmu_top_func after"
+# Repair the scan enable's edges too. Both modes hold it constant, and repair passes over a
+# constant net, so its case analysis is lifted for this repair alone.
+read_mode $::env(ECO_SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+repair_design -cap_margin 10 -slew_margin 10
 read_mode $::env(ECO_SHIFT_SDC)
 tighten_output_hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
