@@ -200,12 +200,12 @@ slice-finish: $(SLICE_RESULTS)/6_final.gds
 
 # Views for the top: routed DEF, merged GDS, abstract, timing views at each corner, netlist
 # Each timing view is written in a session of its own, since with several corners loaded the fast
-# view takes the slow delays. Their constraints leave out the driving cell, which names the slow
-# library and would count into every arc.
+# view takes the slow delays, and from wires at the corner's capacitance. Their constraints leave
+# out the driving cell, which names the slow library and would count into every arc.
 SLICE_FINAL := $(BUILD)/dmu_slice/final
 SLICE_FINAL_DB := $(SLICE_RESULTS)/6_final.odb
 
-SLICE_VIEWS_INPUTS := $(call content,slice_views,$(SLICE_SDC) flow/common/abstract.tcl)
+SLICE_VIEWS_INPUTS := $(call content,slice_views,$(SLICE_SDC) flow/common/abstract.tcl flow/top/spef_scale.py)
 SLICE_GDS_INPUTS := $(call content,slice_gds,flow/common/gds_pins.py)
 
 $(SLICE_FINAL)/dmu_slice.lef: $(SLICE_FINAL_DB) $(SLICE_VIEWS_INPUTS)
@@ -213,8 +213,10 @@ $(SLICE_FINAL)/dmu_slice.lef: $(SLICE_FINAL_DB) $(SLICE_VIEWS_INPUTS)
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_FINAL)/views.sdc
 	for corner in slow fast typ; do \
 	  libs='$(SLICE_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(SLICE_FAST_LIBS)'; [ $$corner = typ ] && libs='$(SLICE_TYP_LIBS)'; \
+	  scale=1.0; [ $$corner = slow ] && scale=1.12; [ $$corner = fast ] && scale=0.88; \
 	  ABSTRACT_DB=$(SLICE_FINAL_DB) ABSTRACT_SDC=$(SLICE_FINAL)/views.sdc ABSTRACT_LIBS="$$libs" \
 	    ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_FINAL) ABSTRACT_RULES=$(SLICE_RULES) \
+	    ABSTRACT_CAP_SCALE=$$scale ABSTRACT_SCALE_SCRIPT=flow/top/spef_scale.py \
 	    $(PLACE_ROUTE_COMMAND) flow/common/abstract.tcl \
 	    > $(SLICE_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_$$corner.log; exit 1; }; \
 	done

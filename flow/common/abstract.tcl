@@ -25,9 +25,14 @@ if {$routed && $corner eq "slow"} {
 # Time a routed stage with its tree and extracted wires, a placed one with ideal clocks
 # The constraints are read after extraction, so that the port budgets count from the mean clock
 # arrival of the routed tree.
+# The extraction rules are nominal, so the wires take the corner's capacitance before the view is
+# written, as sign-off reads them (1.12 times at the slow corner, 0.88 at the fast one).
 if {$routed} {
   extract_parasitics -ext_model_file $::env(ABSTRACT_RULES)
-  write_spef $out/${name}_$corner.spef
+  write_spef $out/${name}_${corner}_nominal.spef
+  exec python3 $::env(ABSTRACT_SCALE_SCRIPT) $out/${name}_${corner}_nominal.spef \
+    --factor $::env(ABSTRACT_CAP_SCALE) --out $out/${name}_$corner.spef
+  file delete $out/${name}_${corner}_nominal.spef
   read_spef $out/${name}_$corner.spef
   set ::clock_tree_built 1
   read_sdc $::env(ABSTRACT_SDC)
