@@ -262,3 +262,4 @@ slice-clean:
 -include tests/tests.mk
 -include ci.mk
 -include signoff.mk
+-include flow/handoff/handoff.mk

@@ -31,27 +31,14 @@ signoff:
 	$(MAKE) own-checks
 	@echo "signoff: every level signed and every own check run"
 
-# Views of the routed top, one corner a session, from constraints without the driving cells
-handoff: slice-views
-	$(MAKE) handoff-views
+# The hand-off views of both levels, their constraints and budgets: flow/handoff/handoff.mk
 
-handoff-views: top-final
-	@mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/views.sdc
-	for corner in slow fast typ; do \
-	  libs='$(TOP_SLOW_LIBS)'; [ $$corner = fast ] && libs='$(TOP_FAST_LIBS)'; [ $$corner = typ ] && libs='$(TOP_TYP_LIBS)'; \
-	  ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(TOP_VIEWS)/views.sdc ABSTRACT_LIBS="$$libs" \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(TOP_VIEWS) ABSTRACT_RULES=$(SLICE_RULES) \
-	    $(PLACE_ROUTE_COMMAND) flow/common/abstract.tcl \
-	    > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	@ls -l $(TOP_VIEWS) $(SLICE_FINAL)
-
-# The layout pictures of the README (generated; committed under doc/images), drawn from the routed
-# DEFs by the open tools
+# The floorplan pictures of the README and the slice floorplan, drawn from each level's merged GDS
+# with the classes of cells from its DEF. They are generated files, committed under doc/images.
 pictures: slice-views
 	$(MAKE) top-final
-	PICTURE_DEF=$(SLICE_FINAL)/dmu_slice.def PICTURE_PNG=doc/images/dmu_slice_routed.png PICTURE_WIRES=1 \
-	  PICTURE_PIXELS=800 $(OPEN_LAYOUT_COMMAND) -gui flow/common/picture.tcl > $(SLICE_LOGS)/picture_doc.log 2>&1 \
-	  || (tail -20 $(SLICE_LOGS)/picture_doc.log; exit 1)
-	cp $(TOP_FINAL)/dmu_top.png doc/images/dmu_top_routed.png
+	python3 flow/common/gds_picture.py $(SLICE_FINAL)/dmu_slice.gds --def $(SLICE_FINAL)/dmu_slice.def \
+	  --sram $(SLICE_SRAM) --width 1400 --threads $(THREADS) --out doc/images/dmu_slice_routed.png
+	python3 flow/common/gds_picture.py $(TOP_FINAL)/dmu_top.gds --def $(TOP_SLICE_VIEWS)/dmu_slice.def \
+	  --def $(TOP_FINAL)/dmu_top.def --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
+	  --out doc/images/dmu_top_routed.png

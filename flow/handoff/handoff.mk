@@ -1,0 +1,166 @@
+# Hand-off views, constraints and budgets of both levels
+
+.PHONY: handoff handoff-views handoff-check handoff-check-bad
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CHECK_BAD := $(BUILD)/handoff_check
+HANDOFF_LEVELS := dmu_slice dmu_top
+HANDOFF_CORNERS := slow fast typ
+HANDOFF_MODES := func shift
+HANDOFF_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Capacitance of the nominal extraction at each corner, as sign-off and the routed timing take it
+HANDOFF_CAP_FACTOR_slow := $(TOP_CAP_FACTOR_slow)
+HANDOFF_CAP_FACTOR_fast := $(TOP_CAP_FACTOR_fast)
+HANDOFF_CAP_FACTOR_typ := 1.0
+
+# What each level is built from
+HANDOFF_DB_dmu_slice := $(SLICE_FINAL_DB)
+HANDOFF_DB_dmu_top := $(TOP_RESULTS)/6_final.odb
+HANDOFF_GDS_dmu_slice := $(SLICE_FINAL)/dmu_slice.gds
+HANDOFF_GDS_dmu_top := $(TOP_FINAL)/dmu_top.gds
+HANDOFF_LIBS_dmu_slice_slow := $(SLICE_SLOW_LIBS)
+HANDOFF_LIBS_dmu_slice_fast := $(SLICE_FAST_LIBS)
+HANDOFF_LIBS_dmu_slice_typ := $(SLICE_TYP_LIBS)
+HANDOFF_BLOCK_LIB = $(HANDOFF)/dmu_slice/dmu_slice_$(1).lib
+HANDOFF_LIBS_dmu_top_slow := $(SLICE_SLOW_LIBS) $(call HANDOFF_BLOCK_LIB,slow)
+HANDOFF_LIBS_dmu_top_fast := $(SLICE_FAST_LIBS) $(call HANDOFF_BLOCK_LIB,fast)
+HANDOFF_LIBS_dmu_top_typ := $(SLICE_TYP_LIBS) $(call HANDOFF_BLOCK_LIB,typ)
+HANDOFF_BLOCK_dmu_top := dmu_slice
+
+HANDOFF_RESOLVE := flow/handoff/resolve.tcl flow/handoff/constraints.tcl
+
+# ---------------------------------------------------------------------------------------------
+# Layout views and parasitics of a level
+
+define handoff_level
+$(HANDOFF_WORK)/$(1)/nominal.spef: $(HANDOFF_DB_$(1)) flow/handoff/extract.tcl
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_SPEF=$$@.tmp HANDOFF_RULES=$(HANDOFF_RULES) \
+	  $$(PLACE_ROUTE_COMMAND) flow/handoff/extract.tcl > $(HANDOFF_WORK)/$(1)/extract.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/$(1)/extract.log; exit 1)
+	mv $$@.tmp $$@
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/nominal.spef
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds
+endef
+
+# Parasitics, timing view and constraints of a level at one corner
+# The constraints of each mode are measured in a session of their own, and the timing view is
+# written from the functional ones in another, so that no session holds two sets of constraints.
+define handoff_corner
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/nominal.spef flow/top/spef_scale.py
+	python3 flow/top/spef_scale.py $$< --factor $(HANDOFF_CAP_FACTOR_$(2)) --out $$@.tmp
+	mv $$@.tmp $$@
+
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF)/$(1)/$(1)_func_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(2).spef \
+  $(HANDOFF_LIBS_$(1)_$(2)) flow/handoff/views.tcl
+	HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(2))' HANDOFF_DB=$(HANDOFF_DB_$(1)) \
+	  HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef HANDOFF_OUT=$(HANDOFF)/$(1) \
+	  HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(PLACE_ROUTE_COMMAND) flow/handoff/views.tcl \
+	  > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1)
+	@grep "^handoff:" $(HANDOFF_WORK)/$(1)/views_$(2).log
+
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2).lib
+endef
+
+# Constraints of a level in one mode at one corner, and the slack of its ports against them
+define handoff_mode
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef \
+  $(HANDOFF_LIBS_$(1)_$(3)) $(HANDOFF_RESOLVE)
+	HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(3))' HANDOFF_DB=$(HANDOFF_DB_$(1)) \
+	  HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_CAP_FACTOR=$(HANDOFF_CAP_FACTOR_$(3)) \
+	  HANDOFF_OUT=$$@ HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(PLACE_ROUTE_COMMAND) flow/handoff/constraints.tcl \
+	  > $(HANDOFF_WORK)/$(1)/constraints_$(2)_$(3).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/$(1)/constraints_$(2)_$(3).log; exit 1)
+	@grep "^handoff:.*mean" $(HANDOFF_WORK)/$(1)/constraints_$(2)_$(3).log
+
+$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).slack: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc flow/handoff/budgets.tcl \
+  $(if $(HANDOFF_BLOCK_$(1)),$(HANDOFF)/$(HANDOFF_BLOCK_$(1))/$(HANDOFF_BLOCK_$(1))_$(2)_$(3).sdc)
+	HANDOFF_CORNER=$(3) HANDOFF_MODE=$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(3))' HANDOFF_DB=$(HANDOFF_DB_$(1)) \
+	  HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	  HANDOFF_DELAYS=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).delays HANDOFF_BLOCK=$(HANDOFF_BLOCK_$(1)) \
+	  HANDOFF_BLOCK_DELAYS=$(HANDOFF_WORK)/$(HANDOFF_BLOCK_$(1))/$(HANDOFF_BLOCK_$(1))_$(2)_$(3).delays \
+	  HANDOFF_OUT=$$@.tmp $$(PLACE_ROUTE_COMMAND) flow/handoff/budgets.tcl \
+	  > $(HANDOFF_WORK)/$(1)/budgets_$(2)_$(3).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/budgets_$(2)_$(3).log; exit 1)
+	mv $$@.tmp $$@
+
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
+HANDOFF_SLACK_$(1) += $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).slack
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner))) \
+    $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode),$(corner))))))
+
+# ---------------------------------------------------------------------------------------------
+# Budget tables: the top's ports, and the slice's as it was closed and in each placement
+
+HANDOFF_TABLES = python3 flow/handoff/budget_tables.py --work $(HANDOFF_WORK) --handoff $(HANDOFF) \
+  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
+$(HANDOFF)/budgets/dmu_top.rst: $(HANDOFF_SLACK_dmu_top) flow/handoff/budget_tables.py
+	$(HANDOFF_TABLES) --level dmu_top --sources $(foreach mode,$(HANDOFF_MODES),constraints/dmu_top_$(mode).sdc) \
+	  --out $@
+
+$(HANDOFF)/budgets/dmu_slice.rst: $(HANDOFF_SLACK_dmu_slice) $(HANDOFF_SLACK_dmu_top) flow/handoff/budget_tables.py
+	$(HANDOFF_TABLES) --level dmu_slice --sources $(foreach mode,$(HANDOFF_MODES),constraints/dmu_slice_$(mode).sdc) \
+	  --parent dmu_top --out $@
+
+HANDOFF_FILES += $(HANDOFF)/budgets/dmu_top.rst $(HANDOFF)/budgets/dmu_slice.rst
+
+# ---------------------------------------------------------------------------------------------
+# The hand-off: each level's back end first, so that the top is built on the routed slice
+
+handoff: slice-views
+	$(MAKE) top-final
+	$(MAKE) handoff-views
+
+handoff-views: $(HANDOFF_FILES)
+	@python3 flow/handoff/manifest.py $(HANDOFF) --skip work check \
+	  --expect $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES))
+
+# ---------------------------------------------------------------------------------------------
+# The check of the views, as a chip team loads them, in the open timer
+
+HANDOFF_KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+HANDOFF_CHECK = CHECK_DIR=$(1) CHECK_OUT=$(2) CHECK_LEVELS='$(HANDOFF_LEVELS)' CHECK_TOP=dmu_top CHECK_BLOCK=dmu_slice \
+  CHECK_CORNERS='$(HANDOFF_CORNERS)' CHECK_MODES='$(HANDOFF_MODES)' CHECK_KIT_LEFS='$(HANDOFF_KIT_LEFS)' \
+  CHECK_KIT_LIBS_SLOW='$(SLICE_SLOW_LIBS)' CHECK_KIT_LIBS_FAST='$(SLICE_FAST_LIBS)' CHECK_KIT_LIBS_TYP='$(SLICE_TYP_LIBS)' \
+  CHECK_RUN='$(OPEN_LAYOUT) -no_splash -threads $(THREADS) -exit' $(3) \
+  $(OPEN_LAYOUT_COMMAND) flow/handoff/check_views.tcl
+
+handoff-check:
+	$(call HANDOFF_CHECK,$(HANDOFF),$(HANDOFF)/check)
+
+# The same check on copies of the hand-off with one fault each, at the slow corner in the functional
+# mode: an arc of the slice's timing view moved by 0.1 ns, the output delays of one port group
+# removed, and a file left out. It passes only where the check fails on each copy with the message
+# that the fault calls for.
+HANDOFF_FAULTS := arc:dmu_slice/dmu_slice_slow.lib port:dmu_top/dmu_top_func_slow.sdc file:dmu_top/dmu_top.lef
+
+handoff-check-bad:
+	@for fault in $(HANDOFF_FAULTS); do \
+	  kind=$${fault%%:*}; file=$${fault#*:}; copy=$(HANDOFF_CHECK_BAD)/$$kind; \
+	  case $$kind in \
+	    arc) expected='slack of .* in the view and .* in the netlist';; \
+	    port) expected='port .* has no -(min|max) delay';; \
+	    file) expected='missing or empty';; \
+	  esac; \
+	  python3 flow/handoff/bad_inputs.py $(HANDOFF) $$copy $$kind $$file || exit 1; \
+	  python3 flow/handoff/manifest.py $$copy > $$copy.manifest.log || exit 1; \
+	  if $(call HANDOFF_CHECK,$$copy,$$copy/check,CHECK_CORNERS=slow CHECK_MODES=func) > $$copy.log 2>&1; then \
+	    echo "handoff-check-bad: FAIL, the check passed the $$kind fault; see $$copy.log"; exit 1; \
+	  fi; \
+	  grep "check: FAIL" $$copy.log; \
+	  grep -Eq "check: FAIL .*($$expected)" $$copy.log \
+	    || { echo "handoff-check-bad: FAIL, the check failed on the $$kind fault for another reason"; exit 1; }; \
+	done
+	@echo "handoff-check-bad: the check failed on every fault as expected"
