@@ -8,7 +8,7 @@ namespace eval ::outline {
   variable edge_x 4.80
   variable edge_rows 1
   variable band_rows 4
-  variable spine_rows 22
+  variable spine_rows 26
   variable slice_gap 20.16
 
   proc snap_up {value step} {
