@@ -116,7 +116,7 @@ on each copy with the message that the fault calls for.
 Outline and pins
 ----------------
 
-The macro is 10,009.92 x 691.74 um, placed R0 with its origin at the south-west
+The macro is 10,009.92 x 706.86 um, placed R0 with its origin at the south-west
 corner, and all its edges lie on the 0.48 um site and 3.78 um row grid. The four
 slices stand in a row along the south edge, 20.16 um apart at a pitch of
 2,505.12 um (top floorplan description, Outline), so each slice sits over the
@@ -149,7 +149,7 @@ Power feed
 The supplies are VDD and VSS at 1.2 V. The macro's supply pins are its
 TopMetal2 straps, which run east to west over the full width: 6.0 um wide, VDD
 and VSS 2.0 um apart, one pair every 37.8 um, the first pair centred on the
-band under the slices (19 VDD and 18 VSS straps). They reach the slices'
+band under the slices (19 VDD and 19 VSS straps). They reach the slices'
 TopMetal1 straps by TopVia2 wherever two straps of one net cross, and the top's
 own rails through TopMetal1.
 

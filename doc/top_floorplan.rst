@@ -29,11 +29,11 @@ slice pitch                      2505.12      slice width plus gap, on the site 
 core margin, west and east       4.80         ``edge_x``, 10 sites
 core margin, north and south     3.78         ``edge_rows``, one row
 band under the slices            15.12        ``band_rows``, four rows
-spine                            83.16        ``spine_rows``, 22 rows
+spine                            98.28        ``spine_rows``, 26 rows
 die width                        10009.92     2 x 4.80 + 3 x 2505.12 + 2484.96
-die height                       691.74       3.78 + 15.12 + 585.90 + 83.16 + 3.78
-die area                         6.924 mm2
-aspect ratio                     14.47 : 1
+die height                       706.86       3.78 + 15.12 + 585.90 + 98.28 + 3.78
+die area                         7.076 mm2
+aspect ratio                     14.16 : 1
 ================================ ============ ======================================
 
 The slice pitch must be a whole number of sites, so that every slice sees
@@ -44,7 +44,7 @@ slice pitch, you change ``slice_gap`` to match it, within 0 to 30 um.
 
 The strip is shorter than 16 : 1 because the slice holds 25,000 cells
 instead of the planned 15,500, so that at the frozen area a slice of 4 : 1
-is 601 um high, and the spine needs 83 um for the wires along the strip.
+is 601 um high, and the spine needs 98 um for the wires along the strip.
 The outline was chosen in three attempts, each judged at global route on the
 routed slice's views:
 
@@ -54,12 +54,12 @@ attempt slice                      spine ratio     global-route     setup after
 ======= ========================== ===== ========= ================ ===========
 1       2200.32 x 661.50 (3.3 : 1) 34    10.9 : 1  14,969           met
 2       2421.60 x 601.02 (4.0 : 1) 34    13.0 : 1  11,136           +0.83 ns
-3       2484.96 x 585.90 (4.2 : 1) 22    14.5 : 1  16,765           +0.43 ns
+3       2484.96 x 585.90 (4.2 : 1) 26    14.2 : 1  7,342            +0.66 ns
 ======= ========================== ===== ========= ================ ===========
 
 Attempt 3 places each slice's coefficient word over its slice (Pins below),
 which takes 128 wires off the strip centre, and the spine could then shrink
-from 34 to 22 rows (Spine height). Its overflow is that of the global
+from 34 to 26 rows (Spine height). Its overflow is that of the global
 router, which holds back half of Metal3 and more than half of Metal2 for the
 cells' pins; detailed routing ended with no violation in each attempt.
 
@@ -125,17 +125,25 @@ spine rows   overflow         outcome
 ============ ================ ====================================================
 20           31,114           the global router stops (GRT-0116), up to 161% of
                               what detailed routing can fill over ``u_slice2``
-22           16,765           routes; detailed routing leaves no violation
-26           5,531            routes
+22           16,765           routes, and detailed routing leaves no violation,
+                              with the slice's views at nominal capacitance; with
+                              the views at each corner's capacitance the router
+                              stops (25,938, up to 170%)
+24           16,032           the router stops (up to 155%)
+26           7,342            routes; used
 34 (words    14,969           the signed-off layout of the frozen outline
 at centre)
 ============ ================ ====================================================
 
 The global router holds back half of Metal3 and 65% of Metal2 for the cells'
 own pins (``flow/top/fastroute.tcl``), so its overflow overstates what
-detailed routing meets: 22 rows leave about the frozen layout's overflow,
-which routed clean there, and 22 rows are used. The top's 13,400 placed
-cells then take about 40% of the spine's and the band's rows.
+detailed routing meets. 22 rows routed once, but a change of the slice's
+timing views, which moves the top's timing-driven placement, made it stop,
+so the spine has 26 rows, where the overflow is half that of the frozen
+layout and the flow does not depend on such details. The congestion that
+remains lies between the strip centre and ``u_slice2``, over the full
+height of the spine. The top's 13,400 placed cells then take about 35% of
+the spine's and the band's rows.
 
 Pins
 ----

@@ -61,3 +61,6 @@ flat_timing_4,dmu_top,6_final,0.225,0.000,-0.006,,,,082e044+work tree,check now 
 top_timing_2,dmu_top,6_final,0.309,0.000,0.045,,,,082e044+work tree,signoff --only slack electrical after the ECO that asks 0.20 ns more hold of the 216 clk outputs: pass; 484 more cells; least output setup 2.462 ns
 flat_timing_5,dmu_top,6_final,0.224,0.000,0.038,,,,082e044+work tree,flat on flat_top_timing and slice_full: no negative slack in any class; output hold 0.136 ns (scan_out[19] on pclk) and clk outputs 0.215 ns
 top_signoff_8,dmu_top,6_final,0.309,0.000,0.045,,0,341570,082e044+work tree,whole sign-off with the ECO's output hold margin: SIGNOFF PASS 30 (record compared); lock not applicable in the work tree
+top_strip_3_22v,dmu_top,5_1_grt,,,,25938,,,1bd06ea+views at corner capacitance,attempt 3 with 22 rows after the slice views took each corner's capacitance: global route stopped (GRT-0116)
+top_strip_3_24v,dmu_top,5_1_grt,0.430,,,16032,,,1bd06ea+spine 24,attempt 3 with 24 rows: global route stopped (GRT-0116)
+top_strip_3_26v,dmu_top,6_final,0.407,0.000,0.072,7342,0,,1bd06ea+spine 26,attempt 3 with 26 rows (14.2:1): global route passes; routed ECO in the router's timer; chosen

@@ -50,10 +50,19 @@ spine rows   ratio    overflow         tightest    setup after GR   detailed
 
 At 20 rows the router stopped with 3% of the die over capacity, over
 ``u_slice2`` where the line timing and the pixel distributor's east half
-meet the halos. 22 rows leave about attempt 1's overflow, which routed clean
-there, and were used. The same spine with 151-row slices (4.47:1) gives
-15.2:1 but left the global route 0.26 ns short (overflow 19,973) before
-detailed routing cleared it, and the slice is further from 4:1.
+meet the halos. 22 rows left about attempt 1's overflow, which routed clean
+there. The same spine with 151-row slices (4.47:1) gives 15.2:1 but left the
+global route 0.26 ns short (overflow 19,973) before detailed routing cleared
+it, and the slice is further from 4:1.
+
+The slice's timing views were then written from wires at each corner's
+capacitance, as sign-off reads them (they had taken the nominal capacitance at
+every corner). The top's timing-driven placement moved with them, and global
+routing stopped at 22 rows (25,938, up to 170%) and at 24 rows (16,032, up to
+155%). At 26 rows it passed with 7,342 and +0.66 ns of setup after its
+repair, and the routed top met timing after the ECO (+0.407 ns setup, +0.072
+ns hold in the router's timer). 26 rows are used, since a spine that routes
+only for one placement leaves nothing for the next change.
 
 Result
 ------
@@ -63,11 +72,11 @@ attempt     outline (um)                    strip           slice      die (mm2)
 =========== =============================== =============== ========== =========
 1           8,871.36 x 812.70               10.9:1          3.3:1      7.210
 2           9,756.48 x 752.22               13.0:1          4.0:1      7.339
-3           10,009.92 x 691.74              14.5:1          4.2:1      6.924
+3           10,009.92 x 706.86              14.2:1          4.2:1      7.076
 =========== =============================== =============== ========== =========
 
-Attempt 3 is the layout that is signed off. The strip stays 9% short of
+Attempt 3 is the layout that is signed off. The strip stays 11% short of
 16:1, and signoff/pending gives the figure, the attempts and the cause: with
 25,000 cells a slice at the frozen area is 586 um high at 4.2:1, and the
-spine needs 83 um for the wires along the strip, so that 16:1 would need
+spine needs 98 um for the wires along the strip, so that 16:1 would need
 slices of about 5:1 or a spine of a few rows.
