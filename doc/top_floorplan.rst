@@ -201,8 +201,8 @@ Power grid
 layer           direction width (um)   pitch (um)   where
 =============== ========= ============ ============ ============================================
 Metal1 rails    along     0.44         3.78         every row of the spine and the band
-TopMetal1       upright   2.2          76.57 a pair spine, band and the gaps, VDD then VSS
-                                                    2.0 um apart, one pair in the middle of
+TopMetal1       upright   2.2          75.915 a     spine, band and the gaps, VDD then VSS
+                                       pair         2.0 um apart, one pair in the middle of
                                                     every gap
 TopMetal2       along     6.0          37.8 a pair  over the whole core, VDD then VSS 2.0 um
                                                     apart, the first pair centred on the band
@@ -221,7 +221,7 @@ horizontal tracks of each of those layers at every row, and under the pair 140
 um east of the strip centre, where the most wires run along the spine, that
 left four gcell edges with more wires than tracks after global routing.
 
-The TopMetal1 pitch is the slice pitch divided by 29, 76.57 um, so that one
+The TopMetal1 pitch is the slice pitch divided by 33, 75.915 um, so that one
 pair runs up the middle of every gap. Those three pairs are the only metal
 that joins the band, the straps over the slices and the spine, and without
 them the net falls into three parts that only the chip's rails would join.
@@ -231,11 +231,11 @@ minimum density of 25%.
 The top's share of the static drop, 1.5% of the supply, is measured from feed
 points that model the chip's rails: on every TopMetal2 strap, one point every
 302.4 um along its centre line, the first 151.2 um from the strap's west end.
-That gives 29 points a strap, 609 on VDD (21 straps) and 580 on VSS (20
+That gives 33 points a strap, 627 on VDD (19 straps) and 627 on VSS (19
 straps). The flow writes them after the grid, in the form of the sign-off
 configuration's ``power.sources``, to ``feed_points.toml`` in the top's
 reports, and as source files for the drop analysis beside it. Sign-off reads
-1.01% on the routed top from these points, without the slices' own current.
+@IRTOP on the routed top from these points, with each slice's current.
 
 Scan chains
 -----------
@@ -271,15 +271,15 @@ tree builder builds a tree of its own below each tap.
 =============== ======================================= ========= ==================
 level           place (x in um)                         count     wire before it
 =============== ======================================= ========= ==================
-root            below the clock pin, 4435.68            1         pin, 68 um
-pair node       over each pair of slices, 2215.20 and   2         two of 1110.24 um
-                6656.16
-slice node      over each slice centre, 1104.96 to      4         1110.24 um
-                7766.40
+root            below the clock pin, 5004.96            1         pin, 68 um
+pair node       over each pair of slices, 2499.84 and   2         two of 1252.56 um
+                7510.08
+slice node      over each slice centre, 1247.28 to      4         1252.56 um
+                8762.64
 slice driver    lowest spine row, over the slice's      4         64 um
                 clock pin
 spine buffer    beside the slice node                   4         none
-tap             555.12 um west and east of each slice   8         555.12 um
+tap             626.28 um west and east of each slice   8         626.28 um
                 node
 =============== ======================================= ========= ==================
 
