@@ -47,6 +47,27 @@ proc tighten_output_hold {} {
           [llength $ports] $::env(ECO_OUTPUT_HOLD_MARGIN) $worst]
 }
 
+# Ask the reset's way into each slice for the slice's insertion delay more, in this session only.
+# The bound on rst_n ignores clock latency, but a slice's view counts its reset tree from its own
+# clock pin and so credits that delay, which the flat design does not. The margin covers the slice's
+# view reading its reset tree faster than its extracted wires do.
+proc tighten_reset_bound {} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set lib [lsearch -inline $::env(ECO_SLOW_LIBS) */dmu_slice_slow.lib]
+  set insertion [::clock_balance::slice_insertion $lib]
+  set file [open $::env(ECO_FUNC_SDC)]
+  set text [read $file]
+  close $file
+  if {![regexp {set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_ports rst_n\]} $text -> bound]} {
+    error "eco: no bound on rst_n in $::env(ECO_FUNC_SDC)"
+  }
+  set pins [get_pins -of_objects [get_cells u_slice*] -filter "lib_pin_name == rst_n"]
+  set tight [expr {$bound - $insertion - $::env(ECO_RESET_MARGIN)}]
+  set_max_delay $tight -ignore_clock_latency -from [get_ports rst_n] -to $pins
+  puts [format "eco: rst_n to %d slice pins bound to %.3f ns, the slice's insertion %.3f ns and %.2f ns inside %.2f ns" \
+          [llength $pins] $tight $insertion $::env(ECO_RESET_MARGIN) $bound]
+}
+
 proc slack_summary {label} {
   puts [format "eco: %-28s setup %.3f ns, hold %.3f ns" $label \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -80,6 +101,7 @@ foreach sdc [list $::env(ECO_SHIFT_SDC) $::env(ECO_FUNC_SDC)] {
 # Repair loads and edges, then the timing of the functional mode, then edges and hold of the shift mode
 read_mode $::env(ECO_FUNC_SDC)
 tighten_output_hold
+tighten_reset_bound
 
 # Buffer the long nets whose edges are slow, in this session only. Sign-off reads such a net up to
 # 0.9 ns slower than the router's timer, and a limit for the whole flow overflows the spine.

@@ -9,6 +9,10 @@ TOP_ECO_HOLD_MARGIN ?= 0.05
 # hand-off)
 TOP_ECO_OUTPUT_HOLD_MARGIN ?= 0.20
 
+# More asked of the reset's way into the slices than their views show, since the flat design read the
+# slice's reset tree 0.2 ns slower than its view (runs/flat_timing.rst)
+TOP_ECO_RESET_MARGIN ?= 0.20
+
 # Largest edge left on a routed net, as the slices' own pins allow
 TOP_ECO_MAX_TRANSITION ?= 0.75
 
