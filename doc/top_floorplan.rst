@@ -271,7 +271,7 @@ tree builder builds a tree of its own below each tap.
 =============== ======================================= ========= ==================
 level           place (x in um)                         count     wire before it
 =============== ======================================= ========= ==================
-root            below the clock pin, 5004.96            1         pin, 68 um
+root            below the clock pin, 5004.96            1         pin, about 53 um
 pair node       over each pair of slices, 2499.84 and   2         two of 1252.56 um
                 7510.08
 slice node      over each slice centre, 1247.28 to      4         1252.56 um

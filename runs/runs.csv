@@ -64,3 +64,6 @@ top_signoff_8,dmu_top,6_final,0.309,0.000,0.045,,0,341570,082e044+work tree,whol
 top_strip_3_22v,dmu_top,5_1_grt,,,,25938,,,1bd06ea+views at corner capacitance,attempt 3 with 22 rows after the slice views took each corner's capacitance: global route stopped (GRT-0116)
 top_strip_3_24v,dmu_top,5_1_grt,0.430,,,16032,,,1bd06ea+spine 24,attempt 3 with 24 rows: global route stopped (GRT-0116)
 top_strip_3_26v,dmu_top,6_final,0.407,0.000,0.072,7342,0,,1bd06ea+spine 26,attempt 3 with 26 rows (14.2:1): global route passes; routed ECO in the router's timer; chosen
+flat_timing_6,dmu_top,6_final,0.142,0.000,0.063,,,,69ca220,flat on the 26-row strip: inputs setup -0.159 ns at slow (rst_n bound into u_slice0's reset tree)
+flat_timing_7,dmu_top,6_final,0.368,0.000,0.063,,,,35bc460 with TOP_ECO_RESET_MARGIN=0,flat after the ECO asks the reset's way into the slices for their insertion: inputs setup +0.040 ns
+flat_timing_8,dmu_top,6_final,0.486,0.000,0.063,,,,35bc460,flat with 0.20 ns more on the reset bound: inputs +0.109 ns; no negative slack in any class; top signoff --only slack electrical +0.187 / +0.095
