@@ -391,6 +391,16 @@ least output setup slack falls from 2.971 to 2.462 ns (``coef_ready``, slow
 corner), far from binding. The top's own least setup and hold slack stay at
 +0.309 and +0.045 ns.
 
+Two more targets hold in the ECO's session only. The bound of 14.60 ns on
+``rst_n``, which ignores clock latency, is tightened at the four slices'
+``rst_n`` pins by the slice's insertion delay and 0.20 ns, because a slice's
+view counts its reset tree from its own clock pin and so credits that
+insertion, which the flat design does not (flat timing record). And every net
+is held to edges of 0.75 ns, the slices' own pin limit, since sign-off reads
+a slow edge on a long wire up to 0.9 ns later than the router's timer; for
+this repair the case analysis of ``scan_en`` is lifted, because repair passes
+over a constant net and the scan enable's tree would keep its slow edges.
+
 Building and checking
 ---------------------
 

@@ -163,12 +163,49 @@ record compared (17 of 17) and ``cell_area_um2=3.4157e+05`` against 336,312
 before. ``lock`` had nothing to compare in this work tree, which has no
 locked files beside it.
 
-Note that the script reads the kit's Liberty files (revision 0.1.4), while
+The script read the kit's Liberty files (revision 0.1.4) up to here, while
 the flow and sign-off read the platform's copies (revision 0.1.3). On the
 layout of ``topbe_full`` the clock arrivals of ``scan_out[16]``'s path differ
 by about 15 ps between the two, and the output hold read +0.025 ns with the
 platform's files against -0.006 ns with the kit's. The flat figures above are
-the kit's.
+the kit's. The script now reads the platform's files, as sign-off does.
+
+The reset's way into the slices on the reshaped strip
+-----------------------------------------------------
+
+On the 10,009.92 um strip (26-row spine, run ``flat_timing_6``) the flat run
+failed in the input class at the slow corner, on the bound of 14.60 ns that
+the top's constraints set from ``rst_n`` with clock latency ignored::
+
+   flat: miss func slow inputs setup -0.159
+   rst_n (in)                                     3.230   input delay at the mean arrival
+   _07027_/Y (sg13g2_o21ai_1), x = 1,037 um       8.975   the reset gate over u_slice0
+   u_slice0/input3869/X (sg13g2_buf_8)           12.095   after a detour to x = 2,256 um
+   u_slice0/u_slice_regs.shadow_recips_q[91]     14.471   recovery, required 14.312
+
+The top's sign-off met the same bound at the slice pin, because the slice's
+view counts its reset tree from its own clock pin and so credits the slice's
+insertion delay (1.247 ns at the slow corner), which a bound that ignores
+clock latency does not. The strip is 1.1 mm longer than before, and the
+reset now needs 8.8 ns to reach ``u_slice0``.
+
+The top's ECO now bounds ``rst_n`` to the four slices' ``rst_n`` pins by
+14.60 ns less that insertion and 0.20 ns (``TOP_ECO_RESET_MARGIN``), in its
+own session only, so that repair rebuilds the reset's way into the slices.
+With the insertion alone the flat input class read +0.040 ns
+(``flat_timing_7``); with the margin it reads +0.109 ns (``flat_timing_8``)
+and no class misses:
+
+========== ====== ================= =================
+class      mode   least setup (ns)  least hold (ns)
+========== ====== ================= =================
+registers  both   0.486             0.063
+inputs     both   0.109             0.093
+outputs    both   2.250             0.286
+========== ====== ================= =================
+
+The top's own sign-off then reads +0.187 ns of setup and +0.095 ns of hold
+(``--only slack,electrical``).
 
 Earlier runs
 ------------
