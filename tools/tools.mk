@@ -18,6 +18,8 @@ SIMULATOR := poppy
 SIMULATE = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 EQUIVALENCE := eqcheck
 PROVE = $(EQUIVALENCE) --config $(1)
+# One mutated module against the original, for tests/prove_mutants.py
+PROVE_MUTANT = sh tools/prove_mutant.sh
 
 # Open tools for pictures and the floorplan check, which read DEF
 OPEN_LAYOUT := openroad
