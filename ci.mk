@@ -8,10 +8,10 @@ CI_OUT := $(BUILD)/signoff
 ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
 	@echo "ci: all checks passed"
 
-# Lock, design, testbench and mutants at both levels
+# Lock, design, testbench, coverage and mutants at both levels
 ci-function:
-	$(SIGNOFF) run signoff/dmu_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci_top_function
-	$(SIGNOFF) run signoff/dmu_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/ci_slice_function
+	$(SIGNOFF) run signoff/dmu_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/dmu_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/ci_slice_function
 
 # Slice through placement, with the checks after global and detailed placement
 ci-slice-flow: slice-place-global slice-place

@@ -98,6 +98,35 @@ bridge holds ``apb_ready`` low while the access crosses to the ``clk`` domain
 and back, which takes a few clocks of each domain. Register reads and writes
 are made in the ``clk`` domain, one access at a time, in the order issued.
 
+After ``presetn`` is released, the bridge stays in reset for two ``pclk``
+cycles, the delay of its reset synchronizer, and then waits three cycles for
+its own synchronizers to show real samples. In the table, cycle *n* begins at
+the *n*-th rising edge of ``pclk`` after ``presetn`` rises, and cycle 0 is the
+part of a cycle in which it rises. You can start an access in any cycle,
+cycle 0 included. The bridge holds it and passes it to the ``clk`` domain in
+cycle 6, and it is served once.
+
+======== =============================================== ========== ========== ===================
+cycle    bridge                                          apb_ready  apb_slverr apb_rdata
+======== =============================================== ========== ========== ===================
+0 to 2   held in reset by the synchronizer               0          0          0
+3 to 5   takes ``apb_sel`` and waits                     0          0          0
+6 to 8   the waiting access crosses to the ``clk``       0          0          0
+         domain and back
+9 or 10  the access ends                                 1          0          read data, 0 for a
+                                                                               write
+38       the access ends, the ``clk`` domain being in    1          1          0
+         reset
+======== =============================================== ========== ========== ===================
+
+The access ends in cycle 9 if the ``clk`` domain acknowledges it within one
+``pclk`` cycle of the request, and in cycle 10 if it takes up to two. The
+acknowledge takes two to three ``clk`` cycles, so at 7.30 ns the access ends
+in cycle 9 or 10 unless a configuration transfer holds it. ``apb_ready`` is
+high for one cycle. A release of ``presetn`` too close to a rising edge of
+``pclk`` may be taken at the next edge instead, which moves every row one
+cycle later.
+
 Where requests meet
 -------------------
 
@@ -120,8 +149,8 @@ after ``rst_n`` is released                (the bridge waits for the synchronize
 APB access interrupted by ``presetn``      completes as issued or has no effect; never a write of
                                            other address or data
 APB access interrupted by ``rst_n``        ends with ``apb_slverr`` and no effect
-APB access in the first ``pclk`` cycle     served normally
-after ``presetn`` is released
+APB access in the first ``pclk`` cycle     held, then served once, as described under APB
+after ``presetn`` is released              accesses
 configuration write during a transfer      waits until the transfer ends, then goes to staging; the
                                            transfer carries the set as it was at the request
 ``CTRL.COMMIT`` while a commit is pending  the transfer restarts with the newest staging set; one

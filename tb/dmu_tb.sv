@@ -774,6 +774,34 @@ module dmu_tb;
   // ---------------------------------------------------------------------------
   // APB master
 
+  // An access that waits from the release of presetn ends in cycle 9 at the earliest, and by
+  // cycle 8 plus the pclk cycles that three clk periods span while no transfer holds it
+  localparam int PRESET_FIRST_READY = 9;
+  localparam int PRESET_COUNT_LIMIT = 1000;
+
+  // Count pclk cycles since presetn was released, cycle 0 being the one in which it rises
+  int preset_cycle = 0;
+  int apb_ready_cycle = 0;
+
+  always @(posedge pclk or negedge presetn)
+    if (!presetn)
+      preset_cycle <= 0;
+    else if (preset_cycle < PRESET_COUNT_LIMIT)
+      preset_cycle <= preset_cycle + 1;
+
+  // Check that the bridge answers nothing before its first possible response
+  always @(negedge pclk) begin
+    #(pclk_period / 2.0 - 1.0);
+    if (checks_on && presetn === 1'b1 && preset_cycle < PRESET_FIRST_READY
+        && {apb_ready, apb_slverr, apb_rdata} !== '0)
+      fail($sformatf("cycle %0d after presetn: apb_ready %b, apb_slverr %b, apb_rdata %h, expected all 0",
+                     preset_cycle, apb_ready, apb_slverr, apb_rdata));
+  end
+
+  function automatic int preset_last_ready();
+    return PRESET_FIRST_READY - 1 + int'($ceil(3.0 * clk_period / pclk_period));
+  endfunction
+
   // One process makes every access, so that the transfer exists once in the compiled bench
   bit apb_request = 1'b0;
   bit apb_request_write = 1'b0;
@@ -838,6 +866,7 @@ module dmu_tb;
       end
       if (apb_ready === 1'b1) begin
         apb_done_time = $realtime + 1.0;
+        apb_ready_cycle = preset_cycle;
         apb_result = apb_rdata;
         apb_error = apb_slverr;
         if ($isunknown(apb_slverr) || (!write && !apb_slverr && $isunknown(apb_rdata)))
@@ -1639,6 +1668,7 @@ module dmu_tb;
     @(negedge pclk);
     presetn = 1'b1;
     expect_register_now(REG_ID, ID_VALUE, "ID read in the first pclk cycle after presetn");
+    check_preset_latency("ID read in the first pclk cycle after presetn");
     check_config(1'b0, "set A after presetn");
 
     wait_until(line_cycle[line_index(2, 2)] + 50);
@@ -1667,6 +1697,17 @@ module dmu_tb;
     if (apb_aborted || apb_error || apb_result !== value)
       fail($sformatf("%s: %h reads %h with apb_slverr %b, expected %h", what, address, apb_result, apb_error, value));
   endtask
+
+  // Check the pclk cycle in which an access started with the release of presetn ended
+  function automatic void check_preset_latency(string what);
+    if (apb_aborted)
+      return;
+    if (apb_ready_cycle < PRESET_FIRST_READY || apb_ready_cycle > preset_last_ready())
+      fail($sformatf("%s: apb_ready in cycle %0d after presetn, expected cycle %0d to %0d", what, apb_ready_cycle,
+                     PRESET_FIRST_READY, preset_last_ready()));
+    else
+      $display("%s: %s ended in pclk cycle %0d after presetn", run_name, what, apb_ready_cycle);
+  endfunction
 
   // rst_n alone in mid-traffic, once ending between skewed frame starts
   task automatic run_core_reset();
@@ -1889,13 +1930,15 @@ module dmu_tb;
       #(2 * pclk_period + 1.9);
       @(negedge pclk);
       presetn = 1'b1;
-      if (trial % 2 == 0)
+      if (trial % 2 == 0) begin
         expect_register_now(REG_ID, ID_VALUE, "ID read in the first pclk cycle after presetn");
-      else begin
+        check_preset_latency("ID read in the first pclk cycle after presetn");
+      end else begin
         other = fresh_value(second);
         apb_transfer(1'b1, rw_address[second], other, 1'b1);
         if (apb_aborted || apb_error)
           fail("write in the first pclk cycle after presetn ended with apb_slverr");
+        check_preset_latency("write in the first pclk cycle after presetn");
         rw_value[second] = other;
       end
 

@@ -1,6 +1,7 @@
 # Project checks: scan shift, reset, equivalence, and the bench's open runs
 
-.PHONY: checks scan-slice scan-top reset-x-slice reset-x-top equivalence-slice bench-pending drc-macros-top
+.PHONY: checks scan-slice scan-top reset-x-slice reset-x-top equivalence-slice bench-pending drc-macros-top \
+        prove-mutants
 
 TESTS_BUILD := $(BUILD)/verif
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -79,6 +80,17 @@ equivalence-slice: $(TESTS_BUILD)/netlists/dmu_slice_$(EQUIV_STAGE).v $(SLICE_NE
 	  EQUIV_LIBS="$(SLICE_SLOW_LIBS)" EQUIV_NETLIST=$< EQUIV_STAGES=$(SLICE_SYNTH)/stages \
 	  EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE=scan_out EQUIV_THREADS=$(THREADS) \
 	  EQUIV_DIR=$(TESTS_BUILD)/equiv_slice sh tools/equiv.sh
+
+# ---------------------------------------------------------------------------------------------
+# Proofs of the mutants that survive the bench, each mutated module against the original
+
+# By default the mutants recorded as equivalent, and top16 that the bench catches, which the proof
+# must refute. MUTANT_PROOFS names others, such as top8.
+MUTANT_PROOFS ?=
+MUTANT_OUT ?= $(TESTS_BUILD)/mutants
+
+prove-mutants:
+	python3 tests/prove_mutants.py --prover "$(PROVE_MUTANT)" --out $(MUTANT_OUT) --threads $(THREADS) $(MUTANT_PROOFS)
 
 # ---------------------------------------------------------------------------------------------
 # Runs of the bench that fail on the RTL, listed in signoff/pending
