@@ -15,16 +15,16 @@ dmu_slice,timed_endpoints,19268
 dmu_slice,wire_length_um,2.32725e+06
 dmu_top,bench_code_clocks,135
 dmu_top,bench_coef_clocks,270
-dmu_top,cell_area_um2,336312
-dmu_top,core_area_um2,7.13496e+06
-dmu_top,die_area_um2,7.20975e+06
+dmu_top,cell_area_um2,354438
+dmu_top,core_area_um2,6.99322e+06
+dmu_top,die_area_um2,7.07561e+06
 dmu_top,excepted_endpoints,4806
 dmu_top,exceptions,15
-dmu_top,hold_slack_ns,0.045083
+dmu_top,hold_slack_ns,0.095429
 dmu_top,max_delays_ns,21.9
 dmu_top,period_ns,7.3
-dmu_top,power_mw,183.984
-dmu_top,setup_slack_ns,0.309888
-dmu_top,synth_cells,10293
+dmu_top,power_mw,180.276
+dmu_top,setup_slack_ns,0.187355
+dmu_top,synth_cells,10317
 dmu_top,timed_endpoints,18708
-dmu_top,wire_length_um,2.66541e+06
+dmu_top,wire_length_um,2.19069e+06
