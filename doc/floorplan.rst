@@ -274,3 +274,8 @@ the utilization of the slice and of each region, the lane fences, the distance o
 each read-capture register from its pin, the pin edges, the four chains and the
 scan enable tree. Run it as ``make slice-check``; ``--frozen`` also holds the
 slice to 52% within three points.
+
+The routed slice of run ``slice_full_6`` passes both: 52.2% of the free area
+(centre column 52.7%, west channel 50.6%, east channel 53.0%), every
+read-capture register within 19.8 um of its pin, and four chains of 984
+flops.

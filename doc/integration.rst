@@ -163,8 +163,8 @@ straps:
 ============================= ============ ============ ==================
 drop (static)                 VDD          VSS          at
 ============================= ============ ============ ==================
-top, each slice's current     @TOPVDD      @TOPVSS      @TOPPOWER mW
-inside a slice                @SLVDD       @SLVSS       @SLPOWER mW a slice
+top, with each slice's current 0.39%        0.43%        180.3 mW
+inside a slice                0.06%        0.05%        35.7 mW a slice
 ============================= ============ ============ ==================
 
 The two drops add, and each is within its 1.5% of the supply. A chip grid fed
@@ -202,11 +202,11 @@ these arrivals from the clock port:
 =========================================== ============== ==============
 figure                                      slow corner    fast corner
 =========================================== ============== ==============
-mean arrival, top's ``clk`` registers       @CLKSLOW ns    @CLKFAST ns
-``clk`` port registers, farthest from mean  @SKEWSLOW ns   @SKEWFAST ns
-slice registers (pin plus insertion), from  @SLSLOW ns     @SLFAST ns
-the top's mean
-mean arrival, ``pclk`` registers            @PCLKSLOW ns   @PCLKFAST ns
+mean arrival, top's ``clk`` registers       3.08 ns        1.22 ns
+``clk`` port registers, farthest from mean  0.171 ns       0.067 ns
+slice registers (pin plus insertion), from  -0.137 to      -0.041 to
+the top's mean                              -0.051 ns      -0.002 ns
+mean arrival, ``pclk`` registers            0.80 ns        0.34 ns
 =========================================== ============== ==============
 
 The port budgets are those of the specification's limits and count from the
@@ -220,8 +220,8 @@ all registers lies inside a slice, later than the top's own mean at the fast
 corner, and the reference of the output budgets moves with it. The layout
 allows for that shift. Its ``clk`` outputs are repaired to 0.20 ns more hold
 than their budgets ask, and the flat run of the signed-off layouts shows no
-negative slack in any path class, mode or corner (least setup @FLATSETUP ns,
-least hold @FLATHOLD ns). The ``pclk`` ports see no such shift, because
+negative slack in any path class, mode or corner (least setup +0.109 ns,
+least hold +0.063 ns). The ``pclk`` ports see no such shift, because
 ``pclk`` reaches only the APB bridge.
 
 Resets and start-up

@@ -142,8 +142,9 @@ timing views, which moves the top's timing-driven placement, made it stop,
 so the spine has 26 rows, where the overflow is half that of the frozen
 layout and the flow does not depend on such details. The congestion that
 remains lies between the strip centre and ``u_slice2``, over the full
-height of the spine. The top's 13,400 placed cells then take about 35% of
-the spine's and the band's rows.
+height of the spine. The top's 18,456 placed cells (354,438 um2, clock tree,
+repair and ECO cells included) take about a third of the spine's and the
+band's rows.
 
 Pins
 ----
@@ -235,7 +236,8 @@ That gives 33 points a strap, 627 on VDD (19 straps) and 627 on VSS (19
 straps). The flow writes them after the grid, in the form of the sign-off
 configuration's ``power.sources``, to ``feed_points.toml`` in the top's
 reports, and as source files for the drop analysis beside it. Sign-off reads
-@IRTOP on the routed top from these points, with each slice's current.
+0.39% on VDD and 0.43% on VSS on the routed top from these points, with
+each slice's current (run ``top_signoff_9``, 180.3 mW).
 
 Scan chains
 -----------
@@ -312,16 +314,16 @@ register on a port path to within 0.3 ns of the mean arrival (the larger of
 =========================================== ============= =============
 figure                                      slow corner   fast corner
 =========================================== ============= =============
-mean arrival, top's ``clk`` registers       2.82 ns       1.12 ns
-``clk`` port registers, farthest from mean  0.197 ns      0.078 ns
-``pclk`` port registers, farthest from mean 0.003 ns      0.001 ns
-slice pin plus insertion, from the mean     -0.138 to     -0.032 to
-                                            -0.083 ns     -0.001 ns
+mean arrival, top's ``clk`` registers       3.08 ns       1.22 ns
+``clk`` port registers, farthest from mean  0.171 ns      0.067 ns
+``pclk`` port registers, farthest from mean 0.005 ns      0.002 ns
+slice pin plus insertion, from the mean     -0.137 to     -0.041 to
+                                            -0.051 ns     -0.002 ns
 =========================================== ============= =============
 
-Sign-off of the same layout reads 2.72 ns of mean latency at the slow corner,
-0.25 ns of skew over the top's registers, 0.18 ns of port skew and a clock
-slew of 53 ps at the typical corner.
+Sign-off of the same layout (run ``top_signoff_9``) reads 2.98 ns of mean
+latency at the slow corner, 0.28 ns of skew over the top's registers, 0.17 ns
+of port skew and a clock slew of 54 ps at the typical corner.
 
 The stock tree, built from the pin over the whole strip, was 27 to 51
 buffers deep with 3.6 to 4.6 ns of insertion and 1 ns of skew.

@@ -224,3 +224,24 @@ flat-timing`` runs it in the router's timer.
 
 Not checked here: the paths inside a slice are timed again but not against
 the slice's own constraints, which the flat run does not read.
+
+The signed-off layouts of the reshaped strip
+--------------------------------------------
+
+``make flat-timing FLAT_TOP_SIGNOFF=build/signoff/top_signoff_9
+FLAT_SLICE_SIGNOFF=build/signoff/slice_full_6`` on the two whole sign-off runs
+of commit 478b1fd (both SIGNOFF PASS) ends with ``flat: PASS``. Requirement 6
+is met for every bank of every slice: the least setup slack of the four read
+cycles is +0.581 ns (cycle 4 of bank 2, slow corner) and the least hold slack
++0.063 ns (cycle 1 of bank 0, fast corner). The whole flat design:
+
+========== ====== ================= =================
+class      mode   least setup (ns)  least hold (ns)
+========== ====== ================= =================
+registers  both   0.486             0.063
+inputs     both   0.109             0.099
+outputs    both   2.250             0.291
+========== ====== ================= =================
+
+The flat mean clock arrival is 3.053 ns at the slow corner and 1.278 ns at the
+fast one, against the top's own 3.081 and 1.221 ns.

@@ -67,3 +67,6 @@ top_strip_3_26v,dmu_top,6_final,0.407,0.000,0.072,7342,0,,1bd06ea+spine 26,attem
 flat_timing_6,dmu_top,6_final,0.142,0.000,0.063,,,,69ca220,flat on the 26-row strip: inputs setup -0.159 ns at slow (rst_n bound into u_slice0's reset tree)
 flat_timing_7,dmu_top,6_final,0.368,0.000,0.063,,,,35bc460 with TOP_ECO_RESET_MARGIN=0,flat after the ECO asks the reset's way into the slices for their insertion: inputs setup +0.040 ns
 flat_timing_8,dmu_top,6_final,0.486,0.000,0.063,,,,35bc460,flat with 0.20 ns more on the reset bound: inputs +0.109 ns; no negative slack in any class; top signoff --only slack electrical +0.187 / +0.095
+slice_full_6,dmu_slice,6_final,0.487,0.000,0.063,,0,520522,478b1fd,whole sign-off of the 155-row slice: SIGNOFF PASS 29 (lock compared; figures recorded); mutants 29/30 and 18/20
+top_signoff_9,dmu_top,6_final,0.187,0.000,0.095,,0,354438,478b1fd,whole sign-off of the 14.2:1 strip: SIGNOFF PASS 30 (lock compared; figures recorded); IR 0.43%; mutants 28/30 and 19/20
+flat_timing_9,dmu_top,6_final,0.109,0.000,0.063,,,,478b1fd,flat on top_signoff_9 and slice_full_6: PASS with no negative slack in any class; requirement 6 least +0.581 / +0.063
