@@ -11,6 +11,15 @@ in their inner part, the rendering and correction lanes: lanes 0 and 1 in the
 west channel, lanes 2 and 3 in the east one. Every input enters on the north
 edge over the centre column, and the codes leave on the south edge under it.
 
+.. figure:: images/dmu_slice_routed.png
+   :width: 100%
+
+   The routed slice, drawn from its GDS by ``make pictures`` (a generated
+   file). The SRAM banks are blue, the read-capture registers beside their pins
+   magenta, the cells of the two lane fences green inside the fence outlines,
+   and the other cells, the centre column among them, grey on the light rows of
+   the core. Fill cells and wires are not drawn.
+
 The scripts that build this floorplan are the slice's flow hooks
 (``flow/slice``). They find every object by query: the banks by their master,
 the read-capture registers by their connection to the banks' ``A_DOUT`` pins,
