@@ -344,8 +344,11 @@ number (the last change, made for a failing testbench run). Later changes
 need a reason from a report, a review or a failing test. At freeze the routed
 slice holds 517,314 um2 of cells, so the outline that gives 52% utilization by
 the floorplan description's definition is 175 rows, 2,200.32 x 661.50 um
-(1.456 mm2), and the top that follows from it is 8,871.36 x 812.70 um
-(7.210 mm2). These are the die-area goals, and the layouts are built to them:
-the slice routed at 175 rows holds 518,808 um2 of cells, 52.0% of its free
-area.
+(1.456 mm2), and the top that followed from it was 8,871.36 x 812.70 um
+(7.210 mm2). The die-area goals keep those areas: at most 1,456,000 um2 for
+the slice and 7,450,000 um2 for the top. The slice has since been reshaped at
+the same area to 155 rows by 5,177 sites, 2,484.96 x 585.90 um (4.2:1), and
+the top that follows from it is 10,009.92 x 706.86 um (7.076 mm2); the routed
+slice holds 520,522 um2 of cells, 52.2% of its free area (Slice floorplan,
+Outline).
 

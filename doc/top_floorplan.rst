@@ -13,7 +13,7 @@ Every size on this page follows from the slice's size, which the flow reads
 from the slice's LEF, and from the settings at the head of
 ``flow/top/outline.tcl``. If the slice changes size, you rebuild the top and
 the outline follows. The figures below are for the slice outline of the
-slice floorplan description, 2200.32 x 661.50 um (4584 sites by 175 rows).
+slice floorplan description, 2484.96 x 585.90 um (5177 sites by 155 rows).
 
 Outline
 -------
