@@ -70,3 +70,7 @@ flat_timing_8,dmu_top,6_final,0.486,0.000,0.063,,,,35bc460,flat with 0.20 ns mor
 slice_full_6,dmu_slice,6_final,0.487,0.000,0.063,,0,520522,478b1fd,whole sign-off of the 155-row slice: SIGNOFF PASS 29 (lock compared; figures recorded); mutants 29/30 and 18/20
 top_signoff_9,dmu_top,6_final,0.187,0.000,0.095,,0,354438,478b1fd,whole sign-off of the 14.2:1 strip: SIGNOFF PASS 30 (lock compared; figures recorded); IR 0.43%; mutants 28/30 and 19/20
 flat_timing_9,dmu_top,6_final,0.109,0.000,0.063,,,,478b1fd,flat on top_signoff_9 and slice_full_6: PASS with no negative slack in any class; requirement 6 least +0.581 / +0.063
+slice_release,dmu_slice,6_final,0.487,0.000,0.063,,0,520522,478b1fd,signoff --release on the signed-off layout: SIGNOFF PASS 30
+top_release,dmu_top,6_final,0.187,0.000,0.095,,0,354438,478b1fd,signoff --release on the signed-off layout: SIGNOFF PASS 31
+release_1,both,6_final,0.187,0.000,0.063,,0,,6f2f99d,release 1.0: make signoff from a clean clone in 27.5 min (both SIGNOFF PASS with lock and record compared; own checks pass; files identical to the working build) and make handoff
+ci_1,both,3_place,,,,,,,6f2f99d,.ci/run in a clean clone with coverage at both levels: all checks passed in 7 min 43 s

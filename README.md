@@ -37,8 +37,9 @@ the slice's own picture is in the slice floorplan description.
 | mutants | 85% (70% in control) | top 28/30 and 19/20, slice 29/30 and 18/20 | same runs |
 | coverage | 90% lines and branches | top 99.7% and 98.8%, slice 99.8% and 98.7% | same runs |
 
-The figures come from the whole sign-off runs `slice_full_6` and `top_signoff_9` on
-commit 478b1fd, from the flat run of their netlists and parasitics
+The figures come from the whole sign-off runs `slice_full_6` and
+`top_signoff_9` on commit 478b1fd, which the release build of commit 6f2f99d
+repeated exactly, from the flat run of their netlists and parasitics
 (`make flat-timing`, `runs/flat_timing.rst`) and from the project's floorplan
 checks of the same layouts. Excerpts of the two sign-off reports are in
 `runs/signoff_slice.rst` and `runs/signoff_top.rst`, and every run that decided
@@ -130,6 +131,16 @@ would and fails on a missing or unread view, an unconstrained port or a
 mismatch between a view and its netlist. [doc/integration.rst](doc/integration.rst)
 says what the chip must provide: the outline and pins, the power feed, the
 clocks, resets, test and what was not checked at the top.
+
+## Release 1.0
+
+Release 1.0 is commit 6f2f99d, tagged `v1.0`. A clean clone of it passed
+`make signoff` in 27.5 minutes at `THREADS=4`: SIGNOFF PASS at both levels
+with the lock and the recorded figures compared, every own check passing, and
+the GDS, DEF, LEF, netlists and Liberty of both levels byte for byte those of
+the runs that this page quotes. `make handoff` and `make handoff-check` then
+passed on it, and `signoff run --release` gave SIGNOFF PASS at both levels
+(`runs/release_1.rst`). The figures above are those of the release.
 
 ## Documents
 
