@@ -59,7 +59,7 @@ they read back what was written, and take effect only through
 ======= =============== ==== ============ =================================================
 address name            type reset        fields
 ======= =============== ==== ============ =================================================
-0x000   ``ID``          RO   0x444D5501   engine identifier and version 1
+0x000   ``ID``          RO   0x444D5502   engine identifier and version 2
 0x004   ``CTRL``        RW   0            bit 0 COMMIT: write 1 to request a commit, reads 1
                                           until the frame start that applies it; bit 1
                                           RESYNC: write 1 to drop coefficient beats until the
@@ -89,6 +89,9 @@ address name            type reset        fields
                                           base in 4
 0x074   ``MAP_ODD``     RW   0x17120508   as ``MAP_EVEN``, for odd rows
 ======= =============== ==== ============ =================================================
+
+Release 1.0 reads 0x444D5501 from ``ID`` (version 1), so you can tell the two
+releases apart by that register.
 
 APB accesses
 ------------

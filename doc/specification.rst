@@ -78,10 +78,14 @@ No divider is built. The offset at level v is found as follows.
 5. d = o(s+1) - o(s), and the offset is o(s) + floor((d * f + 2048) / 4096),
    with floor towards minus infinity.
 
-The code is then clamp(v + offset, 0, 4095). Anchors out of order are not
-rejected: the steps above still define the result. A coefficient that is
-missing (see Coefficient storage) counts as four zero offsets, so the code is
-v.
+The code is then clamp(v + offset, 0, 4095). The exception is a black emitter
+(v = 0), which is sent as code 0 whatever its coefficient, so that an emitter
+that the frame leaves dark stays dark. Anchors out of order are not rejected:
+the steps above still define the result. A coefficient that is missing (see
+Coefficient storage) counts as four zero offsets, so the code is v.
+
+Release 1.0 applied the clamp at v = 0 as well, so a positive offset lifted a
+black emitter (v = 0 with o0 = +5 gave code 5).
 
 Coefficient stream
 ------------------

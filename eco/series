@@ -1,0 +1,4 @@
+slice_black_level.patch
+top_engine_id.patch
+model_black_level.patch
+testbench.patch
