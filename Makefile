@@ -281,5 +281,6 @@ slice-clean:
 # Project checks and continuous integration
 -include tests/tests.mk
 -include ci.mk
+-include eco.mk
 -include signoff.mk
 -include flow/handoff/handoff.mk

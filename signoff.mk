@@ -23,13 +23,18 @@ own-checks:
 	$(MAKE) checks CHECK_STAGE=6_final
 	$(MAKE) slice-check slice-check-routed top-check
 
-# Each level in a make of its own: the top picks the slice's views when make reads its files, so it
-# must start after the slice's back end has written them
+# Release 1.1: release 1.0's routed databases are rebuilt from their frozen sources, the ECO is
+# made on them, and the ECO'd levels are signed off with the project's own checks. Each level's back
+# end runs in a make of its own: the top picks the slice's views when make reads its files, so it
+# must start after the slice's back end has written them. Release 1.0's own sign-off stays at
+# slice-signoff, top-signoff and own-checks.
 signoff:
-	$(MAKE) slice-signoff
-	$(MAKE) top-signoff
-	$(MAKE) own-checks
-	@echo "signoff: every level signed and every own check run"
+	$(MAKE) slice-views
+	$(MAKE) top-final
+	$(MAKE) eco-slice-signoff
+	$(MAKE) eco-top-signoff
+	$(MAKE) eco-own-checks
+	@echo "signoff: release 1.1 signed at both levels and every own check run"
 
 # The hand-off views of both levels, their constraints and budgets: flow/handoff/handoff.mk
 

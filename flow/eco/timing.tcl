@@ -1,0 +1,14 @@
+# Timing of a routed ECO stage, one mode and corner a session
+
+source [file join [file dirname [info script]] .. top routed_timing.tcl]
+
+# Worst slack into the inputs of the changed registers
+set pins [get_pins $::env(TIMING_FOCUS)]
+if {![llength $pins]} { error "timing: no pin matches $::env(TIMING_FOCUS)" }
+foreach {delay check} {max setup min hold} {
+  set path [lindex [find_timing_paths -to $pins -path_delay $delay -group_path_count 1] 0]
+  if {$path eq ""} { error "timing: no $check path into $::env(TIMING_FOCUS)" }
+  puts [format "focus: %-5s %-4s %-5s %.3f ns into %d pins, worst at %s" $mode $corner $check \
+          [get_property $path slack] [llength $pins] [get_full_name [get_property $path endpoint]]]
+}
+report_checks -to $pins -path_delay max -fields {cap slew fanout} -digits 3
