@@ -5,3 +5,6 @@
 ECO_SETUP_ARGS = -skip_placing_again
 ECO_HOLD_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
 ECO_TOP_OPT_CONFIG = -effort high
+
+# Threads of each simulation of the cross-check of both releases, which runs several side by side
+SIMULATE_THREADS = --threads $(THREADS) --build-threads $(THREADS)
