@@ -69,7 +69,7 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 # Asynchronous resets
 # rst_n and presetn are asserted asynchronously and released through two-stage synchronizers in their
 # own domain, so only the assertion reaches the registers straight from the pin. rst_n runs the length
-# of the 8.9 mm strip to every section's reset gate; the bound of two core periods keeps every section
+# of the 10.0 mm strip to every section's reset gate; the bound of two core periods keeps every section
 # in reset within two clocks of the pin. presetn stays at the west end and keeps the bound of one
 # core period. Hold is not checked because the release is resampled by the synchronizers.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
