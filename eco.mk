@@ -233,7 +233,7 @@ $(ECO_VERIF)/design_1.1.f: $(ECO_TREE)/applied
 	  | sed "s|^[[:space:]]*|$(ECO_TREE)/rtl/|"; done | awk '!seen[$$0]++' > $@
 
 eco-crosscheck: $(ECO_TREE)/applied $(ECO_VERIF)/design_1.0.f $(ECO_VERIF)/design_1.1.f
-	python3 tests/eco_crosscheck.py --simulate '$(call SIMULATE,{files},dmu_tb,1)' --models $(NETLIST_MODELS) \
+	python3 tests/eco_crosscheck.py --simulate '$(call SIMULATE,{files},dmu_tb,1) $(SIMULATE_THREADS)' --models $(NETLIST_MODELS) \
 	  --old-design $(ECO_CROSS_OLD) --old-bench tb/dmu_tb.sv --old-cases tests/cases \
 	  --new-design $(ECO_CROSS_NEW) --new-bench $(ECO_TREE)/tb/dmu_tb.sv --new-cases $(ECO_TREE)/tests/cases \
 	  --design designs/dmu_top.json --timeout $(ECO_CROSS_TIMEOUT) --jobs $(ECO_CROSS_JOBS) --out $(ECO_VERIF)/crosscheck
@@ -352,3 +352,14 @@ eco-flat-timing:
 eco-own-checks:
 	$(MAKE) eco-flat-timing
 	$(MAKE) eco-scan-slice eco-scan-top eco-reset-x-slice eco-reset-x-top eco-floorplan eco-slice-lef-check
+
+# The ECO'd slice's picture with the ECO's cells marked: the copied cones and their repair cells
+# (a generated file, committed under doc/images)
+.PHONY: eco-picture
+eco-picture: eco-slice
+	(cat $(ECO_dmu_slice_REPORTS)/added.txt; \
+	  for mode in func shift; do test ! -f $(ECO_dmu_slice_REPORTS)/repair_$$mode.txt || \
+	    awk '$$3 == "new"' $(ECO_dmu_slice_REPORTS)/repair_$$mode.txt; done) > $(ECO_dmu_slice_REPORTS)/marked.txt
+	python3 flow/common/gds_picture.py $(ECO_SLICE_FINAL)/dmu_slice.gds --def $(ECO_SLICE_FINAL)/dmu_slice.def \
+	  --mark $(ECO_dmu_slice_REPORTS)/marked.txt --sram $(SLICE_SRAM) --width 1400 --threads $(THREADS) \
+	  --out doc/images/dmu_slice_eco.png

@@ -19,6 +19,7 @@ KINDS = {
     "top": {"fill": "#e08214", "frame": None},
     "lanes": {"fill": "#4dac26", "frame": None},
     "capture": {"fill": "#d01c8b", "frame": None},
+    "marked": {"fill": "#e31a1c", "frame": "#e31a1c"},
     "fence": {"fill": None, "frame": "#1b5e20"},
 }
 PHYSICAL = re.compile(r"sg13g2_(fill|decap)_")
@@ -46,7 +47,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path, sram):
+def read_def(path, sram, marked=()):
     """Read a block's name, rows, fences and the kind of each cell that is drawn apart."""
     design = None
     scale = 1000
@@ -100,6 +101,14 @@ def read_def(path, sram):
             for inst, pin in pins:
                 if pin == "D":
                     kinds[unescape(inst)] = "capture"
+
+    # Mark the cells that a list names, such as those of an ECO
+    components = {unescape(statement.split()[1]) for statement in def_statements(path, "COMPONENTS")}
+    unknown = [name for name in marked if name not in components]
+    if unknown:
+        raise SystemExit(f"gds_picture: {path}: {len(unknown)} marked cells are not in the DEF, such as {unknown[0]}")
+    for name in marked:
+        kinds[name] = "marked"
 
     captured = sum(1 for kind in kinds.values() if kind == "capture")
     if srams and not captured:
@@ -210,10 +219,17 @@ def main():
     parser.add_argument("--sram", default="RM_IHPSG13_1P_256x64_c2_bm_bist", help="SRAM master")
     parser.add_argument("--width", type=int, default=1800, help="picture width in pixels")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--mark", type=Path, help="file whose lines begin with names of cells of the first DEF to mark")
     arguments = parser.parse_args()
 
     # Read the blocks' DEFs
-    blocks = dict(read_def(path, arguments.sram) for path in arguments.defs)
+    marked = []
+    if arguments.mark:
+        marked = [line.split()[0] for line in arguments.mark.read_text().splitlines() if line.split()]
+        if not marked:
+            raise SystemExit(f"gds_picture: {arguments.mark} names no cell")
+    blocks = dict(read_def(path, arguments.sram, marked if number == 0 else ())
+                  for number, path in enumerate(arguments.defs))
 
     # Mirror the GDS as boxes
     # The top's own cells get a colour of their own where the top holds other blocks.

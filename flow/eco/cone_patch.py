@@ -137,10 +137,11 @@ def main():
     # Name the copies: a lane's gates keep their module's path, so that they join its fence
     names = {}
     nets = {}
+    # The layout keeps a module path with its brackets escaped, as the netlist's names read in DEF
     for number, instance in enumerate(cone, 1):
         match = SYNTH_NAME.match(instance)
-        path = match.group(1) or "" if match else ""
-        names[instance] = f"{path}{args.prefix}{number}"
+        path = (match.group(1) or "") if match else ""
+        names[instance] = re.sub(r"([\[\]])", r"\\\1", path) + f"{args.prefix}{number}"
     for instance in cone:
         cell, pins = design.cells[instance]
         for pin, bits in pins.items():

@@ -15,8 +15,8 @@ def names(path):
         for line in handle:
             words = line.split()
             if words:
-                # Sign-off prints a name as the DEF writes it, with its brackets escaped
-                found.append(re.sub(r"([\[\]])", r"\\\1", words[0]))
+                # The layout holds each name as sign-off prints it, with its brackets escaped
+                found.append(words[0])
     if not found:
         sys.exit(f"frozen_except: {path} lists no removed gate")
     return sorted(found)
