@@ -76,10 +76,14 @@ if {$::env(ECO_MAX_TRANSITION) ne ""} {
 
 # Cells of the start neither move nor change, and the clock tree stays as it is, so setup repair is
 # held to sizing, pin swaps and buffers on the new cone, and hold repair pads only ends that miss.
-repair_design
+# Edges and loads are repaired again after setup, whose buffers can leave a slow edge behind, with
+# the level's margin kept in hand for the routed wires.
+set margin $::env(ECO_DESIGN_MARGIN)
+repair_design -slew_margin $margin -cap_margin $margin
 if {$mode eq "func" && $setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence $::env(ECO_SETUP_MOVES) -skip_gate_cloning \
     -repair_tns 100 {*}$::env(ECO_SETUP_ARGS) -verbose
+  repair_design -slew_margin $margin -cap_margin $margin
 }
 if {[lindex [slack_summary "after setup"] 1] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS) -verbose
