@@ -40,6 +40,13 @@ max = 776
 figure = "cells_moved"
 max = 0
 
+# A fault in the new constant, planted in the patched tree after it is built: the ID of release 1.0.
+# The bench must fail on it.
+[[fault]]
+name = "id_version_1"
+build = '''sed -i "s/32'h444D_5502/32'h444D_5501/" build/eco/tree/rtl/dmu_regs.sv && grep -q "32'h444D_5501" build/eco/tree/rtl/dmu_regs.sv'''
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmu_top_func.sdc"]
