@@ -221,6 +221,7 @@ ECO_CROSS_OLD ?= $(ECO_VERIF)/design_1.0.f
 ECO_CROSS_NEW ?= $(ECO_VERIF)/design_1.1.f
 ECO_CROSS_TIMEOUT ?= 1800
 ECO_CROSS_JOBS ?= 1
+ECO_CROSS_OUT ?= $(ECO_VERIF)/crosscheck
 
 $(ECO_VERIF)/design_1.0.f: rtl/slice.f rtl/top.f
 	@mkdir -p $(@D)
@@ -236,7 +237,7 @@ eco-crosscheck: $(ECO_TREE)/applied $(ECO_VERIF)/design_1.0.f $(ECO_VERIF)/desig
 	python3 tests/eco_crosscheck.py --simulate '$(call SIMULATE,{files},dmu_tb,1) $(SIMULATE_THREADS)' --models $(NETLIST_MODELS) \
 	  --old-design $(ECO_CROSS_OLD) --old-bench tb/dmu_tb.sv --old-cases tests/cases \
 	  --new-design $(ECO_CROSS_NEW) --new-bench $(ECO_TREE)/tb/dmu_tb.sv --new-cases $(ECO_TREE)/tests/cases \
-	  --design designs/dmu_top.json --timeout $(ECO_CROSS_TIMEOUT) --jobs $(ECO_CROSS_JOBS) --out $(ECO_VERIF)/crosscheck
+	  --design designs/dmu_top.json --timeout $(ECO_CROSS_TIMEOUT) --jobs $(ECO_CROSS_JOBS) --out $(ECO_CROSS_OUT)
 
 # ---------------------------------------------------------------------------------------------
 # The top's ECO, on its release 1.0 database with the ECO'd slice's views
@@ -363,3 +364,17 @@ eco-picture: eco-slice
 	python3 flow/common/gds_picture.py $(ECO_SLICE_FINAL)/dmu_slice.gds --def $(ECO_SLICE_FINAL)/dmu_slice.def \
 	  --mark $(ECO_dmu_slice_REPORTS)/marked.txt --sram $(SLICE_SRAM) --width 1400 --threads $(THREADS) \
 	  --out doc/images/dmu_slice_eco.png
+
+# The same cross-check on the routed netlists of both releases, each top with its slice's netlist
+.PHONY: eco-crosscheck-netlists
+$(ECO_VERIF)/netlists_1.0.f: $(TOP_FINAL)/dmu_top.gds $(SLICE_FINAL)/dmu_slice.lef
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_FINAL)/dmu_top.v $(SLICE_FINAL)/dmu_slice.v > $@
+
+$(ECO_VERIF)/netlists_1.1.f: $(ECO_TOP_FINAL)/dmu_top.gds $(ECO_SLICE_FINAL)/dmu_slice.lef
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO_TOP_FINAL)/dmu_top.v $(ECO_SLICE_FINAL)/dmu_slice.v > $@
+
+eco-crosscheck-netlists: $(ECO_VERIF)/netlists_1.0.f $(ECO_VERIF)/netlists_1.1.f
+	$(MAKE) eco-crosscheck ECO_CROSS_OLD=$(ECO_VERIF)/netlists_1.0.f ECO_CROSS_NEW=$(ECO_VERIF)/netlists_1.1.f \
+	  ECO_CROSS_OUT=$(ECO_VERIF)/crosscheck_netlists

@@ -39,11 +39,14 @@ signoff:
 # The hand-off views of both levels, their constraints and budgets: flow/handoff/handoff.mk
 
 # The floorplan pictures of the README and the slice floorplan, drawn from each level's merged GDS
-# with the classes of cells from its DEF. They are generated files, committed under doc/images.
+# of release 1.1 with the classes of cells from its DEF, and the slice with the ECO's cells marked.
+# They are generated files, committed under doc/images.
 pictures: slice-views
 	$(MAKE) top-final
-	python3 flow/common/gds_picture.py $(SLICE_FINAL)/dmu_slice.gds --def $(SLICE_FINAL)/dmu_slice.def \
+	$(MAKE) eco
+	python3 flow/common/gds_picture.py $(ECO_SLICE_FINAL)/dmu_slice.gds --def $(ECO_SLICE_FINAL)/dmu_slice.def \
 	  --sram $(SLICE_SRAM) --width 1400 --threads $(THREADS) --out doc/images/dmu_slice_routed.png
-	python3 flow/common/gds_picture.py $(TOP_FINAL)/dmu_top.gds --def $(TOP_SLICE_VIEWS)/dmu_slice.def \
-	  --def $(TOP_FINAL)/dmu_top.def --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
+	python3 flow/common/gds_picture.py $(ECO_TOP_FINAL)/dmu_top.gds --def $(ECO_SLICE_FINAL)/dmu_slice.def \
+	  --def $(ECO_TOP_FINAL)/dmu_top.def --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
 	  --out doc/images/dmu_top_routed.png
+	$(MAKE) eco-picture

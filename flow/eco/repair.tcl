@@ -33,7 +33,7 @@ lassign [slack_summary before] setup hold
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {($mode ne "func" || $setup >= $setup_margin) && $hold >= $hold_margin} {
-  file copy -force $::env(ECO_IN) $::env(ECO_RESULT)
+  exec cp $::env(ECO_IN) $::env(ECO_RESULT)
   puts "repair: $mode meets its margins, nothing to repair"
   exit
 }
