@@ -13,6 +13,20 @@ dmu_slice,setup_slack_ns,0.486801
 dmu_slice,synth_cells,25240
 dmu_slice,timed_endpoints,19268
 dmu_slice,wire_length_um,2.32725e+06
+dmu_slice_eco,bench_code_clocks,135
+dmu_slice_eco,bench_coef_clocks,270
+dmu_slice_eco,cell_area_um2,523826
+dmu_slice_eco,core_area_um2,1.43382e+06
+dmu_slice_eco,die_area_um2,1.45594e+06
+dmu_slice_eco,excepted_endpoints,0
+dmu_slice_eco,exceptions,4
+dmu_slice_eco,hold_slack_ns,0.059326
+dmu_slice_eco,period_ns,7.3
+dmu_slice_eco,power_mw,35.831
+dmu_slice_eco,setup_slack_ns,0.281172
+dmu_slice_eco,synth_cells,25286
+dmu_slice_eco,timed_endpoints,19268
+dmu_slice_eco,wire_length_um,2.34774e+06
 dmu_top,bench_code_clocks,135
 dmu_top,bench_coef_clocks,270
 dmu_top,cell_area_um2,354438
