@@ -59,7 +59,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "repair: [llength $locked] placed cells of the start held, [dict size $own] new cells free"
+# The nets of release 1.0 that no new cell joins, which edge repair must leave alone: it would
+# otherwise buffer release 1.0's own wires to its margin. The cone's input nets stay free, since the
+# new cells load them.
+set start_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $own [[$iterm getInst] getName]]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free} { lappend start_nets $net }
+}
+proc hold_start_nets {value} {
+  foreach net $::start_nets { $net setDoNotTouch $value }
+}
+puts "repair: [llength $locked] placed cells of the start held, [llength $start_nets] of its nets held in edge repair, [dict size $own] new cells free"
 
 # Repair loads and edges, then setup in the functional mode, then hold
 remove_fillers
@@ -79,7 +97,9 @@ if {$::env(ECO_MAX_TRANSITION) ne ""} {
 # Edges and loads are repaired again after setup, whose buffers can leave a slow edge behind, with
 # the level's margin kept in hand for the routed wires.
 set margin $::env(ECO_DESIGN_MARGIN)
+hold_start_nets 1
 repair_design -slew_margin $margin -cap_margin $margin
+hold_start_nets 0
 if {$mode eq "func" && $setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -sequence $::env(ECO_SETUP_MOVES) -skip_gate_cloning \
     -repair_tns 100 {*}$::env(ECO_SETUP_ARGS) -verbose
