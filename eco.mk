@@ -378,3 +378,10 @@ $(ECO_VERIF)/netlists_1.1.f: $(ECO_TOP_FINAL)/dmu_top.gds $(ECO_SLICE_FINAL)/dmu
 eco-crosscheck-netlists: $(ECO_VERIF)/netlists_1.0.f $(ECO_VERIF)/netlists_1.1.f
 	$(MAKE) eco-crosscheck ECO_CROSS_OLD=$(ECO_VERIF)/netlists_1.0.f ECO_CROSS_NEW=$(ECO_VERIF)/netlists_1.1.f \
 	  ECO_CROSS_OUT=$(ECO_VERIF)/crosscheck_netlists
+
+# The flat run's tables by slice and bank for the run record and the integration notes (generated
+# files, committed)
+.PHONY: eco-flat-tables
+eco-flat-tables:
+	python3 flow/flat_table.py $(ECO_FLAT_DIR)/flat_timing.rpt --run "the flat run of release 1.1" \
+	  --out runs/flat_timing_release_1.1.rst --worst doc/flat_worst_release_1.1.rst

@@ -15,15 +15,15 @@ dmu_slice,timed_endpoints,19268
 dmu_slice,wire_length_um,2.32725e+06
 dmu_slice_eco,bench_code_clocks,135
 dmu_slice_eco,bench_coef_clocks,270
-dmu_slice_eco,cell_area_um2,523826
+dmu_slice_eco,cell_area_um2,523761
 dmu_slice_eco,core_area_um2,1.43382e+06
 dmu_slice_eco,die_area_um2,1.45594e+06
 dmu_slice_eco,excepted_endpoints,0
 dmu_slice_eco,exceptions,4
-dmu_slice_eco,hold_slack_ns,0.059326
+dmu_slice_eco,hold_slack_ns,0.059346
 dmu_slice_eco,period_ns,7.3
-dmu_slice_eco,power_mw,35.831
-dmu_slice_eco,setup_slack_ns,0.281172
+dmu_slice_eco,power_mw,35.8316
+dmu_slice_eco,setup_slack_ns,0.2877
 dmu_slice_eco,synth_cells,25286
 dmu_slice_eco,timed_endpoints,19268
 dmu_slice_eco,wire_length_um,2.34774e+06
@@ -42,3 +42,18 @@ dmu_top,setup_slack_ns,0.187355
 dmu_top,synth_cells,10317
 dmu_top,timed_endpoints,18708
 dmu_top,wire_length_um,2.19069e+06
+dmu_top_eco,bench_code_clocks,135
+dmu_top_eco,bench_coef_clocks,270
+dmu_top_eco,cell_area_um2,358219
+dmu_top_eco,core_area_um2,6.99322e+06
+dmu_top_eco,die_area_um2,7.07561e+06
+dmu_top_eco,excepted_endpoints,4806
+dmu_top_eco,exceptions,15
+dmu_top_eco,hold_slack_ns,0.090994
+dmu_top_eco,max_delays_ns,21.9
+dmu_top_eco,period_ns,7.3
+dmu_top_eco,power_mw,180.859
+dmu_top_eco,setup_slack_ns,0.151294
+dmu_top_eco,synth_cells,10299
+dmu_top_eco,timed_endpoints,18708
+dmu_top_eco,wire_length_um,2.22482e+06

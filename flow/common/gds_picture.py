@@ -225,7 +225,7 @@ def main():
     # Read the blocks' DEFs
     marked = []
     if arguments.mark:
-        marked = [line.split()[0] for line in arguments.mark.read_text().splitlines() if line.split()]
+        marked = [unescape(line.split()[0]) for line in arguments.mark.read_text().splitlines() if line.split()]
         if not marked:
             raise SystemExit(f"gds_picture: {arguments.mark} names no cell")
     blocks = dict(read_def(path, arguments.sram, marked if number == 0 else ())

@@ -59,9 +59,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The nets of release 1.0 that no new cell joins, which edge repair must leave alone: it would
-# otherwise buffer release 1.0's own wires to its margin. The cone's input nets stay free, since the
-# new cells load them.
+# The nets of release 1.0 that no new cell joins, which the first edge repair leaves alone: at its
+# margin it would buffer release 1.0's own wires. The cone's input nets stay free, since the new
+# cells load them. Holding them in the repair after setup too left 281 routed edges of the new cone
+# over the limit, so that repair runs free and may buffer a few of release 1.0's nets.
 set start_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

@@ -174,3 +174,10 @@ handoff-check-bad:
 	    || { echo "handoff-check-bad: FAIL, the check failed on the $$kind fault for another reason"; exit 1; }; \
 	done
 	@echo "handoff-check-bad: the check failed on every fault as expected"
+
+# The manifests of release 1.0's and 1.1's drops side by side, for the integration notes (a generated
+# file, committed)
+.PHONY: handoff-manifests
+handoff-manifests:
+	python3 flow/handoff/compare_manifests.py $(BUILD)/handoff_1.0/MANIFEST $(BUILD)/handoff/MANIFEST \
+	  --out doc/handoff_manifests.rst

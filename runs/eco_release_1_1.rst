@@ -1,0 +1,232 @@
+eco_1_1: the functional ECO of release 1.1 on release 1.0's routed databases
+=============================================================================
+
+Release 1.1 changes two things after hand-off. A black emitter (rendered level
+0) is sent as code 0 whatever its coefficient, where release 1.0 sent
+clamp(0 + offset, 0, 4095), and ``ID`` reads 0x444D5502 instead of
+0x444D5501. Both are patches in ``eco/``, applied by ``make eco-tree`` to a
+copy of the tree in ``build/eco/tree``: the RTL (``slice_black_level.patch``,
+``top_engine_id.patch``), and the model, its cases and the bench
+(``model_black_level.patch``, ``testbench.patch``). The frozen sources and
+release 1.0's scripts are unchanged, and make still rebuilds release 1.0's
+routed databases from them, byte for byte (checked on the top after the one
+comment change in its constraints).
+
+The ECO is the stage ``7_*`` of ``eco.mk`` on each level's final database of
+release 1.0 (``6_final.odb``). Each level is synthesized from the patched
+RTL with release 1.0's script and settings. ``flow/eco/cone_patch.py`` reads
+the fan-in cone of each changed register in that netlist, back to registers,
+macros and ports, whose names the layout keeps, and writes it as plain
+commands (``build/eco/LEVEL/cone_patch.tcl``). ``flow/eco/patch.tcl`` then,
+in one session on the routed database: takes the fill out, creates the cone's
+gates and nets, moves each changed register's D pin to its new cone, sweeps
+every gate that drives nothing (with any antenna diode on its net), gives
+each new gate the nearest place that a removed gate of its fence left within
+30 um of the mean of its connections (else that mean, clamped into its
+fence), legalizes the new gates with every other cell locked, reroutes the
+touched nets incrementally and fills again. ``flow/eco/repair.tcl`` then
+repairs the functional mode (stage ``7_2``) and the shift mode (``7_3``),
+each in a session of its own with only that mode's constraints, on wires
+extracted in yet another session at each corner's capacitance. Every cell of
+release 1.0 is locked and marked don't-touch there, so the repair sizes and
+buffers the new cone alone. Release 1.0's final steps (``6_final``, GDS merge,
+views) then run on the result.
+
+The changed registers were read off the RTL change: the slice's 48
+``u_code_out.code_data`` registers, which take the correction lanes' codes,
+and bits 1:0 of the bridge's ``read_data``, where the ID constant changed.
+No register was added, so no scan chain or clock tree changed.
+
+Cones and sweep
+---------------
+
+====== ================ ============== ============ ============= ================
+level  changed          cone gates     cone inputs  gates removed nets routed by
+       registers        copied                                    the patch
+====== ================ ============== ============ ============= ================
+slice  48               516            122          552           638
+top    2                194            64           16            271
+====== ================ ============== ============ ============= ================
+
+The slice's old cone (552 gates, 120 of them repair buffers of release 1.0)
+was wholly its own, so the sweep took all of it. The top's old cone shares
+its address decoding with the other 30 read-data bits, so only 16 gates died.
+The patched netlist is resynthesized as a whole and its gates are shaped
+differently from release 1.0's even where the RTL is the same: of the slice's
+516 cone gates, 26 have a gate of the same structure in release 1.0's
+netlist, so the cone is copied whole rather than matched.
+
+The slice's new gates took removed gates' places and moved 2,373 um in all
+in legalization, 75.6 um at most (11 gates that the fence's edge pushed out
+more than 12 rows); the top's moved 1,810 um in all, 32.6 um at most.
+
+Repairs, one mode a session
+---------------------------
+
+Slack in ns from the router's timer on the extracted wires at the corner's
+capacitance (``flow/eco/timing.tcl``), least over the design and into the
+changed registers (the correction lanes' last stage in the slice, the APB
+read path at the top):
+
+====== =========================== ================== ==================
+level  stage                       setup, slow        into the changed
+                                   (whole design)     registers, slow
+====== =========================== ================== ==================
+slice  release 1.0                 +0.382             +0.512
+slice  7_1 cone copied, routed     -2.963             -2.963
+slice  7_2 functional repair       +0.248             +0.248
+top    release 1.0                 +0.272             +0.742
+top    7_1 cone copied, routed     -9.315             -9.315
+top    7_2 functional repair       +0.148             +0.148
+====== =========================== ================== ==================
+
+The copied cones come from synthesis without the wires, so both missed
+before repair. The slice's functional repair added 71 buffers for edges and
+303 for setup and resized 33 of the new gates (407 cells added or resized, 642
+nets routed again); the top's added 187 cells (157 for setup, 28 for edges, 2
+for fanout) and resized 93 new gates (360 nets). The shift sessions found both
+levels within their margins (setup +8.46 ns and hold +0.064 ns in the slice,
+hold +0.104 ns at the top) and changed nothing. The router left no violation
+in any stage.
+
+Runs that decided the settings (``flow/eco/settings.mk``):
+
+* The first copies named the slice's lane gates without escaping the
+  brackets of their module path (``g_lane[0].u_correct.eco_10``), where the
+  netlist's names read ``g_lane\[0\]...`` in DEF. Extraction then lost 848
+  nets, the router's timer read the slice +0.68 ns into the code registers,
+  and sign-off failed ``parasitics`` (848 of 34,313 nets) and could not run
+  ``power`` and ``ir`` (run ``slice_eco_1``). The names now carry the
+  escapes, and all three pass.
+* Aimed at 0.1 ns, the slice's setup repair stopped at +0.015 ns in its own
+  timer and +0.055 ns routed, where release 1.0's cone had +0.51 ns; the path
+  is 30 gates deep. Aimed at 0.3 ns it reached +0.18 ns and +0.25 ns routed.
+  The setup buffers left two routed edges at 0.773 ns against 0.75 ns
+  (sign-off ``electrical`` failed in run ``slice_eco_2``); repairing edges
+  with 20% in hand, before and after setup, cleared them.
+* At the top the repair first set the read path apart as too far behind
+  (-7.09 ns after repair, from -9.32 ns). With the router's high effort and
+  the 0.75 ns edge limit that the 1.0 top's own ECO used, it reached +0.03 ns
+  in its timer and +0.14 ns routed. Aimed at 0.3 ns it ended 0.19 ns short,
+  and with 20% of the edge limit in hand 0.90 ns short, so the top keeps
+  0.1 ns and no margin on edges.
+* Edge repair also buffers release 1.0's own nets that no new cell joins,
+  where their edges lie within its margin of the limit. The first edge
+  repair now leaves those nets alone. The one after setup still runs free,
+  since holding them there too left 281 routed edges of the new cone over
+  the limit, and it buffers seven such nets in the slice and five at the top
+  (a trace of every repair buffer's tree on the final databases). One of the
+  slice's is on the reset's buffer chain: in the flat run it takes the
+  recovery slack of ``rst_n`` into slice 0's bank 3 from +0.150 to
+  +0.063 ns, the least input slack of the flat design. They are listed as a
+  weakness in the README.
+
+Before and after, each mode and corner (``make eco-timing``: release 1.0's
+final database and the ECO'd one, one mode and corner a session), least
+setup / hold slack in ns over the whole level and into the changed registers:
+
+====== ===== ====== ================= ================= ================= =================
+level  mode  corner whole, 1.0       whole, 1.1        changed, 1.0      changed, 1.1
+====== ===== ====== ================= ================= ================= =================
+slice  func  slow   0.382 / 0.229     0.248 / 0.229     0.512 / 1.004     0.248 / 0.964
+slice  func  fast   1.258 / 0.067     1.282 / 0.064     4.556 / 0.347     4.437 / 0.329
+slice  shift slow   8.413 / 0.229     8.453 / 0.229     33.212 / 1.004    32.948 / 0.964
+slice  shift fast   9.258 / 0.067     9.282 / 0.064     37.256 / 0.347    37.137 / 0.329
+top    func  slow   0.272 / 0.334     0.148 / 0.337     0.742 / 0.672     0.148 / 0.684
+top    func  fast   2.365 / 0.102     2.358 / 0.103     4.828 / 0.241     4.494 / 0.247
+top    shift slow   0.742 / 0.334     0.148 / 0.337     0.742 / 0.673     0.148 / 0.684
+top    shift fast   4.828 / 0.102     4.495 / 0.103     4.828 / 0.241     4.495 / 0.247
+====== ===== ====== ================= ================= ================= =================
+
+At both levels the changed registers' paths now set the least setup slack at
+the slow corner: the slice's correction lanes' last stage has 0.25 ns where
+it had 0.51 ns, and the top's read path 0.15 ns where it had 0.74 ns (the read
+path is held by its 7.30 ns bound from ``pclk`` to ``clk`` in both modes, so
+shift mode reads the same figure). Hold is unchanged within 0.014 ns.
+
+ECO figures at sign-off
+-----------------------
+
+The sign-off configurations ``signoff/dmu_slice_eco.toml`` and
+``signoff/dmu_top_eco.toml`` compare each level with release 1.0's final DEF
+(``[frozen]``: pins, pin order, outline and placement at both levels, and the
+clock tree at the top), with the removed gates as the only exceptions
+(written by ``flow/eco/frozen_except.py`` from each ECO's ``removed.txt``,
+``make eco-frozen``). Their goals were set from the cones before the layout
+runs: at most twice the copied cone added, at most release 1.0's cone
+removed, at most four nets a copied gate rerouted, and no cell of release 1.0
+moved.
+
+====== ============= ============= ============= ============= ==============
+level  cells added   cells removed cells resized cells moved   nets rerouted
+====== ============= ============= ============= ============= ==============
+slice  890 (1,032)   552 (552)     0             0 (0)         1,697 (2,064)
+top    381 (388)     16 (195)      0             0 (0)         666 (776)
+====== ============= ============= ============= ============= ==============
+
+Goals in parentheses. Sign-off counts a new gate that the repair resized as
+added, not resized: no cell of release 1.0 was resized.
+
+Picture
+-------
+
+.. image:: ../doc/images/dmu_slice_eco.png
+
+The ECO'd slice drawn from its merged GDS (``make eco-picture``): the new
+cones and their repair cells in red, at the foot of each lane fence (green),
+where the lanes' last registers are, and along the capture band of the centre
+column, where the code registers are.
+
+Verification of the change
+--------------------------
+
+The 1.1 bench (``eco/testbench.patch``, described in the testbench's README)
+checks every lane's black emitters with positive, zero and negative offsets in
+both row parities, a level-1 emitter with a positive offset in each parity,
+and the ``ID`` read, in the edges run, and judges every emitter at level 0 or
+1 on its own in any run where a code is wrong. Its 12 runs pass on the patched
+RTL at both levels (sign-off ``bench``), and on the ECO'd netlists
+(``gatesim``, 24 of 24 at each level).
+
+``make eco-crosscheck`` crosses the benches and the designs, and fails unless
+both crossings fail as they should. On the RTL, and on the routed netlists of
+both releases (``make eco-crosscheck-netlists``, 83 s), each top with its
+slice's netlist, the counts of failing checks were, by run:
+
+=========== ======================== ========================
+run         1.0 bench, 1.1 netlists  1.1 bench, 1.0 netlists
+            black / ID / other       black / ID / other
+=========== ======================== ========================
+workload    6 / 0 / 0                8 / 0 / 0
+edges       40 / 0 / 0 (limit)       39 / 1 / 0 (limit)
+skew        6 / 0 / 0                8 / 0 / 0
+commit      40 / 0 / 0 (limit)       0 / 0 / 40 (limit)
+resync      10 / 0 / 0               14 / 0 / 0
+apb_reset   0 / 6 / 0                0 / 6 / 0
+presetn     2 / 1 / 0                2 / 1 / 0
+cutline     8 / 0 / 0                10 / 0 / 0
+core_reset  4 / 0 / 0                4 / 0 / 0
+underrun    5 / 0 / 0                6 / 0 / 1
+backtoback  40 / 0 / 0 (limit)       40 / 0 / 0 (limit)
+shortline   4 / 0 / 0                6 / 0 / 0
+=========== ======================== ========================
+
+Every check of the 1.0 bench that fails on release 1.1 is a black emitter or
+the ``ID`` read. The 41 other failures of the 1.1 bench on release 1.0 are its
+commit run, whose checks do not label black emitters, and one code of the
+underrun run. Runs marked (limit) stop at 40 errors, so later checks in them
+are not classified. The RTL crossing gave 165 black-emitter and 7 ``ID``
+failures of the 1.0 bench and no other, and 143 black-emitter and 8 ``ID``
+failures of the 1.1 bench.
+
+Sign-off also plants three faults in the new logic of the patched tree and
+needs the bench to fail on each (``[[fault]]`` in the ECO configurations): the
+black rule dropped (caught: code 0x00e for a black emitter with offset 14),
+widened to level 1 (caught: code 0 for a level-1 emitter with offset 82), and
+release 1.0's ``ID`` at the top. The draw of mutants took none in the new
+lines, so these faults stand in for mutants of the new logic.
+
+Equivalence: sign-off proves each ECO'd netlist equal to the patched RTL's
+synthesized netlist register by register (``equiv``: 3,936 of 3,936 registers
+in the slice), and against the patched RTL (``rtl``), in the ECO
+configurations.
