@@ -383,5 +383,5 @@ eco-crosscheck-netlists: $(ECO_VERIF)/netlists_1.0.f $(ECO_VERIF)/netlists_1.1.f
 # files, committed)
 .PHONY: eco-flat-tables
 eco-flat-tables:
-	python3 flow/flat_table.py $(ECO_FLAT_DIR)/flat_timing.rpt --run "the flat run of release 1.1" \
+	python3 flow/flat_table.py $(ECO_FLAT_DIR)/flat_timing.rpt --run "flat_eco_2 (release 1.1)" \
 	  --out runs/flat_timing_release_1.1.rst --worst doc/flat_worst_release_1.1.rst

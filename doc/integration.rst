@@ -113,6 +113,41 @@ moved by 0.1 ns, the output delays of one port group removed from the top's
 constraints, and the top's LEF left out. It passes only when the check fails
 on each copy with the message that the fault calls for.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 holds a black emitter at code 0 and reads 0x444D5502 from ``ID``
+(specification, Correction; interface description, Registers). It is an ECO on
+release 1.0's routed layout, so a chip built on release 1.0's views can take
+release 1.1's in their place without a change of its own floorplan, power or
+constraints:
+
+* Unchanged: the outline, every pin's shape, layer and place, and the pin
+  order of both levels (the sign-off's ``[frozen]`` table); both LEF files,
+  byte for byte; the power grid and its feed points; the clock trees and the
+  scan chains (20 chains, same lengths); the port budgets; and the place of
+  every cell of release 1.0, none of which moved.
+* Changed in the slice: the fan-in cones of the 48 code registers, 552 gates
+  taken out and 893 put in (the new cone and its repair buffers), 1,707 nets
+  routed again, all inside the slice's outline. Its GDS, netlist, parasitics
+  and timing views change with them. The least slack of a port group moves
+  by at most 0.069 ns (``rst_n``, +0.570 ns at the slow corner, the reset's
+  wires passing the rerouted cones).
+* Changed at the top: the fan-in cones of bits 1:0 of the APB read data, 16
+  gates taken out and 381 put in, 666 nets routed again, in the spine. The
+  merged GDS also takes the new slices. The mean clock arrival of the top's
+  registers, from which the plain-SDC budgets count, moved by 0.010 ns at the
+  slow corner (2.934 to 2.944 ns), so each input and output delay of the
+  hand-off constraints moves by the same amount; the budgets themselves are
+  those of release 1.0. The least slack of a port group moves by at most
+  0.109 ns (the APB inputs, +6.078 ns at the slow corner).
+
+Both drops are built by ``make handoff`` (``HANDOFF_RELEASE=1.0`` for release
+1.0's, into ``build/handoff_1.0``) and checked by ``make handoff-check``.
+Their manifests, file by file (``make handoff-manifests``):
+
+.. include:: handoff_manifests.rst
+
 Outline and pins
 ----------------
 
@@ -163,8 +198,8 @@ straps:
 ============================= ============ ============ ==================
 drop (static)                 VDD          VSS          at
 ============================= ============ ============ ==================
-top, with each slice's current 0.39%        0.43%        180.3 mW
-inside a slice                0.06%        0.05%        35.7 mW a slice
+top, with each slice's current 0.39%        0.43%        180.9 mW
+inside a slice                0.06%        0.05%        35.8 mW a slice
 ============================= ============ ============ ==================
 
 The two drops add, and each is within its 1.5% of the supply. A chip grid fed
@@ -220,9 +255,25 @@ all registers lies inside a slice, later than the top's own mean at the fast
 corner, and the reference of the output budgets moves with it. The layout
 allows for that shift. Its ``clk`` outputs are repaired to 0.20 ns more hold
 than their budgets ask, and the flat run of the signed-off layouts shows no
-negative slack in any path class, mode or corner (least setup +0.109 ns,
-least hold +0.063 ns). The ``pclk`` ports see no such shift, because
-``pclk`` reaches only the APB bridge.
+negative slack in any path class, mode or corner (release 1.1, run
+``flat_eco_2``: least setup +0.063 ns, the recovery of ``rst_n`` into a slice's
+bank, and least hold +0.059 ns; release 1.0: +0.109 ns and +0.063 ns). The
+``pclk`` ports see no such shift, because ``pclk`` reaches only the APB
+bridge.
+
+Every coefficient read takes four clocks from a bank's address register to
+the lane's operand register. The least setup and hold slack of those four
+cycles, for each bank of each slice over both modes and corners of the flat
+run, is for release 1.1 (run ``flat_eco_2``):
+
+.. include:: flat_worst_release_1.1.rst
+
+and for release 1.0 (run ``flat_timing_9``):
+
+.. include:: flat_worst_release_1.0.rst
+
+The four slices give the same figures, since they are one layout. The
+functional-mode tables by corner are in the run record of the flat runs.
 
 Resets and start-up
 -------------------

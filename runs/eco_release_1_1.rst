@@ -190,7 +190,7 @@ RTL at both levels (sign-off ``bench``), and on the ECO'd netlists
 
 ``make eco-crosscheck`` crosses the benches and the designs, and fails unless
 both crossings fail as they should. On the RTL, and on the routed netlists of
-both releases (``make eco-crosscheck-netlists``, 83 s), each top with its
+both releases (``make eco-crosscheck-netlists``, 50 s on the layouts of commit a2fb535), each top with its
 slice's netlist, the counts of failing checks were, by run:
 
 =========== ======================== ========================
@@ -230,3 +230,32 @@ Equivalence: sign-off proves each ECO'd netlist equal to the patched RTL's
 synthesized netlist register by register (``equiv``: 3,936 of 3,936 registers
 in the slice), and against the patched RTL (``rtl``), in the ECO
 configurations.
+
+Sign-off and the project's checks
+---------------------------------
+
+Whole runs, lock compared and figures recorded (excerpts in
+``runs/signoff_slice_eco.rst`` and ``runs/signoff_top_eco.rst``):
+
+* ``signoff run signoff/dmu_slice_eco.toml -j 6 --record --out
+  build/signoff/slice_eco_4``: SIGNOFF PASS, 31 checks; setup +0.288 ns
+  (slow), hold +0.059 ns (fast), IR 0.06% and 0.05% at 35.8 mW, mutants
+  29/30 and 18/20, coverage 99.8% and 98.7%, DRC with the extra rules and LVS
+  clean, faults 2 of 2 caught, 17 min 28 s.
+* ``signoff run signoff/dmu_top_eco.toml -j 6 --record --out
+  build/signoff/top_eco_2``: SIGNOFF PASS, 32 checks; setup +0.151 ns (slow),
+  hold +0.091 ns (fast, shift), IR 0.39% and 0.43% at 180.9 mW, mutants 28/30
+  and 19/20, coverage 99.7% and 98.8%, main-rule DRC and LVS clean with the
+  signed-off slice as a black box, ``levels`` taking ``slice_eco_4``, fault 1
+  of 1 caught, 10 min 21 s.
+
+The project's own checks on the same layouts (``make eco-own-checks``): scan
+shift through the slice's 4 chains and the top's 20, four-state reset at both
+levels, the routed slice's floorplan check (52.6% utilization, regions 52.8%,
+51.0% and 53.7%, fences 56.8% and 57.1%) and the top's (14.2:1, gaps 20.16 um),
+the slice's LEF equal to release 1.0's, and the flat run (``flat_eco_2``,
+``runs/flat_timing.rst``). All pass.
+
+The hand-off of release 1.1 (``make handoff``) passed ``make handoff-check``:
+largest port-slack difference between view and netlist 0.0030 ns in the slice
+(tolerance 0.015 ns) and 0.0235 ns at the top (tolerance 0.060 ns).

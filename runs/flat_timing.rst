@@ -245,3 +245,42 @@ outputs    both   2.250             0.291
 
 The flat mean clock arrival is 3.053 ns at the slow corner and 1.278 ns at the
 fast one, against the top's own 3.081 and 1.221 ns.
+
+The functional-mode table of this layout, release 1.0, by corner, slice and
+bank (generated from the report of ``flat_timing_9``):
+
+.. include:: flat_timing_release_1.0.rst
+
+Release 1.1, the ECO'd layouts
+------------------------------
+
+``make eco-flat-timing ECO_SLICE_SIGNOFF=build/signoff/slice_eco_4
+ECO_TOP_SIGNOFF=build/signoff/top_eco_2`` (run ``flat_eco_2``) reads the two
+whole sign-off runs of the ECO'd levels (both SIGNOFF PASS) and ends with
+``flat: PASS, 64 rows, no negative slack in any class``::
+
+   flat: least registers setup 0.15 ns, hold 0.059 ns
+   flat: least inputs setup 0.063 ns, hold 0.102 ns
+   flat: least outputs setup 2.251 ns, hold 0.296 ns
+
+Requirement 6 is met for every bank of every slice: the least setup slack of
+the four read cycles is +0.294 ns (cycle 4 of bank 2, slow corner) and the
+least hold slack +0.059 ns (cycle 1 of bank 3, fast corner). Both are less
+than in release 1.0, +0.581 and +0.063 ns. In the slice alone the paths from
+the gather registers to the lanes' step registers lost 0.06 to 0.14 ns
+(``step_q[6]`` of lane 0 from +0.909 to +0.772 ns in the router's timer); the
+ECO's gates and repair buffers stand in the lane fences beside them, and two
+edge buffers of the repair on release 1.0's own wires sit on that path into
+lane 3 (``runs/eco_release_1_1.rst``). The cause of the flat figure was not
+traced further.
+
+The whole design's least input slack, +0.063 ns against +0.109 ns, is the
+recovery of ``rst_n`` into ``u_slice0``'s bank 3 (``read_issued_q``), where
+the repair put an edge buffer (``load_slew12818``) on the slice's reset
+chain: the path reads 14.288 ns of arrival against 14.201 ns before.
+
+An earlier run on the first signed-off ECO (``flat_eco_1``: ``slice_eco_3``
+and ``top_eco_1``) gave the same input figure, +0.062 ns, and +0.132 ns for
+registers.
+
+.. include:: flat_timing_release_1.1.rst

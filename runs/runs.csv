@@ -74,3 +74,12 @@ slice_release,dmu_slice,6_final,0.487,0.000,0.063,,0,520522,478b1fd,signoff --re
 top_release,dmu_top,6_final,0.187,0.000,0.095,,0,354438,478b1fd,signoff --release on the signed-off layout: SIGNOFF PASS 31
 release_1,both,6_final,0.187,0.000,0.063,,0,,6f2f99d,release 1.0: make signoff from a clean clone in 27.5 min (both SIGNOFF PASS with lock and record compared; own checks pass; files identical to the working build) and make handoff
 ci_1,both,3_place,,,,,,,6f2f99d,.ci/run in a clean clone with coverage at both levels: all checks passed in 7 min 43 s
+slice_eco_1,dmu_slice,6_final,,,,,,,b4f257b+work tree,ECO'd slice: SIGNOFF FAIL in parasitics (848 nets) and power/ir: the copied gates' names lacked the escapes of their module path; stopped
+slice_eco_2,dmu_slice,6_final,0.055,,,,,,58df393,ECO'd slice with setup repair aimed at 0.1 ns: electrical failed (two routed edges 0.773 ns against 0.75); stopped before drc
+slice_eco_3,dmu_slice,6_final,0.281,0.000,0.059,,0,523826,30993d5,ECO'd slice (aim 0.3 ns, 20% edge margin): SIGNOFF PASS 31 with [frozen] and goals and faults; 893 cells added 552 removed
+top_eco_1,dmu_top,6_final,0.134,0.000,0.091,,0,358222,30993d5,ECO'd top on slice_eco_3: SIGNOFF PASS 32 with [frozen] clock tree and goals; 381 added 16 removed
+flat_eco_1,dmu_top,6_final,0.062,0.000,0.059,,,,30993d5,flat on top_eco_1 and slice_eco_3: PASS; inputs least (rst_n recovery into u_slice0 bank 3)
+slice_eco_4,dmu_slice,6_final,0.288,0.000,0.059,,0,523761,a2fb535,ECO'd slice with release 1.0's nets held in the first edge repair: SIGNOFF PASS 31; 890 added 552 removed 0 moved 1697 nets
+top_eco_2,dmu_top,6_final,0.151,0.000,0.091,,0,358222,a2fb535,ECO'd top on slice_eco_4: SIGNOFF PASS 32; 381 added 16 removed 0 moved 676 nets
+flat_eco_2,dmu_top,6_final,0.063,0.000,0.059,,,,a2fb535,flat on top_eco_2 and slice_eco_4: PASS with no negative slack in any class; requirement 6 least +0.294 / +0.059
+crosscheck_netlists,both,6_final,,,,,,,a2fb535,make eco-crosscheck-netlists: CROSSCHECK PASS in 50 s; 1.0 bench on 1.1 netlists: 165 black-emitter and 7 ID failures and no other; 1.1 bench on 1.0 netlists fails every run
