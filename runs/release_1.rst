@@ -1,7 +1,7 @@
 release_1: release 1.0 from a clean checkout
 =============================================
 
-Release 1.0 is commit 6f2f99d (tag ``v1.0``). A fresh clone of it, beside the
+Release 1.0 is commit 6f2f99d. A fresh clone of it, beside the
 project's other folders and with an empty ``build`` folder and an empty
 ``HOME``, was built, signed off and handed off by two commands::
 

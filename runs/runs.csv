@@ -83,3 +83,7 @@ slice_eco_4,dmu_slice,6_final,0.288,0.000,0.059,,0,523761,a2fb535,ECO'd slice wi
 top_eco_2,dmu_top,6_final,0.151,0.000,0.091,,0,358222,a2fb535,ECO'd top on slice_eco_4: SIGNOFF PASS 32; 381 added 16 removed 0 moved 676 nets
 flat_eco_2,dmu_top,6_final,0.063,0.000,0.059,,,,a2fb535,flat on top_eco_2 and slice_eco_4: PASS with no negative slack in any class; requirement 6 least +0.294 / +0.059
 crosscheck_netlists,both,6_final,,,,,,,a2fb535,make eco-crosscheck-netlists: CROSSCHECK PASS in 50 s; 1.0 bench on 1.1 netlists: 165 black-emitter and 7 ID failures and no other; 1.1 bench on 1.0 netlists fails every run
+release_1_1,both,6_final,0.151,0.000,0.059,,0,,9338eaa,release 1.1: make signoff from a clean clone in 33.7 min (1.0 rebuilt and the ECO byte for byte; both ECO'd levels SIGNOFF PASS 32 and 33 with lock and record compared; own checks pass) then make handoff and handoff-check
+slice_eco_release,dmu_slice,6_final,0.288,0.000,0.059,,0,523761,9338eaa,signoff --release on the clean clone's ECO'd slice: SIGNOFF PASS 32
+top_eco_release,dmu_top,6_final,0.151,0.000,0.091,,0,358222,9338eaa,signoff --release on the clean clone's ECO'd top: SIGNOFF PASS 33
+ci_2,both,3_place,,,,,,,9338eaa,.ci/run in a clean clone with an empty HOME: all checks passed in 9 min 50 s with the ECO's patches bench and cross-check

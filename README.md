@@ -12,7 +12,8 @@ halo exchange, the coefficient loader and the line timing.
 ![Routed top, 10,010 x 707 um, drawn from its merged GDS: the four slices in a row, each with its SRAM banks (blue), read-capture registers (magenta), lane fences (green) and other cells (grey), under the spine's cells (orange)](doc/images/dmu_top_routed.png)
 
 The picture is a generated file (`make pictures`, `flow/common/gds_picture.py`);
-the slice's own picture is in the slice floorplan description.
+the slice's own picture is in the slice floorplan description, and the same slice
+with the ECO's cells marked in the ECO's record (`runs/eco_release_1_1.rst`).
 
 Release 1.1 sends a black emitter (rendered level 0) as code 0 whatever its
 coefficient, and `ID` reads 0x444D5502. It is built as a functional ECO on
@@ -21,7 +22,7 @@ and all but the changed cones' wiring are those of release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 7.30 ns | slice setup +0.281 ns, hold +0.059 ns (fast) | `slice_eco_4` |
+| core clock, slow corner with OCV | 7.30 ns | slice setup +0.288 ns, hold +0.059 ns (fast) | `slice_eco_4` |
 | top timing, both modes and corners | met | setup +0.151 ns slow, hold +0.091 ns fast (shift) | `top_eco_2` |
 | read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.294 ns setup, +0.059 ns hold | `flat_eco_2` |
 | flat design, every path class, both modes and corners | met | least setup +0.063 ns (inputs), hold +0.059 ns (registers) | `flat_eco_2` |
@@ -45,7 +46,8 @@ and all but the changed cones' wiring are those of release 1.0.
 | ECO, top | `[frozen]` and goals | pins, pin order, outline, placement and clock tree unchanged; 381 cells added (at most 388), 16 removed (195), 0 moved, 676 nets rerouted (776); LEF byte for byte release 1.0's | `top_eco_2` |
 
 The figures come from the whole sign-off runs `slice_eco_4` and `top_eco_2`
-of the ECO'd levels on commit a2fb535, from the flat run of their netlists and
+of the ECO'd levels on commit a2fb535, which the release build of commit
+9338eaa repeated exactly, from the flat run of their netlists and
 parasitics (`make eco-flat-timing`, `runs/flat_timing.rst`) and from the
 project's floorplan checks of the same layouts. Excerpts of the sign-off
 reports are in `runs/signoff_slice_eco.rst` and `runs/signoff_top_eco.rst`,
@@ -163,10 +165,16 @@ README quoted. `make handoff` and `make handoff-check` then passed on it, and
 `signoff run --release` gave SIGNOFF PASS at both levels (`runs/release_1.rst`).
 A clone of this repository holds no tag for it: name it by its commit.
 
-Release 1.1 is the ECO of this page, built by `make signoff` from a checkout:
-release 1.0's databases from their frozen sources, then the ECO, the sign-off
-of both ECO'd levels and the project's own checks. The record of its build
-from a clean checkout names the commit it was built from.
+Release 1.1 is commit 9338eaa. A clean clone of it passed `make signoff` in
+33.7 minutes at `THREADS=4`: release 1.0's databases rebuilt from their frozen
+sources, the ECO, SIGNOFF PASS on both ECO'd levels (32 and 33 checks) with
+the lock, the `[frozen]` tables, the goals and the recorded figures compared,
+and every own check passing, with the GDS, DEF, LEF, netlists and Liberty of
+both releases' levels byte for byte those of the runs that this page quotes.
+`make handoff` and `make handoff-check` then passed on it, with a manifest
+byte for byte the working build's, and `signoff run --release` gave SIGNOFF
+PASS at both levels (`runs/release_1_1.rst`). `.ci/run` passed in another
+clean clone of it in 9 minutes 50 seconds.
 
 ## Documents
 
