@@ -14,8 +14,9 @@ edge over the centre column, and the codes leave on the south edge under it.
 .. figure:: images/dmu_slice_routed.png
    :width: 100%
 
-   The routed slice, drawn from its GDS by ``make pictures`` (a generated
-   file). The SRAM banks are blue, the read-capture registers beside their pins
+   The routed slice of release 1.1, drawn from its GDS by ``make pictures``
+   (a generated file); release 1.0's differs only in the cones of the code
+   registers, which the ECO's record shows marked. The SRAM banks are blue, the read-capture registers beside their pins
    magenta, the cells of the two lane fences green inside the fence outlines,
    and the other cells, the centre column among them, grey on the light rows of
    the core. Fill cells and wires are not drawn.

@@ -403,6 +403,23 @@ a slow edge on a long wire up to 0.9 ns later than the router's timer; for
 this repair the case analysis of ``scan_en`` is lifted, because repair passes
 over a constant net and the scan enable's tree would keep its slow edges.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the top's ``ID`` constant, and the slice's correction
+lanes, as an ECO on release 1.0's final databases (``eco.mk``,
+``flow/eco``). Each level's patched RTL is synthesized with release 1.0's
+script, the changed registers' fan-in cones are copied from that netlist into
+the routed database, the gates that then drive nothing are removed, and the
+new gates take the places of removed ones or the mean of their connections,
+with every other cell locked. The functional and the shift mode are then
+repaired each in a session of its own, with every cell of release 1.0 held,
+and the result goes through release 1.0's final steps. At the top the copied
+cone is bits 1:0 of the APB read path: 194 gates, sized by synthesis for no
+wires, which missed their 7.30 ns bound from ``pclk`` by 9.3 ns before repair
+and meet it by 0.15 ns after. The ECO's record (``runs/eco_release_1_1.rst``)
+gives the figures and the runs that set the repair's margins.
+
 Building and checking
 ---------------------
 
