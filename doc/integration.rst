@@ -311,9 +311,12 @@ BIST ports are tied inactive, and memory test is not part of this macro.
 What was not checked at the top
 -------------------------------
 
-The top's DRC runs the kit's main rules. The kit's extra rules ran for over two
-hours on the strip without finishing, so they were not run at the top; the
-slice's sign-off applies them to every slice shape, and the top's own cells
-and wires are checked with the main rules only. Metal density fill was not
+The top's DRC runs the kit's main rules. The kit's extra rules were run once
+on release 1.1's merged top, slices included, and did not finish within the
+stated 170 minutes: four of their six parts (96 rules, the latch-up rules
+among them) finished with no marker, and two parts, 181 outputs among them,
+did not (ECO record). The slice's sign-off applies them to every slice shape,
+so the top's own cells and wires are the part that these rules have not
+fully covered. Metal density fill was not
 inserted at either level and is left to the chip, whose fill must respect the
 macro's TopMetal2 straps.

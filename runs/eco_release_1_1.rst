@@ -259,3 +259,41 @@ the slice's LEF equal to release 1.0's, and the flat run (``flat_eco_2``,
 The hand-off of release 1.1 (``make handoff``) passed ``make handoff-check``:
 largest port-slack difference between view and netlist 0.0030 ns in the slice
 (tolerance 0.015 ns) and 0.0235 ns at the top (tolerance 0.060 ns).
+
+The kit's extra DRC rules at the top
+------------------------------------
+
+The kit's extra rules had never run at the top, since a whole run leaves them
+out above 10,000 cells. They were run once on the ECO'd top, in the background
+from early in the session, with a time-out of 170 minutes stated before the
+start::
+
+   timeout 170m signoff run signoff/dmu_top_eco_drc.toml --only drc -j 6 --out build/signoff/top_eco_extra_drc
+
+The run took the top's merged GDS of commit a2fb535's layout (SHA-256
+``0e4bacc47ee9...``, DEF ``a8a33831cd9e...``, the release's), and, since the
+ECO'd slice had no passing run of its own when it started, it checked the
+slices and their SRAMs inside it too. It did not finish: the time-out ended it
+after 170 minutes (exit 124), with no verdict from the sign-off command. By
+then:
+
+============================ ============== ====================================================
+deck                         state          markers
+============================ ============== ====================================================
+extra rules, parts 1, 2, 3   finished       none (96 rules, among them LU.a and LU.d, the
+and 5                                       latch-up rules of the whole layout)
+extra rules, parts 0 and 4   not finished   each had run 170 minutes on one core; part 0 holds
+                                            181 of the extra rules' outputs
+main rules, front end        finished       none
+main rules, wells            finished       none
+main rules, back end         finished       16,384 ``metal1_pin_Offgrid``, every one inside one
+                                            of the 16 SRAM placements (``make drc-macros-top
+                                            TOP_DRC_RUN=build/signoff/top_eco_extra_drc``:
+                                            ``16384 of 16384 markers read, 0 outside every
+                                            macro``), the kit's SRAM cells that the slice's
+                                            own run takes as black boxes
+============================ ============== ====================================================
+
+Two earlier starts of the same run were stopped when the top's layout changed
+under them (``top_eco_extra_drc_try1`` and ``_try2``); in the second, part 1
+had finished with no marker after 53 minutes.

@@ -87,3 +87,4 @@ release_1_1,both,6_final,0.151,0.000,0.059,,0,,9338eaa,release 1.1: make signoff
 slice_eco_release,dmu_slice,6_final,0.288,0.000,0.059,,0,523761,9338eaa,signoff --release on the clean clone's ECO'd slice: SIGNOFF PASS 32
 top_eco_release,dmu_top,6_final,0.151,0.000,0.091,,0,358222,9338eaa,signoff --release on the clean clone's ECO'd top: SIGNOFF PASS 33
 ci_2,both,3_place,,,,,,,9338eaa,.ci/run in a clean clone with an empty HOME: all checks passed in 9 min 50 s with the ECO's patches bench and cross-check
+top_eco_extra_drc,dmu_top,6_final,,,,,,,a2fb535,the kit's extra DRC rules on the ECO'd merged top: time-out at 170 min; parts 1 2 3 5 clean; parts 0 and 4 unfinished; main back-end deck 16384 metal1_pin_Offgrid all inside the SRAMs

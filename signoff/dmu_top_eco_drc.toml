@@ -1,6 +1,7 @@
 # Top level, release 1.1: the kit's extra DRC rules, run once outside the sign-off configuration
-# The whole run leaves them out above 10,000 cells; this run times them on the ECO'd top alone, with
-# the slices as black boxes as every top-level run takes them (the slices run them at their level).
+# The whole run leaves them out above 10,000 cells; this run times them on the ECO'd top's merged GDS.
+# A slice whose GDS has a passing run of its own is taken as a black box; in the recorded run the
+# ECO'd slice had none yet, so the slices and their SRAMs were checked inside it too.
 include = "signoff/dmu_top.limits.toml"
 design = "build/eco/designs/dmu_top.json"
 patience = 20

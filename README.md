@@ -39,7 +39,7 @@ and all but the changed cones' wiring are those of release 1.0.
 | channels between slices | at most 30 um | 20.16 um | `make eco-floorplan` |
 | static IR drop, slice | 1.5% per rail | 0.06% VDD, 0.05% VSS at 35.8 mW | `slice_eco_4` |
 | static IR drop, top | 1.5% per rail | 0.39% VDD, 0.43% VSS at 180.9 mW, slices' current included | `top_eco_2` |
-| DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top, with the signed-off slice as a black box; the kit's extra rules at the top in a run of their own, below) | `slice_eco_4`, `top_eco_2` |
+| DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top, with the signed-off slice as a black box; the kit's extra rules at the top: four of six parts clean, two unfinished after 170 minutes) | `slice_eco_4`, `top_eco_2` |
 | mutants | 85% (70% in control) | top 28/30 and 19/20, slice 29/30 and 18/20 | same runs |
 | coverage | 90% lines and branches | top 99.7% and 98.8%, slice 99.8% and 98.7% | same runs |
 | ECO, slice | `[frozen]` and goals | pins, pin order, outline and placement unchanged; 890 cells added (at most 1,032), 552 removed (552), 0 moved, 1,697 nets rerouted (2,064); LEF byte for byte release 1.0's | `slice_eco_4` |
@@ -96,10 +96,13 @@ both ECO'd levels with their `[frozen]` tables and goals; flat timing of the
 ECO'd top with four ECO'd slices in both modes at the slow and fast corners;
 the project's scan shift, four-state reset and floorplan checks on the ECO'd
 netlists and layouts; the hand-off views of both releases and their check;
-the kit's extra DRC rules once on the ECO'd top, with the slices as black
-boxes, in a run of their own with a time-out of 170 minutes (`signoff/dmu_top_eco_drc.toml`; outcome in `runs/eco_release_1_1.rst`).
+the kit's extra DRC rules once on the ECO'd top's merged GDS, slices and
+SRAMs included, in a run of their own with a stated time-out of 170 minutes
+(`signoff/dmu_top_eco_drc.toml`), which ended it: four of the six parts
+(96 rules) finished with no marker, two did not finish (`runs/eco_release_1_1.rst`).
 
-Not run: metal density fill (left to the chip). The top's static drop counts
+Not run to the end: the kit's extra DRC rules at the top (two of six parts
+unfinished after 170 minutes). Not run: metal density fill (left to the chip). The top's static drop counts
 each slice at the power of its own run, and the slices' own drop comes on top
 of it. Release 1.0's own sign-off configurations (`signoff/dmu_slice.toml`,
 `signoff/dmu_top.toml`) were not run again; `make signoff` rebuilds release
@@ -108,10 +111,14 @@ of it. Release 1.0's own sign-off configurations (`signoff/dmu_slice.toml`,
 Known weaknesses: the layouts repeat exactly only at the pinned thread count
 (`THREADS = 4`); the ECO copies each changed register's whole cone from the
 resynthesized netlist, so the slice's change of one gate per code bit costs
-893 new cells in place of 552; the ECO moves the least setup slack of both
-levels onto the changed paths (slice +0.23 ns in the router's timer where
-release 1.0's cone had +0.51 ns, top read path +0.14 ns where it had
-+0.74 ns); release 1.0's top ECO reads the shift constraints on top of the
+890 new cells in place of 552; the ECO moves the least setup slack of both
+levels onto the changed paths (slice +0.25 ns in the router's timer where
+release 1.0's cone had +0.51 ns, top read path +0.15 ns where it had
++0.74 ns); the edge repair after setup also buffers seven of release 1.0's
+own nets in the slice and five at the top (one on the slice's reset chain,
+which takes the flat run's least input slack from +0.109 to +0.063 ns), and
+requirement 6's least setup fell from +0.581 to +0.294 ns, a cause not traced
+further; release 1.0's top ECO reads the shift constraints on top of the
 functional ones (release 1.1's own repairs time each mode alone); the timing
 views model the functional mode only, and shift mode is timed on the netlist
 with its parasitics; the 1.1 bench checks each lane's black emitters with the
