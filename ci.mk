@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-eco
+.PHONY: ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
 
-ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-eco
+ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
 	@echo "ci: all checks passed"
 
 # Lock, design, testbench, coverage and mutants at both levels
@@ -26,10 +26,3 @@ ci-early: slice-place slice-abstract top-synth
 
 # The project's floorplan and scan check on the placed slice
 ci-floorplan: slice-check
-
-# Release 1.1: the ECO's patches apply, its bench passes on the patched RTL at both levels, and each
-# release's bench fails on the other release's RTL
-ci-eco: eco-tree
-	$(SIGNOFF) run signoff/dmu_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ci_top_eco
-	$(SIGNOFF) run signoff/dmu_slice_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ci_slice_eco
-	$(MAKE) eco-crosscheck

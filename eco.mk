@@ -1,4 +1,10 @@
-# Release 1.1: the functional ECO on the routed databases of release 1.0
+# Functional ECO on the main flow's routed databases
+#
+# Release 1.1 was made with these steps on release 1.0's databases (commit 9338eaa holds its patches
+# and its sign-off configurations). Its patches are now part of the sources, so eco/series is empty;
+# a later ECO on this release's routed databases lists its own patches there. The targets below that
+# compare two releases' benches and the ECO's sign-off configurations are release 1.1's and are
+# rewritten for such an ECO. Nothing here is part of make signoff or CI.
 
 .PHONY: eco-tree eco-synth eco-slice-synth eco-top-synth
 
@@ -9,7 +15,7 @@
 
 ECO := $(BUILD)/eco
 ECO_TREE := $(ECO)/tree
-ECO_SERIES := $(addprefix eco/,$(shell cat eco/series))
+ECO_SERIES := $(addprefix eco/,$(shell cat eco/series 2>/dev/null))
 ECO_TREE_SOURCES := $(sort $(wildcard rtl/* tb/*.sv model/*.py tests/cases/*/* designs/*.json))
 ECO_TREE_INPUTS := $(call content,eco_tree,eco/series $(ECO_SERIES) $(ECO_TREE_SOURCES) flow/eco/design_json.py)
 

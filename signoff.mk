@@ -23,30 +23,22 @@ own-checks:
 	$(MAKE) checks CHECK_STAGE=6_final
 	$(MAKE) slice-check slice-check-routed top-check
 
-# Release 1.1: release 1.0's routed databases are rebuilt from their frozen sources, the ECO is
-# made on them, and the ECO'd levels are signed off with the project's own checks. Each level's back
-# end runs in a make of its own: the top picks the slice's views when make reads its files, so it
-# must start after the slice's back end has written them. Release 1.0's own sign-off stays at
-# slice-signoff, top-signoff and own-checks.
+# Each level in a make of its own: the top picks the slice's views when make reads its files, so it
+# must start after the slice's back end has written them
 signoff:
-	$(MAKE) slice-views
-	$(MAKE) top-final
-	$(MAKE) eco-slice-signoff
-	$(MAKE) eco-top-signoff
-	$(MAKE) eco-own-checks
-	@echo "signoff: release 1.1 signed at both levels and every own check run"
+	$(MAKE) slice-signoff
+	$(MAKE) top-signoff
+	$(MAKE) own-checks
+	@echo "signoff: every level signed and every own check run"
 
 # The hand-off views of both levels, their constraints and budgets: flow/handoff/handoff.mk
 
 # The floorplan pictures of the README and the slice floorplan, drawn from each level's merged GDS
-# of release 1.1 with the classes of cells from its DEF, and the slice with the ECO's cells marked.
-# They are generated files, committed under doc/images.
+# with the classes of cells from its DEF. They are generated files, committed under doc/images.
 pictures: slice-views
 	$(MAKE) top-final
-	$(MAKE) eco
-	python3 flow/common/gds_picture.py $(ECO_SLICE_FINAL)/dmu_slice.gds --def $(ECO_SLICE_FINAL)/dmu_slice.def \
+	python3 flow/common/gds_picture.py $(SLICE_FINAL)/dmu_slice.gds --def $(SLICE_FINAL)/dmu_slice.def \
 	  --sram $(SLICE_SRAM) --width 1400 --threads $(THREADS) --out doc/images/dmu_slice_routed.png
-	python3 flow/common/gds_picture.py $(ECO_TOP_FINAL)/dmu_top.gds --def $(ECO_SLICE_FINAL)/dmu_slice.def \
-	  --def $(ECO_TOP_FINAL)/dmu_top.def --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
+	python3 flow/common/gds_picture.py $(TOP_FINAL)/dmu_top.gds --def $(TOP_SLICE_VIEWS)/dmu_slice.def \
+	  --def $(TOP_FINAL)/dmu_top.def --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
 	  --out doc/images/dmu_top_routed.png
-	$(MAKE) eco-picture

@@ -1,4 +1,0 @@
-slice_black_level.patch
-top_engine_id.patch
-model_black_level.patch
-testbench.patch

@@ -146,6 +146,9 @@ def offset(level, offsets, anchors, recips):
 
 
 def code(level, offsets, anchors, recips):
+    # A black emitter stays dark whatever its offset
+    if level == 0:
+        return 0
     return min(CODE_MAX, max(0, level + offset(level, offsets, anchors, recips)))
 
 
@@ -228,7 +231,7 @@ def emitter(config, parity, lane, taps, coefficients):
     seg = segment(level, anchors)
     position = None if seg == 3 else fraction(level, seg, anchors, recips)
     shift = offset(level, offsets, anchors, recips)
-    result = min(CODE_MAX, max(0, level + shift))
+    result = code(level, offsets, anchors, recips)
     return Emitter(samples, total, level, seg, position, shift, result)
 
 

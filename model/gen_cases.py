@@ -280,9 +280,13 @@ def edge_streams(number):
                 levels = (0, 0, 0)
             elif number == 2:
                 levels = (1023 * (column % 2), 1023 * ((column // 2) % 2), 1023 * (column % 3 == 0))
-            else:
+            elif number == 3:
                 red = column * 1023 // (model.SLICES * model.PIXELS - 1)
                 levels = (red, 1023 - red, (column * 7) % 1024)
+            else:
+                # Black with a green 1 every eighth pixel, placed so that the green lane's outer tap
+                # meets it and renders level 1 (line 4 even, line 5 odd)
+                levels = (0, int(x % 8 == number - 4), 0)
             line.append(model.pack_pixel(*levels))
         streams.append(line)
     return streams
@@ -317,7 +321,24 @@ def edges_case(seed):
             slices.append(words)
         coef_lines.append(slices)
 
-    pixels = [[edge_streams(number) for number in range(4)]]
+    # Dark lines 4 and 5: o0, the offset at levels 0 and 1 here, cycles through positive, zero
+    # and negative values across the groups, so that every slot of every lane meets each sign
+    dark_offsets = (127, 1, 0, -1, -128, 5)
+    for _ in range(2):
+        slices = []
+        for _ in range(model.SLICES):
+            words = []
+            for w in range(model.WORDS):
+                halves = []
+                for half in range(2):
+                    slot = 2 * (w % 2) + half
+                    first = dark_offsets[(w // 2 + slot) % len(dark_offsets)]
+                    halves.append(model.pack_offsets([first] + [rng.choice(extremes) for _ in range(3)]))
+                words.append(model.pack_word(*halves))
+            slices.append(words)
+        coef_lines.append(slices)
+
+    pixels = [[edge_streams(number) for number in range(6)]]
     return Case("edges", seed, config, pixels, [coef_lines])
 
 
@@ -336,7 +357,8 @@ def statistics(config_words, case):
     counts = dict.fromkeys((
         "segment 0", "segment 1", "segment 2", "at or above A3", "below A0",
         "render limit", "fraction limit", "clamp 0", "clamp 4095",
-        "offset -128", "offset 127", "reciprocal 0", "reciprocal 65535"), 0)
+        "offset -128", "offset 127", "reciprocal 0", "reciprocal 65535",
+        "black above 0", "black at 0", "black below 0", "level 1 above 0"), 0)
     for frame in range(case.frames):
         for number in range(case.lines):
             parity = number % 2
@@ -369,6 +391,10 @@ def statistics(config_words, case):
                         counts["clamp 4095"] += level + result.offset > 4095
                         counts["offset -128"] += -128 in offsets
                         counts["offset 127"] += 127 in offsets
+                        if level == 0:
+                            sign = "above" if result.offset > 0 else "at" if result.offset == 0 else "below"
+                            counts[f"black {sign} 0"] += 1
+                        counts["level 1 above 0"] += level == 1 and result.offset > 0
     return counts
 
 
@@ -532,7 +558,8 @@ def main():
         if name == "edges":
             require(case, counts, ("below A0", "at or above A3", "render limit", "fraction limit",
                                    "clamp 0", "clamp 4095", "offset -128", "offset 127",
-                                   "reciprocal 0", "reciprocal 65535"))
+                                   "reciprocal 0", "reciprocal 65535", "black above 0", "black at 0",
+                                   "black below 0", "level 1 above 0"))
             if not anchors_out_of_order(case.config):
                 raise SystemExit("edges: anchors are in order")
 

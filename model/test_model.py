@@ -141,6 +141,33 @@ class Clamping(unittest.TestCase):
         self.assertEqual(model.code(4000, (0, 0, 0, -128), RESET_ANCHORS, FLAT_RECIPS), 3872)
 
 
+class BlackLevel(unittest.TestCase):
+
+    def test_black_stays_dark(self):
+        for offsets in ((5, 0, 0, 0), (127, 127, 127, 127), (0, 0, 0, 0), (-1, 0, 0, 0), (-128, 0, 0, 0)):
+            self.assertEqual(model.code(0, offsets, RESET_ANCHORS, FLAT_RECIPS), 0)
+
+    def test_black_in_top_segment(self):
+        # With every anchor at 0, level 0 takes o3
+        self.assertEqual(model.offset(0, (0, 0, 0, 9), (0, 0, 0, 0), FLAT_RECIPS), 9)
+        self.assertEqual(model.code(0, (0, 0, 0, 9), (0, 0, 0, 0), FLAT_RECIPS), 0)
+
+    def test_level_1_keeps_its_offset(self):
+        anchors = (100, 200, 300, 400)
+        self.assertEqual(model.code(1, (5, 0, 0, 0), anchors, FLAT_RECIPS), 6)
+        self.assertEqual(model.code(1, (-1, 0, 0, 0), anchors, FLAT_RECIPS), 0)
+
+    def test_black_lanes_of_a_group(self):
+        # Red and blue taps are black, green renders 1 in lane 1 (base 0) and 0 in lane 3 (base 1)
+        config = model.decode_config(model.RESET_CONFIG)
+        taps = [model.pack_pixel(0, 1, 0), 0, 0, 0]
+        coefficients = tuple(model.pack_offsets((7, 0, 0, 0)) for _ in range(4))
+        results = [model.emitter(config, 0, lane, taps, coefficients) for lane in range(model.LANES)]
+        self.assertEqual([result.level for result in results], [0, 1, 0, 0])
+        self.assertEqual([result.offset for result in results], [7, 7, 7, 7])
+        self.assertEqual([result.code for result in results], [0, 8, 0, 0])
+
+
 class Coefficients(unittest.TestCase):
 
     def test_signed_offsets(self):
@@ -152,17 +179,18 @@ class Coefficients(unittest.TestCase):
         self.assertEqual(model.group_coefficients(None, 7), (None,) * 4)
 
     def test_slots_and_missing_word(self):
+        # Level 4 in every lane, and t * R0 / 16 = 16 leaves each offset at o0
         config = model.decode_config(model.RESET_CONFIG)
-        streams = [line_of(0)] * 4
+        streams = [line_of(model.pack_pixel(1, 1, 1))] * 4
         words = [0] * model.WORDS
         words[2 * 9] = model.pack_word(model.pack_offsets((5, 0, 0, 0)), model.pack_offsets((7, 0, 0, 0)))
         words[2 * 9 + 1] = model.pack_word(model.pack_offsets((9, 0, 0, 0)), model.pack_offsets((11, 0, 0, 0)))
         codes = model.codes_for_line(config, 0, streams, [words] * 4)
-        self.assertEqual(codes[2][9], 0x00B009007005)
+        self.assertEqual(codes[2][9], 0x00F00D00B009)
 
         words[2 * 9 + 1] = None
         codes = model.codes_for_line(config, 0, streams, [words] * 4)
-        self.assertEqual(codes[2][9], 0x000000007005)
+        self.assertEqual(codes[2][9], 0x00400400B009)
 
     def test_missing_line(self):
         config = model.decode_config(model.RESET_CONFIG)
@@ -213,7 +241,7 @@ def main():
     wrong = "--wrong" in sys.argv
     loader = unittest.TestLoader()
     suite = unittest.TestSuite()
-    for case in (Rendering, Configuration, Segments, Interpolation, Clamping, Coefficients, Halos):
+    for case in (Rendering, Configuration, Segments, Interpolation, Clamping, BlackLevel, Coefficients, Halos):
         suite.addTests(loader.loadTestsFromTestCase(case))
     if wrong:
         print("adding a deliberately wrong expectation, this run must fail")

@@ -33,3 +33,12 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "die_area_um2"
 max = 1456000
+
+# Release 2.0: power on the whole workload run at the 7.30 ns period, at
+# most 70% of release 1.1's 35.8 mW
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 25.0

@@ -97,3 +97,12 @@ max = 270
 [[goal]]
 figure = "die_area_um2"
 max = 7450000
+
+# Release 2.0: power on the whole workload run at the 7.30 ns period, the
+# slices included, at most 70% of release 1.1's 180.9 mW
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 126.0

@@ -93,7 +93,7 @@ prove-mutants:
 	python3 tests/prove_mutants.py --prover "$(PROVE_MUTANT)" --out $(MUTANT_OUT) --threads $(THREADS) $(MUTANT_PROOFS)
 
 # ---------------------------------------------------------------------------------------------
-# Runs of the bench that fail on the RTL, listed in signoff/pending
+# Runs of the bench that fail on the RTL, listed in tb/pending
 
 BENCH_PENDING ?=
 

@@ -2,9 +2,7 @@
 
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
-# The release whose views are built: 1.1, the ECO'd layout, or 1.0 (into handoff_1.0)
-HANDOFF_RELEASE ?= 1.1
-HANDOFF := $(BUILD)/handoff$(if $(filter 1.0,$(HANDOFF_RELEASE)),_1.0)
+HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK_BAD := $(BUILD)/handoff_check
 HANDOFF_LEVELS := dmu_slice dmu_top
@@ -17,20 +15,12 @@ HANDOFF_CAP_FACTOR_slow := $(TOP_CAP_FACTOR_slow)
 HANDOFF_CAP_FACTOR_fast := $(TOP_CAP_FACTOR_fast)
 HANDOFF_CAP_FACTOR_typ := 1.0
 
-# What each level is built from: the ECO'd databases of release 1.1, or release 1.0's
-ifeq ($(HANDOFF_RELEASE),1.0)
+# What each level is built from: the routed databases of the main flow
 HANDOFF_DB_dmu_slice := $(SLICE_FINAL_DB)
 HANDOFF_DB_dmu_top := $(TOP_RESULTS)/6_final.odb
 HANDOFF_GDS_dmu_slice := $(SLICE_FINAL)/dmu_slice.gds
 HANDOFF_GDS_dmu_top := $(TOP_FINAL)/dmu_top.gds
 HANDOFF_BUILD := slice-views top-final
-else
-HANDOFF_DB_dmu_slice := $(ECO_SLICE_FINAL_DB)
-HANDOFF_DB_dmu_top := $(ECO_dmu_top_RESULTS)/6_final.odb
-HANDOFF_GDS_dmu_slice := $(ECO_SLICE_FINAL)/dmu_slice.gds
-HANDOFF_GDS_dmu_top := $(ECO_TOP_FINAL)/dmu_top.gds
-HANDOFF_BUILD := slice-views top-final eco
-endif
 HANDOFF_LIBS_dmu_slice_slow := $(SLICE_SLOW_LIBS)
 HANDOFF_LIBS_dmu_slice_fast := $(SLICE_FAST_LIBS)
 HANDOFF_LIBS_dmu_slice_typ := $(SLICE_TYP_LIBS)

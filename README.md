@@ -76,7 +76,7 @@ cones copied from the patched netlist (516 gates in the slice, 194 at the
 top), 552 and 16 dead gates removed, and each mode repaired in a session of
 its own.
 
-Open, in `signoff/pending`: the strip is 14.2:1 against about 16:1 after three
+Open, in `tb/pending`: the strip is 14.2:1 against about 16:1 after three
 attempts (10.9:1 frozen, 13.0:1 with 4:1 slices, 14.2:1 with the words over
 their slices), because a slice of 25,000 cells at the frozen area is 586 um
 high at 4.2:1 and the spine needs 98 um. Two surviving mutants of the top
