@@ -340,6 +340,44 @@ registers are clock-gated through ``dmu_clock_gate``, whose test enable is
 other ``A_BIST_`` input 0), their bit masks ``A_BM`` to all ones (active
 high), and ``A_DLY`` to 1. Memory test is not part of this block.
 
+Clock gating
+------------
+
+Release 2.0 gates every register group that holds its value for whole cycles,
+so that a held register no longer takes a clock edge and no longer needs a
+load-enable multiplexer. The function, the register map and the ports are
+release 1.1's.
+
+Every gate is an instance of ``dmu_clock_gate``, the kit's latch-based gate
+with a test enable. Its enable is latched while the clock is low, and
+``scan_en`` opens it in mode ``shift``, so that every register shifts at
+25 MHz whatever its enable. A gate's clock pin is a sink of its level's
+clock tree, like a register's, and the tree builder builds a subtree below
+each gate's output. A gated group's insertion delay is therefore the tree up
+to its gate, the gate, and its own subtree.
+
+A group's enable is high in every cycle in which any register of the group
+can take a new value, and low otherwise. Where registers of one group load
+under narrower conditions, they keep their own multiplexer on that condition
+only. An enable is a decode of registers of the same clock (never of a port
+or of the other clock), so that its setup and hold at the gate are timed in
+both modes and at both corners like any other path, and no exception covers
+them.
+
+The asynchronous resets clear gated registers without a clock edge, and every
+register that feeds an enable has a reset, so that no enable and no gated
+clock is unknown after ``rst_n`` or ``presetn`` rises. Registers without a
+reset are data registers whose value is not read before a load.
+
+Slice groups
+~~~~~~~~~~~~
+
+Top groups
+~~~~~~~~~~
+
+Mode changes and resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
 RTL freeze
 ----------
 
