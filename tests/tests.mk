@@ -9,7 +9,7 @@ NETLIST_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
-checks: scan-slice scan-top reset-x-slice reset-x-top equivalence-slice
+checks: scan-slice scan-top reset-x-slice reset-x-top equivalence-slice gated-clocks
 
 # ---------------------------------------------------------------------------------------------
 # Netlists of the layout stages
@@ -118,3 +118,27 @@ PYTHON_EXE ?= python3
 
 drc-macros-top:
 	$(PYTHON_EXE) tests/drc_in_macros.py --gds $(TOP_DRC_RUN)/drc/checked.gds --lyrdb $(TOP_DRC_RUN)/drc/back.lyrdb
+
+# ---------------------------------------------------------------------------------------------
+# Insertion delay and skew by gated group, on each level's final database at both corners; fails
+# on a level without gates or a gate that reaches nothing
+
+.PHONY: gated-clocks gated-clocks-slice gated-clocks-top
+GATED_CLOCKS_INPUTS := $(call content,gated_clocks,flow/common/gated_clocks.tcl $(SLICE_SDC) $(TOP_SDC))
+
+define gated_clocks_level
+$(TESTS_BUILD)/gated_clocks/$(1)_%.rpt: $(2) $(GATED_CLOCKS_INPUTS)
+	@mkdir -p $$(@D)
+	CLOCK_CORNER=$$* CLOCK_LIBS='$$(if $$(filter fast,$$*),$(4),$(3))' CLOCK_DB=$(2) CLOCK_SDC=$(5) \
+	  CLOCK_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_WORK=$$(@D) \
+	  $$(PLACE_ROUTE_COMMAND) flow/common/gated_clocks.tcl > $$@.log 2>&1 || (grep "gated:" $$@.log; exit 1)
+	grep "gated:" $$@.log > $$@
+endef
+$(eval $(call gated_clocks_level,dmu_slice,$(SLICE_FINAL_DB),$(SLICE_SLOW_LIBS),$(SLICE_FAST_LIBS),$(SLICE_SDC)))
+$(eval $(call gated_clocks_level,dmu_top,$(TOP_RESULTS)/6_final.odb,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_SDC)))
+
+gated-clocks-slice: $(TESTS_BUILD)/gated_clocks/dmu_slice_slow.rpt $(TESTS_BUILD)/gated_clocks/dmu_slice_fast.rpt
+	@cat $^
+gated-clocks-top: $(TESTS_BUILD)/gated_clocks/dmu_top_slow.rpt $(TESTS_BUILD)/gated_clocks/dmu_top_fast.rpt
+	@cat $^
+gated-clocks: gated-clocks-slice gated-clocks-top

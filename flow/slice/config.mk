@@ -57,6 +57,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/stitch.tcl
+
+# Spares: 16 clusters of seven cells in each lane fence and 8 over the crossbar
+export SPARE_REGIONS = fence lanes_west 16 fence lanes_east 16 cells ^u_gather\\. 8
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
 

@@ -66,3 +66,6 @@ puts "stitch: 8 chain ports buffered"
 # Scan enable tree
 buffer_tree scan_en 8 sg13g2_buf_2 sg13g2_buf_4
 global_connect
+
+# Spare cells, after the chains so that none joins one
+source $::env(FLOW_COMMON)/spares.tcl

@@ -5,8 +5,9 @@
 # node above each pair of slices, one above each slice, and two taps above
 # each slice, a quarter of the slice pitch on either side of its centre. Each
 # slice's clock pin hangs on the node above the slice, and each register of
-# the spine on the nearest tap. The tree builder then builds the trees below
-# the taps and the APB clock's tree, and leaves the trunk as it stands.
+# the spine (and each clock gate) on the nearest tap. The tree builder then
+# builds the trees below the taps, the gates and the APB clock's tree, and
+# leaves the trunk as it stands.
 
 # The flow sources this file inside a procedure
 global block dbu site_width rows trunk_cells trunk_master longest_segment trunk_row
@@ -43,7 +44,8 @@ foreach iterm [$port_net getITerms] {
     if {[lsearch -exact $slice_pins $iterm] < 0} {
       error "clock_trunk: block pin [$inst getName]/[[$iterm getMTerm] getName] on clk"
     }
-  } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+  } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
+            ([[$inst getMaster] isSequential] || [string match sg13g2_slgcp_* [[$inst getMaster] getName]])} {
     lappend registers $iterm
   } else {
     error "clock_trunk: [$inst getName]/[[$iterm getMTerm] getName] on clk is neither a register nor a slice"
@@ -168,8 +170,16 @@ foreach net [$block getNets] {
 }
 puts "clock_trunk: [llength $trunk_cells] trunk cells, [llength $taps] taps"
 
-# Build the trees below the taps and the APB clock's tree
-set tree_nets [concat [lmap tap $taps {[lindex $tap 1] getName}] [[[$block findBTerm pclk] getNet] getName]]
+# Build the trees below the taps, below each clock gate and the APB clock's tree
+# With a list of nets, the tree builder builds a tree behind a gate only where its output is listed.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "clock_trunk: [llength $gated_nets] gated clock nets"
+set tree_nets [concat [lmap tap $taps {[lindex $tap 1] getName}] [[[$block findBTerm pclk] getNet] getName] $gated_nets]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 8]
 
 # Arguments that the tree builder in use needs beyond these (the skew bound below the taps, since

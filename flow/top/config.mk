@@ -41,6 +41,10 @@ export POST_PDN_TCL = $(TOP_FLOW)/feeds.tcl
 # Placement
 export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# Spares: 40 clusters of seven cells spread along the spine, after the chains
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+export SPARE_REGIONS = spine - 40
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
 export TNS_END_PERCENT = 100
 
