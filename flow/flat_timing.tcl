@@ -77,7 +77,9 @@ proc next_registers {cells corner} {
   set found {}
   foreach end [find_timing_paths -from $cells -path_delay max -corner $corner \
                  -group_path_count 100000 -endpoint_path_count 1] {
-    set cell [get_cells -of_objects [get_property $end endpoint]]
+    set pin [get_property $end endpoint]
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set cell [get_cells -of_objects $pin]
     dict set found [get_full_name $cell] $cell
   }
   return [dict values $found]

@@ -126,7 +126,7 @@ final database and the ECO'd one, one mode and corner a session), least
 setup / hold slack in ns over the whole level and into the changed registers:
 
 ====== ===== ====== ================= ================= ================= =================
-level  mode  corner whole, 1.0       whole, 1.1        changed, 1.0      changed, 1.1
+level  mode  corner whole, 1.0        whole, 1.1        changed, 1.0      changed, 1.1
 ====== ===== ====== ================= ================= ================= =================
 slice  func  slow   0.382 / 0.229     0.248 / 0.229     0.512 / 1.004     0.248 / 0.964
 slice  func  fast   1.258 / 0.067     1.282 / 0.064     4.556 / 0.347     4.437 / 0.329
@@ -259,6 +259,132 @@ the slice's LEF equal to release 1.0's, and the flat run (``flat_eco_2``,
 The hand-off of release 1.1 (``make handoff``) passed ``make handoff-check``:
 largest port-slack difference between view and netlist 0.0030 ns in the slice
 (tolerance 0.015 ns) and 0.0235 ns at the top (tolerance 0.060 ns).
+
+Requirement 6's crossbar cycle
+------------------------------
+
+In the flat runs' tables by bank and slice, the crossbar column of banks 2
+and 3 fell at the slow corner from +0.581 to +0.294 ns and from +0.934 to
++0.336 ns (``flat_timing_9`` for release 1.0, ``flat_eco_2`` for release 1.1,
+the same in all four slices). Neither 1.1 figure is the crossbar cycle. The
+flat script takes that column from every register that the bank's
+read-capture registers reach in one clock. The capture registers are scan
+flops, so the set also holds their successors on the scan chain, which they
+reach at ``SCD``. Although the functional constraints hold ``scan_en`` at 0,
+the setup check at ``SCD`` is still timed. For bank 2 these successors include
+``g_lane[1].u_correct.offset_q[1]``, for bank 3 the same register of lane 2,
+and from there the worst path runs through the new black-level cone into
+``u_code_out.code_data``, the slice's changed registers. Bank 2's release 1.0
+figure came the same way from the old cone, while bank 3's was a true
+crossbar path.
+
+The loss is therefore the new cone's own slack, which the slice's repair left
+at about +0.29 ns (``slice_eco_4``, setup +0.288 ns). Apart from the two
+registers, every cell on both 1.1 paths is the ECO's, 24 cone gates and 18
+repair buffers and inverters for bank 2, and 24 and 22 for bank 3. Between
+the same registers the old cone read +1.517 and +1.715 ns. The worst path of
+the column in slice 0 at the slow corner, in ns (capture latency without the
+period, reconvergence credit 0.201 or 0.202 ns in every row):
+
+==== ============= ================================= ======= ======= ===== ===== =====
+bank run           worst path of the column          launch  capture data  setup slack
+                                                     latency latency path
+==== ============= ================================= ======= ======= ===== ===== =====
+2    flat_timing_9 lane 1 ``interpolated_q[0]`` to   3.325   2.954   5.864 0.465 0.581
+                   ``code_data[15]``, old cone,
+                   25 cells
+2    flat_eco_2    lane 1 ``offset_q[1]`` to         3.356   2.969   6.249 0.353 0.294
+                   ``code_data[21]``, new cone,
+                   42 cells
+3    flat_timing_9 ``high_word_q[56]`` to lane 0     3.177   2.954   5.738 0.386 0.934
+                   ``step_q[6]``, crossbar,
+                   17 cells
+3    flat_eco_2    lane 2 ``offset_q[1]`` to         3.311   2.963   6.245 0.352 0.336
+                   ``code_data[29]``, new cone,
+                   46 cells
+==== ============= ================================= ======= ======= ===== ===== =====
+
+The crossbar cycle itself, from ``u_gather.low_word_q`` (banks 0 and 2) and
+``u_gather.high_word_q`` (banks 1 and 3) into the lanes' ``step_q``, lost less,
+from +0.932 to +0.876 ns for the low word and from +0.934 to +0.789 ns for the
+high word. No ECO cell is on it, and its nets are routed the same in both
+releases' DEF. The ECO's new wires run beside some of them, and their
+coupling is the loss. The high word's worst path, from ``high_word_q[49]`` to
+lane 0's ``step_q[6]``, read +0.997 ns in release 1.0:
+
+=============================== ======== ======== ==================================
+stage                           1.0 (ns) 1.1 (ns) net, total capacitance 1.0 / 1.1
+=============================== ======== ======== ==================================
+launch latency                  3.176    3.190
+capture latency                 2.954    2.959
+``_2887_`` (``sg13g2_nand2_2``) 0.335    0.369    ``_0888_``, 57.4 / 66.2 fF
+``_3510_`` (``sg13g2_a21oi_1``) 0.451    0.550    ``_1511_``, 26.1 / 34.2 fF
+``_3517_`` (``sg13g2_a21o_1``)  0.319    0.351    slower input edge from ``_1511_``
+``load_slew9720``               0.276    0.294    ``net9720``, 36.4 / 40.9 fF
+the other 13 stages             4.294    4.303
+library setup time              0.388    0.395
+slack                           0.997    0.789
+=============================== ======== ======== ==================================
+
+In the 1.1 extraction, 14.0 fF of ``_0888_`` couples to nets that the ECO
+added (mostly ``net12334`` and ``net12655``, repair nets of the code
+registers and of lane 1's cone), 17.9 fF of ``_1511_`` (``eco_net_105`` and
+``eco_net_185`` of lane 1's cone) and 6.0 fF of ``net9720`` (``net12370``,
+behind the repair's new buffer on lane 1's ``offset_q[1]``). Part of that
+replaces ground capacitance, so the totals grow by less. The low word's path
+(``low_word_q[1]`` to lane 3's ``step_q[7]``) lost 0.056 ns the same way,
+0.029 ns of it at ``_09473_``, whose net ``_01451_`` gained 2.9 fF beside the
+new repair net ``net12638``.
+
+Neither loss comes from the top. The top's ECO moves the slice's clock by at
+most 0.01 ns (``clock_pair_0_3`` +0.005 ns), alike at both ends of these
+paths, and the slice timed alone on its own sign-off parasitics
+(``slice_full_6``, ``slice_eco_4``) gives every slack above to the
+picosecond. The flat runs read the intended runs (``top_signoff_9`` with
+``slice_full_6``, ``top_eco_2`` with ``slice_eco_4``), and the slice netlists
+that they link hold the same cells and nets as those runs' layouts. At the fast corner bank 3's column
+(+4.737 to +4.422 ns) is the code registers' path in both releases too.
+
+``flow/eco/trace_path.tcl`` reads one release flat, or the slice alone with
+``TRACE_NETLIST=none``, at one corner (``TRACE_CORNER``, slow by default). For
+each bank in ``TRACE_BANKS`` it parts the registers that the capture
+registers reach into those reached at ``D`` (crossbar) and at ``SCD`` only
+(scan), and writes the worst path of each group with
+``report_checks -format full_clock_expanded -fields {slew cap input_pins
+fanout}`` into ``TRACE_OUT``, as well as any named pair in ``TRACE_PATHS``
+(name, start and end register, below the slice). It reads release 1.1's
+runs unless told otherwise, and fails on a missing input (seen with a SPEF
+name that does not exist) or on more than 100 drivers without parasitics.
+From the project root, with the router's command of ``tools/tools.mk`` and
+four threads::
+
+   TRACE_BANKS="2 3" TRACE_OUT=build/eco/trace_path $(PLACE_ROUTE_COMMAND) flow/eco/trace_path.tcl
+
+For release 1.0, set ``TRACE_NETLIST`` to ``build/signoff/top_signoff_9/layout/final.v``,
+``TRACE_BLOCK_NETLIST`` to ``build/dmu_slice/final/dmu_slice.v``, and
+``TRACE_SPEF`` and ``TRACE_BLOCK_SPEF`` to the corner's SPEF of
+``top_signoff_9`` and ``slice_full_6``. On release 1.1 it prints (report
+file names left out)::
+
+   trace: slice 0 bank 2, 64 capture registers
+   trace: crossbar  64 registers, slack 0.876 ns, u_slice0/u_gather.low_word_q[1]$_DFF_P_/Q -> u_slice0/g_lane[3].u_correct.step_q[7]$_DFF_P_/D
+   trace: scan      64 registers, slack 0.294 ns, u_slice0/g_lane[1].u_correct.offset_q[1]$_DFF_P_/Q -> u_slice0/u_code_out.code_data[21]$_DFF_PN0_/D
+   trace: slice 0 bank 3, 64 capture registers
+   trace: crossbar  64 registers, slack 0.789 ns, u_slice0/u_gather.high_word_q[49]$_DFF_P_/Q -> u_slice0/g_lane[0].u_correct.step_q[6]$_DFF_P_/D
+   trace: scan      64 registers, slack 0.336 ns, u_slice0/g_lane[2].u_correct.offset_q[1]$_DFF_P_/Q -> u_slice0/u_code_out.code_data[29]$_DFF_PN0_/D
+
+A later ECO made with the same scripts will move this column whenever its
+logic lies behind a scan successor of a capture register, so read the
+column's crossbar group in the trace before you take it for cycle 4. Its
+repair also holds every release cell don't-touch and aims only at the
+changed registers, so what its new wires take from release paths beside
+them (0.21 ns here on a crossbar path) is not repaired, and it shows in the
+ECO's timing only once it sets the level's least slack. Compare those paths
+before and after.
+
+The flat script is unchanged, so its crossbar column still takes in the
+scan successors, and the paragraph on release 1.1 in ``runs/flat_timing.rst``
+still reads +0.294 ns as cycle 4 of bank 2. Hold was not traced.
 
 The kit's extra DRC rules at the top
 ------------------------------------

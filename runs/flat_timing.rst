@@ -263,16 +263,19 @@ whole sign-off runs of the ECO'd levels (both SIGNOFF PASS) and ends with
    flat: least inputs setup 0.063 ns, hold 0.102 ns
    flat: least outputs setup 2.251 ns, hold 0.296 ns
 
-Requirement 6 is met for every bank of every slice: the least setup slack of
-the four read cycles is +0.294 ns (cycle 4 of bank 2, slow corner) and the
-least hold slack +0.059 ns (cycle 1 of bank 3, fast corner). Both are less
-than in release 1.0, +0.581 and +0.063 ns. In the slice alone the paths from
-the gather registers to the lanes' step registers lost 0.06 to 0.14 ns
-(``step_q[6]`` of lane 0 from +0.909 to +0.772 ns in the router's timer); the
-ECO's gates and repair buffers stand in the lane fences beside them, and two
-edge buffers of the repair on release 1.0's own wires sit on that path into
-lane 3 (``runs/eco_release_1_1.rst``). The cause of the flat figure was not
-traced further.
+Requirement 6 is met for every bank of every slice. The least setup slack that
+the table gives for the four read cycles is +0.294 ns (bank 2, slow corner)
+and the least hold slack +0.059 ns (cycle 1 of bank 3, fast corner), against
++0.581 and +0.063 ns in release 1.0. The setup figures of banks 2 and 3 are
+not crossbar paths: the script took every register that a capture register
+reaches in one clock as a crossbar register, the next flop of a scan chain
+(reached at its scan data pin) included, and from such a lane register the
+worst path runs through the ECO's new black-level logic into the code
+registers (+0.29 ns, as in the slice's own sign-off). The crossbar paths
+themselves lost 0.06 to 0.15 ns (the high word from +0.934 to +0.789 ns) to
+the coupling of the ECO's new wires beside unchanged routes. The trace is in
+``runs/eco_release_1_1.rst`` (Requirement 6's crossbar cycle); the script now
+takes only registers reached at their data pin.
 
 The whole design's least input slack, +0.063 ns against +0.109 ns, is the
 recovery of ``rst_n`` into ``u_slice0``'s bank 3 (``read_issued_q``), where
