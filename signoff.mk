@@ -42,3 +42,15 @@ pictures: slice-views
 	python3 flow/common/gds_picture.py $(TOP_FINAL)/dmu_top.gds --def $(TOP_SLICE_VIEWS)/dmu_slice.def \
 	  --def $(TOP_FINAL)/dmu_top.def --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
 	  --out doc/images/dmu_top_routed.png
+
+# The kit's extra DRC rules on the top's merged GDS, on their own and under a stated time-out, since
+# they have not finished within three hours on the whole strip; not part of make signoff. Run it once
+# the slice's own run has passed, so that the slices are taken as black boxes.
+TOP_EXTRA_DRC ?= $(BUILD)/signoff/top_extra_drc
+TOP_EXTRA_DRC_MINUTES ?= 240
+.PHONY: top-extra-drc
+top-extra-drc:
+	timeout $(TOP_EXTRA_DRC_MINUTES)m $(SIGNOFF) run signoff/dmu_top_drc.toml --only drc -j $(SIGNOFF_CORES) \
+	  --out $(TOP_EXTRA_DRC); status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "top-extra-drc: stopped by its time-out of $(TOP_EXTRA_DRC_MINUTES) minutes"; fi; \
+	  exit $$status
