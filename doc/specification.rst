@@ -372,11 +372,210 @@ reset are data registers whose value is not read before a load.
 Slice groups
 ~~~~~~~~~~~~
 
+Besides the lanes and the read-capture registers, the slice has 41 clock
+gates in the 13 groups below. They hold 2,412 of the 2,781 flip-flops of its
+other units (``u_slice_regs``, ``u_pixel_in``, ``u_bank_ctrl``, ``u_gather``
+and ``u_code_out``). The configuration sets are clocked only when a word is
+written or a commit is applied, the pixel input and the issue register only
+while a line streams, and the write queues only when a word moves. In the
+testbench's workload run, the gates of the pixel input, the head entries, the
+crossbar and the codes are open in about 28% of the clocks, the ``row`` gate
+in 65%, and the configuration gates in one clock for each write or commit.
+The counts below are those of synthesis, which drops bit 0 of the ring base
+because it is never read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 30 12 30 22
+
+   * - group
+     - gates
+     - unit and registers
+     - flops
+     - enable
+     - low
+   * - ``word``
+     - 17
+     - ``u_slice_regs``: the shadow copy, one gate for each configuration word k (0 to 16)
+     - 400 (16 to 32 a word)
+     - a write to word k: ``write_q && index_q == k``
+     - except in the clock after a ``cfg_`` transfer to word k
+   * - ``working``
+     - 4
+     - ``u_slice_regs``: the working set, ``working_map_q``, ``working_weights_q``, ``working_anchors_q`` and ``working_recips_q``
+     - 40, 72, 144, 144
+     - a committing frame start: ``commit``, which is ``beat_q && frame_start_q && commit_q``
+     - except in the clock of the frame start that carries ``pix_commit``
+   * - ``stage``
+     - 4
+     - ``u_slice_regs``: the stage sets, ``map_q``, ``weights_q``, ``anchors_q`` and ``recips_q``
+     - 40, 72, 144, 144
+     - the commit, delayed to the stage: ``commit_delay_q[1]``, ``[2]``, ``[4]`` and ``[4]``
+     - except in one clock a commit, 2, 3 and 5 clocks after it
+   * - ``line``
+     - 1
+     - ``u_pixel_in``: ``line_base_q``, ``line_odd_q``, ``pending_base_q``, ``pending_odd_q``
+     - 20
+     - a line start, or a line that waits for group 0: ``start || pending_q``
+     - except at a line start and in the clock after one that waits
+   * - ``window``
+     - 1
+     - ``u_pixel_in``: ``window0_q`` to ``window2_q``
+     - 90
+     - a pixel beat: ``beat_q``
+     - between lines
+   * - ``held``
+     - 1
+     - ``u_pixel_in``: ``held0_q`` to ``held2_q``
+     - 90
+     - the first beat of the receiving line: ``beat_in_line && beats_q == 1``
+     - except once a line
+   * - ``halo``
+     - 1
+     - ``u_pixel_in``: ``left_q``, ``right_q``, ``right_early_q``
+     - 90
+     - a halo or a line start: ``start || halo_left_q || halo_right_q``
+     - except in the clocks of the halos and the line start
+   * - ``issue``
+     - 1
+     - ``u_pixel_in``: ``issue_group``, ``issue_base``, ``issue_odd``, ``issue_window``
+     - 138
+     - an open line or zero codes owed: ``open_q || zero_active_q``
+     - between group 0 of a line and the next line start
+   * - ``first``
+     - 4
+     - ``u_bank_ctrl``: the head entry of bank b's write queue, ``first_row_q`` and ``first_data_q``
+     - 4 x 72
+     - a write of bank b, or a word for its empty queue: ``write_en_q || (push && count_q == 0)``
+     - except when bank b's queue takes a word into its head or writes one
+   * - ``second``
+     - 4
+     - ``u_bank_ctrl``: the second entry of bank b's queue, ``second_row_q`` and ``second_data_q``
+     - 4 x 72
+     - a word that waits behind another: ``to_second``
+     - except when a word joins one already waiting in bank b's queue
+   * - ``row``
+     - 1
+     - ``u_bank_ctrl``: ``row_q`` of the four banks
+     - 32
+     - a group read or a write waiting: ``real_group || queued != 0``
+     - while no group is read and every queue is empty
+   * - ``crossbar``
+     - 1
+     - ``u_gather``: ``low_word_q``, ``high_word_q``
+     - 128
+     - a fresh word or the clock after one: ``bank_fresh != 0 || words_loaded_q``
+     - except in the clock of a read's words and the one after
+   * - ``code``
+     - 1
+     - ``u_code_out``: ``code_data``
+     - 48
+     - a strobe or the clock after one: ``valid_q[5] || code_strobe``
+     - between lines
+
+Every enable is a decode of at most a few gates on registers with a reset.
+Where the enable is exactly a register's load condition (the shadow words, the
+working and stage sets, ``held``, ``first`` and ``second``), the register has
+no hold multiplexer. The ``first`` entry keeps the multiplexer that chooses
+between the bus and the second entry. The other groups are clocked in a wider
+set of cycles than their registers load, so those registers keep their own
+load condition: the window loads on ``shift``, the line registers on a line
+accepted, held or resolved, the halo registers on their own take and spare
+conditions, the issue register on ``real_issue``, and ``row_q`` on a read or
+a write of its bank. The crossbar and code registers load every clock that
+their gate is open, as in release 1.1. Because the crossbar words have no
+reset and must read zero before the first read, ``words_loaded_q`` resets to
+1, so the gate opens in the first clock after reset.
+
+The following registers stay clocked on every edge (369 flip-flops):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - registers
+     - flops
+     - reason
+   * - pin registers of ``u_pixel_in``, ``u_bank_ctrl`` and ``u_slice_regs`` (``pixels_q``, the halo data, ``base_q``, ``coef_data_q``, ``data_q`` and their valids)
+     - 259
+     - they load from ports in every clock, and an enable must not decode a port
+   * - line matching and issue state of ``u_pixel_in`` (``open_q``, ``beats_q``, the zero codes owed, the halo ages and flags, the issue flags)
+     - 60
+     - they feed the enables and change in most clocks of a line, and the halo ages count in every clock
+   * - queue counts, bank grants, ``line_avail_q`` and status of ``u_bank_ctrl``
+     - 31
+     - they feed the enables, or are too few for a gate of their own
+   * - ``commit_delay_q``, ``valid_q``, ``zero_q``, ``code_strobe`` and ``words_loaded_q``
+     - 19
+     - they feed the enables
+
+The slice has no synchronizer and no reset pipeline of its own: ``rst_n``
+arrives from the top's synchronizer, and ``test_mode`` is not read.
+
 Top groups
 ~~~~~~~~~~
 
 Mode changes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+**Commit at frame start.** In the slice, only the commit clocks the working
+set and the stage sets. ``commit`` is a decode of the pin registers
+``beat_q``, ``frame_start_q`` and ``commit_q``, so the four working-set gates
+open for exactly the clock of the marked frame start and take the shadow copy.
+``commit_delay_q`` then opens the stage gates of the map, the weights and the
+anchors with their reciprocals, 2, 3 and 5 clocks after it. Each enable is the
+load condition of release 1.1, so every set switches in the same clock as
+before, and the groups of the old frame still in flight finish with the old
+set. The top sends no ``cfg_`` transfer in the 20 clocks around the frame
+starts, so the shadow copy is stable when the working set samples it.
+
+**Configuration writes.** In the slice, a ``cfg_`` transfer is taken by
+``write_q``, ``index_q`` and ``data_q``, which are clocked in every cycle. The
+gate of word k decodes ``write_q`` and ``index_q`` and opens in the next clock
+whatever the line or the frame is doing, and no other group depends on it. A
+write between commits therefore changes only the shadow copy, which nothing
+reads but the working set at the next commit, and a line that streams during
+a write renders with the stage sets as before.
+
+**Resets.** In the slice, ``rst_n`` clears every gated register that has a
+reset asynchronously, without a clock edge, to its value in release 1.1: the
+three configuration sets to the reset set and ``code_data`` to 0. Every
+register that feeds an enable has a reset, so every enable is 0 or 1 while
+``rst_n`` is low and after it rises, and no gated clock is unknown. The
+registers without a reset (pixels, queue entries, issue data) are loaded
+before they are read, as in release 1.1. The crossbar words are the exception,
+because a group whose words are not read takes zero offsets from them:
+``words_loaded_q`` resets to 1, so that the ``crossbar`` gate opens in the
+first clock after reset and loads zeros. The slice sees nothing of
+``presetn``, which resets only the top's APB bridge. An access that it
+interrupts either completes or has no effect, so the slice receives either a
+whole ``cfg_`` transfer or none.
+
+**Halo exchange.** In the slice, the halo pixels are taken by the pin
+registers ``halo_left_data_q`` and ``halo_right_data_q`` in every clock, and
+their valid bits ``halo_left_q`` and ``halo_right_q`` open the ``halo`` gate in
+the clock in which a halo is there, whether it comes before its line start,
+inside the window, after the last beat or with no line open. The line start
+opens the gate as well, for a right halo taken from the early copy. The flags
+and ages that pair the halos with the lines are ungated, so the rules of Halo
+and output order hold as in release 1.1, and a held halo keeps its value
+however long the gate stays closed.
+
+**Resynchronization.** In the slice, ``CTRL.RESYNC`` has no signal of its
+own. The top abandons the line being loaded and drops beats until the next
+mark, so the slice sees its ``coef_`` writes stop and start again, and a line
+without coefficients (``ctl_line_found`` low). The ``first`` and ``second``
+gates follow the writes of each bank (``push`` and ``write_en_q``), and the
+``row`` gate follows the reads and the waiting writes, so a stream that stops
+or starts in any clock leaves no queue entry unclocked. A line without
+coefficients issues groups like any other and opens the same pixel-input
+gates.
+
+**Scan shift.** In the slice, ``scan_en`` is the test enable of every gate, so
+in mode ``shift`` every register shifts at 25 MHz whatever its enable, and a
+chain can pass through any group. In capture, with ``scan_en`` low, each gate
+follows its functional enable, which is a decode of scan flip-flops, so the
+captured clock of every group is set by the shifted pattern.
 
 RTL freeze
 ----------
