@@ -3,6 +3,7 @@
 module dmu_bank_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         coef_valid,
   input  logic [9:0]   coef_addr,
@@ -89,6 +90,17 @@ module dmu_bank_ctrl (
     end
   end
 
+  // Clock the bank rows while a group is read or a write waits
+  logic [3:0] queued;
+  logic       row_clk;
+
+  dmu_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(real_group || queued != 4'd0),
+    .scan_en(scan_en),
+    .clk_gated(row_clk)
+  );
+
   // Queue the writes of each bank
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic        push;
@@ -124,19 +136,37 @@ module dmu_bank_ctrl (
       end
     end
 
-    // Shift entries towards the head
-    always_ff @(posedge clk) begin
+    // Shift entries towards the head, each entry behind its own gate
+    logic first_clk;
+    logic second_clk;
+
+    dmu_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(write_en_q || (push && count_q == 2'd0)),
+      .scan_en(scan_en),
+      .clk_gated(first_clk)
+    );
+
+    dmu_clock_gate u_second_gate (
+      .clk(clk),
+      .enable(to_second),
+      .scan_en(scan_en),
+      .clk_gated(second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
       if (to_first) begin
         first_row_q <= coef_addr_q[9:2];
         first_data_q <= coef_data_q;
-      end else if (write_en_q) begin
+      end else begin
         first_row_q <= second_row_q;
         first_data_q <= second_data_q;
       end
-      if (to_second) begin
-        second_row_q <= coef_addr_q[9:2];
-        second_data_q <= coef_data_q;
-      end
+    end
+
+    always_ff @(posedge second_clk) begin
+      second_row_q <= coef_addr_q[9:2];
+      second_data_q <= coef_data_q;
     end
 
     // Give the bank to the read, else to the oldest write
@@ -150,7 +180,7 @@ module dmu_bank_ctrl (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
       if (read_bank[b]) begin
         row_q <= read_row;
       end else if (write_next) begin
@@ -158,6 +188,7 @@ module dmu_bank_ctrl (
       end
     end
 
+    assign queued[b] = count_q != 2'd0;
     assign bank_read_enable[b] = read_en_q;
     assign bank_write_enable[b] = write_en_q;
     assign bank_row[8*b +: 8] = row_q;

@@ -3,6 +3,7 @@
 module dmu_code_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        issue_valid,
   input  logic        issue_zero,
@@ -44,13 +45,29 @@ module dmu_code_out (
   assign stage_zero = zero_q;
   assign stage_group = group_q;
 
-  // Register the outputs, zero without a strobe
+  // Register the outputs, zero without a strobe. The codes are clocked
+  // with each strobe and in the clock after it, which clears them.
+  logic code_clk;
+
+  dmu_clock_gate u_code_gate (
+    .clk(clk),
+    .enable(valid_q[5] || code_strobe),
+    .scan_en(scan_en),
+    .clk_gated(code_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_strobe <= 1'b0;
-      code_data <= 48'd0;
     end else begin
       code_strobe <= valid_q[5];
+    end
+  end
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_data <= 48'd0;
+    end else begin
       code_data <= (valid_q[5] && !zero_q[5]) ? lane_code : 48'd0;
     end
   end

@@ -2,6 +2,8 @@
 
 module dmu_gather (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [119:0] window,
   input  logic         odd,
@@ -51,11 +53,31 @@ module dmu_gather (
   end
 
   // Load the crossbar input register. Only the banks read for the group
-  // hold fresh words, so a word that was not read gives zero.
+  // hold fresh words, so a word that was not read gives zero. The gate
+  // also opens in the clock after a fresh word, to clear it, and in the
+  // first clock after reset, because the register has no reset and must
+  // read zero before the first read.
   logic [63:0] low_word_q;
   logic [63:0] high_word_q;
+  logic        words_loaded_q;
+  logic        word_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_loaded_q <= 1'b1;
+    end else begin
+      words_loaded_q <= bank_fresh != 4'd0;
+    end
+  end
+
+  dmu_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(bank_fresh != 4'd0 || words_loaded_q),
+    .scan_en(scan_en),
+    .clk_gated(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (bank_fresh[0]) begin
       low_word_q <= bank_data[0 +: 64];
     end else if (bank_fresh[2]) begin

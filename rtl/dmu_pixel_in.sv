@@ -3,6 +3,7 @@
 module dmu_pixel_in (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         pix_valid,
   input  logic [59:0]  pix_data,
@@ -292,7 +293,17 @@ module dmu_pixel_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the line parameters only at a line start or while one waits
+  logic line_clk;
+
+  dmu_clock_gate u_line_gate (
+    .clk(clk),
+    .enable(start || pending_q),
+    .scan_en(scan_en),
+    .clk_gated(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (accept) begin
       line_base_q <= base_q;
       line_odd_q <= odd_q;
@@ -307,12 +318,20 @@ module dmu_pixel_in (
     end
   end
 
-  // Shift the window of the receiving line
+  // Shift the window of the receiving line, clocked on beats alone
   logic shift;
+  logic window_clk;
 
   assign shift = beat_in_line || accept || tentative;
 
-  always_ff @(posedge clk) begin
+  dmu_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(beat_q),
+    .scan_en(scan_en),
+    .clk_gated(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (shift) begin
       window0_q <= window2_q;
       window1_q <= pixels_q[29:0];
@@ -321,12 +340,19 @@ module dmu_pixel_in (
   end
 
   // Keep pixels 0 to 2 for group 0
-  always_ff @(posedge clk) begin
-    if (beat_in_line && beats_q == 8'd1) begin
-      held0_q <= window1_q;
-      held1_q <= window2_q;
-      held2_q <= pixels_q[29:0];
-    end
+  logic held_clk;
+
+  dmu_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(beat_in_line && beats_q == 8'd1),
+    .scan_en(scan_en),
+    .clk_gated(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held0_q <= window1_q;
+    held1_q <= window2_q;
+    held2_q <= pixels_q[29:0];
   end
 
   // Hold the left halo for the open line. One that comes in the clock of a
@@ -348,7 +374,17 @@ module dmu_pixel_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the halo pixels only when a halo arrives or a line starts
+  logic halo_clk;
+
+  dmu_clock_gate u_halo_gate (
+    .clk(clk),
+    .enable(start || halo_left_q || halo_right_q),
+    .scan_en(scan_en),
+    .clk_gated(halo_clk)
+  );
+
+  always_ff @(posedge halo_clk) begin
     if (halo_left_q && !left_used && !left_kept) begin
       left_q <= halo_left_data_q;
     end
@@ -383,7 +419,7 @@ module dmu_pixel_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge halo_clk) begin
     if (start) begin
       right_q <= right_early_fresh ? right_early_q : halo_right_data_q;
     end else if (right_take) begin
@@ -421,7 +457,18 @@ module dmu_pixel_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the group data while a line is open, which every real group
+  // comes from, or zero codes are owed
+  logic issue_clk;
+
+  dmu_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(open_q || zero_active_q),
+    .scan_en(scan_en),
+    .clk_gated(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (real_issue || zero_issue) begin
       issue_group <= real_issue ? real_group : zero_group_q;
     end

@@ -67,6 +67,7 @@ module dmu_slice #(
   dmu_pixel_in u_pixel_in (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .pix_valid(pix_valid),
     .pix_data(pix_data[59:0]),
     .pix_line_start(pix_line_start),
@@ -102,6 +103,7 @@ module dmu_slice #(
   dmu_slice_regs u_slice_regs (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -124,6 +126,7 @@ module dmu_slice #(
   dmu_bank_ctrl u_bank_ctrl (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .coef_valid(coef_valid),
     .coef_addr(coef_addr),
     .coef_data(coef_data),
@@ -168,6 +171,8 @@ module dmu_slice #(
 
   dmu_gather u_gather (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .window(issue_window),
     .odd(issue_odd),
     .map_even(map_even),
@@ -230,6 +235,7 @@ module dmu_slice #(
   dmu_code_out u_code_out (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_zero(issue_zero),
     .issue_group(issue_group),

@@ -3,6 +3,7 @@
 module dmu_slice_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         cfg_valid,
   input  logic [4:0]   cfg_addr,
@@ -45,42 +46,71 @@ module dmu_slice_regs (
     data_q <= cfg_data;
   end
 
-  // Write the shadow copy, only the bits that the registers define
+  // Write the shadow copy word by word, only the bits that the registers
+  // define
   logic [39:0]  shadow_map_q;
   logic [71:0]  shadow_weights_q;
   logic [143:0] shadow_anchors_q;
   logic [143:0] shadow_recips_q;
   logic [19:0]  map_field;
+  logic [16:0]  word_clk;
 
   assign map_field = {data_q[28:24], data_q[20:16], data_q[12:8], data_q[4:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shadow_map_q <= MAP_RESET;
-      shadow_weights_q <= WEIGHTS_RESET;
-      shadow_anchors_q <= ANCHORS_RESET;
-      shadow_recips_q <= RECIPS_RESET;
-    end else if (write_q) begin
-      case (index_q)
-        5'd0: shadow_weights_q[0 +: 24] <= data_q[23:0];
-        5'd1: shadow_weights_q[24 +: 24] <= data_q[23:0];
-        5'd2: shadow_weights_q[48 +: 24] <= data_q[23:0];
-        5'd3: shadow_anchors_q[0 +: 24] <= {data_q[27:16], data_q[11:0]};
-        5'd4: shadow_anchors_q[24 +: 24] <= {data_q[27:16], data_q[11:0]};
-        5'd5: shadow_anchors_q[48 +: 24] <= {data_q[27:16], data_q[11:0]};
-        5'd6: shadow_anchors_q[72 +: 24] <= {data_q[27:16], data_q[11:0]};
-        5'd7: shadow_anchors_q[96 +: 24] <= {data_q[27:16], data_q[11:0]};
-        5'd8: shadow_anchors_q[120 +: 24] <= {data_q[27:16], data_q[11:0]};
-        5'd9: shadow_recips_q[0 +: 32] <= data_q;
-        5'd10: shadow_recips_q[32 +: 16] <= data_q[15:0];
-        5'd11: shadow_recips_q[48 +: 32] <= data_q;
-        5'd12: shadow_recips_q[80 +: 16] <= data_q[15:0];
-        5'd13: shadow_recips_q[96 +: 32] <= data_q;
-        5'd14: shadow_recips_q[128 +: 16] <= data_q[15:0];
-        5'd15: shadow_map_q[0 +: 20] <= map_field;
-        5'd16: shadow_map_q[20 +: 20] <= map_field;
-        default: ;
-      endcase
+  for (genvar w = 0; w < 17; w++) begin : g_word
+    dmu_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(write_q && index_q == 5'(w)),
+      .scan_en(scan_en),
+      .clk_gated(word_clk[w])
+    );
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_shadow_weight
+    always_ff @(posedge word_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_weights_q[24*k +: 24] <= WEIGHT_RESET;
+      end else begin
+        shadow_weights_q[24*k +: 24] <= data_q[23:0];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_shadow_anchor
+    always_ff @(posedge word_clk[3 + k] or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_anchors_q[24*k +: 24] <= ANCHORS_RESET[24*k +: 24];
+      end else begin
+        shadow_anchors_q[24*k +: 24] <= {data_q[27:16], data_q[11:0]};
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_shadow_recip
+    always_ff @(posedge word_clk[9 + 2*k] or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_recips_q[48*k +: 32] <= RECIPS_RESET[48*k +: 32];
+      end else begin
+        shadow_recips_q[48*k +: 32] <= data_q;
+      end
+    end
+
+    always_ff @(posedge word_clk[10 + 2*k] or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_recips_q[48*k+32 +: 16] <= RECIPS_RESET[48*k+32 +: 16];
+      end else begin
+        shadow_recips_q[48*k+32 +: 16] <= data_q[15:0];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_shadow_map
+    always_ff @(posedge word_clk[15 + k] or negedge rst_n) begin
+      if (!rst_n) begin
+        shadow_map_q[20*k +: 20] <= MAP_RESET[20*k +: 20];
+      end else begin
+        shadow_map_q[20*k +: 20] <= map_field;
+      end
     end
   end
 
@@ -89,17 +119,45 @@ module dmu_slice_regs (
   logic [71:0]  working_weights_q;
   logic [143:0] working_anchors_q;
   logic [143:0] working_recips_q;
+  logic [3:0]   working_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar g = 0; g < 4; g++) begin : g_working
+    dmu_clock_gate u_working_gate (
+      .clk(clk),
+      .enable(commit),
+      .scan_en(scan_en),
+      .clk_gated(working_clk[g])
+    );
+  end
+
+  always_ff @(posedge working_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       working_map_q <= MAP_RESET;
-      working_weights_q <= WEIGHTS_RESET;
-      working_anchors_q <= ANCHORS_RESET;
-      working_recips_q <= RECIPS_RESET;
-    end else if (commit) begin
+    end else begin
       working_map_q <= shadow_map_q;
+    end
+  end
+
+  always_ff @(posedge working_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      working_weights_q <= WEIGHTS_RESET;
+    end else begin
       working_weights_q <= shadow_weights_q;
+    end
+  end
+
+  always_ff @(posedge working_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      working_anchors_q <= ANCHORS_RESET;
+    end else begin
       working_anchors_q <= shadow_anchors_q;
+    end
+  end
+
+  always_ff @(posedge working_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      working_recips_q <= RECIPS_RESET;
+    end else begin
       working_recips_q <= shadow_recips_q;
     end
   end
@@ -124,24 +182,49 @@ module dmu_slice_regs (
   logic [71:0]  weights_q;
   logic [143:0] anchors_q;
   logic [143:0] recips_q;
+  logic [3:0]   stage_clk;
+  logic [3:0]   stage_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign stage_enable = {commit_delay_q[4], commit_delay_q[4], commit_delay_q[2], commit_delay_q[1]};
+
+  for (genvar g = 0; g < 4; g++) begin : g_stage
+    dmu_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(stage_enable[g]),
+      .scan_en(scan_en),
+      .clk_gated(stage_clk[g])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       map_q <= MAP_RESET;
+    end else begin
+      map_q <= working_map_q;
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       weights_q <= WEIGHTS_RESET;
+    end else begin
+      weights_q <= working_weights_q;
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       anchors_q <= ANCHORS_RESET;
+    end else begin
+      anchors_q <= working_anchors_q;
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       recips_q <= RECIPS_RESET;
     end else begin
-      if (commit_delay_q[1]) begin
-        map_q <= working_map_q;
-      end
-      if (commit_delay_q[2]) begin
-        weights_q <= working_weights_q;
-      end
-      if (commit_delay_q[4]) begin
-        anchors_q <= working_anchors_q;
-        recips_q <= working_recips_q;
-      end
+      recips_q <= working_recips_q;
     end
   end
 

@@ -118,7 +118,7 @@ module dmu_context #(parameter int SLICE = 3) (
   logic avail_freeze;
 
   dmu_pixel_in u_pixel_in (
-    .clk(clk), .rst_n(section_rst_n[SLICE]),
+    .clk(clk), .rst_n(section_rst_n[SLICE]), .scan_en(1'b0),
     .pix_valid(s_valid[SLICE]), .pix_data(s_data[SLICE]), .pix_line_start(s_line_start[SLICE]),
     .pix_frame_start(s_frame_start[SLICE]), .pix_commit(s_commit[SLICE]),
     .halo_left_valid(s_left_valid[SLICE]), .halo_left_data(s_left_data[SLICE]),
@@ -131,7 +131,7 @@ module dmu_context #(parameter int SLICE = 3) (
   );
 
   dmu_bank_ctrl u_bank_ctrl (
-    .clk(clk), .rst_n(section_rst_n[SLICE]),
+    .clk(clk), .rst_n(section_rst_n[SLICE]), .scan_en(1'b0),
     .coef_valid(coef_valid), .coef_addr(coef_addr), .coef_data(coef_data), .ctl_avail(s_avail[SLICE]),
     .avail_freeze(avail_freeze), .issue_valid(issue_valid), .issue_zero(issue_zero), .issue_group(issue_group),
     .issue_found(issue_found), .issue_base(issue_base), .issue_lines_ended(issue_lines_ended),
