@@ -6,9 +6,10 @@
 #   cells REGEXP   the middle 80% in x and y of the placed cells whose names match
 #   spine -        the rows above every hardened block, across the core
 # Each cluster is one row of spares with its own tie cells. Spare gates and ties are dont_touch, so
-# that repair leaves them; spare flops are left free, since the tree builder stops on a dont_touch
-# flop. Every spare is placed after the scan chains are stitched, so none joins a chain, and its
-# clock pin is tied low, so none joins a clock tree.
+# that repair leaves them. Spares are placed after the scan chains are stitched, so none joins a
+# chain. Each spare flop takes the clock SPARE_CLOCK as a leaf of the tree, since the sign-off's
+# timing checks fail a register without a clock (a tied clock pin counts as none), and is left
+# free, since the tree builder stops on a dont_touch flop. No spare gate is on the tree.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -101,7 +102,9 @@ proc spare_tie {name master pin x y} {
 }
 
 # Build each cluster: two low ties for the gates' and the flop's inputs, one high tie for the
-# flop's reset, which keeps each tie within the fanout limit of 8
+# flop's reset, which keeps each tie within the fanout limit of 8 (the flop's D shares the
+# multiplexer's tie)
+set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set made 0
 foreach {kind argument clusters} $::env(SPARE_REGIONS) {
   set label [regsub -all {[^A-Za-z0-9]+} [expr {$kind eq "cells" ? [string trim $argument {^\\.}] : $argument}] {_}]
@@ -122,10 +125,11 @@ foreach {kind argument clusters} $::env(SPARE_REGIONS) {
       incr count
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
         switch [$mterm getName] {
           RESET_B { $iterm connect $flop_high }
-          D - CLK { $iterm connect $flop_low }
+          CLK { $iterm connect $clock_net }
+          D { $iterm connect $flop_low }
           default { $iterm connect [expr {$short eq "mux" ? $flop_low : $gate_low}] }
         }
       }

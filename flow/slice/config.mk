@@ -60,6 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/stitch.tcl
 
 # Spares: 16 clusters of seven cells in each lane fence and 8 over the crossbar
 export SPARE_REGIONS = fence lanes_west 16 fence lanes_east 16 cells ^u_gather\\. 8
+export SPARE_CLOCK = clk
 export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/adopt.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
 

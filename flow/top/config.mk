@@ -45,6 +45,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 # Spares: 40 clusters of seven cells spread along the spine, after the chains
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
 export SPARE_REGIONS = spine - 40
+export SPARE_CLOCK = clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl
 export TNS_END_PERCENT = 100
 
