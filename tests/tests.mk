@@ -142,3 +142,18 @@ gated-clocks-slice: $(TESTS_BUILD)/gated_clocks/dmu_slice_slow.rpt $(TESTS_BUILD
 gated-clocks-top: $(TESTS_BUILD)/gated_clocks/dmu_top_slow.rpt $(TESTS_BUILD)/gated_clocks/dmu_top_fast.rpt
 	@cat $^
 gated-clocks: gated-clocks-slice gated-clocks-top
+
+# ---------------------------------------------------------------------------------------------
+# Each level's hand-off LEF against release 1.1's: equal line for line apart from the pins' antenna
+# figures, which follow each layout's own wires. tests/lef_release_1_1.sha256 holds the sums of
+# release 1.1's LEFs without their ANTENNA lines (from that release's hand-off drop).
+
+.PHONY: lef-check
+lef-check:
+	@mkdir -p $(TESTS_BUILD)/lef
+	for level in dmu_slice dmu_top; do \
+	  test -s $(BUILD)/handoff/$$level/$$level.lef || { echo "lef-check: FAIL no $$level.lef in the hand-off"; exit 1; }; \
+	  grep -v '^ *ANTENNA' $(BUILD)/handoff/$$level/$$level.lef > $(TESTS_BUILD)/lef/$$level.lef; \
+	  echo "lef-check: $$level.lef has $$(grep -c '^ *ANTENNA' $(BUILD)/handoff/$$level/$$level.lef) antenna lines"; \
+	done
+	cd $(TESTS_BUILD)/lef && sha256sum -c $(CURDIR)/tests/lef_release_1_1.sha256

@@ -20,6 +20,8 @@ KINDS = {
     "lanes": {"fill": "#4dac26", "frame": None},
     "capture": {"fill": "#d01c8b", "frame": None},
     "marked": {"fill": "#e31a1c", "frame": "#e31a1c"},
+    "gate": {"fill": "#ffd400", "frame": "#000000"},
+    "spare": {"fill": "#00b7eb", "frame": "#00607a"},
     "fence": {"fill": None, "frame": "#1b5e20"},
 }
 PHYSICAL = re.compile(r"sg13g2_(fill|decap)_")
@@ -47,7 +49,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path, sram, marked=()):
+def read_def(path, sram, marked=(), marks_gates=False):
     """Read a block's name, rows, fences and the kind of each cell that is drawn apart."""
     design = None
     scale = 1000
@@ -102,6 +104,15 @@ def read_def(path, sram, marked=()):
                 if pin == "D":
                     kinds[unescape(inst)] = "capture"
 
+    # Mark the clock gates and the spare cells
+    if marks_gates:
+        for statement in def_statements(path, "COMPONENTS"):
+            words = statement.split()
+            if words[2].startswith("sg13g2_slgcp_"):
+                kinds[unescape(words[1])] = "gate"
+            elif unescape(words[1]).startswith("spare_") and not words[2].startswith("sg13g2_tie"):
+                kinds[unescape(words[1])] = "spare"
+
     # Mark the cells that a list names, such as those of an ECO
     components = {unescape(statement.split()[1]) for statement in def_statements(path, "COMPONENTS")}
     unknown = [name for name in marked if name not in components]
@@ -113,8 +124,10 @@ def read_def(path, sram, marked=()):
     captured = sum(1 for kind in kinds.values() if kind == "capture")
     if srams and not captured:
         raise SystemExit(f"gds_picture: {path}: no register takes an A_DOUT pin of {sram}")
+    counts = {kind: sum(1 for value in kinds.values() if value == kind) for kind in ("lanes", "gate", "spare")}
     print(f"gds_picture: {design}: {len(core)} rows, {len(srams)} SRAMs, {captured} read-capture "
-          f"registers, {len(kinds) - captured} cells in {len(fences)} fences")
+          f"registers, {counts['lanes']} cells in {len(fences)} fences, {counts['gate']} clock gates and "
+          f"{counts['spare']} spare cells marked")
     return design, {"core": core, "fences": fences, "kinds": kinds}
 
 
@@ -220,6 +233,7 @@ def main():
     parser.add_argument("--width", type=int, default=1800, help="picture width in pixels")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--mark", type=Path, help="file whose lines begin with names of cells of the first DEF to mark")
+    parser.add_argument("--gates", action="store_true", help="mark the clock gates and spare cells of every DEF")
     arguments = parser.parse_args()
 
     # Read the blocks' DEFs
@@ -228,7 +242,7 @@ def main():
         marked = [unescape(line.split()[0]) for line in arguments.mark.read_text().splitlines() if line.split()]
         if not marked:
             raise SystemExit(f"gds_picture: {arguments.mark} names no cell")
-    blocks = dict(read_def(path, arguments.sram, marked if number == 0 else ())
+    blocks = dict(read_def(path, arguments.sram, marked if number == 0 else (), arguments.gates)
                   for number, path in enumerate(arguments.defs))
 
     # Mirror the GDS as boxes
