@@ -515,6 +515,170 @@ arrives from the top's synchronizer, and ``test_mode`` is not read.
 Top groups
 ~~~~~~~~~~
 
+The top has 52 clock gates in the 13 groups below, all on ``clk``. They hold
+2,477 of its 3,388 flip-flops. The pixel stages and the coefficient words are
+clocked only behind a beat, the halos only in the clock that sends one, the
+staging set and the frame length only after a write, the ``cfg_`` bus only
+while a commit is transferred, and the line timing's counters and line choices
+only at beats, line starts and line ends. A gate's clock pin is hung on a trunk
+tap like a register's. The counts are those of synthesis, which keeps every
+register of these groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 5 30 10 28 18
+
+   * - group
+     - gates
+     - unit and registers
+     - flops
+     - enable
+     - low
+   * - ``pixel``
+     - 12
+     - ``u_pixel_dist``: ``data_2``, ``data_3`` and ``data_4`` of each section, one gate each
+     - 720 (60 a gate)
+     - a beat in the stage before: ``valid_1``, ``valid_2`` and ``valid_3`` of the section
+     - between lines (252 of 387 clocks)
+   * - ``halo``
+     - 8
+     - ``u_pixel_dist``: ``slice_halo_left_data[k]`` and ``slice_halo_right_data[k]``
+     - 240 (30 a gate)
+     - the halo's valid one register ahead: ``left_source[k]`` and ``right_source[k]``
+     - except in the clock that sends the halo, once a line each
+   * - ``beat``
+     - 2
+     - ``u_coef_load``: ``input_data``, in two halves
+     - 256 (128 a gate)
+     - the loader is ready: ``ready_q``
+     - while ``coef_ready`` is low
+   * - ``write``
+     - 2
+     - ``u_coef_load``: ``west_addr`` and ``west_data``, ``east_addr`` and ``east_data``
+     - 276 (138 a gate)
+     - a beat waits in the input register: ``input_valid``
+     - while no beat waits
+   * - ``entry``
+     - 1
+     - ``u_coef_load``: ``base_q`` and ``number_q`` of the four list entries
+     - 88
+     - a beat that may open a line: ``line_opening``, which is ``input_valid && starts_line``
+     - except at the first beat of a line of coefficients
+   * - ``staging``
+     - 17
+     - ``u_regs``: ``weight_q``, ``anchor_q``, ``recip_01_q``, ``recip_2_q`` and ``map_q``, one gate for each configuration word i (0 to 16)
+     - 400 (16 to 32 a word)
+     - the clock after a write to word i, or reset: ``write_select[i] || !rst_n``
+     - except in the clock after a write to word i
+   * - ``transfer``
+     - 1
+     - ``u_regs``: ``cfg_addr`` and ``cfg_data``
+     - 37
+     - a word of a commit is sent: ``send``
+     - except in the 17 clocks of a transfer
+   * - ``relay``
+     - 4
+     - ``dmu_top``: ``cfg_addr[k]`` and ``cfg_data[k]`` of ``g_cfg[k]``
+     - 148 (37 a gate)
+     - a word in the stage before: ``valid_in``, which is the ``cfg_valid`` before it
+     - except in the 17 clocks of a transfer
+   * - ``length``
+     - 1
+     - ``u_regs``: ``mid_frame_lines`` and ``centre_frame_lines``
+     - 24
+     - the two clocks after a ``FRAME_LINES`` write, or reset: ``frame_lines_moved || frame_lines_mid || !rst_n``
+     - except in the two clocks after a ``FRAME_LINES`` write
+   * - ``number``
+     - 1
+     - ``u_line_timing``: ``wanted``, ``line_odd``, ``below`` and ``equal``
+     - 84
+     - a line or frame start flag of any stream, or a beat that may open a line, or reset: ``any_start || line_opening || !rst_n``
+     - except at the four streams' line starts and the first beat of a line of coefficients
+   * - ``use``
+     - 1
+     - ``u_line_timing``: ``hold``, ``open_lines``, ``current``, ``slice_found`` and ``slice_base``
+     - 132
+     - a line or frame start flag, or a line end from a slice, or reset: ``any_start || done_q != 0 || !rst_n``
+     - except at the line starts and the slices' line ends
+   * - ``count``
+     - 1
+     - ``u_line_timing``: ``beat_index``
+     - 32
+     - a beat of any stream, or reset: ``stream_valid != 0 || !rst_n``
+     - between lines
+   * - ``skew``
+     - 1
+     - ``u_line_timing``: ``skew_open``, ``skew_seen`` and ``skew_timer``
+     - 40
+     - a line or frame start flag, or an open skew window, or reset: ``any_start || skew_open != 0 || !rst_n``
+     - from the last stream's line start of a line to the first stream's next one
+
+``any_start`` is ``(stream_line_start | stream_frame_start) != 0``, the stream
+flags as they reach the centre, before the acceptance and the beat that the
+registers act on. Every enable is a decode of at most a few gates on registers
+with a reset. No enable decodes a ``pclk`` register or a data port. Three kinds of
+register were added for the enables, each with a reset: ``valid_3`` in each
+section (4), ``write_select`` in ``u_regs`` (17), and ``frame_lines_moved`` and
+``frame_lines_mid`` (2).
+
+The staging words are the one group whose enable is exactly their load
+condition, so their hold multiplexers are gone. The ``transfer``, ``relay``,
+``length``, pixel, halo and write registers had no hold multiplexer in release
+1.1, because they loaded on every clock, and they still load on every clock
+that their gate is open. The frame length stages hold a value that only
+changes after a write. The others now hold their value between beats, halos
+or words, which the slice never reads,
+because it takes pixels only with ``pix_valid``, halos only with their valid,
+coefficient words only with ``coef_valid`` and configuration words only with
+``cfg_valid``. The other groups are clocked in a wider set of cycles than their
+registers load, so those registers keep their load conditions: ``input_data``
+on ``accept`` (``coef_valid`` is a pin, so it cannot be in the enable), the
+list entries on ``start``, and the line timing's registers on their own line
+starts, beats, line ends and window conditions.
+
+The gates whose registers have a reset also stay open while that reset is
+asserted. In silicon the reset clears them without a clock, but a simulation
+that starts with ``rst_n`` already low sees no reset edge and clears a flop
+only on its clock, so without that term the staging words would read 0 and not
+their reset values. The term is the module's own reset input. Its release
+comes from a register of ``clk`` (``west_release``, or the second stage of
+``u_core_reset``), so it is timed like the rest of the enable. Its assertion
+comes from the ``rst_n`` pin without a clock, but it only opens a gate whose
+registers it clears at the same time.
+
+The following registers stay clocked on every edge (911 flip-flops):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - registers
+     - flops
+     - reason
+   * - ``data_1`` of each section
+     - 240
+     - it samples the pins in every clock, and its valid is still a pin
+   * - stream flags (``valid_1`` to ``valid_3``, ``line_start_1``, ``line_start_2``, ``frame_start_1``, ``frame_start_2``), the stage from the centre to the slice pins and the halo valids in ``u_pixel_dist``
+     - 140
+     - they feed the enables, or follow the centre on every clock of a line (``slice_avail``)
+   * - stream state, line list and counts of ``u_coef_load`` (``ready_q``, the input flags, ``write_addr``, ``held``, ``words_q``, ``present_q`` and others)
+     - 140
+     - they feed the enables and ``coef_ready``, and change with most beats
+   * - ``frame_lines_q``, control flags, commit control, request pulses and the status and ring stages of ``u_regs``, with ``write_select`` and the frame length flags
+     - 136
+     - ``FRAME_LINES`` must take effect in the clock of its access as in release 1.1, so its load still decodes the bridge's address. The others are pulses, feed the enables, or follow the status on every clock
+   * - acceptance, ``passed``, ``searching``, ``slice_avail``, commit window, status and the report and output stages of ``u_line_timing``
+     - 115
+     - they feed the enables, change with every line or beat, or are too few for a gate
+   * - ``u_apb_bridge``
+     - 130
+     - the held fields load on ``raise``, which decodes the pin ``apb_sel``. The synchronizers (``u_ack_sync``, ``u_core_sync``, ``u_request_sync``) must sample on every edge, and the whole bridge takes 0.4 mW
+   * - reset synchronizers, ``west_release``, ``east_release`` and the ``cfg_valid`` stages
+     - 10
+     - the synchronizers and the reset pipeline must run in every clock, and ``cfg_valid`` is an enable
+
+No register on ``pclk`` is gated.
+
 Mode changes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -576,6 +740,72 @@ in mode ``shift`` every register shifts at 25 MHz whatever its enable, and a
 chain can pass through any group. In capture, with ``scan_en`` low, each gate
 follows its functional enable, which is a decode of scan flip-flops, so the
 captured clock of every group is set by the shifted pattern.
+
+At the top, a commit is carried by ungated control (``commit_pending``,
+``sending``, ``send_word``, ``settle``, ``arrive`` and the commit window of
+``u_line_timing``). Each word on the ``cfg_`` bus moves through
+``u_regs.cfg_data`` and the four ``relay`` stages in exactly the clocks in which
+its ``cfg_valid`` stands before that stage, so the word and its valid stay
+together as in release 1.1, and the slices never read a stage without its
+valid. The frame start that applies the commit raises ``any_start``, so the
+line timing's ``number``, ``use`` and ``skew`` groups are clocked in that clock,
+and ``slice_commit`` is not gated.
+
+At the top, an APB write can come in any phase of a line or a frame, because no
+enable of the pixel, coefficient or line groups decodes the register side. The
+write crosses from ``pclk`` through the bridge's request handshake as before.
+In the clock in which ``access_strobe`` takes the write, ``u_regs`` decodes the
+address into ``write_select``, and the staging word is written at the next
+edge from ``access_wdata``. That is safe because the bridge changes its held
+address and data only on ``raise``, which waits for the request and the
+acknowledgement to have fallen, several ``pclk`` cycles later. The one clock
+of delay cannot be seen at the pins: a read or ``CTRL.COMMIT`` is a later
+access, and ``access_hold`` keeps a configuration access out of a transfer as
+before. ``FRAME_LINES`` is still written in the clock of its access, and its two
+stages to the centre are clocked in the two clocks after, so the loader sees
+the new length in the same clock as in release 1.1.
+
+At the top, ``rst_n`` clears every gated register that has a reset without a
+clock, and the gates of those groups stay open while it is asserted, so that
+every register is at its reset value whether or not a clock edge came. Gated
+registers without a reset are data that is read only with a valid (the pixel
+stages, the halos, ``input_data``, the write stages and the ``relay`` stages) or
+only for an entry in the list (``base_q`` and ``number_q``), and every valid
+and list count is reset. The enables are decodes of registers with a reset, so
+no enable is unknown after reset. When ``rst_n`` is asserted in mid-traffic, a
+gate either passes a whole clock pulse or none, because its latch holds the
+enable while the clock is high, and the registers behind it are cleared
+anyway. ``presetn`` alone resets only the bridge's ``pclk`` side, where no
+register is gated. An access that it interrupts still either completes or has
+no effect: if ``access_strobe`` has taken a write, ``write_select`` is already
+set and the held data, which ``presetn`` does not clear, is written at the next
+clock. Once the bridge leaves reset it waits at least three ``pclk`` cycles
+before ``raise`` can change the held fields.
+
+At the top, the halo exchange between slices is gated at both ends of its
+path. The stage-4 pixels of a section change only behind a beat, and a halo's
+valid (``last_4`` of the section to the west or ``slice_line_start`` of the
+section to the east) comes with the beat that holds the halo pixel, so in that
+clock ``data_4`` holds exactly the pixel that release 1.1 sent. The halo register
+is then clocked by that same valid, one register ahead of the slice, and the
+slice takes or holds the halo only with its valid. A line cut short or dropped
+in one stream changes nothing here, because the halo valids are unchanged.
+
+At the top, ``CTRL.RESYNC`` is a control write that ``u_regs`` decodes in the
+clock of its access, as before, and its pulse reaches the loader through the
+ungated stages. In the loader, a resynchronization changes which beat starts
+a line, and ``line_opening`` is decoded from ``starts_line`` itself, so the
+``entry`` and ``number`` gates open for whichever beat starts one. The
+abandoned line's flags are in ungated registers. Beats that are dropped until the next mark keep ``input_valid``
+high and clock the ``write`` stages, but their ``west_valid`` and
+``east_valid`` stay low.
+
+At the top, scan shift opens every gate, because the gate's test enable is
+``scan_en``, so every register shifts at 25 MHz in mode ``shift`` whatever its
+enable. Every gate is on ``clk``, so the ``pclk`` chain is unchanged. In test mode
+the reset pins drive the resets directly, and the gates of reset groups are
+open while they are asserted, which also holds for a ``rst_n`` pulse between
+two clock edges.
 
 RTL freeze
 ----------
