@@ -3,6 +3,7 @@
 module dmu_coef_load (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Coefficient bus
   input  logic [255:0]      coef_data,
@@ -28,6 +29,7 @@ module dmu_coef_load (
   output logic [3:0]        line_abandoned,
   output logic [3:0][8:0]   line_present,
   output logic              new_line,
+  output logic              line_opening,
   output logic [1:0]        new_entry,
   output logic [11:0]       new_number,
   input  logic              free_line,
@@ -70,9 +72,22 @@ module dmu_coef_load (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_data <= coef_data;
+  // Clock the beat register only while the loader is ready, in two halves.
+  // The load condition stays, because coef_valid is a pin.
+  for (genvar h = 0; h < 2; h++) begin : g_input
+    logic half_clk;
+
+    dmu_clock_gate u_input_gate (
+      .clk(clk),
+      .enable(ready_q),
+      .scan_en(scan_en),
+      .clk_gated(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (accept) begin
+        input_data[128*h +: 128] <= coef_data[128*h +: 128];
+      end
     end
   end
 
@@ -212,7 +227,19 @@ module dmu_coef_load (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the entries only while a beat may open a line
+  logic entry_clk;
+
+  assign line_opening = input_valid && starts_line;
+
+  dmu_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(line_opening),
+    .scan_en(scan_en),
+    .clk_gated(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (start) begin
       base_q[slot] <= write_at;
       number_q[slot] <= start_number;
@@ -271,10 +298,32 @@ module dmu_coef_load (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Move the stages only behind a beat, since the slices read them only
+  // with coef_valid
+  logic west_clk;
+  logic east_clk;
+
+  dmu_clock_gate u_west_gate (
+    .clk(clk),
+    .enable(input_valid),
+    .scan_en(scan_en),
+    .clk_gated(west_clk)
+  );
+
+  dmu_clock_gate u_east_gate (
+    .clk(clk),
+    .enable(input_valid),
+    .scan_en(scan_en),
+    .clk_gated(east_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
     west_addr <= write_at;
-    east_addr <= write_at;
     west_data <= input_data[127:0];
+  end
+
+  always_ff @(posedge east_clk) begin
+    east_addr <= write_at;
     east_data <= input_data[255:128];
   end
 

@@ -3,6 +3,7 @@
 module dmu_line_timing (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Streams as they reach the centre
   input  logic [3:0]        stream_valid,
@@ -35,6 +36,7 @@ module dmu_line_timing (
   input  logic [3:0]        line_abandoned,
   input  logic [3:0][8:0]   line_present,
   input  logic              new_line,
+  input  logic              line_opening,
   input  logic [1:0]        new_entry,
   input  logic [11:0]       new_number,
   output logic              free_line,
@@ -114,6 +116,50 @@ module dmu_line_timing (
   end
 
   // ---------------------------------------------------------------------------
+  // Clock gates of the state that moves only at beats, line starts and line ends
+
+  // The enables decode the stream flags before acceptance, a superset of
+  // the beats and line starts that the registers below act on. Each gate
+  // also stays open while the reset is asserted, because a simulation that
+  // starts in reset sees no reset edge and clears a flop only on its clock.
+  logic any_start;
+  logic number_clk;
+  logic use_clk;
+  logic beat_clk;
+  logic skew_clk;
+  logic [3:0] skew_open;
+
+  assign any_start = (stream_line_start | stream_frame_start) != 4'd0;
+
+  dmu_clock_gate u_number_gate (
+    .clk(clk),
+    .enable(any_start || line_opening || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(number_clk)
+  );
+
+  dmu_clock_gate u_use_gate (
+    .clk(clk),
+    .enable(any_start || done_q != 4'd0 || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(use_clk)
+  );
+
+  dmu_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(stream_valid != 4'd0 || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(beat_clk)
+  );
+
+  dmu_clock_gate u_skew_gate (
+    .clk(clk),
+    .enable(any_start || skew_open != 4'd0 || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(skew_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Count beats and lines of each stream
 
   // Each stream keeps the number that its next line will have, saturating at
@@ -132,11 +178,9 @@ module dmu_line_timing (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_index <= '0;
-      wanted <= {4{12'd1}};
-      line_odd <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (line_start[k]) begin
@@ -144,6 +188,16 @@ module dmu_line_timing (
         end else if (beat[k] && beat_index[k] != 8'hFF) begin
           beat_index[k] <= beat_index[k] + 8'd1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wanted <= {4{12'd1}};
+      line_odd <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
         if (frame_start[k]) begin
           wanted[k] <= 12'd1;
           line_odd[k] <= 1'b0;
@@ -189,7 +243,7 @@ module dmu_line_timing (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
       below <= '0;
       equal <= '0;
@@ -355,12 +409,20 @@ module dmu_line_timing (
     if (!rst_n) begin
       searching <= 4'd0;
       passed <= '0;
-      open_lines <= '0;
-      hold <= '0;
     end else begin
       searching <= searching_next;
       for (int k = 0; k < 4; k++) begin
         passed[k] <= passed_walk[k] - {2'd0, free_line};
+      end
+    end
+  end
+
+  always_ff @(posedge use_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_lines <= '0;
+      hold <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
         open_lines[k] <= open_next[k];
         for (int e = 0; e < 4; e++) begin
           if (line_start[k] && found[k] && chosen[k] == 2'(e)) begin
@@ -378,18 +440,28 @@ module dmu_line_timing (
 
   logic [3:0][1:0] current;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge use_clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
       slice_found <= 4'd0;
       slice_base <= '0;
-      slice_avail <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (line_start[k]) begin
           current[k] <= chosen[k];
           slice_found[k] <= found[k];
           slice_base[k] <= chosen_base[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_avail <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (line_start[k]) begin
           slice_avail[k] <= chosen_present[k];
         end else if (slice_found[k]) begin
           slice_avail[k] <= line_present[current[k]];
@@ -466,7 +538,6 @@ module dmu_line_timing (
   // One window for each line number modulo four, so that short lines of
   // streams a few clocks apart are still compared line by line
   logic [3:0][1:0] start_residue;
-  logic [3:0]      skew_open;
   logic [3:0][3:0] skew_seen;
   logic [3:0][4:0] skew_timer;
   logic [3:0][3:0] starting;
@@ -489,7 +560,7 @@ module dmu_line_timing (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge skew_clk or negedge rst_n) begin
     if (!rst_n) begin
       skew_open <= 4'd0;
       skew_seen <= '0;

@@ -3,6 +3,7 @@
 module dmu_pixel_dist (
   input  logic              clk,
   input  logic [3:0]        rst_n,
+  input  logic              scan_en,
 
   // Pixel streams at the pins above each slice
   input  logic [239:0]      pix_data,
@@ -90,11 +91,58 @@ module dmu_pixel_dist (
     assign stream_line_start[k] = line_start_2;
     assign stream_frame_start[k] = frame_start_2;
 
-    // Delay the pixels to meet the flags
+    // Keep a valid beside the third pixel stage
+    logic valid_3;
+
+    always_ff @(posedge clk or negedge rst_n[k]) begin
+      if (!rst_n[k]) begin
+        valid_3 <= 1'b0;
+      end else begin
+        valid_3 <= valid_2;
+      end
+    end
+
+    // Delay the pixels to meet the flags. The input stage samples every
+    // clock, because its valid is still a pin. Each later stage moves only
+    // behind a beat, and the slice reads pixels only with pix_valid.
+    logic stage_2_clk;
+    logic stage_3_clk;
+    logic stage_4_clk;
+
+    dmu_clock_gate u_stage_2_gate (
+      .clk(clk),
+      .enable(valid_1),
+      .scan_en(scan_en),
+      .clk_gated(stage_2_clk)
+    );
+
+    dmu_clock_gate u_stage_3_gate (
+      .clk(clk),
+      .enable(valid_2),
+      .scan_en(scan_en),
+      .clk_gated(stage_3_clk)
+    );
+
+    dmu_clock_gate u_stage_4_gate (
+      .clk(clk),
+      .enable(valid_3),
+      .scan_en(scan_en),
+      .clk_gated(stage_4_clk)
+    );
+
     always_ff @(posedge clk) begin
       data_1[k] <= pix_data[60*k +: 60];
+    end
+
+    always_ff @(posedge stage_2_clk) begin
       data_2[k] <= data_1[k];
+    end
+
+    always_ff @(posedge stage_3_clk) begin
       data_3[k] <= data_2[k];
+    end
+
+    always_ff @(posedge stage_4_clk) begin
       data_4[k] <= data_3[k];
     end
 
@@ -150,15 +198,38 @@ module dmu_pixel_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    slice_halo_left_data[0] <= data_4[0][29:0];
-    slice_halo_left_data[1] <= data_4[0][59:30];
-    slice_halo_left_data[2] <= data_4[1][59:30];
-    slice_halo_left_data[3] <= data_4[2][59:30];
-    slice_halo_right_data[0] <= data_4[1][29:0];
-    slice_halo_right_data[1] <= data_4[2][29:0];
-    slice_halo_right_data[2] <= data_4[3][29:0];
-    slice_halo_right_data[3] <= data_4[3][59:30];
+  // Take each halo only with its valid, which the slice also waits for
+  logic [3:0][29:0] left_data;
+  logic [3:0][29:0] right_data;
+
+  assign left_data = {data_4[2][59:30], data_4[1][59:30], data_4[0][59:30], data_4[0][29:0]};
+  assign right_data = {data_4[3][59:30], data_4[3][29:0], data_4[2][29:0], data_4[1][29:0]};
+
+  for (genvar k = 0; k < 4; k++) begin : g_halo_data
+    logic left_clk;
+    logic right_clk;
+
+    dmu_clock_gate u_left_gate (
+      .clk(clk),
+      .enable(left_source[k]),
+      .scan_en(scan_en),
+      .clk_gated(left_clk)
+    );
+
+    dmu_clock_gate u_right_gate (
+      .clk(clk),
+      .enable(right_source[k]),
+      .scan_en(scan_en),
+      .clk_gated(right_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
+      slice_halo_left_data[k] <= left_data[k];
+    end
+
+    always_ff @(posedge right_clk) begin
+      slice_halo_right_data[k] <= right_data[k];
+    end
   end
 
 endmodule

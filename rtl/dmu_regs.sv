@@ -3,6 +3,7 @@
 module dmu_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Accesses from the bridge
   input  logic        access_strobe,
@@ -125,34 +126,77 @@ module dmu_regs (
   assign anchor_field = {access_wdata[27:16], access_wdata[11:0]};
   assign map_field = {access_wdata[28:24], access_wdata[20:16], access_wdata[12:8], access_wdata[4:0]};
 
-  // Write the staging set
+  // Write the staging set a clock after the access, one gate a register.
+  // The clock is enabled by a registered decode, because the address comes
+  // from pclk flops without reset. The bridge keeps the address and data
+  // until the request has fallen, long after this clock. The gates also
+  // stay open while the reset is asserted, because a simulation that starts
+  // in reset sees no reset edge and clears a flop only on its clock.
+  logic [CONFIG_LAST:0] write_select;
+  logic [CONFIG_LAST:0] word_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight_q <= {3{WEIGHT_RESET}};
-      anchor_q <= {3{ANCHOR_HI_RESET, ANCHOR_LO_RESET}};
-      recip_01_q <= {3{RECIP_01_RESET}};
-      recip_2_q <= {3{RECIP_2_RESET}};
-      map_q <= {MAP_ODD_RESET, MAP_EVEN_RESET};
-    end else if (config_write) begin
-      case (write_index)
-        5'd0: weight_q[0] <= access_wdata[23:0];
-        5'd1: weight_q[1] <= access_wdata[23:0];
-        5'd2: weight_q[2] <= access_wdata[23:0];
-        5'd3: anchor_q[0] <= anchor_field;
-        5'd4: anchor_q[1] <= anchor_field;
-        5'd5: anchor_q[2] <= anchor_field;
-        5'd6: anchor_q[3] <= anchor_field;
-        5'd7: anchor_q[4] <= anchor_field;
-        5'd8: anchor_q[5] <= anchor_field;
-        5'd9: recip_01_q[0] <= access_wdata;
-        5'd10: recip_2_q[0] <= access_wdata[15:0];
-        5'd11: recip_01_q[1] <= access_wdata;
-        5'd12: recip_2_q[1] <= access_wdata[15:0];
-        5'd13: recip_01_q[2] <= access_wdata;
-        5'd14: recip_2_q[2] <= access_wdata[15:0];
-        5'd15: map_q[0] <= map_field;
-        default: map_q[1] <= map_field;
-      endcase
+      write_select <= '0;
+    end else begin
+      for (int i = 0; i <= int'(CONFIG_LAST); i++) begin
+        write_select[i] <= config_write && write_index == 5'(i);
+      end
+    end
+  end
+
+  for (genvar i = 0; i <= int'(CONFIG_LAST); i++) begin : g_word
+    dmu_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(write_select[i] || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(word_clk[i])
+    );
+  end
+
+  for (genvar j = 0; j < 3; j++) begin : g_colour
+    always_ff @(posedge word_clk[j] or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_q[j] <= WEIGHT_RESET;
+      end else begin
+        weight_q[j] <= access_wdata[23:0];
+      end
+    end
+
+    always_ff @(posedge word_clk[9 + 2*j] or negedge rst_n) begin
+      if (!rst_n) begin
+        recip_01_q[j] <= RECIP_01_RESET;
+      end else begin
+        recip_01_q[j] <= access_wdata;
+      end
+    end
+
+    always_ff @(posedge word_clk[10 + 2*j] or negedge rst_n) begin
+      if (!rst_n) begin
+        recip_2_q[j] <= RECIP_2_RESET;
+      end else begin
+        recip_2_q[j] <= access_wdata[15:0];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 6; j++) begin : g_anchor
+    always_ff @(posedge word_clk[3 + j] or negedge rst_n) begin
+      if (!rst_n) begin
+        anchor_q[j] <= j % 2 == 1 ? ANCHOR_HI_RESET : ANCHOR_LO_RESET;
+      end else begin
+        anchor_q[j] <= anchor_field;
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_map
+    always_ff @(posedge word_clk[15 + j] or negedge rst_n) begin
+      if (!rst_n) begin
+        map_q[j] <= j == 1 ? MAP_ODD_RESET : MAP_EVEN_RESET;
+      end else begin
+        map_q[j] <= map_field;
+      end
     end
   end
 
@@ -162,6 +206,9 @@ module dmu_regs (
   logic        resync_q;
   logic [9:0]  clear_q;
   logic        resync_done_seen;
+  logic        frame_lines_write;
+
+  assign frame_lines_write = access_strobe && access_write && access_addr == ADDR_FRAME_LINES;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,7 +217,7 @@ module dmu_regs (
       resync_q <= 1'b0;
       clear_q <= 10'd0;
     end else begin
-      if (access_strobe && access_write && access_addr == ADDR_FRAME_LINES) begin
+      if (frame_lines_write) begin
         frame_lines_q <= access_wdata[11:0];
       end
       if (resync_request) begin
@@ -275,7 +322,16 @@ module dmu_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic send_clk;
+
+  dmu_clock_gate u_send_gate (
+    .clk(clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .clk_gated(send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
     cfg_addr <= send_word;
     cfg_data <= config_word;
   end
@@ -297,13 +353,43 @@ module dmu_regs (
   logic [10:0] ring_words_seen;
   logic [2:0]  ring_lines_seen;
 
+  // Move the frame length towards the centre only after a write
+  logic frame_lines_moved;
+  logic frame_lines_mid;
+  logic frame_lines_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_lines_moved <= 1'b0;
+      frame_lines_mid <= 1'b0;
+    end else begin
+      frame_lines_moved <= frame_lines_write;
+      frame_lines_mid <= frame_lines_moved;
+    end
+  end
+
+  dmu_clock_gate u_frame_lines_gate (
+    .clk(clk),
+    .enable(frame_lines_moved || frame_lines_mid || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(frame_lines_clk)
+  );
+
+  always_ff @(posedge frame_lines_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mid_frame_lines <= FRAME_LINES_RESET;
+      centre_frame_lines <= FRAME_LINES_RESET;
+    end else begin
+      mid_frame_lines <= frame_lines_q;
+      centre_frame_lines <= mid_frame_lines;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       mid_resync <= 1'b0;
       mid_clear <= 10'd0;
       mid_commit_ready <= 1'b0;
-      centre_frame_lines <= FRAME_LINES_RESET;
       centre_resync <= 1'b0;
       centre_status_clear <= 10'd0;
       centre_commit_ready <= 1'b0;
@@ -320,11 +406,9 @@ module dmu_regs (
       window_seen <= 1'b0;
       applied_seen <= 1'b0;
     end else begin
-      mid_frame_lines <= frame_lines_q;
       mid_resync <= resync_q;
       mid_clear <= clear_q;
       mid_commit_ready <= commit_ready;
-      centre_frame_lines <= mid_frame_lines;
       centre_resync <= mid_resync;
       centre_status_clear <= mid_clear;
       centre_commit_ready <= mid_commit_ready;

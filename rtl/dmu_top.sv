@@ -134,6 +134,7 @@ module dmu_top (
   dmu_regs u_regs (
     .clk(clk),
     .rst_n(west_rst_n),
+    .scan_en(scan_en),
     .access_strobe(access_strobe),
     .access_write(access_write),
     .access_addr(access_addr),
@@ -183,7 +184,17 @@ module dmu_top (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Move a stage only with a word, which the slices read only with cfg_valid
+    logic stage_clk;
+
+    dmu_clock_gate u_cfg_gate (
+      .clk(clk),
+      .enable(valid_in),
+      .scan_en(scan_en),
+      .clk_gated(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       cfg_addr[k] <= addr_in;
       cfg_data[k] <= data_in;
     end
@@ -201,6 +212,7 @@ module dmu_top (
   logic [3:0]        line_abandoned;
   logic [3:0][8:0]   line_present;
   logic              new_line;
+  logic              line_opening;
   logic [1:0]        new_entry;
   logic [11:0]       new_number;
   logic              free_line;
@@ -212,6 +224,7 @@ module dmu_top (
   dmu_coef_load u_coef_load (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .coef_data(coef_data),
     .coef_frame_start(coef_frame_start),
     .coef_valid(coef_valid),
@@ -231,6 +244,7 @@ module dmu_top (
     .line_abandoned(line_abandoned),
     .line_present(line_present),
     .new_line(new_line),
+    .line_opening(line_opening),
     .new_entry(new_entry),
     .new_number(new_number),
     .free_line(free_line),
@@ -258,6 +272,7 @@ module dmu_top (
   dmu_line_timing u_line_timing (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .stream_valid(stream_valid),
     .stream_line_start(stream_line_start),
     .stream_frame_start(stream_frame_start),
@@ -282,6 +297,7 @@ module dmu_top (
     .line_abandoned(line_abandoned),
     .line_present(line_present),
     .new_line(new_line),
+    .line_opening(line_opening),
     .new_entry(new_entry),
     .new_number(new_number),
     .free_line(free_line),
@@ -313,6 +329,7 @@ module dmu_top (
   dmu_pixel_dist u_pixel_dist (
     .clk(clk),
     .rst_n(section_rst_n),
+    .scan_en(scan_en),
     .pix_data(pix_data),
     .pix_valid(pix_valid),
     .pix_line_start(pix_line_start),
