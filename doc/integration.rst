@@ -23,7 +23,8 @@ file.
 folder        files
 ============= ==========================================================
 ``dmu_top``   ``dmu_top.gds`` (the four slices merged), ``dmu_top.lef``,
-              ``dmu_top.v``, ``dmu_top_CORNER.lib``,
+              ``dmu_top.v``, ``dmu_top_CORNER.lib`` (functional mode),
+              ``dmu_top_shift_CORNER.lib`` (shift mode),
               ``dmu_top_CORNER.spef``, ``dmu_top_MODE_CORNER.sdc``
 ``dmu_slice`` the same files for the slice
 ``budgets``   ``dmu_top.rst`` and ``dmu_slice.rst``
@@ -37,13 +38,27 @@ The parasitics come from the flow's own extraction of the routed database
 with the kit's nominal rules (with Via3 at 20 ohm, as in the routed timing),
 scaled for each corner by ``flow/top/spef_scale.py`` as sign-off and the
 flow's routed timing take them: 1.12 times the capacitance at the slow corner,
-0.88 at the fast corner and 1.0 at the typical corner. The timing views are
-written one corner a session, from that corner's parasitics and its functional
-constraints without ``set_driving_cell``. They model the functional mode.
-The functional constraints take hold off the raw resets, so the top's view has
-no hold check on ``rst_n`` and ``presetn``, although in shift mode, where
-``test_mode`` bypasses the reset synchronizers, both reach registers
-directly. You time shift mode on the netlist with its parasitics.
+0.88 at the fast corner and 1.0 at the typical corner.
+
+Each level has a timing view for each mode at each corner. A view is written
+in a session of its own, from that corner's parasitics and the mode's hand-off
+constraints at that corner without ``set_driving_cell``, because with several
+modes or corners loaded the fast view takes slow delays. The top's views are
+written on the slice's view of the same mode and corner. Every view's Liberty
+library is named as its file (``dmu_top_slow``, ``dmu_top_shift_slow``), and
+you load the view of the mode that you time. The functional view times the
+ports against the 7.30 ns clocks. The shift view times them against the
+25 MHz shift clocks, ``scan_in``, ``scan_out`` and the resets included, with
+the budgets of the shift constraints.
+
+The functional constraints take hold off the raw resets, so the functional
+view of the top has no hold check on ``rst_n`` and ``presetn``. In shift mode
+``test_mode`` bypasses the reset synchronizers and both reach registers
+directly, so the shift view checks setup and hold on them. Both modes hold
+``scan_en`` and ``test_mode`` constant by case analysis (0 in ``func``, 1 in
+``shift``), so neither view has an arc on these two pins and neither times
+their switching. You time the capture cycles on the netlist with its
+parasitics.
 
 The project's constraints give each port budget against the mean clock
 arrival at the level's own registers, through the sign-off command's helper.
@@ -79,9 +94,9 @@ Checking the views
 
 ``make handoff-check`` loads the folder in ``openroad`` as a chip team would.
 At every corner and in each mode it times each level twice under the hand-off
-constraints: as its LEF and timing view in a wrapper with its ports, and as
-its netlist with its parasitics (the top with the slice's LEF and timing
-view). It fails on any of these:
+constraints: as its LEF and the mode's timing view in a wrapper with its
+ports, and as its netlist with its parasitics (the top with the slice's LEF
+and timing view of the same mode). It fails on any of these:
 
 * a file that is missing, empty, or differs from its manifest entry, and a
   constraints file that still uses the sign-off helper;
@@ -90,7 +105,7 @@ view). It fails on any of these:
 * a session that cannot read its views, a LEF and a Liberty view whose pins
   differ, a driver with loads but no parasitics, and a port without a clock, a
   constant, or both a ``-min`` and a ``-max`` delay;
-* in the functional mode, a port whose setup or hold slack in the timing view
+* in each mode, a port whose setup or hold slack in the mode's timing view
   differs from the netlist's by more than the tolerance below, or that only
   one of the two times (clock ports, and ports under an exception such as
   ``rst_n``, need only be timed in both);
@@ -106,12 +121,14 @@ level         tolerance reason
                         west end move their slack by up to about 0.045 ns
 ============= ========= ==========================================================
 
-``make handoff-check-bad`` runs the check at the slow corner in the
-functional mode on three copies of the folder in ``build/handoff_check``, each
-with a manifest of its own and one fault: a setup arc of the slice's slow view
-moved by 0.1 ns, the output delays of one port group removed from the top's
-constraints, and the top's LEF left out. It passes only when the check fails
-on each copy with the message that the fault calls for.
+``make handoff-check-bad`` runs the check at the slow corner on four copies
+of the folder in ``build/handoff_check``, each with a manifest of its own and
+one fault: a setup arc of the slice's functional slow view moved by 0.1 ns,
+the same for its shift slow view, the output delays of one port group removed
+from the top's functional constraints, and the top's LEF left out. The copy
+with the spoiled shift view is checked in shift mode and the others in the
+functional mode. It passes only when the check fails on each copy with the
+message that the fault calls for.
 
 Changes from release 1.0
 ------------------------

@@ -18,22 +18,33 @@ set top [setting CHECK_TOP]
 set block [setting CHECK_BLOCK]
 set corners [setting CHECK_CORNERS]
 set modes [setting CHECK_MODES]
-set view_mode [setting CHECK_VIEW_MODE func]
+set functional [setting CHECK_FUNCTIONAL_MODE func]
 
 # Tolerances on the slack of a port, timing view against netlist
 # The slice's view agreed with the slice's own timing within 0.007 ns. The top's view lumps the wire
 # from each port to its first cell into the port's capacitance, which moved the slack of the ports
 # with the longest such wires (the APB inputs at the west end, 0.34 pF) by up to 0.045 ns.
+# In shift, the resets reach their registers through buffer chains of up to 3 ns, and the top's
+# view of presetn's recovery read 0.066 ns more slack than the netlist at the slow corner (2% of the
+# chain, on 26 ns of slack), so the top's shift views get 0.080 ns.
 set tolerance [dict create $block [setting CHECK_BLOCK_TOLERANCE_NS 0.015] \
                    $top [setting CHECK_TOP_TOLERANCE_NS 0.060]]
+set shift_tolerance [dict create $block [setting CHECK_BLOCK_TOLERANCE_NS 0.015] \
+                         $top [setting CHECK_TOP_SHIFT_TOLERANCE_NS 0.080]]
+
+# Timing view of a level in a mode at a corner, as library and file name; the functional mode's has
+# no mode in its name
+proc view_name {level mode corner} {
+  return [expr {$mode eq $::functional ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+}
 
 # Files of a level that the hand-off must hold
 proc level_files {level} {
   set files [list $level/$level.gds $level/$level.lef $level/$level.v budgets/$level.rst]
   foreach corner $::corners {
-    lappend files $level/${level}_$corner.lib $level/${level}_$corner.spef
+    lappend files $level/${level}_$corner.spef
     foreach mode $::modes {
-      lappend files $level/${level}_${mode}_$corner.sdc
+      lappend files $level/[view_name $level $mode $corner].lib $level/${level}_${mode}_$corner.sdc
     }
   }
   return $files
@@ -206,12 +217,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
     read_liberty $lib
   }
 
-  # Read the abstract and the timing view, in a wrapper with the level's ports
+  # Read the abstract and the mode's timing view, in a wrapper with the level's ports
   if {$session eq "view"} {
+    set view [view_name $level $mode $corner]
     read_lef $folder/$level/$level.lef
-    read_liberty $folder/$level/${level}_$corner.lib
+    read_liberty $folder/$level/$view.lib
     set master [[ord::get_db] findMaster $level]
-    set cell [get_lib_cells -quiet ${level}_$corner/$level]
+    set cell [get_lib_cells -quiet $view/$level]
     if {$master eq "NULL" || ![llength $cell]} {
       write_problems [list "view: $level is missing from its LEF or from its Liberty"] $stem.problems
       exit 0
@@ -223,12 +235,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
     link_design ${level}_view
   }
 
-  # Read the netlist, with the abstract and timing view of the block that it places
+  # Read the netlist, with the abstract and the mode's timing view of the block that it places
   if {$session eq "netlist"} {
     if {$level eq $top} {
+      set view [view_name $block $mode $corner]
       read_lef $folder/$block/$block.lef
-      read_liberty $folder/$block/${block}_$corner.lib
-      set cell [get_lib_cells -quiet ${block}_$corner/$block]
+      read_liberty $folder/$block/$view.lib
+      set cell [get_lib_cells -quiet $view/$block]
       set master [[ord::get_db] findMaster $block]
       if {$master eq "NULL" || ![llength $cell]} {
         write_problems [list "netlist: $block is missing from its LEF or from its Liberty"] $stem.problems
@@ -425,57 +438,59 @@ proc read_table {path} {
   return $rows
 }
 
-# Compare the slack of every port, timing view against netlist, in the mode the views were written in
+# Compare the slack of every port, timing view against netlist, in each mode
 # A clock port's slack is that of the paths inside, and a port under an exception is bounded by the
 # exception in the netlist but by the clock in the view, so those two are held to being timed in both.
 foreach level $levels {
   foreach corner $corners {
-    set view_file $out/${level}_view_${view_mode}_$corner.slack
-    set netlist_file $out/${level}_netlist_${view_mode}_$corner.slack
-    if {![file exists $view_file] || ![file exists $netlist_file]} {
-      fail "$level $corner: no slack to compare"
-      continue
-    }
-    set view {}
-    foreach row [read_table $view_file] {
-      dict set view [lindex $row 0] [lrange $row 1 2]
-    }
-    set allowed [dict get $tolerance $level]
-    set compared 0
-    set largest 0.0
-    set largest_at -
-    foreach row [read_table $netlist_file] {
-      lassign $row port setup hold flags
-      if {![dict exists $view $port]} {
-        fail "$level $corner: port $port of the netlist is missing from the view"
+    foreach mode $modes {
+      set view_file $out/${level}_view_${mode}_$corner.slack
+      set netlist_file $out/${level}_netlist_${mode}_$corner.slack
+      if {![file exists $view_file] || ![file exists $netlist_file]} {
+        fail "$level $mode $corner: no slack to compare"
         continue
       }
-      if {"clock" in $flags} continue
-      foreach side {setup hold} expected [list $setup $hold] actual [dict get $view $port] {
-        if {$expected eq "INF" && $actual eq "INF"} continue
-        if {$expected eq "INF" || $actual eq "INF"} {
-          fail "$level $corner: $side slack of $port is $actual in the view and $expected in the netlist"
+      set view {}
+      foreach row [read_table $view_file] {
+        dict set view [lindex $row 0] [lrange $row 1 2]
+      }
+      set allowed [dict get [expr {$mode eq $functional ? $tolerance : $shift_tolerance}] $level]
+      set compared 0
+      set largest 0.0
+      set largest_at -
+      foreach row [read_table $netlist_file] {
+        lassign $row port setup hold flags
+        if {![dict exists $view $port]} {
+          fail "$level $mode $corner: port $port of the netlist is missing from the view"
           continue
         }
-        if {"exception" in $flags} continue
-        set difference [expr {abs($actual - $expected)}]
-        if {$difference > $allowed} {
-          fail [format "%s %s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
-                        %.3f ns apart (at most %.3f)" $level $corner $side $port $actual $expected \
-                  $difference $allowed]
+        if {"clock" in $flags} continue
+        foreach side {setup hold} expected [list $setup $hold] actual [dict get $view $port] {
+          if {$expected eq "INF" && $actual eq "INF"} continue
+          if {$expected eq "INF" || $actual eq "INF"} {
+            fail "$level $mode $corner: $side slack of $port is $actual in the view and $expected in the netlist"
+            continue
+          }
+          if {"exception" in $flags} continue
+          set difference [expr {abs($actual - $expected)}]
+          if {$difference > $allowed} {
+            fail [format "%s %s %s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
+                          %.3f ns apart (at most %.3f)" $level $mode $corner $side $port $actual $expected \
+                    $difference $allowed]
+          }
+          if {$difference > $largest} {
+            set largest $difference
+            set largest_at "$side $port"
+          }
+          incr compared
         }
-        if {$difference > $largest} {
-          set largest $difference
-          set largest_at "$side $port"
-        }
-        incr compared
       }
+      if {!$compared} {
+        fail "$level $mode $corner: no port slack compared"
+      }
+      puts [format "check: %-9s %-5s %-4s %4d port slacks compared, largest difference %.4f ns (%s), tolerance %.3f ns" \
+              $level $mode $corner $compared $largest $largest_at $allowed]
     }
-    if {!$compared} {
-      fail "$level $corner: no port slack compared"
-    }
-    puts [format "check: %-9s %-4s %4d port slacks compared, largest difference %.4f ns (%s), tolerance %.3f ns" \
-            $level $corner $compared $largest $largest_at $allowed]
   }
 }
 

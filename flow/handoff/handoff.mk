@@ -30,6 +30,12 @@ HANDOFF_LIBS_dmu_top_fast := $(SLICE_FAST_LIBS) $(call HANDOFF_BLOCK_LIB,fast)
 HANDOFF_LIBS_dmu_top_typ := $(SLICE_TYP_LIBS) $(call HANDOFF_BLOCK_LIB,typ)
 HANDOFF_BLOCK_dmu_top := dmu_slice
 
+# Libraries that the views of the other modes are written on, by mode and corner; the top's take the
+# slice's view of the same mode
+HANDOFF_VIEW_MODES := $(filter-out func,$(HANDOFF_MODES))
+HANDOFF_MODE_LIBS_dmu_slice = $(HANDOFF_LIBS_dmu_slice_$(2))
+HANDOFF_MODE_LIBS_dmu_top = $(HANDOFF_LIBS_dmu_slice_$(2)) $(HANDOFF)/dmu_slice/dmu_slice_$(1)_$(2).lib
+
 HANDOFF_RESOLVE := flow/handoff/resolve.tcl flow/handoff/constraints.tcl
 
 # ---------------------------------------------------------------------------------------------
@@ -62,9 +68,9 @@ $(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/nominal.spef flow/top/spef_
 
 $(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF)/$(1)/$(1)_func_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(2).spef \
   $(HANDOFF_LIBS_$(1)_$(2)) flow/handoff/views.tcl
-	HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(2))' HANDOFF_DB=$(HANDOFF_DB_$(1)) \
-	  HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef HANDOFF_OUT=$(HANDOFF)/$(1) \
-	  HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(PLACE_ROUTE_COMMAND) flow/handoff/views.tcl \
+	HANDOFF_CORNER=$(2) HANDOFF_VIEW=$(1)_$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(2))' \
+	  HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	  HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(PLACE_ROUTE_COMMAND) flow/handoff/views.tcl \
 	  > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1)
 	@grep "^handoff:" $(HANDOFF_WORK)/$(1)/views_$(2).log
 
@@ -96,9 +102,25 @@ HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
 HANDOFF_SLACK_$(1) += $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).slack
 endef
 
+# Timing view of a level in another mode at one corner, from that mode's hand-off constraints
+# Each mode and corner is written in a session of its own, because with several loaded the fast view
+# takes slow delays.
+define handoff_mode_view
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef \
+  $(call HANDOFF_MODE_LIBS_$(1),$(2),$(3)) flow/handoff/views.tcl
+	HANDOFF_CORNER=$(3) HANDOFF_VIEW=$(1)_$(2)_$(3) HANDOFF_LIBS='$(call HANDOFF_MODE_LIBS_$(1),$(2),$(3))' \
+	  HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	  HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(PLACE_ROUTE_COMMAND) flow/handoff/views.tcl \
+	  > $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log; exit 1)
+	@grep "^handoff:" $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log
+
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib
+endef
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner))) \
-    $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode),$(corner))))))
+    $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode),$(corner)))) \
+    $(foreach mode,$(HANDOFF_VIEW_MODES),$(eval $(call handoff_mode_view,$(level),$(mode),$(corner))))))
 
 # ---------------------------------------------------------------------------------------------
 # Budget tables: the top's ports, and the slice's as it was closed and in each placement
@@ -140,23 +162,27 @@ HANDOFF_CHECK = CHECK_DIR=$(1) CHECK_OUT=$(2) CHECK_LEVELS='$(HANDOFF_LEVELS)' C
 handoff-check:
 	$(call HANDOFF_CHECK,$(HANDOFF),$(HANDOFF)/check)
 
-# The same check on copies of the hand-off with one fault each, at the slow corner in the functional
-# mode: an arc of the slice's timing view moved by 0.1 ns, the output delays of one port group
-# removed, and a file left out. It passes only where the check fails on each copy with the message
-# that the fault calls for.
-HANDOFF_FAULTS := arc:dmu_slice/dmu_slice_slow.lib port:dmu_top/dmu_top_func_slow.sdc file:dmu_top/dmu_top.lef
+# The same check on copies of the hand-off with one fault each, at the slow corner: an arc of the
+# slice's functional and of its shift timing view moved by 0.1 ns, the output delays of one port group
+# removed, and a file left out. Each copy is checked in the shift mode where the faulty file is of that
+# mode, else in the functional mode. It passes only where the check fails on each copy with the
+# message that the fault calls for.
+HANDOFF_FAULTS := arc:dmu_slice/dmu_slice_slow.lib arc:dmu_slice/dmu_slice_shift_slow.lib \
+  port:dmu_top/dmu_top_func_slow.sdc file:dmu_top/dmu_top.lef
 
 handoff-check-bad:
 	@for fault in $(HANDOFF_FAULTS); do \
-	  kind=$${fault%%:*}; file=$${fault#*:}; copy=$(HANDOFF_CHECK_BAD)/$$kind; \
+	  kind=$${fault%%:*}; file=$${fault#*:}; copy=$(HANDOFF_CHECK_BAD)/$$kind; mode=func; \
+	  case $$file in *_shift_*) mode=shift; copy=$${copy}_shift;; esac; \
 	  case $$kind in \
-	    arc) expected='slack of .* in the view and .* in the netlist';; \
+	    arc) expected="$${file%%/*} .*slack of .* in the view and .* in the netlist";; \
 	    port) expected='port .* has no -(min|max) delay';; \
 	    file) expected='missing or empty';; \
 	  esac; \
 	  python3 flow/handoff/bad_inputs.py $(HANDOFF) $$copy $$kind $$file || exit 1; \
 	  python3 flow/handoff/manifest.py $$copy > $$copy.manifest.log || exit 1; \
-	  if $(call HANDOFF_CHECK,$$copy,$$copy/check,CHECK_CORNERS=slow CHECK_MODES=func) > $$copy.log 2>&1; then \
+	  echo "handoff-check-bad: $$kind fault in $$file, checked in mode $$mode"; \
+	  if $(call HANDOFF_CHECK,$$copy,$$copy/check,CHECK_CORNERS=slow CHECK_MODES=$$mode) > $$copy.log 2>&1; then \
 	    echo "handoff-check-bad: FAIL, the check passed the $$kind fault; see $$copy.log"; exit 1; \
 	  fi; \
 	  grep "check: FAIL" $$copy.log; \

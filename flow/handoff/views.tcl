@@ -1,6 +1,7 @@
 # Timing view of a routed level at one corner
 
 set corner $::env(HANDOFF_CORNER)
+set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
 file mkdir $out $work
@@ -11,18 +12,18 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_DB)
 set name [[ord::get_db_block] getName]
 
-# Read the functional constraints of the corner without their driving cells
+# Read the constraints of the mode and corner without their driving cells
 # A driving cell would count into every arc of the view, and the chip drives the ports itself.
 set channel [open $::env(HANDOFF_SDC)]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell\s}]
 close $channel
-set view_sdc $work/${name}_${corner}_view.sdc
+set view_sdc $work/${view}_view.sdc
 set channel [open $view_sdc w]
 puts $channel [join $lines "\n"]
 close $channel
 read_sdc $view_sdc
 read_spef $::env(HANDOFF_SPEF)
 
-# Write the view
-write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
-puts "handoff: $name $corner timing view written to $out/${name}_$corner.lib"
+# Write the view, its library named as its file
+write_timing_model -library_name $view $out/$view.lib
+puts "handoff: $name $corner timing view written to $out/$view.lib"
