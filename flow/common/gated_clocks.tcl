@@ -4,7 +4,8 @@
 # buffers and inverters, and the registers that no gate reaches form one group of their clock. The
 # report gives the arrival at the gate's own clock pin and, for each group, the count, the mean,
 # least and largest insertion delay and their spread. It fails on a level without gates, on a gate
-# that reaches nothing, and on a clock pin without an arrival.
+# that reaches nothing, on a clock pin without an arrival, and on a group whose mean lies further
+# than CLOCK_GROUP_LIMIT (0.3 ns) from that of the ungated registers of its clock.
 
 set corner $::env(CLOCK_CORNER)
 foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
@@ -66,13 +67,14 @@ proc arrival {iterm} {
 proc summary {name gate_arrival values} {
   if {![llength $values]} {
     fail "$name reaches no register"
-    return
+    return ""
   }
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   puts [format "gated: %-5s %-48s %5d  gate %6s  mean %.3f  min %.3f  max %.3f  skew %.3f ns" \
     $::corner $name [llength $values] $gate_arrival $mean $low $high [expr {$high - $low}]]
+  return $mean
 }
 
 # Every gate and its group
@@ -84,6 +86,9 @@ if {![llength $gates]} {
   fail "no clock gate in [$block getName]"
 }
 set gated {}
+set group_means {}
+# The same bound that sign-off puts on port registers around their mean
+set limit [expr {[info exists ::env(CLOCK_GROUP_LIMIT)] ? $::env(CLOCK_GROUP_LIMIT) : 0.300}]
 puts [format "gated: %-5s %-48s %5s  %11s  %s" corner group sinks "gate clock" "insertion delay"]
 foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
   set output [[$gate findITerm GCLK] getNet]
@@ -97,7 +102,11 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set value [arrival $iterm]
     if {$value ne ""} { lappend values $value }
   }
-  summary [$gate getName] [format %.3f [arrival [$gate findITerm CLK]]] $values
+  set mean [summary [$gate getName] [format %.3f [arrival [$gate findITerm CLK]]] $values]
+  if {$mean ne ""} {
+    set clock [lindex [lmap item [get_property [get_pins "[$gate getName]/CLK"] clocks] {get_full_name $item}] 0]
+    dict lappend group_means $clock [list [$gate getName] $mean]
+  }
 }
 
 # Registers that no gate reaches, by clock
@@ -115,7 +124,18 @@ foreach clock [all_clocks] {
     if {$value ne ""} { lappend values $value }
   }
   if {[llength $values]} {
-    summary "ungated [get_full_name $clock]" - $values
+    set ungated_mean [summary "ungated [get_full_name $clock]" - $values]
+
+    # Each gated group's mean against the ungated registers' of its clock
+    if {[dict exists $group_means [get_full_name $clock]]} {
+      foreach item [dict get $group_means [get_full_name $clock]] {
+        lassign $item name mean
+        if {abs($mean - $ungated_mean) > $limit} {
+          fail [format "%s: mean %.3f ns, %.3f ns from the ungated registers' %.3f ns, limit %.3f ns" \
+                  $name $mean [expr {$mean - $ungated_mean}] $ungated_mean $limit]
+        }
+      }
+    }
   }
 }
 

@@ -38,14 +38,15 @@ namespace eval ::clock_balance {
     return [get_property [get_pins $pin_name] arrival_max_rise]
   }
 
-  # Mean arrival at the registers that a tap's tree reaches
+  # Mean arrival at the registers that a tap's tree reaches, through buffers, inverters and gates
   proc tap_mean {tap_net} {
     set total 0.0
     set count 0
     foreach pin [get_pins -of_objects [get_nets $tap_net]] {
       if {[get_property $pin direction] ne "input"} continue
       set inst [get_cells -of_objects $pin]
-      if {[get_property [get_property $inst liberty_cell] is_buffer] || [get_property [get_property $inst liberty_cell] is_inverter]} {
+      if {[get_property [get_property $inst liberty_cell] is_buffer] || [get_property [get_property $inst liberty_cell] is_inverter] ||
+          [string match sg13g2_slgcp_* [get_property $inst ref_name]]} {
         set output [get_pins -of_objects $inst -filter "direction == output"]
         lassign [tap_mean [get_full_name [get_nets -of_objects $output]]] sum number
         set total [expr {$total + $sum}]

@@ -27,6 +27,11 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
+# Clock gates stand early in the tree by the time behind them, so they count as no register
+proc is_clock_gate {inst} {
+  return [string match sg13g2_slgcp_* [get_property $inst ref_name]]
+}
+
 proc clock_names {pin} {
   return [lmap clock [get_property $pin clocks] {get_full_name $clock}]
 }
@@ -57,7 +62,7 @@ foreach clock {clk pclk} {
     foreach pin $ends {
       if {[catch {$pin is_top_level_port} top_level] || $top_level} continue
       set inst [get_cells -of_objects $pin]
-      if {[get_property [get_property $inst liberty_cell] is_macro]} continue
+      if {[get_property [get_property $inst liberty_cell] is_macro] || [is_clock_gate $inst]} continue
       set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
       if {[llength $clock_pin] && $clock in [clock_names $clock_pin]} {
         dict set registers [get_full_name $clock_pin] $clock_pin
@@ -83,7 +88,7 @@ foreach clock {clk pclk} {
 # Every register of the spine on the core clock, and the slices' registers through their pins
 set spine {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {"clk" in [clock_names $pin]} {
+  if {"clk" in [clock_names $pin] && ![is_clock_gate [get_cells -of_objects $pin]]} {
     lappend spine [arrival $pin]
   }
 }

@@ -10,7 +10,7 @@
 # leaves the trunk as it stands.
 
 # The flow sources this file inside a procedure
-global block dbu site_width rows trunk_cells trunk_master longest_segment trunk_row
+global block dbu site_width rows trunk_cells trunk_master longest_segment trunk_row taps
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -140,19 +140,66 @@ for {set pair 0} {$pair < 2} {incr pair} {
   }
 }
 
-# Hang each register on the nearest tap
-set loads {}
-foreach iterm $registers {
-  set x [lindex [centre_of [[$iterm getInst] getBBox]] 0]
+proc nearest_tap {x} {
+  global taps
   set best 0
   for {set index 1} {$index < [llength $taps]} {incr index} {
     if {abs($x - [lindex $taps $index 0]) < abs($x - [lindex $taps $best 0])} {
       set best $index
     }
   }
+  return $best
+}
+
+# Hang each register and clock gate on the nearest tap
+set loads {}
+foreach iterm $registers {
+  set best [nearest_tap [lindex [centre_of [[$iterm getInst] getBBox]] 0]]
   $iterm connect [lindex $taps $best 1]
   dict incr loads $best
 }
+
+# Give each clock gate a copy at every other tap that its registers are nearest to
+# A gate whose registers spread along the spine would drive them through a tree millimetres
+# long, over a nanosecond behind the registers that hang on the taps themselves. Each copy
+# takes the gate's enable and test enable and drives only the registers near its own tap.
+set copies 0
+foreach iterm $registers {
+  set gate [$iterm getInst]
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  set gate_tap [nearest_tap [lindex [centre_of [$gate getBBox]] 0]]
+  set output [[$gate findITerm GCLK] getNet]
+  set moved {}
+  foreach sink [$output getITerms] {
+    if {[$sink getIoType] ne "INPUT"} continue
+    set tap [nearest_tap [lindex [centre_of [[$sink getInst] getBBox]] 0]]
+    if {$tap != $gate_tap} { dict lappend moved $tap $sink }
+  }
+  dict for {tap sinks} $moved {
+    set name "[$gate getName]_tap$tap"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_out]
+    $copy_net setSigType CLOCK
+    foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    [$copy findITerm CLK] connect [lindex $taps $tap 1]
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $copy_net
+      lassign [centre_of [[$sink getInst] getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set left [expr {round(($sum_x / [llength $sinks] * $dbu) / $site_width) * $site_width}]
+    $copy setLocation $left [expr {round($sum_y / [llength $sinks] * $dbu)}]
+    $copy setPlacementStatus PLACED
+    dict incr loads $tap
+    incr copies
+  }
+}
+puts "clock_trunk: $copies copies of clock gates at the taps of their registers"
 foreach index [lsort -integer [dict keys $loads]] {
   puts "clock_trunk: tap [[lindex $taps $index 1] getName] at [format %.1f [lindex $taps $index 0]] um takes [dict get $loads $index] registers"
 }
@@ -179,7 +226,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_trunk: [llength $gated_nets] gated clock nets"
-set tree_nets [concat [lmap tap $taps {[lindex $tap 1] getName}] [[[$block findBTerm pclk] getNet] getName] $gated_nets]
+# The gates' nets come first, so that the trees of the taps know the time behind each gate.
+set tree_nets [concat $gated_nets [lmap tap $taps {[lindex $tap 1] getName}] [[[$block findBTerm pclk] getNet] getName]]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 8]
 
 # Arguments that the tree builder in use needs beyond these (the skew bound below the taps, since
