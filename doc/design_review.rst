@@ -26,11 +26,11 @@ R3   serious  A commit pulse from the centre reached slices  The commit is appli
               0 and 1 before a late write and slices 2 and   every slice, marked by the top (see C1).
               3 after it, so one frame had two weight sets.
 R4   serious  Group 0's words read at line start reached     Group 0 is read when its left halo arrives,   read-latency assertion in
-              the lane about 139 cycles after their address, through the same four-cycle pipeline.      ``dmu_bank_ctrl``; flat
+              the lane about 139 cycles after their address, through the same four-cycle pipeline.         ``dmu_bank_ctrl``; flat
               against a limit of four.                                                                     timing table
-R5   serious  ``A_BM`` is active high, so tying it "inactive" ``A_BM`` all ones, ``A_BIST_*`` 0,          ``workload``; gate-level
-              masked every write and the banks read          ``A_DLY`` 1.                                  runs of sign-off
-              power-up contents.
+R5   serious  ``A_BM`` is active high, so tying it           ``A_BM`` all ones, ``A_BIST_*`` 0,            ``workload``; gate-level
+              "inactive" masked every write and the banks    ``A_DLY`` 1.                                  runs of sign-off
+              read power-up contents.
 R6   serious  Alignment by count alone: a resynchronization  ``coef_frame_start`` marks line 0; beats are  ``resync``
               at frame start shifted every later line by     dropped until a mark; an unexpected mark
               1,024 words for good.                          flags and restarts the count.
@@ -68,11 +68,11 @@ S2   serious  A line cut after 50 beats owed 87 zero codes   The line that start
 S3   serious  A cut line never reported its group 0 read,    Each slice reports the end of every line,     ``cutline``
               so its words were never freed and the          cut or not, and the line is freed on that.
               coefficient bus stopped.
-S4   serious  A reset released between skewed frame starts  After reset, streams are accepted only once    ``core_reset``
+S4   serious  A reset released between skewed frame starts   After reset, streams are accepted only once   ``core_reset``
               left one slice a frame behind the others.      all four have been idle together for 32
                                                              clocks, then from each one's frame start.
 S5   serious  ``presetn`` in mid-handshake cleared the held  The held fields have no reset and stay until  ``apb_reset``
-              address and data while the request was still  the ``clk`` side has seen the request fall.
+              address and data while the request was still   the ``clk`` side has seen the request fall.
               seen, so zero was written to address 0.
 S6   serious  The commit came only at frame end, so the      Software requests the commit; it applies at   ``commit``
               first frame used reset values, and a frame     the next frame start, including the first.
@@ -88,8 +88,8 @@ C2   serious  A mark in mid-line abandoned a line after 101   The loader skips a
               address, its groups' words fell into two bank   is freed with the new line.
               pairs, and the slices read the wrong banks.
 S7   minor    A line cut short in stream k also takes the     None: the slice cannot hold a second line.    specification (Halo and
-              left halo of slice k+1, which then sends group  The behaviour is stated, and the flag is set.  output order); not tested
-              0 as zero and drops its next line.
+              left halo of slice k+1, which then sends       The behaviour is stated, and the flag is      output order); not tested
+              group 0 as zero and drops its next line.       set.
 ==== ======== ============================================== ============================================= ==========================
 
 Points recomputed and found sound: two-entry write queues suffice at full
@@ -99,3 +99,78 @@ corner with 5% derate and 0.22 ns uncertainty; ``A_DOUT`` allows 64 fF, so only
 the capture register loads it; fast-corner access poses no hold risk at the
 capture register; 1,024 words hold 3.79 lines; the R0 and MX orientations face
 the channel; 2 to 3 mm of spine wire closes in one 7.30 ns cycle.
+
+Clock-gating plan
+-----------------
+
+The clock-gating plan of release 2.0 (specification, Clock gating) was read
+against the requirements by one reader who had no part in it and was given
+only those two documents. The reader worked cases at mode changes, resets and
+limits and reported three serious faults and three minor remarks. The table
+gives each with its failing case, what was done and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - A gate's clock pin was a sink like any register, so every register behind a gate came later
+       by the gate and its subtree. At the top the coefficient loader's gates drove registers along
+       half the strip and came 1.0 to 1.5 ns late, which broke the port registers' bound of 0.3 ns
+       around their mean (1.15 ns seen) and would cost hold buffers on ungated-to-gated paths and
+       setup on the read path of requirement 6.
+     - The plan now bounds every gated group to 0.3 ns from its clock's ungated registers. At the
+       top each gate is copied at every trunk tap whose registers it drives, and the taps' trees are
+       built again once the trees behind the gates stand, so that each gate comes early by the time
+       behind it. The slice's tree builder balances gated branches itself.
+     - ``make gated-clocks`` (each group's insertion and skew at both corners, fails beyond 0.3 ns);
+       the top's clock report of port registers; sign-off's ``clocks`` and ``slack`` checks in both
+       modes; the flat run's table by bank and slice
+   * - G2
+     - serious
+     - The staging words are written one clock after the APB access. If a word-0 write could strobe
+       in the clock before the first ``send``, the transfer would send the old word while a read
+       returned the new one.
+     - Not reachable: ``access_hold`` holds every configuration access from the clock after the
+       ``CTRL.COMMIT`` write until the last word is sent, and the first ``send`` comes at least one
+       settling clock after the request, so no staging write lands between the request and its
+       ``send``. The plan's text said only "during a transfer" and now gives the whole window.
+     - The lockstep comparison of release 1.1 and 2.0 on random APB timing (``make lockstep``);
+       ``commit`` of the testbench
+   * - G3
+     - serious
+     - The reset term (``|| !rst_n``) was in the top's enables but not the slice's. In a simulation
+       that starts with ``rst_n`` already low there is no reset edge, so the slice's configuration
+       sets and ``code_data`` would hold their start values behind closed gates.
+     - The term is now in the enables of every gated group with reset values at both levels
+       (``word``, ``working``, ``stage`` and ``code`` in the slice). The testbench is locked and
+       starts in reset, so the term stays rather than a reset edge in the bench. Its release is
+       timed (a ``clk`` register at the top, the port at the slice).
+     - The testbench's runs on RTL, which start in reset; sign-off's gate-level runs from random
+       starts; the four-state reset check at both levels; sign-off's ``constrained`` check
+   * - G4
+     - minor
+     - The duty quoted for the pixel and crossbar gates (28%) lies below 135 of 387 clocks (35%).
+     - The figure is the workload run's, whose lines come with gaps; the power goal is measured on
+       that run.
+     - ``make gate-faults`` (duty of every gate on the workload run)
+   * - G5
+     - minor
+     - The lists of registers that feed enables did not match the enables (``zero_q``; after a
+       resynchronization ``line_opening`` decodes ``input_data``, which has no reset).
+     - ``input_data`` is read into ``line_opening`` only with ``input_valid``, which has a reset,
+       so no unknown reaches a gate; the lists are as the RTL has them.
+     - The four-state reset check at both levels
+   * - G6
+     - minor
+     - Registers that feed others in the same clock get enables of one clock (``wanted`` into
+       ``below`` and ``equal``, the slice's ``halo`` group without ``pending_q``).
+     - Every gate was stuck at 0 in turn and each fault failed a run, and the lockstep comparison
+       with release 1.1 found no difference in cycle-by-cycle outputs.
+     - ``make gate-faults`` and ``make lockstep``

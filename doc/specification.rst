@@ -362,12 +362,31 @@ under narrower conditions, they keep their own multiplexer on that condition
 only. An enable is a decode of registers of the same clock (never of a port
 or of the other clock), so that its setup and hold at the gate are timed in
 both modes and at both corners like any other path, and no exception covers
-them.
+them. The one other term is the level's own reset input, described below.
 
 The asynchronous resets clear gated registers without a clock edge, and every
 register that feeds an enable has a reset, so that no enable and no gated
 clock is unknown after ``rst_n`` or ``presetn`` rises. Registers without a
-reset are data registers whose value is not read before a load.
+reset are data registers whose value is not read before a load. The gates
+whose registers have a reset also stay open while ``rst_n`` is low (the term
+``|| !rst_n``). In silicon the reset clears them without a clock, but a
+simulation that starts with ``rst_n`` already low sees no reset edge and
+clears a flop only on its clock, so without the term such a register would
+hold its start value. The release of that reset comes from a register of
+``clk`` at the top and is timed at the slice's port like the rest of the
+enable. Its assertion reaches the gate without a clock, but it only opens a
+gate whose registers it clears at the same time.
+
+The gated registers of a level are clocked within 0.3 ns of the mean of its
+ungated registers, the bound that sign-off puts on port registers. In the
+slice, the tree builder balances each gate's branch against the rest of the
+tree. At the top, each gate is copied at every tap of the clock trunk whose
+registers it drives, so that no gated branch runs along the spine, and the
+taps' trees are built a second time once the trees behind the gates stand, so
+that each gate is clocked earlier by the time behind it. The project's clock
+report (``make gated-clocks``) gives each gated group's insertion delay and
+skew at both corners and fails on a group further than 0.3 ns from its clock's
+ungated registers.
 
 Slice groups
 ~~~~~~~~~~~~
@@ -398,19 +417,19 @@ because it is never read.
      - 17
      - ``u_slice_regs``: the shadow copy, one gate for each configuration word k (0 to 16)
      - 400 (16 to 32 a word)
-     - a write to word k: ``write_q && index_q == k``
+     - a write to word k, or reset: ``(write_q && index_q == k) || !rst_n``
      - except in the clock after a ``cfg_`` transfer to word k
    * - ``working``
      - 4
      - ``u_slice_regs``: the working set, ``working_map_q``, ``working_weights_q``, ``working_anchors_q`` and ``working_recips_q``
      - 40, 72, 144, 144
-     - a committing frame start: ``commit``, which is ``beat_q && frame_start_q && commit_q``
+     - a committing frame start, or reset: ``commit || !rst_n``, where ``commit`` is ``beat_q && frame_start_q && commit_q``
      - except in the clock of the frame start that carries ``pix_commit``
    * - ``stage``
      - 4
      - ``u_slice_regs``: the stage sets, ``map_q``, ``weights_q``, ``anchors_q`` and ``recips_q``
      - 40, 72, 144, 144
-     - the commit, delayed to the stage: ``commit_delay_q[1]``, ``[2]``, ``[4]`` and ``[4]``
+     - the commit, delayed to the stage, or reset: ``commit_delay_q[1]``, ``[2]``, ``[4]`` and ``[4]``, each ``|| !rst_n``
      - except in one clock a commit, 2, 3 and 5 clocks after it
    * - ``line``
      - 1
@@ -470,7 +489,7 @@ because it is never read.
      - 1
      - ``u_code_out``: ``code_data``
      - 48
-     - a strobe or the clock after one: ``valid_q[5] || code_strobe``
+     - a strobe or the clock after one, or reset: ``valid_q[5] || code_strobe || !rst_n``
      - between lines
 
 Every enable is a decode of at most a few gates on registers with a reset.
@@ -636,15 +655,10 @@ on ``accept`` (``coef_valid`` is a pin, so it cannot be in the enable), the
 list entries on ``start``, and the line timing's registers on their own line
 starts, beats, line ends and window conditions.
 
-The gates whose registers have a reset also stay open while that reset is
-asserted. In silicon the reset clears them without a clock, but a simulation
-that starts with ``rst_n`` already low sees no reset edge and clears a flop
-only on its clock, so without that term the staging words would read 0 and not
-their reset values. The term is the module's own reset input. Its release
-comes from a register of ``clk`` (``west_release``, or the second stage of
-``u_core_reset``), so it is timed like the rest of the enable. Its assertion
-comes from the ``rst_n`` pin without a clock, but it only opens a gate whose
-registers it clears at the same time.
+The reset term of the top's gates is the module's own reset input, whose
+release comes from a register of ``clk`` (``west_release``, or the second
+stage of ``u_core_reset``). Without it the staging words would read 0 and not
+their reset values in a simulation that starts in reset.
 
 The following registers stay clocked on every edge (911 flip-flops):
 
@@ -703,7 +717,9 @@ a write renders with the stage sets as before.
 
 **Resets.** In the slice, ``rst_n`` clears every gated register that has a
 reset asynchronously, without a clock edge, to its value in release 1.1: the
-three configuration sets to the reset set and ``code_data`` to 0. Every
+three configuration sets to the reset set and ``code_data`` to 0. The gates of
+those groups (``word``, ``working``, ``stage`` and ``code``) take the reset
+term, so they also open while ``rst_n`` is low. Every
 register that feeds an enable has a reset, so every enable is 0 or 1 while
 ``rst_n`` is low and after it rises, and no gated clock is unknown. The
 registers without a reset (pixels, queue entries, issue data) are loaded
@@ -761,7 +777,8 @@ address and data only on ``raise``, which waits for the request and the
 acknowledgement to have fallen, several ``pclk`` cycles later. The one clock
 of delay cannot be seen at the pins: a read or ``CTRL.COMMIT`` is a later
 access, and ``access_hold`` keeps a configuration access out of a transfer as
-before. ``FRAME_LINES`` is still written in the clock of its access, and its two
+before, from the clock after the ``CTRL.COMMIT`` write to the last word sent,
+so that no staging word is written between the request and its ``send``. ``FRAME_LINES`` is still written in the clock of its access, and its two
 stages to the centre are clocked in the two clocks after, so the loader sees
 the new length in the same clock as in release 1.1.
 
