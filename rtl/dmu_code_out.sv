@@ -51,7 +51,7 @@ module dmu_code_out (
 
   dmu_clock_gate u_code_gate (
     .clk(clk),
-    .enable(valid_q[5] || code_strobe),
+    .enable(valid_q[5] || code_strobe || !rst_n),
     .scan_en(scan_en),
     .clk_gated(code_clk)
   );

@@ -60,7 +60,7 @@ module dmu_slice_regs (
   for (genvar w = 0; w < 17; w++) begin : g_word
     dmu_clock_gate u_word_gate (
       .clk(clk),
-      .enable(write_q && index_q == 5'(w)),
+      .enable((write_q && index_q == 5'(w)) || !rst_n),
       .scan_en(scan_en),
       .clk_gated(word_clk[w])
     );
@@ -124,7 +124,7 @@ module dmu_slice_regs (
   for (genvar g = 0; g < 4; g++) begin : g_working
     dmu_clock_gate u_working_gate (
       .clk(clk),
-      .enable(commit),
+      .enable(commit || !rst_n),
       .scan_en(scan_en),
       .clk_gated(working_clk[g])
     );
@@ -190,7 +190,7 @@ module dmu_slice_regs (
   for (genvar g = 0; g < 4; g++) begin : g_stage
     dmu_clock_gate u_stage_gate (
       .clk(clk),
-      .enable(stage_enable[g]),
+      .enable(stage_enable[g] || !rst_n),
       .scan_en(scan_en),
       .clk_gated(stage_clk[g])
     );
