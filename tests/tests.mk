@@ -157,3 +157,51 @@ lef-check:
 	  echo "lef-check: $$level.lef has $$(grep -c '^ *ANTENNA' $(BUILD)/handoff/$$level/$$level.lef) antenna lines"; \
 	done
 	cd $(TESTS_BUILD)/lef && sha256sum -c $(CURDIR)/tests/lef_release_1_1.sha256
+
+# ---------------------------------------------------------------------------------------------
+# Clock gates: release 1.1 and the gated RTL in lockstep, and each gate's enable stuck at 0
+
+.PHONY: lockstep gate-faults
+RELEASE_1_1 := b96d16f
+RELEASE_1_1_RTL := $(TESTS_BUILD)/release_1_1
+GATE_STANDIN := tests/gate_faults/dmu_clock_gate.sv
+GATE_SIMULATE := $(call SIMULATE,{files},{top},{seed})
+LOCKSTEP_SEEDS ?= 1 2 3
+LOCKSTEP_SLICE_CYCLES ?= 300000
+LOCKSTEP_TOP_CYCLES ?= 100000
+LOCKSTEP_LEVELS ?= slice top
+LOCKSTEP_STUCK ?=
+GATE_JOBS ?= 6
+GATE_ONLY ?=
+
+# Write release 1.1's RTL with its modules renamed
+$(RELEASE_1_1_RTL)/files.f: tests/release_rtl.py
+	python3 tests/release_rtl.py --commit $(RELEASE_1_1) --prefix r11_ --out $(RELEASE_1_1_RTL)
+
+# List the gated RTL with the stand-in gate, for the bench and for the lockstep benches
+.PHONY: $(TESTS_BUILD)/gate_faults/bench.f $(TESTS_BUILD)/lockstep/files.f
+$(TESTS_BUILD)/gate_faults/bench.f:
+	@mkdir -p $(@D)
+	(echo "-nospecify"; echo "+define+FUNCTIONAL"; echo $(NETLIST_MODELS) | tr ' ' '\n'; \
+	  cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|; s|^rtl/dmu_clock_gate.sv$$|$(GATE_STANDIN)|'; \
+	  echo tb/dmu_tb.sv) > $@
+
+$(TESTS_BUILD)/lockstep/files.f: $(RELEASE_1_1_RTL)/files.f
+	@mkdir -p $(@D)
+	(echo "-nospecify"; echo "+define+FUNCTIONAL"; echo $(NETLIST_MODELS) | tr ' ' '\n'; \
+	  cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|; s|^rtl/dmu_clock_gate.sv$$|$(GATE_STANDIN)|'; \
+	  cat $<; ls tests/lockstep/lockstep_*_tb.sv) > $@
+
+lockstep: $(TESTS_BUILD)/lockstep/files.f
+	python3 tests/lockstep.py --simulate "$(GATE_SIMULATE)" \
+	  $(foreach level,$(LOCKSTEP_LEVELS),--bench $(level)=$<) --seeds $(LOCKSTEP_SEEDS) \
+	  --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(LOCKSTEP_TOP_CYCLES) --jobs $(GATE_JOBS) \
+	  $(if $(LOCKSTEP_STUCK),--stuck '$(LOCKSTEP_STUCK)') \
+	  --out $(TESTS_BUILD)/lockstep
+
+gate-faults: $(TESTS_BUILD)/gate_faults/bench.f $(TESTS_BUILD)/lockstep/files.f
+	python3 tests/gate_faults.py --simulate "$(GATE_SIMULATE)" --bench-files $< \
+	  $(foreach level,$(LOCKSTEP_LEVELS),--lockstep-bench $(level)=$(TESTS_BUILD)/lockstep/files.f) \
+	  --seeds $(LOCKSTEP_SEEDS) --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(LOCKSTEP_TOP_CYCLES) \
+	  --slice-gates 49 --top-gates 52 \
+	  --jobs $(GATE_JOBS) $(if $(GATE_ONLY),--only '$(GATE_ONLY)') --out $(TESTS_BUILD)/gate_faults
