@@ -54,3 +54,11 @@ top-extra-drc:
 	  --out $(TOP_EXTRA_DRC); status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "top-extra-drc: stopped by its time-out of $(TOP_EXTRA_DRC_MINUTES) minutes"; fi; \
 	  exit $$status
+
+# The spare cells of both levels with their places, area and power, for the integration notes
+# (a generated file, committed), from the final DEFs and the sign-off runs' power tables
+.PHONY: spares-list
+spares-list:
+	python3 flow/common/spares_list.py \
+	  dmu_slice=$(SLICE_FINAL)/dmu_slice.def,$(SLICE_SIGNOFF)/power/instances.tsv \
+	  dmu_top=$(TOP_FINAL)/dmu_top.def,$(TOP_SIGNOFF)/power/instances.tsv --out doc/spares.rst
