@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating
 
-ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
+ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating
 	@echo "ci: all checks passed"
 
 # Lock, design, testbench, coverage and mutants at both levels
@@ -26,3 +26,8 @@ ci-early: slice-place slice-abstract top-synth
 
 # The project's floorplan and scan check on the placed slice
 ci-floorplan: slice-check
+
+# The gated RTL against release 1.1's in lockstep, and every gate's enable stuck at 0
+ci-gating:
+	$(MAKE) lockstep
+	$(MAKE) gate-faults

@@ -163,7 +163,7 @@ lef-check:
 
 .PHONY: lockstep gate-faults
 RELEASE_1_1 := b96d16f
-RELEASE_1_1_RTL := $(TESTS_BUILD)/release_1_1
+RELEASE_1_1_RTL := tests/fixtures/release_1_1
 GATE_STANDIN := tests/gate_faults/dmu_clock_gate.sv
 GATE_SIMULATE := $(call SIMULATE,{files},{top},{seed})
 LOCKSTEP_SEEDS ?= 1 2 3
@@ -174,8 +174,11 @@ LOCKSTEP_STUCK ?=
 GATE_JOBS ?= 6
 GATE_ONLY ?=
 
-# Write release 1.1's RTL with its modules renamed
-$(RELEASE_1_1_RTL)/files.f: tests/release_rtl.py
+# Write release 1.1's RTL with its modules renamed, from the commit that took release 1.1's function
+# as the main line's own; committed under tests/fixtures, since a checkout may lack the history
+.PHONY: release-rtl
+release-rtl:
+	rm -rf $(RELEASE_1_1_RTL)
 	python3 tests/release_rtl.py --commit $(RELEASE_1_1) --prefix r11_ --out $(RELEASE_1_1_RTL)
 
 # List the gated RTL with the stand-in gate, for the bench and for the lockstep benches
