@@ -34,13 +34,14 @@ signoff:
 # The hand-off views of both levels, their constraints and budgets: flow/handoff/handoff.mk
 
 # The floorplan pictures of the README and the slice floorplan, drawn from each level's merged GDS
-# with the classes of cells from its DEF. They are generated files, committed under doc/images.
+# with the classes of cells from its DEF, the clock gates and spare cells marked. They are generated
+# files, committed under doc/images.
 pictures: slice-views
 	$(MAKE) top-final
-	python3 flow/common/gds_picture.py $(SLICE_FINAL)/dmu_slice.gds --def $(SLICE_FINAL)/dmu_slice.def \
+	python3 flow/common/gds_picture.py $(SLICE_FINAL)/dmu_slice.gds --def $(SLICE_FINAL)/dmu_slice.def --gates \
 	  --sram $(SLICE_SRAM) --width 1400 --threads $(THREADS) --out doc/images/dmu_slice_routed.png
 	python3 flow/common/gds_picture.py $(TOP_FINAL)/dmu_top.gds --def $(TOP_SLICE_VIEWS)/dmu_slice.def \
-	  --def $(TOP_FINAL)/dmu_top.def --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
+	  --def $(TOP_FINAL)/dmu_top.def --gates --sram $(SLICE_SRAM) --width 1800 --threads $(THREADS) \
 	  --out doc/images/dmu_top_routed.png
 
 # The kit's extra DRC rules on the top's merged GDS, on their own and under a stated time-out, since
