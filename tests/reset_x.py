@@ -8,10 +8,12 @@ from pathlib import Path
 
 import netlist
 
+GATE_CHECK = str(Path(__file__).parent / "reset_x_gates.sv")
+
 
 def files(arguments):
     """Write the simulator's file list: options, cell and memory models, netlists and bench."""
-    paths = list(arguments.models) + list(arguments.netlists) + [arguments.bench]
+    paths = list(arguments.models) + list(arguments.netlists) + [GATE_CHECK, arguments.bench]
     missing = [path for path in paths if not Path(path).is_file()]
     if missing:
         raise OSError(f"missing {', '.join(missing)}")
@@ -25,14 +27,14 @@ def files(arguments):
 
 
 def check(arguments):
-    """The bench ran to its end and found every control output known."""
+    """The bench ran to its end and found every control output and clock gate known."""
     log = Path(arguments.log).read_text()
     for line in log.splitlines():
         if line.startswith("reset_x:") or "FAIL" in line or "rror" in line:
             print(line)
     if "RESET_X PASS" not in log.splitlines():
         raise OSError(f"no RESET_X PASS in {arguments.log}")
-    print(f"reset_x: every control output known after reset in {arguments.log}")
+    print(f"reset_x: every control output and clock gate known after reset in {arguments.log}")
 
 
 def inject(arguments):

@@ -108,6 +108,7 @@ module reset_x_slice_tb;
     $display("reset_x: slice netlist from unknown state, rst_n low for 8 clocks");
     repeat (2) @(negedge clk);
     checking = 1'b1;
+    reset_x_gates::checking = 1'b1;
     repeat (6) @(negedge clk);
     rst_n = 1'b1;
     repeat (20) @(negedge clk);
@@ -126,10 +127,13 @@ module reset_x_slice_tb;
     line(1'b0, 1'b0);
 
     $display("reset_x: %0d code strobes, expected 270", strobes);
-    if (unknown == 0 && strobes == 270)
+    $display("reset_x: %0d clock gates, %0d clocks with an unknown enable or gated clock", reset_x_gates::gates,
+             reset_x_gates::unknown);
+    if (unknown == 0 && strobes == 270 && reset_x_gates::gates > 0 && reset_x_gates::unknown == 0)
       $display("RESET_X PASS");
     else begin
-      $display("RESET_X FAIL: %0d clocks with an unknown control output", unknown);
+      $display("RESET_X FAIL: %0d clocks with an unknown control output, %0d with an unknown gate", unknown,
+               reset_x_gates::unknown);
       $error("control output unknown after reset");
     end
     $finish;

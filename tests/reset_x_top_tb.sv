@@ -135,6 +135,7 @@ module reset_x_top_tb;
     $display("reset_x: top netlist from unknown state, rst_n and presetn low for 8 clocks");
     repeat (2) @(negedge clk);
     checking = 1'b1;
+    reset_x_gates::checking = 1'b1;
     repeat (6) @(negedge clk);
     presetn = 1'b1;
     @(negedge clk);
@@ -165,10 +166,13 @@ module reset_x_top_tb;
     apb_access(1'b0, 12'h008, 32'd0);
 
     $display("reset_x: %0d code strobes in all four slices, expected 270", strobes);
-    if (unknown == 0 && strobes == 270)
+    $display("reset_x: %0d clock gates, %0d clocks with an unknown enable or gated clock", reset_x_gates::gates,
+             reset_x_gates::unknown);
+    if (unknown == 0 && strobes == 270 && reset_x_gates::gates > 0 && reset_x_gates::unknown == 0)
       $display("RESET_X PASS");
     else begin
-      $display("RESET_X FAIL: %0d cycles with an unknown control output", unknown);
+      $display("RESET_X FAIL: %0d cycles with an unknown control output, %0d with an unknown gate", unknown,
+               reset_x_gates::unknown);
       $error("control output unknown after reset");
     end
     $finish;

@@ -167,14 +167,29 @@ set copies 0
 foreach iterm $registers {
   set gate [$iterm getInst]
   if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
-  set gate_tap [nearest_tap [lindex [centre_of [$gate getBBox]] 0]]
   set output [[$gate findITerm GCLK] getNet]
   set moved {}
   foreach sink [$output getITerms] {
     if {[$sink getIoType] ne "INPUT"} continue
-    set tap [nearest_tap [lindex [centre_of [[$sink getInst] getBBox]] 0]]
-    if {$tap != $gate_tap} { dict lappend moved $tap $sink }
+    dict lappend moved [nearest_tap [lindex [centre_of [[$sink getInst] getBBox]] 0]] $sink
   }
+
+  # The gate keeps the tap with the most of its registers and stands at their middle
+  set gate_tap [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+                  [concat {*}[lmap {tap sinks} $moved {list $tap [llength $sinks]}]]] 0]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $taps $gate_tap 1]
+  set kept [dict get $moved $gate_tap]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $kept {
+    lassign [centre_of [[$sink getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $gate setLocation [expr {round(($sum_x / [llength $kept] * $dbu) / $site_width) * $site_width}] \
+    [expr {round($sum_y / [llength $kept] * $dbu)}]
+  dict unset moved $gate_tap
   dict for {tap sinks} $moved {
     set name "[$gate getName]_tap$tap"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
