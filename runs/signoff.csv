@@ -1,18 +1,18 @@
 name,figure,value
 dmu_slice,bench_code_clocks,135
 dmu_slice,bench_coef_clocks,270
-dmu_slice,cell_area_um2,520522
+dmu_slice,cell_area_um2,490895
 dmu_slice,core_area_um2,1.43382e+06
 dmu_slice,die_area_um2,1.45594e+06
 dmu_slice,excepted_endpoints,0
 dmu_slice,exceptions,4
-dmu_slice,hold_slack_ns,0.062883
+dmu_slice,hold_slack_ns,0.061013
 dmu_slice,period_ns,7.3
-dmu_slice,power_mw,35.6969
-dmu_slice,setup_slack_ns,0.486801
-dmu_slice,synth_cells,25240
-dmu_slice,timed_endpoints,19268
-dmu_slice,wire_length_um,2.32725e+06
+dmu_slice,power_mw,19.9506
+dmu_slice,setup_slack_ns,0.630321
+dmu_slice,synth_cells,21290
+dmu_slice,timed_endpoints,19356
+dmu_slice,wire_length_um,2.13944e+06
 dmu_slice_eco,bench_code_clocks,135
 dmu_slice_eco,bench_coef_clocks,270
 dmu_slice_eco,cell_area_um2,523761
