@@ -82,8 +82,22 @@ proc column_order {flops} {
 }
 
 # Put a scan port on the die edge nearest to a flop
+# The top's own chain ports stand where releases 1.0 and 1.1 had them, since the chip's scan wiring
+# counts on the LEF staying as it was; release 1.0's pin placer chose these places near its chain
+# ends, which lie in the same thirds of the strip
+set ::fixed_chain_ports {
+  scan_in[16] 816.48 scan_in[17] 3348.96 scan_in[18] 5593.44 scan_in[19] 2194.56
+  scan_out[16] 3332.64 scan_out[17] 5586.72 scan_out[18] 9201.12 scan_out[19] 3001.92
+}
+
 proc place_near {port inst} {
   global die unit
+  if {[dict exists $::fixed_chain_ports $port]} {
+    set top [expr {[$die yMax] / double($unit)}]
+    place_pin -pin_name $port -layer Metal4 -location [list [dict get $::fixed_chain_ports $port] $top] \
+      -force_to_die_boundary
+    return
+  }
   lassign [centre_of $inst] x y
   set top [expr {[$die yMax] / double($unit)}]
   set right [expr {[$die xMax] / double($unit)}]
