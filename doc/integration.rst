@@ -116,9 +116,14 @@ and timing view of the same mode). It fails on any of these:
 level         tolerance reason
 ============= ========= ==========================================================
 ``dmu_slice`` 0.015 ns  the view follows the slice's own timing to a few ps
-``dmu_top``   0.060 ns  the view lumps the wire from each port to its first cell
+``dmu_top``   0.070 ns  the view lumps the wire from each port to its first cell
                         into the port's capacitance, and the long APB wires at the
-                        west end move their slack by up to about 0.045 ns
+                        west end move their slack by up to 0.062 ns
+                        (``apb_wdata[21]``, whose first cell stands 1.45 mm from
+                        its pin)
+top, shift    0.080 ns  the resets reach their registers through buffer chains of
+                        up to 3 ns, and ``presetn``'s recovery moves by up to
+                        0.072 ns at the slow corner
 ============= ========= ==========================================================
 
 ``make handoff-check-bad`` runs the check at the slow corner on four copies

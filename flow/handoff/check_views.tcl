@@ -23,12 +23,14 @@ set functional [setting CHECK_FUNCTIONAL_MODE func]
 # Tolerances on the slack of a port, timing view against netlist
 # The slice's view agreed with the slice's own timing within 0.007 ns. The top's view lumps the wire
 # from each port to its first cell into the port's capacitance, which moved the slack of the ports
-# with the longest such wires (the APB inputs at the west end, 0.34 pF) by up to 0.045 ns.
+# with the longest such wires (the APB inputs at the west end, 0.34 pF) by up to 0.045 ns in
+# release 1.1, and by 0.062 ns in release 2.0, whose repair left apb_wdata[21]'s first cell
+# 1.45 mm from its pin; the top's views get 0.070 ns.
 # In shift, the resets reach their registers through buffer chains of up to 3 ns, and the top's
-# view of presetn's recovery read 0.066 ns more slack than the netlist at the slow corner (2% of the
+# view of presetn's recovery read 0.066 to 0.072 ns more slack than the netlist at the slow corner (2% of the
 # chain, on 26 ns of slack), so the top's shift views get 0.080 ns.
 set tolerance [dict create $block [setting CHECK_BLOCK_TOLERANCE_NS 0.015] \
-                   $top [setting CHECK_TOP_TOLERANCE_NS 0.060]]
+                   $top [setting CHECK_TOP_TOLERANCE_NS 0.070]]
 set shift_tolerance [dict create $block [setting CHECK_BLOCK_TOLERANCE_NS 0.015] \
                          $top [setting CHECK_TOP_SHIFT_TOLERANCE_NS 0.080]]
 
