@@ -285,13 +285,21 @@ foreach corner $corners {
 
 # Stop if the wires did not reach the netlist: a timer that reads them into no corner would time
 # the design without wires
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 100} {
+# Spare cells' outputs are open, so they have no wires to annotate and are not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   puts "flat: [string trim $annotation]"
-  puts "flat: FAIL, the parasitics leave drivers unannotated"
+  puts "flat: FAIL, no annotation report"
   exit 1
 }
-puts "flat: $unannotated drivers without parasitics"
+set listed [lsearch -all -inline -regexp [split $annotation "\n"] {^\s+\S+$}]
+set spares [llength [lsearch -all -inline -regexp $listed {(^|[\s./])spare_}]]
+if {$unannotated - $spares > 100} {
+  puts "flat: [string range [string trim $annotation] 0 2000]"
+  puts "flat: FAIL, the parasitics leave [expr {$unannotated - $spares}] drivers unannotated"
+  exit 1
+}
+puts "flat: $unannotated drivers without parasitics, $spares of them open spare outputs"
 
 # Read the constraints once the wires are known, so that the port budgets count from the mean
 # arrival of the routed trees

@@ -29,19 +29,19 @@ dmu_slice_eco,timed_endpoints,19268
 dmu_slice_eco,wire_length_um,2.34774e+06
 dmu_top,bench_code_clocks,135
 dmu_top,bench_coef_clocks,270
-dmu_top,cell_area_um2,354438
+dmu_top,cell_area_um2,369499
 dmu_top,core_area_um2,6.99322e+06
 dmu_top,die_area_um2,7.07561e+06
-dmu_top,excepted_endpoints,4806
+dmu_top,excepted_endpoints,5006
 dmu_top,exceptions,15
-dmu_top,hold_slack_ns,0.095429
+dmu_top,hold_slack_ns,0.062963
 dmu_top,max_delays_ns,21.9
 dmu_top,period_ns,7.3
-dmu_top,power_mw,180.276
-dmu_top,setup_slack_ns,0.187355
-dmu_top,synth_cells,10317
-dmu_top,timed_endpoints,18708
-dmu_top,wire_length_um,2.19069e+06
+dmu_top,power_mw,103.769
+dmu_top,setup_slack_ns,0.366647
+dmu_top,synth_cells,9510
+dmu_top,timed_endpoints,19030
+dmu_top,wire_length_um,2.31368e+06
 dmu_top_eco,bench_code_clocks,135
 dmu_top_eco,bench_coef_clocks,270
 dmu_top_eco,cell_area_um2,358219
