@@ -63,3 +63,13 @@ spares-list:
 	python3 flow/common/spares_list.py \
 	  dmu_slice=$(SLICE_FINAL)/dmu_slice.def,$(SLICE_SIGNOFF)/power/instances.tsv \
 	  dmu_top=$(TOP_FINAL)/dmu_top.def,$(TOP_SIGNOFF)/power/instances.tsv --out doc/spares.rst
+
+# Power by cell kind and unit, release 1.1's sign-off runs against this build's (a generated file,
+# committed); release 1.1's runs come from a build of its commit
+POWER_BEFORE_SLICE ?= $(BUILD)/signoff/slice_eco_4
+POWER_BEFORE_TOP ?= $(BUILD)/signoff/top_eco_2
+.PHONY: power-table
+power-table:
+	python3 flow/power_table.py "1.1 slice=$(POWER_BEFORE_SLICE)" "2.0 slice=$(SLICE_SIGNOFF)" \
+	  "1.1 top=$(POWER_BEFORE_TOP)" "2.0 top=$(TOP_SIGNOFF)" \
+	  --title "Power of releases 1.1 and 2.0 by cell kind and unit" --out runs/power_release_2_0.rst

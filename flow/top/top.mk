@@ -305,3 +305,11 @@ flat-timing:
 	  $(PLACE_ROUTE_COMMAND) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1 \
 	  || (tail -30 $(FLAT_DIR)/flat_timing.log; exit 1)
 	@cat $(FLAT_DIR)/flat_timing.rpt
+
+# The flat run's tables by slice and bank for the run record and the integration notes (generated
+# files, committed)
+FLAT_RUN_NAME ?= flat_timing
+.PHONY: flat-tables
+flat-tables:
+	python3 flow/flat_table.py $(FLAT_DIR)/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 2.0)" \
+	  --out runs/flat_timing_release_2.0.rst --worst doc/flat_worst_release_2.0.rst
