@@ -191,9 +191,10 @@ handoff-check-bad:
 	done
 	@echo "handoff-check-bad: the check failed on every fault as expected"
 
-# The manifests of release 1.0's and 1.1's drops side by side, for the integration notes (a generated
-# file, committed)
+# The manifests of release 1.1's drop and this build's side by side, for the integration notes (a
+# generated file, committed); release_1_1.MANIFEST is that release's drop's manifest, as its
+# make handoff wrote it
 .PHONY: handoff-manifests
 handoff-manifests:
-	python3 flow/handoff/compare_manifests.py $(BUILD)/handoff_1.0/MANIFEST $(BUILD)/handoff/MANIFEST \
-	  --out doc/handoff_manifests.rst
+	python3 flow/handoff/compare_manifests.py flow/handoff/release_1_1.MANIFEST $(HANDOFF)/MANIFEST \
+	  --names 1.1 2.0 --out doc/handoff_manifests.rst
