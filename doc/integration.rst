@@ -135,6 +135,51 @@ with the spoiled shift view is checked in shift mode and the others in the
 functional mode. It passes only when the check fails on each copy with the
 message that the fault calls for.
 
+Changes from release 1.1
+------------------------
+
+Release 2.0 has release 1.1's function, registers, ports and outline, and
+draws about 57% of its power. It is a new layout of both levels from gated
+RTL (specification, Clock gating): new netlists, placement, clock trees and
+routing, with spare cells for later metal-only ECOs. A chip built on release
+1.1's views takes release 2.0's in their place without a change of its own
+floorplan, power feed or constraints:
+
+* Unchanged: the outline of both levels, every pin's shape, layer and place
+  and the pin order; both LEF files line for line apart from the pins'
+  antenna figures, which follow each layout's own wires (``make lef-check``
+  compares them with release 1.1's); the power grid and its feed points; the
+  port budgets (the ``arrives by`` and ``leaves by`` columns of the budget
+  tables); the 20 scan chains, their ports and lengths.
+* Changed in each view: the GDS, netlists, parasitics and timing views of
+  both levels, and the plain-SDC delays, which count from the mean clock
+  arrival. The slice's insertion delay at its clock pin is 1.492 ns at the
+  slow corner and 0.606 ns at the fast one (1.372 and 0.559 ns in release
+  1.1); the top's trunk takes it into account, and the top's port registers
+  are clocked within 0.18 ns of their mean.
+* New in the drop: timing views of the shift mode for both levels at each
+  corner (``*_shift_slow.lib`` and so on), so that the chip can time the scan
+  ports at 25 MHz; ``scan_en`` and ``test_mode`` are held at 1 in that mode, so
+  the views have no arcs on them.
+* Power on the testbench's workload at 7.30 ns (sign-off runs
+  ``slice_full`` and ``topbe_full``): 19.95 mW a slice (35.83 mW in release
+  1.1) and 103.77 mW for the top with its four slices (180.86 mW), of which
+  23.97 mW in the top's own cells (37.53 mW). Leakage is 0.007 mW a slice.
+  The power of each cell kind and unit is in ``runs/power_release_2_0.rst``.
+* Spares: 400 cells a level (280 spare gates and flip-flops with their 120
+  tie cells), 5,226 um2 a level, 0.06 uW of leakage and 0.29 mW on the
+  workload, almost all of it the clock pins of the 40 spare flip-flops, which
+  take the clock as leaves of the tree. The slice's spares stand in 16
+  clusters in each lane fence and 8 over the crossbar, the top's in 40 along
+  the spine. Each cluster holds two inverters, a NAND, a NOR, a multiplexer,
+  a buffer and a flip-flop, inputs tied, outputs open, off the scan chains.
+
+.. include:: spares.rst
+
+Both drops' manifests, file by file (``make handoff-manifests``):
+
+.. include:: handoff_manifests.rst
+
 Changes from release 1.0
 ------------------------
 
@@ -164,11 +209,8 @@ constraints:
   those of release 1.0. The least slack of a port group moves by at most
   0.109 ns (the APB inputs, +6.078 ns at the slow corner).
 
-Both drops are built by ``make handoff`` (``HANDOFF_RELEASE=1.0`` for release
-1.0's, into ``build/handoff_1.0``) and checked by ``make handoff-check``.
-Their manifests, file by file (``make handoff-manifests``):
-
-.. include:: handoff_manifests.rst
+Release 1.0's and 1.1's drops were built by ``make handoff`` of their
+release commits and checked by ``make handoff-check``.
 
 Outline and pins
 ----------------
@@ -217,12 +259,12 @@ top's sign-off measures the static drop from exactly these points, and the
 slices' sign-off from the crossings of the slices' straps with the top's
 straps:
 
-============================= ============ ============ ==================
-drop (static)                 VDD          VSS          at
-============================= ============ ============ ==================
-top, with each slice's current 0.39%        0.43%        180.9 mW
-inside a slice                0.06%        0.05%        35.8 mW a slice
-============================= ============ ============ ==================
+=============================== ============ ============ ==================
+drop (static)                   VDD          VSS          at
+=============================== ============ ============ ==================
+top, with each slice's current  0.32%        0.31%        103.8 mW
+inside a slice                  0.05%        0.06%        20.0 mW a slice
+=============================== ============ ============ ==================
 
 The two drops add, and each is within its 1.5% of the supply. A chip grid fed
 more sparsely than this is not covered by these figures.
@@ -277,18 +319,27 @@ all registers lies inside a slice, later than the top's own mean at the fast
 corner, and the reference of the output budgets moves with it. The layout
 allows for that shift. Its ``clk`` outputs are repaired to 0.20 ns more hold
 than their budgets ask, and the flat run of the signed-off layouts shows no
-negative slack in any path class, mode or corner (release 1.1, run
-``flat_eco_2``: least setup +0.063 ns, the recovery of ``rst_n`` into a slice's
-bank, and least hold +0.059 ns; release 1.0: +0.109 ns and +0.063 ns). The
+negative slack in any path class, mode or corner (release 2.0, run
+``flat_timing_20``: least setup +0.310 ns at the inputs and least hold
++0.061 ns at the registers; release 1.1, ``flat_eco_2``: +0.063 ns and
++0.059 ns; release 1.0: +0.109 ns and +0.063 ns). The
 ``pclk`` ports see no such shift, because ``pclk`` reaches only the APB
 bridge.
 
 Every coefficient read takes four clocks from a bank's address register to
 the lane's operand register. The least setup and hold slack of those four
 cycles, for each bank of each slice over both modes and corners of the flat
-run, is for release 1.1 (run ``flat_eco_2``):
+run, is for release 2.0 (run ``flat_timing_20``):
+
+.. include:: flat_worst_release_2.0.rst
+
+for release 1.1 (run ``flat_eco_2``):
 
 .. include:: flat_worst_release_1.1.rst
+
+whose crossbar column of banks 2 and 3 took each capture register's scan
+successor as a crossbar register (the ECO record traces it; the flat script
+now takes only registers reached at their data pin),
 
 and for release 1.0 (run ``flat_timing_9``):
 
@@ -337,7 +388,9 @@ The top's DRC runs the kit's main rules. The kit's extra rules were run once
 on release 1.1's merged top, slices included, and did not finish within the
 stated 170 minutes: four of their six parts (96 rules, the latch-up rules
 among them) finished with no marker, and two parts, 181 outputs among them,
-did not (ECO record). The slice's sign-off applies them to every slice shape,
+did not (ECO record). On release 2.0 they run on the top with the signed-off
+slice as a black box, under a time-out of 210 minutes (run record of
+release 2.0). The slice's sign-off applies them to every slice shape,
 so the top's own cells and wires are the part that these rules have not
 fully covered. Metal density fill was not
 inserted at either level and is left to the chip, whose fill must respect the
