@@ -14,12 +14,12 @@ edge over the centre column, and the codes leave on the south edge under it.
 .. figure:: images/dmu_slice_routed.png
    :width: 100%
 
-   The routed slice of release 1.1, drawn from its GDS by ``make pictures``
-   (a generated file); release 1.0's differs only in the cones of the code
-   registers, which the ECO's record shows marked. The SRAM banks are blue, the read-capture registers beside their pins
-   magenta, the cells of the two lane fences green inside the fence outlines,
-   and the other cells, the centre column among them, grey on the light rows of
-   the core. Fill cells and wires are not drawn.
+   The routed slice of release 2.0, drawn from its GDS by ``make pictures``
+   (a generated file). The SRAM banks are blue, the read-capture registers
+   beside their pins magenta, the cells of the two lane fences green inside
+   the fence outlines, the clock gates yellow, the spare cells cyan, and the
+   other cells, the centre column among them, grey on the light rows of the
+   core. Fill cells and wires are not drawn.
 
 The scripts that build this floorplan are the slice's flow hooks
 (``flow/slice``). They find every object by query: the banks by their master,
@@ -231,6 +231,20 @@ does not come from another flop of that instance, is a synchronizer's first
 stage, and no chain ends on one. ``scan_en`` reaches every SCE pin (flops and
 clock gates) through a tree of buffers built by location, eight loads a buffer
 at most.
+
+Spare cells
+-----------
+
+Release 2.0 carries 280 spare cells for metal-only ECOs, in clusters of seven
+(two inverters, a NAND, a NOR, a multiplexer, a buffer and a flip-flop) with
+three tie cells each: 16 clusters spread over each lane fence and 8 over the
+crossbar, found by query (``flow/common/spares.tcl``: the fences by name, the
+crossbar as the middle 80% of the ``u_gather`` cells' places). They are
+placed after global placement and after the chains are stitched, so none is
+on a chain. Their inputs are tied and their outputs open, and every spare but
+the flip-flops is dont_touch. The flip-flops take the clock as leaves of the
+tree, because sign-off fails a register without a clock. The integration
+notes list every spare with its place.
 
 Slice budgets
 -------------

@@ -328,6 +328,25 @@ of port skew and a clock slew of 54 ps at the typical corner.
 The stock tree, built from the pin over the whole strip, was 27 to 51
 buffers deep with 3.6 to 4.6 ns of insertion and 1 ns of skew.
 
+Clock gates and spares
+----------------------
+
+Release 2.0 gates the top's registers (specification, Clock gating). The
+trunk script hangs each gate's clock pin on the trunk tap nearest to most of
+its registers, and copies the gate at every other tap whose registers it
+drives (40 copies of 52 gates), so that no gated tree runs along the spine.
+The tree builder then builds the trees behind the gates first and the taps'
+trees again after them, which clocks each gate earlier by the time behind it:
+the gated groups come within 0.16 ns of the ungated registers' mean
+(``make gated-clocks``). The balance of the taps and the clock report look
+through the gates to their registers.
+
+The spine carries 40 clusters of spare cells, spread along its rows above the
+slices by the same script as the slice's (``flow/common/spares.tcl``, query
+``spine``), placed after the chains are stitched. The top's own chain ports
+stand where releases 1.0 and 1.1 had them: the stitch places them at fixed
+places rather than next to its chain ends, so that the LEF keeps its pins.
+
 Routing and antennas
 --------------------
 
