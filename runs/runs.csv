@@ -88,3 +88,10 @@ slice_eco_release,dmu_slice,6_final,0.288,0.000,0.059,,0,523761,9338eaa,signoff 
 top_eco_release,dmu_top,6_final,0.151,0.000,0.091,,0,358222,9338eaa,signoff --release on the clean clone's ECO'd top: SIGNOFF PASS 33
 ci_2,both,3_place,,,,,,,9338eaa,.ci/run in a clean clone with an empty HOME: all checks passed in 9 min 50 s with the ECO's patches bench and cross-check
 top_eco_extra_drc,dmu_top,6_final,,,,,,,a2fb535,the kit's extra DRC rules on the ECO'd merged top: time-out at 170 min; parts 1 2 3 5 clean; parts 0 and 4 unfinished; main back-end deck 16384 metal1_pin_Offgrid all inside the SRAMs
+slice_g1,dmu_slice,6_final,0.542,0.000,0.069,,0,,16eec8c+work tree,first gated slice with spares: SIGNOFF run stopped after 28 checks passing; 20.5 mW; spares' flops clocked
+top_g1,dmu_top,6_final,,,,,,,86a4d4f,first gated top: port registers 1.15 ns from their mean (limit 0.30); gated registers up to 1.8 ns late behind gates hung on the taps' trees
+top_g3,dmu_top,6_final,,,,13552,,,3b6e844,gate copies at each tap and the taps' trees built again: port registers within 0.18 ns
+slice_full,dmu_slice,6_final,0.630,0.000,0.061,,0,490895,0fb501e,SIGNOFF PASS 29 with --record: 19.95 mW; gating checks +0.729 / +0.393 ns
+top_g7,dmu_top,5_1_grt,,,,38802,,,8898a20+work tree,failed: top's own chain ports fixed in the floorplan; the placer pulled the spine towards them and global routing overflowed
+topbe_full,dmu_top,6_final,0.367,0.000,0.063,9018,0,369499,85fd7ba,SIGNOFF PASS 30 with --record: 103.77 mW with four slices; chain ports at release 1.1's places after the stitch
+flat_timing_20,both,6_final,0.310,0.000,0.061,,,,85fd7ba+work tree,flat run of slice_full and topbe_full: no negative slack; requirement 6 least +0.630 / +0.061 ns
