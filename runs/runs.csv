@@ -95,3 +95,5 @@ slice_full,dmu_slice,6_final,0.630,0.000,0.061,,0,490895,0fb501e,SIGNOFF PASS 29
 top_g7,dmu_top,5_1_grt,,,,38802,,,8898a20+work tree,failed: top's own chain ports fixed in the floorplan; the placer pulled the spine towards them and global routing overflowed
 topbe_full,dmu_top,6_final,0.367,0.000,0.063,9018,0,369499,85fd7ba,SIGNOFF PASS 30 with --record: 103.77 mW with four slices; chain ports at release 1.1's places after the stitch
 flat_timing_20,both,6_final,0.310,0.000,0.061,,,,85fd7ba+work tree,flat run of slice_full and topbe_full: no negative slack; requirement 6 least +0.630 / +0.061 ns
+release_2_0,both,6_final,0.367,0.000,0.063,,0,,ee67e94,make signoff in a clean clone: SIGNOFF PASS 30 and 31 with record compared; layouts byte for byte the working build's; handoff and its checks pass; --release PASS 30 and 31
+ci_3,both,3_place,,,,,,,ee67e94,.ci/run in a clean clone with an empty environment: all checks passed in 14 min 16 s with the lockstep and gate-fault checks

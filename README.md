@@ -48,21 +48,24 @@ cells for later metal-only ECOs, and draw 57% of release 1.1's power.
 | coverage | 90% lines and branches | slice 100.0% and 99.1%, top 99.8% and 99.0% | same runs |
 | spares | a few hundred a level | 280 spare cells and 120 ties a level, 5,226 um2, 0.29 mW (the spare flip-flops' clock pins) | `doc/spares.rst` |
 
-The figures come from the whole sign-off runs `slice_full` (29 checks) and
-`topbe_full` (30 checks) of the working build, from the flat run of their
-netlists and parasitics (`make flat-timing`), and from the project's own
-checks on the same layouts. The run record is `runs/gating_release_2_0.rst`,
+The figures come from the whole sign-off runs `slice_full` and `topbe_full`
+of the release build of commit ee67e94 (`runs/release_2_0.rst`), which
+repeated the working build's layouts byte for byte, from the flat run of
+their netlists and parasitics (`make flat-timing`, `flat_timing_20`), and from
+the project's own checks on the same layouts. The run record is `runs/gating_release_2_0.rst`,
 with power by cell kind and unit in `runs/power_release_2_0.rst` and the flat
 table by slice and bank in `runs/flat_timing_release_2.0.rst`; every run that
 decided something has a row in `runs/runs.csv`.
 
 ## Status
 
-Release 2.0 is signed off at both levels. The sign-off command ends with
-SIGNOFF PASS on the slice (`signoff/dmu_slice.toml`, 29 checks passed and 5
-not applicable) and on the top with the four slices (`signoff/dmu_top.toml`,
-30 checks passed and 4 not applicable), both with the lock compared, the
-power goals met and their figures recorded in `runs/signoff.csv`. The flat
+Release 2.0 is signed off at both levels. In the release build the sign-off
+command ends with SIGNOFF PASS on the slice (`signoff/dmu_slice.toml`, 30
+checks passed, 4 not applicable) and on the top with the four slices
+(`signoff/dmu_top.toml`, 31 checks passed, 3 not applicable), both with the
+lock compared, the power goals met and their figures compared with
+`runs/signoff.csv`; the runs that wrote those figures passed 29 and 30 checks,
+since a run that records leaves its record check out. The flat
 run shows no negative slack, and the project's own checks pass: scan shift
 through all 24 chains with the gates in, four-state reset at both levels with
 every gate's enable and gated clock known, the gated-clock report, the
@@ -146,6 +149,15 @@ says what the chip must provide, and what changed in the views from release
 1.1 to 2.0, with the power for the chip's power plan and every spare cell.
 
 ## Releases
+
+Release 2.0 is commit ee67e94. A clean clone of it passed `make signoff` in
+31 minutes 16 seconds at `THREADS=4`: SIGNOFF PASS at both levels (30 and 31
+checks) with the lock and the recorded figures compared, every own check
+passing, and the GDS, DEF, LEF, netlists and Liberty of both levels byte for
+byte those of the working build. `make handoff`, `make handoff-check` and
+`make handoff-check-bad` then passed on it, with a manifest byte for byte the
+working build's (`runs/release_2_0.rst`). `.ci/run` passed in another clean
+clone of it in 14 minutes 16 seconds.
 
 Release 1.0 is commit 6f2f99d and release 1.1 is commit 9338eaa. Each builds
 from a clean checkout of its commit with `make signoff` and `make handoff`,
