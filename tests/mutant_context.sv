@@ -24,6 +24,7 @@ module dmu_context #(parameter int SLICE = 3) (
   input  logic [3:0]        line_abandoned,
   input  logic [3:0][8:0]   line_present,
   input  logic              new_line,
+  input  logic              line_opening,
   input  logic [1:0]        new_entry,
   input  logic [11:0]       new_number,
   input  logic              coef_align,
@@ -81,7 +82,7 @@ module dmu_context #(parameter int SLICE = 3) (
   logic [9:0] status;
 
   dmu_line_timing u_line_timing (
-    .clk(clk), .rst_n(core_rst_n),
+    .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
     .stream_valid(stream_valid), .stream_line_start(stream_line_start), .stream_frame_start(stream_frame_start),
     .slice_valid(centre_valid), .slice_line_start(centre_line_start), .slice_frame_start(centre_frame_start),
     .slice_commit(centre_commit), .slice_last_beat(centre_last_beat), .slice_found(centre_found),
@@ -89,7 +90,8 @@ module dmu_context #(parameter int SLICE = 3) (
     .stat_line_done(stat_line_done), .stat_underrun(stat_underrun), .stat_align(stat_align),
     .list_head(list_head), .list_count(list_count), .line_base(line_base), .line_number(line_number),
     .line_marked(line_marked), .line_loading(line_loading), .line_abandoned(line_abandoned),
-    .line_present(line_present), .new_line(new_line), .new_entry(new_entry), .new_number(new_number),
+    .line_present(line_present), .new_line(new_line), .line_opening(line_opening), .new_entry(new_entry),
+    .new_number(new_number),
     .free_line(free_line), .coef_align(coef_align), .status_clear(status_clear), .status(status),
     .commit_ready(commit_ready), .commit_window(commit_window), .commit_applied(commit_applied)
   );
@@ -102,7 +104,7 @@ module dmu_context #(parameter int SLICE = 3) (
   logic [3:0][8:0] s_avail;
 
   dmu_pixel_dist u_pixel_dist (
-    .clk(clk), .rst_n(section_rst_n),
+    .clk(clk), .rst_n(section_rst_n), .scan_en(1'b0),
     .pix_data(pix_data), .pix_valid(pix_valid), .pix_line_start(pix_line_start), .pix_frame_start(pix_frame_start),
     .stream_valid(stream_valid), .stream_line_start(stream_line_start), .stream_frame_start(stream_frame_start),
     .centre_valid(centre_valid), .centre_line_start(centre_line_start), .centre_frame_start(centre_frame_start),

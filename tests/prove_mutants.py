@@ -10,15 +10,32 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONTEXT = "tests/mutant_context.sv"
-CONTEXT_NEEDS = ["rtl/dmu_sync.sv", "rtl/dmu_reset_sync.sv", "rtl/dmu_line_timing.sv", "rtl/dmu_pixel_dist.sv",
-                 "rtl/dmu_pixel_in.sv", "rtl/dmu_bank_ctrl.sv"]
+CONTEXT_NEEDS = ["rtl/dmu_sync.sv", "rtl/dmu_clock_gate.sv", "rtl/dmu_reset_sync.sv", "rtl/dmu_line_timing.sv",
+                 "rtl/dmu_pixel_dist.sv", "rtl/dmu_pixel_in.sv", "rtl/dmu_bank_ctrl.sv"]
 
 # Each mutant: the module and its file, the edits (line, text as it stands, text of the mutant), the
 # other files that the proof reads, the clocks, the proof (paired: register by register; reset: free
-# registers from the reset), what registers without reset may power up as, and the verdict it must give. A mutant with slices is proved in the top's
-# surroundings of each of those slices (tests/mutant_context.sv). Lines are those of the frozen RTL.
+# registers from the reset), what registers without reset may power up as, and the verdict it must
+# give. A mutant with slices is proved in the top's surroundings of each of those slices
+# (tests/mutant_context.sv), and one with another top inside the whole slice. Names and lines are
+# those of release 2.0's draw on the gated RTL, with the release 1.x names of the same change above.
+GATE = "rtl/dmu_clock_gate.sv"
+BOXES = "tests/mutant_boxes.sv"
+with open(os.path.join(ROOT, "rtl/slice.f")) as handle:
+    SLICE_FILES = [BOXES] + [f"rtl/{name}" for name in handle.read().split()]
+SLICE_RESET = SLICE_FILES + ["rtl/dmu_reset_sync.sv", "tests/mutant_slice_reset.sv"]
+
+# Registers that lose their reset and keep their clock: read_fresh of a bank (top 15) and map_q (top 24)
+READ_FRESH_FREE = [(44, "read_fresh <= 1'b0;", ""),
+                   (47, "read_fresh <= read_issued_q;", ""),
+                   (17, "logic        capture_clk;",
+                    "logic        capture_clk;\n  always_ff @(posedge clk) read_fresh <= read_issued_q;")]
+MAP_FREE = [(199, "always_ff @(posedge stage_clk[0] or negedge rst_n) begin", "always_ff @(posedge stage_clk[0]) begin"),
+            (200, "if (!rst_n) begin", "if (1'b0) begin")]
+
 MUTANTS = {
-    "top6": {
+    # Release 1.0's top 6 and release 1.1's top 29
+    "top30": {
         "module": "dmu_correct_lane",
         "file": "rtl/dmu_correct_lane.sv",
         "edits": [(89, "(scaled >= 28'd65536)", "((scaled ^ 28'h10) >= 28'd65536)")],
@@ -26,7 +43,8 @@ MUTANTS = {
         "proof": "paired",
         "expect": "equivalent",
     },
-    "top8": {
+    # Release 1.x's top 8
+    "top7": {
         "module": "dmu_apb_bridge",
         "file": "rtl/dmu_apb_bridge.sv",
         "needs": ["rtl/dmu_sync.sv"],
@@ -37,41 +55,146 @@ MUTANTS = {
         "proof": "reset",
         "expect": "open",
     },
-    "top108": {
+    # Release 1.x's top 108
+    "top104": {
         "module": "dmu_pixel_in",
         "file": "rtl/dmu_pixel_in.sv",
-        "edits": [(373, "beat_in_line && beats_q == LINE_BEATS - 8'd1", "beat_in_line && 1'b1")],
+        "edits": [(409, "beat_in_line && beats_q == LINE_BEATS - 8'd1", "beat_in_line && 1'b1")],
         "slices": [3],
         "clocks": ["clk"],
         "resets": ["rst_n=0"],
         "proof": "reset",
         "expect": "open",
     },
+    # Alone, the bank and the configuration registers show the register's old value from the start of
+    # reset to the next clock, and the whole slice shows it after a reset pulse with no clock in it
+    "top15": {
+        "module": "dmu_bank",
+        "file": "rtl/dmu_bank.sv",
+        "needs": [BOXES, GATE],
+        "edits": READ_FRESH_FREE,
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "expect": "not equivalent",
+    },
+    "top24": {
+        "module": "dmu_slice_regs",
+        "file": "rtl/dmu_slice_regs.sv",
+        "needs": [GATE],
+        "edits": MAP_FREE,
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "expect": "not equivalent",
+    },
+    "top15_slice": {
+        "module": "dmu_bank",
+        "top": "dmu_slice",
+        "file": "rtl/dmu_bank.sv",
+        "needs": SLICE_FILES,
+        "edits": READ_FRESH_FREE,
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "unset": "coupled",
+        "expect": "open",
+    },
+    "top24_slice": {
+        "module": "dmu_slice_regs",
+        "top": "dmu_slice",
+        "file": "rtl/dmu_slice_regs.sv",
+        "needs": SLICE_FILES,
+        "edits": MAP_FREE,
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "unset": "coupled",
+        "expect": "not equivalent",
+    },
+    # Top 15 and 24 behind the top's reset synchronizer, which holds each reset of slices 1 and 2 for
+    # two clocks at least
+    "top15_reset": {
+        "module": "dmu_bank",
+        "top": "dmu_slice_reset",
+        "file": "rtl/dmu_bank.sv",
+        "needs": SLICE_RESET,
+        "edits": READ_FRESH_FREE,
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "unset": "coupled",
+        "expect": "open",
+    },
+    "top24_reset": {
+        "module": "dmu_slice_regs",
+        "top": "dmu_slice_reset",
+        "file": "rtl/dmu_slice_regs.sv",
+        "needs": SLICE_RESET,
+        "edits": MAP_FREE,
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "unset": "coupled",
+        "expect": "open",
+    },
+    "slice29": {
+        "module": "dmu_slice_regs",
+        "top": "dmu_slice",
+        "file": "rtl/dmu_slice_regs.sv",
+        "needs": SLICE_FILES,
+        "edits": [(193, ".enable(stage_enable[g] || !rst_n)", ".enable(stage_enable[g] || !rst_n || g == 0)")],
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "unset": "coupled",
+        "expect": "not equivalent",
+    },
+    "top96": {
+        "module": "dmu_pixel_in",
+        "file": "rtl/dmu_pixel_in.sv",
+        "edits": [(47, "logic        halo_left_q;",
+                   "logic        halo_left_q;\n  logic        halo_left_flop_q;\n  assign halo_left_q = !halo_left_flop_q;"),
+                  (62, "halo_left_q <= 1'b0;", "halo_left_flop_q <= 1'b0;"),
+                  (70, "halo_left_q <= halo_left_valid;", "halo_left_flop_q <= halo_left_valid;")],
+        "slices": [0],
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "unset": "chosen_after_reset",
+        "expect": "open",
+    },
+    # Release 1.x's slice 28
     "slice28": {
         "module": "dmu_bank_ctrl",
         "file": "rtl/dmu_bank_ctrl.sv",
-        "edits": [(73, "issue_found && (word_index < line_avail_q)", "1'b1 && (word_index < line_avail_q)")],
+        "edits": [(74, "issue_found && (word_index < line_avail_q)", "1'b1 && (word_index < line_avail_q)")],
         "slices": [0, 1, 2, 3],
         "clocks": ["clk"],
         "resets": ["rst_n=0"],
         "proof": "reset",
-        "expect": "equivalent",
+        "expect": "open",
     },
+    # Release 1.x's slice 97, which now drives the enable of the gate of held0_q
     "slice97": {
         "module": "dmu_pixel_in",
         "file": "rtl/dmu_pixel_in.sv",
-        "edits": [(325, "if (beat_in_line && beats_q == 8'd1) begin", "if (1'b1 && beats_q == 8'd1) begin")],
+        "needs": [GATE],
+        "edits": [(347, ".enable(beat_in_line && beats_q == 8'd1)", ".enable(1'b1 && beats_q == 8'd1)")],
         "clocks": ["clk"],
         "resets": ["rst_n=0"],
         "proof": "reset",
-        "expect": "equivalent",
+        "unset": "chosen_after_reset",
+        "expect": "open",
     },
-    "slice111": {
+    # Release 1.0's slice 111 and release 1.1's slice 111
+    "slice110": {
         "module": "dmu_pixel_in",
         "file": "rtl/dmu_pixel_in.sv",
-        "edits": [(59, "frame_start_q <= 1'b0;", ""),
-                  (67, "frame_start_q <= pix_frame_start;", ""),
-                  (44, "logic        frame_start_q;",
+        "needs": [GATE],
+        "edits": [(60, "frame_start_q <= 1'b0;", ""),
+                  (68, "frame_start_q <= pix_frame_start;", ""),
+                  (45, "logic        frame_start_q;",
                    "logic        frame_start_q;\n  always_ff @(posedge clk) frame_start_q <= pix_frame_start;")],
         "clocks": ["clk"],
         "resets": ["rst_n=0"],
@@ -142,8 +265,8 @@ def prove(label, mutant, source, folder, args, context=None):
         original_files = needs + [original, context]
         mutated_files = needs + [source, context]
     else:
-        top = mutant["module"]
-        needs = [os.path.join(ROOT, path) for path in mutant.get("needs", [])]
+        top = mutant.get("top", mutant["module"])
+        needs = [os.path.join(ROOT, path) for path in mutant.get("needs", []) if path != mutant["file"]]
         original_files = needs + [original]
         mutated_files = needs + [source]
     env = dict(os.environ)

@@ -84,13 +84,16 @@ equivalence-slice: $(TESTS_BUILD)/netlists/dmu_slice_$(EQUIV_STAGE).v $(SLICE_NE
 # ---------------------------------------------------------------------------------------------
 # Proofs of the mutants that survive the bench, each mutated module against the original
 
-# By default the mutants recorded as equivalent, and top16 that the bench catches, which the proof
-# must refute. MUTANT_PROOFS names others, such as top8.
+# By default every mutant that is not open: the equivalent ones, and those whose proof must refute
+# them (top16, which the bench catches, and the narrower tops of top15, top24 and slice29).
+# MUTANT_PROOFS names others, such as top7, and MUTANT_BUDGET is each proof's wall time in seconds.
 MUTANT_PROOFS ?=
 MUTANT_OUT ?= $(TESTS_BUILD)/mutants
+MUTANT_BUDGET ?= 900
 
 prove-mutants:
-	python3 tests/prove_mutants.py --prover "$(PROVE_MUTANT)" --out $(MUTANT_OUT) --threads $(THREADS) $(MUTANT_PROOFS)
+	python3 tests/prove_mutants.py --prover "$(PROVE_MUTANT)" --out $(MUTANT_OUT) --threads $(THREADS) \
+	  --budget $(MUTANT_BUDGET) $(MUTANT_PROOFS)
 
 # ---------------------------------------------------------------------------------------------
 # Runs of the bench that fail on the RTL, listed in tb/pending
@@ -208,3 +211,16 @@ gate-faults: $(TESTS_BUILD)/gate_faults/bench.f $(TESTS_BUILD)/lockstep/files.f
 	  --seeds $(LOCKSTEP_SEEDS) --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(LOCKSTEP_TOP_CYCLES) \
 	  --slice-gates 49 --top-gates 52 \
 	  --jobs $(GATE_JOBS) $(if $(GATE_ONLY),--only '$(GATE_ONLY)') --out $(TESTS_BUILD)/gate_faults
+
+# ---------------------------------------------------------------------------------------------
+# Release 2.0's surviving mutants, written into a copy of the gated RTL and run in the lockstep benches
+
+# By default the mutants that a bench catches; MUTANT_REPLAY names others, such as top104.
+.PHONY: mutant-replay
+MUTANT_REPLAY ?=
+REPLAY_JOBS ?= 4
+
+mutant-replay: $(TESTS_BUILD)/lockstep/files.f
+	python3 tests/mutant_replay.py --simulate "$(GATE_SIMULATE)" --files $< --seeds $(LOCKSTEP_SEEDS) \
+	  --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(LOCKSTEP_TOP_CYCLES) --jobs $(REPLAY_JOBS) \
+	  --out $(TESTS_BUILD)/mutant_replay $(MUTANT_REPLAY)

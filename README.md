@@ -104,9 +104,12 @@ Known weaknesses: the layouts repeat exactly only at the pinned thread count
 (7.21 against 6.95 mW), since balancing the gated registers added buffers at
 the trunk taps; the spare flip-flops take the clock as leaves of the tree,
 because sign-off fails a register without a clock, and so cost 0.29 mW a
-level; the surviving mutants of this release were not given to the
-equivalence checker, and the lockstep benches were not run on them
-(`tb/README.rst`); the gate-fault campaign sticks each slice gate in one slice
+level; of the eleven surviving mutants of this release, three are caught by
+the lockstep benches (`make mutant-replay`) and two proved equivalent (`make
+prove-mutants`), and six (top 7, 15, 24, 93, 96 and 104) stay survivors,
+equivalent by reasoning or not reached by any bench (`tb/README.rst`); release
+1.0's survivors slice 28 and 97 were not proved again on the gated RTL (the
+checker did not decide them); the gate-fault campaign sticks each slice gate in one slice
 at a time.
 
 ## Building
@@ -126,7 +129,7 @@ equivalence tools, their versions, and the step each runs are listed in
 | `make gated-clocks`, `make lockstep`, `make gate-faults` | insertion delay and skew by gated group; release 1.1's RTL beside the gated RTL; every gate's enable stuck at 0 |
 | `make top-extra-drc` | the kit's extra DRC rules on the top, under a time-out (`TOP_EXTRA_DRC_MINUTES`, 240 by default) |
 | `make power-table`, `make spares-list`, `make flat-tables`, `make handoff-manifests` | the generated records: power by kind and unit, the spare cells, the flat table, the drops' manifests |
-| `make prove-mutants` | the equivalence proofs of release 1.0's surviving mutants |
+| `make prove-mutants`, `make mutant-replay` | the equivalence proofs of the surviving mutants, and the survivors replayed in the lockstep benches |
 | `make pictures` | the layout pictures |
 
 `build/` is where everything is built; make it a link to a scratch disk. The
