@@ -160,7 +160,10 @@ passing, and the GDS, DEF, LEF, netlists and Liberty of both levels byte for
 byte those of the working build. `make handoff`, `make handoff-check` and
 `make handoff-check-bad` then passed on it, with a manifest byte for byte the
 working build's (`runs/release_2_0.rst`). `.ci/run` passed in another clean
-clone of it in 14 minutes 16 seconds.
+clone of it in 14 minutes 16 seconds. The commits after it add records and
+own checks (the mutants' replay and proofs, the extra DRC's outcome) and leave
+the RTL, the flow, the constraints and the sign-off configurations as they
+are.
 
 Release 1.0 is commit 6f2f99d and release 1.1 is commit 9338eaa. Each builds
 from a clean checkout of its commit with `make signoff` and `make handoff`,
