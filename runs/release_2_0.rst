@@ -56,3 +56,30 @@ release bars                   ``signoff run --release``: ``SIGNOFF PASS dmu_sli
 The sign-off excerpts of the two runs are ``runs/signoff_slice_2_0.rst`` and
 ``runs/signoff_top_2_0.rst``. ``.ci/run`` passed in another clean clone of the
 same commit, with an empty environment and ``HOME``, in 14 minutes 16 seconds.
+
+Rebuilt on a replaced machine
+-----------------------------
+
+The build machine was replaced after the release, with an empty build
+folder. At commit 2aa016a, which holds release 2.0's RTL, flow, constraints
+and sign-off configurations unchanged, the same commands gave:
+
+============================== ==========================================================
+step                           result
+============================== ==========================================================
+``make signoff``               27 minutes 17 seconds at ``THREADS=4 SIGNOFF_CORES=6``;
+                               ``SIGNOFF PASS dmu_slice: 30 passed`` and ``SIGNOFF PASS
+                               dmu_top: 31 passed``, lock and record compared; every own
+                               check passed (flat run ``flat: PASS, 64 rows, no negative
+                               slack in any class``, 4 and 20 scan chains, equivalence
+                               after placement, floorplan checks)
+flat table                     ``make flat-tables`` wrote the same slacks in every row;
+                               only the run's name in the headings differed
+``make handoff``               the 38 files' manifest byte for byte the release's:
+                               ``make handoff-manifests`` left
+                               ``doc/handoff_manifests.rst`` unchanged
+``make handoff-check``         ``check: PASS`` in 5 minutes 9 seconds
+============================== ==========================================================
+
+So the layouts, views and sign-off figures of release 2.0 repeat on the new
+machine at the pinned thread count.
