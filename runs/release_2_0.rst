@@ -79,7 +79,7 @@ flat table                     ``make flat-tables`` wrote the same slacks in eve
                                ``make handoff-manifests`` left
                                ``doc/handoff_manifests.rst`` unchanged
 ``make handoff-check``         ``check: PASS`` in 5 minutes 9 seconds
-``.ci/run``                     in a clean clone of 2aa016a, with an empty environment
+``.ci/run``                    in a clean clone of 2aa016a, with an empty environment
                                and ``HOME``: ``ci: all checks passed`` in 12 minutes
                                14 seconds
 ============================== ==========================================================
