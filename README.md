@@ -166,7 +166,11 @@ working build's (`runs/release_2_0.rst`). `.ci/run` passed in another clean
 clone of it in 14 minutes 16 seconds. The commits after it add records and
 own checks (the mutants' replay and proofs, the extra DRC's outcome) and leave
 the RTL, the flow, the constraints and the sign-off configurations as they
-are.
+are. On a replaced build machine, with an empty build folder, commit 2aa016a
+passed `make signoff` again in 27 minutes 17 seconds (SIGNOFF PASS, 30 and 31
+checks, record compared), gave a hand-off byte for byte the release's, and
+passed `.ci/run` in a clean clone in 12 minutes 14 seconds
+(`runs/release_2_0.rst`, "Rebuilt on a replaced machine").
 
 Release 1.0 is commit 6f2f99d and release 1.1 is commit 9338eaa. Each builds
 from a clean checkout of its commit with `make signoff` and `make handoff`,
