@@ -175,6 +175,18 @@ MUTANTS = {
         "proof": "reset",
         "expect": "open",
     },
+    # The same with the registers that no reset sets chosen after the reset, as the checker suggests
+    "slice28_unset": {
+        "module": "dmu_bank_ctrl",
+        "file": "rtl/dmu_bank_ctrl.sv",
+        "edits": [(74, "issue_found && (word_index < line_avail_q)", "1'b1 && (word_index < line_avail_q)")],
+        "slices": [0, 1, 2, 3],
+        "clocks": ["clk"],
+        "resets": ["rst_n=0"],
+        "proof": "reset",
+        "unset": "chosen_after_reset",
+        "expect": "open",
+    },
     # Release 1.x's slice 97, which now drives the enable of the gate of held0_q
     "slice97": {
         "module": "dmu_pixel_in",

@@ -113,7 +113,8 @@ prove-mutants`), and six (top 7, 15, 24, 93, 96 and 104) stay survivors,
 equivalent by reasoning or not reached by any bench (`tb/README.rst`); release
 1.0's survivors slice 28 and 97 were not proved again on the gated RTL (the
 checker did not decide them), and the proofs of top 96, 15, 24 and slice 97
-stay undecided with 3,600 s each; the gate-fault campaign sticks each slice gate in one slice
+(3,600 s each) and slice 28 (2,400 s a slice) stay undecided with longer
+budgets; the gate-fault campaign sticks each slice gate in one slice
 at a time.
 
 ## Building
