@@ -100,3 +100,4 @@ ci_3,both,3_place,,,,,,,ee67e94,.ci/run in a clean clone with an empty environme
 top_extra_drc_20,dmu_top,6_final,,,,,,,ee67e94,the kit's extra DRC rules on the merged top with the signed-off slice as a black box: time-out at 210 min; main rules and parts 1 2 3 5 clean; parts 0 and 4 unfinished
 rebuild_2_0,both,6_final,0.367,0.000,0.063,,0,,2aa016a,make signoff on a replaced machine with an empty build folder: SIGNOFF PASS 30 and 31 with record compared in 27 min 17 s; hand-off manifest byte for byte the release's; handoff-check PASS
 ci_4,both,3_place,,,,,,,2aa016a,.ci/run in a clean clone on a replaced machine with an empty environment: all checks passed in 12 min 14 s
+top_extra_drc_21,dmu_top,6_final,,,,,,,2aa016a,the kit's extra DRC rules on the rebuilt top (same GDS bytes) with the signed-off slice as a black box: time-out at 300 min; main rules and parts 1 2 3 5 clean; parts 0 and 4 unfinished after 4 h 41 min

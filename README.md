@@ -43,7 +43,7 @@ cells for later metal-only ECOs, and draw 57% of release 1.1's power.
 | outline, pins, LEF | release 1.1's | both LEFs line for line release 1.1's apart from the pins' antenna figures | `make lef-check` |
 | static IR drop, slice | 1.5% per rail | 0.05% VDD, 0.06% VSS at 19.95 mW | `slice_full` |
 | static IR drop, top | 1.5% per rail | 0.32% VDD, 0.31% VSS at 103.77 mW, slices' current included | `topbe_full` |
-| DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top, with the signed-off slice as a black box); the kit's extra rules at the top: four of six parts clean, two unfinished after 210 minutes (below) | same runs |
+| DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top, with the signed-off slice as a black box); the kit's extra rules at the top: four of six parts clean, two unfinished after 300 minutes (below) | same runs |
 | mutants | 85% (70% in control) | slice 27/30 and 19/20, top 26/30 and 17/20 | same runs |
 | coverage | 90% lines and branches | slice 100.0% and 99.1%, top 99.8% and 99.0% | same runs |
 | spares | a few hundred a level | 280 spare cells and 120 ties a level, 5,226 um2, 0.29 mW (the spare flip-flops' clock pins) | `doc/spares.rst` |
@@ -94,10 +94,11 @@ check; and one reading of the gating plan by a reader who had no part in it
 
 The kit's extra DRC rules at the top run on their own (`make top-extra-drc`,
 `signoff/dmu_top_drc.toml`) on the merged top with the signed-off slice as a
-black box, under a stated time-out of 210 minutes, which ended it: the main
-rules and four of the six parts of the extra rules finished with no marker,
-and parts 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) had not
-finished (`runs/gating_release_2_0.rst`). The extra rules at the top stay
+black box, under a stated time-out of 210 minutes and again, on the rebuilt
+top, of 300 minutes, which ended both runs: the main rules and four of the six
+parts of the extra rules finished with no marker, and parts 0 (181 rules) and
+4 (the latch-up rules LU.c and LU.c1) had not finished after 4 hours 41 minutes
+(`runs/gating_release_2_0.rst`). The extra rules at the top stay
 open. Not run: metal density fill (left to the chip). The top's static drop
 counts each slice at the power of its own run, and the slices' own drop comes
 on top of it.
