@@ -389,8 +389,10 @@ on release 1.1's merged top, slices included, and did not finish within the
 stated 170 minutes: four of their six parts (96 rules, the latch-up rules
 among them) finished with no marker, and two parts, 181 outputs among them,
 did not (ECO record). On release 2.0 they run on the top with the signed-off
-slice as a black box, under a time-out of 210 minutes (run record of
-release 2.0). The slice's sign-off applies them to every slice shape,
+slice as a black box, under time-outs of 210 and then 300 minutes, which
+ended both runs: the main rules and four parts finished with no marker, and
+parts 0 and 4 (the latch-up rules LU.c and LU.c1) did not finish (run record
+of release 2.0). The slice's sign-off applies them to every slice shape,
 so the top's own cells and wires are the part that these rules have not
 fully covered. Metal density fill was not
 inserted at either level and is left to the chip, whose fill must respect the
