@@ -51,15 +51,18 @@ Registers
 ---------
 
 The registers are 32 bits wide, at word addresses. Bits not listed read 0
-and ignore writes. An address not listed reads 0 and ignores writes, without
-an error. The configuration registers (0x020 to 0x074) are staging registers:
-they read back what was written, and take effect only through
-``CTRL.COMMIT``.
+and ignore writes. The 22 addresses below are the whole register map. Any
+other word of the 4 KB window (an unlisted address) ends its access with
+``apb_slverr`` high, reads 0 and changes no register; ``apb_addr[1:0]`` is
+ignored there too. A write to a read-only register (``ID``, ``RING``) is
+ignored without an error. The configuration registers (0x020 to 0x074) are
+staging registers: they read back what was written, and take effect only
+through ``CTRL.COMMIT``.
 
 ======= =============== ==== ============ =================================================
 address name            type reset        fields
 ======= =============== ==== ============ =================================================
-0x000   ``ID``          RO   0x444D5502   engine identifier and version 2
+0x000   ``ID``          RO   0x444D5503   engine identifier and version 3
 0x004   ``CTRL``        RW   0            bit 0 COMMIT: write 1 to request a commit, reads 1
                                           until the frame start that applies it; bit 1
                                           RESYNC: write 1 to drop coefficient beats until the
@@ -90,8 +93,10 @@ address name            type reset        fields
 0x074   ``MAP_ODD``     RW   0x17120508   as ``MAP_EVEN``, for odd rows
 ======= =============== ==== ============ =================================================
 
-Release 1.0 reads 0x444D5501 from ``ID`` (version 1), so you can tell the two
-releases apart by that register.
+``ID`` tells the releases apart: release 1.0 reads 0x444D5501, releases 1.1
+and 2.0 read 0x444D5502, and release 2.1 reads 0x444D5503. Releases up to 2.0
+end an access to an unlisted address without an error (``apb_slverr`` low,
+read data 0, no effect).
 
 APB accesses
 ------------
@@ -118,6 +123,7 @@ cycle    bridge                                          apb_ready  apb_slverr a
          domain and back
 9 or 10  the access ends                                 1          0          read data, 0 for a
                                                                                write
+9 or 10  an access to an unlisted address ends           1          1          0
 38       the access ends, the ``clk`` domain being in    1          1          0
          reset
 ======== =============================================== ========== ========== ===================
@@ -126,9 +132,15 @@ The access ends in cycle 9 if the ``clk`` domain acknowledges it within one
 ``pclk`` cycle of the request, and in cycle 10 if it takes up to two. The
 acknowledge takes two to three ``clk`` cycles, so at 7.30 ns the access ends
 in cycle 9 or 10 unless a configuration transfer holds it. ``apb_ready`` is
-high for one cycle. A release of ``presetn`` too close to a rising edge of
-``pclk`` may be taken at the next edge instead, which moves every row one
-cycle later.
+high for one cycle, and ``apb_slverr`` is high only in that cycle. A release
+of ``presetn`` too close to a rising edge of ``pclk`` may be taken at the next
+edge instead, which moves every row one cycle later.
+
+An access to an unlisted address crosses to the ``clk`` domain and back as
+any other access does, and ends in the same cycle as a read of a listed
+register would, with ``apb_slverr`` high and ``apb_rdata`` 0. Only accesses to
+configuration registers wait for a configuration transfer, so an unlisted
+access is never held by one.
 
 Where requests meet
 -------------------
@@ -145,7 +157,8 @@ full ring                                  ``coef_ready`` is low until a line is
                                            lost or overwritten
 empty ring at a line start                 no line is chosen; the line is rendered with zero offsets
                                            and ``STATUS.UNDERRUN`` is set
-APB access while ``rst_n`` is asserted     ends with ``apb_slverr``, no effect, reads 0
+APB access while ``rst_n`` is asserted     ends with ``apb_slverr``, no effect, reads 0, at a
+                                           listed and an unlisted address alike
 APB access in the first ``pclk`` cycle     served normally once the ``clk`` side is out of reset
 after ``rst_n`` is released                (the bridge waits for the synchronized reset); it is not
                                            lost and not served twice
@@ -154,6 +167,14 @@ APB access interrupted by ``presetn``      completes as issued or has no effect;
 APB access interrupted by ``rst_n``        ends with ``apb_slverr`` and no effect
 APB access in the first ``pclk`` cycle     held, then served once, as described under APB
 after ``presetn`` is released              accesses
+unlisted address in the first ``pclk``     held and passed on in cycle 6, then ends in cycle 9
+cycle after ``presetn`` is released        or 10 with ``apb_slverr`` high, reads 0, no effect
+unlisted address in the first ``pclk``     ends with ``apb_slverr`` high, reads 0, no effect,
+cycle after ``rst_n`` is released          once the ``clk`` side is out of reset; it is not lost
+                                           and not served twice
+unlisted address during a configuration    not held: ends with ``apb_slverr`` high and reads 0
+transfer                                   after the usual crossing, while the transfer goes on
+                                           unchanged
 configuration write during a transfer      waits until the transfer ends, then goes to staging; the
                                            transfer carries the set as it was at the request
 ``CTRL.COMMIT`` while a commit is pending  the transfer restarts with the newest staging set; one

@@ -271,6 +271,15 @@ their reciprocals switch to the new set when the first group of the new frame
 reaches the stage that uses them, so groups of the last line of the old frame
 that are still in flight finish with the old set.
 
+The register table of the interface description is the whole map. An access
+to any other word of the 4 KB APB window ends with ``apb_slverr`` high, reads
+0 and changes no register. The bridge decodes the address that it holds for
+the access in its own ``pclk`` domain, passes the access to the ``clk`` domain
+as it passes any other, and raises ``apb_slverr`` with ``apb_ready``, so the
+access ends in the same cycle as a listed one would. ``ID`` reads 0x444D5503
+in release 2.1, which added the error. Release 2.0 ended such an access
+without an error and read 0x444D5502 from ``ID``.
+
 Pixel acceptance
 ----------------
 
