@@ -25,3 +25,6 @@ PROVE_MUTANT = sh tools/prove_mutant.sh
 OPEN_LAYOUT := openroad
 OPEN_LAYOUT_COMMAND = QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) -no_splash -threads $(THREADS) -exit
 OPEN_LAYOUT_PYTHON = $(OPEN_LAYOUT) -no_splash -threads $(THREADS) -python -exit
+
+# Mapping of a metal-only ECO's logic onto spare cell kinds: MAP_TOP, MAP_SOURCES, MAP_OUT, MAP_KINDS
+SPARE_MAP_COMMAND = $(SYNTHESIZER) tools/spare_map.tcl
