@@ -4,7 +4,7 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/topbe_full
 TOP_VIEWS := $(BUILD)/dmu_top/final/views
 TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 
-.PHONY: signoff top-signoff top-views-final own-checks handoff handoff-views pictures
+.PHONY: signoff signoff-top-2.0 top-signoff top-views-final own-checks handoff handoff-views pictures
 
 # Sign-off of the top, the whole run, after the slice's; never on the slice's early abstract
 top-signoff: top-views-final top-final
@@ -14,22 +14,27 @@ top-views-final:
 	@test "$(TOP_SLICE_VIEWS)" = "$(SLICE_FINAL)" || \
 	  { echo "top-signoff: the top would be built on $(TOP_SLICE_VIEWS); run make slice-views first"; exit 1; }
 
-# Checks that the sign-off command does not make: flat timing across both levels, scan shift and
-# reset state of the routed netlists, equivalence, floorplan and scan targets of both levels. (drc-macros-top stood
-# in while the top's DRC read the slices' contents; the top's run now takes the signed-off slice as
-# a black box, so it is no longer run here.)
+# Checks that the sign-off command does not make, on release 2.1: flat timing across both levels,
+# scan shift and reset state of the routed netlists, equivalence, floorplan and scan targets of both
+# levels. The top's are made on the ECO'd top (eco.mk).
 own-checks:
-	$(MAKE) flat-timing
-	$(MAKE) checks CHECK_STAGE=6_final
-	$(MAKE) slice-check slice-check-routed top-check
+	$(MAKE) eco-flat-timing
+	$(MAKE) scan-slice reset-x-slice equivalence-slice gated-clocks CHECK_STAGE=6_final
+	$(MAKE) eco-scan-top eco-reset-x-top CHECK_STAGE=6_final
+	$(MAKE) slice-check slice-check-routed eco-floorplan
 
 # Each level in a make of its own: the top picks the slice's views when make reads its files, so it
-# must start after the slice's back end has written them
+# must start after the slice's back end has written them. Release 2.1 is release 2.0's slice and
+# top with the top's metal-only ECO, so the top is built, changed and then signed off.
 signoff:
 	$(MAKE) slice-signoff
-	$(MAKE) top-signoff
+	$(MAKE) top-final
+	$(MAKE) eco-top-signoff
 	$(MAKE) own-checks
 	@echo "signoff: every level signed and every own check run"
+
+# Release 2.0's own top, signed off without the ECO
+signoff-top-2.0: top-signoff
 
 # The hand-off views of both levels, their constraints and budgets: flow/handoff/handoff.mk
 
@@ -62,7 +67,7 @@ top-extra-drc:
 spares-list:
 	python3 flow/common/spares_list.py \
 	  dmu_slice=$(SLICE_FINAL)/dmu_slice.def,$(SLICE_SIGNOFF)/power/instances.tsv \
-	  dmu_top=$(TOP_FINAL)/dmu_top.def,$(TOP_SIGNOFF)/power/instances.tsv --out doc/spares.rst
+	  dmu_top=$(ECO_TOP_FINAL)/dmu_top.def,$(ECO_TOP_SIGNOFF)/power/instances.tsv --out doc/spares.rst
 
 # Power by cell kind and unit, release 1.1's sign-off runs against this build's (a generated file,
 # committed); release 1.1's runs come from a build of its commit

@@ -1,0 +1,1 @@
+top-unlisted-address.patch

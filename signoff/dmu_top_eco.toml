@@ -1,50 +1,50 @@
-# Top level sign-off, release 1.1 (functional ECO)
+# Top level sign-off, release 2.1 (metal-only ECO with the spare cells)
 include = "signoff/dmu_top.limits.toml"
 design = "build/eco/designs/dmu_top.json"
 patience = 3
 
 [vars]
-slice_views = "build/eco/dmu_slice/final"
+slice_views = "build/dmu_slice/final"
 
 [files]
 synth = "build/eco/dmu_top/synth/dmu_top.v"
 def = "build/eco/dmu_top/final/dmu_top.def"
 gds = "build/eco/dmu_top/final/dmu_top.gds"
 
-# Release 1.1 is an ECO on release 1.0's routed database
+# Release 2.1 changes only wires and vias of release 2.0's routed top: spare cells take new
+# connections, and no cell is added, removed, resized, moved or turned
 [frozen]
 start = "build/dmu_top/final/dmu_top.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# Gates that the ECO removed, written by flow/eco/frozen_except.py from the ECO's removed.txt
-except = ["_07183_", "_07187_", "_07188_", "_07191_", "_07192_", "_07330_", "_07331_", "_07332_", "_07333_", "_07348_", "_07349_", "_07350_", "_07351_", "_07352_", "load_slew9202", "rebuffer6870"]
-reason = "the gates of the changed registers' old fan-in cones, left driving nothing once the registers took their cones from the patched netlist, and removed by the ECO's sweep"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "a metal-only ECO on release 2.0's routed database"
 
-# Goals of the ECO, set from the change's size before its layout run: the patched netlist's cone of
-# read-data bits 1:0 holds 194 gates, and release 1.0's routed cone of those registers 195, most of
-# them shared with the other 30 bits. The copy may bring as many repair cells again, the sweep may take
-# the old cone at most, every rerouted net belongs to the copy, its inputs or its repair (four nets a
-# copied gate at most), and no cell of release 1.0 moves.
 [[goal]]
 figure = "cells_added"
-max = 388
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 195
+max = 0
 
 [[goal]]
-figure = "nets_rerouted"
-max = 776
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# A fault in the new constant, planted in the patched tree after it is built: the ID of release 1.0.
-# The bench must fail on it.
+# A fault in the new decode, planted in the patched tree after it is built: the last listed
+# configuration register taken out of the map. The bench must fail on it.
 [[fault]]
-name = "id_version_1"
-build = '''sed -i "s/32'h444D_5502/32'h444D_5501/" build/eco/tree/rtl/dmu_regs.sv && grep -q "32'h444D_5501" build/eco/tree/rtl/dmu_regs.sv'''
+name = "map_without_map_odd"
+build = '''sed -i "s/10'h01C, 10'h01D: listed/10'h01C: listed/" build/eco/tree/rtl/dmu_apb_bridge.sv && grep -q "10'h01C: listed" build/eco/tree/rtl/dmu_apb_bridge.sv'''
+fails = "bench"
+
+# The ID of release 2.0, planted the same way
+[[fault]]
+name = "id_version_2"
+build = '''sed -i "s/32'h444D_5503/32'h444D_5502/" build/eco/tree/rtl/dmu_regs.sv && grep -q "32'h444D_5502" build/eco/tree/rtl/dmu_regs.sv'''
 fails = "bench"
 
 [[mode]]
@@ -61,7 +61,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "dmu_slice"
 lef = "$slice_views/dmu_slice.lef"
-gds = "build/eco/dmu_slice/final/dmu_slice.gds"
+gds = "build/dmu_slice/final/dmu_slice.gds"
 lib = { slow = "$slice_views/dmu_slice_slow.lib", fast = "$slice_views/dmu_slice_fast.lib", typical = "$slice_views/dmu_slice_typ.lib" }
 
 # Static drop fed from points that model the chip's rails: one every 302.4 um along the centre line of
