@@ -10,9 +10,10 @@ from pathlib import Path
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("source", help="the hand-off folder")
 parser.add_argument("target", help="the copy to spoil")
-parser.add_argument("fault", choices=["arc", "port", "file"])
+parser.add_argument("fault", choices=["arc", "fast", "port", "file"])
 parser.add_argument("file", help="the file of the copy that gets the fault, relative to the folder")
 parser.add_argument("--shift", type=float, default=0.1, help="ns added to the altered arc")
+parser.add_argument("--faster", type=float, default=0.03, help="ns taken from the arc of a fast fault")
 args = parser.parse_args()
 
 source = Path(args.source).resolve()
@@ -36,8 +37,10 @@ faulty = target / args.file
 if args.fault == "file":
     print(f"bad input: {args.file} left out of {target}")
 
-# Add the shift to every value of the first setup arc of the first input pin that has one
-elif args.fault == "arc":
+# Add the shift to every value of the first setup arc of the first input pin that has one; a fast
+# fault takes the same arc down instead, so that the view reads more slack than the netlist
+elif args.fault in ("arc", "fast"):
+    shift = args.shift if args.fault == "arc" else -args.faster
     text = faulty.read_text()
     arc = re.search(r'pin\("([^"]+)"\)\s*\{\s*direction : input;(?:(?!pin\().)*?timing_type : setup_rising;'
                     r'(.*?)\n      \}', text, re.S)
@@ -45,12 +48,12 @@ elif args.fault == "arc":
         sys.exit(f"bad input: no setup arc in {faulty}")
 
     def shifted(match):
-        values = [f"{float(value) + args.shift:.5f}" for value in match.group(1).split(",")]
+        values = [f"{float(value) + shift:.5f}" for value in match.group(1).split(",")]
         return '"' + ",".join(values) + '"'
 
     body = re.sub(r'"([-0-9.,]+)"', shifted, arc.group(2))
     faulty.write_text(text[:arc.start(2)] + body + text[arc.end(2):])
-    print(f"bad input: setup arc of pin {arc.group(1)} in {args.file} moved by {args.shift:+.3f} ns")
+    print(f"bad input: setup arc of pin {arc.group(1)} in {args.file} moved by {shift:+.3f} ns")
 
 # Remove every output delay of the first output port group
 elif args.fault == "port":

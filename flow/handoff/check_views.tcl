@@ -20,19 +20,14 @@ set corners [setting CHECK_CORNERS]
 set modes [setting CHECK_MODES]
 set functional [setting CHECK_FUNCTIONAL_MODE func]
 
-# Tolerances on the slack of a port, timing view against netlist
-# The slice's view agreed with the slice's own timing within 0.007 ns. The top's view lumps the wire
-# from each port to its first cell into the port's capacitance, which moved the slack of the ports
-# with the longest such wires (the APB inputs at the west end, 0.34 pF) by up to 0.045 ns in
-# release 1.1, and by 0.062 ns in release 2.0, whose repair left apb_wdata[21]'s first cell
-# 1.45 mm from its pin; the top's views get 0.070 ns.
-# In shift, the resets reach their registers through buffer chains of up to 3 ns, and the top's
-# view of presetn's recovery read 0.066 to 0.072 ns more slack than the netlist at the slow corner (2% of the
-# chain, on 26 ns of slack), so the top's shift views get 0.080 ns.
-set tolerance [dict create $block [setting CHECK_BLOCK_TOLERANCE_NS 0.015] \
-                   $top [setting CHECK_TOP_TOLERANCE_NS 0.070]]
-set shift_tolerance [dict create $block [setting CHECK_BLOCK_TOLERANCE_NS 0.015] \
-                         $top [setting CHECK_TOP_SHIFT_TOLERANCE_NS 0.080]]
+# Bounds on the slack of a port, timing view less netlist
+# A view may read less slack than the netlist but hardly more. The router's model counts each port's
+# wire twice, as load on the chip's driver and as delay in the arcs. The views are corrected where
+# that reads more slack, and keep the rest, which is largest in setup at the top's west-end APB
+# inputs (0.063 ns at the slow corner). The pessimistic bound allows for that and stays below the
+# 0.1 ns arc fault of handoff-check-bad.
+set optimistic_bound [setting CHECK_OPTIMISTIC_NS 0.015]
+set pessimistic_bound [setting CHECK_PESSIMISTIC_NS 0.080]
 
 # Timing view of a level in a mode at a corner, as library and file name; the functional mode's has
 # no mode in its name
@@ -456,10 +451,11 @@ foreach level $levels {
       foreach row [read_table $view_file] {
         dict set view [lindex $row 0] [lrange $row 1 2]
       }
-      set allowed [dict get [expr {$mode eq $functional ? $tolerance : $shift_tolerance}] $level]
       set compared 0
-      set largest 0.0
-      set largest_at -
+      set optimistic 0.0
+      set optimistic_at -
+      set pessimistic 0.0
+      set pessimistic_at -
       foreach row [read_table $netlist_file] {
         lassign $row port setup hold flags
         if {![dict exists $view $port]} {
@@ -474,15 +470,24 @@ foreach level $levels {
             continue
           }
           if {"exception" in $flags} continue
-          set difference [expr {abs($actual - $expected)}]
-          if {$difference > $allowed} {
+          set difference [expr {$actual - $expected}]
+          if {$difference > $optimistic_bound} {
             fail [format "%s %s %s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
-                          %.3f ns apart (at most %.3f)" $level $mode $corner $side $port $actual $expected \
-                    $difference $allowed]
+                          %.3f ns optimistic (at most %.3f)" $level $mode $corner $side $port $actual $expected \
+                    $difference $optimistic_bound]
           }
-          if {$difference > $largest} {
-            set largest $difference
-            set largest_at "$side $port"
+          if {-$difference > $pessimistic_bound} {
+            fail [format "%s %s %s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
+                          %.3f ns pessimistic (at most %.3f)" $level $mode $corner $side $port $actual $expected \
+                    [expr {-$difference}] $pessimistic_bound]
+          }
+          if {$difference > $optimistic} {
+            set optimistic $difference
+            set optimistic_at "$side $port"
+          }
+          if {-$difference > $pessimistic} {
+            set pessimistic [expr {-$difference}]
+            set pessimistic_at "$side $port"
           }
           incr compared
         }
@@ -490,11 +495,13 @@ foreach level $levels {
       if {!$compared} {
         fail "$level $mode $corner: no port slack compared"
       }
-      puts [format "check: %-9s %-5s %-4s %4d port slacks compared, largest difference %.4f ns (%s), tolerance %.3f ns" \
-              $level $mode $corner $compared $largest $largest_at $allowed]
+      puts [format "check: %-9s %-5s %-4s %4d port slacks compared, optimistic %.4f ns (%s), pessimistic %.4f ns (%s)" \
+              $level $mode $corner $compared $optimistic $optimistic_at $pessimistic $pessimistic_at]
     }
   }
 }
+puts [format "check: bounds %.3f ns optimistic and %.3f ns pessimistic at every level" $optimistic_bound \
+        $pessimistic_bound]
 
 # Hold every pin of the block's placements to being timed in the top wherever the block's own
 # timing view times its port, unless a constant holds it

@@ -38,6 +38,11 @@ HANDOFF_MODE_LIBS_dmu_top = $(HANDOFF_LIBS_dmu_slice_$(2)) $(HANDOFF)/dmu_slice/
 
 HANDOFF_RESOLVE := flow/handoff/resolve.tcl flow/handoff/constraints.tcl
 
+# The kit's views that the open timer reads beside the hand-off, and the block's abstract for the top
+HANDOFF_KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
+HANDOFF_BLOCK_LEF_dmu_top := $(HANDOFF)/dmu_slice/dmu_slice.lef
+
 # ---------------------------------------------------------------------------------------------
 # Layout views and parasitics of a level
 
@@ -58,23 +63,13 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).gds
 endef
 
-# Parasitics, timing view and constraints of a level at one corner
-# The constraints of each mode are measured in a session of their own, and the timing view is
-# written from the functional ones in another, so that no session holds two sets of constraints.
+# Parasitics of a level at one corner
 define handoff_corner
 $(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/nominal.spef flow/top/spef_scale.py
 	python3 flow/top/spef_scale.py $$< --factor $(HANDOFF_CAP_FACTOR_$(2)) --out $$@.tmp
 	mv $$@.tmp $$@
 
-$(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF)/$(1)/$(1)_func_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(2).spef \
-  $(HANDOFF_LIBS_$(1)_$(2)) flow/handoff/views.tcl
-	HANDOFF_CORNER=$(2) HANDOFF_VIEW=$(1)_$(2) HANDOFF_LIBS='$(HANDOFF_LIBS_$(1)_$(2))' \
-	  HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
-	  HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(PLACE_ROUTE_COMMAND) flow/handoff/views.tcl \
-	  > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1)
-	@grep "^handoff:" $(HANDOFF_WORK)/$(1)/views_$(2).log
-
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1)_$(2).lib
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).spef
 endef
 
 # Constraints of a level in one mode at one corner, and the slack of its ports against them
@@ -102,25 +97,57 @@ HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
 HANDOFF_SLACK_$(1) += $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).slack
 endef
 
-# Timing view of a level in another mode at one corner, from that mode's hand-off constraints
-# Each mode and corner is written in a session of its own, because with several loaded the fast view
-# takes slow delays.
-define handoff_mode_view
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef \
-  $(call HANDOFF_MODE_LIBS_$(1),$(2),$(3)) flow/handoff/views.tcl
-	HANDOFF_CORNER=$(3) HANDOFF_VIEW=$(1)_$(2)_$(3) HANDOFF_LIBS='$(call HANDOFF_MODE_LIBS_$(1),$(2),$(3))' \
-	  HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SDC=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
-	  HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF_WORK)/$(1) $$(PLACE_ROUTE_COMMAND) flow/handoff/views.tcl \
-	  > $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log; exit 1)
-	@grep "^handoff:" $(HANDOFF_WORK)/$(1)/views_$(2)_$(3).log
+# Timing view of a level in one mode at one corner: view name, libraries, level, mode and corner
+# Each view is written in a session of its own, from the mode's hand-off constraints, because with
+# several modes or corners loaded the fast view takes slow delays.
+# The router's model lumps the wire from each port to its first cell into the pin, and the chip's
+# timer then counts that wire twice, as load on its driver and as delay in the arcs, which reads up
+# to 0.05 ns more hold slack at the inputs with the longest wires. The model and the netlist with its
+# parasitics are therefore timed in the open timer, as the chip team reads them, and each arc of a
+# port that reads more slack in the model is moved by the difference. This also takes in presetn's
+# recovery in shift, which the open timer reads 0.07 ns worse than the router because it carries the
+# transition of a pin that test_mode holds constant into the reset tree.
+define handoff_view
+$(HANDOFF_WORK)/$(3)/$(1).model.lib: $(HANDOFF)/$(3)/$(3)_$(4)_$(5).sdc $(HANDOFF)/$(3)/$(3)_$(5).spef $(2) \
+  flow/handoff/views.tcl
+	HANDOFF_CORNER=$(5) HANDOFF_VIEW=$(1) HANDOFF_LIBS='$(2)' HANDOFF_DB=$(HANDOFF_DB_$(3)) HANDOFF_SDC=$$< \
+	  HANDOFF_SPEF=$(HANDOFF)/$(3)/$(3)_$(5).spef HANDOFF_MODEL=$$@.tmp HANDOFF_WORK=$(HANDOFF_WORK)/$(3) \
+	  $$(PLACE_ROUTE_COMMAND) flow/handoff/views.tcl > $(HANDOFF_WORK)/$(3)/views_$(4)_$(5).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/$(3)/views_$(4)_$(5).log; exit 1)
+	@grep "^handoff:" $(HANDOFF_WORK)/$(3)/views_$(4)_$(5).log
+	mv $$@.tmp $$@
 
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib
+$(HANDOFF_WORK)/$(3)/$(1).model.slack: $(HANDOFF_WORK)/$(3)/$(1).model.lib $(HANDOFF)/$(3)/$(3).lef \
+  $(HANDOFF)/$(3)/$(3)_$(4)_$(5).sdc flow/handoff/port_slack.tcl
+	HANDOFF_LEVEL=$(3) HANDOFF_KIND=model HANDOFF_VIEW=$(1) HANDOFF_MODEL=$$< \
+	  HANDOFF_LEFS='$(HANDOFF_KIT_LEFS) $(HANDOFF)/$(3)/$(3).lef' HANDOFF_LIBS='$(HANDOFF_LIBS_dmu_slice_$(5))' \
+	  HANDOFF_SDC=$(HANDOFF)/$(3)/$(3)_$(4)_$(5).sdc HANDOFF_OUT=$$@ $$(OPEN_LAYOUT_COMMAND) flow/handoff/port_slack.tcl \
+	  > $(HANDOFF_WORK)/$(3)/ports_model_$(4)_$(5).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(3)/ports_model_$(4)_$(5).log; exit 1)
+
+$(HANDOFF_WORK)/$(3)/$(1).netlist.slack: $(HANDOFF)/$(3)/$(3).v $(HANDOFF)/$(3)/$(3)_$(4)_$(5).sdc \
+  $(HANDOFF)/$(3)/$(3)_$(5).spef $(2) $(HANDOFF_BLOCK_LEF_$(3)) flow/handoff/port_slack.tcl
+	HANDOFF_LEVEL=$(3) HANDOFF_KIND=netlist HANDOFF_NETLIST=$(HANDOFF)/$(3)/$(3).v \
+	  HANDOFF_LEFS='$(HANDOFF_KIT_LEFS) $(HANDOFF_BLOCK_LEF_$(3))' HANDOFF_LIBS='$(2)' \
+	  HANDOFF_SDC=$(HANDOFF)/$(3)/$(3)_$(4)_$(5).sdc HANDOFF_SPEF=$(HANDOFF)/$(3)/$(3)_$(5).spef HANDOFF_OUT=$$@ \
+	  $$(OPEN_LAYOUT_COMMAND) flow/handoff/port_slack.tcl > $(HANDOFF_WORK)/$(3)/ports_netlist_$(4)_$(5).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/$(3)/ports_netlist_$(4)_$(5).log; exit 1)
+
+$(HANDOFF)/$(3)/$(1).lib: $(HANDOFF_WORK)/$(3)/$(1).model.lib $(HANDOFF_WORK)/$(3)/$(1).model.slack \
+  $(HANDOFF_WORK)/$(3)/$(1).netlist.slack flow/handoff/correct_view.py
+	python3 flow/handoff/correct_view.py $$< --model-slack $(HANDOFF_WORK)/$(3)/$(1).model.slack \
+	  --netlist-slack $(HANDOFF_WORK)/$(3)/$(1).netlist.slack --sdc $(HANDOFF)/$(3)/$(3)_$(4)_$(5).sdc \
+	  --log $(HANDOFF_WORK)/$(3)/$(1).moved --out $$@.tmp
+	mv $$@.tmp $$@
+
+HANDOFF_FILES += $(HANDOFF)/$(3)/$(1).lib
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner))) \
+    $(eval $(call handoff_view,$(level)_$(corner),$(HANDOFF_LIBS_$(level)_$(corner)),$(level),func,$(corner))) \
     $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode),$(corner)))) \
-    $(foreach mode,$(HANDOFF_VIEW_MODES),$(eval $(call handoff_mode_view,$(level),$(mode),$(corner))))))
+    $(foreach mode,$(HANDOFF_VIEW_MODES),$(eval $(call handoff_view,$(level)_$(mode)_$(corner), \
+      $(call HANDOFF_MODE_LIBS_$(level),$(mode),$(corner)),$(level),$(mode),$(corner))))))
 
 # ---------------------------------------------------------------------------------------------
 # Budget tables: the top's ports, and the slice's as it was closed and in each placement
@@ -151,8 +178,6 @@ handoff-views: $(HANDOFF_FILES)
 # ---------------------------------------------------------------------------------------------
 # The check of the views, as a chip team loads them, in the open timer
 
-HANDOFF_KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef
 HANDOFF_CHECK = CHECK_DIR=$(1) CHECK_OUT=$(2) CHECK_LEVELS='$(HANDOFF_LEVELS)' CHECK_TOP=dmu_top CHECK_BLOCK=dmu_slice \
   CHECK_CORNERS='$(HANDOFF_CORNERS)' CHECK_MODES='$(HANDOFF_MODES)' CHECK_KIT_LEFS='$(HANDOFF_KIT_LEFS)' \
   CHECK_KIT_LIBS_SLOW='$(SLICE_SLOW_LIBS)' CHECK_KIT_LIBS_FAST='$(SLICE_FAST_LIBS)' CHECK_KIT_LIBS_TYP='$(SLICE_TYP_LIBS)' \
@@ -163,19 +188,20 @@ handoff-check:
 	$(call HANDOFF_CHECK,$(HANDOFF),$(HANDOFF)/check)
 
 # The same check on copies of the hand-off with one fault each, at the slow corner: an arc of the
-# slice's functional and of its shift timing view moved by 0.1 ns, the output delays of one port group
-# removed, and a file left out. Each copy is checked in the shift mode where the faulty file is of that
-# mode, else in the functional mode. It passes only where the check fails on each copy with the
-# message that the fault calls for.
+# slice's functional and of its shift timing view moved by 0.1 ns, an arc of the top's functional
+# view made 0.03 ns faster, the output delays of one port group removed, and a file left out. Each
+# copy is checked in the shift mode where the faulty file is of that mode, else in the functional
+# mode. It passes only where the check fails on each copy with the message that the fault calls for.
 HANDOFF_FAULTS := arc:dmu_slice/dmu_slice_slow.lib arc:dmu_slice/dmu_slice_shift_slow.lib \
-  port:dmu_top/dmu_top_func_slow.sdc file:dmu_top/dmu_top.lef
+  fast:dmu_top/dmu_top_slow.lib port:dmu_top/dmu_top_func_slow.sdc file:dmu_top/dmu_top.lef
 
 handoff-check-bad:
 	@for fault in $(HANDOFF_FAULTS); do \
 	  kind=$${fault%%:*}; file=$${fault#*:}; copy=$(HANDOFF_CHECK_BAD)/$$kind; mode=func; \
 	  case $$file in *_shift_*) mode=shift; copy=$${copy}_shift;; esac; \
 	  case $$kind in \
-	    arc) expected="$${file%%/*} .*slack of .* in the view and .* in the netlist";; \
+	    arc) expected="$${file%%/*} .*slack of .* in the view and .* in the netlist, .* pessimistic";; \
+	    fast) expected="$${file%%/*} .*slack of .* in the view and .* in the netlist, .* optimistic";; \
 	    port) expected='port .* has no -(min|max) delay';; \
 	    file) expected='missing or empty';; \
 	  esac; \

@@ -1,10 +1,9 @@
-# Timing view of a routed level at one corner
+# Timing model of a routed level at one corner
 
 set corner $::env(HANDOFF_CORNER)
 set view $::env(HANDOFF_VIEW)
-set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
-file mkdir $out $work
+file mkdir $work
 
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
@@ -24,6 +23,8 @@ close $channel
 read_sdc $view_sdc
 read_spef $::env(HANDOFF_SPEF)
 
-# Write the view, its library named as its file
-write_timing_model -library_name $view $out/$view.lib
-puts "handoff: $name $corner timing view written to $out/$view.lib"
+# Write the model, its library named as the view's file
+# The model lumps each port's wire into the pin. Its port arcs are corrected into the view later.
+set model $::env(HANDOFF_MODEL)
+write_timing_model -library_name $view $model
+puts "handoff: $name $corner timing model of $view written to $model"
