@@ -106,34 +106,67 @@ and timing view of the same mode). It fails on any of these:
   differ, a driver with loads but no parasitics, and a port without a clock, a
   constant, or both a ``-min`` and a ``-max`` delay;
 * in each mode, a port whose setup or hold slack in the mode's timing view
-  differs from the netlist's by more than the tolerance below, or that only
-  one of the two times (clock ports, and ports under an exception such as
-  ``rst_n``, need only be timed in both);
+  exceeds the netlist's by more than 0.015 ns (an optimistic view) or falls
+  short of it by more than 0.080 ns (a pessimistic view), or that only one of
+  the two times (clock ports, and ports under an exception such as ``rst_n``,
+  need only be timed in both);
 * a pin of a slice placement that is not connected, or that the top does not
   time although the slice's view times it and no constant holds it.
 
-============= ========= ==========================================================
-level         tolerance reason
-============= ========= ==========================================================
-``dmu_slice`` 0.015 ns  the view follows the slice's own timing to a few ps
-``dmu_top``   0.070 ns  the view lumps the wire from each port to its first cell
-                        into the port's capacitance, and the long APB wires at the
-                        west end move their slack by up to 0.062 ns
-                        (``apb_wdata[21]``, whose first cell stands 1.45 mm from
-                        its pin)
-top, shift    0.080 ns  the resets reach their registers through buffer chains of
-                        up to 3 ns, and ``presetn``'s recovery moves by up to
-                        0.072 ns at the slow corner
-============= ========= ==========================================================
+The check prints, for each level, mode and corner, the largest optimistic and
+the largest pessimistic difference with its port.
 
-``make handoff-check-bad`` runs the check at the slow corner on four copies
+The router's timing model of a level counts each long wire from an input pin
+to its first cell twice: its capacitance as the pin's, which your driver then
+charges as a lumped load, and its delay inside the port's arcs. At the west
+end of the top, where the APB bridge's first cells stand up to 1.45 mm from
+their pins, that made the model's path about 0.05 ns too slow, so its hold
+slack read up to 0.052 ns more than the netlist's (``apb_wdata[21]``, slow
+corner) and its setup slack 0.062 ns less. The build therefore times every
+port of the model and of the netlist in ``openroad`` under the hand-off
+constraints, with the ``sg13g2_buf_2`` driver that they name, and where the
+model reads more slack than the netlist it moves that port's arcs by the
+difference (``flow/handoff/correct_view.py``, which notes the move in the
+Liberty file and lists it in ``work``). Pessimism is left as it is. A view
+therefore meets the optimistic bound by construction when you drive the port
+with that cell; the router's own timer, timed independently on the corrected
+top views at the slow corner, read at most 0.009 ns of optimism. A driver
+weaker than ``sg13g2_buf_2`` charges the lumped wire more slowly and gives
+back part of the hold optimism at these inputs, so derate them for a weaker
+driver:
+
+========================= ========== ========== ==========
+port                      slow, ns   fast, ns   typ, ns
+========================= ========== ========== ==========
+``apb_wdata[21]``         0.052      0.037      0.049
+``apb_wdata[14]``         0.043      0.034      0.043
+``apb_wdata[3]``          0.033      0.027      0.032
+``pix_line_start[0]``     0.033      0.023      0.029
+``apb_wdata[22]``         0.030      0.024      0.028
+``pix_frame_start[0]``    0.029      0.021      0.025
+``apb_addr[11]``          0.028      0.025      0.029
+``apb_wdata[8]``          0.025      0.021      0.024
+``apb_wdata[19]``         0.022      0.021      0.024
+``apb_addr[8]``           0.019      0.019      0.022
+``apb_addr[3]``           0.018      0.017      0.019
+========================= ========== ========== ==========
+
+The figures are each port's hold optimism before the correction. The fix at
+its cause, first cells at the pins, waits for a new layout base. In shift
+mode ``openroad`` carries a slow transition from a pin that ``test_mode``
+holds onto the reset path of ``presetn`` and reads its recovery 0.072 ns
+worse than the router does at the slow corner, so the corrected shift view
+is that much pessimistic there against the router's timing.
+
+``make handoff-check-bad`` runs the check at the slow corner on five copies
 of the folder in ``build/handoff_check``, each with a manifest of its own and
-one fault: a setup arc of the slice's functional slow view moved by 0.1 ns,
-the same for its shift slow view, the output delays of one port group removed
-from the top's functional constraints, and the top's LEF left out. The copy
-with the spoiled shift view is checked in shift mode and the others in the
-functional mode. It passes only when the check fails on each copy with the
-message that the fault calls for.
+one fault: a setup arc of the slice's functional slow view moved by 0.1 ns
+(pessimistic), the same for its shift slow view, a setup arc of the top's
+functional slow view made 0.03 ns faster (optimistic), the output delays of
+one port group removed from the top's functional constraints, and the top's
+LEF left out. The copy with the spoiled shift view is checked in shift mode
+and the others in the functional mode. It passes only when the check fails on
+each copy with the message that the fault calls for.
 
 Changes from release 1.1
 ------------------------
