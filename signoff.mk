@@ -50,13 +50,15 @@ pictures: slice-views
 	  --out doc/images/dmu_top_routed.png
 
 # The kit's extra DRC rules on the top's merged GDS, on their own and under a stated time-out, since
-# they have not finished within three hours on the whole strip; not part of make signoff. Run it once
-# the slice's own run has passed, so that the slices are taken as black boxes.
+# two parts of them have not finished within 4.7 hours on the whole strip; not part of make signoff.
+# Run it once the slice's own run has passed, so that the slices are taken as black boxes. Release
+# 2.1's top is the ECO'd one; TOP_EXTRA_DRC_CONFIG=signoff/dmu_top_drc.toml checks release 2.0's.
 TOP_EXTRA_DRC ?= $(BUILD)/signoff/top_extra_drc
 TOP_EXTRA_DRC_MINUTES ?= 240
+TOP_EXTRA_DRC_CONFIG ?= signoff/dmu_top_eco_drc.toml
 .PHONY: top-extra-drc
 top-extra-drc:
-	timeout $(TOP_EXTRA_DRC_MINUTES)m $(SIGNOFF) run signoff/dmu_top_drc.toml --only drc -j $(SIGNOFF_CORES) \
+	timeout $(TOP_EXTRA_DRC_MINUTES)m $(SIGNOFF) run $(TOP_EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_CORES) \
 	  --out $(TOP_EXTRA_DRC); status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "top-extra-drc: stopped by its time-out of $(TOP_EXTRA_DRC_MINUTES) minutes"; fi; \
 	  exit $$status

@@ -1,7 +1,6 @@
-# Top level, release 1.1: the kit's extra DRC rules, run once outside the sign-off configuration
-# The whole run leaves them out above 10,000 cells; this run times them on the ECO'd top's merged GDS.
-# A slice whose GDS has a passing run of its own is taken as a black box; in the recorded run the
-# ECO'd slice had none yet, so the slices and their SRAMs were checked inside it too.
+# Top level, release 2.1: the kit's extra DRC rules, run on their own outside the whole sign-off run
+# The whole run leaves them out above 10,000 cells. This run takes the ECO'd top's merged GDS; the
+# slice is release 2.0's, whose GDS has a passing run of its own, so it is taken as a black box.
 include = "signoff/dmu_top.limits.toml"
 design = "build/eco/designs/dmu_top.json"
 patience = 20
@@ -20,9 +19,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "dmu_slice"
-lef = "build/eco/dmu_slice/final/dmu_slice.lef"
-gds = "build/eco/dmu_slice/final/dmu_slice.gds"
-lib = { slow = "build/eco/dmu_slice/final/dmu_slice_slow.lib", fast = "build/eco/dmu_slice/final/dmu_slice_fast.lib", typical = "build/eco/dmu_slice/final/dmu_slice_typ.lib" }
+lef = "build/dmu_slice/final/dmu_slice.lef"
+gds = "build/dmu_slice/final/dmu_slice.gds"
+lib = { slow = "build/dmu_slice/final/dmu_slice_slow.lib", fast = "build/dmu_slice/final/dmu_slice_fast.lib", typical = "build/dmu_slice/final/dmu_slice_typ.lib" }
 
 [decks]
 extra_rules = true
