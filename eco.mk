@@ -167,30 +167,31 @@ eco-timing: $(ECO_TOP_TIMING)
 	@for file in $^; do grep -H "^routed:\|^focus:" $$file | sed 's|.*/||'; done
 
 # ---------------------------------------------------------------------------------------------
-# Cross-check of the benches: the 1.0 bench on the 1.1 design must fail at black emitters and the
-# ID read alone, and the 1.1 bench on the 1.0 design must fail. Each design is a file list, of the
-# RTL by default; a list of netlists takes its place, with the kit's models added as for the RTL.
+# Cross-check of the benches: the 2.0 bench on the 2.1 design must fail at ID reads and at the
+# unlisted words that it reads in its APB reset run, and the 2.1 bench on the 2.0 design must fail.
+# Each design is a file list, of the RTL by default; a list of netlists takes its place, with the
+# kit's models added as for the RTL.
 
 .PHONY: eco-crosscheck
 
 ECO_VERIF := $(ECO)/verif
-ECO_CROSS_OLD ?= $(ECO_VERIF)/design_1.0.f
-ECO_CROSS_NEW ?= $(ECO_VERIF)/design_1.1.f
+ECO_CROSS_OLD ?= $(ECO_VERIF)/design_old.f
+ECO_CROSS_NEW ?= $(ECO_VERIF)/design_new.f
 ECO_CROSS_TIMEOUT ?= 1800
 ECO_CROSS_JOBS ?= 1
 ECO_CROSS_OUT ?= $(ECO_VERIF)/crosscheck
 
-$(ECO_VERIF)/design_1.0.f: rtl/slice.f rtl/top.f
+$(ECO_VERIF)/design_old.f: rtl/slice.f rtl/top.f
 	@mkdir -p $(@D)
 	for list in rtl/slice.f rtl/top.f; do grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*#' -e '^[[:space:]]*//' $$list \
 	  | sed "s|^[[:space:]]*|rtl/|"; done | awk '!seen[$$0]++' > $@
 
-$(ECO_VERIF)/design_1.1.f: $(ECO_TREE)/applied
+$(ECO_VERIF)/design_new.f: $(ECO_TREE)/applied
 	@mkdir -p $(@D)
 	for list in rtl/slice.f rtl/top.f; do grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*#' -e '^[[:space:]]*//' $(ECO_TREE)/$$list \
 	  | sed "s|^[[:space:]]*|$(ECO_TREE)/rtl/|"; done | awk '!seen[$$0]++' > $@
 
-eco-crosscheck: $(ECO_TREE)/applied $(ECO_VERIF)/design_1.0.f $(ECO_VERIF)/design_1.1.f
+eco-crosscheck: $(ECO_TREE)/applied $(ECO_VERIF)/design_old.f $(ECO_VERIF)/design_new.f
 	python3 tests/eco_crosscheck.py --simulate '$(call SIMULATE,{files},dmu_tb,1) $(SIMULATE_THREADS)' --models $(NETLIST_MODELS) \
 	  --old-design $(ECO_CROSS_OLD) --old-bench tb/dmu_tb.sv --old-cases tests/cases \
 	  --new-design $(ECO_CROSS_NEW) --new-bench $(ECO_TREE)/tb/dmu_tb.sv --new-cases $(ECO_TREE)/tests/cases \

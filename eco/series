@@ -1,1 +1,2 @@
 top-unlisted-address.patch
+top-unlisted-bench.patch

@@ -11,70 +11,25 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(ROOT / "model"))
 
-import dmu_model as model
-from gen_cases import read_hex
+ID_OLD = 0x444D5502
+ID_NEW = 0x444D5503
 
-ID_OLD = 0x444D5501
-ID_NEW = 0x444D5502
+# Word addresses of release 2.1's register map
+LISTED = {0x000, 0x004, 0x008, 0x00C, 0x010, 0x020, 0x024, 0x028, 0x030, 0x034, 0x038, 0x03C, 0x040, 0x044,
+          0x050, 0x054, 0x058, 0x05C, 0x060, 0x064, 0x070, 0x074}
 
-# Case folder of each run, as the bench loads them
-RUN_CASES = {
-    "workload": "workload", "skew": "workload", "resync": "workload", "cutline": "workload",
-    "underrun": "workload", "backtoback": "workload", "shortline": "workload",
-    "edges": "edges", "commit": "commit", "presetn": "reset", "core_reset": "reset",
-}
-
-HEX12 = "([0-9a-f]{12})"
-CODE = re.compile(rf"slice (\d+) frame (\d+) line (\d+) group (\d+): expected {HEX12}, got {HEX12}$")
-MIXED = re.compile(rf"slice (\d+) frame (\d+) line (\d+) group (\d+) word \d+: got {HEX12}, "
-                   rf"neither the corrected {HEX12} nor the uncorrected {HEX12}$")
-EARLY = re.compile(rf"slice (\d+) frame (\d+) line (\d+) group (\d+) word \d+: missing although later words "
-                   rf"were present, expected {HEX12}, got {HEX12}$")
-SETS = re.compile(rf"slice (\d+) frame (\d+) line (\d+): group (\d+) got {HEX12}, set A expects {HEX12}; "
-                  rf"group (\d+) got {HEX12}, set B expects {HEX12}$")
-MATCHES = re.compile(r"slice (\d+) frame (\d+) line (\d+): matches set ([AB])$")
 ID_READS = (re.compile(r"register 000 reads ([0-9a-f]{8}), expected ([0-9a-f]{8}) under mask ffffffff$"),
             re.compile(r": 000 reads ([0-9a-f]{8}) with apb_slverr 0, expected ([0-9a-f]{8})$"))
+UNLISTED_READ = re.compile(r"read of ([0-9a-f]{3}) ended with apb_slverr")
 STOP = "too many errors, ending the run"
 
 
-class Case:
-    """Rendered levels of a case folder's lines."""
+def classify_old(text):
+    """Kind of a failing check of the 2.0 bench on the 2.1 design: id, unlisted, stop or None.
 
-    def __init__(self, folder):
-        self.frames, self.lines = read_hex(folder / "meta.hex", 8, 2)
-        total = self.frames * self.lines
-        names = ["config.hex"] + (["config_b.hex"] if (folder / "config_b.hex").exists() else [])
-        self.configs = [model.decode_config(read_hex(folder / name, 8, len(model.CONFIG_NAMES))) for name in names]
-        self.pixels = read_hex(folder / "pixels.hex", 15, total * model.SLICES * model.BEATS)
-
-    def levels(self, set_index, frame, number, k, group):
-        n = (frame % self.frames) * self.lines + number % self.lines
-        streams = []
-        for s in range(model.SLICES):
-            start = (n * model.SLICES + s) * model.BEATS
-            streams.append(model.beat_pixels(self.pixels[start:start + model.BEATS]))
-        left, right = model.halos(streams, k)
-        taps = model.window(streams[k], left, right, group)
-        config = self.configs[set_index]
-        return [model.emitter(config, number % 2, lane, taps, (None,) * 4).level for lane in range(model.LANES)]
-
-
-def black_only(case, set_index, frame, number, k, group, want, got):
-    """Every lane that differs is rendered at level 0 and was sent as code 0."""
-    levels = case.levels(set_index, frame, number, k, group)
-    differing = [lane for lane in range(model.LANES)
-                 if (want >> (12 * lane)) & 0xFFF != (got >> (12 * lane)) & 0xFFF]
-    return bool(differing) and all(levels[lane] == 0 and (got >> (12 * lane)) & 0xFFF == 0 for lane in differing)
-
-
-def classify_old(run, text, cases):
-    """Kind of a failing check of the 1.0 bench on the 1.1 design: black, black A, black B, id, stop or None.
-
-    A line of the commit run that matches neither set is black A (or B) when it differs from set A
-    (or B) only at black emitters.
+    The 2.0 bench reads the words below 0x080 in its reset-value scan, the unlisted ones among them, and
+    expects no error there. Release 2.1 ends those reads with apb_slverr.
     """
     if text == STOP:
         return "stop"
@@ -83,22 +38,9 @@ def classify_old(run, text, cases):
         if match:
             read, expected = (int(value, 16) for value in match.groups())
             return "id" if (read, expected) == (ID_NEW, ID_OLD) else None
-    case = cases.get(RUN_CASES.get(run))
-    if case is None:
-        return None
-    for pattern, order in ((CODE, (4, 5)), (MIXED, (5, 4)), (EARLY, (4, 5))):
-        match = pattern.fullmatch(text)
-        if match:
-            k, frame, number, group = (int(value) for value in match.groups()[:4])
-            want, got = (int(match.group(index + 1), 16) for index in order)
-            return "black" if black_only(case, 0, frame, number, k, group, want, got) else None
-    match = SETS.fullmatch(text)
-    if match:
-        k, frame, number = (int(value) for value in match.groups()[:3])
-        for set_index, first in ((0, 3), (1, 6)):
-            group, got, want = int(match.group(first + 1)), int(match.group(first + 2), 16), int(match.group(first + 3), 16)
-            if black_only(case, set_index, frame, number, k, group, want, got):
-                return "black " + "AB"[set_index]
+    match = UNLISTED_READ.fullmatch(text)
+    if match and int(match.group(1), 16) & ~3 not in LISTED:
+        return "unlisted"
     return None
 
 
@@ -156,6 +98,7 @@ def cross(name, title, arguments, design, bench, cases_dir, runs):
     def one(run):
         test, plusargs = run
         log = folder / f"{test}.log"
+        plusargs = [word for word in plusargs if not word.startswith("+case_dir=")]
         status = simulate(command, plusargs + [f"+case_dir={Path(cases_dir).resolve()}"], log, arguments.timeout)
         verdict, failures = read_log(log, test)
         state = "did not finish" if verdict is None else "BENCH PASS" if verdict == "pass" else "BENCH FAIL"
@@ -167,7 +110,7 @@ def cross(name, title, arguments, design, bench, cases_dir, runs):
 
 
 def bench_runs(design):
-    """Runs of the design's bench: name and plusargs of each entry."""
+    """Runs of a design's bench: the first +test of each entry, and the entry's plusargs."""
     runs = []
     for entry in json.loads(Path(design).read_text())["bench"]["plusargs"]:
         words = shlex.split(entry)
@@ -190,62 +133,45 @@ def finished(name, results):
     return problems
 
 
-def judge_old_bench(results, cases):
-    """Crossing a: every failing check of the 1.0 bench is a black emitter or the ID read."""
+def judge_old_bench(results):
+    """Crossing a: every failing check of the 2.0 bench is an ID read or a read of an unlisted word."""
     problems = finished("a", results)
-    kinds = {"black": 0, "id": 0}
+    kinds = {"id": 0, "unlisted": 0}
     for run, (_, failures, _) in sorted(results.items()):
-        labels = [classify_old(run, text, cases) for text in failures]
-
-        # A frame of the commit run that matches no single set lists its other lines too. Such a
-        # line counts as black when all the frame's black lines take the set that it matches; a
-        # frame whose lines take both sets counts as other.
-        black_sets = {}
-        for text, label in zip(failures, labels):
-            if label and label.startswith("black "):
-                black_sets.setdefault(SETS.fullmatch(text).group(2), set()).add(label[-1])
-        for index, text in enumerate(failures):
-            neither = SETS.fullmatch(text)
-            single = MATCHES.fullmatch(text)
-            if neither:
-                frame, taken = neither.group(2), (labels[index] or " ")[-1]
-            elif single:
-                frame, taken = single.group(2), single.group(4)
-            else:
-                continue
-            labels[index] = "black" if black_sets.get(frame) == {taken} else None
-
-        counts = {label: labels.count(label) for label in ("black", "id", "stop")}
-        for label in ("black", "id"):
+        labels = [classify_old(text) for text in failures]
+        counts = {label: labels.count(label) for label in ("id", "unlisted", "stop")}
+        for label in kinds:
             kinds[label] += counts[label]
         other = [text for text, label in zip(failures, labels) if label is None]
         if failures:
-            print(f"crosscheck: a {run}: {counts['black']} black emitter, {counts['id']} ID read, "
+            print(f"crosscheck: a {run}: {counts['id']} ID read, {counts['unlisted']} unlisted read, "
                   f"{len(other)} other" + (", stopped at the error limit" if counts["stop"] else ""))
         for text in other:
-            problems.append(f"a {run}: not a black emitter or the ID read: {text}")
-    for label, title in (("black", "black emitter"), ("id", "ID read")):
+            problems.append(f"a {run}: not an ID read or a read of an unlisted word: {text}")
+    for label, title in (("id", "ID read"), ("unlisted", "read of an unlisted word")):
         if kinds[label] == 0:
             problems.append(f"a: no {title} failed")
     return problems
 
 
 def judge_new_bench(results):
-    """Crossing b: the 1.1 bench fails, its black-emitter and ID checks among the failures."""
+    """Crossing b: the 2.1 bench fails, its ID reads and its checks of unlisted addresses among the failures."""
     problems = finished("b", results)
-    kinds = {"black emitter check": 0, "ID read": 0}
+    kinds = {"ID read": 0, "unlisted": 0}
     for run, (_, failures, _) in sorted(results.items()):
-        counts = {kind: sum(kind in text for text in failures) for kind in kinds}
+        labels = ["unlisted" if text.startswith("unlisted") else "ID read" if "ID read" in text else None
+                  for text in failures]
+        counts = {kind: labels.count(kind) for kind in kinds}
         for kind in kinds:
             kinds[kind] += counts[kind]
         if failures:
             stopped = STOP in failures
-            other = len(failures) - sum(counts.values()) - stopped
-            print(f"crosscheck: b {run}: {counts['black emitter check']} black emitter, {counts['ID read']} ID read, "
+            other = labels.count(None) - stopped
+            print(f"crosscheck: b {run}: {counts['ID read']} ID read, {counts['unlisted']} unlisted address, "
                   f"{other} other" + (", stopped at the error limit" if stopped else ""))
     for kind, count in kinds.items():
         if count == 0:
-            problems.append(f"b: no {kind} failed")
+            problems.append(f"b: no {kind} check failed")
     return problems
 
 
@@ -253,31 +179,32 @@ def main():
     parser = argparse.ArgumentParser(description="Run each release's bench on the other release's design.")
     parser.add_argument("--simulate", required=True, help="simulator command, with {files} for the file list")
     parser.add_argument("--models", nargs="*", default=[], help="kit models that every design needs")
-    parser.add_argument("--old-design", required=True, help="file list of the 1.0 design (RTL or netlists)")
-    parser.add_argument("--new-design", required=True, help="file list of the 1.1 design (RTL or netlists)")
+    parser.add_argument("--old-design", required=True, help="file list of the 2.0 design (RTL or netlists)")
+    parser.add_argument("--new-design", required=True, help="file list of the 2.1 design (RTL or netlists)")
     parser.add_argument("--old-bench", required=True)
     parser.add_argument("--new-bench", required=True)
     parser.add_argument("--old-cases", required=True)
     parser.add_argument("--new-cases", required=True)
-    parser.add_argument("--design", required=True, help="design description whose bench runs are taken")
+    parser.add_argument("--old-runs", required=True, help="design description whose runs the 2.0 bench makes")
+    parser.add_argument("--new-runs", required=True, help="design description whose runs the 2.1 bench makes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run may take")
     parser.add_argument("--jobs", type=int, default=1)
     arguments = parser.parse_args()
 
     try:
-        runs = bench_runs(arguments.design)
-        cases = {name: Case(Path(arguments.old_cases) / name) for name in sorted(set(RUN_CASES.values()))}
-        old_bench = cross("a", "1.0 bench on the 1.1 design", arguments, arguments.new_design, arguments.old_bench,
-                          arguments.old_cases, runs)
-        new_bench = cross("b", "1.1 bench on the 1.0 design", arguments, arguments.old_design, arguments.new_bench,
-                          arguments.new_cases, runs)
+        old_runs = bench_runs(arguments.old_runs)
+        new_runs = bench_runs(arguments.new_runs)
+        old_bench = cross("a", "2.0 bench on the 2.1 design", arguments, arguments.new_design, arguments.old_bench,
+                          arguments.old_cases, old_runs)
+        new_bench = cross("b", "2.1 bench on the 2.0 design", arguments, arguments.old_design, arguments.new_bench,
+                          arguments.new_cases, new_runs)
     except (OSError, ValueError, KeyError) as error:
         print(f"crosscheck: cannot run: {error}")
         print("CROSSCHECK FAIL")
         return 1
 
-    problems = judge_old_bench(old_bench, cases) + judge_new_bench(new_bench)
+    problems = judge_old_bench(old_bench) + judge_new_bench(new_bench)
     for problem in problems:
         print(f"crosscheck: {problem}")
     print("CROSSCHECK FAIL" if problems else "CROSSCHECK PASS")

@@ -224,3 +224,19 @@ mutant-replay: $(TESTS_BUILD)/lockstep/files.f
 	python3 tests/mutant_replay.py --simulate "$(GATE_SIMULATE)" --files $< --seeds $(LOCKSTEP_SEEDS) \
 	  --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(LOCKSTEP_TOP_CYCLES) --jobs $(REPLAY_JOBS) \
 	  --out $(TESTS_BUILD)/mutant_replay $(MUTANT_REPLAY)
+
+# ---------------------------------------------------------------------------------------------
+# Mutants of release 2.1's register map decode, each written into a copy of the patched RTL: every
+# listed address dropped, the first and last word of every gap added, the error held low and high,
+# and ID back to release 2.0's. Fails when a mutant survives or a run cannot run.
+
+.PHONY: decode-mutants
+DECODE_TREE := $(BUILD)/eco/tree
+DECODE_RUNS ?= unlisted
+DECODE_ID_RUNS ?= edges presetn apb_reset
+DECODE_JOBS ?= 1
+
+decode-mutants: $(DECODE_TREE)/applied
+	python3 tests/decode_mutants.py --simulate "$(GATE_SIMULATE) $(SIMULATE_THREADS)" --models $(NETLIST_MODELS) \
+	  --tree $(DECODE_TREE) --runs $(DECODE_RUNS) --id-runs $(DECODE_ID_RUNS) --jobs $(DECODE_JOBS) \
+	  --out $(TESTS_BUILD)/decode_mutants
