@@ -1,6 +1,7 @@
 """Design description of the patched tree"""
 
 import argparse
+import filecmp
 import json
 import os
 import sys
@@ -12,6 +13,17 @@ def in_tree(path, tree):
     if path.startswith(TREE_FOLDERS):
         return os.path.join(tree, path)
     return path
+
+
+def same_tree(first, second):
+    """Whether two folders hold the same files with the same contents."""
+    names = sorted(os.path.relpath(os.path.join(root, name), first)
+                   for root, _, files in os.walk(first) for name in files)
+    others = sorted(os.path.relpath(os.path.join(root, name), second)
+                    for root, _, files in os.walk(second) for name in files)
+    if names != others:
+        return False
+    return all(filecmp.cmp(os.path.join(first, name), os.path.join(second, name), shallow=False) for name in names)
 
 
 def main():
@@ -28,9 +40,14 @@ def main():
     design["files"] = [in_tree(path, args.tree) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [in_tree(path, args.tree) for path in bench["files"]]
-    bench["data"] = [in_tree(path, args.tree) for path in bench.get("data") or []]
+    # Point the bench at the tree's cases only where a patch changed them, so that the runs keep the
+    # names that the limits give (the power workload is the run test=workload)
     cases = os.path.join(args.tree, "tests/cases")
-    bench["plusargs"] = [f"{plusargs} +case_dir={cases}" for plusargs in bench["plusargs"]]
+    if same_tree("tests/cases", cases):
+        print("design_json: the cases are unpatched, the bench reads tests/cases")
+    else:
+        bench["data"] = [in_tree(path, args.tree) for path in bench.get("data") or []]
+        bench["plusargs"] = [f"{plusargs} +case_dir={cases}" for plusargs in bench["plusargs"]]
     design["model"] = in_tree(design["model"], args.tree) if design.get("model") else None
 
     # Check that every named file is in the tree
