@@ -89,7 +89,8 @@ $(ECO_TOP_REPORTS)/spare_map.json: $(ECO_MAP_INPUTS)
 
 $(ECO_TOP_REPORTS)/spare_commands.tcl: $(ECO_PICK_INPUTS)
 	python3 flow/eco/spare_pick.py --map $(ECO_TOP_REPORTS)/spare_map.json --netlist $(TOP_FINAL)/dmu_top.v \
-	  --def $(TOP_FINAL)/dmu_top.def --commands $@ --record $(ECO_TOP_REPORTS)/spares_used.tsv
+	  --def $(TOP_FINAL)/dmu_top.def --timed $(foreach pin,$(ECO_ID_PINS),$(lastword $(subst :, ,$(pin)))) \
+	  --commands $@ --record $(ECO_TOP_REPORTS)/spares_used.tsv
 
 $(ECO_TOP_RESULTS)/7_1_spares.odb: $(ECO_TOP_START) $(ECO_SPARE_INPUTS)
 	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist of the start")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the start")
     parser.add_argument("--prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--timed", nargs="*", default=[], help="pins whose new fan-in counts as release 2.0's nets")
     parser.add_argument("--commands", required=True, help="Tcl commands for the layout session")
     parser.add_argument("--record", required=True, help="table of the spares used")
     args = parser.parse_args()
@@ -136,7 +137,8 @@ def main():
     # Then move single gates to other free spares of their kind while that shortens the nets that the
     # change touches, each net counted by the half perimeter of all its cells. A pin that the change
     # takes over leaves its old net for the new one. Release 2.0's nets count EXISTING_WEIGHT times,
-    # since they carry its timed paths, the address decode into the read data among them.
+    # since they carry its timed paths, the address decode into the read data among them, and so do
+    # the new nets into a pin on such a path (--timed).
     pin_net = {}
     for cell, name, pins in module.instances:
         for pin, nets in pins.items():
@@ -167,22 +169,59 @@ def main():
 
     existing = {connection["net"] for gate in gates for connection in gate["pins"].values() if "net" in connection}
 
-    def gate_cost(name):
-        return sum(net_length(net) * (EXISTING_WEIGHT if net in existing else 1) for net in members if name in members[net])
+    # New nets that lead into a timed pin count as release 2.0's too
+    driver_of = {}
+    for gate in gates:
+        if "new" in gate["pins"]["Y"]:
+            driver_of[gate["pins"]["Y"]["new"]] = gate
+    leads = [gate for gate in gates for connection in gate["pins"].values() if connection.get("to") in args.timed]
+    while leads:
+        gate = leads.pop()
+        for pin, connection in gate["pins"].items():
+            if "new" in connection and connection["new"] not in existing:
+                existing.add(connection["new"])
+                if connection["new"] in driver_of and pin != "Y":
+                    leads.append(driver_of[connection["new"]])
 
+    def weight(net):
+        return EXISTING_WEIGHT if net in existing else 1
+
+    def total_cost():
+        return sum(net_length(net) * weight(net) for net in members)
+
+    # Move a gate to another spare of its kind; where that spare is taken, its gate moves to its own
+    # best free spare, so that two gates can trade for a better whole
     for _ in range(ROUNDS):
         improved = False
         for gate in gates:
             name = gate["gate"]
-            current = chosen[name]
-            best = (gate_cost(name), current)
-            for spare in free[gate["cell"]]:
+            kind = gate["cell"]
+            holder = {chosen[other["gate"]]: other["gate"] for other in gates if other["cell"] == kind}
+            best = (total_cost(), None)
+            for spare in free[kind] + [spare for spare in holder if spare != chosen[name]]:
+                saved = dict(chosen)
+                other = holder.get(spare)
                 chosen[name] = spare
-                best = min(best, (gate_cost(name), spare))
-            chosen[name] = best[1]
-            if best[1] != current:
-                free[gate["cell"]].remove(best[1])
-                free[gate["cell"]].append(current)
+                if other:
+                    pool = [item for item in free[kind] if item != spare] + [saved[name]]
+                    options = []
+                    for item in pool:
+                        chosen[other] = item
+                        options.append((total_cost(), item))
+                    cost, item = min(options)
+                    chosen[other] = item
+                else:
+                    cost = total_cost()
+                if cost < best[0] - 1e-6:
+                    best = (cost, dict(chosen))
+                chosen.clear()
+                chosen.update(saved)
+            if best[1]:
+                chosen.clear()
+                chosen.update(best[1])
+                taken = set(chosen.values())
+                free[kind] = [spare for spare in places if spare.startswith(args.prefix) and places[spare][0] == kind
+                              and spare not in taken]
                 improved = True
         if not improved:
             break
