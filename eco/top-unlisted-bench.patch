@@ -585,185 +585,3 @@ index 2023aa4..fcc9fa9 100644
        "+test=presetn",
        "+test=cutline",
        "+test=core_reset",
-diff --git a/tb/README.rst b/tb/README.rst
-index 18a62ac..a467444 100644
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -12,12 +12,13 @@ formulas of the specification's Rendering and Correction sections. Before any
- traffic it recomputes the first two lines of the case with those formulas and
- stops if the case files disagree.
- 
--This page describes the bench of release 1.1. Release 1.0's bench, model and
--cases stay in ``tb/``, ``model/`` and ``tests/cases/`` as they were frozen;
--release 1.1's are those files with the patches of ``eco/`` applied, which
--``make eco-tree`` does in ``build/eco/tree``. The 1.1 bench expects ``ID`` to
--read 0x444D5502 and black emitters to stay at code 0, and adds the checks of
--the dark lines described below.
-+This page describes the bench of release 2.1. Release 2.0's bench, model and
-+cases stay in ``tb/``, ``model/`` and ``tests/cases/``; release 2.1's are
-+those files with the patches of ``eco/`` applied, which ``make eco-tree`` does
-+in ``build/eco/tree``. The 2.1 bench expects ``ID`` to read 0x444D5503 and an
-+access to an unlisted address to end with ``apb_slverr``, and adds the
-+unlisted run described below. Black emitters stay at code 0, with the checks
-+of the dark lines that release 1.1 added.
- 
- The edges case has six lines: white, black, a pattern of full-scale colours,
- a gradient, and two dark lines (4 and 5). The dark lines are black but for a
-@@ -57,6 +58,7 @@ plusarg       meaning
- +seed=N       seed of the skews, gaps and idle-bus noise (default 1)
- +period_ns=P  ``clk`` period in ns, 7.3 by default (``pclk`` is fixed at 20 ns)
- +case_dir=D   folder that holds the case folders (default ``tests/cases``)
-++then=NAME    a second run, started in the same simulation when the first ends
- ============= ======================================================================
- 
- A run passes when its last line is ``BENCH PASS``. Every error prints the run,
-@@ -65,8 +67,10 @@ An error of the black-emitter checks begins with ``black emitter check`` and
- also names the lane, its slot, colour and row parity, the level and the
- offset. An error in a read of ``ID`` begins with ``ID read``. A run stops after
- 40 errors, and ends with ``BENCH FAIL`` and ``$error``. Each run has a
--watchdog. The twelve runs of the design's list take about 3 s together in
--Verilator on the RTL, and each lasts 7,800 to 53,000 clocks.
-+watchdog. The design's list holds twelve runs, the most that the sign-off
-+takes, so the unlisted run follows the apb_reset run in one entry
-+(``+test=apb_reset +then=unlisted``). The list takes about 5 s in Verilator
-+on the RTL, and each run lasts 7,800 to 53,000 clocks.
- 
- Runs
- ----
-@@ -115,12 +119,13 @@ resync      workload ``CTRL.RESYNC`` while the source is stalled on a full ring:
-                      with the source paused, ``RING`` holds at least 100 words fewer after
-                      that line start. A pixel frame one line short is followed by a
-                      correct frame.
--apb_reset   (none)   Reset values of the whole map and every register bit. ``presetn`` at    R7, case 5
--                     ten points across a write: the register then holds the old or the new
--                     value and nothing else changes. ``rst_n`` at six points across a
--                     write: the access ends with ``apb_slverr``, accesses during the reset
--                     end with it and read 0, and nothing is replayed. An access in the
--                     first ``pclk`` cycle after each reset is served once, and after
-+apb_reset   (none)   Reset values of the whole map and every register bit, and               R7, case 5
-+                     ``apb_slverr`` with read data 0 at the unlisted words below 0x080.
-+                     ``presetn`` at ten points across a write: the register then holds the
-+                     old or the new value and nothing else changes. ``rst_n`` at six points
-+                     across a write: the access ends with ``apb_slverr``, accesses during
-+                     the reset end with it and read 0, and nothing is replayed. An access in
-+                     the first ``pclk`` cycle after each reset is served once, and after
-                      ``presetn`` it ends in cycle 9 or 10.
- presetn     reset    ``presetn`` pulses in mid-frame, one in a read and one in a write:      R8
-                      codes against the model, registers keep their values, an access in
-@@ -164,6 +169,20 @@ shortline   workload A one-beat line with the next line start a clock later, fir
-                      streams six clocks apart, where ``STATUS.SKEW`` must stay clear, then
-                      aligned, where the short line's right halo arrives with the next line
-                      start. Later lines against the model.
-+unlisted    workload Every register written, then listed reads at each phase of ``clk``      release 2.1
-+                     against ``pclk`` (73 at 7.3 ns), with ``apb_addr[1:0]`` varied. The
-+                     first and last word of each gap of the map, read and written, and 48
-+                     words drawn from the whole window: ``apb_slverr`` high and read data 0,
-+                     in the cycle in which the listed read of the same phase ended. Writes
-+                     to ``ID`` and ``RING`` end without an error, and the whole map reads
-+                     back as written. Right behind ``CTRL.COMMIT`` an unlisted read or write
-+                     ends as an ``ID`` read does, and with a frame start that holds the
-+                     transfer, a configuration read or write waits longer. An unlisted
-+                     access in the first ``pclk`` cycle after ``presetn`` ends in cycle 9 or
-+                     10, while ``rst_n`` is asserted as a listed read does (in cycle 38 when
-+                     it started with ``presetn``), and in the first ``clk`` cycle after
-+                     ``rst_n`` as an ``ID`` read does, and the next access gets its own
-+                     answer. The map is read back after each part.
- =========== ======== ======================================================================= ============
- 
- After every release of ``presetn``, in every run, the bench checks that
-@@ -174,10 +193,13 @@ at the latest in cycle 8 plus the ``pclk`` cycles that three ``clk`` periods
- span, which is cycle 10 at 7.3 ns. A bridge that leaves reset without its
- synchronizer answers two cycles early and fails both checks.
- 
--The design's run list holds all twelve runs. A run that fails on the RTL is
--taken out of the list while it fails, because the coverage and mutant checks
--need every listed run to pass, and is named in ``tb/pending``; ``make
--bench-pending`` runs those in the four-state simulator.
-+In every run, ``apb_slverr`` must not be high without ``apb_ready``, and
-+``apb_ready`` must not be high outside an access phase.
-+
-+The design's run list holds all thirteen runs, in twelve entries. A run that
-+fails on the RTL is taken out of the list while it fails, because the coverage
-+and mutant checks need every listed run to pass, and is named in
-+``tb/pending``; ``make bench-pending`` runs those in the four-state simulator.
- 
- Cases 1 to 6 are the second review's: a short pixel or coefficient frame (1),
- zero codes of a cut line (2), coefficients freed by a cut line (3), a reset
-@@ -196,6 +218,12 @@ Where the specification leaves a margin open, the bench takes these:
-   to that frame. Closer to the frame start, it may apply to the next one.
- * ``CTRL.COMMIT`` may still read 1 in a read that starts up to 12 clocks after
-   the frame start that applies it.
-+* An unlisted access must end in the same cycle as a listed read would. The
-+  bench compares it with a listed read that started at the same phase of
-+  ``clk`` against ``pclk`` with the bridge idle, and asks for the same number
-+  of ``pclk`` cycles. The phases repeat every 73 ``pclk`` cycles at 7.3 ns.
-+* A configuration access must also wait while a frame start holds a requested
-+  transfer back, not only while the words are sent.
- * An access interrupted by ``rst_n`` may end without ``apb_slverr`` if it ends
-   within 3 ``pclk`` cycles of the reset, the synchronizer's delay.
- * With ``test_mode`` high and ``scan_en`` low the engine works as in functional
-@@ -220,26 +248,31 @@ Where the specification leaves a margin open, the bench takes these:
-   not set ``STATUS.UNDERRUN``; the backtoback run leaves that bit unchecked
-   after its runs of one-beat lines.
- 
--Cross-check with release 1.0
-+Cross-check with release 2.0
- ----------------------------
- 
--``make eco-crosscheck`` runs every run of the design's list twice in the
--four-state simulator: the 1.0 bench with its cases on the 1.1 design, and the
--1.1 bench with its cases on the 1.0 design. Both must fail. Every failing check
--of the 1.0 bench must be a black emitter or the ``ID`` read, and both kinds
--must appear. For a code that differs, ``tests/eco_crosscheck.py`` recomputes
--the rendered level of each lane that differs from the case files, and the
--error counts as a black emitter only when every such lane is at level 0 and
--was sent as code 0. In the commit run a line that matches neither set counts
--when it differs from one set only at black emitters, and the other lines of
--its frame then count with it if they match that set. The 1.1 bench must fail
--with errors of its black-emitter checks and of an ``ID`` read among them. A
--run that does not reach its ``BENCH`` line, or ends by time-out, fails the
--cross-check.
-+``make eco-crosscheck`` runs each release's bench with its cases on the other
-+release's design in the four-state simulator: the 2.0 bench with the runs of
-+its own list on the 2.1 design, and the 2.1 bench with the runs of its list on
-+the 2.0 design. Both must fail. Every failing check of the 2.0 bench must be
-+an ``ID`` read or a read of an unlisted word, and both kinds must appear. The
-+unlisted reads come from the reset-value scan of the apb_reset run, which
-+reads every word below 0x080 and expects no error. The 2.1 bench must fail
-+with errors of an ``ID`` read and of its checks of unlisted addresses among
-+them. A run that does not reach its ``BENCH`` line, or ends by time-out, fails
-+the cross-check.
-+
-+On the RTL of both releases the cross-check passed in 9 s. The 2.0 bench
-+failed its apb_reset, edges and presetn runs on the 2.1 RTL with 8 ``ID``
-+reads and 10 reads of unlisted words (0x014 to 0x01C, 0x02C, 0x048, 0x04C,
-+0x068, 0x06C, 0x078 and 0x07C) and no other error. The 2.1 bench failed the
-+same three runs on the 2.0 RTL with 12 ``ID`` reads and 30 checks of unlisted
-+addresses, and its apb_reset entry stopped at the error limit inside the
-+unlisted run.
- 
- The designs are file lists, the RTL by default. To cross the benches with
--netlists, you pass lists of the netlists with ``ECO_CROSS_NEW`` (release 1.1)
--and ``ECO_CROSS_OLD`` (release 1.0). The kit's cell and SRAM models are added
-+netlists, you pass lists of the netlists with ``ECO_CROSS_NEW`` (release 2.1)
-+and ``ECO_CROSS_OLD`` (release 2.0). The kit's cell and SRAM models are added
- to either list. A run may take ``ECO_CROSS_TIMEOUT`` seconds, 1,800 by
- default, and ``ECO_CROSS_JOBS`` runs are simulated at once, one by default.
- The logs are written to ``build/eco/verif/crosscheck``. Note that a run stops
-@@ -248,11 +281,11 @@ classified.
- 
- ``make eco-crosscheck-netlists`` runs the same cross-check on the routed
- netlists of both releases, each top with its slice's netlist, and writes to
--``build/eco/verif/crosscheck_netlists``. On the netlists of release 1.1's
--layout (commit a2fb535) it passed in 50 s: the 1.0 bench failed all 12 runs on the 1.1
--netlists with 165 black-emitter errors and 7 ``ID`` reads and no other error,
--and the 1.1 bench failed all 12 runs on the 1.0 netlists (the run record of
--the ECO gives the counts by run).
-+``build/eco/verif/crosscheck_netlists``. Release 1.1's cross-check passed
-+there on the netlists of its layout (commit a2fb535) in 50 s: the 1.0 bench
-+failed all 12 runs on the 1.1 netlists with 165 black-emitter errors and 7
-+``ID`` reads and no other error, and the 1.1 bench failed all 12 runs on the
-+1.0 netlists (the run record of the ECO gives the counts by run).
- 
- Surviving mutants
- -----------------
