@@ -44,16 +44,16 @@ dmu_top,timed_endpoints,19030
 dmu_top,wire_length_um,2.31368e+06
 dmu_top_eco,bench_code_clocks,135
 dmu_top_eco,bench_coef_clocks,270
-dmu_top_eco,cell_area_um2,358219
+dmu_top_eco,cell_area_um2,369499
 dmu_top_eco,core_area_um2,6.99322e+06
 dmu_top_eco,die_area_um2,7.07561e+06
-dmu_top_eco,excepted_endpoints,4806
+dmu_top_eco,excepted_endpoints,5006
 dmu_top_eco,exceptions,15
-dmu_top_eco,hold_slack_ns,0.090994
+dmu_top_eco,hold_slack_ns,0.062955
 dmu_top_eco,max_delays_ns,21.9
 dmu_top_eco,period_ns,7.3
-dmu_top_eco,power_mw,180.859
-dmu_top_eco,setup_slack_ns,0.151294
-dmu_top_eco,synth_cells,10299
-dmu_top_eco,timed_endpoints,18708
-dmu_top_eco,wire_length_um,2.22482e+06
+dmu_top_eco,power_mw,103.771
+dmu_top_eco,setup_slack_ns,0.363524
+dmu_top_eco,synth_cells,9523
+dmu_top_eco,timed_endpoints,19030
+dmu_top_eco,wire_length_um,2.31502e+06
