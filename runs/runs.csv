@@ -76,7 +76,7 @@ release_1,both,6_final,0.187,0.000,0.063,,0,,6f2f99d,release 1.0: make signoff f
 ci_1,both,3_place,,,,,,,6f2f99d,.ci/run in a clean clone with coverage at both levels: all checks passed in 7 min 43 s
 slice_eco_1,dmu_slice,6_final,,,,,,,b4f257b+work tree,ECO'd slice: SIGNOFF FAIL in parasitics (848 nets) and power/ir: the copied gates' names lacked the escapes of their module path; stopped
 slice_eco_2,dmu_slice,6_final,0.055,,,,,,58df393,ECO'd slice with setup repair aimed at 0.1 ns: electrical failed (two routed edges 0.773 ns against 0.75); stopped before drc
-slice_eco_3,dmu_slice,6_final,0.281,0.000,0.059,,0,523826,30993d5,ECO'd slice (aim 0.3 ns, 20% edge margin): SIGNOFF PASS 31 with [frozen] and goals and faults; 893 cells added 552 removed
+slice_eco_3,dmu_slice,6_final,0.281,0.000,0.059,,0,523826,30993d5,ECO'd slice (aim 0.3 ns; 20% edge margin): SIGNOFF PASS 31 with [frozen] and goals and faults; 893 cells added 552 removed
 top_eco_1,dmu_top,6_final,0.134,0.000,0.091,,0,358222,30993d5,ECO'd top on slice_eco_3: SIGNOFF PASS 32 with [frozen] clock tree and goals; 381 added 16 removed
 flat_eco_1,dmu_top,6_final,0.062,0.000,0.059,,,,30993d5,flat on top_eco_1 and slice_eco_3: PASS; inputs least (rst_n recovery into u_slice0 bank 3)
 slice_eco_4,dmu_slice,6_final,0.288,0.000,0.059,,0,523761,a2fb535,ECO'd slice with release 1.0's nets held in the first edge repair: SIGNOFF PASS 31; 890 added 552 removed 0 moved 1697 nets
@@ -101,3 +101,10 @@ top_extra_drc_20,dmu_top,6_final,,,,,,,ee67e94,the kit's extra DRC rules on the 
 rebuild_2_0,both,6_final,0.367,0.000,0.063,,0,,2aa016a,make signoff on a replaced machine with an empty build folder: SIGNOFF PASS 30 and 31 with record compared in 27 min 17 s; hand-off manifest byte for byte the release's; handoff-check PASS
 ci_4,both,3_place,,,,,,,2aa016a,.ci/run in a clean clone on a replaced machine with an empty environment: all checks passed in 12 min 14 s
 top_extra_drc_21,dmu_top,6_final,,,,,,,2aa016a,the kit's extra DRC rules on the rebuilt top (same GDS bytes) with the signed-off slice as a black box: time-out at 300 min; main rules and parts 1 2 3 5 clean; parts 0 and 4 unfinished after 4 h 41 min
+eco21_route_1,dmu_top,7_1_spares,,,,,0,,170bb22+work tree,spares joined and touched nets routed with the router's defaults: 48 nets with new wires; 29 of them untouched neighbours moved; dont_touch on them changed nothing
+eco21_route_2,dmu_top,7_1_spares,0.333,0.000,0.275,,0,,170bb22,every untouched net special during the route: 19 nets rerouted and no other; router's timer slow func
+top_eco_layout1,dmu_top,6_final,,,,,0,,170bb22+work tree,layout groups of sign-off on the nearest-spare choice: electrical fails (slew 2.539 ns on a 670 um NOR-driven net; ready inverter at fanout 9); all else passes
+top_eco_el3,dmu_top,6_final,0.231,0.000,0.063,,,,170bb22+work tree,ready taken ahead of its inverter; decode kept apart; spares by wire length: electrical passes; least setup on the new ID path
+top_eco_el4,dmu_top,6_final,0.364,0.000,0.063,,,,db0cec6,release 2.0's nets and the ID path's new nets weighted five times with trades: ID spares beside the read multiplexer
+top_eco,dmu_top,6_final,0.364,0.000,0.063,,0,369499,db0cec6,whole sign-off of the ECO'd top with --record: SIGNOFF PASS 32 checks; 0 cells added removed resized moved; 19 nets rerouted; 103.77 mW
+flat_timing_21,both,6_final,0.307,0.000,0.061,,,,ecb896f,flat run of the ECO'd top (top_eco) with release 2.0's slices (slice_full): no negative slack; requirement 6 least +0.630 / +0.061 ns
