@@ -168,6 +168,46 @@ LEF left out. The copy with the spoiled shift view is checked in shift mode
 and the others in the functional mode. It passes only when the check fails on
 each copy with the message that the fault calls for.
 
+Changes from release 2.0
+------------------------
+
+Release 2.1 is release 2.0 with one change at the top, made with spare cells
+on release 2.0's routed top, so that only wires and vias differ:
+
+* Registers: an access to an address that the register table does not list
+  ends with ``apb_slverr`` high, reads 0 and changes no register, in the
+  cycle in which a listed access would end; ``ID`` reads 0x444D5503
+  (interface description, Registers and APB accesses). Accesses to listed
+  registers, and writes to ``ID`` and ``RING``, end as before.
+* Spares used: eight of the top's spine spares, four NOR, one NAND and three
+  inverters, in the clusters at x = 2,055 to 2,812 um beside the APB bridge
+  and the register read multiplexer (``runs/eco_spares_release_2_1.rst``).
+  They reuse four of the layout's own address decodes. The top has 272
+  of its 280 spare gates and flip-flops left; the slice keeps all of its own.
+* Unchanged: the slice's GDS, LEF, netlist and parasitics, byte for byte;
+  every cell of the top, its place and orientation, the fill, the pins, the
+  outline, the clock tree, the power grid and its feed points, the port
+  budgets, and the top's LEF, byte for byte. 19 nets of the top carry new
+  wires, and no other net's wire moved.
+* Changed in the drop: the top's GDS, netlist, parasitics and timing views;
+  the slow corner's plain-SDC delays of the top, whose mean clock arrival
+  moved by 1 ps (3.054 against 3.053 ns for ``clk``, 0.869 against 0.868 ns
+  for ``pclk``) with the coupling of the new wires; the budget tables, whose
+  slack columns follow the routed layouts. Every level's timing views are now
+  corrected where the router's model read more slack than the netlist
+  (Checking the views), so the slice's six Liberty files differ from release
+  2.0's by that correction while its GDS, LEF, netlist, parasitics and
+  constraints are release 2.0's files.
+* Timing and power: the top's sign-off slack is +0.364 ns setup and
+  +0.063 ns hold (release 2.0: +0.367 and +0.063 ns); the new ``clk`` path
+  from the held address through the ID term keeps +0.386 ns in the router's
+  timer (+0.645 ns before). Power on the workload is 103.77 mW for the top
+  with four slices, as in release 2.0.
+
+Both drops' manifests, file by file (``make handoff-manifests``):
+
+.. include:: handoff_manifests_2_1.rst
+
 Changes from release 1.1
 ------------------------
 
