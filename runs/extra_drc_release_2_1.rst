@@ -1,5 +1,5 @@
 The kit's extra DRC rules at the top
-===================================
+====================================
 
 Two runs on release 2.0's top (time-outs of 210 and 300 minutes) ended with
 the main rules and parts 1, 2, 3 and 5 of the extra rules clean within 20
@@ -31,16 +31,16 @@ Where the time goes
 Each part was run alone, with the deck's own progress log, on strips cut from
 the checked GDS (full height, growing width), one core each:
 
-============ ================ ================ ===================== ===============
-strip width  part 0, flat (s) part 0, deep (s) part 4, flat (s)      part 4, deep (s)
-============ ================ ================ ===================== ===============
-0.5 mm       57               35               69                    48
-1 mm         185              90               305                   276
-2 mm         582              190              854                   not run
-3 mm         1,401            not run          over 1,547 (stopped)  not run
-4 mm         not run          462              over 1,629 (stopped)  not run
-1 mm, no fill 5.4             not run          3.2                   not run
-============ ================ ================ ===================== ===============
+============= ================ ================ ==================== ================
+strip width   part 0, flat (s) part 0, deep (s) part 4, flat (s)     part 4, deep (s)
+============= ================ ================ ==================== ================
+0.5 mm        57               35               69                   48
+1 mm          185              90               305                  276
+2 mm          582              190              854                  not run
+3 mm          1,401            not run          over 1,547 (stopped) not run
+4 mm          not run          462              over 1,629 (stopped) not run
+1 mm, no fill 5.4              not run          3.2                  not run
+============= ================ ================ ==================== ================
 
 In part 4, 93 to 96% of the time is one statement that LU.c and LU.c1 build
 on, the N+Activ that touches a substrate tie (``ext_interacting`` of N+Activ
