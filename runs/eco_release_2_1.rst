@@ -115,6 +115,17 @@ release 2.0's slices (``flat_timing_21``) has no negative slack in any class,
 least setup +0.307 ns (inputs) and hold +0.061 ns, requirement 6 +0.630 /
 +0.061 ns (``runs/flat_timing_release_2.1.rst``).
 
+Both releases' benches on both releases' routed netlists (``make
+eco-crosscheck-netlists``, each top with the slice's netlist): release 2.0's
+bench on release 2.1 fails only at ``ID`` reads (apb_reset 6, edges 1,
+presetn 1) and at the 10 unlisted words that its reset run reads, and passes
+the other nine runs; release 2.1's bench on release 2.0 fails (apb_reset
+stops at the error limit with 10 ``ID`` reads and 30 unlisted accesses without
+an error). Release 2.0's top netlists still pass the main line's locked bench
+(``signoff run signoff/dmu_top.toml --only lock,bench,gatesim``: bench 16 and
+gate-level simulation 24 items pass), and the ECO'd netlists pass the patched
+bench in the whole run's gate-level simulation (24 items).
+
 The layout session's route check (a whole ``-check_only`` pass after every
 net is ordinary again) was seen to fail: with one used spare moved by 960 nm
 it reported 31 violations. ``spare_map.py`` was seen to fail on ID pins given
