@@ -35,7 +35,7 @@ port                        dir   clock meaning
 ``apb_wdata[31:0]``         in    pclk  write data
 ``apb_rdata[31:0]``         out   pclk  read data, valid with ``apb_ready``
 ``apb_ready``               out   pclk  the access ends in this cycle
-``apb_slverr``              out   pclk  the access ended with an error (``clk`` domain in reset)
+``apb_slverr``              out   pclk  the access ended with an error (unlisted address, or ``clk`` domain in reset)
 ``scan_en``                 in          shift enable, 0 in functional mode
 ``test_mode``               in          1 in test: bypasses the reset synchronizers
 ``scan_in[19:0]``           in          chain inputs: 4k..4k+3 for slice k, 16 to 18 top ``clk``,
