@@ -72,3 +72,11 @@ two slow-corner constraint files (the mean clock arrival moved by 1 ps), both
 budget tables, and the slice's six timing views, which the view correction
 moved; the slice's GDS, LEF, netlist, parasitics and constraints and the top's
 LEF are release 2.0's files, byte for byte.
+
+Release bars
+------------
+
+``signoff run --release`` in the same clone: SIGNOFF PASS ``dmu_slice`` (30
+passed) and SIGNOFF PASS ``dmu_top_eco`` (33 passed), no bar failed. A release
+of over 10,000 cells leaves the kit's extra DRC rules out; their runs at the
+top are in ``runs/extra_drc_release_2_1.rst``.

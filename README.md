@@ -182,7 +182,8 @@ checks) and on the ECO'd top (33 checks) with the lock and the recorded
 figures compared, and every own check passing, with every layout byte for
 byte the working build's. `make handoff`, `make handoff-check` and `make
 handoff-check-bad` then passed on it; against release 2.0's drop, 21 of the
-38 files changed, none of the slice's layout files (`runs/release_2_1.rst`).
+38 files changed, none of the slice's layout files, and `signoff run
+--release` passed at both levels (30 and 33 checks) (`runs/release_2_1.rst`).
 `.ci/run` passed in another clean clone of it in 13 minutes 59 seconds.
 
 Release 2.0 is commit ee67e94. A clean clone of it passed `make signoff` in
