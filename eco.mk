@@ -253,6 +253,15 @@ eco-own-checks:
 	$(MAKE) eco-flat-timing
 	$(MAKE) eco-scan-top eco-reset-x-top eco-floorplan
 
+# The ECO's region of the top, 1.1 mm of the spine over slices 0 and 1, with the spares that the ECO
+# used marked (a generated file, committed under doc/images)
+.PHONY: eco-picture
+eco-picture: eco
+	tail -n +2 $(ECO_TOP_REPORTS)/spares_used.tsv | cut -f1 > $(ECO_TOP_REPORTS)/marked.txt
+	python3 flow/common/gds_picture.py $(ECO_TOP_FINAL)/dmu_top.gds --def $(ECO_TOP_FINAL)/dmu_top.def \
+	  --def $(TOP_SLICE_VIEWS)/dmu_slice.def --mark $(ECO_TOP_REPORTS)/marked.txt --gates --sram $(SLICE_SRAM) \
+	  --width 1600 --threads $(THREADS) --window 1950 560 3050 707 --out doc/images/dmu_top_eco_spares.png
+
 # ---------------------------------------------------------------------------------------------
 # The same cross-check on the routed netlists of both releases, each top with the slice's netlist
 

@@ -38,6 +38,14 @@ database, routes the 19 touched nets again and nothing else, checks the whole
 routing and goes through the main flow's final steps. The spares, their
 functions and wire are in ``runs/eco_spares_release_2_1.rst``.
 
+.. figure:: ../doc/images/dmu_top_eco_spares.png
+
+   The spine from x = 1,950 to 3,050 um over slices 0 and 1 (blue, below), drawn
+   from the ECO'd top's merged GDS by ``make eco-picture``: the spine's cells
+   (orange), clock gates (yellow), spare cells left (cyan) and the eight spares
+   that the ECO used (red), in the clusters beside the bridge (west) and the
+   register read multiplexer (east).
+
 Three trials decided the choices:
 
 ====================== ============================================== ========================================

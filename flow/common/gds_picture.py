@@ -234,6 +234,8 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--mark", type=Path, help="file whose lines begin with names of cells of the first DEF to mark")
     parser.add_argument("--gates", action="store_true", help="mark the clock gates and spare cells of every DEF")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this box of the top, in um")
     arguments = parser.parse_args()
 
     # Read the blocks' DEFs
@@ -278,8 +280,8 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
-    # Save the whole block with a margin of a few pixels
-    extent = picture_top.dbbox()
+    # Save the whole block, or the window, with a margin of a few pixels
+    extent = db.DBox(*arguments.window) if arguments.window else picture_top.dbbox()
     margin = 4 * extent.width() / arguments.width
     extent = extent.enlarged(margin, margin)
     height = round(arguments.width * extent.height() / extent.width())
