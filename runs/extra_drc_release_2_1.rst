@@ -83,7 +83,13 @@ Third run, on release 2.1's top
 
 ``make top-extra-drc TOP_EXTRA_DRC_MINUTES=250 SIGNOFF_CORES=4`` with
 ``signoff/dmu_top_eco_drc.toml``, on the ECO'd top's merged GDS (SHA-256
-73465102...a723) with release 2.0's slice taken as a black box, started at
-the beginning of the session with a stated time-out of 250 minutes, the
-longest that the session allowed, and with no other change, since the cause
-justifies none.
+73465102...a723) with release 2.0's slice taken as a black box, started 1 hour 27 minutes into
+the session with a stated time-out of 250 minutes, the longest that the
+session allowed, and with no other change, since the cause justifies none.
+
+The time-out ended it at 250 minutes (exit 124, no verdict). The main rules
+and parts 1, 2, 3 and 5 of the extra rules finished within 22 minutes with no
+marker; parts 0 and 4 were still running after 4 hours 10 minutes on one
+core each, within the 3 to 6 hours that the cause predicts, and their two
+processes were stopped by hand once the time-out had ended the command. The
+item stays open.

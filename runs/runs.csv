@@ -110,3 +110,4 @@ top_eco,dmu_top,6_final,0.364,0.000,0.063,,0,369499,db0cec6,whole sign-off of th
 flat_timing_21,both,6_final,0.307,0.000,0.061,,,,ecb896f,flat run of the ECO'd top (top_eco) with release 2.0's slices (slice_full): no negative slack; requirement 6 least +0.630 / +0.061 ns
 release_2_1,both,6_final,0.364,0.000,0.063,,0,,5f30808,clean clone make signoff in 30 min 56 s: SIGNOFF PASS dmu_slice 30 and dmu_top_eco 33 with record compared; layouts byte for byte the working build's; make handoff and handoff-check PASS; handoff-check-bad fails on all five faults
 ci_5,both,3_place,,,,,,,5f30808,.ci/run in a clean clone with an empty environment: all checks passed in 13 min 59 s; release 2.1's bench on its RTL included
+top_extra_drc_22,dmu_top,6_final,,,,,,,5f30808,the kit's extra DRC rules on release 2.1's top with the slice as a black box: time-out at 250 min; main rules and parts 1 2 3 5 clean; parts 0 and 4 unfinished after 4 h 10 min

@@ -81,7 +81,8 @@ Open:
 * The kit's extra DRC rules at the top: two of their six parts have not
   finished on the top in any run so far (release 2.0's top, 210 and 300
   minutes; release 2.1's top, a third run under a stated time-out of 250
-  minutes, `runs/extra_drc_release_2_1.rst`). The cause is in the
+  minutes, which ended it with the main rules and parts 1, 2, 3 and 5 clean
+  and parts 0 and 4 still running after 4 hours 10 minutes). The cause is in the
   kit's deck, not in the project's GDS: two of its statements take time that
   grows with the square of a merged row's length, and every row of the top
   runs the whole 10 mm strip (`runs/extra_drc_release_2_1.rst`).
