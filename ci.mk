@@ -3,9 +3,9 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating ci-eco
+.PHONY: ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating
 
-ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating ci-eco
+ci: ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating
 	@echo "ci: all checks passed"
 
 # Lock, design, testbench, coverage and mutants at both levels
@@ -32,7 +32,3 @@ ci-gating:
 	$(MAKE) lockstep
 	$(MAKE) gate-faults
 
-# Release 2.1's patches apply, and its bench passes on its RTL
-ci-eco:
-	$(MAKE) eco-tree
-	$(SIGNOFF) run signoff/dmu_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/ci_top_eco_function

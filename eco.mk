@@ -1,9 +1,10 @@
 # Metal-only ECO on the main flow's routed top
 #
-# Release 2.1 is made with these steps on release 2.0's routed top: the patches of eco/series hold
-# its RTL and bench changes, the top's spare cells take the new logic, and only wires and vias
-# change. The slice is release 2.0's. Release 1.1's functional ECO, which copied cones of new cells
-# into release 1.0's databases, was made with flow/eco/cone_patch.py, patch.tcl and repair.tcl
+# Release 2.1 was made with these steps on release 2.0's routed top (commit 5f30808 builds it): the
+# patches of eco/series held its RTL and bench changes, the top's spare cells took the new logic, and
+# only wires and vias changed. The main line has taken those patches into its sources, so eco/series
+# is empty; the steps stay for a later metal-only ECO on the main flow's routed top.
+# Release 1.1's functional ECO, which copied cones of new cells into release 1.0's databases, was made with flow/eco/cone_patch.py, patch.tcl and repair.tcl
 # (commit 9338eaa holds its make steps); they stay for an ECO that needs new cells.
 
 .PHONY: eco-tree eco-synth eco-top-synth

@@ -4,7 +4,7 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/topbe_full
 TOP_VIEWS := $(BUILD)/dmu_top/final/views
 TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 
-.PHONY: signoff signoff-top-2.0 top-signoff top-views-final own-checks handoff handoff-views pictures
+.PHONY: signoff top-signoff top-views-final own-checks handoff handoff-views pictures
 
 # Sign-off of the top, the whole run, after the slice's; never on the slice's early abstract
 top-signoff: top-views-final top-final
@@ -14,27 +14,20 @@ top-views-final:
 	@test "$(TOP_SLICE_VIEWS)" = "$(SLICE_FINAL)" || \
 	  { echo "top-signoff: the top would be built on $(TOP_SLICE_VIEWS); run make slice-views first"; exit 1; }
 
-# Checks that the sign-off command does not make, on release 2.1: flat timing across both levels,
-# scan shift and reset state of the routed netlists, equivalence, floorplan and scan targets of both
-# levels. The top's are made on the ECO'd top (eco.mk).
+# Checks that the sign-off command does not make: flat timing across both levels, scan shift and
+# reset state of the routed netlists, equivalence, floorplan and scan targets of both levels
 own-checks:
-	$(MAKE) eco-flat-timing
-	$(MAKE) scan-slice reset-x-slice equivalence-slice gated-clocks CHECK_STAGE=6_final
-	$(MAKE) eco-scan-top eco-reset-x-top CHECK_STAGE=6_final
-	$(MAKE) slice-check slice-check-routed eco-floorplan
+	$(MAKE) flat-timing
+	$(MAKE) checks CHECK_STAGE=6_final
+	$(MAKE) slice-check slice-check-routed top-check
 
 # Each level in a make of its own: the top picks the slice's views when make reads its files, so it
-# must start after the slice's back end has written them. Release 2.1 is release 2.0's slice and
-# top with the top's metal-only ECO, so the top is built, changed and then signed off.
+# must start after the slice's back end has written them
 signoff:
 	$(MAKE) slice-signoff
-	$(MAKE) top-final
-	$(MAKE) eco-top-signoff
+	$(MAKE) top-signoff
 	$(MAKE) own-checks
 	@echo "signoff: every level signed and every own check run"
-
-# Release 2.0's own top, signed off without the ECO
-signoff-top-2.0: top-signoff
 
 # The hand-off views of both levels, their constraints and budgets: flow/handoff/handoff.mk
 
@@ -51,11 +44,11 @@ pictures: slice-views
 
 # The kit's extra DRC rules on the top's merged GDS, on their own and under a stated time-out, since
 # two parts of them have not finished within 4.7 hours on the whole strip; not part of make signoff.
-# Run it once the slice's own run has passed, so that the slices are taken as black boxes. Release
-# 2.1's top is the ECO'd one; TOP_EXTRA_DRC_CONFIG=signoff/dmu_top_drc.toml checks release 2.0's.
+# Run it once the slice's own run has passed, so that the slices are taken as black boxes. 
+# TOP_EXTRA_DRC_CONFIG=signoff/dmu_top_eco_drc.toml checks an ECO'd top.
 TOP_EXTRA_DRC ?= $(BUILD)/signoff/top_extra_drc
 TOP_EXTRA_DRC_MINUTES ?= 240
-TOP_EXTRA_DRC_CONFIG ?= signoff/dmu_top_eco_drc.toml
+TOP_EXTRA_DRC_CONFIG ?= signoff/dmu_top_drc.toml
 .PHONY: top-extra-drc
 top-extra-drc:
 	timeout $(TOP_EXTRA_DRC_MINUTES)m $(SIGNOFF) run $(TOP_EXTRA_DRC_CONFIG) --only drc -j $(SIGNOFF_CORES) \

@@ -61,7 +61,7 @@
       "+test=skew",
       "+test=commit",
       "+test=resync",
-      "+test=apb_reset",
+      "+test=apb_reset +then=unlisted",
       "+test=presetn",
       "+test=cutline",
       "+test=core_reset",

@@ -1,2 +1,0 @@
-top-unlisted-address.patch
-top-unlisted-bench.patch

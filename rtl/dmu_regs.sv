@@ -33,7 +33,7 @@ module dmu_regs (
   input  logic        commit_applied
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_5502;
+  localparam logic [31:0] ID_VALUE = 32'h444D_5503;
   localparam logic [11:0] FRAME_LINES_RESET = 12'd2400;
 
   localparam logic [9:0] ADDR_ID = 10'h000;

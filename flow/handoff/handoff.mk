@@ -18,10 +18,9 @@ HANDOFF_CAP_FACTOR_typ := 1.0
 # What each level is built from: the routed databases of the main flow
 HANDOFF_DB_dmu_slice := $(SLICE_FINAL_DB)
 HANDOFF_GDS_dmu_slice := $(SLICE_FINAL)/dmu_slice.gds
-# Release 2.1's top is release 2.0's with the metal-only ECO (eco.mk)
-HANDOFF_DB_dmu_top := $(ECO_TOP_RESULTS)/6_final.odb
-HANDOFF_GDS_dmu_top := $(ECO_TOP_FINAL)/dmu_top.gds
-HANDOFF_BUILD := slice-views top-final eco-top
+HANDOFF_DB_dmu_top := $(TOP_RESULTS)/6_final.odb
+HANDOFF_GDS_dmu_top := $(TOP_FINAL)/dmu_top.gds
+HANDOFF_BUILD := slice-views top-final
 HANDOFF_LIBS_dmu_slice_slow := $(SLICE_SLOW_LIBS)
 HANDOFF_LIBS_dmu_slice_fast := $(SLICE_FAST_LIBS)
 HANDOFF_LIBS_dmu_slice_typ := $(SLICE_TYP_LIBS)

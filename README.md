@@ -15,6 +15,14 @@ The picture is a generated file (`make pictures`, `flow/common/gds_picture.py`);
 the slice's own picture is in the slice floorplan description and in the run
 record of release 2.0 (`runs/gating_release_2_0.rst`).
 
+**Main line.** The main line has taken release 2.1's function as its own
+(the RTL, bench and run list of its patches) and is building release 3.0: a
+new layout base for a 160 MHz speed grade (`clk` at 6.25 ns, 240 Hz panels),
+signed off at both grades, with the sign-off configurations `dmu_slice_f160`
+and `dmu_top_f160` beside `dmu_slice` and `dmu_top`. Release 3.0 is not yet
+built or signed off; every figure below is release 2.1's, from its release
+commit 5f30808, which builds it.
+
 Release 2.1 is release 2.0 with one change at the top: an APB access to an
 address that the register map does not list ends with `apb_slverr`, reads 0
 and changes nothing, and `ID` reads 0x444D5503 (interface description,
@@ -140,10 +148,10 @@ equivalence tools, their versions, and the step each runs are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`) | the test command: lock, design, testbench, coverage and mutants at both levels, the slice flow through placement with its checks, equivalence, early sign-off of every level, the floorplan check, the lockstep comparison with release 1.1, the gate-fault check, and release 2.1's patches applied with its bench on its RTL |
+| `make ci` (or `.ci/run`) | the test command: lock, design, testbench, coverage and mutants at both levels, the slice flow through placement with its checks, equivalence, early sign-off of every level, the floorplan check, the lockstep comparison with release 1.1 and the gate-fault check |
 | `make slice-views`, `make top-final` | the layouts: the slice with its views, then the top with the four slices |
-| `make signoff` | both layouts of release 2.0 from a clean checkout, the metal-only ECO of release 2.1 on the routed top, sign-off of the slice and of the ECO'd top, and the project's own checks |
-| `make eco`, `make eco-timing`, `make eco-own-checks` | the ECO alone (patched tree, spare mapping and choice, routing, final steps), its timing before and after, and its own checks |
+| `make signoff` | both layouts of the main line from a clean checkout, sign-off of the slice and of the top, and the project's own checks (release 2.1: see Releases) |
+| `make eco`, `make eco-timing`, `make eco-own-checks` | a metal-only ECO on the main flow's routed top with the patches of `eco/series` (empty on the main line), its timing before and after, and its own checks |
 | `make eco-crosscheck`, `make decode-mutants` | both releases' benches on both releases' RTL; the mutants of the new decode |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff`, and their check |
 | `make gated-clocks`, `make lockstep`, `make gate-faults` | insertion delay and skew by gated group; release 1.1's RTL beside the gated RTL; every gate's enable stuck at 0 |
@@ -154,9 +162,8 @@ equivalence tools, their versions, and the step each runs are listed in
 
 `build/` is where everything is built; make it a link to a scratch disk. The
 layouts repeat exactly at the pinned thread count, `THREADS = 4`. Release
-2.1's RTL and bench changes are patches in `eco/`, which `make eco-tree`
-applies to a copy in `build/eco/tree`; the main line's RTL, bench and cases
-stay release 2.0's, so that its layouts rebuild as they were.
+2.1's RTL and bench changes, which its commit holds as patches in `eco/`,
+are part of the main line's sources.
 
 ## Hand-off
 
@@ -203,15 +210,18 @@ checks, record compared), gave a hand-off byte for byte the release's, and
 passed `.ci/run` in a clean clone in 12 minutes 14 seconds
 (`runs/release_2_0.rst`, "Rebuilt on a replaced machine").
 
-Release 1.0 is commit 6f2f99d, release 1.1 is commit 9338eaa and release 2.0
-is commit ee67e94. Each builds from a clean checkout of its commit with `make
+Release 1.0 is commit 6f2f99d, release 1.1 is commit 9338eaa, release 2.0
+is commit ee67e94 and release 2.1 is commit 5f30808. Each builds from a clean checkout of its commit with `make
 signoff` and `make handoff`,
 with `build/` linked to an empty folder; their records are
-`runs/release_1.rst` and `runs/release_1_1.rst`. Their sign-off
+`runs/release_1.rst`, `runs/release_1_1.rst`, `runs/release_2_0.rst` and
+`runs/release_2_1.rst`. Each was signed off against the locked limits of its
+time. Their sign-off
 configurations include the locked limits as they stood then, so a sign-off
 run of an earlier release against today's locked limits reports the lock as
 changed (release 2.0 added the power goals and the bench's list of open
-items). A clone of this repository holds no tag for any of them: name them by
+items; release 3.0 adds the 160 MHz grade's limits and takes release 2.1's
+bench as the locked one). A clone of this repository holds no tag for any of them: name them by
 their commits.
 
 ## Documents
