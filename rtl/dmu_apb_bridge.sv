@@ -70,9 +70,18 @@ module dmu_apb_bridge (
     .q(ack_seen)
   );
 
+  // The clk side's reset also clears the view of its ready state at once,
+  // so that no access raises a request on the view from before a reset
+  // that the synchronizer has not yet passed on. Its release needs no
+  // synchronizing, because the ready state is low until the clk side has
+  // re-armed.
+  logic core_view_rst_n;
+
+  assign core_view_rst_n = presetn && rst_n;
+
   dmu_sync u_core_sync (
     .clk(pclk),
-    .rst_n(presetn),
+    .rst_n(core_view_rst_n),
     .d(core_ready),
     .q(core_ready_seen)
   );
@@ -220,6 +229,13 @@ module dmu_apb_bridge (
 
   // The held fields change only once the clk side has let the last request go
   assert property (@(posedge pclk) disable iff (!presetn) !raise || (!request && !ack_seen));
+
+  // The held fields stay unchanged from the synchronized request until the
+  // clock after the clk side has read them, which the crossing's bound of
+  // two core periods relies on
+  assert property (@(posedge clk) disable iff (!rst_n)
+    request_seen && (!acknowledge || $past(access_strobe))
+    |-> $stable({held_write, held_addr, held_wdata}));
 
   // One access at a time, and only once armed
   assert property (@(posedge clk) disable iff (!rst_n) !access_strobe || (core_ready && !acknowledge));
