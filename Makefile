@@ -7,6 +7,9 @@ THREADS ?= 4
 # command's cores may differ without changing what it judges
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= $(THREADS)
+# The layout is built for the 160 MHz grade and signed off at both grades; every step that reads
+# the functional constraints takes the period from CLK_PERIOD
+export CLK_PERIOD ?= 6.25
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -30,6 +33,14 @@ SLICE_OWN_STEPS := flow/common/abstract.tcl flow/common/check_placed.tcl flow/co
   flow/common/picture.tcl flow/slice/eco.tcl flow/slice/check_routed.tcl
 FLOW_FILES := $(filter-out $(SLICE_OWN_STEPS),$(wildcard flow/common/*.tcl) $(wildcard flow/slice/*.tcl)) \
   flow/slice/config.mk tools/tools.mk
+
+.PHONY: grade-files grade-files-check
+# The 160 MHz grade's sign-off configurations and design files, generated from the 137 MHz grade's
+grade-files:
+	python3 flow/grade_files.py
+
+grade-files-check:
+	python3 flow/grade_files.py --check
 
 .PHONY: all slice-synth slice-floorplan slice-place-global slice-place slice-check slice-report slice-abstract \
         slice-picture slice-check-routed \
@@ -265,9 +276,11 @@ slice-sources: $(SLICE_FINAL)/dmu_slice.lef
 slice-sources-check: $(SLICE_FINAL)/dmu_slice.lef
 	python3 flow/slice/power_sources.py check --def $(SLICE_FINAL)/dmu_slice.def --config signoff/dmu_slice.toml
 
-# Sign-off of the slice, the whole run
+# Sign-off of the slice at each grade, the whole run; the top's configurations name these folders
 SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_full
-slice-signoff: slice-views slice-routed-check slice-sources-check
+SLICE_SIGNOFF_F160 ?= $(BUILD)/signoff/slice_f160
+slice-signoff: slice-views slice-routed-check slice-sources-check grade-files-check
+	$(SIGNOFF) run signoff/dmu_slice_f160.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF_F160)
 	$(SIGNOFF) run signoff/dmu_slice.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF)
 
 slice-clean:

@@ -6,8 +6,11 @@ TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 
 .PHONY: signoff top-signoff top-views-final own-checks handoff handoff-views pictures
 
-# Sign-off of the top, the whole run, after the slice's; never on the slice's early abstract
-top-signoff: top-views-final top-final
+# Sign-off of the top at each grade, the whole run, after the slice's; never on the slice's early
+# abstract. Each top configuration takes the slice's run of its own grade.
+TOP_SIGNOFF_F160 ?= $(BUILD)/signoff/top_f160
+top-signoff: top-views-final top-final grade-files-check
+	$(SIGNOFF) run signoff/dmu_top_f160.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_F160)
 	$(SIGNOFF) run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF)
 
 top-views-final:
@@ -73,3 +76,16 @@ power-table:
 	python3 flow/power_table.py "1.1 slice=$(POWER_BEFORE_SLICE)" "2.0 slice=$(SLICE_SIGNOFF)" \
 	  "1.1 top=$(POWER_BEFORE_TOP)" "2.0 top=$(TOP_SIGNOFF)" \
 	  --title "Power of releases 1.1 and 2.0 by cell kind and unit" --out runs/power_release_2_0.rst
+
+# The project's own power figures at 240 Hz, a line every 271 clocks, with the sign-off's power
+# analysis on the 160 MHz grade's layouts: the slice first, since the top counts each slice at the
+# slice run that its configuration names
+POWER_240HZ_BENCH := $(BUILD)/power_240hz/dmu_tb.sv
+.PHONY: power-240hz
+$(POWER_240HZ_BENCH): tb/dmu_tb.sv tests/bench_variant.py
+	@mkdir -p $(@D)
+	python3 tests/bench_variant.py tb/dmu_tb.sv --line-clocks 271 --out $@
+
+power-240hz: $(POWER_240HZ_BENCH) grade-files-check
+	$(SIGNOFF) run signoff/dmu_slice_f160_240hz.toml --only bench,power -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/slice_f160_240hz
+	$(SIGNOFF) run signoff/dmu_top_f160_240hz.toml --only bench,power -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top_f160_240hz

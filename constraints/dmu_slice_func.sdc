@@ -1,7 +1,10 @@
 # Slice constraints, functional mode
 
-# Core clock, 137 MHz
-create_clock -name clk -period 7.30 [get_ports clk]
+# Core clock
+# The speed grade sets the period, CLK_PERIOD: 6.25 ns at 160 MHz, 7.30 ns at 137 MHz. One layout
+# serves both grades.
+set period $::env(CLK_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -27,7 +30,6 @@ set_timing_derate -late 1.05 -net_delay
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set period 7.30
 set input_arrival 4.5
 set output_leave 2.0
 set reset_arrival 3.5

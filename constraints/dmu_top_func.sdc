@@ -1,7 +1,10 @@
 # Top-level constraints, functional mode
 
-# Core clock, 137 MHz
-create_clock -name clk -period 7.30 [get_ports clk]
+# Core clock
+# The speed grade sets the period, CLK_PERIOD: 6.25 ns at 160 MHz, 7.30 ns at 137 MHz. One layout
+# serves both grades.
+set period $::env(CLK_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -74,19 +77,26 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 # core period. Hold is not checked because the release is resampled by the synchronizers.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
-set_max_delay 14.60 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 # See the bound on rst_n above.
-set_max_delay 7.30 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $period -ignore_clock_latency -from [get_ports presetn]
 # Hold of the raw resets: see the bounds above.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB bridge crossings
-# The request, the acknowledge and the synchronized core reset pass two-stage synchronizers; the
-# address, data and direction that cross beside them are held until the request has been seen. The
-# bound of one core period keeps every crossing settled before the synchronized request can use it.
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The request, the acknowledge and the synchronized core reset pass two-stage synchronizers, bounded
+# to one core period so that each is settled well before its second stage samples it.
+set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The held address, data and direction are loaded at the pclk edge that raises the request and are
+# read by the clk side only once the synchronized request is high, two clk edges after the first
+# stage has taken the request, and they stay unchanged until the clk side has acknowledged (the
+# bridge asserts both). So they have two core periods from their launch, less a margin of 0.5 ns for
+# the skew between the pclk registers and between the synchronizer and the reading registers, which
+# the bound ignores with the clock latencies. This bound is more specific than the one above.
+set_max_delay [expr {2 * $period - 0.5}] -ignore_clock_latency \
+  -from [get_cells {u_apb_bridge.held_addr* u_apb_bridge.held_wdata* u_apb_bridge.held_write*}] -to [get_clocks clk]
 # Read data and acknowledge back to the bridge, held until the bridge has seen the acknowledge.
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Hold across the crossings: the synchronizers resample, so no hold relation exists between the clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # See the crossing from pclk to clk above.

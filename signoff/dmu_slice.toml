@@ -1,4 +1,4 @@
-# Slice partition sign-off
+# Slice partition sign-off, 137 MHz grade
 include = "signoff/dmu_slice.limits.toml"
 design = "designs/dmu_slice.json"
 
@@ -10,6 +10,7 @@ gds = "build/dmu_slice/final/dmu_slice.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dmu_slice_func.sdc"]
+vars = { CLK_PERIOD = "7.30" }
 
 [[mode]]
 name = "shift"

@@ -1,4 +1,4 @@
-# Top level sign-off
+# Top level sign-off, 137 MHz grade
 include = "signoff/dmu_top.limits.toml"
 design = "designs/dmu_top.json"
 patience = 3
@@ -14,6 +14,7 @@ gds = "build/dmu_top/final/dmu_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dmu_top_func.sdc"]
+vars = { CLK_PERIOD = "7.30" }
 
 [[mode]]
 name = "shift"
@@ -27,6 +28,8 @@ name = "dmu_slice"
 lef = "$slice_views/dmu_slice.lef"
 gds = "build/dmu_slice/final/dmu_slice.gds"
 lib = { slow = "$slice_views/dmu_slice_slow.lib", fast = "$slice_views/dmu_slice_fast.lib", typical = "$slice_views/dmu_slice_typ.lib" }
+# The slice's sign-off run of the same grade, for its verdict and its power on this grade's workload
+report = "build/signoff/slice_full/report.json"
 
 # Static drop fed from points that model the chip's rails: one every 302.4 um along the centre line of
 # each TopMetal2 strap, as the flow writes them after the grid (top floorplan description, Power grid)

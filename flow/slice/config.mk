@@ -10,7 +10,7 @@ export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 
 # Netlist and constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dmu_slice_func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 7300
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", $(CLK_PERIOD) * 1000 }')
 
 # Macros and corners
 export SLICE_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -1,0 +1,83 @@
+{
+  "top": "dmu_top",
+  "files": [
+    "rtl/dmu_sync.sv",
+    "rtl/dmu_clock_gate.sv",
+    "rtl/dmu_bank.sv",
+    "rtl/dmu_bank_ctrl.sv",
+    "rtl/dmu_pixel_in.sv",
+    "rtl/dmu_gather.sv",
+    "rtl/dmu_render_lane.sv",
+    "rtl/dmu_correct_lane.sv",
+    "rtl/dmu_code_out.sv",
+    "rtl/dmu_slice_regs.sv",
+    "rtl/dmu_slice.sv",
+    "rtl/dmu_reset_sync.sv",
+    "rtl/dmu_apb_bridge.sv",
+    "rtl/dmu_regs.sv",
+    "rtl/dmu_coef_load.sv",
+    "rtl/dmu_line_timing.sv",
+    "rtl/dmu_pixel_dist.sv",
+    "rtl/dmu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmu_tb",
+    "files": [
+      "build/power_240hz/dmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dmu_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "dmu_slice"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/dmu_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
