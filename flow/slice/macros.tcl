@@ -47,19 +47,42 @@ set site_width [$site getWidth]
 set core_left [[$block getCoreArea] xMin]
 set core_bottom [[$block getCoreArea] yMin]
 
-# Place each read-capture register beside its A_DOUT pin
+# Place each read-capture register beside its A_DOUT pin, and each register that drives an input pin
+# beside that pin
 # The SRAM's A_DOUT pins allow 64 fF, so each drives only its capture register, which must lie
-# within 60 um. The registers are found by that connection and packed into the rows nearest the
-# pin edge, as close below or above their own pin as a free place allows.
+# within 60 um. The registers are found by that connection. The registers that drive the address,
+# data and enable pins stand beside their pins too, so that the read cycle and the address cycle
+# are the same for every bank and the hold buffers of the inputs stay at the pins. All are packed
+# into the rows nearest the pin edge, capture registers first, each as close below or above its own
+# pin as a free place allows.
 set limit [expr {round($::env(SLICE_CAPTURE_DISTANCE) * $unit)}]
 set captured 0
+set launched 0
 dict for {number inst} $banks {
   lassign [dict get $bank_places $number] column row
   set flops {}
+  set drivers {}
   foreach iterm [$inst getITerms] {
-    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
+    set pin_name [[$iterm getMTerm] getName]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[regexp {^A_(ADDR|DIN|REN|WEN)} $pin_name]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
+          set driver [$other getInst]
+          if {![dict exists $drivers [$driver getName]]} {
+            dict set drivers [$driver getName] [list $pin_x $driver]
+          }
+        }
+      }
+      continue
+    }
+    if {![string match {A_DOUT*} $pin_name]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL"} { error "macros: [$inst getName]/[[$iterm getMTerm] getName] is open" }
+    if {$net eq "NULL"} { error "macros: [$inst getName]/$pin_name is open" }
     set loads {}
     foreach other [$net getITerms] {
       if {[$other isInputSignal] && [[[$other getInst] getMaster] isSequential]} { lappend loads [$other getInst] }
@@ -67,14 +90,14 @@ dict for {number inst} $banks {
     if {[llength $loads] != 1} {
       error "macros: [$net getName] should load exactly one register, it loads [llength $loads]"
     }
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     lappend flops [list $pin_x [lindex $loads 0]]
 
     # Keep repair from buffering the pin's net
     $net setDoNotTouch 1
   }
+  set captured [expr {$captured + [llength $flops]}]
+  set launched [expr {$launched + [dict size $drivers]}]
+  set flops [concat [lsort -integer -index 0 $flops] [lsort -integer -index 0 [dict values $drivers]]]
 
   # Rows outward from the halo on the pin side
   if {$row eq "upper"} {
@@ -88,7 +111,7 @@ dict for {number inst} $banks {
     set step $row_height
   }
   set ends {}
-  foreach item [lsort -integer -index 0 $flops] {
+  foreach item $flops {
     lassign $item pin_x flop
     set width [[$flop getMaster] getWidth]
     set x [expr {$pin_x - $width / 2}]
@@ -104,10 +127,9 @@ dict for {number inst} $banks {
     $flop setLocation $x $y
     $flop setPlacementStatus FIRM
     dict set ends $y [expr {$x + $width}]
-    incr captured
   }
 }
-puts "macros: $captured read-capture registers placed beside their pins"
+puts "macros: $captured read-capture registers and $launched input registers placed beside their pins"
 
 # Fence the lanes in the inner part of their channel
 # One fence a channel holds its two lanes. It spans the inner SLICE_LANE_SPAN um at the planned
