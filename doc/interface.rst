@@ -47,6 +47,14 @@ A beat of stream s is taken only while ``pix_valid[s]`` is high, and the
 other bits of the stream are ignored otherwise. ``pix_valid`` may go low in
 the middle of a line. A line normally has 135 beats.
 
+A coefficient beat is accepted at a rising edge of ``clk`` at which
+``coef_valid`` and ``coef_ready`` are both high. ``coef_data``,
+``coef_frame_start`` and ``coef_valid`` go straight into registers beside
+their pins, and ``coef_ready`` leaves from a register. ``coef_ready`` can fall
+while ``coef_valid`` is high, and every beat accepted before it fell is kept
+and written. A beat reaches the ring two clocks after the edge that accepted
+it.
+
 Registers
 ---------
 
@@ -153,8 +161,11 @@ bank in one cycle                          queue and is written within two cycle
 read of a word whose line is still loading the word is read only once present (four clocks after its
                                            beat was sent); otherwise the group takes zero offsets
                                            for that word and ``STATUS.UNDERRUN`` is set
-full ring                                  ``coef_ready`` is low until a line is freed; no beat is
-                                           lost or overwritten
+full ring                                  ``coef_ready`` is low until a line is freed, and no beat
+                                           is lost or overwritten. The beats accepted before it
+                                           fell reach the ring one clock later than without pin
+                                           registers, and ``coef_ready`` rises in the same clock
+                                           after the free as it did then
 empty ring at a line start                 no line is chosen; the line is rendered with zero offsets
                                            and ``STATUS.UNDERRUN`` is set
 APB access while ``rst_n`` is asserted     ends with ``apb_slverr``, no effect, reads 0, at a
@@ -193,7 +204,15 @@ line starts more than 16 clocks apart      ``STATUS.SKEW``; lines are still rend
 pixel frame start with stale lines ahead   the stale unmarked lines are passed and freed; the marked
                                            line is line 0
 short coefficient frame (marks early)      ``STATUS.COEF_ALIGN``; the marked line starts a new frame
-                                           and pixel line 0 of the next pixel frame uses it
+                                           and pixel line 0 of the next pixel frame uses it. The
+                                           mark is judged, and the flag set, one clock later than
+                                           without pin registers
+``rst_n`` with coefficient beats in flight the beats in the pin registers, the skid entry and the
+                                           loader's input register are dropped, as a beat at the
+                                           pins is. ``coef_ready`` is low during the reset
+``CTRL.RESYNC`` with coefficient beats in  a beat still in the pin registers or the skid entry
+flight                                     reaches the loader after the request, so it is dropped
+                                           unless it is marked, as a beat at the pins is
 ========================================== ==========================================================
 
 Slice ports

@@ -98,6 +98,53 @@ coefficients is 270 beats. Its words 2c and 2c+1 hold group c: slots 0 and 1
 in word 2c, slots 2 and 3 in word 2c+1. ``coef_frame_start`` marks the first
 beat of line 0 of a frame.
 
+The bus is registered at the top's pins, so that no pin reaches more than one
+register. A beat passes through the registers below on its way to the ring.
+It waits in the skid entry only when the loader's input register holds the
+beat before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - registers
+     - load
+     - from
+   * - pin registers ``pin_valid``, ``pin_mark`` and ``pin_data``
+     - at every edge (``pin_data`` only while ``coef_ready`` is high, which
+       is the only time it can carry a beat)
+     - ``coef_valid``, ``coef_frame_start`` and ``coef_data``
+   * - ``pin_ready``
+     - at every edge
+     - ``coef_ready``, so that ``pin_valid && pin_ready`` marks an accepted beat
+   * - skid entry ``skid_valid``, ``skid_mark`` and ``skid_data``
+     - when a beat in the pin registers cannot go on to the input register
+     - the pin registers
+   * - loader input register ``input_valid``, ``input_mark`` and ``input_data``
+     - when it is empty or its beat goes on, and a beat is in the skid entry
+       or the pin registers
+     - the skid entry if it holds a beat, else the pin registers
+
+A beat is in the pin registers in the clock after the edge that accepted it,
+in the input register one clock later, and is judged and written there, so
+it reaches the ring two clocks after it was accepted. The pin registers add
+one of those clocks. The skid entry's beat is older than the pin registers'
+and goes on first, so beats keep their order.
+
+``coef_ready`` is computed a clock ahead. It falls for every clock in which
+the input register will hold its beat (a beat that waits for a list entry,
+see Coefficient storage). The beat accepted at the edge before such a clock
+is then in the pin registers and goes into the skid entry, which is always
+empty at that time. No beat is accepted while the input register holds.
+``coef_ready`` is high again in the first clock in which the input register
+takes a beat, the skid entry's. ``coef_ready`` also falls when the ring lacks room for every
+beat in flight and one more. The beats in flight are those in the input
+register, the skid entry and the pin registers, and a beat at the pins in
+every clock in which ``coef_ready`` is high, since ``coef_valid`` is not read
+before its register. The word that a new line skips at an odd address is
+counted as well. The prediction of a hold leaves out a line freed in the
+same clock, so it errs only towards holding ``coef_ready`` low.
+
 After a reset of the ``clk`` domain, and after software requests a
 resynchronization (``CTRL.RESYNC``), beats are accepted and dropped until a
 marked beat arrives. From a marked beat on, the stream is counted in lines of
@@ -106,7 +153,11 @@ the first beat of line ``FRAME_LINES``. A marked beat anywhere else sets
 ``STATUS.COEF_ALIGN``, abandons the line being loaded and starts line 0 of a
 new frame. An unmarked beat where a mark was expected also sets
 ``STATUS.COEF_ALIGN``, and counting goes on past ``FRAME_LINES``. A
-resynchronization request abandons the line being loaded as well.
+resynchronization request abandons the line being loaded as well. It acts on
+the beat in the input register from the clock in which it reaches the
+loader. A beat that is still in the pin registers or the skid entry then
+reaches the input register after the request, so it is dropped unless it is
+marked, as a beat at the pins is.
 
 The engine cannot tell which frame a mark belongs to. After a reset or a
 resynchronization, the decompressor must therefore start at the mark of the
@@ -293,8 +344,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain: the slices, the staging registers, the
 ring, the line list and the status flags. While it is asserted
-``coef_ready`` is low, pixel beats are dropped and ``code_strobe`` is low. An
-APB access while the ``clk`` domain is in reset completes with
+``coef_ready`` is low, pixel beats are dropped and ``code_strobe`` is low. It
+clears the valid flags of the coefficient pin registers, the skid entry and
+the input register, so beats in flight are dropped, as a beat at the pins
+is. An APB access while the ``clk`` domain is in reset completes with
 ``apb_slverr`` high and has no effect.
 
 ``presetn`` resets the APB bridge alone. It changes nothing in the ``clk``
@@ -543,9 +596,10 @@ arrives from the top's synchronizer, and ``test_mode`` is not read.
 Top groups
 ~~~~~~~~~~
 
-The top has 52 clock gates in the 13 groups below, all on ``clk``. They hold
-2,477 of its 3,388 flip-flops. The pixel stages and the coefficient words are
-clocked only behind a beat, the halos only in the clock that sends one, the
+The top has 56 clock gates in the 15 groups below, all on ``clk``. They hold
+2,989 of its 3,905 flip-flops. The pixel stages are clocked only behind a
+beat, the coefficient words only while the loader is ready or behind a beat
+in flight, the halos only in the clock that sends one, the
 staging set and the frame length only after a write, the ``cfg_`` bus only
 while a commit is transferred, and the line timing's counters and line choices
 only at beats, line starts and line ends. A gate's clock pin is hung on a trunk
@@ -576,10 +630,22 @@ register of these groups.
      - except in the clock that sends the halo, once a line each
    * - ``beat``
      - 2
-     - ``u_coef_load``: ``input_data``, in two halves
+     - ``u_coef_load``: ``pin_data``, in two halves
      - 256 (128 a gate)
      - the loader is ready: ``ready_q``
      - while ``coef_ready`` is low
+   * - ``skid``
+     - 2
+     - ``u_coef_load``: ``skid_data``, in two halves
+     - 256 (128 a gate)
+     - an accepted beat in the pin registers while the loader is not ready: ``pin_beat && !ready_q``, where ``pin_beat`` is ``pin_valid && pin_ready``
+     - except in the first clock of ``coef_ready`` low, after an edge that accepted a beat
+   * - ``input``
+     - 2
+     - ``u_coef_load``: ``input_data``, in two halves
+     - 256 (128 a gate)
+     - a beat in flight: ``pin_beat || skid_valid``
+     - while no beat is in the pin registers or the skid entry
    * - ``write``
      - 2
      - ``u_coef_load``: ``west_addr`` and ``west_data``, ``east_addr`` and ``east_data``
@@ -653,15 +719,19 @@ The staging words are the one group whose enable is exactly their load
 condition, so their hold multiplexers are gone. The ``transfer``, ``relay``,
 ``length``, pixel, halo and write registers had no hold multiplexer in release
 1.1, because they loaded on every clock, and they still load on every clock
-that their gate is open. The frame length stages hold a value that only
+that their gate is open. The coefficient pin and skid registers have none
+either. The skid gate also opens for a beat that goes straight on to the
+input register, and the copy does no harm, because a beat is accepted only
+for a clock in which the input register does not hold, so the skid entry is
+always empty when a beat is in the pin registers. The frame length stages hold a value that only
 changes after a write. The others now hold their value between beats, halos
 or words, which the slice never reads,
 because it takes pixels only with ``pix_valid``, halos only with their valid,
 coefficient words only with ``coef_valid`` and configuration words only with
 ``cfg_valid``. The other groups are clocked in a wider set of cycles than their
 registers load, so those registers keep their load conditions: ``input_data``
-on ``accept`` (``coef_valid`` is a pin, so it cannot be in the enable), the
-list entries on ``start``, and the line timing's registers on their own line
+on ``input_load`` (its hold decodes the line list and the line freed, more
+than a few gates), the list entries on ``start``, and the line timing's registers on their own line
 starts, beats, line ends and window conditions.
 
 The reset term of the top's gates is the module's own reset input, whose
@@ -669,7 +739,7 @@ release comes from a register of ``clk`` (``west_release``, or the second
 stage of ``u_core_reset``). Without it the staging words would read 0 and not
 their reset values in a simulation that starts in reset.
 
-The following registers stay clocked on every edge (911 flip-flops):
+The following registers stay clocked on every edge (916 flip-flops):
 
 .. list-table::
    :header-rows: 1
@@ -684,9 +754,9 @@ The following registers stay clocked on every edge (911 flip-flops):
    * - stream flags (``valid_1`` to ``valid_3``, ``line_start_1``, ``line_start_2``, ``frame_start_1``, ``frame_start_2``), the stage from the centre to the slice pins and the halo valids in ``u_pixel_dist``
      - 140
      - they feed the enables, or follow the centre on every clock of a line (``slice_avail``)
-   * - stream state, line list and counts of ``u_coef_load`` (``ready_q``, the input flags, ``write_addr``, ``held``, ``words_q``, ``present_q`` and others)
-     - 140
-     - they feed the enables and ``coef_ready``, and change with most beats
+   * - stream state, line list and counts of ``u_coef_load`` (``ready_q``, the pin, skid and input flags, ``write_addr``, ``held``, ``words_q``, ``present_q`` and others)
+     - 145
+     - they feed the enables and ``coef_ready``, and change with most beats. The pin flags sample the bus on every edge
    * - ``frame_lines_q``, control flags, commit control, request pulses and the status and ring stages of ``u_regs``, with ``write_select`` and the frame length flags
      - 136
      - ``FRAME_LINES`` must take effect in the clock of its access as in release 1.1, so its load still decodes the bridge's address. The others are pulses, feed the enables, or follow the status on every clock
@@ -795,7 +865,8 @@ At the top, ``rst_n`` clears every gated register that has a reset without a
 clock, and the gates of those groups stay open while it is asserted, so that
 every register is at its reset value whether or not a clock edge came. Gated
 registers without a reset are data that is read only with a valid (the pixel
-stages, the halos, ``input_data``, the write stages and the ``relay`` stages) or
+stages, the halos, ``pin_data``, ``skid_data``, ``input_data``, the write
+stages and the ``relay`` stages) or
 only for an entry in the list (``base_q`` and ``number_q``), and every valid
 and list count is reset. The enables are decodes of registers with a reset, so
 no enable is unknown after reset. When ``rst_n`` is asserted in mid-traffic, a
@@ -824,7 +895,9 @@ a line, and ``line_opening`` is decoded from ``starts_line`` itself, so the
 ``entry`` and ``number`` gates open for whichever beat starts one. The
 abandoned line's flags are in ungated registers. Beats that are dropped until the next mark keep ``input_valid``
 high and clock the ``write`` stages, but their ``west_valid`` and
-``east_valid`` stay low.
+``east_valid`` stay low. The ``beat``, ``skid`` and ``input`` gates do not
+decode the request, so the beats in flight move on as in any other clock and
+reach the input register, where an unmarked one is dropped.
 
 At the top, scan shift opens every gate, because the gate's test enable is
 ``scan_en``, so every register shifts at 25 MHz in mode ``shift`` whatever its
