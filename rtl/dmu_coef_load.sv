@@ -45,39 +45,36 @@ module dmu_coef_load (
   localparam logic [2:0]  MAX_LINES = 3'd4;
 
   // ---------------------------------------------------------------------------
-  // Input registers
+  // Pin registers
 
   logic         ready_q;
-  logic         input_valid;
-  logic         input_fresh;
-  logic         input_mark;
-  logic [255:0] input_data;
-  logic         accept;
-  logic         stall;
+  logic         pin_valid;
+  logic         pin_ready;
+  logic         pin_mark;
+  logic [255:0] pin_data;
+  logic         pin_beat;
 
-  assign accept = coef_valid && ready_q;
   assign coef_ready = ready_q;
+  assign pin_beat = pin_valid && pin_ready;
 
+  // Take the pins on every edge and keep the ready that they met
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_valid <= 1'b0;
-      input_fresh <= 1'b0;
-      input_mark <= 1'b0;
+      pin_valid <= 1'b0;
+      pin_ready <= 1'b0;
+      pin_mark <= 1'b0;
     end else begin
-      input_valid <= accept || (input_valid && stall);
-      input_fresh <= accept;
-      if (accept) begin
-        input_mark <= coef_frame_start;
-      end
+      pin_valid <= coef_valid;
+      pin_ready <= ready_q;
+      pin_mark <= coef_frame_start;
     end
   end
 
-  // Clock the beat register only while the loader is ready, in two halves.
-  // The load condition stays, because coef_valid is a pin.
-  for (genvar h = 0; h < 2; h++) begin : g_input
+  // Clock the data pins only while the loader is ready, in two halves
+  for (genvar h = 0; h < 2; h++) begin : g_pin
     logic half_clk;
 
-    dmu_clock_gate u_input_gate (
+    dmu_clock_gate u_pin_gate (
       .clk(clk),
       .enable(ready_q),
       .scan_en(scan_en),
@@ -85,8 +82,96 @@ module dmu_coef_load (
     );
 
     always_ff @(posedge half_clk) begin
-      if (accept) begin
-        input_data[128*h +: 128] <= coef_data[128*h +: 128];
+      pin_data[128*h +: 128] <= coef_data[128*h +: 128];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Skid entry and input register
+
+  logic         skid_valid;
+  logic         skid_mark;
+  logic [255:0] skid_data;
+  logic         input_valid;
+  logic         input_fresh;
+  logic         input_mark;
+  logic [255:0] input_data;
+  logic         stall;
+  logic         input_free;
+  logic         from_skid;
+  logic         from_pins;
+  logic         input_load;
+  logic         skid_load;
+
+  // Move the older beat first, the skid entry's
+  assign input_free = !(input_valid && stall);
+  assign from_skid = skid_valid && input_free;
+  assign from_pins = pin_beat && !skid_valid && input_free;
+  assign input_load = from_skid || from_pins;
+  assign skid_load = pin_beat && !from_pins;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_mark <= 1'b0;
+      input_valid <= 1'b0;
+      input_fresh <= 1'b0;
+      input_mark <= 1'b0;
+    end else begin
+      skid_valid <= skid_load || (skid_valid && !from_skid);
+      if (skid_load) begin
+        skid_mark <= pin_mark;
+      end
+      input_valid <= input_load || !input_free;
+      input_fresh <= input_load;
+      if (input_load) begin
+        input_mark <= skid_valid ? skid_mark : pin_mark;
+      end
+    end
+  end
+
+  // Clock the skid entry whenever an accepted beat meets ready low. A beat
+  // that goes straight on is copied as well, which does no harm because the
+  // entry is always empty while a beat is in the pin registers (ready is high
+  // only for a clock in which the input register does not hold).
+  logic skid_open;
+
+  assign skid_open = pin_beat && !ready_q;
+
+  for (genvar h = 0; h < 2; h++) begin : g_skid
+    logic half_clk;
+
+    dmu_clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(skid_open),
+      .scan_en(scan_en),
+      .clk_gated(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      skid_data[128*h +: 128] <= pin_data[128*h +: 128];
+    end
+  end
+
+  // Clock the input register behind a beat in flight. The load condition
+  // stays, because the hold decodes the line list.
+  logic beat_waiting;
+
+  assign beat_waiting = pin_beat || skid_valid;
+
+  for (genvar h = 0; h < 2; h++) begin : g_input
+    logic half_clk;
+
+    dmu_clock_gate u_input_gate (
+      .clk(clk),
+      .enable(beat_waiting),
+      .scan_en(scan_en),
+      .clk_gated(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (input_load) begin
+        input_data[128*h +: 128] <= skid_valid ? skid_data[128*h +: 128] : pin_data[128*h +: 128];
       end
     end
   end
@@ -249,9 +334,10 @@ module dmu_coef_load (
   // ---------------------------------------------------------------------------
   // Decide on the next beat
 
-  // Count the beat in the input register and the one at the pins as written,
-  // keep room for the beat after them, and for the word that the next line
-  // skips while the address is odd.
+  // Count every beat in flight as written, and a beat at the pins whenever
+  // ready is high, since the valid pin is not read here. Keep room for the
+  // beat after them, and for the word that the next line skips while the
+  // address is odd.
   logic       space_ok;
   logic [2:0] count_next;
   logic       aligned_next;
@@ -260,14 +346,17 @@ module dmu_coef_load (
   logic       beat_next;
   logic       stall_next;
 
-  assign space_ok = held + {10'd0, write_addr[0]} + {10'd0, input_valid} + {10'd0, accept} < RING_WORDS;
+  assign space_ok = held + {10'd0, write_addr[0]} + {10'd0, input_valid} + {10'd0, skid_valid}
+                    + {10'd0, pin_beat} + {10'd0, ready_q} < RING_WORDS;
   assign count_next = count + {2'd0, start} - {2'd0, free_line};
   assign aligned_next = (aligned && !resync) || (go && input_mark);
   assign loading_next = start || (tail_loading && !abandon && !completes);
-  assign mark_next = accept ? coef_frame_start : input_mark;
-  assign beat_next = accept || (input_valid && stall);
+  assign mark_next = !input_free ? input_mark : skid_valid ? skid_mark : pin_mark;
+  assign beat_next = !input_free || beat_waiting;
   assign stall_next = beat_next && (mark_next || (aligned_next && !loading_next)) && count_next == MAX_LINES;
 
+  // Drop ready for every clock in which the input register will hold, so
+  // that the beat taken at the edge before waits in the skid entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -394,6 +483,9 @@ module dmu_coef_load (
       end
     end
   end
+
+  // A beat in the pin registers that does not go on finds the skid entry free
+  assert property (@(posedge clk) disable iff (!rst_n) pin_beat && !from_pins |-> !skid_valid || from_skid);
 
   // A beat is never written over a word of a line not yet freed
   assert property (@(posedge clk) disable iff (!rst_n) !(write && overwrites));
