@@ -149,7 +149,8 @@ gated-clocks: gated-clocks-slice gated-clocks-top
 # ---------------------------------------------------------------------------------------------
 # Each level's hand-off LEF against release 1.1's: equal line for line apart from the pins' antenna
 # figures, which follow each layout's own wires. tests/lef_release_1_1.sha256 holds the sums of
-# release 1.1's LEFs without their ANTENNA lines (from that release's hand-off drop).
+# release 1.1's LEFs without their ANTENNA lines (from that release's hand-off drop). Then every pin,
+# name, direction, use and shape, against release 2.1's pin tables, which name any pin that moved.
 
 .PHONY: lef-check
 lef-check:
@@ -160,6 +161,9 @@ lef-check:
 	  echo "lef-check: $$level.lef has $$(grep -c '^ *ANTENNA' $(BUILD)/handoff/$$level/$$level.lef) antenna lines"; \
 	done
 	cd $(TESTS_BUILD)/lef && sha256sum -c $(CURDIR)/tests/lef_release_1_1.sha256
+	for level in dmu_slice dmu_top; do \
+	  python3 tests/lef_pins.py $(BUILD)/handoff/$$level/$$level.lef tests/fixtures/pins_release_2_1/$$level.pins || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------------------------
 # Clock gates: release 1.1 and the gated RTL in lockstep, and each gate's enable stuck at 0
