@@ -89,3 +89,13 @@ $(POWER_240HZ_BENCH): tb/dmu_tb.sv tests/bench_variant.py
 power-240hz: $(POWER_240HZ_BENCH) grade-files-check
 	$(SIGNOFF) run signoff/dmu_slice_f160_240hz.toml --only bench,power -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/slice_f160_240hz
 	$(SIGNOFF) run signoff/dmu_top_f160_240hz.toml --only bench,power -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/top_f160_240hz
+
+# The clock tree's power of each level by cell, release 2.1's sign-off runs beside this build's
+# (a generated file, committed); CLOCK_POWER_BEFORE names the earlier runs
+CLOCK_POWER_BEFORE_SLICE ?= $(BUILD)/signoff/release_2_1/slice_full
+CLOCK_POWER_BEFORE_TOP ?= $(BUILD)/signoff/release_2_1/top_eco
+.PHONY: clock-power
+clock-power:
+	python3 flow/clock_power.py "2.1 slice=$(CLOCK_POWER_BEFORE_SLICE)" "3.0 slice=$(SLICE_SIGNOFF_F160)" \
+	  "2.1 top=$(CLOCK_POWER_BEFORE_TOP)" "3.0 top=$(TOP_SIGNOFF_F160)" \
+	  --title "Clock tree power by level, releases 2.1 and 3.0" --out runs/clock_power_release_3_0.rst
