@@ -7,9 +7,10 @@ with their pins facing a channel at mid-height. Between the columns lies the
 centre column, which holds the bank controller, the crossbar, the slice
 registers, the pixel input at its north end and the code output at its south
 end. The two channels hold the read-capture registers beside the bank pins and,
-in their inner part, the rendering and correction lanes: lanes 0 and 1 in the
-west channel, lanes 2 and 3 in the east one. Every input enters on the north
-edge over the centre column, and the codes leave on the south edge under it.
+in their inner part, the rendering and correction lanes with their word
+registers: lanes 0 and 1 in the west channel, lanes 2 and 3 in the east one.
+Every input enters on the north edge over the centre column, and the codes
+leave on the south edge under it.
 
 .. figure:: images/dmu_slice_routed.png
    :width: 100%
@@ -116,20 +117,25 @@ bank         column      row        origin (um)         orientation
 3            east        lower      1,689.92, 11.34     MX
 ============ =========== ========== =================== ===========
 
-The split follows from the crossbar. A group's two words come from one pair,
-and the crossbar input register of the low word takes bank 0 or bank 2, that of
-the high word bank 1 or bank 3. With the pairs split, both sources of each word
-lie in one column, and its crossbar input register can stand at that column's
-edge of the centre column. The farthest read-capture register (at ``A_DOUT[0]``,
-x = 21.2 um) is then 784 um from the register that takes it. With each pair
-kept in one column, each word has one source at each end, its register has to
-stand in the middle of the centre column, and the worst wire to the centre
-column grows to 1,079 um. The split is therefore used.
+Each lane's word register takes the word of the lane's slot from the pair
+that was read, and the map can give a lane any slot, so every word register
+has sources in all four banks, in both columns. The register stands at its
+lane's fence (see Lanes), and the longest wire of cycle 3 runs from the far
+end of a bank in the other column. From ``A_DOUT[63]`` of bank 1 or 3
+(x = 2,463.65 um) to the west fence's edge at the centre column
+(x = 805.04 um) it is 1,659 um, and the east fence sees the same from
+``A_DOUT[0]`` of bank 0 or 2. Cycle 4 stays inside the fence. Whether the
+pairs are split or kept changes neither length, because every lane reaches
+both columns either way.
 
-The split moves the longer wire into cycle 4 instead, from a word register at
-the column's edge out to the far lanes, which is up to 1,140 um with the first
-RTL's lane fences against 845 um with kept pairs. Placed with ideal clocks, the
-two choices compare as follows:
+The split dates from the first RTL, whose crossbar input registers stood in
+the centre column and took the low word from bank 0 or bank 2 and the high
+word from bank 1 or bank 3. With the pairs split, both sources of each of
+those registers lay in one column, and the register stood at that column's
+edge of the centre column, 784 um from the farthest read-capture register
+against 1,079 um with the pairs kept. Cycle 4 then ran from the column's edge
+out to the far lanes, up to 1,140 um against 845 um with kept pairs. Placed
+with ideal clocks, that RTL gave:
 
 ===================================== ============== ==============
 worst slack at the slow corner (ns)   pairs split    pairs kept
@@ -139,9 +145,9 @@ cycle 4, crossbar to lane register    0.96           1.79
 whole slice (WNS / TNS)               -0.42 / -7.87  -0.50 / -6.91
 ===================================== ============== ==============
 
-Both cycles meet either way, and the worst paths lie inside the lanes. If
-cycle 4 becomes the slice's worst path after repair, the choice should be
-revisited by moving banks 1 and 2 (``bank_places`` in ``flow/slice/macros.tcl``).
+Both cycles met either way, and the worst paths lay inside the lanes. The
+split is kept, since the word registers at the fences make the two choices
+alike for the read.
 
 Read-capture registers
 ----------------------
@@ -167,6 +173,10 @@ bands; larger ones get the full height between the bands (275.66 um) and a fence
 that grows outward along the channel. If they need more than the whole channel,
 the macro step stops. The lanes hold about 94,300 um2 a channel after synthesis,
 which makes each fence about 622 um wide of the 802 um that the channel offers.
+
+Each lane's word register (``u_gather.g_word[l].word_q`` for lane l, 32
+flops) belongs to the gather unit but is placed in its lane's fence, found by
+that name, so that cycle 4 stays within the fence.
 
 Clock and repair buffers join no group, so the legalizer would push a buffer
 that repair put inside a fence out of it. Before detailed placement, every new

@@ -224,15 +224,24 @@ Read pipeline
 Every coefficient read takes exactly four clocks from the bank address
 register to the lane operand register, for every bank and placement:
 
-===== ================================ ======================================
+===== ================================ ==========================================
 cycle from                             to
-===== ================================ ======================================
+===== ================================ ==========================================
 1     bank address register (centre)   SRAM address, data and control pins
 2     SRAM clock                       read-capture register beside the bank
-3     read-capture register            crossbar input register (centre), with
-                                       the bank pair selected
-4     crossbar input register          lane operand register, slot selected
-===== ================================ ======================================
+3     read-capture register            lane word register at the lane's fence,
+                                       with the bank pair and the slot selected
+4     lane word register               lane operand register, with the segment
+                                       selected and the step subtracted
+===== ================================ ==========================================
+
+In cycle 3 each lane takes the 32-bit coefficient of its own slot from the
+bank pair that was read and loads it into a word register of its own. The
+slot comes from the rendering lane's level register, which holds the group's
+level in the same clock as the read-capture registers hold its words. A slot
+whose bank was not read gives a zero word. Cycle 4 is left to the lane's own
+work: it picks the offsets at both ends of the level's segment from the word
+and subtracts them into the step.
 
 A group's read takes both banks of its pair in one cycle. Writes wait in a
 two-entry queue for each bank and are written in a cycle in which the bank is
@@ -460,7 +469,7 @@ and ``u_code_out``). The configuration sets are clocked only when a word is
 written or a commit is applied, the pixel input and the issue register only
 while a line streams, and the write queues only when a word moves. In the
 testbench's workload run, the gates of the pixel input, the head entries, the
-crossbar and the codes are open in about 28% of the clocks, the ``row`` gate
+lane words and the codes are open in about 28% of the clocks, the ``row`` gate
 in 65%, and the configuration gates in one clock for each write or commit.
 The counts below are those of synthesis, which drops bit 0 of the ring base
 because it is never read.
@@ -543,8 +552,8 @@ because it is never read.
      - while no group is read and every queue is empty
    * - ``crossbar``
      - 1
-     - ``u_gather``: ``low_word_q``, ``high_word_q``
-     - 128
+     - ``u_gather``: the lane word registers, ``g_word[l].word_q`` for lanes 0 to 3
+     - 128 (32 a lane)
      - a fresh word or the clock after one: ``bank_fresh != 0 || words_loaded_q``
      - except in the clock of a read's words and the one after
    * - ``code``
@@ -563,10 +572,11 @@ set of cycles than their registers load, so those registers keep their own
 load condition: the window loads on ``shift``, the line registers on a line
 accepted, held or resolved, the halo registers on their own take and spare
 conditions, the issue register on ``real_issue``, and ``row_q`` on a read or
-a write of its bank. The crossbar and code registers load every clock that
-their gate is open, as in release 1.1. Because the crossbar words have no
-reset and must read zero before the first read, ``words_loaded_q`` resets to
-1, so the gate opens in the first clock after reset.
+a write of its bank. The lane word and code registers load in every clock
+that their gate is open, as the crossbar and code registers did in release
+1.1. Because the lane words have no reset and must read zero before the first
+read, ``words_loaded_q`` resets to 1, so the gate opens in the first clock
+after reset.
 
 The following registers stay clocked on every edge (369 flip-flops):
 
@@ -802,7 +812,7 @@ term, so they also open while ``rst_n`` is low. Every
 register that feeds an enable has a reset, so every enable is 0 or 1 while
 ``rst_n`` is low and after it rises, and no gated clock is unknown. The
 registers without a reset (pixels, queue entries, issue data) are loaded
-before they are read, as in release 1.1. The crossbar words are the exception,
+before they are read, as in release 1.1. The lane words are the exception,
 because a group whose words are not read takes zero offsets from them:
 ``words_loaded_q`` resets to 1, so that the ``crossbar`` gate opens in the
 first clock after reset and loads zeros. The slice sees nothing of
