@@ -5,11 +5,9 @@ module dmu_correct_lane (
 
   input  logic [11:0]  level,
   input  logic [1:0]   colour,
-  input  logic [1:0]   slot,
   input  logic [143:0] anchors,
   input  logic [143:0] recips,
 
-  output logic [1:0]   coef_slot,
   input  logic [31:0]  coef,
 
   output logic [11:0]  code
@@ -69,17 +67,13 @@ module dmu_correct_lane (
   logic [11:0] distance_q;
   logic [15:0] recip_q;
   logic [11:0] level_segment_q;
-  logic [1:0]  slot_q;
 
   always_ff @(posedge clk) begin
     segment_q <= segment;
     distance_q <= distance[12] ? 12'd0 : distance[11:0];
     recip_q <= segment_recip;
     level_segment_q <= level;
-    slot_q <= slot;
   end
-
-  assign coef_slot = slot_q;
 
   // Scale the distance by the reciprocal
   logic [27:0] scaled;

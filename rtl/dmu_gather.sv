@@ -15,7 +15,7 @@ module dmu_gather (
 
   input  logic [255:0] bank_data,
   input  logic [3:0]   bank_fresh,
-  input  logic [7:0]   operand_slot,
+  input  logic [7:0]   level_slot,
   output logic [127:0] lane_coef
 );
 
@@ -52,15 +52,13 @@ module dmu_gather (
     assign lane_slot[2*l +: 2] = slot;
   end
 
-  // Load the crossbar input register. Only the banks read for the group
-  // hold fresh words, so a word that was not read gives zero. The gate
-  // also opens in the clock after a fresh word, to clear it, and in the
-  // first clock after reset, because the register has no reset and must
-  // read zero before the first read.
-  logic [63:0] low_word_q;
-  logic [63:0] high_word_q;
-  logic        words_loaded_q;
-  logic        word_clk;
+  // Load the word register of each lane with the word of its slot. Only
+  // the banks read for the group hold fresh words, so a word that was not
+  // read gives zero. The gate also opens in the clock after a fresh word,
+  // to clear it, and in the first clock after reset, because the registers
+  // have no reset and must read zero before the first read.
+  logic words_loaded_q;
+  logic word_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,30 +75,23 @@ module dmu_gather (
     .clk_gated(word_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    if (bank_fresh[0]) begin
-      low_word_q <= bank_data[0 +: 64];
-    end else if (bank_fresh[2]) begin
-      low_word_q <= bank_data[128 +: 64];
-    end else begin
-      low_word_q <= 64'd0;
+  for (genvar l = 0; l < 4; l++) begin : g_word
+    logic [1:0]  slot;
+    logic [31:0] word_q;
+
+    assign slot = level_slot[2*l +: 2];
+
+    always_ff @(posedge word_clk) begin
+      if (bank_fresh[{1'b0, slot[1]}]) begin
+        word_q <= bank_data[32*slot +: 32];
+      end else if (bank_fresh[{1'b1, slot[1]}]) begin
+        word_q <= bank_data[128 + 32*slot +: 32];
+      end else begin
+        word_q <= 32'd0;
+      end
     end
-    if (bank_fresh[1]) begin
-      high_word_q <= bank_data[64 +: 64];
-    end else if (bank_fresh[3]) begin
-      high_word_q <= bank_data[192 +: 64];
-    end else begin
-      high_word_q <= 64'd0;
-    end
-  end
 
-  // Select the coefficient of each lane
-  logic [127:0] coefs;
-
-  assign coefs = {high_word_q, low_word_q};
-
-  for (genvar l = 0; l < 4; l++) begin : g_coef
-    assign lane_coef[32*l +: 32] = coefs[32*operand_slot[2*l +: 2] +: 32];
+    assign lane_coef[32*l +: 32] = word_q;
   end
 
 endmodule

@@ -166,7 +166,7 @@ module dmu_slice #(
   logic [119:0] lane_taps;
   logic [7:0]   lane_colour;
   logic [7:0]   lane_slot;
-  logic [7:0]   operand_slot;
+  logic [7:0]   level_slot;
   logic [127:0] lane_coef;
 
   dmu_gather u_gather (
@@ -182,7 +182,7 @@ module dmu_slice #(
     .lane_slot(lane_slot),
     .bank_data(bank_read_data),
     .bank_fresh(bank_fresh),
-    .operand_slot(operand_slot),
+    .level_slot(level_slot),
     .lane_coef(lane_coef)
   );
 
@@ -194,7 +194,6 @@ module dmu_slice #(
     logic        lane_clk;
     logic [11:0] level;
     logic [1:0]  level_colour;
-    logic [1:0]  level_slot;
 
     dmu_clock_gate u_lane_gate (
       .clk(clk),
@@ -211,17 +210,15 @@ module dmu_slice #(
       .weights(weights),
       .level(level),
       .level_colour(level_colour),
-      .level_slot(level_slot)
+      .level_slot(level_slot[2*l +: 2])
     );
 
     dmu_correct_lane u_correct (
       .clk(lane_clk),
       .level(level),
       .colour(level_colour),
-      .slot(level_slot),
       .anchors(anchors),
       .recips(recips),
-      .coef_slot(operand_slot[2*l +: 2]),
       .coef(lane_coef[32*l +: 32]),
       .code(lane_code[12*l +: 12])
     );
@@ -252,10 +249,11 @@ module dmu_slice #(
   assert property (@(posedge clk) LANES == 4);
 
   // Read latency. A read leaves the bank address register one stage
-  // after its group was issued, its words are in the crossbar input
-  // register two clocks later and in the lane operand registers four
-  // clocks later, when the same group is there. The history of reads is
-  // reset, so that nothing before reset counts.
+  // after its group was issued, its words are in the read-capture
+  // registers two clocks later, in the lane word registers three clocks
+  // later and in the lane operand registers four clocks later, when the
+  // same group is there. The history of reads is reset, so that nothing
+  // before reset counts.
   logic [5:1][3:0] read_ago_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -97,7 +97,7 @@ MUTANTS = {
         "file": "rtl/dmu_correct_lane.sv",
         "instances": {"top": ["u_slice0.g_lane[1].u_correct"]},
         "edits": [
-            (89, "(scaled >= 28'd65536)", "((scaled ^ {23'd0, mutant_on, 4'd0}) >= 28'd65536)"),
+            (83, "(scaled >= 28'd65536)", "((scaled ^ {23'd0, mutant_on, 4'd0}) >= 28'd65536)"),
         ],
         "expect": "missed",
     },

@@ -38,7 +38,7 @@ MUTANTS = {
     "top30": {
         "module": "dmu_correct_lane",
         "file": "rtl/dmu_correct_lane.sv",
-        "edits": [(89, "(scaled >= 28'd65536)", "((scaled ^ 28'h10) >= 28'd65536)")],
+        "edits": [(83, "(scaled >= 28'd65536)", "((scaled ^ 28'h10) >= 28'd65536)")],
         "clocks": ["clk"],
         "proof": "paired",
         "expect": "equivalent",

@@ -46,7 +46,7 @@ export SLICE_CAPTURE_DISTANCE = 60
 export SLICE_CAPTURE_BAND = 40
 export SLICE_LANE_SPAN = 400
 export SLICE_LANE_DENSITY = 0.55
-export SLICE_LANE_PATTERN = (?:^|\.)(?:g_lanes?\[([0-9]+)\]|u_(?:render|correct)(?:_lane)?_?\[?([0-9]+)\]?|u_lane_?\[?([0-9]+)\]?)\.
+export SLICE_LANE_PATTERN = (?:^|\.)(?:g_lanes?\[([0-9]+)\]|u_(?:render|correct)(?:_lane)?_?\[?([0-9]+)\]?|u_lane_?\[?([0-9]+)\]?|u_gather\.g_word\[([0-9]+)\])\.
 export TAPCELL_TCL = $(SLICE_FLOW)/rows.tcl
 
 # Power grid

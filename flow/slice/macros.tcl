@@ -137,8 +137,8 @@ puts "macros: $captured read-capture registers and $launched input registers pla
 # region limit so that the clock and repair buffers that join the fence later still fit.
 set lanes {}
 foreach inst [$block getInsts] {
-  if {[regexp $::env(SLICE_LANE_PATTERN) [string map {\\ {}} [$inst getName]] -> a b c]} {
-    set lane [lindex [lsearch -all -inline -not [list $a $b $c] {}] 0]
+  if {[regexp $::env(SLICE_LANE_PATTERN) [string map {\\ {}} [$inst getName]] -> a b c d]} {
+    set lane [lindex [lsearch -all -inline -not [list $a $b $c $d] {}] 0]
     dict lappend lanes $lane $inst
   }
 }
