@@ -43,7 +43,7 @@ grade-files-check:
 	python3 flow/grade_files.py --check
 
 .PHONY: all slice-synth slice-floorplan slice-place-global slice-place slice-check slice-report slice-abstract \
-        slice-picture slice-check-routed \
+        slice-picture slice-check-routed slice-port-check \
         slice-cts slice-global-route slice-route slice-finish slice-views slice-routed-check slice-placed-check \
         slice-signoff slice-sources slice-sources-check slice-clean
 
@@ -140,6 +140,13 @@ slice-place: $(SLICE_REPORTS)/3_3_checks.rpt $(SLICE_REPORTS)/3_5_checks.rpt $(S
 slice-check: $(SLICE_RESULTS)/3_place.odb
 	$(OPEN_LAYOUT_PYTHON) flow/check_floorplan.py --config flow/slice/config.mk \
 	  --def $(SLICE_RESULTS)/3_5_place_dp.def --report $(SLICE_REPORTS)/floorplan_check.rpt
+
+# Wires from every port to its first or last cell, on the DEF of detailed placement
+SLICE_PORT_DEF ?= $(SLICE_RESULTS)/3_5_place_dp.def
+slice-port-check:
+	$(OPEN_LAYOUT_PYTHON) flow/check_port_wires.py --def $(SLICE_PORT_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SLICE_SRAM).lef \
+	  --report $(SLICE_REPORTS)/port_wires.rpt
 
 # The same check on the routed slice's DEF, for the utilization at sign-off
 slice-check-routed: $(BUILD)/dmu_slice/final/dmu_slice.lef

@@ -5,3 +5,7 @@ source [file join [file dirname [info script]] outline.tcl]
 # Cut the rows in the gaps between slices, and one row above and below each
 # slice, which stays free for the wires to its pins.
 cut_rows -halo_width_x $::outline::slice_gap -halo_width_y $::outline::row_height
+
+# Fix the port cells at their pins
+source $::env(FLOW_COMMON)/port_cells.tcl
+::port_cells::place {apb_* pix_* coef_valid coef_frame_start coef_ready code_*}

@@ -2,7 +2,7 @@
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-report top-picture top-cts \
         top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing \
-        top-sources top-sources-check top-check
+        top-sources top-sources-check top-check top-port-check
 
 # ---------------------------------------------------------------------------------------------
 # Slice views
@@ -282,6 +282,14 @@ top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORT
 top-check: $(TOP_FINAL)/dmu_top.gds
 	python3 flow/check_top_floorplan.py --def $(TOP_FINAL)/dmu_top.def --lef $(TOP_SLICE_VIEWS)/dmu_slice.lef \
 	  --report $(TOP_REPORTS)/top_floorplan_check.rpt
+
+# Wires from every port to its first or last cell, on the placed DEF unless TOP_PORT_DEF names another
+TOP_PORT_DEF ?= $(TOP_RESULTS)/3_5_place_dp.def
+top-port-check:
+	@mkdir -p $(TOP_REPORTS)
+	$(OPEN_LAYOUT_PYTHON) flow/check_port_wires.py --def $(TOP_PORT_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(TOP_SLICE_VIEWS)/dmu_slice.lef \
+	  --report $(TOP_REPORTS)/port_wires.rpt
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
