@@ -2,7 +2,7 @@
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-report top-picture top-cts \
         top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing \
-        top-sources top-sources-check top-check top-port-check
+        top-sources top-sources-check top-check top-port-check top-gds-check
 
 # ---------------------------------------------------------------------------------------------
 # Slice views
@@ -239,8 +239,21 @@ $(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_f
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	$(ORFS_TOP) do-6_final.sdc do-6_report
 
+# Slice GDS for the merge
+# The merge reads the kit's standard cells as well, and KLayout adds the shapes of a cell that is
+# read twice, so the slice goes in with its standard cells emptied and their names kept. The
+# slice's own GDS keeps them, since it is a standalone layout. The path is exported, so that the
+# ECO's run of the flow, which reads the same settings, merges the same copy.
+TOP_KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export TOP_SLICE_MERGE_GDS := $(TOP_WORK)/objects/dmu_slice_merge.gds
+TOP_SLICE_STRIP_INPUTS := $(call content,top_slice_strip,$(TOP_SLICE_VIEWS)/dmu_slice.gds flow/common/gds_strip_kit.py)
+
+$(TOP_SLICE_MERGE_GDS): $(TOP_SLICE_STRIP_INPUTS)
+	@mkdir -p $(@D)
+	python3 flow/common/gds_strip_kit.py $(TOP_SLICE_VIEWS)/dmu_slice.gds --kit $(TOP_KIT_GDS) --out $@
+
 # The merge takes in the slice's GDS, so a new slice GDS is merged again
-TOP_SLICE_GDS_INPUT := $(call content,top_slice_gds,$(wildcard $(TOP_SLICE_VIEWS)/dmu_slice.gds) flow/common/gds_rewrite.py)
+TOP_SLICE_GDS_INPUT := $(call content,top_slice_gds,$(TOP_SLICE_MERGE_GDS) flow/common/gds_rewrite.py)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS_INPUT)
 	$(ORFS_TOP) do-gds
@@ -277,6 +290,10 @@ top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORT
 	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@ls -l $(TOP_FINAL)
+
+# Kit cells of the merged GDS against the kit: shapes per layer, no repeated or renamed cells
+top-gds-check: $(TOP_FINAL)/dmu_top.gds
+	python3 flow/common/check_gds_cells.py $< --kit $(TOP_KIT_GDS) $(PLATFORM_DIR)/gds/$(SLICE_SRAM).gds
 
 # The project's top floorplan check on the routed DEF: the slice row, the gaps and the aspect ratios
 top-check: $(TOP_FINAL)/dmu_top.gds
