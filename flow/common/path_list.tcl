@@ -17,6 +17,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
   read_spef -corner slow $::env(PATHS_SPEF)
+  read_spef -corner fast [expr {[info exists ::env(PATHS_SPEF_FAST)] ? $::env(PATHS_SPEF_FAST) : $::env(PATHS_SPEF)}]
 } else {
   estimate_parasitics -placement
 }

@@ -116,12 +116,16 @@ dict for {number inst} $banks {
     set width [[$flop getMaster] getWidth]
     set x [expr {$pin_x - $width / 2}]
     set x [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}]
-    set y $first
-    while {1} {
-      if {![dict exists $ends $y] || [dict get $ends $y] <= $x} break
-      set y [expr {$y + $step}]
+
+    # Take the nearest free place over the rows within the limit, moving along a row past the
+    # registers already placed, so that a cluster of pins spreads sideways rather than outward
+    set best {}
+    for {set y $first} {abs($y - $first) <= $limit} {set y [expr {$y + $step}]} {
+      set at [expr {[dict exists $ends $y] ? max($x, [dict get $ends $y]) : $x}]
+      set distance [expr {abs($at + $width / 2 - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $at $y] }
     }
-    set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
+    lassign $best distance x y
     if {$distance > $limit} { error "macros: no place for [$flop getName] within the limit of its pin" }
     $flop setOrient [dict get $rows $y]
     $flop setLocation $x $y
