@@ -176,10 +176,13 @@ after ``rst_n`` is released                (the bridge waits for the synchronize
 APB access interrupted by ``presetn``      completes as issued or has no effect; never a write of
                                            other address or data
 APB access interrupted by ``rst_n``        ends with ``apb_slverr`` and no effect
-APB access within two ``pclk`` cycles      waits until the ``clk`` side has re-armed, then is
-after a ``rst_n`` pulse in test mode       served normally; ``rst_n`` also clears the bridge's
-                                           view of the ``clk`` side at once, so no access starts
-                                           on the view from before the pulse
+APB access that starts a ``pclk`` cycle    waits until the ``clk`` side has re-armed, then is
+or more after a ``rst_n`` pulse in test    served normally; ``rst_n`` also clears the bridge's
+mode                                       view of the ``clk`` side, so that the view from before
+                                           the pulse is gone at the next ``pclk`` edge. An access
+                                           that starts within that cycle may end with
+                                           ``apb_slverr`` and no effect, as one interrupted by
+                                           ``rst_n``
 APB access in the first ``pclk`` cycle     held, then served once, as described under APB
 after ``presetn`` is released              accesses
 unlisted address in the first ``pclk``     held and passed on in cycle 6, then ends in cycle 9

@@ -70,12 +70,14 @@ module dmu_apb_bridge (
     .q(ack_seen)
   );
 
-  // The clk side's reset also clears the view of its ready state at once,
-  // so that no access raises a request on the view from before a reset
-  // that the synchronizer has not yet passed on. Its release needs no
-  // synchronizing, because the ready state is low until the clk side has
-  // re-armed.
+  // The clk side's reset also clears the synchronizer of its ready state at
+  // once, so that the view from before a reset is gone within a pclk cycle.
+  // One more flop, cleared by presetn alone, resamples it, because the clear
+  // comes at any time and the view feeds several flops. The clear's release
+  // needs no synchronizing, since the ready state is low until the clk side
+  // has re-armed.
   logic core_view_rst_n;
+  logic core_view;
 
   assign core_view_rst_n = presetn && rst_n;
 
@@ -83,8 +85,16 @@ module dmu_apb_bridge (
     .clk(pclk),
     .rst_n(core_view_rst_n),
     .d(core_ready),
-    .q(core_ready_seen)
+    .q(core_view)
   );
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      core_ready_seen <= 1'b0;
+    end else begin
+      core_ready_seen <= core_view;
+    end
+  end
 
   // A new request waits until the last one is fully closed
   logic waiting;
