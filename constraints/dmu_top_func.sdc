@@ -77,7 +77,8 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 # core period. Hold is not checked because the release is resampled by the synchronizers.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
-set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
+set reset_bound [expr {2 * $period}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # See the bound on rst_n above.
 set_max_delay $period -ignore_clock_latency -from [get_ports presetn]
 # Hold of the raw resets: see the bounds above.

@@ -67,10 +67,19 @@ set_output_delay {*}$apb -min 0.0 [get_ports {apb_rdata* apb_ready apb_slverr}]
 # Crossings between the two shift clocks
 # Each chain stays in its own clock's domain, and the functional crossings only capture through the
 # synchronizers, whose data pins shift does not use. The tester runs both pins from one source, but
-# their trees are not balanced against each other, so the crossings keep the functional bound.
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# their trees are not balanced against each other, so the crossings keep the functional bound of one
+# core period of the speed grade (CLK_PERIOD).
+set_max_delay $::env(CLK_PERIOD) -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The held APB fields keep the functional mode's bound of two core periods less 0.5 ns, which the
+# functional constraints derive from the bridge's handshake.
+set_max_delay [expr {2 * $::env(CLK_PERIOD) - 0.5}] -ignore_clock_latency \
+  -from [get_cells {u_apb_bridge.held_addr* u_apb_bridge.held_wdata* u_apb_bridge.held_write*}] -to [get_clocks clk]
 # See the crossing from pclk to clk above.
-set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::env(CLK_PERIOD) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# rst_n also clears the bridge's view of the core on pclk. The tester holds it with the other
+# resets, so it is bounded like them by the shift period less the tester's 10 ns, not by the
+# crossings' functional bound.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks pclk]
 # Hold across the crossings: no hold relation between the two trees.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # See the crossing from pclk to clk above.

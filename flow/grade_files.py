@@ -69,7 +69,7 @@ def config(level):
                    + NOTE.format(level=level), 1, where)
     text = replace(text, f'include = "signoff/{level}.limits.toml"', f'include = "signoff/{level}_f160.limits.toml"', 1, where)
     text = replace(text, f'design = "designs/{level}.json"', f'design = "designs/{level}_f160.json"', 1, where)
-    text = replace(text, 'vars = { CLK_PERIOD = "7.30" }', f'vars = {{ CLK_PERIOD = "{PERIOD:.2f}" }}', 1, where)
+    text = replace(text, 'vars = { CLK_PERIOD = "7.30" }', f'vars = {{ CLK_PERIOD = "{PERIOD:.2f}" }}', 2, where)
     if level == "dmu_slice":
         # The slice's outputs leave 2.0 ns after the clock at either grade, so the spine gets the rest
         text = replace(text, "output_ns = [0.0, 5.3]", f"output_ns = [0.0, {PERIOD - 2.0:.2f}]", 2, where)

@@ -19,6 +19,7 @@ vars = { CLK_PERIOD = "7.30" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/dmu_top_shift.sdc"]
+vars = { CLK_PERIOD = "7.30" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -102,11 +102,10 @@ namespace eval ::port_cells {
     return $best
   }
 
-  # Put a cell in the free place nearest to a point
-  proc place_near {inst x y} {
+  # Take the free place nearest to a point for a width
+  proc nearest {width x y} {
     variable rows
     variable taken
-    set width [[$inst getMaster] getWidth]
     set best ""
     dict for {index row} $rows {
       lassign $row row_x0 row_x1 row_y height orient
@@ -120,6 +119,16 @@ namespace eval ::port_cells {
         set best [list $cost $index $place $row_y $orient]
       }
     }
+    if {$best ne ""} {
+      lassign $best cost index place
+      dict lappend taken $index [list $place [expr {$place + $width}]]
+    }
+    return $best
+  }
+
+  # Put a cell in the free place nearest to a point
+  proc place_near {inst x y} {
+    set best [nearest [[$inst getMaster] getWidth] $x $y]
     if {$best eq ""} {
       error "port_cells: no free place for [$inst getName]"
     }
@@ -127,21 +136,14 @@ namespace eval ::port_cells {
     $inst setOrient $orient
     $inst setLocation $place $row_y
     $inst setPlacementStatus FIRM
-    dict lappend taken $index [list $place [expr {$place + $width}]]
     return $cost
   }
 
-  # Place the first or last cells of the ports that match, fixed at their pins
-  # This runs once the rows are cut, because a row that holds a placed cell is not cut.
-  proc place {patterns} {
+  # Collect the rows, and block the macros, the fences and the cells already fixed
+  proc collect {block} {
     variable rows
     variable taken
     variable site
-    variable most_cells
-    set block [ord::get_db_block]
-    set unit [$block getDbUnitsPerMicron]
-
-    # Collect the rows
     set rows {}
     set taken {}
     set index 0
@@ -150,8 +152,6 @@ namespace eval ::port_cells {
       set site [[$row getSite] getWidth]
       dict set rows [incr index] [list [$box xMin] [$box xMax] [$box yMin] [[$row getSite] getHeight] [$row getOrient]]
     }
-
-    # Block the macros, the fences and the cells already fixed
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
@@ -163,14 +163,44 @@ namespace eval ::port_cells {
         block_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
+  }
+
+  proc matching_ports {block patterns} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+      if {[llength [lmap pattern $patterns {expr {[string match $pattern [$bterm getName]] ? 1 : [continue]}}]]} {
+        lappend ports $bterm
+      }
+    }
+    return $ports
+  }
+
+  # Place the first or last cells of the ports that match, fixed at their pins
+  # This runs once the rows are cut, because a row that holds a placed cell is not cut. A buffer
+  # master given as spare keeps the place nearest to each pin free for the port buffer, which the
+  # flow inserts only in global placement (see place_buffers).
+  proc place {patterns {spare ""}} {
+    variable most_cells
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    collect $block
+
+    # Keep the nearest place free for each port buffer
+    set ports [matching_ports $block $patterns]
+    if {$spare ne ""} {
+      set width [[[ord::get_db] findMaster $spare] getWidth]
+      foreach bterm $ports {
+        nearest $width {*}[centre [$bterm getBBox]]
+      }
+      puts "port_cells: [llength $ports] places of $spare kept free at the pins"
+    }
 
     # Find the cells of each port
     set wanted {}
     set crowded {}
-    foreach bterm [$block getBTerms] {
+    foreach bterm $ports {
       set name [$bterm getName]
-      if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
-      if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
       set output [expr {[$bterm getIoType] eq "OUTPUT"}]
       set cells [first_cells [$bterm getNet] $output]
       if {!$output} {
@@ -200,7 +230,6 @@ namespace eval ::port_cells {
 
     # Pack the cells outward from their pins, the fixed ones first
     set placed 0
-    set moved 0
     set worst {0 ""}
     set order [lsort -integer -index 1 [lmap {inst target} $wanted {list $inst [lindex $target 0]}]]
     foreach entry $order {
@@ -212,6 +241,33 @@ namespace eval ::port_cells {
       if {$cost > [lindex $worst 0]} { set worst [list $cost "[$inst getName] from $port"] }
     }
     puts [format "port_cells: %d cells fixed at their pins, farthest %.1f um (%s)" \
+      $placed [expr {[lindex $worst 0] / double($unit)}] [lindex $worst 1]]
+    return $placed
+  }
+
+  # Fix the port buffers of the ports that match at their pins
+  # The flow buffers the ports in global placement, after the cells at the pins were fixed. This
+  # runs before detailed placement, which then moves the cells that the buffers overlap.
+  proc place_buffers {patterns} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    collect $block
+
+    set placed 0
+    set worst {0 ""}
+    foreach bterm [matching_ports $block $patterns] {
+      set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+      lassign [centre [$bterm getBBox]] x y
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != $output} continue
+        if {![is_repeater $inst] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} continue
+        set cost [place_near $inst $x $y]
+        incr placed
+        if {$cost > [lindex $worst 0]} { set worst [list $cost "[$inst getName] at [$bterm getName]"] }
+      }
+    }
+    puts [format "port_cells: %d port buffers fixed at their pins, farthest %.1f um (%s)" \
       $placed [expr {[lindex $worst 0] / double($unit)}] [lindex $worst 1]]
     return $placed
   }

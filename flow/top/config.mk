@@ -34,6 +34,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/anchors.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 
+# Ports with their first or last cells and their port buffers at the pins
+export PIN_CELL_PORTS = apb_* pix_* coef_* code_*
+
 # Power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/feeds.tcl
@@ -41,6 +44,7 @@ export POST_PDN_TCL = $(TOP_FLOW)/feeds.tcl
 # Placement
 export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 
 # Spares: 40 clusters of seven cells spread along the spine, after the chains
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl

@@ -55,12 +55,10 @@ proc tighten_reset_bound {} {
   source [file join [file dirname [info script]] clock_balance.tcl]
   set lib [lsearch -inline $::env(ECO_SLOW_LIBS) */dmu_slice_slow.lib]
   set insertion [::clock_balance::slice_insertion $lib]
-  set file [open $::env(ECO_FUNC_SDC)]
-  set text [read $file]
-  close $file
-  if {![regexp {set_max_delay ([0-9.]+) -ignore_clock_latency -from \[get_ports rst_n\]} $text -> bound]} {
-    error "eco: no bound on rst_n in $::env(ECO_FUNC_SDC)"
+  if {![info exists ::reset_bound]} {
+    error "eco: no bound on rst_n (reset_bound) in $::env(ECO_FUNC_SDC)"
   }
+  set bound $::reset_bound
   set pins [get_pins -of_objects [get_cells u_slice*] -filter "lib_pin_name == rst_n"]
   set tight [expr {$bound - $insertion - $::env(ECO_RESET_MARGIN)}]
   set_max_delay $tight -ignore_clock_latency -from [get_ports rst_n] -to $pins

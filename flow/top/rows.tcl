@@ -6,6 +6,6 @@ source [file join [file dirname [info script]] outline.tcl]
 # slice, which stays free for the wires to its pins.
 cut_rows -halo_width_x $::outline::slice_gap -halo_width_y $::outline::row_height
 
-# Fix the port cells at their pins
+# Fix the port cells at their pins, behind a place for each port buffer
 source $::env(FLOW_COMMON)/port_cells.tcl
-::port_cells::place {apb_* pix_* coef_valid coef_frame_start coef_ready code_*}
+::port_cells::place $::env(PIN_CELL_PORTS) sg13g2_buf_2
