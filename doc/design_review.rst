@@ -174,3 +174,125 @@ gives each with its failing case, what was done and what covers it.
      - Every gate was stuck at 0 in turn and each fault failed a run, and the lockstep comparison
        with release 1.1 found no difference in cycle-by-cycle outputs.
      - ``make gate-faults`` and ``make lockstep``
+
+Speed grade plan (160 MHz)
+--------------------------
+
+The plan for the 160 MHz grade (``clk`` at 6.25 ns on the layout that also
+serves 137 MHz) was read by one reader against the budgets, the limits and
+the mode changes (R14 to R18). Once the changed read pipeline, the
+coefficient bus's pin registers and skid entry, the APB crossing's bound and
+the resets had been written into the specification, they went to one more
+reader who was given only the requirements and those changes, and who hunted
+for faults for about ten minutes (V1 to V6). B1 was found by the testbench at
+6.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R14
+     - serious
+     - Cycle 3 selected only the bank pair, so cycle 4 held the slot select, up to 1.1 mm of wire
+       and the lane's segment select and step subtraction: ``high_word_q[9]`` to lane 1's
+       ``step_q[8]`` had +0.630 ns at 7.30 ns, about -0.42 ns at 6.25 ns.
+     - Each lane's word is selected by its slot in cycle 3 too, into a word register for each lane
+       at its fence; cycle 4 keeps the lane's own select and subtraction (specification, Read
+       pipeline).
+     - The slice's read pipeline check by bank (``make slice-routed-check``); the flat run's table
+       by bank and slice at both grades; the read-latency assertions in ``dmu_slice``
+   * - R15
+     - serious
+     - Port budgets scaled with the clock (2.5, 2.85 and 2.25 ns) would pass a path that needs the
+       requirements' 2.9 ns in the chip.
+     - The requirements' own budgets stand at both grades: 2.9 ns pixels, 3.3 ns coefficients in,
+       2.6 ns codes out, 9.0 ns APB.
+     - Sign-off's port budgets of ``dmu_top_f160``; the hand-off budgets of each grade
+   * - R16
+     - serious
+     - The workload run spaces lines 387 clocks apart, a 168 Hz frame at 6.25 ns, so its power
+       reads about a quarter under a 240 Hz part's.
+     - The sign-off goals bound the energy per clock at the bench's load; the 240 Hz power comes
+       from the project's own run with a line every 271 clocks (``tests/bench_variant.py``).
+     - ``make power-240hz`` at both levels
+   * - R17
+     - serious
+     - A top run takes the newest slice run on the same GDS, so the 160 MHz top could count its
+       slices at 7.30 ns power, and an open 160 MHz slice would fail the 137 MHz top.
+     - Each top configuration names its own grade's slice run as the slice macro's report.
+     - The sign-off runs of ``dmu_top`` and ``dmu_top_f160``
+   * - R18
+     - serious
+     - The crossings' bound of one core period held the ``ID`` term and ``held_addr`` into
+       ``read_data``, at +0.386 and +0.496 ns at 7.30 ns, so about -0.66 and -0.55 ns at 6.25 ns.
+     - The held fields get a bound derived from the handshake, two core periods less 0.5 ns,
+       written with its reason in the constraints, and an assertion that they stay unchanged from
+       the synchronized request until the clock after their read.
+     - Sign-off's ``crossings`` and ``slack``; the assertion, which fails when the held data
+       changes while a request is pending (checked once on such a bridge)
+   * - B1
+     - serious
+     - At 6.25 ns a register read four clocks after a reset pulse in test mode started while the
+       bridge still saw the core's ready state from before the pulse (its synchronizer takes two
+       ``pclk`` edges), raised the request, and ended with ``apb_slverr`` when the view fell
+       (``core_reset``, read of ``FRAME_LINES``).
+     - ``rst_n`` also clears the bridge's view of the core's ready state, so the old view is gone
+       at the next ``pclk`` edge (interface description, Where requests meet).
+     - ``core_reset`` at both grades
+   * - V1
+     - serious
+     - With the view cleared at any time by ``rst_n`` and read straight into ``raise``, a reset
+       just before a ``pclk`` edge could leave ``request`` at 1 while the state and timer took the
+       other branch: the access ends in ``WAIT_CORE`` with the request still high, the ``clk`` side
+       never re-arms, and the bridge hangs until ``presetn``.
+     - One flop cleared by ``presetn`` alone resamples the view, so every flop that ``raise`` feeds
+       sees one value. An access that starts within the ``pclk`` cycle of the reset may end with
+       ``apb_slverr`` as an interrupted access (stated in the interface description).
+     - ``core_reset`` and ``apb_reset`` at both grades; not swept over the offset between the
+       reset and the ``pclk`` edge (reasoning only)
+   * - V2
+     - serious
+     - Every section's reset is the pin ANDed with its synchronized release, and the pin's path
+       is bounded to two core periods. If the pin reached a section's gate after the synchronized
+       release, that section would leave reset on the pin's edge, which no timing check covers.
+     - Open. The release registers stand beside the synchronizer and the ends' releases come a
+       clock later, so the order holds as long as the pin reaches each gate within a core period
+       of the synchronizer, but no check compares the two arrivals at each gate.
+     - Reasoning only; listed as open
+   * - V3
+     - minor
+     - ``coef_ready`` and ``code_strobe`` may stay active for up to two clocks after the pin
+       falls, while the specification said "while ``rst_n`` is asserted".
+     - The reset's assertion reaches every section within the pin's bound of two core periods;
+       the statement stands for the synchronized reset.
+     - ``core_reset``
+   * - V4
+     - minor
+     - The skid entry is clocked on ``pin_beat && !ready_q``, wider than the specification's
+       "cannot go on".
+     - The copy of a beat that goes on is harmless, because the entry is empty then; the
+       specification's register table gives the clock enable as the RTL has it.
+     - The skid assertion in ``dmu_coef_load``; ``resync``
+   * - V5
+     - minor
+     - The 0.5 ns margin of the held fields' bound was not measured.
+     - The clock arrivals at the held fields against ``request``, and at the synchronizer's first
+       stage against the registers that read, are reported from the routed top.
+     - The release record (held-field skew)
+   * - V6
+     - minor
+     - The interface description gave ``clk`` as 7.30 ns only.
+     - It gives both grades.
+     - Interface description
+
+The reader recomputed and found sound: the bank and slot choice of the new
+cycle 3 for both bank pairs, zero for a slot whose bank was not read and the
+word register's zero after reset; the skid entry's look-ahead (ready is low
+in every clock in which the input register holds, so the entry is empty
+whenever a beat arrives); the held fields' derivation at both grades; and
+``presetn`` alone in mid-access.

@@ -12,7 +12,7 @@ Top-level ports
 =========================== ===== ===== =============================================================
 port                        dir   clock meaning
 =========================== ===== ===== =============================================================
-``clk``                     in          core clock, 7.30 ns
+``clk``                     in          core clock, 6.25 ns (160 MHz grade) or 7.30 ns (137 MHz)
 ``rst_n``                   in          ``clk`` domain reset, asserted asynchronously
 ``pclk``                    in          APB clock, 20 ns, asynchronous to ``clk``
 ``presetn``                 in          APB bridge reset, asserted asynchronously
@@ -138,8 +138,8 @@ cycle    bridge                                          apb_ready  apb_slverr a
 
 The access ends in cycle 9 if the ``clk`` domain acknowledges it within one
 ``pclk`` cycle of the request, and in cycle 10 if it takes up to two. The
-acknowledge takes two to three ``clk`` cycles, so at 7.30 ns the access ends
-in cycle 9 or 10 unless a configuration transfer holds it. ``apb_ready`` is
+acknowledge takes two to three ``clk`` cycles, so at either grade the access
+ends in cycle 9 or 10 unless a configuration transfer holds it. ``apb_ready`` is
 high for one cycle, and ``apb_slverr`` is high only in that cycle. A release
 of ``presetn`` too close to a rising edge of ``pclk`` may be taken at the next
 edge instead, which moves every row one cycle later.
