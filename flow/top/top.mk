@@ -315,26 +315,35 @@ top-clean:
 # Flat timing of the routed top with the four routed slices, from the sign-off runs' netlists
 # and extracted parasitics
 
+# One layout serves both grades, so both flat runs read the 160 MHz grade's sign-off runs (the 137
+# MHz runs hold the same netlists and parasitics) and differ in CLK_PERIOD alone.
 FLAT_DIR := $(BUILD)/flat_timing
-FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/topbe_full
-FLAT_SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_full
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/top_f160
+FLAT_SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_f160
+FLAT_GRADES := f160=6.25 137=7.30
 
+.PHONY: flat-timing
 flat-timing:
-	@mkdir -p $(FLAT_DIR)
-	FLAT_OUT=$(FLAT_DIR) FLAT_RUN="$(PLACE_ROUTE_COMMAND)" \
-	  FLAT_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_BLOCK_NETLIST=$(TOP_SLICE_VIEWS)/dmu_slice.v \
-	  FLAT_SPEF_SLOW=$(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  FLAT_SPEF_FAST=$(FLAT_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	  FLAT_BLOCK_SPEF_SLOW=$(FLAT_SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  FLAT_BLOCK_SPEF_FAST=$(FLAT_SLICE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	  $(PLACE_ROUTE_COMMAND) flow/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1 \
-	  || (tail -30 $(FLAT_DIR)/flat_timing.log; exit 1)
-	@cat $(FLAT_DIR)/flat_timing.rpt
+	for grade in $(FLAT_GRADES); do \
+	  name=$${grade%%=*}; period=$${grade#*=}; dir=$(FLAT_DIR)/$$name; mkdir -p $$dir; \
+	  echo "flat-timing: grade $$name, clk at $$period ns"; \
+	  CLK_PERIOD=$$period FLAT_OUT=$$dir FLAT_RUN="$(PLACE_ROUTE_COMMAND)" \
+	    FLAT_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_BLOCK_NETLIST=$(TOP_SLICE_VIEWS)/dmu_slice.v \
+	    FLAT_SPEF_SLOW=$(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    FLAT_SPEF_FAST=$(FLAT_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    FLAT_BLOCK_SPEF_SLOW=$(FLAT_SLICE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    FLAT_BLOCK_SPEF_FAST=$(FLAT_SLICE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    $(PLACE_ROUTE_COMMAND) flow/flat_timing.tcl > $$dir/flat_timing.log 2>&1 \
+	    || { tail -30 $$dir/flat_timing.log; exit 1; }; \
+	  cat $$dir/flat_timing.rpt; \
+	done
 
-# The flat run's tables by slice and bank for the run record and the integration notes (generated
+# The flat runs' tables by slice and bank for the run record and the integration notes (generated
 # files, committed)
 FLAT_RUN_NAME ?= flat_timing
 .PHONY: flat-tables
 flat-tables:
-	python3 flow/flat_table.py $(FLAT_DIR)/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 2.0)" \
-	  --out runs/flat_timing_release_2.0.rst --worst doc/flat_worst_release_2.0.rst
+	python3 flow/flat_table.py $(FLAT_DIR)/f160/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 3.0, 160 MHz)" \
+	  --out runs/flat_timing_release_3.0_f160.rst --worst doc/flat_worst_release_3.0_f160.rst
+	python3 flow/flat_table.py $(FLAT_DIR)/137/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 3.0, 137 MHz)" \
+	  --out runs/flat_timing_release_3.0_137.rst --worst doc/flat_worst_release_3.0_137.rst
