@@ -64,18 +64,20 @@ top-extra-drc:
 .PHONY: spares-list
 spares-list:
 	python3 flow/common/spares_list.py \
-	  dmu_slice=$(SLICE_FINAL)/dmu_slice.def,$(SLICE_SIGNOFF)/power/instances.tsv \
-	  dmu_top=$(ECO_TOP_FINAL)/dmu_top.def,$(ECO_TOP_SIGNOFF)/power/instances.tsv --out doc/spares.rst
+	  dmu_slice=$(SLICE_FINAL)/dmu_slice.def,$(SLICE_SIGNOFF_F160)/power/instances.tsv \
+	  dmu_top=$(TOP_FINAL)/dmu_top.def,$(TOP_SIGNOFF_F160)/power/instances.tsv --out doc/spares.rst
 
-# Power by cell kind and unit, release 1.1's sign-off runs against this build's (a generated file,
-# committed); release 1.1's runs come from a build of its commit
-POWER_BEFORE_SLICE ?= $(BUILD)/signoff/slice_eco_4
-POWER_BEFORE_TOP ?= $(BUILD)/signoff/top_eco_2
+# Power by cell kind and unit: release 2.1's sign-off runs beside this build's at both grades (a
+# generated file, committed); release 2.1's runs come from a build of its commit
+POWER_BEFORE_SLICE ?= $(BUILD)/signoff/release_2_1/slice_full
+POWER_BEFORE_TOP ?= $(BUILD)/signoff/release_2_1/top_eco
 .PHONY: power-table
 power-table:
-	python3 flow/power_table.py "1.1 slice=$(POWER_BEFORE_SLICE)" "2.0 slice=$(SLICE_SIGNOFF)" \
-	  "1.1 top=$(POWER_BEFORE_TOP)" "2.0 top=$(TOP_SIGNOFF)" \
-	  --title "Power of releases 1.1 and 2.0 by cell kind and unit" --out runs/power_release_2_0.rst
+	python3 flow/power_table.py "2.1 slice=$(POWER_BEFORE_SLICE)" "3.0 slice 137=$(SLICE_SIGNOFF)" \
+	  "3.0 slice 160=$(SLICE_SIGNOFF_F160)" "2.1 top=$(POWER_BEFORE_TOP)" "3.0 top 137=$(TOP_SIGNOFF)" \
+	  "3.0 top 160=$(TOP_SIGNOFF_F160)" \
+	  --title "Power of release 2.1 and of release 3.0 at both grades, by cell kind and unit" \
+	  --out runs/power_release_3_0.rst
 
 # The project's own power figures at 240 Hz, a line every 271 clocks, with the sign-off's power
 # analysis on the 160 MHz grade's layouts: the slice first, since the top counts each slice at the

@@ -23,8 +23,10 @@ VIEW_DIFFERENCE_NS = 0.015
 
 # Bound on the register behind port buffers
 # The wire behind a port buffer lies inside the view, so it needs no correction; the bound only
-# keeps the first register at its pin. 100 um adds about 0.05 ns behind an sg13g2_buf_1 and
-# leaves room for three columns of scan registers (16.8 um each) beside a row of pins.
+# keeps the first register at its pin, as the distance of its pin from the port's pin. 100 um
+# leaves room for three columns of scan registers (16.8 um each) beside a row of pins. The routed
+# wire through the port buffer and any hold buffers that repair put behind it is reported too,
+# but not judged, since it lies inside the view.
 CELL_BOUND_UM = 100.0
 
 # Ports with their own rule
@@ -116,10 +118,11 @@ def follow(net, start, unit, upstream, depth=0):
             other = [term for term in inst.getITerms()
                      if term.getSigType() == "SIGNAL" and term.isOutputSignal() != iterm.isOutputSignal()]
             if other and other[0].getNet() is not None:
-                for behind, cell, pin, _ in follow(other[0].getNet(), position(other[0]), unit, upstream, depth + 1):
-                    found.append((distance + behind, cell, pin, kind))
+                for behind, cell, pin, _, place in follow(other[0].getNet(), position(other[0]), unit, upstream,
+                                                          depth + 1):
+                    found.append((distance + behind, cell, pin, kind, place))
                 continue
-        found.append((distance, inst.getName(), iterm.getMTerm().getName(), kind))
+        found.append((distance, inst.getName(), iterm.getMTerm().getName(), kind, position(iterm)))
     return found
 
 
@@ -157,6 +160,7 @@ def main():
             if upstream == iterm.isOutputSignal():
                 first.append(hop(net, start, iterm, unit) + (iterm.getInst().getName(),))
         cells = follow(net, start, unit, upstream)
+        cells = [entry[:4] + ((abs(entry[4][0] - start[0]) + abs(entry[4][1] - start[1])) / unit,) for entry in cells]
         if matches(name, CLOCK_PORTS):
             rule = "clock"
         elif matches(name, OWN_RULE_PORTS):
@@ -164,7 +168,7 @@ def main():
         else:
             rule = "judged"
         port_wire = max((entry[0] for entry in first), default=None)
-        cell = max(cells, default=None)
+        cell = max(cells, key=lambda entry: entry[4], default=None)
         if cell is None and not upstream:
             rule = "unused"
         rows.append((name, rule, port_wire, first, cell, len(cells)))
@@ -180,29 +184,30 @@ def main():
             continue
         if port_wire > port_bound:
             failed.append("%s port net %.1f um to %s" % (name, port_wire, max(first)[2]))
-        if cell[0] > CELL_BOUND_UM:
-            failed.append("%s first cell %.1f um to %s/%s" % (name, cell[0], cell[1], cell[2]))
+        if cell[4] > CELL_BOUND_UM:
+            failed.append("%s first cell %.1f um from the pin, %s/%s" % (name, cell[4], cell[1], cell[2]))
 
     # Report the longest wires
     judged = [row for row in rows if row[1] == "judged" and row[2] is not None and row[4] is not None]
     lines = []
-    lines.append("%-28s %-7s %10s %10s  %s" % ("port", "rule", "net um", "cell um", "first cell (pin), cells behind"))
-    for name, rule, port_wire, first, cell, count in sorted(rows, key=lambda row: -(row[4][0] if row[4] else 0)):
+    lines.append("%-28s %-7s %10s %10s %10s  %s" % ("port", "rule", "net um", "cell um", "wire um",
+                                                    "first cell (pin), cells behind"))
+    for name, rule, port_wire, first, cell, count in sorted(rows, key=lambda row: -(row[4][4] if row[4] else 0)):
         if cell is None:
-            lines.append("%-28s %-7s %10s %10s  unconnected" % (name, rule, "-", "-"))
+            lines.append("%-28s %-7s %10s %10s %10s  unconnected" % (name, rule, "-", "-", "-"))
             continue
-        lines.append("%-28s %-7s %10.1f %10.1f  %s (%s), %d, %s" % (name, rule, port_wire, cell[0], cell[1], cell[2],
-                                                                   count, cell[3]))
-    for label, key in (("port net", 2), ("first cell", 4)):
-        ordered = sorted(judged, key=lambda row: -(row[key] if key == 2 else row[key][0]))
-        say("longest %s wires:" % label)
+        lines.append("%-28s %-7s %10.1f %10.1f %10.1f  %s (%s), %d, %s" % (name, rule, port_wire, cell[4], cell[0],
+                                                                         cell[1], cell[2], count, cell[3]))
+    for label, pick in (("port net", lambda row: row[2]), ("first cell distance", lambda row: row[4][4]),
+                        ("wire to the first cell (not judged)", lambda row: row[4][0])):
+        ordered = sorted(judged, key=lambda row: -pick(row))
+        say("longest %s:" % label)
         for row in ordered[:args.list]:
-            length = row[key] if key == 2 else row[key][0]
-            say("  %-28s %8.1f um  %s" % (row[0], length, row[4][1]))
+            say("  %-28s %8.1f um  %s" % (row[0], pick(row), row[4][1]))
     for name, rule, port_wire, first, cell, count in rows:
         if rule != "judged" and cell is not None:
             say("%-5s %-22s net %.1f um, %d first cells, farthest %.1f um (not judged)"
-                % (rule, name, port_wire, count, cell[0]))
+                % (rule, name, port_wire, count, cell[4]))
     for name in [row[0] for row in rows if row[1] == "unused"]:
         say("note  input %s loads no cell (not judged)" % name)
     for name in unconnected:

@@ -126,9 +126,9 @@ namespace eval ::port_cells {
     return $best
   }
 
-  # Put a cell in the free place nearest to a point
-  proc place_near {inst x y} {
-    set best [nearest [[$inst getMaster] getWidth] $x $y]
+  # Put a cell in the free place nearest to a point, with room beside it
+  proc place_near {inst x y {room 0}} {
+    set best [nearest [expr {[[$inst getMaster] getWidth] + $room}] $x $y]
     if {$best eq ""} {
       error "port_cells: no free place for [$inst getName]"
     }
@@ -180,7 +180,9 @@ namespace eval ::port_cells {
   # This runs once the rows are cut, because a row that holds a placed cell is not cut. A buffer
   # master given as spare keeps the place nearest to each pin free for the port buffer, which the
   # flow inserts only in global placement (see place_buffers).
-  proc place {patterns {spare ""}} {
+  # A room in um is left free beside each register, for the hold buffers that repair puts between
+  # a port buffer and its register once the clock tree stands.
+  proc place {patterns {spare ""} {room 0}} {
     variable most_cells
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
@@ -236,7 +238,7 @@ namespace eval ::port_cells {
       set inst [lindex $entry 0]
       if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} continue
       lassign [dict get $wanted $inst] x y port
-      set cost [place_near $inst $x $y]
+      set cost [place_near $inst $x $y [expr {[is_register $inst] ? round($room * $unit / $::port_cells::site) * $::port_cells::site : 0}]]
       incr placed
       if {$cost > [lindex $worst 0]} { set worst [list $cost "[$inst getName] from $port"] }
     }
@@ -262,7 +264,7 @@ namespace eval ::port_cells {
         set inst [$iterm getInst]
         if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != $output} continue
         if {![is_repeater $inst] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} continue
-        set cost [place_near $inst $x $y]
+        set cost [place_near $inst $x $y [expr {[is_register $inst] ? round($room * $unit / $::port_cells::site) * $::port_cells::site : 0}]]
         incr placed
         if {$cost > [lindex $worst 0]} { set worst [list $cost "[$inst getName] at [$bterm getName]"] }
       }

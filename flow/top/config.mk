@@ -36,6 +36,8 @@ export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 
 # Ports with their first or last cells and their port buffers at the pins
 export PIN_CELL_PORTS = apb_* pix_* coef_* code_*
+# Two delay cells' width beside each of their registers, for hold repair at the pins
+export PIN_CELL_ROOM = 8.64
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
