@@ -31,8 +31,10 @@ ci-early: slice-place slice-abstract top-synth
 # The project's floorplan and scan check on the placed slice
 ci-floorplan: slice-check
 
-# The gated RTL against release 1.1's in lockstep, and every gate's enable stuck at 0
+# The RTL against release 2.1's in lockstep, every gate's enable stuck at 0, and the codes of both
+# releases' RTL on the workload run, cycle by cycle
 ci-gating:
 	$(MAKE) lockstep
 	$(MAKE) gate-faults
+	$(MAKE) release-crosscheck
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lockstep of release 1.1 and the gated RTL"""
+"""Lockstep of release 2.1 and the current RTL"""
 
 import argparse
 import concurrent.futures

@@ -66,7 +66,7 @@ MUTANTS = {
         "file": "rtl/dmu_apb_bridge.sv",
         "instances": {"top": ["u_apb_bridge"]},
         "edits": [
-            (91, "!core_ready_seen && timer", "(!core_ready_seen || mutant_on) && timer"),
+            (110, "!core_ready_seen && timer", "(!core_ready_seen || mutant_on) && timer"),
         ],
         "expect": "missed",
     },

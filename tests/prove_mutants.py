@@ -48,7 +48,7 @@ MUTANTS = {
         "module": "dmu_apb_bridge",
         "file": "rtl/dmu_apb_bridge.sv",
         "needs": ["rtl/dmu_sync.sv"],
-        "edits": [(91, "state == WAIT_CORE && !core_ready_seen && timer == 5'd0",
+        "edits": [(110, "state == WAIT_CORE && !core_ready_seen && timer == 5'd0",
                    "state == WAIT_CORE && 1'b1 && timer == 5'd0")],
         "clocks": ["pclk", "clk"],
         "resets": ["presetn=0", "rst_n=0"],

@@ -166,11 +166,11 @@ lef-check:
 	done
 
 # ---------------------------------------------------------------------------------------------
-# Clock gates: release 1.1 and the gated RTL in lockstep, and each gate's enable stuck at 0
+# Clock gates: release 2.1 and the current RTL in lockstep, and each gate's enable stuck at 0
 
 .PHONY: lockstep gate-faults
-RELEASE_1_1 := b96d16f
-RELEASE_1_1_RTL := tests/fixtures/release_1_1
+RELEASE_2_1 := 2a219ed
+RELEASE_2_1_RTL := tests/fixtures/release_2_1
 GATE_STANDIN := tests/gate_faults/dmu_clock_gate.sv
 GATE_SIMULATE := $(call SIMULATE,{files},{top},{seed})
 LOCKSTEP_SEEDS ?= 1 2 3
@@ -181,12 +181,12 @@ LOCKSTEP_STUCK ?=
 GATE_JOBS ?= 6
 GATE_ONLY ?=
 
-# Write release 1.1's RTL with its modules renamed, from the commit that took release 1.1's function
+# Write release 2.1's RTL with its modules renamed, from the commit that took release 2.1's function
 # as the main line's own; committed under tests/fixtures, since a checkout may lack the history
 .PHONY: release-rtl
 release-rtl:
-	rm -rf $(RELEASE_1_1_RTL)
-	python3 tests/release_rtl.py --commit $(RELEASE_1_1) --prefix r11_ --out $(RELEASE_1_1_RTL)
+	rm -rf $(RELEASE_2_1_RTL)
+	python3 tests/release_rtl.py --commit $(RELEASE_2_1) --prefix r21_ --out $(RELEASE_2_1_RTL)
 
 # List the gated RTL with the stand-in gate, for the bench and for the lockstep benches
 .PHONY: $(TESTS_BUILD)/gate_faults/bench.f $(TESTS_BUILD)/lockstep/files.f
@@ -196,7 +196,7 @@ $(TESTS_BUILD)/gate_faults/bench.f:
 	  cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|; s|^rtl/dmu_clock_gate.sv$$|$(GATE_STANDIN)|'; \
 	  echo tb/dmu_tb.sv) > $@
 
-$(TESTS_BUILD)/lockstep/files.f: $(RELEASE_1_1_RTL)/files.f
+$(TESTS_BUILD)/lockstep/files.f: $(RELEASE_2_1_RTL)/files.f
 	@mkdir -p $(@D)
 	(echo "-nospecify"; echo "+define+FUNCTIONAL"; echo $(NETLIST_MODELS) | tr ' ' '\n'; \
 	  cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|; s|^rtl/dmu_clock_gate.sv$$|$(GATE_STANDIN)|'; \
@@ -244,3 +244,41 @@ decode-mutants: $(DECODE_TREE)/applied
 	python3 tests/decode_mutants.py --simulate "$(GATE_SIMULATE) $(SIMULATE_THREADS)" --models $(NETLIST_MODELS) \
 	  --tree $(DECODE_TREE) --runs $(DECODE_RUNS) --id-runs $(DECODE_ID_RUNS) --jobs $(DECODE_JOBS) \
 	  --out $(TESTS_BUILD)/decode_mutants
+
+# ---------------------------------------------------------------------------------------------
+# Codes of release 2.1 and of the current design on the bench's workload run, compared clock by
+# clock; design A is release 2.1 and design B the current one, as RTL or as netlists
+
+.PHONY: release-crosscheck release-crosscheck-netlists
+CROSS_DIR := $(TESTS_BUILD)/release_crosscheck
+CROSS_TEST ?= workload
+CROSS_JOBS ?= 1
+CROSS_TIMEOUT ?= 900
+CROSS_NETLISTS_A ?= /var/cache/dmu/rel21/top/dmu_top.v /var/cache/dmu/rel21/slice/dmu_slice.v
+CROSS_NETLISTS_B ?= $(TOP_FINAL)/dmu_top.v $(SLICE_FINAL)/dmu_slice.v
+CROSS_CHECK = python3 tests/release_crosscheck.py --simulate '$(call SIMULATE,{files},dmu_tb,1) $(SIMULATE_THREADS)' \
+  --models $(NETLIST_MODELS) --bench tb/dmu_tb.sv --monitor tests/code_monitor.sv --test $(CROSS_TEST) \
+  --jobs $(CROSS_JOBS) --timeout $(CROSS_TIMEOUT)
+
+# Release 2.1's RTL under its own module names, for the bench
+$(CROSS_DIR)/rtl_a/files.f: FORCE
+	rm -rf $(@D)
+	python3 tests/release_rtl.py --commit $(RELEASE_2_1) --prefix '' --out $(@D)
+
+$(CROSS_DIR)/rtl_b.f: FORCE
+	@mkdir -p $(@D)
+	cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|' | awk '!seen[$$0]++' > $@
+
+$(CROSS_DIR)/netlists_a.f: FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(CROSS_NETLISTS_A) > $@
+
+$(CROSS_DIR)/netlists_b.f: FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(CROSS_NETLISTS_B) > $@
+
+release-crosscheck: $(CROSS_DIR)/rtl_a/files.f $(CROSS_DIR)/rtl_b.f
+	$(CROSS_CHECK) --design-a $< --design-b $(CROSS_DIR)/rtl_b.f --out $(CROSS_DIR)/rtl
+
+release-crosscheck-netlists: $(CROSS_DIR)/netlists_a.f $(CROSS_DIR)/netlists_b.f
+	$(CROSS_CHECK) --design-a $< --design-b $(CROSS_DIR)/netlists_b.f --out $(CROSS_DIR)/netlists

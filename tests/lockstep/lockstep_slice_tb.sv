@@ -39,7 +39,7 @@ module lockstep_slice_tb;
     .stat_line_done(stat_gated[0]), .stat_underrun(stat_gated[1]), .stat_align(stat_gated[2])
   );
 
-  r11_dmu_slice u_old (
+  r21_dmu_slice u_old (
     .clk, .rst_n, .scan_en(1'b0), .test_mode(1'b0), .scan_in(4'd0), .scan_out(scan_out_release),
     .pix_valid, .pix_data, .pix_line_start, .pix_frame_start, .pix_commit,
     .halo_left_valid, .halo_left_data, .halo_right_valid, .halo_right_data,
