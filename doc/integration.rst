@@ -19,20 +19,35 @@ which lists every file with its size and SHA-256. Both levels' GDS files are
 written without dates, so a rebuild of an unchanged layout gives the same
 file.
 
+One layout serves both speed grades, so each level has one GDS, LEF, netlist
+and set of parasitics, and one timing view for each mode and corner. The
+constraints and the budget tables are written for each grade, and their file
+names carry the grade as the clock frequency in MHz:
+
+============ ======= ==============
+grade        GRADE   ``clk`` period
+============ ======= ==============
+160 MHz      ``160`` 6.25 ns
+137 MHz      ``137`` 7.30 ns
+============ ======= ==============
+
 ============= ==========================================================
 folder        files
 ============= ==========================================================
 ``dmu_top``   ``dmu_top.gds`` (the four slices merged), ``dmu_top.lef``,
               ``dmu_top.v``, ``dmu_top_CORNER.lib`` (functional mode),
               ``dmu_top_shift_CORNER.lib`` (shift mode),
-              ``dmu_top_CORNER.spef``, ``dmu_top_MODE_CORNER.sdc``
+              ``dmu_top_CORNER.spef``, ``dmu_top_GRADE_MODE_CORNER.sdc``
 ``dmu_slice`` the same files for the slice
-``budgets``   ``dmu_top.rst`` and ``dmu_slice.rst``
+``budgets``   ``dmu_top_GRADE.rst`` and ``dmu_slice_GRADE.rst``
 ============= ==========================================================
 
 CORNER is ``slow``, ``fast`` or ``typ`` and MODE is ``func`` or ``shift``.
-The folder ``work`` beside them holds the logs and measurements of the build
-and is not part of the hand-off.
+Note that release 2.1's constraints were written for the 137 MHz grade under
+the names without a grade. Both grades are now named, so a script that loads
+the old names stops instead of picking up a different period. The folder
+``work`` beside them holds the logs and measurements of the build and is not
+part of the hand-off.
 
 The parasitics come from the flow's own extraction of the routed database
 with the kit's nominal rules (with Via3 at 20 ohm, as in the routed timing),
@@ -46,10 +61,22 @@ constraints at that corner without ``set_driving_cell``, because with several
 modes or corners loaded the fast view takes slow delays. The top's views are
 written on the slice's view of the same mode and corner. Every view's Liberty
 library is named as its file (``dmu_top_slow``, ``dmu_top_shift_slow``), and
-you load the view of the mode that you time. The functional view times the
-ports against the 7.30 ns clocks. The shift view times them against the
-25 MHz shift clocks, ``scan_in``, ``scan_out`` and the resets included, with
-the budgets of the shift constraints.
+you load the view of the mode that you time together with the constraints of
+your grade. The views are written from the 160 MHz grade's constraints and
+serve both grades. Written from the 137 MHz grade's constraints, eleven of the
+twelve views came out byte for byte the same, and the top's fast functional
+view differs only in the minimum period and pulse width of ``clk``, by
+0.01 ps. The shift view times the ports against the 25 MHz shift clocks,
+``scan_in``, ``scan_out`` and the resets included, with the budgets of the
+shift constraints.
+
+Each view is the router's timing model as written. The model lumps the wire
+from each port to its first cell into the pin, so a long wire there counts
+twice in your timer, as load on your driver and as delay in the port's arcs.
+Release 2.1 moved the arcs of such ports by the difference against the
+netlist. Release 3.0 places every top port's buffer at its pin with its first
+register behind it, so the views are handed over without that correction and
+the check below holds them to the netlist.
 
 The functional constraints take hold off the raw resets, so the functional
 view of the top has no hold check on ``rst_n`` and ``presetn``. In shift mode
@@ -69,10 +96,11 @@ arrival, and an output delay the budget less it. The mean is measured on the
 routed layout with the corner's parasitics, midway between the early and the
 late arrival at each rising-edge register of the level, with blocks, macros
 and clock gates left out. Because it differs from corner to corner, each file
-holds for one mode at one corner, and its header lists the means it was
-written with. Clocks, case analysis, derates, uncertainty, loads and
-exceptions are copied as the constraints give them, and
-``set_propagated_clock`` is added for the routed trees.
+holds for one grade and mode at one corner, and its header lists the period
+and the means it was written with. Clocks, case analysis, derates,
+uncertainty, loads and exceptions are copied as the constraints give them,
+with the grade's period in the clocks and in the bounds that derive from it,
+and ``set_propagated_clock`` is added for the routed trees.
 
 Sign-off counts a budget from the register nearest the mean, at its early
 arrival for a ``-min`` delay and its late arrival for a ``-max`` delay. For
@@ -83,90 +111,93 @@ the top at the slow corner), which the chip gives up. For the outputs sign-off
 credits the clock path that the launch shares with that register, which
 brings its reference to within about 0.03 ns of the mean.
 
-``budgets/dmu_top.rst`` lists the top's port budgets by port group, with the
-means and the slack of the routed top. ``budgets/dmu_slice.rst`` lists the
-slice's budgets with the slack of the routed slice alone, and the slack at the
-pins of each of the four placements in the routed top, timed with the slice's
-views.
+``budgets/dmu_top_GRADE.rst`` lists the top's port budgets by port group, with
+the periods, the means and the slack of the routed top at that grade.
+``budgets/dmu_slice_GRADE.rst`` lists the slice's budgets with the slack of the
+routed slice alone, and the slack at the pins of each of the four placements
+in the routed top, timed with the slice's views.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` loads the folder in ``openroad`` as a chip team would.
-At every corner and in each mode it times each level twice under the hand-off
-constraints: as its LEF and the mode's timing view in a wrapper with its
-ports, and as its netlist with its parasitics (the top with the slice's LEF
-and timing view of the same mode). It fails on any of these:
+For each grade, at every corner and in each mode, it times each level twice
+under the hand-off constraints: as its LEF and the mode's timing view in a
+wrapper with its ports, and as its netlist with its parasitics (the top with
+the slice's LEF and timing view of the same mode). Each of the two is timed
+first with the driver that the constraints name (``sg13g2_buf_2``) and then
+with ``sg13g2_buf_1`` on every input, because a weaker driver charges a pin's
+lumped wire more slowly. The check fails on any of these:
 
 * a file that is missing, empty, or differs from its manifest entry, and a
   constraints file that still uses the sign-off helper;
 * a GDS whose one top cell differs from its LEF in name or size, or a top GDS
   without the slice merged into each placement;
 * a session that cannot read its views, a LEF and a Liberty view whose pins
-  differ, a driver with loads but no parasitics, and a port without a clock, a
-  constant, or both a ``-min`` and a ``-max`` delay;
-* in each mode, a port whose setup or hold slack in the mode's timing view
-  exceeds the netlist's by more than 0.015 ns (an optimistic view) or falls
-  short of it by more than 0.080 ns (a pessimistic view), or that only one of
-  the two times (clock ports, and ports under an exception such as ``rst_n``,
-  need only be timed in both);
+  differ, a driver with loads but no parasitics, constraints that do not name
+  exactly one driving cell, and a port without a clock, a constant, or both a
+  ``-min`` and a ``-max`` delay;
+* with either driver, a port whose setup or hold slack in the mode's timing
+  view exceeds the netlist's by more than 0.015 ns (an optimistic view) or
+  falls short of it by more than 0.080 ns (a pessimistic view), or that only
+  one of the two times (clock ports, and ports under an exception such as
+  ``rst_n``, need only be timed in both);
 * a pin of a slice placement that is not connected, or that the top does not
   time although the slice's view times it and no constant holds it.
 
-The check prints, for each level, mode and corner, the largest optimistic and
-the largest pessimistic difference with its port.
+The check prints, for each level, grade, mode, corner and driver, the largest
+optimistic and the largest pessimistic difference with its port, and keeps
+that table in ``check/summary.tsv``. Every port beyond a bound is listed with
+its figures.
 
-The router's timing model of a level counts each long wire from an input pin
-to its first cell twice: its capacitance as the pin's, which your driver then
-charges as a lumped load, and its delay inside the port's arcs. At the west
-end of the top, where the APB bridge's first cells stand up to 1.45 mm from
-their pins, that made the model's path about 0.05 ns too slow, so its hold
-slack read up to 0.052 ns more than the netlist's (``apb_wdata[21]``, slow
-corner) and its setup slack 0.062 ns less. The build therefore times every
-port of the model and of the netlist in ``openroad`` under the hand-off
-constraints, with the ``sg13g2_buf_2`` driver that they name, and where the
-model reads more slack than the netlist it moves that port's arcs by the
-difference (``flow/handoff/correct_view.py``, which notes the move in the
-Liberty file and lists it in ``work``). Pessimism is left as it is. A view
-therefore meets the optimistic bound by construction when you drive the port
-with that cell; the router's own timer, timed independently on the corrected
-top views at the slow corner, read at most 0.009 ns of optimism. A driver
-weaker than ``sg13g2_buf_2`` charges the lumped wire more slowly and gives
-back part of the hold optimism at these inputs, so derate them for a weaker
-driver:
+Both grades give the same differences at every port, because the period
+moves the view's and the netlist's slack alike. The slice's views agree with
+its netlist to 0.0018 ns optimistic and 0.0028 ns pessimistic with either
+driver, in both modes and at every corner. The top's largest differences are
+these, in ns, with the port and the side:
 
-========================= ========== ========== ==========
-port                      slow, ns   fast, ns   typ, ns
-========================= ========== ========== ==========
-``apb_wdata[21]``         0.052      0.037      0.049
-``apb_wdata[14]``         0.043      0.034      0.043
-``apb_wdata[3]``          0.033      0.027      0.032
-``pix_line_start[0]``     0.033      0.023      0.029
-``apb_wdata[22]``         0.030      0.024      0.028
-``pix_frame_start[0]``    0.029      0.021      0.025
-``apb_addr[11]``          0.028      0.025      0.029
-``apb_wdata[8]``          0.025      0.021      0.024
-``apb_wdata[19]``         0.022      0.021      0.024
-``apb_addr[8]``           0.019      0.019      0.022
-``apb_addr[3]``           0.018      0.017      0.019
-========================= ========== ========== ==========
+===== ====== ================ ============================ ============================
+mode  corner driver           optimistic                   pessimistic
+===== ====== ================ ============================ ============================
+func  slow   ``sg13g2_buf_2`` 0.0194 hold ``scan_in[19]``  0.0215 setup ``scan_in[19]``
+func  slow   ``sg13g2_buf_1`` 0.0156 hold ``scan_in[19]``  0.0186 setup ``scan_in[19]``
+func  fast   ``sg13g2_buf_2`` 0.0159 hold ``scan_in[19]``  0.0166 setup ``scan_in[19]``
+func  fast   ``sg13g2_buf_1`` 0.0130 hold ``scan_in[19]``  0.0139 setup ``scan_in[19]``
+func  typ    ``sg13g2_buf_2`` 0.0181 hold ``scan_in[19]``  0.0188 setup ``scan_in[19]``
+func  typ    ``sg13g2_buf_1`` 0.0152 hold ``scan_in[19]``  0.0165 setup ``scan_in[19]``
+shift slow   ``sg13g2_buf_2`` 0.0594 setup ``presetn``     0.0215 setup ``scan_in[19]``
+shift slow   ``sg13g2_buf_1`` 0.0594 setup ``presetn``     0.0186 setup ``scan_in[19]``
+shift fast   ``sg13g2_buf_2`` 0.0175 setup ``presetn``     0.0166 setup ``scan_in[19]``
+shift fast   ``sg13g2_buf_1`` 0.0174 setup ``presetn``     0.0139 setup ``scan_in[19]``
+shift typ    ``sg13g2_buf_2`` 0.0338 setup ``presetn``     0.0188 setup ``scan_in[19]``
+shift typ    ``sg13g2_buf_1`` 0.0332 setup ``presetn``     0.0165 setup ``scan_in[19]``
+===== ====== ================ ============================ ============================
 
-The figures are each port's hold optimism before the correction. The fix at
-its cause, first cells at the pins, waits for a new layout base. In shift
-mode ``openroad`` carries a slow transition from a pin that ``test_mode``
-holds onto the reset path of ``presetn`` and reads its recovery 0.072 ns
-worse than the router does at the slow corner, so the corrected shift view
-is that much pessimistic there against the router's timing.
+Two ports of the top exceed the optimistic bound, so the check fails on
+release 3.0's views (32 findings over both grades). The view of
+``scan_in[19]`` reads about 0.02 ns more hold slack and as much less setup
+slack than the netlist in both modes, because its only load is a buffer that
+timing repair placed 1.33 mm from the pin (1,345 um of wire), which the model
+counts twice. Its hold optimism stays beyond the bound with
+``sg13g2_buf_1`` at the slow and typical corners (0.0156 and 0.0152 ns). In
+shift mode ``openroad`` carries a slow transition from a pin that
+``test_mode`` holds onto the reset path of ``presetn`` and reads its recovery
+worse on the netlist than the view does (0.0594 ns at the slow corner). Until
+these are resolved, take the optimistic figures above off the view's slack at
+the two ports, or time them on the netlist.
 
 ``make handoff-check-bad`` runs the check at the slow corner on five copies
 of the folder in ``build/handoff_check``, each with a manifest of its own and
 one fault: a setup arc of the slice's functional slow view moved by 0.1 ns
 (pessimistic), the same for its shift slow view, a setup arc of the top's
 functional slow view made 0.03 ns faster (optimistic), the output delays of
-one port group removed from the top's functional constraints, and the top's
-LEF left out. The copy with the spoiled shift view is checked in shift mode
-and the others in the functional mode. It passes only when the check fails on
-each copy with the message that the fault calls for.
+one port group removed from the top's 137 MHz functional constraints, and the
+top's LEF left out. Each copy is checked in the mode of its faulty file, at
+the 137 MHz grade for the constraints and at 160 MHz for the others. It passes
+only when the check fails on each copy with the message that the fault calls
+for. An arc fault counts only when the check names the altered pin with the
+constraints' own driver, since ``sg13g2_buf_1`` can take other ports beyond the
+bounds by itself.
 
 Changes from release 2.0
 ------------------------

@@ -14,6 +14,7 @@ parser.add_argument("fault", choices=["arc", "fast", "port", "file"])
 parser.add_argument("file", help="the file of the copy that gets the fault, relative to the folder")
 parser.add_argument("--shift", type=float, default=0.1, help="ns added to the altered arc")
 parser.add_argument("--faster", type=float, default=0.03, help="ns taken from the arc of a fast fault")
+parser.add_argument("--pin-out", help="file that gets the name of the pin whose arc was altered")
 args = parser.parse_args()
 
 source = Path(args.source).resolve()
@@ -54,6 +55,8 @@ elif args.fault in ("arc", "fast"):
     body = re.sub(r'"([-0-9.,]+)"', shifted, arc.group(2))
     faulty.write_text(text[:arc.start(2)] + body + text[arc.end(2):])
     print(f"bad input: setup arc of pin {arc.group(1)} in {args.file} moved by {shift:+.3f} ns")
+    if args.pin_out:
+        Path(args.pin_out).write_text(arc.group(1) + "\n")
 
 # Remove every output delay of the first output port group
 elif args.fault == "port":

@@ -9,6 +9,7 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--level", required=True)
+parser.add_argument("--grade", required=True, help="speed grade, as the hand-off files name it")
 parser.add_argument("--work", required=True, help="folder with the delays and slack of every level")
 parser.add_argument("--handoff", required=True, help="folder with the hand-off constraints")
 parser.add_argument("--modes", nargs="+", required=True)
@@ -25,7 +26,7 @@ def fail(message):
 
 
 def read_delays(level, mode, corner):
-    path = Path(args.work) / level / f"{level}_{mode}_{corner}.delays"
+    path = Path(args.work) / level / f"{level}_{args.grade}_{mode}_{corner}.delays"
     if not path.exists():
         fail(f"missing {path}")
     means = {}
@@ -37,7 +38,7 @@ def read_delays(level, mode, corner):
 
 
 def read_slack(level, mode, corner):
-    path = Path(args.work) / level / f"{level}_{mode}_{corner}.slack"
+    path = Path(args.work) / level / f"{level}_{args.grade}_{mode}_{corner}.slack"
     if not path.exists():
         fail(f"missing {path}")
     lines = path.read_text().splitlines()
@@ -48,13 +49,17 @@ def read_slack(level, mode, corner):
     return rows
 
 
+def handoff_sdc(mode):
+    return Path(args.handoff) / args.level / f"{args.level}_{args.grade}_{mode}_{args.corners[0]}.sdc"
+
+
 def periods(mode):
-    text = (Path(args.handoff) / args.level / f"{args.level}_{mode}_{args.corners[0]}.sdc").read_text()
+    text = handoff_sdc(mode).read_text()
     return {name: float(period) for name, period in re.findall(r"create_clock -name (\S+) -period (\S+)", text)}
 
 
 def port_exceptions(mode):
-    text = (Path(args.handoff) / args.level / f"{args.level}_{mode}_{args.corners[0]}.sdc").read_text()
+    text = handoff_sdc(mode).read_text()
     return [line for line in text.splitlines()
             if re.match(r"(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\b", line)
             and "get_ports" in line]
@@ -160,7 +165,7 @@ def budget_rows(found, period_of):
 
 
 level = args.level
-title = f"{level} port budgets"
+title = f"{level} port budgets, {args.grade} MHz grade"
 out = [title, "=" * len(title), ""]
 sources = dict(zip(args.modes, args.sources))
 out.append(paragraph(
@@ -183,9 +188,11 @@ out += [heading, "-" * len(heading), ""]
 mean_rows = []
 for mode in args.modes:
     by_corner = {corner: read_delays(level, mode, corner) for corner in args.corners}
+    period_of = periods(mode)
     for clock in by_corner[args.corners[0]]:
-        mean_rows.append([mode, clock] + [f"{by_corner[corner][clock]:.3f}" for corner in args.corners])
-out.append(table(["mode", "clock"] + [f"{corner} (ns)" for corner in args.corners], mean_rows))
+        mean_rows.append([mode, clock, f"{period_of[clock]:.2f}"]
+                         + [f"{by_corner[corner][clock]:.3f}" for corner in args.corners])
+out.append(table(["mode", "clock", "period (ns)"] + [f"{corner} (ns)" for corner in args.corners], mean_rows))
 out.append("")
 
 for mode in args.modes:

@@ -18,14 +18,17 @@ set top [setting CHECK_TOP]
 set block [setting CHECK_BLOCK]
 set corners [setting CHECK_CORNERS]
 set modes [setting CHECK_MODES]
+set grades [setting CHECK_GRADES]
 set functional [setting CHECK_FUNCTIONAL_MODE func]
 
+# Drivers of the inputs besides the one that the constraints name
+# The views lump each input's wire into its pin, which a weaker driver charges more slowly, so each
+# port is also timed with a weaker buffer driving every input.
+set other_drivers [setting CHECK_OTHER_DRIVERS sg13g2_buf_1]
+set driver_pin [setting CHECK_DRIVER_PIN X]
+
 # Bounds on the slack of a port, timing view less netlist
-# A view may read less slack than the netlist but hardly more. The router's model counts each port's
-# wire twice, as load on the chip's driver and as delay in the arcs. The views are corrected where
-# that reads more slack, and keep the rest, which is largest in setup at the top's west-end APB
-# inputs (0.063 ns at the slow corner). The pessimistic bound allows for that and stays below the
-# 0.1 ns arc fault of handoff-check-bad.
+# The pessimistic bound stays below the 0.1 ns arc fault of handoff-check-bad.
 set optimistic_bound [setting CHECK_OPTIMISTIC_NS 0.015]
 set pessimistic_bound [setting CHECK_PESSIMISTIC_NS 0.080]
 
@@ -35,16 +38,36 @@ proc view_name {level mode corner} {
   return [expr {$mode eq $::functional ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 }
 
+# Hand-off constraints of a level at one grade, mode and corner
+proc constraints_name {level grade mode corner} {
+  return $level/${level}_${grade}_${mode}_$corner.sdc
+}
+
 # Files of a level that the hand-off must hold
 proc level_files {level} {
-  set files [list $level/$level.gds $level/$level.lef $level/$level.v budgets/$level.rst]
+  set files [list $level/$level.gds $level/$level.lef $level/$level.v]
+  foreach grade $::grades {
+    lappend files budgets/${level}_$grade.rst
+  }
   foreach corner $::corners {
     lappend files $level/${level}_$corner.spef
     foreach mode $::modes {
-      lappend files $level/[view_name $level $mode $corner].lib $level/${level}_${mode}_$corner.sdc
+      lappend files $level/[view_name $level $mode $corner].lib
+      foreach grade $::grades {
+        lappend files [constraints_name $level $grade $mode $corner]
+      }
     }
   }
   return $files
+}
+
+# Driving cell that a constraints file names for its inputs; empty unless it names exactly one
+proc own_driver {sdc_file} {
+  set channel [open $sdc_file]
+  set found [regexp -all -inline -line {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)} [read $channel]]
+  close $channel
+  set cells [lsort -unique [lmap {match cell} $found { set cell }]]
+  return [expr {[llength $cells] == 1 ? [lindex $cells 0] : ""}]
 }
 
 # Pins of a LEF macro and of a Liberty cell, as {name direction}, without supplies
@@ -188,6 +211,19 @@ proc slack_of {object options} {
   return $found
 }
 
+# Port slack table: name, setup, hold and what the constraints say of the port
+proc write_slack {path constraints} {
+  set channel [open $path.tmp w]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set flags [expr {[dict exists $constraints $name] ? [dict keys [dict get $constraints $name]] : {}}]
+    set options [dict get {input -from output -to inout {-from -to}} [get_property $port direction]]
+    puts $channel [join [list $name {*}[slack_of $port $options] $flags] "\t"]
+  }
+  close $channel
+  file rename -force $path.tmp $path
+}
+
 proc write_problems {problems path} {
   set channel [open $path w]
   foreach problem $problems {
@@ -204,7 +240,8 @@ if {[info exists ::env(CHECK_SESSION)]} {
   set level $::env(CHECK_LEVEL)
   set corner $::env(CHECK_CORNER)
   set mode $::env(CHECK_MODE)
-  set stem $out/${level}_${session}_${mode}_$corner
+  set grade $::env(CHECK_GRADE)
+  set stem $out/${level}_${session}_${grade}_${mode}_$corner
   set problems {}
 
   foreach lef [setting CHECK_KIT_LEFS] {
@@ -251,8 +288,15 @@ if {[info exists ::env(CHECK_SESSION)]} {
     link_design $level
   }
 
-  # Time the mode at the corner, the netlist with its parasitics
-  read_sdc $folder/$level/${level}_${mode}_$corner.sdc
+  # Time the mode at the corner and grade, the netlist with its parasitics
+  set sdc_file $folder/[constraints_name $level $grade $mode $corner]
+  set own_cell [own_driver $sdc_file]
+  if {$own_cell eq ""} {
+    lappend problems "constraints: [file tail $sdc_file] does not name exactly one driving cell"
+    write_problems $problems $stem.problems
+    exit 0
+  }
+  read_sdc $sdc_file
   if {$session eq "netlist"} {
     read_spef $folder/$level/${level}_$corner.spef
 
@@ -273,20 +317,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
   write_sdc $stem.sdc
   set constraints [port_constraints $stem.sdc]
 
-  # Every port constrained, and its slack
+  # Every port constrained, and its slack with the constraints' driver
   set ports {}
-  set channel [open $stem.slack.tmp w]
   foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set flags [expr {[dict exists $constraints $name] ? [dict keys [dict get $constraints $name]] : {}}]
-    set direction [get_property $port direction]
-    dict set ports $name $direction
-    set options [dict get {input -from output -to inout {-from -to}} $direction]
-    puts $channel [join [list $name {*}[slack_of $port $options] $flags] "\t"]
+    dict set ports [get_full_name $port] [get_property $port direction]
   }
-  close $channel
-  file rename -force $stem.slack.tmp $stem.slack
   lappend problems {*}[coverage $ports $constraints]
+  write_slack $stem.$own_cell.slack $constraints
 
   # Every pin of each placement of the block connected, with its slack and any constant on it
   if {$session eq "netlist" && $level eq $top} {
@@ -314,6 +351,12 @@ if {[info exists ::env(CHECK_SESSION)]} {
     }
     close $channel
     file rename -force $stem.pins.tmp $stem.pins
+  }
+
+  # Time the ports again with each other driver on every input
+  foreach cell $other_drivers {
+    set_driving_cell -lib_cell $cell -pin $driver_pin [all_inputs]
+    write_slack $stem.$cell.slack $constraints
   }
   write_problems $problems $stem.problems
   exit 0
@@ -394,31 +437,36 @@ foreach level $levels {
   }
 }
 
-# Time each level as its timing view and as its netlist, at every corner in every mode
+# Time each level as its timing view and as its netlist, at every corner and grade in every mode
 set run [setting CHECK_RUN "[info nameofexecutable] -exit"]
 foreach level $levels {
-  foreach corner $corners {
-    foreach mode $modes {
-      set before $failures
-      foreach session {view netlist} {
-        set stem $out/${level}_${session}_${mode}_$corner
-        file delete $stem.problems $stem.slack $stem.pins
-        set ::env(CHECK_SESSION) $session
-        set ::env(CHECK_LEVEL) $level
-        set ::env(CHECK_CORNER) $corner
-        set ::env(CHECK_MODE) $mode
-        if {[catch {exec {*}$run [info script] > $stem.log 2>@1}] || ![file exists $stem.problems]} {
-          fail "$level $session $mode $corner: the session stopped; see $stem.log"
-          continue
+  foreach grade $grades {
+    foreach corner $corners {
+      foreach mode $modes {
+        set before $failures
+        set started [clock seconds]
+        foreach session {view netlist} {
+          set stem $out/${level}_${session}_${grade}_${mode}_$corner
+          file delete $stem.problems $stem.pins {*}[glob -nocomplain $stem.*.slack]
+          set ::env(CHECK_SESSION) $session
+          set ::env(CHECK_LEVEL) $level
+          set ::env(CHECK_GRADE) $grade
+          set ::env(CHECK_CORNER) $corner
+          set ::env(CHECK_MODE) $mode
+          if {[catch {exec {*}$run [info script] > $stem.log 2>@1}] || ![file exists $stem.problems]} {
+            fail "$level $session $grade $mode $corner: the session stopped; see $stem.log"
+            continue
+          }
+          set channel [open $stem.problems]
+          foreach problem [split [string trim [read $channel]] "\n"] {
+            if {$problem ne ""} { fail "$level $session $grade $mode $corner: $problem" }
+          }
+          close $channel
         }
-        set channel [open $stem.problems]
-        foreach problem [split [string trim [read $channel]] "\n"] {
-          if {$problem ne ""} { fail "$level $session $mode $corner: $problem" }
+        if {$failures == $before} {
+          puts "check: $level $grade $mode $corner read and timed as timing view and as netlist\
+                in [expr {[clock seconds] - $started}] s"
         }
-        close $channel
-      }
-      if {$failures == $before} {
-        puts "check: $level $mode $corner read and timed as timing view and as netlist"
       }
     }
   }
@@ -435,102 +483,132 @@ proc read_table {path} {
   return $rows
 }
 
-# Compare the slack of every port, timing view against netlist, in each mode
+# Compare the slack of every port, timing view against netlist, for each driver in each mode
 # A clock port's slack is that of the paths inside, and a port under an exception is bounded by the
 # exception in the netlist but by the clock in the view, so those two are held to being timed in both.
+set summary {}
 foreach level $levels {
-  foreach corner $corners {
+  foreach grade $grades {
     foreach mode $modes {
-      set view_file $out/${level}_view_${mode}_$corner.slack
-      set netlist_file $out/${level}_netlist_${mode}_$corner.slack
-      if {![file exists $view_file] || ![file exists $netlist_file]} {
-        fail "$level $mode $corner: no slack to compare"
-        continue
-      }
-      set view {}
-      foreach row [read_table $view_file] {
-        dict set view [lindex $row 0] [lrange $row 1 2]
-      }
-      set compared 0
-      set optimistic 0.0
-      set optimistic_at -
-      set pessimistic 0.0
-      set pessimistic_at -
-      foreach row [read_table $netlist_file] {
-        lassign $row port setup hold flags
-        if {![dict exists $view $port]} {
-          fail "$level $mode $corner: port $port of the netlist is missing from the view"
-          continue
-        }
-        if {"clock" in $flags} continue
-        foreach side {setup hold} expected [list $setup $hold] actual [dict get $view $port] {
-          if {$expected eq "INF" && $actual eq "INF"} continue
-          if {$expected eq "INF" || $actual eq "INF"} {
-            fail "$level $mode $corner: $side slack of $port is $actual in the view and $expected in the netlist"
+      foreach corner $corners {
+        set sdc_file $folder/[constraints_name $level $grade $mode $corner]
+        set own_cell [expr {[file isfile $sdc_file] ? [own_driver $sdc_file] : ""}]
+        foreach cell [concat $own_cell $other_drivers] {
+          set case "$level $grade $mode $corner $cell"
+          set view_file $out/${level}_view_${grade}_${mode}_$corner.$cell.slack
+          set netlist_file $out/${level}_netlist_${grade}_${mode}_$corner.$cell.slack
+          if {$own_cell eq "" || ![file exists $view_file] || ![file exists $netlist_file]} {
+            fail "$case: no slack to compare"
             continue
           }
-          if {"exception" in $flags} continue
-          set difference [expr {$actual - $expected}]
-          if {$difference > $optimistic_bound} {
-            fail [format "%s %s %s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
-                          %.3f ns optimistic (at most %.3f)" $level $mode $corner $side $port $actual $expected \
-                    $difference $optimistic_bound]
+          set view {}
+          foreach row [read_table $view_file] {
+            dict set view [lindex $row 0] [lrange $row 1 2]
           }
-          if {-$difference > $pessimistic_bound} {
-            fail [format "%s %s %s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
-                          %.3f ns pessimistic (at most %.3f)" $level $mode $corner $side $port $actual $expected \
-                    [expr {-$difference}] $pessimistic_bound]
+          set compared 0
+          set beyond 0
+          set optimistic 0.0
+          set optimistic_at -
+          set pessimistic 0.0
+          set pessimistic_at -
+          foreach row [read_table $netlist_file] {
+            lassign $row port setup hold flags
+            if {![dict exists $view $port]} {
+              fail "$case: port $port of the netlist is missing from the view"
+              continue
+            }
+            if {"clock" in $flags} continue
+            foreach side {setup hold} expected [list $setup $hold] actual [dict get $view $port] {
+              if {$expected eq "INF" && $actual eq "INF"} continue
+              if {$expected eq "INF" || $actual eq "INF"} {
+                fail "$case: $side slack of $port is $actual in the view and $expected in the netlist"
+                continue
+              }
+              if {"exception" in $flags} continue
+              set difference [expr {$actual - $expected}]
+              if {$difference > $optimistic_bound} {
+                fail [format "%s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
+                              %.3f ns optimistic (at most %.3f)" $case $side $port $actual $expected \
+                        $difference $optimistic_bound]
+                incr beyond
+              }
+              if {-$difference > $pessimistic_bound} {
+                fail [format "%s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
+                              %.3f ns pessimistic (at most %.3f)" $case $side $port $actual $expected \
+                        [expr {-$difference}] $pessimistic_bound]
+                incr beyond
+              }
+              if {$difference > $optimistic} {
+                set optimistic $difference
+                set optimistic_at "$side $port"
+              }
+              if {-$difference > $pessimistic} {
+                set pessimistic [expr {-$difference}]
+                set pessimistic_at "$side $port"
+              }
+              incr compared
+            }
           }
-          if {$difference > $optimistic} {
-            set optimistic $difference
-            set optimistic_at "$side $port"
+          if {!$compared} {
+            fail "$case: no port slack compared"
           }
-          if {-$difference > $pessimistic} {
-            set pessimistic [expr {-$difference}]
-            set pessimistic_at "$side $port"
-          }
-          incr compared
+          lappend summary [list $level $grade $mode $corner $cell $compared $optimistic $optimistic_at \
+                             $pessimistic $pessimistic_at $beyond]
         }
       }
-      if {!$compared} {
-        fail "$level $mode $corner: no port slack compared"
-      }
-      puts [format "check: %-9s %-5s %-4s %4d port slacks compared, optimistic %.4f ns (%s), pessimistic %.4f ns (%s)" \
-              $level $mode $corner $compared $optimistic $optimistic_at $pessimistic $pessimistic_at]
     }
   }
 }
+
+# Print the largest difference each way for every case, and keep the table beside the sessions
+set channel [open $out/summary.tsv w]
+puts $channel [join {level grade mode corner driver ports optimistic optimistic_at pessimistic pessimistic_at beyond} \
+                  "\t"]
+puts [format "check: %-9s %-5s %-5s %-4s %-12s %5s %10s %-26s %10s %-26s %s" level grade mode corner driver \
+        ports optimistic at pessimistic at beyond]
+foreach row $summary {
+  lassign $row level grade mode corner cell compared optimistic optimistic_at pessimistic pessimistic_at beyond
+  puts $channel [join [list $level $grade $mode $corner $cell $compared [format %.4f $optimistic] $optimistic_at \
+                          [format %.4f $pessimistic] $pessimistic_at $beyond] "\t"]
+  puts [format "check: %-9s %-5s %-5s %-4s %-12s %5d %10.4f %-26s %10.4f %-26s %d" $level $grade $mode $corner \
+          $cell $compared $optimistic $optimistic_at $pessimistic $pessimistic_at $beyond]
+}
+close $channel
 puts [format "check: bounds %.3f ns optimistic and %.3f ns pessimistic at every level" $optimistic_bound \
         $pessimistic_bound]
 
 # Hold every pin of the block's placements to being timed in the top wherever the block's own
 # timing view times its port, unless a constant holds it
-foreach corner $corners {
-  foreach mode $modes {
-    set pins_file $out/${top}_netlist_${mode}_$corner.pins
-    set view_file $out/${block}_view_${mode}_$corner.slack
-    if {![file exists $pins_file] || ![file exists $view_file]} {
-      fail "$top $mode $corner: no pins of $block to check"
-      continue
-    }
-    set timed {}
-    foreach row [read_table $view_file] {
-      lassign $row port setup hold flags
-      if {"clock" ni $flags && ($setup ne "INF" || $hold ne "INF")} { dict set timed $port 1 }
-    }
-    set count 0
-    foreach row [read_table $pins_file] {
-      lassign $row placement pin setup hold value
-      if {![dict exists $timed $pin]} continue
-      if {$setup eq "INF" && $hold eq "INF" && $value ni {0 1}} {
-        fail "$top $mode $corner: pin $placement/$pin is timed in the view of $block but not in $top"
+foreach grade $grades {
+  foreach corner $corners {
+    foreach mode $modes {
+      set pins_file $out/${top}_netlist_${grade}_${mode}_$corner.pins
+      set sdc_file $folder/[constraints_name $block $grade $mode $corner]
+      set own_cell [expr {[file isfile $sdc_file] ? [own_driver $sdc_file] : ""}]
+      set view_file $out/${block}_view_${grade}_${mode}_$corner.$own_cell.slack
+      if {![file exists $pins_file] || ![file exists $view_file]} {
+        fail "$top $grade $mode $corner: no pins of $block to check"
+        continue
       }
-      incr count
+      set timed {}
+      foreach row [read_table $view_file] {
+        lassign $row port setup hold flags
+        if {"clock" ni $flags && ($setup ne "INF" || $hold ne "INF")} { dict set timed $port 1 }
+      }
+      set count 0
+      foreach row [read_table $pins_file] {
+        lassign $row placement pin setup hold value
+        if {![dict exists $timed $pin]} continue
+        if {$setup eq "INF" && $hold eq "INF" && $value ni {0 1}} {
+          fail "$top $grade $mode $corner: pin $placement/$pin is timed in the view of $block but not in $top"
+        }
+        incr count
+      }
+      if {!$count} {
+        fail "$top $grade $mode $corner: no pin of $block checked"
+      }
+      puts "check: $top $grade $mode $corner $count pins of the placements of $block timed"
     }
-    if {!$count} {
-      fail "$top $mode $corner: no pin of $block checked"
-    }
-    puts "check: $top $mode $corner $count pins of the placements of $block timed"
   }
 }
 

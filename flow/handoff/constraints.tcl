@@ -1,9 +1,10 @@
-# Hand-off constraints of one mode at one corner
+# Hand-off constraints of one mode at one corner and grade
 
 source [file join [file dirname [info script]] resolve.tcl]
 
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
+set grade $::env(HANDOFF_GRADE)
 set source_sdc $::env(HANDOFF_SDC)
 set work $::env(HANDOFF_WORK)
 file mkdir $work [file dirname $::env(HANDOFF_OUT)]
@@ -24,7 +25,7 @@ set ::resolve::zero 0
 if {[string match "*-waveform*" $text]} {
   error "$source_sdc: a clock with its own waveform; the means count from a rising edge at 0"
 }
-set zero_sdc $work/${name}_${mode}_${corner}_edge.sdc
+set zero_sdc $work/${name}_${grade}_${mode}_${corner}_edge.sdc
 set channel [open $zero_sdc w]
 puts $channel $text
 close $channel
@@ -56,17 +57,18 @@ foreach clock [all_clocks] {
     error "clock $clock_name reaches no register of $name"
   }
   dict set means $clock_name [expr {$total / $count}]
-  puts [format "handoff: %s %s %s clock %s mean arrival %.3f ns over %d registers" \
-          $name $mode $corner $clock_name [dict get $means $clock_name] $count]
+  puts [format "handoff: %s %s %s %s clock %s mean arrival %.3f ns over %d registers" \
+          $name $grade $mode $corner $clock_name [dict get $means $clock_name] $count]
 }
 
 # Write the constraints with every delay counted from the clock's edge at its port
 lassign [::resolve::constraints $source_sdc $means] text delays
 set corner_libs [lmap lib $::env(HANDOFF_LIBS) { file rootname [file tail $lib] }]
 set channel [open $::env(HANDOFF_OUT) w]
-puts $channel "# $name constraints, mode $mode, $corner corner"
+puts $channel "# $name constraints, $grade MHz grade, mode $mode, $corner corner"
 puts $channel "#"
-set words [split "Written from $source_sdc for the routed layout. Every input and output delay counts\
+set words [split "Written from $source_sdc for the routed layout, with CLK_PERIOD at $::env(CLK_PERIOD) ns\
+  for the $grade MHz grade. Every input and output delay counts\
   from the edge of its clock at the clock's port. The constraints give each budget against the mean\
   arrival of that clock at the registers of $name, and this file adds that mean to the input delays\
   and takes it from the output delays. The means were measured on the routed layout at the $corner\
@@ -95,7 +97,7 @@ puts $channel {set_propagated_clock [all_clocks]}
 close $channel
 
 # Keep the means and the delays for the budget tables
-set channel [open $work/${name}_${mode}_${corner}.delays w]
+set channel [open $work/${name}_${grade}_${mode}_${corner}.delays w]
 dict for {clock_name mean} $means {
   puts $channel [list mean $clock_name $mean]
 }
@@ -103,4 +105,4 @@ foreach delay $delays {
   puts $channel [list delay {*}$delay]
 }
 close $channel
-puts "handoff: $name $mode $corner constraints written to $::env(HANDOFF_OUT)"
+puts "handoff: $name $grade $mode $corner constraints written to $::env(HANDOFF_OUT)"

@@ -24,7 +24,6 @@ read_sdc $view_sdc
 read_spef $::env(HANDOFF_SPEF)
 
 # Write the model, its library named as the view's file
-# The model lumps each port's wire into the pin. Its port arcs are corrected into the view later.
 set model $::env(HANDOFF_MODEL)
 write_timing_model -library_name $view $model
 puts "handoff: $name $corner timing model of $view written to $model"
