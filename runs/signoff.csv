@@ -1,18 +1,18 @@
 name,figure,value
 dmu_slice,bench_code_clocks,135
 dmu_slice,bench_coef_clocks,270
-dmu_slice,cell_area_um2,490895
+dmu_slice,cell_area_um2,506600
 dmu_slice,core_area_um2,1.43382e+06
 dmu_slice,die_area_um2,1.45594e+06
 dmu_slice,excepted_endpoints,0
 dmu_slice,exceptions,4
-dmu_slice,hold_slack_ns,0.061013
+dmu_slice,hold_slack_ns,0.103515
 dmu_slice,period_ns,7.3
-dmu_slice,power_mw,19.9506
-dmu_slice,setup_slack_ns,0.630321
-dmu_slice,synth_cells,21290
-dmu_slice,timed_endpoints,19356
-dmu_slice,wire_length_um,2.13944e+06
+dmu_slice,power_mw,20.0001
+dmu_slice,setup_slack_ns,0.773576
+dmu_slice,synth_cells,21563
+dmu_slice,timed_endpoints,19324
+dmu_slice,wire_length_um,2.34354e+06
 dmu_slice_eco,bench_code_clocks,135
 dmu_slice_eco,bench_coef_clocks,270
 dmu_slice_eco,cell_area_um2,523761
@@ -27,6 +27,20 @@ dmu_slice_eco,setup_slack_ns,0.2877
 dmu_slice_eco,synth_cells,25286
 dmu_slice_eco,timed_endpoints,19268
 dmu_slice_eco,wire_length_um,2.34774e+06
+dmu_slice_f160,bench_code_clocks,135
+dmu_slice_f160,bench_coef_clocks,270
+dmu_slice_f160,cell_area_um2,506600
+dmu_slice_f160,core_area_um2,1.43382e+06
+dmu_slice_f160,die_area_um2,1.45594e+06
+dmu_slice_f160,excepted_endpoints,0
+dmu_slice_f160,exceptions,4
+dmu_slice_f160,hold_slack_ns,0.103515
+dmu_slice_f160,period_ns,6.25
+dmu_slice_f160,power_mw,23.5261
+dmu_slice_f160,setup_slack_ns,0.090175
+dmu_slice_f160,synth_cells,21563
+dmu_slice_f160,timed_endpoints,19324
+dmu_slice_f160,wire_length_um,2.34354e+06
 dmu_top,bench_code_clocks,135
 dmu_top,bench_coef_clocks,270
 dmu_top,cell_area_um2,369499
