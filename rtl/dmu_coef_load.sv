@@ -31,6 +31,7 @@ module dmu_coef_load (
   output logic              new_line,
   output logic              line_opening,
   output logic [1:0]        new_entry,
+  output logic              new_marked,
   output logic [11:0]       new_number,
   input  logic              free_line,
 
@@ -450,7 +451,10 @@ module dmu_coef_load (
 
   assign new_line = start;
   assign new_entry = slot;
-  assign new_number = start_number;
+  // The line timing compares the number in both cases and chooses by the mark
+  // last, so that the mark is not ahead of its twelve-bit compare
+  assign new_marked = input_mark;
+  assign new_number = next_number;
   assign list_head = head;
   assign list_count = count;
   assign line_base = base_q;

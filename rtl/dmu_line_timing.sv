@@ -38,6 +38,7 @@ module dmu_line_timing (
   input  logic              new_line,
   input  logic              line_opening,
   input  logic [1:0]        new_entry,
+  input  logic              new_marked,
   input  logic [11:0]       new_number,
   output logic              free_line,
 
@@ -225,21 +226,35 @@ module dmu_line_timing (
   logic [3:0]       new_below;
   logic [3:0]       new_equal;
 
+  // A marked line takes number 0 and an unmarked one new_number, so both are
+  // compared and the mark chooses last.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [12:0] difference;
+      logic        unmarked_below;
+      logic        unmarked_equal;
+      logic        marked_below;
+      logic        marked_equal;
       wanted_plus_one[k] = wanted[k] + 12'd1;
       difference = {1'b0, new_number} - {1'b0, wanted[k]};
       if (frame_start[k]) begin
-        new_below[k] = new_number == 12'd0;
-        new_equal[k] = new_number == 12'd1;
+        unmarked_below = new_number == 12'd0;
+        unmarked_equal = new_number == 12'd1;
+        marked_below = 1'b1;
+        marked_equal = 1'b0;
       end else if (line_start[k] && !wanted_full[k]) begin
-        new_below[k] = difference[12] || difference == 13'd0;
-        new_equal[k] = difference == 13'd1;
+        unmarked_below = difference[12] || difference == 13'd0;
+        unmarked_equal = difference == 13'd1;
+        marked_below = 1'b1;
+        marked_equal = 1'b0;
       end else begin
-        new_below[k] = difference[12];
-        new_equal[k] = difference == 13'd0;
+        unmarked_below = difference[12];
+        unmarked_equal = difference == 13'd0;
+        marked_below = wanted[k] != 12'd0;
+        marked_equal = wanted[k] == 12'd0;
       end
+      new_below[k] = new_marked ? marked_below : unmarked_below;
+      new_equal[k] = new_marked ? marked_equal : unmarked_equal;
     end
   end
 

@@ -214,6 +214,7 @@ module dmu_top (
   logic              new_line;
   logic              line_opening;
   logic [1:0]        new_entry;
+  logic              new_marked;
   logic [11:0]       new_number;
   logic              free_line;
   logic              coef_align;
@@ -246,6 +247,7 @@ module dmu_top (
     .new_line(new_line),
     .line_opening(line_opening),
     .new_entry(new_entry),
+    .new_marked(new_marked),
     .new_number(new_number),
     .free_line(free_line),
     .slice_valid(slice_coef_valid),
@@ -299,6 +301,7 @@ module dmu_top (
     .new_line(new_line),
     .line_opening(line_opening),
     .new_entry(new_entry),
+    .new_marked(new_marked),
     .new_number(new_number),
     .free_line(free_line),
     .coef_align(coef_align),
