@@ -13,6 +13,7 @@ gds = "build/dmu_top/final/dmu_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dmu_top_func.sdc"]
+vars = { CLK_PERIOD = "7.30" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -264,7 +264,7 @@ namespace eval ::port_cells {
         set inst [$iterm getInst]
         if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != $output} continue
         if {![is_repeater $inst] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED}} continue
-        set cost [place_near $inst $x $y [expr {[is_register $inst] ? round($room * $unit / $::port_cells::site) * $::port_cells::site : 0}]]
+        set cost [place_near $inst $x $y]
         incr placed
         if {$cost > [lindex $worst 0]} { set worst [list $cost "[$inst getName] at [$bterm getName]"] }
       }

@@ -35,7 +35,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/anchors.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 
 # Ports with their first or last cells and their port buffers at the pins
-export PIN_CELL_PORTS = apb_* pix_* coef_* code_*
+export PIN_CELL_PORTS = apb_* pix_* coef_* code_* scan_* test_mode scan_en rst_n presetn
 # Two delay cells' width beside each of their registers, for hold repair at the pins
 export PIN_CELL_ROOM = 8.64
 
