@@ -101,3 +101,10 @@ clock-power:
 	python3 flow/clock_power.py "2.1 slice=$(CLOCK_POWER_BEFORE_SLICE)" "3.0 slice=$(SLICE_SIGNOFF_F160)" \
 	  "2.1 top=$(CLOCK_POWER_BEFORE_TOP)" "3.0 top=$(TOP_SIGNOFF_F160)" \
 	  --title "Clock tree power by level, releases 2.1 and 3.0" --out runs/clock_power_release_3_0.rst
+
+# The worst setup and hold path of each mode and corner of the four sign-off runs (a generated
+# file, committed)
+.PHONY: worst-paths
+worst-paths:
+	python3 flow/worst_paths.py "slice 160=$(SLICE_SIGNOFF_F160)" "slice 137=$(SLICE_SIGNOFF)" \
+	  "top 160=$(TOP_SIGNOFF_F160)" "top 137=$(TOP_SIGNOFF)" --out runs/worst_paths_release_3_0.rst

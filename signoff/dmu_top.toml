@@ -173,6 +173,12 @@ from = ["u_apb_bridge.read_data"]
 to = ["u_apb_bridge.rdata_q"]
 reason = "held from the acknowledge until the request falls; captured only after the synchronized acknowledge"
 
+# The core reset also clears the bridge's pclk-side synchronizer of the core's ready state
+[[crossing]]
+scheme = "reset"
+from = ["west_release"]
+reason = "the clk side's reset clears the synchronizer of its ready state at once; a pclk flop reset by presetn alone resamples it, and the ready state stays low until the clk side has re-armed, so the clear's release finds its input low"
+
 # Raw resets: every section's reset is its synchronized release ANDed with the pin, so assertion is
 # asynchronous and release is timed on the section's own clock
 [[crossing]]
