@@ -286,9 +286,13 @@ slice-sources-check: $(SLICE_FINAL)/dmu_slice.lef
 # Sign-off of the slice at each grade, the whole run; the top's configurations name these folders
 SLICE_SIGNOFF ?= $(BUILD)/signoff/slice_full
 SLICE_SIGNOFF_F160 ?= $(BUILD)/signoff/slice_f160
+# The two grades' runs go side by side, the 160 MHz one's output printed when both have ended.
 slice-signoff: slice-views slice-routed-check slice-sources-check grade-files-check
-	$(SIGNOFF) run signoff/dmu_slice_f160.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF_F160)
-	$(SIGNOFF) run signoff/dmu_slice.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF)
+	@mkdir -p $(dir $(SLICE_SIGNOFF_F160))
+	( $(SIGNOFF) run signoff/dmu_slice_f160.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF_F160) \
+	    > $(SLICE_SIGNOFF_F160).log 2>&1; echo $$? > $(SLICE_SIGNOFF_F160).status ) & \
+	$(SIGNOFF) run signoff/dmu_slice.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF); status=$$?; wait; \
+	cat $(SLICE_SIGNOFF_F160).log; test $$status -eq 0 && test "$$(cat $(SLICE_SIGNOFF_F160).status)" = 0
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects

@@ -10,8 +10,11 @@ TOP_TYP_LIBS = $(SLICE_TYP_LIBS) $(TOP_SLICE_VIEWS)/dmu_slice_typ.lib
 # abstract. Each top configuration takes the slice's run of its own grade.
 TOP_SIGNOFF_F160 ?= $(BUILD)/signoff/top_f160
 top-signoff: top-views-final top-final grade-files-check
-	$(SIGNOFF) run signoff/dmu_top_f160.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_F160)
-	$(SIGNOFF) run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF)
+	@mkdir -p $(dir $(TOP_SIGNOFF_F160))
+	( $(SIGNOFF) run signoff/dmu_top_f160.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_F160) \
+	    > $(TOP_SIGNOFF_F160).log 2>&1; echo $$? > $(TOP_SIGNOFF_F160).status ) & \
+	$(SIGNOFF) run signoff/dmu_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF); status=$$?; wait; \
+	cat $(TOP_SIGNOFF_F160).log; test $$status -eq 0 && test "$$(cat $(TOP_SIGNOFF_F160).status)" = 0
 
 top-views-final:
 	@test "$(TOP_SLICE_VIEWS)" = "$(SLICE_FINAL)" || \
