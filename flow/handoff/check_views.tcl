@@ -32,6 +32,14 @@ set driver_pin [setting CHECK_DRIVER_PIN X]
 set optimistic_bound [setting CHECK_OPTIMISTIC_NS 0.015]
 set pessimistic_bound [setting CHECK_PESSIMISTIC_NS 0.080]
 
+# Ports listed beyond the optimistic bound, as {level mode side port}, each held to a bound of its
+# own (CHECK_LISTED_NS) instead; the hand-off's make file gives each one's reason. A listed port
+# past its own bound fails like any other.
+set listed {}
+if {[info exists ::env(CHECK_LISTED)]} { set listed $::env(CHECK_LISTED) }
+set listed_bound [setting CHECK_LISTED_NS 0.060]
+set listed_seen {}
+
 # Timing view of a level in a mode at a corner, as library and file name; the functional mode's has
 # no mode in its name
 proc view_name {level mode corner} {
@@ -526,7 +534,13 @@ foreach level $levels {
               }
               if {"exception" in $flags} continue
               set difference [expr {$actual - $expected}]
-              if {$difference > $optimistic_bound} {
+              set entry [list $level $mode $side $port]
+              if {$entry in $listed && $difference > $optimistic_bound && $difference <= $listed_bound} {
+                puts [format "check: listed %s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
+                              %.3f ns optimistic (listed, at most %.3f)" $case $side $port $actual $expected \
+                        $difference $listed_bound]
+                dict set listed_seen $entry 1
+              } elseif {$difference > $optimistic_bound} {
                 fail [format "%s: %s slack of %s is %.3f ns in the view and %.3f ns in the netlist,\
                               %.3f ns optimistic (at most %.3f)" $case $side $port $actual $expected \
                         $difference $optimistic_bound]
@@ -557,6 +571,13 @@ foreach level $levels {
         }
       }
     }
+  }
+}
+
+# Name the listed ports that no case read beyond the bound
+foreach entry $listed {
+  if {![dict exists $listed_seen $entry]} {
+    puts "check: note, listed [join $entry { }] is within the optimistic bound in every case"
   }
 }
 
