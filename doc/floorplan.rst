@@ -149,17 +149,23 @@ Both cycles met either way, and the worst paths lay inside the lanes. The
 split is kept, since the word registers at the fences make the two choices
 alike for the read.
 
-Read-capture registers
-----------------------
+Read-capture and input registers
+--------------------------------
 
 Each ``A_DOUT`` pin drives exactly one register, because the pin allows only
-64 fF. The macro step finds each register through that connection and places it
-in the rows just outside the halo on the pin side, as close to its own pin as a
-free site allows, and fixes it there. A 16.8 um scan flop is wider than the
-12.1 um pin pitch, so the registers fill two rows. The limit is 60 um from the
-pin; the placement gives about 20 um (10 um halo, two rows and the pin offset).
-The 15 um band beside each halo stays free of the lane fences, for these rows
-and for the hold buffers that the SRAM inputs need.
+64 fF. The macro step finds each register through that connection, and each
+register that drives an address, data or enable pin (``A_ADDR``, ``A_DIN``,
+``A_REN``, ``A_WEN``) through its own, and places them in the rows just
+outside the halo on the pin side, capture registers first, each as close to
+its own pin as a free site allows, and fixes them there. A register that finds
+its nearest row taken moves sideways along the row past those already placed
+rather than outward, so that a cluster of pins such as the eight address pins
+spreads along the edge. The 138 registers of a bank fill seven rows
+(26.5 um). The limit is 60 um from the pin. With every register of the read
+and address cycles at its pin, both cycles are alike for every bank, and the
+hold buffers that the SRAM inputs need at the fast corner stand at the pins.
+The 30 um band beside each halo stays free of the lane fences, for these rows
+and those buffers.
 
 Lanes
 -----

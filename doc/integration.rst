@@ -154,37 +154,35 @@ Both grades give the same differences at every port, because the period
 moves the view's and the netlist's slack alike. The slice's views agree with
 its netlist to 0.0018 ns optimistic and 0.0028 ns pessimistic with either
 driver, in both modes and at every corner. The top's largest differences are
-these, in ns, with the port and the side:
+these, in ns, with the port and the side (release 3.0's views, check run of
+the working build):
 
-===== ====== ================ ============================ ============================
-mode  corner driver           optimistic                   pessimistic
-===== ====== ================ ============================ ============================
-func  slow   ``sg13g2_buf_2`` 0.0194 hold ``scan_in[19]``  0.0215 setup ``scan_in[19]``
-func  slow   ``sg13g2_buf_1`` 0.0156 hold ``scan_in[19]``  0.0186 setup ``scan_in[19]``
-func  fast   ``sg13g2_buf_2`` 0.0159 hold ``scan_in[19]``  0.0166 setup ``scan_in[19]``
-func  fast   ``sg13g2_buf_1`` 0.0130 hold ``scan_in[19]``  0.0139 setup ``scan_in[19]``
-func  typ    ``sg13g2_buf_2`` 0.0181 hold ``scan_in[19]``  0.0188 setup ``scan_in[19]``
-func  typ    ``sg13g2_buf_1`` 0.0152 hold ``scan_in[19]``  0.0165 setup ``scan_in[19]``
-shift slow   ``sg13g2_buf_2`` 0.0594 setup ``presetn``     0.0215 setup ``scan_in[19]``
-shift slow   ``sg13g2_buf_1`` 0.0594 setup ``presetn``     0.0186 setup ``scan_in[19]``
-shift fast   ``sg13g2_buf_2`` 0.0175 setup ``presetn``     0.0166 setup ``scan_in[19]``
-shift fast   ``sg13g2_buf_1`` 0.0174 setup ``presetn``     0.0139 setup ``scan_in[19]``
-shift typ    ``sg13g2_buf_2`` 0.0338 setup ``presetn``     0.0188 setup ``scan_in[19]``
-shift typ    ``sg13g2_buf_1`` 0.0332 setup ``presetn``     0.0165 setup ``scan_in[19]``
-===== ====== ================ ============================ ============================
+===== ====== ================ ============================== ===============================
+mode  corner driver           optimistic                     pessimistic
+===== ====== ================ ============================== ===============================
+func  slow   ``sg13g2_buf_2`` 0.0032 hold ``scan_out[19]``   0.0116 setup ``code_data[114]``
+func  slow   ``sg13g2_buf_1`` 0.0030 hold ``scan_out[19]``   0.0090 setup ``code_data[114]``
+func  fast   ``sg13g2_buf_2`` 0.0016 setup ``coef_data[44]`` 0.0031 setup ``code_data[9]``
+func  fast   ``sg13g2_buf_1`` 0.0015 hold ``scan_out[19]``   0.0033 hold ``apb_wdata[7]``
+func  typ    ``sg13g2_buf_2`` 0.0022 hold ``scan_out[19]``   0.0038 setup ``scan_out[11]``
+func  typ    ``sg13g2_buf_1`` 0.0020 hold ``scan_out[19]``   0.0040 setup ``scan_out[11]``
+shift slow   ``sg13g2_buf_2`` 0.0510 setup ``presetn``       0.0116 setup ``code_data[114]``
+shift slow   ``sg13g2_buf_1`` 0.0502 setup ``presetn``       0.0090 setup ``code_data[114]``
+shift fast   ``sg13g2_buf_2`` 0.0151 setup ``presetn``       0.0031 setup ``code_data[9]``
+shift fast   ``sg13g2_buf_1`` 0.0149 setup ``presetn``       0.0033 hold ``apb_wdata[7]``
+shift typ    ``sg13g2_buf_2`` 0.0271 setup ``presetn``       0.0038 setup ``scan_out[11]``
+shift typ    ``sg13g2_buf_1`` 0.0265 setup ``presetn``       0.0040 setup ``scan_out[11]``
+===== ====== ================ ============================== ===============================
 
-Two ports of the top exceed the optimistic bound, so the check fails on
-release 3.0's views (32 findings over both grades). The view of
-``scan_in[19]`` reads about 0.02 ns more hold slack and as much less setup
-slack than the netlist in both modes, because its only load is a buffer that
-timing repair placed 1.33 mm from the pin (1,345 um of wire), which the model
-counts twice. Its hold optimism stays beyond the bound with
-``sg13g2_buf_1`` at the slow and typical corners (0.0156 and 0.0152 ns). In
-shift mode ``openroad`` carries a slow transition from a pin that
-``test_mode`` holds onto the reset path of ``presetn`` and reads its recovery
-worse on the netlist than the view does (0.0594 ns at the slow corner). Until
-these are resolved, take the optimistic figures above off the view's slack at
-the two ports, or time them on the netlist.
+Every top port's buffer stands at its pin and its first register behind it,
+so the views need no correction. One port is listed beyond the optimistic
+bound: ``presetn``'s recovery in the shift mode, which ``openroad`` reads up
+to 0.051 ns worse on the netlist than on the view at the slow corner (0.027 ns
+typical, 0.015 ns fast). Its path from the pin to the bridge's synchronizer
+clears runs through a weak inverter pair that repair placed, and the two
+timers price that wire apart. The check holds it to 0.060 ns of its own and
+prints it as listed. When you time the shift mode's reset recovery from the
+view, take 0.051 ns off ``presetn``'s slack, or time it on the netlist.
 
 ``make handoff-check-bad`` runs the check at the slow corner on five copies
 of the folder in ``build/handoff_check``, each with a manifest of its own and
@@ -198,6 +196,47 @@ only when the check fails on each copy with the message that the fault calls
 for. An arc fault counts only when the check names the altered pin with the
 constraints' own driver, since ``sg13g2_buf_1`` can take other ports beyond the
 bounds by itself.
+
+Changes from release 2.1
+------------------------
+
+Release 3.0 is a new layout of both levels with release 2.1's function,
+register map and ``ID`` (0x444D5503), built for the 160 MHz grade and signed
+off at both grades:
+
+============ ============== ================================== ========================
+grade        ``clk``        power on the workload (168 Hz at   power at 240 Hz, a line
+                            160 MHz), slice / top with slices  every 271 clocks
+============ ============== ================================== ========================
+160 MHz      6.25 ns        23.53 / 127.25 mW                  30.69 / 159.07 mW
+137 MHz      7.30 ns        20.00 / 108.35 mW                  not run
+============ ============== ================================== ========================
+
+The 240 Hz figures are the project's own (the sign-off's power analysis on a
+bench with a line every 271 clocks); the top's is its own cells' 36.33 mW and
+four slices at 30.69 mW. Plan the chip's supply for the 240 Hz figure at the
+160 MHz grade.
+
+* Unchanged: the top's outline and every pin of both levels, by name,
+  direction, layer and shape (``make lef-check`` against release 2.1's pin
+  tables); the port budgets, which are the requirements' own at both grades;
+  the power feed points; the function on every port, with two timing
+  differences inside that no port's protocol sees: a coefficient beat reaches
+  the ring two clocks after it is accepted (one more than before), so
+  ``RING`` counts it a clock later, and an APB access that starts a ``pclk``
+  cycle or more after a ``rst_n`` pulse in test mode is served where release
+  2.1 could end it with ``apb_slverr``.
+* Changed in the drop: every file, since the layout is new. The LEFs differ
+  from release 2.1's only in the pins' antenna figures. The constraints and
+  budget tables now come for each grade, with the grade in their names
+  (Hand-off views); release 2.1's names without a grade are gone. One set of
+  timing views serves both grades, and the views carry no per-port
+  correction.
+* The top's merged GDS holds each standard cell once (release 2.1's held the
+  slice's copies on top of the kit's, with the same geometry).
+* Spares: as in release 2.0, 280 spare cells and 120 ties a level, placed by
+  query off the scan chains and the clock tree (``doc/spares.rst``); none is
+  used.
 
 Changes from release 2.0
 ------------------------

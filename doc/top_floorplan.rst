@@ -169,14 +169,38 @@ ports                                            edge   place                   
                                                         after the first placement                        Metal4
 ================================================ ====== ================================================ =========
 
-Each coefficient word then meets its input register over its own slice, and
+Each coefficient word then meets its pin registers over its own slice, and
 only the handshake (``coef_valid``, ``coef_ready``), the frame mark, the write
-strobe and the ring address run along the spine from the centre. The input
-register's load enable, ``coef_valid`` with the registered ready, reaches the
-far end of the strip within the 3.3 ns input budget of ``coef_valid``; it is
-timed like every other path, with no exception. The top's own scan ports are
-placed once the chains are stitched, because only then are their end flops
-known.
+strobe and the ring address run along the spine from the centre. The pin
+registers take the bus on every edge, so no pin enables the 256 beat
+registers; the path from a pin register to the loader's skid entry and input
+register at the centre crosses up to 2.4 mm of spine in its own cycle. The
+top's own scan ports are placed once the chains are stitched, because only
+then are their end flops known.
+
+First cells at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+So that a port's timing view carries no wire between the pin and its first
+cell, every port of the top (APB, pixels, coefficients, codes, scan, test and
+resets) has its port buffer fixed at its pin, and the register behind it fixed
+in the nearest free place, before global placement (``flow/common/port_cells.tcl``,
+called from ``flow/top/rows.tcl``). The place nearest each pin is kept free
+for the buffer, which the flow inserts only in global placement and
+``flow/top/port_buffers.tcl`` then fixes there, and two delay cells' width
+(8.64 um) is left beside each register for the hold buffers that repair adds
+once the tree stands. The APB bridge's registers thus stand at the west-end
+pins, the pixel and coefficient pin registers under their north pins, and the
+code registers over the slices' south pins (slice floorplan). The registers
+are found by their connections, through buffers.
+
+``make top-port-check`` bounds, for every port but the clocks and the
+high-fanout reset and test ports, the port net from the pin to its first cell
+to 34.0 um, the length over which ``sg13g2_buf_2`` driving 10 fF changes the
+delay by 0.015 ns, and the first register's distance from its pin to 100 um.
+On the routed top of release 3.0 all 785 judged ports pass (longest port net
+22.3 um, ``coef_ready``; farthest first register 74.4 um, ``apb_rdata[9]``);
+release 2.1's top has 290 ports beyond the bounds.
 
 Registers placed with the slices
 --------------------------------
