@@ -101,8 +101,9 @@ CLOCK_POWER_BEFORE_SLICE ?= $(BUILD)/signoff/release_2_1/slice_full
 CLOCK_POWER_BEFORE_TOP ?= $(BUILD)/signoff/release_2_1/top_eco
 .PHONY: clock-power
 clock-power:
-	python3 flow/clock_power.py "2.1 slice=$(CLOCK_POWER_BEFORE_SLICE)" "3.0 slice=$(SLICE_SIGNOFF_F160)" \
-	  "2.1 top=$(CLOCK_POWER_BEFORE_TOP)" "3.0 top=$(TOP_SIGNOFF_F160)" \
+	python3 flow/clock_power.py "2.1 slice=$(CLOCK_POWER_BEFORE_SLICE)" "3.0 slice 137=$(SLICE_SIGNOFF)" \
+	  "3.0 slice 160=$(SLICE_SIGNOFF_F160)" "2.1 top=$(CLOCK_POWER_BEFORE_TOP)" "3.0 top 137=$(TOP_SIGNOFF)" \
+	  "3.0 top 160=$(TOP_SIGNOFF_F160)" \
 	  --title "Clock tree power by level, releases 2.1 and 3.0" --out runs/clock_power_release_3_0.rst
 
 # The worst setup and hold path of each mode and corner of the four sign-off runs (a generated

@@ -369,4 +369,20 @@ foreach corner $corners {
   }
 }
 close $whole
+
+# Keep the worst path of each class in full, for the run records
+set paths [open $out/$mode.worst.rpt w]
+foreach corner $corners {
+  foreach {class selection} [list registers [list -from [all_registers] -to [all_registers]] \
+                                  inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]] {
+    foreach kind {max min} {
+      puts $paths "flat: $mode $corner $class [expr {$kind eq "max" ? "setup" : "hold"}]"
+      with_output_to_variable text {
+        report_checks {*}$selection -path_delay $kind -corner $corner -format end -group_path_count 1
+      }
+      puts $paths $text
+    }
+  }
+}
+close $paths
 exit 0

@@ -111,3 +111,12 @@ flat_timing_21,both,6_final,0.307,0.000,0.061,,,,ecb896f,flat run of the ECO'd t
 release_2_1,both,6_final,0.364,0.000,0.063,,0,,5f30808,clean clone make signoff in 30 min 56 s: SIGNOFF PASS dmu_slice 30 and dmu_top_eco 33 with record compared; layouts byte for byte the working build's; make handoff and handoff-check PASS; handoff-check-bad fails on all five faults
 ci_5,both,3_place,,,,,,,5f30808,.ci/run in a clean clone with an empty environment: all checks passed in 13 min 59 s; release 2.1's bench on its RTL included
 top_extra_drc_22,dmu_top,6_final,,,,,,,5f30808,the kit's extra DRC rules on release 2.1's top with the slice as a black box: time-out at 250 min; main rules and parts 1 2 3 5 clean; parts 0 and 4 unfinished after 4 h 10 min
+trial_160,both,4_cts,-0.280,,0.088,,,,2a219ed,release 2.1's RTL at 6.25 ns with the tree: slice meets (cycle 4 +0.29 ns bank 3; SRAM read +0.30 ns); top misses coef_valid into the loader -0.280 ns and the end release -0.023 ns (runs/trial_160.rst)
+flat21_at625,both,6_final,-0.925,,0.061,,,,5f30808,release 2.1's routed netlists and sign-off parasitics timed flat at 6.25 ns: cycle 4 -0.42 ns (banks 1 and 3) and -0.03 ns (banks 0 and 2); coef_valid -0.925 ns; SRAM read +0.185 ns
+slice_f160,dmu_slice,6_final,0.090,0.000,0.104,,0,506600,35d0f28,whole sign-off at 6.25 ns with --record: SIGNOFF PASS 29 checks; 23.53 mW; least setup anchors into a lane's recip_q
+slice_full_30,dmu_slice,6_final,0.774,0.000,0.104,,0,506600,35d0f28,whole sign-off of the 3.0 slice at 7.30 ns with --record: SIGNOFF PASS 29 checks; 20.00 mW
+top_f160,dmu_top,6_final,0.380,0.000,0.065,,0,414540,b647e6c,whole sign-off at 6.25 ns with --record: SIGNOFF PASS 30 checks; 127.25 mW with four slices; levels taken from slice_f160
+topbe_full_30,dmu_top,6_final,1.430,0.000,0.065,,0,414540,b647e6c,whole sign-off of the 3.0 top at 7.30 ns with --record: SIGNOFF PASS 30 checks; 108.35 mW; levels taken from slice_full
+flat_timing_30,both,6_final,0.049,0.000,0.065,,,,b647e6c,flat runs at 6.25 and 7.30 ns from the 160 MHz sign-off runs: no negative slack; read pipeline least +0.299 ns (SRAM read cycle) at 6.25 ns
+power_240hz,both,6_final,,,,,,,b647e6c,own power runs with a line every 271 clocks: slice 30.69 mW; top's own cells 36.33 mW; top with four slices 159.07 mW
+handoff_check_30,both,6_final,,,,,,,06eaaaa,hand-off views at both grades with sg13g2_buf_2 and sg13g2_buf_1: at most 0.0032 ns optimistic but presetn's shift recovery 0.051 ns (listed)

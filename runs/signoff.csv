@@ -43,19 +43,19 @@ dmu_slice_f160,timed_endpoints,19324
 dmu_slice_f160,wire_length_um,2.34354e+06
 dmu_top,bench_code_clocks,135
 dmu_top,bench_coef_clocks,270
-dmu_top,cell_area_um2,369499
+dmu_top,cell_area_um2,414540
 dmu_top,core_area_um2,6.99322e+06
 dmu_top,die_area_um2,7.07561e+06
-dmu_top,excepted_endpoints,5006
-dmu_top,exceptions,15
-dmu_top,hold_slack_ns,0.062963
-dmu_top,max_delays_ns,21.9
+dmu_top,excepted_endpoints,6036
+dmu_top,exceptions,18
+dmu_top,hold_slack_ns,0.065161
+dmu_top,max_delays_ns,66
 dmu_top,period_ns,7.3
-dmu_top,power_mw,103.769
-dmu_top,setup_slack_ns,0.366647
-dmu_top,synth_cells,9510
-dmu_top,timed_endpoints,19030
-dmu_top,wire_length_um,2.31368e+06
+dmu_top,power_mw,108.346
+dmu_top,setup_slack_ns,1.43025
+dmu_top,synth_cells,10663
+dmu_top,timed_endpoints,21090
+dmu_top,wire_length_um,2.42093e+06
 dmu_top_eco,bench_code_clocks,135
 dmu_top_eco,bench_coef_clocks,270
 dmu_top_eco,cell_area_um2,369499
@@ -71,3 +71,18 @@ dmu_top_eco,setup_slack_ns,0.363524
 dmu_top_eco,synth_cells,9523
 dmu_top_eco,timed_endpoints,19030
 dmu_top_eco,wire_length_um,2.31502e+06
+dmu_top_f160,bench_code_clocks,135
+dmu_top_f160,bench_coef_clocks,270
+dmu_top_f160,cell_area_um2,414540
+dmu_top_f160,core_area_um2,6.99322e+06
+dmu_top_f160,die_area_um2,7.07561e+06
+dmu_top_f160,excepted_endpoints,6036
+dmu_top_f160,exceptions,18
+dmu_top_f160,hold_slack_ns,0.065161
+dmu_top_f160,max_delays_ns,60.75
+dmu_top_f160,period_ns,6.25
+dmu_top_f160,power_mw,127.25
+dmu_top_f160,setup_slack_ns,0.380247
+dmu_top_f160,synth_cells,10663
+dmu_top_f160,timed_endpoints,21090
+dmu_top_f160,wire_length_um,2.42093e+06
