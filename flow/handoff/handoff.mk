@@ -225,12 +225,10 @@ handoff-check-bad:
 	done
 	@echo "handoff-check-bad: the check failed on every fault as expected"
 
-# The manifests of releases 1.1 and 2.0, and of release 2.0 and this build, side by side, for the
-# integration notes (generated files, committed); release_1_1.MANIFEST and release_2_0.MANIFEST are
-# those releases' drops' manifests, as their make handoff wrote them
+# The manifests of release 2.1 and this build side by side, for the integration notes (a generated
+# file, committed); release_2_1.MANIFEST is that release's drop's manifest, as its make handoff
+# wrote it, as release_1_1.MANIFEST and release_2_0.MANIFEST are theirs
 .PHONY: handoff-manifests
 handoff-manifests:
-	python3 flow/handoff/compare_manifests.py flow/handoff/release_1_1.MANIFEST flow/handoff/release_2_0.MANIFEST \
-	  --names 1.1 2.0 --out doc/handoff_manifests.rst
-	python3 flow/handoff/compare_manifests.py flow/handoff/release_2_0.MANIFEST $(HANDOFF)/MANIFEST \
-	  --names 2.0 2.1 --out doc/handoff_manifests_2_1.rst
+	python3 flow/handoff/compare_manifests.py flow/handoff/release_2_1.MANIFEST $(HANDOFF)/MANIFEST \
+	  --names 2.1 3.0 --out doc/handoff_manifests_3_0.rst
