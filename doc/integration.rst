@@ -238,6 +238,11 @@ four slices at 30.69 mW. Plan the chip's supply for the 240 Hz figure at the
   query off the scan chains and the clock tree (``doc/spares.rst``); none is
   used.
 
+Both drops' manifests, file by file (``make handoff-manifests``, on release
+3.0's drop from its release build):
+
+.. include:: handoff_manifests_3_0.rst
+
 Changes from release 2.0
 ------------------------
 
