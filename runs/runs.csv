@@ -120,3 +120,5 @@ topbe_full_30,dmu_top,6_final,1.430,0.000,0.065,,0,414540,b647e6c,whole sign-off
 flat_timing_30,both,6_final,0.049,0.000,0.065,,,,b647e6c,flat runs at 6.25 and 7.30 ns from the 160 MHz sign-off runs: no negative slack; read pipeline least +0.299 ns (SRAM read cycle) at 6.25 ns
 power_240hz,both,6_final,,,,,,,b647e6c,own power runs with a line every 271 clocks: slice 30.69 mW; top's own cells 36.33 mW; top with four slices 159.07 mW
 handoff_check_30,both,6_final,,,,,,,06eaaaa,hand-off views at both grades with sg13g2_buf_2 and sg13g2_buf_1: at most 0.0032 ns optimistic but presetn's shift recovery 0.051 ns (listed)
+release_3_0,both,6_final,0.090,0.000,0.065,,0,,dd3a107,clean clone make signoff in 34 min 7 s: SIGNOFF PASS dmu_slice_f160 30 dmu_slice 30 dmu_top_f160 31 dmu_top 31 with record compared; layouts byte for byte the working build's; make handoff 52 files; handoff-check PASS (presetn listed); handoff-check-bad fails on all five faults; lef-check PASS; signoff --release PASS on all four
+ci_6,both,3_place,,,,,,,3ad0d54,.ci/run in a clean clone with an empty environment: all checks passed in 15 min 18 s

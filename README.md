@@ -47,9 +47,9 @@ top port's first cell stands at its pin (`runs/layout_release_3_0.rst`).
 | hand-off views against the netlist | at most 0.015 ns optimistic | at most 0.0032 ns optimistic at every port with `sg13g2_buf_2` and `sg13g2_buf_1`, but presetn's shift-mode recovery, 0.051 ns (listed, below) | same | `make handoff-check` |
 | top GDS | each standard cell once | 193 kit cells as in the kit | | `make top-gds-check` |
 
-The figures come from the whole sign-off runs of the working build, whose RTL,
-flow, constraints and configurations are those of commit b647e6c (the commits
-after it change records and checks only); the worst path of each mode and corner is in
+The figures come from the whole sign-off runs of the release build of commit
+dd3a107, which repeated the working build's layouts byte for byte; the worst
+path of each mode and corner is in
 `runs/worst_paths_release_3_0.rst`, the flat runs by slice and bank in
 `runs/flat_timing_release_3.0_f160.rst` and `runs/flat_timing_release_3.0_137.rst`,
 and power by kind and unit in `runs/power_release_3_0.rst`. Every run that
@@ -57,9 +57,10 @@ decided something has a row in `runs/runs.csv`.
 
 ## Status
 
-Release 3.0 is in its release build (below). In the working build all four
-configurations give SIGNOFF PASS, with the lock compared, the power goals met
-and the figures recorded in `runs/signoff.csv`; the flat runs at both grades
+Release 3.0 is signed off at both levels and both grades. In the release
+build all four configurations give SIGNOFF PASS, with the lock compared, the
+power goals met and the figures compared with `runs/signoff.csv`; the flat
+runs at both grades
 show no negative slack, and the project's own checks pass: scan shift
 through all 24 chains, four-state reset at both levels, equivalence, the
 gated-clock report, the floorplan checks of both levels, the port-wire check,
@@ -150,6 +151,18 @@ the chip's power plan, and every spare cell.
 
 ## Releases
 
+Release 3.0 is commit dd3a107. A clean clone of it passed `make signoff` in
+34 minutes 7 seconds at `THREADS=4`: both layouts built from RTL, SIGNOFF
+PASS on `dmu_slice_f160` and `dmu_slice` (30 checks each) and on
+`dmu_top_f160` and `dmu_top` (31 checks each), with the lock, the levels and
+the recorded figures compared, every own check passing, and every final file
+of both levels byte for byte the working build's (`runs/release_3_0.rst`).
+`make handoff` (52 files), `make handoff-check` (both grades, both modes,
+every corner, two drivers), `make handoff-check-bad` (all five faults caught)
+and `make lef-check` then passed on it, and `signoff run --release` passed on
+all four configurations. `.ci/run` passed in another clean clone of commit
+3ad0d54, whose checks the release commit keeps, in 15 minutes 18 seconds.
+
 Release 2.1 is commit 5f30808. A clean clone of it passed `make signoff` in
 30 minutes 56 seconds at `THREADS=4`: release 2.0's slice and top rebuilt,
 the patches applied, the metal-only ECO made, SIGNOFF PASS on the slice (30
@@ -178,7 +191,9 @@ passed `.ci/run` in a clean clone in 12 minutes 14 seconds
 (`runs/release_2_0.rst`, "Rebuilt on a replaced machine").
 
 Release 1.0 is commit 6f2f99d, release 1.1 is commit 9338eaa, release 2.0
-is commit ee67e94 and release 2.1 is commit 5f30808. Each builds from a clean checkout of its commit with `make
+is commit ee67e94 and release 2.1 is commit 5f30808. Release 2.1 is release
+2.0 with a metal-only ECO at the top (the patches that its commit holds in
+`eco/`), signed off as `dmu_top_eco`. Each builds from a clean checkout of its commit with `make
 signoff` and `make handoff`,
 with `build/` linked to an empty folder; their records are
 `runs/release_1.rst`, `runs/release_1_1.rst`, `runs/release_2_0.rst` and
