@@ -254,7 +254,9 @@ CROSS_DIR := $(TESTS_BUILD)/release_crosscheck
 CROSS_TEST ?= workload
 CROSS_JOBS ?= 1
 CROSS_TIMEOUT ?= 900
-CROSS_NETLISTS_A ?= /var/cache/dmu/rel21/top/dmu_top.v /var/cache/dmu/rel21/slice/dmu_slice.v
+# Release 2.1's routed netlists come from a build of its commit, 5f30808 (build/eco/dmu_top/final/dmu_top.v
+# and build/dmu_slice/final/dmu_slice.v there); give their paths as CROSS_NETLISTS_A
+CROSS_NETLISTS_A ?= ../rel21/build/eco/dmu_top/final/dmu_top.v ../rel21/build/dmu_slice/final/dmu_slice.v
 CROSS_NETLISTS_B ?= $(TOP_FINAL)/dmu_top.v $(SLICE_FINAL)/dmu_slice.v
 CROSS_CHECK = python3 tests/release_crosscheck.py --simulate '$(call SIMULATE,{files},dmu_tb,1) $(SIMULATE_THREADS)' \
   --models $(NETLIST_MODELS) --bench tb/dmu_tb.sv --monitor tests/code_monitor.sv --test $(CROSS_TEST) \

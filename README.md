@@ -90,7 +90,8 @@ equivalence of each netlist with the RTL; the whole sign-off of both levels
 at both grades; the flat runs in both modes at the slow and fast corners at
 both grades; the 240 Hz power runs; the lockstep comparison with release
 2.1's RTL (each design with its own coefficient source) and the cross-check
-of both releases' codes on the workload run, cycle by cycle; every clock
+of both releases' codes on the workload run, cycle by cycle, on RTL and on
+both releases' routed netlists (8,640 equal code lines); every clock
 gate's enable stuck at 0; the project's scan, reset, gated-clock, floorplan,
 port-wire, GDS and LEF checks; the hand-off views with their check at both
 grades and two drivers; the design review of the changed pipeline.
@@ -107,7 +108,9 @@ and release 2.0's top 96, 15 and 24 stay undecided; the bench checks that a
 commit transfer goes on unchanged only through `CTRL.COMMIT` and the staging
 registers, and an unlisted write that aliased `STATUS` would not be seen while
 `STATUS` reads 0; `RING` reads one word fewer than release 2.1 in the clock
-after a beat, since a beat reaches the ring a clock later.
+after a beat, since a beat reaches the ring a clock later; the router tapers
+10.4 um of five clock nets' non-default rule near pins (a warning, DRT-9919;
+the spacing warning against held wires of release 2.1's ECO is gone).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the
 IHP SG13G2 PDK, Verilator, OpenROAD, KLayout with its Python module, `patch`
