@@ -260,10 +260,13 @@ for faults for about ten minutes (V1 to V6). B1 was found by the testbench at
      - Every section's reset is the pin ANDed with its synchronized release, and the pin's path
        is bounded to two core periods. If the pin reached a section's gate after the synchronized
        release, that section would leave reset on the pin's edge, which no timing check covers.
-     - Open. The release registers stand beside the synchronizer and the ends' releases come a
-       clock later, so the order holds as long as the pin reaches each gate within a core period
-       of the synchronizer, but no check compares the two arrivals at each gate.
-     - Reasoning only; listed as open
+     - Each gate is found by its connections and the two arrivals compared on the routed top: the
+       raw pin's latest arrival at the gate, counted from its own arrival at the port, against the
+       synchronized release's earliest, one clock (the centre) or two (the ends) after the
+       synchronizer's first stage. The release registers stand beside the synchronizer, so the
+       order holds with at least 6.36 ns to spare at 6.25 ns.
+     - ``make top-reset-order`` at both corners (fails at a 1.0 ns clock, where the ends' margin
+       is -1.27 ns)
    * - V3
      - minor
      - ``coef_ready`` and ``code_strobe`` may stay active for up to two clocks after the pin

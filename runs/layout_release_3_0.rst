@@ -137,7 +137,8 @@ Pictures
 Not done
 --------
 
-The raw reset's arrival at each section's reset gate is not compared with the
-synchronized release there (design review, V2). The presetn recovery in the
-shift mode reads up to 0.051 ns more slack in the top's view than in its
-netlist and is listed in the hand-off check.
+The presetn recovery in the shift mode reads up to 0.051 ns more slack in
+the top's view than in its netlist and is listed in the hand-off check. The
+order of the raw reset and the synchronized release at each section's reset
+gate was checked after the release commit, on its layouts (``make
+top-reset-order``, least margin 6.36 ns).

@@ -2,7 +2,7 @@
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-report top-picture top-cts \
         top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing \
-        top-sources top-sources-check top-check top-port-check top-gds-check
+        top-sources top-sources-check top-check top-port-check top-gds-check top-reset-order
 
 # ---------------------------------------------------------------------------------------------
 # Slice views
@@ -290,6 +290,20 @@ top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORT
 	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@ls -l $(TOP_FINAL)
+
+# Order of the raw reset and the synchronized release at each section's reset gate, on the routed
+# top at both corners and the faster grade's clock
+TOP_ORDER_INPUTS = ORDER_DB=$(TOP_RESULTS)/6_final.odb ORDER_SDC=$(TOP_SDC) CLK_PERIOD=6.25
+.PHONY: top-reset-order
+top-reset-order: $(TOP_FINAL)/dmu_top.gds
+	$(TOP_ORDER_INPUTS) ORDER_CORNER=slow ORDER_LIBS='$(TOP_SLOW_LIBS)' \
+	  ORDER_SPEF=$(TOP_RESULTS)/6_final_parasitics/slow.spef $(PLACE_ROUTE_COMMAND) flow/top/reset_order.tcl \
+	  > $(TOP_REPORTS)/reset_order_slow.log 2>&1 || { tail -5 $(TOP_REPORTS)/reset_order_slow.log; exit 1; }
+	@grep "^reset_order:" $(TOP_REPORTS)/reset_order_slow.log
+	$(TOP_ORDER_INPUTS) ORDER_CORNER=fast ORDER_LIBS='$(TOP_FAST_LIBS)' \
+	  ORDER_SPEF=$(TOP_RESULTS)/6_final_parasitics/fast.spef $(PLACE_ROUTE_COMMAND) flow/top/reset_order.tcl \
+	  > $(TOP_REPORTS)/reset_order_fast.log 2>&1 || { tail -5 $(TOP_REPORTS)/reset_order_fast.log; exit 1; }
+	@grep "^reset_order:" $(TOP_REPORTS)/reset_order_fast.log
 
 # Kit cells of the merged GDS against the kit: shapes per layer, no repeated or renamed cells
 top-gds-check: $(TOP_FINAL)/dmu_top.gds

@@ -77,8 +77,6 @@ Open:
   open timer reads up to 0.051 ns worse on the top's netlist than on its view
   (slow corner; 0.027 ns typical, 0.015 ns fast). Every other port at both
   grades, modes, corners and drivers is within 0.0032 ns.
-* The raw reset's arrival at each section's reset gate is not compared with
-  the synchronized release there (design review, V2).
 * The strip is 14.2:1 against about 16:1 after three attempts (`tb/pending`);
   not tried again in this release.
 
@@ -93,7 +91,10 @@ both grades; the 240 Hz power runs; the lockstep comparison with release
 of both releases' codes on the workload run, cycle by cycle, on RTL and on
 both releases' routed netlists (8,640 equal code lines); every clock
 gate's enable stuck at 0; the project's scan, reset, gated-clock, floorplan,
-port-wire, GDS and LEF checks; the hand-off views with their check at both
+port-wire, GDS and LEF checks; the order of the raw reset and the
+synchronized release at each section's reset gate (`make top-reset-order`,
+least margin 6.36 ns, added after the release commit and run on its layouts);
+the hand-off views with their check at both
 grades and two drivers; the design review of the changed pipeline.
 
 Not run: metal density fill (left to the chip). A sweep of the offset between
