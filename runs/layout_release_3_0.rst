@@ -73,6 +73,12 @@ The read pipeline by bank, with the SRAM read cycle, is in the flat tables of
 both grades (``runs/flat_timing_release_3.0_f160.rst`` and
 ``runs/flat_timing_release_3.0_137.rst``).
 
+Each SRAM's clock arrives 0.15 to 0.21 ns before its first read-capture
+register at the slow corner (1.35 to 1.37 ns against 1.53 to 1.56 ns, the
+slice's routed check), so the macro is clocked early as the plan asks, and
+the address cycle keeps +4.3 ns. No further skew was put in: the read cycle
+meets with +0.30 ns in the flat run.
+
 The held APB fields' bound assumes that the skew between the ``pclk``
 registers of the held fields and of the request, and between the request's
 first synchronizer stage and the ``clk`` registers that read the fields, stays
