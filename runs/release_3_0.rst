@@ -49,9 +49,9 @@ both levels' final folders (GDS, DEF, LEF, netlists, timing views and
 parasitics) has the same SHA-256 in both builds, so the working build's
 records and figures are the release's.
 
-``.ci/run`` passed in another clean clone, with an empty environment and
-HOME, in 15 minutes 18 seconds (commit 3ad0d54, whose checks the release
-commit keeps).
+``.ci/run`` passed in other clean clones, with an empty environment and
+HOME, of commit 3ad0d54 in 15 minutes 18 seconds and of commit c6bc6f7, whose
+checks are the release commit's, in 13 minutes 9 seconds.
 
 Hand-off
 --------

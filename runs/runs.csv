@@ -124,3 +124,4 @@ release_3_0,both,6_final,0.090,0.000,0.065,,0,,dd3a107,clean clone make signoff 
 ci_6,both,3_place,,,,,,,3ad0d54,.ci/run in a clean clone with an empty environment: all checks passed in 15 min 18 s
 xcheck_net_30,both,6_final,,,,,,,801e9b6,release 2.1's routed netlists (ECO'd top with 2.0's slices) and release 3.0's on the locked bench's workload run: both pass; 8640 of 8640 code lines equal clock by clock
 reset_order_30,dmu_top,6_final,,,,,,,3789937,raw rst_n against the synchronized release at the 3 section reset gates of the routed top at 6.25 ns: least margin 6.53 ns slow and 6.36 ns fast; fails at a 1.0 ns clock (-1.27 ns)
+ci_7,both,3_place,,,,,,,c6bc6f7,.ci/run in a clean clone with an empty environment: all checks passed in 13 min 9 s

@@ -164,8 +164,9 @@ of both levels byte for byte the working build's (`runs/release_3_0.rst`).
 `make handoff` (52 files), `make handoff-check` (both grades, both modes,
 every corner, two drivers), `make handoff-check-bad` (all five faults caught)
 and `make lef-check` then passed on it, and `signoff run --release` passed on
-all four configurations. `.ci/run` passed in another clean clone of commit
-3ad0d54, whose checks the release commit keeps, in 15 minutes 18 seconds.
+all four configurations. `.ci/run` passed in clean clones of commit 3ad0d54
+(15 minutes 18 seconds) and of commit c6bc6f7, whose checks are the release
+commit's (13 minutes 9 seconds).
 
 Release 2.1 is commit 5f30808. A clean clone of it passed `make signoff` in
 30 minutes 56 seconds at `THREADS=4`: release 2.0's slice and top rebuilt,
