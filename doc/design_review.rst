@@ -87,7 +87,7 @@ C2   serious  A mark in mid-line abandoned a line after 101   The loader skips a
               words, so the next line started at an odd ring  starts at an even address; the skipped word   odd number of words)
               address, its groups' words fell into two bank   is freed with the new line.
               pairs, and the slices read the wrong banks.
-S7   minor    A line cut short in stream k also takes the     None: the slice cannot hold a second line.    specification (Halo and
+S7   minor    A line cut short in stream k also takes the    None: the slice cannot hold a second line.    specification (Halo and
               left halo of slice k+1, which then sends       The behaviour is stated, and the flag is      output order); not tested
               group 0 as zero and drops its next line.       set.
 ==== ======== ============================================== ============================================= ==========================
