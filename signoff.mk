@@ -18,7 +18,7 @@ top-signoff: top-views-final top-final grade-files-check
 
 top-views-final:
 	@test "$(TOP_SLICE_VIEWS)" = "$(SLICE_FINAL)" || \
-	  { echo "top-signoff: the top would be built on $(TOP_SLICE_VIEWS); run make slice-views first"; exit 1; }
+	  { echo "$(MAKECMDGOALS): the top would be built on $(TOP_SLICE_VIEWS); run make slice-views first"; exit 1; }
 
 # Checks that the sign-off command does not make: flat timing across both levels, scan shift and
 # reset state of the routed netlists, equivalence, floorplan and scan targets of both levels

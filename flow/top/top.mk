@@ -286,7 +286,9 @@ top-sources: $(TOP_RESULTS)/2_floorplan.odb
 top-sources-check: $(TOP_RESULTS)/2_floorplan.odb
 	python3 flow/top/power_sources.py check --feeds $(TOP_FEEDS) --config signoff/dmu_top.toml
 
-top-final: $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORTS_6_final) top-sources-check
+# The merged GDS takes the routed slice, so the final top is never built on the early abstract:
+# from a build without the slice's final views, make stops at once and names the step to run first.
+top-final: top-views-final $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORTS_6_final) top-sources-check
 	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@ls -l $(TOP_FINAL)
