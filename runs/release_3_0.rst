@@ -86,3 +86,18 @@ Release bars
 ``signoff run --release`` passed on all four configurations in the release
 clone, each with its own output folder: ``dmu_slice_f160`` and ``dmu_slice``
 with 30 checks, ``dmu_top_f160`` and ``dmu_top`` with 31, nothing open.
+
+Rebuilt on a replaced machine
+-----------------------------
+
+The release was built again on another machine, from an empty build folder,
+at commit 0bb4ec4 (the release's sources and checks, with the later records
+and the make guard for ``top-final``): ``make signoff THREADS=4
+SIGNOFF_CORES=5`` took 31 minutes 27 seconds and gave SIGNOFF PASS on
+``dmu_slice`` and ``dmu_slice_f160`` (30 passed each) and on ``dmu_top`` and
+``dmu_top_f160`` (31 passed each), with the record compared, and every own
+check passed. ``make handoff`` then wrote the 52 files of the drop, each with
+the same SHA-256 as release 3.0's drop (``doc/handoff_manifests_3_0.rst``):
+the layouts, netlists, parasitics and views repeat byte for byte on the
+other machine, and so do the sign-off figures (slice setup +0.090 and +0.774
+ns, top +0.380 and +1.430 ns; power 23.53, 20.00, 127.25 and 108.35 mW).

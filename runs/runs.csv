@@ -125,3 +125,6 @@ ci_6,both,3_place,,,,,,,3ad0d54,.ci/run in a clean clone with an empty environme
 xcheck_net_30,both,6_final,,,,,,,801e9b6,release 2.1's routed netlists (ECO'd top with 2.0's slices) and release 3.0's on the locked bench's workload run: both pass; 8640 of 8640 code lines equal clock by clock
 reset_order_30,dmu_top,6_final,,,,,,,3789937,raw rst_n against the synchronized release at the 3 section reset gates of the routed top at 6.25 ns: least margin 6.53 ns slow and 6.36 ns fast; fails at a 1.0 ns clock (-1.27 ns)
 ci_7,both,3_place,,,,,,,c6bc6f7,.ci/run in a clean clone with an empty environment: all checks passed in 13 min 9 s
+top_extra_drc_30,dmu_top,6_final,,,,,,,c71bf2d,kit's extra DRC rules on 3.0's top (slices black boxes) with a 420-min time-out started 2 h 33 min into a session: main rules and extra parts 1 2 3 5 clean; parts 0 and 4 still running after about 1 h 45 min when the machine was shut down; no verdict
+slice_decks_30,dmu_slice,6_final,,,,,0,,0bb4ec4,drc and lvs alone on the rebuilt slice GDS (byte for byte 3.0's) so that the top's extra DRC takes it as a black box: both passed
+rebuild_30,both,6_final,0.090,0.000,0.065,,0,,0bb4ec4,make signoff from an empty build on a replaced machine in 31 min 27 s: SIGNOFF PASS on all four with record compared; own checks pass; make handoff 52 files all with release 3.0's SHA-256
