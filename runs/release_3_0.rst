@@ -101,3 +101,5 @@ the same SHA-256 as release 3.0's drop (``doc/handoff_manifests_3_0.rst``):
 the layouts, netlists, parasitics and views repeat byte for byte on the
 other machine, and so do the sign-off figures (slice setup +0.090 and +0.774
 ns, top +0.380 and +1.430 ns; power 23.53, 20.00, 127.25 and 108.35 mW).
+``.ci/run`` passed there in a clean clone of 0bb4ec4, with an empty
+environment and ``HOME``, in 15 minutes 22 seconds.

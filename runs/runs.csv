@@ -128,3 +128,4 @@ ci_7,both,3_place,,,,,,,c6bc6f7,.ci/run in a clean clone with an empty environme
 top_extra_drc_30,dmu_top,6_final,,,,,,,c71bf2d,kit's extra DRC rules on 3.0's top (slices black boxes) with a 420-min time-out started 2 h 33 min into a session: main rules and extra parts 1 2 3 5 clean; parts 0 and 4 still running after about 1 h 45 min when the machine was shut down; no verdict
 slice_decks_30,dmu_slice,6_final,,,,,0,,0bb4ec4,drc and lvs alone on the rebuilt slice GDS (byte for byte 3.0's) so that the top's extra DRC takes it as a black box: both passed
 rebuild_30,both,6_final,0.090,0.000,0.065,,0,,0bb4ec4,make signoff from an empty build on a replaced machine in 31 min 27 s: SIGNOFF PASS on all four with record compared; own checks pass; make handoff 52 files all with release 3.0's SHA-256
+ci_8,both,3_place,,,,,,,0bb4ec4,.ci/run in a clean clone with an empty environment on the replaced machine: all checks passed in 15 min 22 s
