@@ -55,19 +55,25 @@ The checked GDS holds no cell of the slices or the SRAMs. This time the
 sign-off command started parts 0 and 4 first, so they held two of the three
 cores from the start, and the other parts ran one after another on the third.
 
-At the time of this record's commit (20 minutes after the start):
+Times are the deck's own (KLayout's "completed in"); each part's markers were
+counted in its report:
 
 ============== ============= ===============================================
 part           ended after   result
 ============== ============= ===============================================
 extra part 1   6 min         clean (LU.a, 0 markers)
 extra part 2   8 min         clean (LU.d, 0 markers)
-extra part 3   running       started after part 2
-extra part 0   running       started first
-extra part 4   running       started first
-main rules     not started   queued behind part 3
-extra part 5   not started   queued
+extra part 3   6 min         clean (LU.d1, 0 markers)
+extra part 5   3 min         clean (93 rules, 0 markers)
+main, wells    2 min         clean (0 markers)
+main, front    3 min         clean (0 markers)
+main, back     3 min         clean (0 markers)
+extra part 0   running       started first, at 08:32 UTC (181 rules)
+extra part 4   running       started first, at 08:32 UTC (LU.c, LU.c1)
 ============== ============= ===============================================
+
+All but parts 0 and 4 had ended clean 35 minutes after the start. Parts 0
+and 4 write nothing to their logs until they end.
 
 Why parts 0 and 4 take so long
 ------------------------------
