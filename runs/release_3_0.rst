@@ -103,3 +103,6 @@ other machine, and so do the sign-off figures (slice setup +0.090 and +0.774
 ns, top +0.380 and +1.430 ns; power 23.53, 20.00, 127.25 and 108.35 mW).
 ``.ci/run`` passed there in a clean clone of 0bb4ec4, with an empty
 environment and ``HOME``, in 15 minutes 22 seconds.
+``make handoff-check`` passed there too, in 20 minutes 22 seconds, with the
+same largest differences as above (presetn's shift recovery 0.0510 ns,
+listed; every other port within 0.0032 ns optimistic).

@@ -129,3 +129,4 @@ top_extra_drc_30,dmu_top,6_final,,,,,,,c71bf2d,kit's extra DRC rules on 3.0's to
 slice_decks_30,dmu_slice,6_final,,,,,0,,0bb4ec4,drc and lvs alone on the rebuilt slice GDS (byte for byte 3.0's) so that the top's extra DRC takes it as a black box: both passed
 rebuild_30,both,6_final,0.090,0.000,0.065,,0,,0bb4ec4,make signoff from an empty build on a replaced machine in 31 min 27 s: SIGNOFF PASS on all four with record compared; own checks pass; make handoff 52 files all with release 3.0's SHA-256
 ci_8,both,3_place,,,,,,,0bb4ec4,.ci/run in a clean clone with an empty environment on the replaced machine: all checks passed in 15 min 22 s
+handoff_check_30b,both,6_final,,,,,,,0bb4ec4,hand-off check on the replaced machine's rebuilt drop: PASS with the same figures (presetn shift recovery 0.051 ns listed; others within 0.0032 ns)
