@@ -68,12 +68,18 @@ extra part 5   3 min         clean (93 rules, 0 markers)
 main, wells    2 min         clean (0 markers)
 main, front    3 min         clean (0 markers)
 main, back     3 min         clean (0 markers)
-extra part 0   running       started first, at 08:32 UTC (181 rules)
-extra part 4   running       started first, at 08:32 UTC (LU.c, LU.c1)
+extra part 0   not ended     running after 5 h 3 min (181 rules)
+extra part 4   not ended     running after 5 h 3 min (LU.c, LU.c1)
 ============== ============= ===============================================
 
 All but parts 0 and 4 had ended clean 35 minutes after the start. Parts 0
-and 4 write nothing to their logs until they end.
+and 4, each on a core of its own from 08:32 UTC, write nothing to their logs
+until they end, so how far into their rules they got is not known. Both
+were still running 5 hours 3 minutes after they started, when the session's
+work had to be handed in; the hand-in ends the run before its time-out of 420
+minutes, so this run too gives no verdict. The extra rules at the top stay
+open: parts 0 and 4 need a run of more than 5 hours on the 3.0 top, beyond
+what fits between the start of a session and its hand-in.
 
 Why parts 0 and 4 take so long
 ------------------------------

@@ -130,3 +130,4 @@ slice_decks_30,dmu_slice,6_final,,,,,0,,0bb4ec4,drc and lvs alone on the rebuilt
 rebuild_30,both,6_final,0.090,0.000,0.065,,0,,0bb4ec4,make signoff from an empty build on a replaced machine in 31 min 27 s: SIGNOFF PASS on all four with record compared; own checks pass; make handoff 52 files all with release 3.0's SHA-256
 ci_8,both,3_place,,,,,,,0bb4ec4,.ci/run in a clean clone with an empty environment on the replaced machine: all checks passed in 15 min 22 s
 handoff_check_30b,both,6_final,,,,,,,0bb4ec4,hand-off check on the replaced machine's rebuilt drop: PASS with the same figures (presetn shift recovery 0.051 ns listed; others within 0.0032 ns)
+top_extra_drc_30b,dmu_top,6_final,,,,,,,0bb4ec4,kit's extra DRC rules on the rebuilt 3.0 top (byte for byte the release's; slices black boxes) started 25 min into a session with a 420-min time-out: main rules and extra parts 1 2 3 5 clean within 35 min; parts 0 and 4 still running after 5 h 3 min when the session's work was handed in; no verdict

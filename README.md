@@ -48,7 +48,9 @@ top port's first cell stands at its pin (`runs/layout_release_3_0.rst`).
 | top GDS | each standard cell once | 193 kit cells as in the kit | | `make top-gds-check` |
 
 The figures come from the whole sign-off runs of the release build of commit
-dd3a107, which repeated the working build's layouts byte for byte; the worst
+dd3a107, which repeated the working build's layouts byte for byte, as did a
+rebuild from an empty build on another machine at commit 0bb4ec4 (all 52
+hand-off files with the release's SHA-256, `runs/release_3_0.rst`); the worst
 path of each mode and corner is in
 `runs/worst_paths_release_3_0.rst`, the flat runs by slice and bank in
 `runs/flat_timing_release_3.0_f160.rst` and `runs/flat_timing_release_3.0_137.rst`,
@@ -69,10 +71,11 @@ and code cross-check with release 2.1 (`tests/README.rst`).
 
 Open:
 
-* The kit's extra DRC rules at the top: not finished on release 3.0's top in
-  this build (`runs/extra_drc_release_3_0.rst`). Release 2.1's top left parts
-  0 and 4 unfinished after 4 hours 10 minutes, with the cause in the kit's
-  deck (`runs/extra_drc_release_2_1.rst`).
+* The kit's extra DRC rules at the top: no verdict on release 3.0's top
+  (`runs/extra_drc_release_3_0.rst`). In two runs the main rules and extra
+  parts 1, 2, 3 and 5 ended clean (0 markers); parts 0 and 4 were still
+  running after 5 hours 3 minutes when the second run had to end. The cause
+  is in the kit's deck (`runs/extra_drc_release_2_1.rst`).
 * The hand-off check lists presetn's recovery in the shift mode, which the
   open timer reads up to 0.051 ns worse on the top's netlist than on its view
   (slow corner; 0.027 ns typical, 0.015 ns fast). Every other port at both
