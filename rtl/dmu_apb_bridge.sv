@@ -157,18 +157,21 @@ module dmu_apb_bridge (
             state <= RESPOND;
           end
         end
+        // The core view is tested first: once it has fallen, rst_n has
+        // met the access, and an acknowledge still passing the
+        // synchronizer does not make it complete
         WAIT_ACK: begin
-          if (ack_seen) begin
-            request <= 1'b0;
-            ready_q <= 1'b1;
-            slverr_q <= !held_listed;
-            rdata_q <= read_data;
-            state <= RESPOND;
-          end else if (!core_ready_seen) begin
+          if (!core_ready_seen) begin
             request <= 1'b0;
             ready_q <= 1'b1;
             slverr_q <= 1'b1;
             rdata_q <= 32'd0;
+            state <= RESPOND;
+          end else if (ack_seen) begin
+            request <= 1'b0;
+            ready_q <= 1'b1;
+            slverr_q <= !held_listed;
+            rdata_q <= read_data;
             state <= RESPOND;
           end
         end
@@ -228,12 +231,19 @@ module dmu_apb_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      read_data <= 32'd0;
     end else if (access_strobe) begin
       acknowledge <= 1'b1;
-      read_data <= held_write ? 32'd0 : access_rdata;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // The read data has no reset, so that neither reset changes it while the
+  // pclk side may take it: it changes only at the strobe, before the
+  // acknowledge rises
+  always_ff @(posedge clk) begin
+    if (access_strobe) begin
+      read_data <= held_write ? 32'd0 : access_rdata;
     end
   end
 

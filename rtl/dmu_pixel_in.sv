@@ -115,6 +115,7 @@ module dmu_pixel_in (
   logic [5:0]  right_early_age_q;
   logic [29:0] right_early_q;
   logic [5:0]  line_age_q;
+  logic [7:0]  line_beat_q;
   logic        last_beat_q;
 
   // Tap window and the pixels held for group 0
@@ -399,6 +400,19 @@ module dmu_pixel_in (
   assign right_early_fresh = right_early_age_q <= HALO_WINDOW;
   assign right_spare = halo_right_q && !right_take;
 
+  // Beats of the latest line start, counted for every line that starts,
+  // whether the slice takes it or drops it, as the top counts them for the
+  // halo that it sends in the clock after the 135th beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_beat_q <= LINE_BEATS;
+    end else if (start) begin
+      line_beat_q <= 8'd1;
+    end else if (beat_q && line_beat_q != LINE_BEATS) begin
+      line_beat_q <= line_beat_q + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       right_held_q <= 1'b0;
@@ -406,7 +420,7 @@ module dmu_pixel_in (
       line_age_q <= HALO_EXPIRED;
       last_beat_q <= 1'b0;
     end else begin
-      last_beat_q <= beat_in_line && beats_q == LINE_BEATS - 8'd1;
+      last_beat_q <= beat_q && !start && line_beat_q == LINE_BEATS - 8'd1;
       if (start) begin
         right_held_q <= right_early_fresh || right_spare;
         right_early_age_q <= (right_early_fresh && right_spare) ? 6'd1 : HALO_EXPIRED;

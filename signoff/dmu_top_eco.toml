@@ -198,12 +198,12 @@ scheme = "qualified"
 from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
 reason = "held unchanged, through presetn too, from the request until the clk side has seen the request low; read only after the synchronized request"
 
-# Read data is held by the clk side until the bridge has seen the acknowledge
+# Read data is written at the strobe alone and has no reset, so it holds until the next access
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.read_data"]
 to = ["u_apb_bridge.rdata_q"]
-reason = "held from the acknowledge until the request falls; captured only after the synchronized acknowledge"
+reason = "written only at the access strobe, before the acknowledge rises, and without reset, so rst_n leaves it alone; it holds until the clk side serves the next request, which the bridge raises only after answering; captured only after the synchronized acknowledge, and only while the synchronized core view is still high"
 
 # Raw resets: every section's reset is its synchronized release ANDed with the pin, so assertion is
 # asynchronous and release is timed on the section's own clock
