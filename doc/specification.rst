@@ -357,10 +357,12 @@ ring, the line list and the status flags. While it is asserted
 clears the valid flags of the coefficient pin registers, the skid entry and
 the input register, so beats in flight are dropped, as a beat at the pins
 is. An APB access while the ``clk`` domain is in reset completes with
-``apb_slverr`` high and has no effect. ``rst_n`` also clears the APB bridge's
-view of the ``clk`` side's ready state at once, and one flop on ``pclk``
-resamples that view, so the bridge sees the reset at its next ``pclk`` edge
-even after a pulse shorter than a clock.
+``apb_slverr`` high and has no effect, as does an access that ``rst_n`` meets,
+unless the reset comes within the access's last two ``pclk`` cycles, too late
+to change its answer (interface description, Where requests meet). ``rst_n``
+also clears the APB bridge's view of the ``clk`` side's ready state at once,
+and one flop on ``pclk`` resamples that view, so the bridge sees the reset at
+its next ``pclk`` edge even after a pulse shorter than a clock.
 
 ``presetn`` resets the APB bridge alone. It changes nothing in the ``clk``
 domain: pixels, coefficients and codes carry on, and the registers keep their
