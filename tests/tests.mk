@@ -196,11 +196,18 @@ $(TESTS_BUILD)/gate_faults/bench.f:
 	  cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|; s|^rtl/dmu_clock_gate.sv$$|$(GATE_STANDIN)|'; \
 	  echo tb/dmu_tb.sv) > $@
 
-$(TESTS_BUILD)/lockstep/files.f: $(RELEASE_2_1_RTL)/files.f
+# Release 2.1's copy with the two mends of the pixel input and the APB bridge applied, in the build
+RELEASE_2_1_MENDED := $(TESTS_BUILD)/lockstep/release_2_1
+RELEASE_2_1_MENDS := tests/lockstep/release_2_1_mends.patch
+
+$(TESTS_BUILD)/lockstep/files.f: $(RELEASE_2_1_RTL)/files.f $(RELEASE_2_1_MENDS)
 	@mkdir -p $(@D)
+	rm -rf $(RELEASE_2_1_MENDED)
+	cp -r $(RELEASE_2_1_RTL) $(RELEASE_2_1_MENDED)
+	patch -s -p1 -d $(RELEASE_2_1_MENDED) < $(RELEASE_2_1_MENDS)
 	(echo "-nospecify"; echo "+define+FUNCTIONAL"; echo $(NETLIST_MODELS) | tr ' ' '\n'; \
 	  cat $(SLICE_FILES) rtl/top.f | sed 's|^|rtl/|; s|^rtl/dmu_clock_gate.sv$$|$(GATE_STANDIN)|'; \
-	  cat $<; ls tests/lockstep/lockstep_*_tb.sv) > $@
+	  sed 's|^$(RELEASE_2_1_RTL)/|$(RELEASE_2_1_MENDED)/|' $<; ls tests/lockstep/lockstep_*_tb.sv) > $@
 
 lockstep: $(TESTS_BUILD)/lockstep/files.f
 	python3 tests/lockstep.py --simulate "$(GATE_SIMULATE)" \
