@@ -421,8 +421,9 @@ Requirements on the chip
 ------------------------
 
 * The latch array's strobe counter must be cleared by ``rst_n``. The engine
-  sends exactly 135 strobes a line from reset on, so a counter that keeps its
-  value across ``rst_n`` is misaligned for good.
+  sends strobes in whole lines of 135 from reset on (a line start that comes
+  while 255 lines of zero codes are owed gives none), so a counter that keeps
+  its value across ``rst_n`` is misaligned for good.
 * After ``rst_n`` or ``CTRL.RESYNC``, the decompressor must restart at the mark
   (``coef_frame_start``) of the first pixel frame that the engine accepts, or
   of an earlier frame. The engine cannot tell frames apart by their marks.

@@ -284,8 +284,9 @@ streams lie within 31 clocks of each other, every line that a slice completes
 therefore takes its own halos, whatever happened to the lines before it.
 
 Every line gives exactly 135 strobes on ``code_strobe``, in the order 1, 2,
-..., 134, 0. The latch array under each slice counts strobes into its column
-groups and must have its counter cleared by ``rst_n``.
+..., 134, 0, except a line dropped beyond the limit on owed zero codes below,
+which gives none. The latch array under each slice counts strobes into its
+column groups and must have its counter cleared by ``rst_n``.
 
 A line start that arrives before the open line has issued group 0 cuts that
 line short. With aligned streams and no blanking between lines, the left halo
@@ -299,9 +300,13 @@ clock for it before it cuts the line. The slice then
 4. resumes with the next line start.
 
 A further line start while zero codes are still owed drops that line too and
-adds 135 to the owed count. Beats after the 135th of a line are dropped. All
-of these set the slice's ``STATUS.ALIGN`` bit. A stream whose line start comes
-more than 16 clocks after the first of the four for the same line sets
+adds 135 to the owed count. At most 255 lines of zero codes wait behind the one
+being sent, and a line start beyond that is dropped without zero codes of its
+own. For example, one full line followed by 260 one-beat lines back to back on
+every stream gives 34,830 strobes (258 lines) for 261 line starts. Strobes are
+lost only in whole lines of 135, so the latch array's count stays aligned.
+Beats after the 135th of a line are dropped. All of these set the slice's
+``STATUS.ALIGN`` bit. A stream whose line start comes more than 16 clocks after the first of the four for the same line sets
 ``STATUS.SKEW`` and that slice's ``STATUS.ALIGN``. A frame start is a line start
 as well.
 
