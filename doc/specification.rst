@@ -357,11 +357,13 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain: the slices, the staging registers, the
-ring, the line list and the status flags. While it is asserted
-``coef_ready`` is low, pixel beats are dropped and ``code_strobe`` is low. It
-clears the valid flags of the coefficient pin registers, the skid entry and
-the input register, so beats in flight are dropped, as a beat at the pins
-is. An APB access while the ``clk`` domain is in reset completes with
+ring, the line list and the status flags. Its assertion reaches each section
+within two core periods of the pin, so from two clocks after ``rst_n`` is
+asserted, at the latest, until it is released, ``coef_ready`` is low, pixel
+beats are dropped and ``code_strobe`` is low. It clears the valid flags of
+the coefficient pin registers, the skid entry and the input register, so beats
+in flight are dropped, as a beat at the pins is.
+An APB access while the ``clk`` domain is in reset completes with
 ``apb_slverr`` high and has no effect, as does an access that ``rst_n`` meets,
 unless the reset comes within the access's last two ``pclk`` cycles, too late
 to change its answer (interface description, Where requests meet). ``rst_n``
