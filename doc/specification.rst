@@ -141,9 +141,14 @@ takes a beat, the skid entry's. ``coef_ready`` also falls when the ring lacks ro
 beat in flight and one more. The beats in flight are those in the input
 register, the skid entry and the pin registers, and a beat at the pins in
 every clock in which ``coef_ready`` is high, since ``coef_valid`` is not read
-before its register. The word that a new line skips at an odd address is
-counted as well. The prediction of a hold leaves out a line freed in the
-same clock, so it errs only towards holding ``coef_ready`` low.
+before its register. The word that a new line would skip is counted as well
+whenever the next write address is odd, whether or not the next beat starts a
+line, because that beat may be a mark. The ring can therefore stop one word
+short of full. With 1,023 words held at an odd address
+and no beat in flight, ``coef_ready`` stays low until a line is freed, while
+beats that keep streaming fill the ring to 1,024 words. The prediction of a
+hold leaves out a line freed in the same clock, so it errs only towards
+holding ``coef_ready`` low.
 
 After a reset of the ``clk`` domain, and after software requests a
 resynchronization (``CTRL.RESYNC``), beats are accepted and dropped until a
@@ -174,10 +179,11 @@ address g lies in bank g mod 4 at row (g / 4) mod 256, and the ring holds
 starting where the previous line ended, so the first line after reset starts at
 0 and, while no line is abandoned, line n at 270n mod 1024. A line abandoned
 after w words keeps those w words until it is freed, and the next line starts
-after them. Every line starts at an even address, because 270 is even and the
-top abandons a line only after an even number of words or pads it to one, so
-the two words of a group always lie in one bank pair, {0,1} or {2,3}, and the
-pairs alternate from group to group.
+after them. Every line starts at an even address, because 270 is even and a
+line that follows one abandoned after an odd number of words skips one word.
+That word belongs to the new line, which counts it in ``RING`` and frees it
+with its own words. So the two words of a group always lie in one bank pair,
+{0,1} or {2,3}, and the pairs alternate from group to group.
 
 The top keeps a list of the lines in the ring (at most four): each has its
 slot, its number within its frame, whether it carried the mark, and whether it
