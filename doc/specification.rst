@@ -221,8 +221,9 @@ no more reads for it, whether the line ended normally (after group 0's read),
 was cut short or was dropped: exactly one report for each line start, in
 order. A line is freed, and its words made available to the
 loader, when every slice has passed it or reported the end of its use of it.
-So slices need not run in lockstep, and a line that one slice still reads is
-never overwritten.
+A line that is still loading at that point is freed, and leaves ``RING``,
+only when its last word arrives or it is abandoned. So slices need not run in
+lockstep, and a line that one slice still reads is never overwritten.
 
 Read pipeline
 -------------
