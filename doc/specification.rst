@@ -208,6 +208,13 @@ k by walking the list from the oldest line that slice k has not yet passed:
 * a line numbered above P, or a marked line once the search has ended, stops
   the walk with no line chosen (it belongs to a later line or frame).
 
+For the walk of a pixel line start to find its coefficient line, the line's
+first beat must be accepted at least one clock before the edge at which the
+top takes that line start at its pins (at edge n - 1 or earlier for a line
+start taken at edge n). A beat that waits for a list entry is later by the
+clocks that it waits. A line that arrives after that is passed by the next
+line start, as any late line is.
+
 A slice with no line chosen renders the whole line with zero offsets and sets
 its ``STATUS.UNDERRUN`` bit. A chosen line that is still loading is used as
 far as it has arrived: a word counts as present four clocks after its beat
