@@ -270,7 +270,7 @@ A slice issues group c (1 to 133) once the beat holding pixel 2c+2 has
 arrived, group 134 once its last beat and the right halo are present, and
 group 0 after group 134 once the left halo is present. It holds pixels 0 to 2
 of the line until then. The top extracts the halos from the streams and sends
-the left halo on a path exactly one register longer than the slice's own pixel
+both halos on a path exactly one register longer than the slice's own pixel
 path, so with aligned streams group 0 follows group 134 in the next clock. A
 halo that arrives before the slice can use it is held until its group is
 issued.
@@ -319,10 +319,12 @@ being sent, and a line start beyond that is dropped without zero codes of its
 own. For example, one full line followed by 260 one-beat lines back to back on
 every stream gives 34,830 strobes (258 lines) for 261 line starts. Strobes are
 lost only in whole lines of 135, so the latch array's count stays aligned.
-Beats after the 135th of a line are dropped. All of these set the slice's
-``STATUS.ALIGN`` bit. A stream whose line start comes more than 16 clocks after the first of the four for the same line sets
-``STATUS.SKEW`` and that slice's ``STATUS.ALIGN``. A frame start is a line start
-as well.
+Beats after the 135th of a line that the slice takes are dropped. All of these
+set the slice's ``STATUS.ALIGN`` bit, and the extra beats of a dropped line set
+it only through the drop itself. A stream whose line start comes more than 16
+clocks after the first of the four for the same line, which the top tells by
+the line's number within its frame modulo four, sets ``STATUS.SKEW`` and that
+slice's ``STATUS.ALIGN``. A frame start is a line start as well.
 
 Note that a cut line in one stream also costs the slice to its east its left
 halo, so that slice sends group 0 as a zero code and drops its next line.
