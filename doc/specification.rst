@@ -342,10 +342,14 @@ and the top marks that frame's start in all four streams with ``pix_commit``.
 While the frame starts of the four streams are being passed to the slices, no
 transfer is sent on the ``cfg_`` bus: the window lasts 20 clocks from the
 first stream's frame start at the top's inputs, which covers the permitted
-skew of 16 clocks and the path to the slices. So every slice renders every
-frame with exactly the same working set, and a set written before the first
-frame takes effect at the first frame. ``CTRL.COMMIT`` reads 1 from the
-request until the frame start that applies it. A read or write of a
+skew of 16 clocks and the path to the slices. A slice whose frame start
+reaches the top 20 clocks or more after the first stream's does not take the
+commit. It keeps its old working set in every later frame until the next
+commit, while ``CTRL.COMMIT`` reads 0, so you must commit again when
+``STATUS.SKEW`` is set after a commit. Within the permitted skew every slice
+renders every frame with exactly the same working set, and a set written
+before the first frame takes effect at the first frame. ``CTRL.COMMIT`` reads
+1 from the request until the frame start that applies it. A read or write of a
 configuration register during a transfer waits (``apb_ready`` low) until the
 transfer has ended. In each slice the map, the weights and the anchors with
 their reciprocals switch to the new set when the first group of the new frame
