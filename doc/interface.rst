@@ -168,11 +168,20 @@ full ring                                  ``coef_ready`` is low until a line is
                                            after the free as it did then
 empty ring at a line start                 no line is chosen; the line is rendered with zero offsets
                                            and ``STATUS.UNDERRUN`` is set
-APB access while ``rst_n`` is asserted     ends with ``apb_slverr``, no effect, reads 0, at a
-                                           listed and an unlisted address alike
-APB access in the first ``pclk`` cycle     served normally once the ``clk`` side is out of reset
-after ``rst_n`` is released                (the bridge waits for the synchronized reset); it is not
-                                           lost and not served twice
+APB access while ``rst_n`` is asserted     waits for the ``clk`` side. Counting ``pclk`` edges from
+                                           the one that ends its setup phase (edge 0), the access is
+                                           served once and takes effect if the bridge sees the
+                                           ``clk`` side ready by edge 31. Otherwise it ends at edge
+                                           33 with ``apb_slverr``, reads 0 and has no effect, at a
+                                           listed and an unlisted address alike. The bridge sees
+                                           the ``clk`` side ready at the 8th or 9th ``pclk`` edge
+                                           after ``rst_n`` rises at 6.25 ns, and at the 9th or 10th
+                                           at 7.30 ns, so the access is served if ``rst_n`` rises
+                                           before edge 22 and fails if it rises after edge 24
+APB access in the first ``pclk`` cycle     waits for the ``clk`` side as above, which is ready well
+after ``rst_n`` is released                within the wait, so it is served once and ends at the
+                                           13th or 14th ``pclk`` edge after ``rst_n`` rises at
+                                           6.25 ns, and at the 14th to 16th at 7.30 ns
 APB access interrupted by ``presetn``      completes as issued or has no effect; never a write of
                                            other address or data
 APB access interrupted by ``rst_n``        ends with ``apb_slverr``, reads 0 and has no effect if
