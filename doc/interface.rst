@@ -78,7 +78,10 @@ address name            type reset        fields
 0x008   ``STATUS``      W1C  0            bits 3:0 UNDERRUN of slice 0 to 3; bits 7:4 ALIGN of
                                           slice 0 to 3; bit 8 COEF_ALIGN; bit 9 SKEW. Sticky;
                                           writing 1 clears a bit
-0x00C   ``FRAME_LINES`` RW   2400         bits 11:0, lines of a frame for the coefficient mark
+0x00C   ``FRAME_LINES`` RW   2400         bits 11:0, lines of a frame for the coefficient
+                                          mark, 1 to 4095. Line numbers count modulo 4,096,
+                                          so with 0 every mark within 4,096 lines of the
+                                          last one sets ``STATUS.COEF_ALIGN``
 0x010   ``RING``        RO   0            bits 10:0 words held in the ring; bits 18:16 lines
                                           held
 0x020   ``WEIGHT_R``    RW   0x00408040   w0 in 7:0, w1 in 15:8, w2 in 23:16
