@@ -141,9 +141,14 @@ takes a beat, the skid entry's. ``coef_ready`` also falls when the ring lacks ro
 beat in flight and one more. The beats in flight are those in the input
 register, the skid entry and the pin registers, and a beat at the pins in
 every clock in which ``coef_ready`` is high, since ``coef_valid`` is not read
-before its register. The word that a new line skips at an odd address is
-counted as well. The prediction of a hold leaves out a line freed in the
-same clock, so it errs only towards holding ``coef_ready`` low.
+before its register. The word that a new line would skip is counted as well
+whenever the next write address is odd, whether or not the next beat starts a
+line, because that beat may be a mark. The ring can therefore stop one word
+short of full. With 1,023 words held at an odd address
+and no beat in flight, ``coef_ready`` stays low until a line is freed, while
+beats that keep streaming fill the ring to 1,024 words. The prediction of a
+hold leaves out a line freed in the same clock, so it errs only towards
+holding ``coef_ready`` low.
 
 After a reset of the ``clk`` domain, and after software requests a
 resynchronization (``CTRL.RESYNC``), beats are accepted and dropped until a
@@ -174,10 +179,11 @@ address g lies in bank g mod 4 at row (g / 4) mod 256, and the ring holds
 starting where the previous line ended, so the first line after reset starts at
 0 and, while no line is abandoned, line n at 270n mod 1024. A line abandoned
 after w words keeps those w words until it is freed, and the next line starts
-after them. Every line starts at an even address, because 270 is even and the
-top abandons a line only after an even number of words or pads it to one, so
-the two words of a group always lie in one bank pair, {0,1} or {2,3}, and the
-pairs alternate from group to group.
+after them. Every line starts at an even address, because 270 is even and a
+line that follows one abandoned after an odd number of words skips one word.
+That word belongs to the new line, which counts it in ``RING`` and frees it
+with its own words. So the two words of a group always lie in one bank pair,
+{0,1} or {2,3}, and the pairs alternate from group to group.
 
 The top keeps a list of the lines in the ring (at most four): each has its
 slot, its number within its frame, whether it carried the mark, and whether it
@@ -202,6 +208,13 @@ k by walking the list from the oldest line that slice k has not yet passed:
 * a line numbered above P, or a marked line once the search has ended, stops
   the walk with no line chosen (it belongs to a later line or frame).
 
+For the walk of a pixel line start to find its coefficient line, the line's
+first beat must be accepted at least one clock before the edge at which the
+top takes that line start at its pins (at edge n - 1 or earlier for a line
+start taken at edge n). A beat that waits for a list entry is later by the
+clocks that it waits. A line that arrives after that is passed by the next
+line start, as any late line is.
+
 A slice with no line chosen renders the whole line with zero offsets and sets
 its ``STATUS.UNDERRUN`` bit. A chosen line that is still loading is used as
 far as it has arrived: a word counts as present four clocks after its beat
@@ -215,8 +228,9 @@ no more reads for it, whether the line ended normally (after group 0's read),
 was cut short or was dropped: exactly one report for each line start, in
 order. A line is freed, and its words made available to the
 loader, when every slice has passed it or reported the end of its use of it.
-So slices need not run in lockstep, and a line that one slice still reads is
-never overwritten.
+A line that is still loading at that point is freed, and leaves ``RING``,
+only when its last word arrives or it is abandoned. So slices need not run in
+lockstep, and a line that one slice still reads is never overwritten.
 
 Read pipeline
 -------------
@@ -256,7 +270,7 @@ A slice issues group c (1 to 133) once the beat holding pixel 2c+2 has
 arrived, group 134 once its last beat and the right halo are present, and
 group 0 after group 134 once the left halo is present. It holds pixels 0 to 2
 of the line until then. The top extracts the halos from the streams and sends
-the left halo on a path exactly one register longer than the slice's own pixel
+both halos on a path exactly one register longer than the slice's own pixel
 path, so with aligned streams group 0 follows group 134 in the next clock. A
 halo that arrives before the slice can use it is held until its group is
 issued.
@@ -284,8 +298,9 @@ streams lie within 31 clocks of each other, every line that a slice completes
 therefore takes its own halos, whatever happened to the lines before it.
 
 Every line gives exactly 135 strobes on ``code_strobe``, in the order 1, 2,
-..., 134, 0. The latch array under each slice counts strobes into its column
-groups and must have its counter cleared by ``rst_n``.
+..., 134, 0, except a line dropped beyond the limit on owed zero codes below,
+which gives none. The latch array under each slice counts strobes into its
+column groups and must have its counter cleared by ``rst_n``.
 
 A line start that arrives before the open line has issued group 0 cuts that
 line short. With aligned streams and no blanking between lines, the left halo
@@ -299,11 +314,17 @@ clock for it before it cuts the line. The slice then
 4. resumes with the next line start.
 
 A further line start while zero codes are still owed drops that line too and
-adds 135 to the owed count. Beats after the 135th of a line are dropped. All
-of these set the slice's ``STATUS.ALIGN`` bit. A stream whose line start comes
-more than 16 clocks after the first of the four for the same line sets
-``STATUS.SKEW`` and that slice's ``STATUS.ALIGN``. A frame start is a line start
-as well.
+adds 135 to the owed count. At most 255 lines of zero codes wait behind the one
+being sent, and a line start beyond that is dropped without zero codes of its
+own. For example, one full line followed by 260 one-beat lines back to back on
+every stream gives 34,830 strobes (258 lines) for 261 line starts. Strobes are
+lost only in whole lines of 135, so the latch array's count stays aligned.
+Beats after the 135th of a line that the slice takes are dropped. All of these
+set the slice's ``STATUS.ALIGN`` bit, and the extra beats of a dropped line set
+it only through the drop itself. A stream whose line start comes more than 16
+clocks after the first of the four for the same line, which the top tells by
+the line's number within its frame modulo four, sets ``STATUS.SKEW`` and that
+slice's ``STATUS.ALIGN``. A frame start is a line start as well.
 
 Note that a cut line in one stream also costs the slice to its east its left
 halo, so that slice sends group 0 as a zero code and drops its next line.
@@ -321,10 +342,14 @@ and the top marks that frame's start in all four streams with ``pix_commit``.
 While the frame starts of the four streams are being passed to the slices, no
 transfer is sent on the ``cfg_`` bus: the window lasts 20 clocks from the
 first stream's frame start at the top's inputs, which covers the permitted
-skew of 16 clocks and the path to the slices. So every slice renders every
-frame with exactly the same working set, and a set written before the first
-frame takes effect at the first frame. ``CTRL.COMMIT`` reads 1 from the
-request until the frame start that applies it. A read or write of a
+skew of 16 clocks and the path to the slices. A slice whose frame start
+reaches the top 20 clocks or more after the first stream's does not take the
+commit. It keeps its old working set in every later frame until the next
+commit, while ``CTRL.COMMIT`` reads 0, so you must commit again when
+``STATUS.SKEW`` is set after a commit. Within the permitted skew every slice
+renders every frame with exactly the same working set, and a set written
+before the first frame takes effect at the first frame. ``CTRL.COMMIT`` reads
+1 from the request until the frame start that applies it. A read or write of a
 configuration register during a transfer waits (``apb_ready`` low) until the
 transfer has ended. In each slice the map, the weights and the anchors with
 their reciprocals switch to the new set when the first group of the new frame
@@ -352,11 +377,13 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain: the slices, the staging registers, the
-ring, the line list and the status flags. While it is asserted
-``coef_ready`` is low, pixel beats are dropped and ``code_strobe`` is low. It
-clears the valid flags of the coefficient pin registers, the skid entry and
-the input register, so beats in flight are dropped, as a beat at the pins
-is. An APB access while the ``clk`` domain is in reset completes with
+ring, the line list and the status flags. Its assertion reaches each section
+within two core periods of the pin, so from two clocks after ``rst_n`` is
+asserted, at the latest, until it is released, ``coef_ready`` is low, pixel
+beats are dropped and ``code_strobe`` is low. It clears the valid flags of
+the coefficient pin registers, the skid entry and the input register, so beats
+in flight are dropped, as a beat at the pins is.
+An APB access while the ``clk`` domain is in reset completes with
 ``apb_slverr`` high and has no effect, as does an access that ``rst_n`` meets,
 unless the reset comes within the access's last two ``pclk`` cycles, too late
 to change its answer (interface description, Where requests meet). ``rst_n``
