@@ -221,7 +221,9 @@ commit and a frame start                   the first stream's frame start decide
                                            that time applies to this frame in all slices; one still
                                            being transferred applies at the next frame
 early line start or frame start            the open line ends with zero codes, the new line is
-                                           dropped and sent as 135 zero codes, ``STATUS.ALIGN``
+                                           dropped and sent as 135 zero codes (up to the limit on
+                                           owed zero codes in the specification, Halo and output
+                                           order), ``STATUS.ALIGN``
 long line (more than 135 beats)            extra beats dropped, ``STATUS.ALIGN``
 line starts more than 16 clocks apart      ``STATUS.SKEW``; lines are still rendered per stream
 pixel frame start with stale lines ahead   the stale unmarked lines are passed and freed; the marked

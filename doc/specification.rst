@@ -144,9 +144,9 @@ every clock in which ``coef_ready`` is high, since ``coef_valid`` is not read
 before its register. The word that a new line would skip is counted as well
 whenever the next write address is odd, whether or not the next beat starts a
 line, because that beat may be a mark. The ring can therefore stop one word
-short of full. With 1,023 words held at an odd address
-and no beat in flight, ``coef_ready`` stays low until a line is freed, while
-beats that keep streaming fill the ring to 1,024 words. The prediction of a
+short of full. With 1,023 words held at an odd address and no beat in flight,
+``coef_ready`` stays low until a line is freed, while beats that keep
+streaming fill the ring to 1,024 words. The prediction of a
 hold leaves out a line freed in the same clock, so it errs only towards
 holding ``coef_ready`` low.
 
@@ -382,14 +382,15 @@ within two core periods of the pin, so from two clocks after ``rst_n`` is
 asserted, at the latest, until it is released, ``coef_ready`` is low, pixel
 beats are dropped and ``code_strobe`` is low. It clears the valid flags of
 the coefficient pin registers, the skid entry and the input register, so beats
-in flight are dropped, as a beat at the pins is.
-An APB access while the ``clk`` domain is in reset completes with
-``apb_slverr`` high and has no effect, as does an access that ``rst_n`` meets,
-unless the reset comes within the access's last two ``pclk`` cycles, too late
-to change its answer (interface description, Where requests meet). ``rst_n``
-also clears the APB bridge's view of the ``clk`` side's ready state at once,
-and one flop on ``pclk`` resamples that view, so the bridge sees the reset at
-its next ``pclk`` edge even after a pulse shorter than a clock.
+in flight are dropped, as a beat at the pins is. An APB access that finds the
+``clk`` domain in reset waits for it, and ends with ``apb_slverr`` high and no
+effect if the domain is not ready within that wait. An access that ``rst_n``
+meets ends with ``apb_slverr`` high and no effect as well, unless the reset
+comes within the access's last two ``pclk`` cycles, too late to change its
+answer (interface description, Where requests meet). ``rst_n`` also clears
+the APB bridge's view of the ``clk`` side's ready state at once, and one flop
+on ``pclk`` resamples that view, so the bridge sees the reset at its next
+``pclk`` edge even after a pulse shorter than a clock.
 
 ``presetn`` resets the APB bridge alone. It changes nothing in the ``clk``
 domain: pixels, coefficients and codes carry on, and the registers keep their
