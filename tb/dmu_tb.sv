@@ -1018,6 +1018,46 @@ module dmu_tb;
     expect_register(REG_STATUS, mask, value, {"STATUS ", what});
   endtask
 
+  // Resets placed against pclk are moved 0.02 ns later, which keeps them off the edges of both
+  // clocks at both grades. A reset in the time step of a falling clk edge would race the monitor,
+  // which then sees rst_n low before the design has reacted.
+  localparam realtime OFF_EDGE = 0.02;
+
+  function automatic string access_kind(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string outcome_name();
+    if (apb_error === 1'b1)
+      return "ended with apb_slverr";
+    return "completed";
+  endfunction
+
+  // Judge an access that rst_n met lead ns before the edge that sampled apb_ready. A reset exactly
+  // two pclk cycles before that edge meets the bridge's sampling edge, so it may give either outcome.
+  localparam realtime SAME_TIME = 0.001;
+
+  function automatic void check_interrupted(bit write, logic [11:0] address, logic [31:0] held, realtime lead,
+                                            string what);
+    string access;
+    access = $sformatf("%s: %s of %h with rst_n %0.2f ns before apb_ready", what, access_kind(write), address, lead);
+    if (apb_aborted)
+      fail({access, ": did not end"});
+    else if (apb_error === 1'b1 && lead < 2.0 * pclk_period - SAME_TIME)
+      fail({access, ": ended with apb_slverr, less than two pclk cycles after rst_n"});
+    else if (apb_error === 1'b1 && apb_result !== '0)
+      fail($sformatf("%s: ended with apb_slverr and read data %h, expected 0", access, apb_result));
+    else if (apb_error !== 1'b1 && lead > 2.0 * pclk_period + SAME_TIME)
+      fail($sformatf("%s: ended without apb_slverr (read data %h), more than two pclk cycles after rst_n",
+                     access, apb_result));
+    else if (apb_error !== 1'b1 && !write && apb_result !== held)
+      fail($sformatf("%s: completed with read data %h, the register held %h", access, apb_result, held));
+    else if (apb_error !== 1'b1 && write && apb_result !== '0)
+      fail($sformatf("%s: completed with read data %h, expected 0", access, apb_result));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Sequencing helpers, on the rising edge of clk
 
@@ -1962,8 +2002,13 @@ module dmu_tb;
     return value;
   endfunction
 
+  // Leads of rst_n before the end of an undisturbed access, over its last pclk cycles
+  localparam int RESET_LEADS = 10;
+  realtime reset_lead [RESET_LEADS] = '{75.0, 67.0, 59.0, 51.0, 43.0, 35.0, 27.0, 19.0, 11.0, 3.0};
+
   task automatic run_apb_reset();
     realtime access_time;
+    realtime read_time;
     realtime begin_time;
     realtime reset_time;
     logic [31:0] value;
@@ -2062,29 +2107,42 @@ module dmu_tb;
       check_registers($sformatf("after presetn in mid-write, trial %0d", trial));
     end
 
-    // rst_n at points spread over a write
-    for (int trial = 0; trial < 6; trial++) begin
-      realtime ended;
-      realtime trial_begin;
+    // Time from the setup phase of a read to the edge that samples apb_ready, from an idle bridge
+    repeat (8) @(negedge pclk);
+    expect_register(rw_address[0], 32'hFFFF_FFFF, rw_value[0] & rw_mask[0], "read before the rst_n trials");
+    read_time = apb_done_time - apb_begin_time;
+    $display("%s: a read ends %0.1f ns after its setup phase", run_name, read_time);
+
+    // rst_n over the last pclk cycles of a write or a read, each lead taken by both
+    for (int trial = 0; trial < 2 * RESET_LEADS; trial++) begin
+      logic [31:0] held;
+      realtime lead;
+      bit write;
+      write = trial % 2 == 0;
       target = (trial * 5 + 3) % (CONFIG_WORDS + 1);
       second = (target + 7) % (CONFIG_WORDS + 1);
-      value = fresh_value(target);
+
+      // Give the target a value other than its reset value, so that a completed read shows it
+      do
+        held = fresh_value(target);
+      while (held == (rw_reset[target] & rw_mask[target]));
+      write_register(rw_address[target], held);
+      rw_value[target] = held;
+      value = write ? fresh_value(target) : 32'h0;
+      repeat (8) @(negedge pclk);
       fork
-        apb_transfer(1'b1, rw_address[target], value);
+        apb_transfer(write, rw_address[target], value);
         begin
           @(negedge pclk);
-          #((trial * (access_time + pclk_period)) / 6.0 + 1.3);
+          #(read_time - reset_lead[trial / 2] + OFF_EDGE);
           reset_time = $realtime;
           rst_n = 1'b0;
         end
       join
-      ended = apb_done_time;
-      trial_begin = apb_begin_time;
-      if (ended <= reset_time && apb_error)
-        fail($sformatf("write to %h ended before rst_n with apb_slverr", rw_address[target]));
-      if (ended > reset_time + 3 * pclk_period && !apb_error)
-        fail($sformatf("write to %h interrupted by rst_n %0.1f ns before its end: no apb_slverr",
-                       rw_address[target], ended - reset_time));
+      lead = apb_done_time - reset_time;
+      check_interrupted(write, rw_address[target], held, lead, $sformatf("rst_n trial %0d", trial));
+      $display("%s: rst_n trial %0d, %s of %h, rst_n %0.2f ns before apb_ready, %s", run_name, trial,
+               access_kind(write), rw_address[target], lead, outcome_name());
 
       // Accesses during the reset end with an error and read 0
       apb_transfer(1'b1, rw_address[second], fresh_value(second));
@@ -2093,8 +2151,6 @@ module dmu_tb;
       apb_transfer(1'b0, rw_address[second], '0);
       if (!apb_error || apb_result !== '0)
         fail($sformatf("read while rst_n is asserted: apb_slverr %b, data %h", apb_error, apb_result));
-      $display("%s: rst_n trial %0d, asserted %0.1f ns into a write to %h", run_name, trial,
-               reset_time - trial_begin, rw_address[target]);
       wait_clocks(4);
       @(negedge pclk);
       rst_n = 1'b1;
@@ -2108,7 +2164,7 @@ module dmu_tb;
         fail("write in the first pclk cycle after rst_n ended with apb_slverr");
       rw_value[second] = fresh_value(second);
       write_register(rw_address[second], rw_value[second]);
-      check_registers($sformatf("after rst_n in mid-write, trial %0d", trial));
+      check_registers($sformatf("after rst_n in mid-access, trial %0d", trial));
       expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after rst_n");
       expect_status(32'hFFFF_FFFF, 32'h0, "after rst_n");
     end
