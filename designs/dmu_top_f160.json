@@ -62,7 +62,7 @@
       "+test=commit",
       "+test=resync",
       "+test=apb_reset +then=unlisted",
-      "+test=presetn",
+      "+test=presetn +then=apb_rst_sweep",
       "+test=cutline",
       "+test=core_reset",
       "+test=underrun",

@@ -2796,6 +2796,150 @@ module dmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // rst_n swept over the end of an access
+
+  localparam int SWEEP_STEPS = 163;
+  localparam realtime SWEEP_STEP = 0.5;
+
+  // The clk side re-arms 19 clocks after rst_n is released: the synchronizer, then 16 clocks of a
+  // low request
+  localparam int ARM_CLOCKS = 24;
+
+  realtime sweep_span [MAX_PHASES];
+  int sweep_count [2];
+  realtime sweep_least [2];
+  realtime sweep_greatest [2];
+  bit sweep_phase_met [MAX_PHASES];
+
+  function automatic logic [31:0] fresh_frame_lines(logic [31:0] previous);
+    logic [31:0] value;
+    do
+      value = 32'(junk()) & 32'h0000_0FFF;
+    while (value == FRAME_LINES_RESET || value == previous);
+    return value;
+  endfunction
+
+  function automatic void tally_interrupted(realtime lead);
+    int outcome;
+    outcome = apb_error === 1'b1 ? 1 : 0;
+    if (sweep_count[outcome] == 0 || lead < sweep_least[outcome])
+      sweep_least[outcome] = lead;
+    if (sweep_count[outcome] == 0 || lead > sweep_greatest[outcome])
+      sweep_greatest[outcome] = lead;
+    sweep_count[outcome]++;
+  endfunction
+
+  function automatic string outcome_range(int outcome);
+    if (sweep_count[outcome] == 0)
+      return "";
+    return $sformatf(" (rst_n %0.2f to %0.2f ns before apb_ready)", sweep_least[outcome], sweep_greatest[outcome]);
+  endfunction
+
+  task automatic run_apb_rst_sweep();
+    realtime pulse [2] = '{12.0, 400.0};
+    realtime reset_time;
+    realtime lead;
+    logic [31:0] held;
+    logic [31:0] data;
+    bit write;
+    int phase;
+    int filled;
+    int first [2];
+    int met;
+    realtime shortest;
+    realtime longest;
+    watchdog = cycle + HARD_LIMIT;
+    phases = clock_phases();
+    if (phases == 0) begin
+      fail($sformatf("bench: clk and pclk do not come back to one phase within %0d pclk cycles", MAX_PHASES));
+      finish_run();
+    end
+    while (greatest_divisor(slot_cycles, phases) != 1)
+      slot_cycles++;
+    start_bench();
+    wait_clocks(ARM_CLOCKS);
+
+    // Reference read at every phase, from an idle bridge
+    for (int i = 0; i < phases; i++)
+      sweep_span[i] = -1.0;
+    filled = 0;
+    while (filled < phases) begin
+      wait_slot();
+      phase = phase_now();
+      apb_transfer(1'b0, REG_FRAME_LINES, '0, 1'b1);
+      if (apb_aborted || apb_error || apb_result !== FRAME_LINES_RESET)
+        fail($sformatf("rst_n sweep, reference read at phase %0d: FRAME_LINES reads %h with apb_slverr %b, expected %h",
+                       phase, apb_result, apb_error, FRAME_LINES_RESET));
+      else if (sweep_span[phase] < 0.0) begin
+        sweep_span[phase] = apb_done_time - apb_begin_time;
+        filled++;
+      end
+    end
+    shortest = sweep_span[0];
+    longest = sweep_span[0];
+    for (int i = 1; i < phases; i++) begin
+      shortest = sweep_span[i] < shortest ? sweep_span[i] : shortest;
+      longest = sweep_span[i] > longest ? sweep_span[i] : longest;
+    end
+    $display("%s: rst_n sweep, reference reads at %0d phases end %0.1f to %0.1f ns after their setup phase", run_name,
+             phases, shortest, longest);
+    if (shortest < SWEEP_STEPS * SWEEP_STEP) begin
+      fail($sformatf("bench: a reference read ends %0.1f ns after its setup phase, the sweep reaches %0.1f ns before it",
+                     shortest, SWEEP_STEPS * SWEEP_STEP));
+      finish_run();
+    end
+
+    // Reads and writes of FRAME_LINES, with short and long pulses, rst_n stepped back from the
+    // reference end to more than four pclk cycles before it
+    sweep_count = '{0, 0};
+    for (int pass = 0; pass < 4; pass++) begin
+      write = pass % 2 == 1;
+      first = sweep_count;
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        watchdog = cycle + 2000;
+        held = fresh_frame_lines(32'h0);
+        write_register(REG_FRAME_LINES, held);
+        data = write ? fresh_frame_lines(held) : 32'h0;
+
+        // A random wait varies the phase of clk at which the access starts
+        wait_pclk(pclk_index() + IDLE_CYCLES + plan_random(4));
+        phase = phase_now();
+        sweep_phase_met[phase] = 1'b1;
+        fork
+          apb_transfer(write, REG_FRAME_LINES, data, 1'b1);
+          begin
+            #(sweep_span[phase] - step * SWEEP_STEP + OFF_EDGE);
+            reset_time = $realtime;
+            rst_n = 1'b0;
+            #(pulse[pass / 2]);
+            rst_n = 1'b1;
+          end
+        join
+        lead = apb_done_time - reset_time;
+        check_interrupted(write, REG_FRAME_LINES, held, lead,
+                          $sformatf("rst_n sweep, %0.0f ns pulse at phase %0d", pulse[pass / 2], phase));
+        tally_interrupted(lead);
+
+        // The reset cleared the register and nothing is replayed once the clk side has re-armed
+        wait_clocks(ARM_CLOCKS);
+        expect_register(REG_FRAME_LINES, 32'hFFFF_FFFF, FRAME_LINES_RESET,
+                        $sformatf("rst_n sweep, after a %s with rst_n %0.2f ns before apb_ready", access_kind(write),
+                                  lead));
+      end
+      $display("%s: rst_n sweep, %ss with %0.0f ns pulses, %0d completed and %0d with apb_slverr", run_name,
+               access_kind(write), pulse[pass / 2], sweep_count[0] - first[0], sweep_count[1] - first[1]);
+    end
+    met = 0;
+    for (int i = 0; i < phases; i++)
+      met += int'(sweep_phase_met[i]);
+    if (met < phases)
+      fail($sformatf("bench: the rst_n sweep met %0d of %0d phases", met, phases));
+    $display("%s: rst_n sweep, %0d accesses at %0d of %0d phases, %0d completed%s, %0d with apb_slverr%s", run_name,
+             sweep_count[0] + sweep_count[1], met, phases, sweep_count[0], outcome_range(0), sweep_count[1],
+             outcome_range(1));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   task automatic run_test(string test);
@@ -2823,6 +2967,7 @@ module dmu_tb;
       "backtoback": run_backtoback();
       "shortline": run_shortline();
       "unlisted": run_unlisted();
+      "apb_rst_sweep": run_apb_rst_sweep();
       default: fail($sformatf("unknown run '%s'", test));
     endcase
   endtask
