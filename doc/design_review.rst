@@ -185,7 +185,8 @@ coefficient bus's pin registers and skid entry, the APB crossing's bound and
 the resets had been written into the specification, they went to one more
 reader who was given only the requirements and those changes, and who hunted
 for faults for about ten minutes (V1 to V6). B1 was found by the testbench at
-6.25 ns.
+6.25 ns. B2 and B3 were found in release 3.0's RTL after its release, and
+release 3.1 mends them.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +245,25 @@ for faults for about ten minutes (V1 to V6). B1 was found by the testbench at
      - ``rst_n`` also clears the bridge's view of the core's ready state, so the old view is gone
        at the next ``pclk`` edge (interface description, Where requests meet).
      - ``core_reset`` at both grades
+   * - B2
+     - serious
+     - A read of ``FRAME_LINES`` that ``rst_n`` met less than three ``pclk`` cycles before its
+       end answered OKAY with read data 0, and a write there ended OKAY as well: the bridge
+       tested the synchronized acknowledge, which ``presetn`` alone resets, before its view of
+       the core, and the read data register had the ``clk`` domain's reset.
+     - The view of the core is tested first, and the read data register has no reset. Only a
+       reset in the last two ``pclk`` cycles lets the access complete, with the register's value
+       (interface description, Where requests meet).
+     - ``apb_rst_sweep`` and ``apb_reset`` at both grades
+   * - B3
+     - serious
+     - Slice 3 gave a dropped line's pixel 269 to the next line as its right halo: the slice
+       counted the 135th beat only of lines that it takes, while the top sends slice 3 its pixel
+       269 after the 135th beat of every line, so the halo of a dropped line was held as an early
+       halo and the next line start took it.
+     - The slice counts the beats of every line start, dropped lines included, as the top does,
+       and judges the right halo by that count.
+     - ``halo_drop`` at both grades; the top's lockstep runs
    * - V1
      - serious
      - With the view cleared at any time by ``rst_n`` and read straight into ``raise``, a reset
@@ -253,8 +273,9 @@ for faults for about ten minutes (V1 to V6). B1 was found by the testbench at
      - One flop cleared by ``presetn`` alone resamples the view, so every flop that ``raise`` feeds
        sees one value. An access that starts within the ``pclk`` cycle of the reset may end with
        ``apb_slverr`` as an interrupted access (stated in the interface description).
-     - ``core_reset`` and ``apb_reset`` at both grades; not swept over the offset between the
-       reset and the ``pclk`` edge (reasoning only)
+     - ``core_reset`` and ``apb_reset`` at both grades; ``apb_rst_sweep`` sweeps the offset
+       between the reset and the end of an access in 0.5 ns steps at every phase of ``clk``
+       against ``pclk``
    * - V2
      - serious
      - Every section's reset is the pin ANDed with its synchronized release, and the pin's path

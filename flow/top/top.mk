@@ -223,18 +223,29 @@ include flow/top/settings_eco.mk
 
 TOP_ECO_INPUTS := $(call content,top_eco,flow/top/settings_eco.mk flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_route_func_slow.rpt \
-  $(TOP_REPORTS)/5_route_func_fast.rpt $(TOP_ECO_INPUTS)
-	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)' ECO_DB=$< \
-	  ECO_SPEF_SLOW=$(TOP_RESULTS)/5_route_parasitics/slow.spef ECO_SPEF_FAST=$(TOP_RESULTS)/5_route_parasitics/fast.spef \
+# One pass of the ECO: $(1) the routed database it starts from, $(2) the database it writes, $(3) its
+# log's name
+define top_eco_pass
+$(TOP_RESULTS)/$(2).odb: $(TOP_RESULTS)/$(1).odb $(TOP_REPORTS)/$(1)_func_slow.rpt \
+  $(TOP_REPORTS)/$(1)_func_fast.rpt $(TOP_ECO_INPUTS)
+	ECO_SLOW_LIBS='$(TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)' ECO_DB=$$< \
+	  ECO_SPEF_SLOW=$(TOP_RESULTS)/$(1)_parasitics/slow.spef ECO_SPEF_FAST=$(TOP_RESULTS)/$(1)_parasitics/fast.spef \
 	  ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) ECO_MAX_TRANSITION=$(TOP_ECO_MAX_TRANSITION) \
 	  ECO_RESET_MARGIN=$(TOP_ECO_RESET_MARGIN) \
-	  ECO_OUT=$(TOP_REPORTS) ECO_RESULT=$@ ECO_RESULT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
-	  FILL_CELLS='$(TOP_ECO_FILL_CELLS)' $(PLACE_ROUTE_COMMAND) flow/top/eco.tcl \
-	  > $(TOP_LOGS)/6_0_eco.log 2>&1 || (tail -20 $(TOP_LOGS)/6_0_eco.log; exit 1)
-	@grep "^eco:" $(TOP_LOGS)/6_0_eco.log
+	  ECO_OUT=$(TOP_REPORTS) ECO_RESULT=$$@ ECO_RESULT_SDC=$(TOP_RESULTS)/$(2).sdc \
+	  FILL_CELLS='$(TOP_ECO_FILL_CELLS)' $$(PLACE_ROUTE_COMMAND) flow/top/eco.tcl \
+	  > $(TOP_LOGS)/$(3).log 2>&1 || (tail -20 $(TOP_LOGS)/$(3).log; exit 1)
+	@grep "^eco:" $(TOP_LOGS)/$(3).log
+endef
+
+# Run the ECO twice. Its repairs are judged on the wires routed before it, and routing the touched
+# nets again moves their slack and that of their neighbours by up to a quarter of a nanosecond, so
+# the second pass repairs the first pass's routed result with its own extraction.
+$(eval $(call top_eco_pass,5_route,6_0_eco,6_0_eco))
+$(eval $(call top_routed_stage,6_0_eco))
+$(eval $(call top_eco_pass,6_0_eco,6_1_fill,6_0_eco_second))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	$(ORFS_TOP) do-6_final.sdc do-6_report
