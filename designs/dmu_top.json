@@ -63,7 +63,7 @@
       "+test=resync",
       "+test=apb_reset +then=unlisted",
       "+test=presetn",
-      "+test=cutline",
+      "+test=cutline +then=halo_drop",
       "+test=core_reset",
       "+test=underrun",
       "+test=backtoback",

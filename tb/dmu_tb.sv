@@ -16,7 +16,7 @@ module dmu_tb;
 
   // Table sizes
   localparam int MAX_CASE_LINES = 32;
-  localparam int MAX_LINES = 192;
+  localparam int MAX_LINES = 1280;
   localparam int MAX_FRAMES = 40;
   localparam int MAX_POLLS = 256;
   localparam int MAX_ERRORS = 40;
@@ -2299,6 +2299,110 @@ module dmu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Halos after a dropped line
+
+  // Line A of 125 to 134 beats is cut by line D, which starts in the clock after A's last beat and
+  // is dropped. After D's 135 beats the streams idle for 1 to 31 clocks before line B. The top
+  // still sends D's halos, to slice 3 its pixel 269 in the clock after the 135th beat, and B must
+  // take only its own. B is dropped too when it starts while zero codes are still owed, and line C
+  // then follows it.
+  localparam int HALO_SHORTEST = 125;
+  localparam int HALO_LONGEST = 134;
+  localparam int HALO_GAPS = 31;
+  localparam int HALO_SPACING = 32;
+
+  // Next line of the halo frame
+  int halo_number = 0;
+
+  // Zero codes run from the clock after D's line start, A's missing groups first, then D's 135
+  function automatic bit halo_drops_b(int length, int gap);
+    return BEATS + gap <= (GROUPS - (length - 2)) + GROUPS;
+  endfunction
+
+  function automatic int halo_trial_lines(int length, int gap);
+    return halo_drops_b(length, gap) ? 4 : 3;
+  endfunction
+
+  task automatic wait_coef_line(int number);
+    while (coef_last[coef_index(0, number)] < 0)
+      @(posedge clk);
+  endtask
+
+  // Plan the next line of the halo frame
+  function automatic int halo_line(int start, int beats, int kind);
+    int m;
+    next_beats = '{default: beats};
+    m = plan_line(0, halo_number, start, kind);
+    halo_number++;
+    watchdog = start + 6 * LINE_CLOCKS;
+    return m;
+  endfunction
+
+  // Configure, load one frame of the given length and send its line 0
+  task automatic halo_frame(int lines);
+    start_bench();
+    configure();
+    write_register(REG_FRAME_LINES, lines);
+    plan_coef_frame(0, lines);
+    halo_number = 0;
+    wait_coef_line(0);
+    void'(halo_line(cycle + 8, BEATS, KIND_MODEL));
+  endtask
+
+  // Plan lines A, D and B, and C after a dropped B
+  task automatic halo_trial(int length, int gap);
+    int start;
+    int m;
+    bit dropped;
+    dropped = halo_drops_b(length, gap);
+
+    // Wait until the earlier lines are received, so that a spare strobe fails, and A, D and B have
+    // their coefficients in the ring
+    wait_received(exp_count - 1);
+    wait_clocks(8);
+    wait_coef_line(halo_number + 2);
+    start = cycle + 8;
+    m = halo_line(start, length, KIND_CUT);
+    exp_keep[m] = length - 2;
+    void'(halo_line(start + length, BEATS, KIND_ZERO));
+    start += length + BEATS + gap;
+    void'(halo_line(start, BEATS, dropped ? KIND_ZERO : KIND_MODEL));
+
+    // C waits for its coefficients, which fit in the ring only once A is freed
+    if (dropped) begin
+      wait_coef_line(halo_number);
+      start += BEATS + HALO_SPACING;
+      void'(halo_line(start > cycle + 8 ? start : cycle + 8, BEATS, KIND_MODEL));
+    end
+  endtask
+
+  task automatic run_halo_drop();
+    int lines;
+    int first;
+
+    // Count the lines of the frame
+    lines = 1;
+    for (int length = HALO_SHORTEST; length <= HALO_LONGEST; length++)
+      for (int gap = 1; gap <= HALO_GAPS; gap++)
+        lines += halo_trial_lines(length, gap);
+    halo_frame(lines);
+
+    // Sweep every length and gap
+    for (int length = HALO_SHORTEST; length <= HALO_LONGEST; length++) begin
+      first = halo_number;
+      for (int gap = 1; gap <= HALO_GAPS; gap++)
+        halo_trial(length, gap);
+      $display("%s: A of %0d beats, gaps of 1 to %0d clocks in lines %0d to %0d", run_name, length, HALO_GAPS,
+               first, halo_number - 1);
+    end
+
+    // UNDERRUN is left open after dropped lines
+    finish_traffic();
+    expect_status(32'h3F0, 32'h0F0, "after the run");
+    expect_empty_ring();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Unlisted addresses
 
   localparam int MAX_PHASES = 1000;
@@ -2747,6 +2851,7 @@ module dmu_tb;
     case (test)
       "workload", "skew", "resync", "cutline", "underrun", "backtoback", "shortline", "unlisted":
         folder = "workload";
+      "halo_drop": folder = "workload";
       "edges": folder = "edges";
       "commit": folder = "commit";
       "presetn", "core_reset": folder = "reset";
@@ -2767,6 +2872,7 @@ module dmu_tb;
       "backtoback": run_backtoback();
       "shortline": run_shortline();
       "unlisted": run_unlisted();
+      "halo_drop": run_halo_drop();
       default: fail($sformatf("unknown run '%s'", test));
     endcase
   endtask
@@ -2788,9 +2894,10 @@ module dmu_tb;
     $display("%s: seed %0d, cases from %s", run_name, seed, case_dir);
     run_test(test);
 
-    // The sign-off takes twelve runs at most, so a thirteenth follows another in its simulation
+    // The sign-off takes twelve runs at most, so a run can follow another in its simulation
     if (next != "") begin
       $display("%s: run %s follows at clock %0d", run_name, next, cycle);
+      run_name = next;
       run_test(next);
     end
     finish_run();
