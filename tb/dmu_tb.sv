@@ -2311,7 +2311,8 @@ module dmu_tb;
   localparam int HALO_GAPS = 31;
   localparam int HALO_SPACING = 32;
 
-  // Next line of the halo frame
+  // Skews and next line of the halo frame
+  int halo_skew [SLICES] = '{default: 0};
   int halo_number = 0;
 
   // Zero codes run from the clock after D's line start, A's missing groups first, then D's 135
@@ -2331,6 +2332,7 @@ module dmu_tb;
   // Plan the next line of the halo frame
   function automatic int halo_line(int start, int beats, int kind);
     int m;
+    next_skew = halo_skew;
     next_beats = '{default: beats};
     m = plan_line(0, halo_number, start, kind);
     halo_number++;
@@ -2399,6 +2401,43 @@ module dmu_tb;
     // UNDERRUN is left open after dropped lines
     finish_traffic();
     expect_status(32'h3F0, 32'h0F0, "after the run");
+    expect_empty_ring();
+  endtask
+
+  // The same trials with A of 134 beats and one stream late by 1 to 31 clocks, with b from one below
+  // the lag to one above it. Slice k's left halo is pixel 269 of stream k - 1, which the top sends
+  // after D's 135th beat too, so a late stream k - 1 sends D's after B has started when the lag
+  // exceeds b. The late stream also delays the right halo of the slice to its west and brings
+  // forward that of its own slice.
+  task automatic run_halo_skew();
+    int lines;
+    int first;
+
+    // Count the lines of the frame
+    lines = 1;
+    for (int lag = 1; lag <= HALO_GAPS; lag++)
+      for (int late = 0; late < SLICES; late++)
+        for (int gap = lag - 1; gap <= lag + 1; gap++)
+          if (gap >= 1 && gap <= HALO_GAPS)
+            lines += halo_trial_lines(HALO_LONGEST, gap);
+    halo_frame(lines);
+
+    // Delay each stream in turn
+    for (int lag = 1; lag <= HALO_GAPS; lag++)
+      for (int late = 0; late < SLICES; late++) begin
+        first = halo_number;
+        halo_skew = '{default: 0};
+        halo_skew[late] = lag;
+        for (int gap = lag - 1; gap <= lag + 1; gap++)
+          if (gap >= 1 && gap <= HALO_GAPS)
+            halo_trial(HALO_LONGEST, gap);
+        $display("%s: lag %0d on stream %0d in lines %0d to %0d", run_name, lag, late, first, halo_number - 1);
+      end
+    halo_skew = '{default: 0};
+
+    // Lags above 16 clocks set SKEW
+    finish_traffic();
+    expect_status(32'h3F0, 32'h2F0, "after the run");
     expect_empty_ring();
   endtask
 
@@ -2851,7 +2890,7 @@ module dmu_tb;
     case (test)
       "workload", "skew", "resync", "cutline", "underrun", "backtoback", "shortline", "unlisted":
         folder = "workload";
-      "halo_drop": folder = "workload";
+      "halo_drop", "halo_skew": folder = "workload";
       "edges": folder = "edges";
       "commit": folder = "commit";
       "presetn", "core_reset": folder = "reset";
@@ -2873,6 +2912,7 @@ module dmu_tb;
       "shortline": run_shortline();
       "unlisted": run_unlisted();
       "halo_drop": run_halo_drop();
+      "halo_skew": run_halo_skew();
       default: fail($sformatf("unknown run '%s'", test));
     endcase
   endtask
