@@ -52,7 +52,7 @@
       "+test=resync",
       "+test=apb_reset",
       "+test=presetn",
-      "+test=cutline",
+      "+test=cutline +then=halo_drop",
       "+test=core_reset",
       "+test=underrun",
       "+test=backtoback",
