@@ -91,7 +91,14 @@ down to the top's code ports. Its upper row is kept free of cells, so that
 the slice's south pins stay open to the router. The three rows below it give
 1800 um of row under each slice's 600 um of code pins, which is room for the
 49 port buffers of a slice and the hold buffers that the fast corner may ask
-for on outputs with a minimum delay of 0 ns.
+for on outputs with a minimum delay of 0 ns. A placement blockage keeps the
+spine's logic out of the band during global placement, and is removed before
+repair adds its buffers (``flow/top/rows.tcl``, ``flow/top/band_open.tcl``),
+because without it global placement once pushed 70 cells of the line timing
+and coefficient loader from the crowded strip centre into the band, 600 um
+from the rest of their logic. The top's floorplan check fails on any cell in
+the band other than buffers, delay cells, antenna diodes, ties, fill and
+decap.
 
 Spine height
 ------------
@@ -399,7 +406,12 @@ router's timer reads setup about 0.1 ns better than sign-off's), and puts a
 delay cell ahead of each reset pin that misses the hold margin, since repair
 leaves removal checks alone (in shift mode ``rst_n`` reaches the core reset
 synchronizer directly). Only new and resized cells move, and only the nets
-whose cells changed or moved are routed again. The flow then writes the final
+whose cells changed or moved are routed again. The ECO runs twice, the second
+time on the first pass's routed result with its own extraction, because
+routing the touched nets again moves their slack and their neighbours': in
+release 3.1's layout the first pass left the router's timer at +0.254 ns
+setup, its routed result read +0.009 ns, and the second pass, which routed 571
+nets again, ended at +0.192 ns. The flow then writes the final
 database, the DEF and the netlist, extracts the wires, and merges the slices'
 GDS into the top's. The merged GDS keeps each pin on its drawing layer and on
 its pin datatype, as the kit's layer map writes them.

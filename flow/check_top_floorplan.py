@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Top floorplan check: slice row, gaps between slices and aspect ratios, from the top's DEF."""
+"""Top floorplan check: slice row, gaps between slices, aspect ratios and the band's cells, from the top's DEF."""
 
 import argparse
 import re
@@ -9,6 +9,9 @@ GAP_LIMIT = 30.0
 SITE_WIDTH = 0.48
 STRIP_ASPECT_TARGET = 16.0
 SLICE_ASPECT_TARGET = 4.0
+# Cells that may stand in the band under the slices: the code outputs' port and hold buffers, antenna
+# diodes, tie cells, fill and decap
+BAND_CELLS = re.compile(r"sg13g2_(buf|dlygate|antennanp|tiel|tieh|fill|decap)")
 
 
 def fail(text):
@@ -33,6 +36,7 @@ def read_def(def_path, macro):
     unit = None
     die = None
     slices = {}
+    cells = []
     in_components = False
     with open(def_path) as handle:
         for line in handle:
@@ -53,9 +57,18 @@ def read_def(def_path, macro):
                     fail("unreadable placement of a %s instance: %s" % (macro, line.strip()))
                 name, _, x, y, orient = match.groups()
                 slices[name] = (int(x), int(y), orient)
+            elif in_components and re.match(r"\s*-\s", line):
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    name, master, _, x, y = match.groups()
+                    cells.append((name, master, int(x), int(y)))
+                elif re.search(r"\+\s+(FIXED|PLACED|FIRM)\b", line):
+                    fail("unreadable placement of a cell: %s" % line.strip())
     if unit is None or die is None:
         fail("no UNITS or DIEAREA in %s" % def_path)
-    return unit, die, slices
+    if not cells:
+        fail("no placed standard cell in %s" % def_path)
+    return unit, die, slices, cells
 
 
 def main():
@@ -67,7 +80,7 @@ def main():
     args = parser.parse_args()
 
     width, height = slice_size(args.lef, args.macro)
-    unit, die, slices = read_def(args.def_path, args.macro)
+    unit, die, slices, cells = read_def(args.def_path, args.macro)
     lines = []
     failed = 0
 
@@ -129,6 +142,19 @@ def main():
         top = slices[order[0]][1] / unit + height
         say("", "band under the slices %.2f um, spine above them %.2f um"
             % (slices[order[0]][1] / unit - die[1] / unit, die[3] / unit - top))
+
+    # Only the code outputs' buffers, antenna diodes and fill in the band under the slices
+    if order:
+        floor = slices[order[0]][1]
+        band = [cell for cell in cells if cell[3] < floor]
+        strays = [cell for cell in band if not BAND_CELLS.match(cell[1])]
+        if strays:
+            say("FAIL", "%d cells of the spine's logic in the band under the slices, first %s"
+                % (len(strays), ", ".join("%s (%s at %.2f, %.2f um)" % (name, master, x / unit, y / unit)
+                                         for name, master, x, y in strays[:5])))
+        else:
+            say("ok", "%d cells in the band under the slices, all buffers, delay cells, antenna diodes, "
+                "ties, fill or decap" % len(band))
 
     verdict = "PASS, 0 failed" if not failed else "FAIL, %d failed" % failed
     with open(args.report, "w") as handle:

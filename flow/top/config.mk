@@ -48,8 +48,9 @@ export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 
-# Spares: 40 clusters of seven cells spread along the spine, after the chains
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
+# The band under the slices opened again, then spares: 40 clusters of seven cells spread along the
+# spine, after the chains
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/band_open.tcl
 export SPARE_REGIONS = spine - 40
 export SPARE_CLOCK = clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/write_def.tcl

@@ -61,7 +61,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/dmu_top/base
 # Each stage depends on the scripts and settings that it runs; earlier ones reach it through its input
 TOP_FLOW_FILES := $(wildcard flow/common/*.tcl) flow/top/config.mk flow/top/outline.tcl flow/top/floorplan.tcl \
   flow/top/scan_swap.tcl flow/top/anchors.tcl flow/top/rows.tcl flow/top/pdn.tcl flow/top/feeds.tcl \
-  flow/top/fastroute.tcl flow/top/scan_stitch.tcl flow/top/port_buffers.tcl
+  flow/top/fastroute.tcl flow/top/scan_stitch.tcl flow/top/port_buffers.tcl flow/top/band_open.tcl
 TOP_CLOCK_FILES := flow/top/settings_clock.mk flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl
 TOP_ROUTE_FILES := flow/top/settings_route.mk flow/top/antenna_diodes.tcl
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
