@@ -187,11 +187,14 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/4_1_cts.odb
 # Routed ECO: repair what the extracted wires show, route the touched nets again and refill
 SLICE_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/slice/config.mk)
 
-SLICE_ECO_INPUTS := $(call content,slice_eco,flow/slice/eco.tcl)
+include flow/slice/settings_eco.mk
+SLICE_ECO_INPUTS := $(call content,slice_eco,flow/slice/eco.tcl flow/slice/settings_eco.mk flow/top/spef_scale.py)
 
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_ECO_INPUTS)
 	ECO_IN=$< ECO_OUT=$@ ECO_SDC=$(SLICE_RESULTS)/5_1_grt.sdc ECO_SLOW_LIBS='$(SLICE_SLOW_LIBS)' \
-	  ECO_FAST_LIBS='$(SLICE_FAST_LIBS)' ECO_RULES=$(SLICE_RULES) ECO_HOLD_MARGIN=0.05 \
+	  ECO_FAST_LIBS='$(SLICE_FAST_LIBS)' ECO_RULES=$(SLICE_RULES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_SPEF_SCALE=flow/top/spef_scale.py \
+	  ECO_CAP_FACTOR_SLOW=$(SLICE_CAP_FACTOR_SLOW) ECO_CAP_FACTOR_FAST=$(SLICE_CAP_FACTOR_FAST) \
 	  FILL_CELLS='$(SLICE_FILL_CELLS)' $(PLACE_ROUTE_COMMAND) flow/slice/eco.tcl > $(SLICE_LOGS)/5_4_eco.log 2>&1 \
 	  || (tail -20 $(SLICE_LOGS)/5_4_eco.log; exit 1)
 	@grep "^eco:" $(SLICE_LOGS)/5_4_eco.log

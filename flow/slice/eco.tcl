@@ -9,12 +9,16 @@ read_sdc $::env(ECO_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set spef [file rootname $::env(ECO_OUT)].spef
 
-# Time the routed wires at both corners
+# Time the routed wires at both corners, each with the corner's capacitance as sign-off takes it,
+# since the rules are nominal and the slow corner's wires otherwise read 12% light
 proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::env(ECO_RULES)
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner {slow fast} factor [list $::env(ECO_CAP_FACTOR_SLOW) $::env(ECO_CAP_FACTOR_FAST)] {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 $::env(ECO_SPEF_SCALE) $spef --factor $factor --out $scaled
+    read_spef -corner $corner $scaled
+  }
 }
 
 # Count the ends and pins that miss
@@ -40,8 +44,9 @@ set before [misses]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d limit misses" {*}[dict values $before]]
 
 # Leave a clean route as it is
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= $hold_margin && [dict get $before limits] == 0} {
+if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= $hold_margin && [dict get $before limits] == 0} {
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   puts "eco: nothing to repair"
   exit
@@ -58,7 +63,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted wires
 global_route -start_incremental
 repair_design -match_cell_footprint
-repair_timing -setup_margin 0 -hold_margin $hold_margin -match_cell_footprint -verbose
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -match_cell_footprint -verbose
 detailed_placement
 
 # Take the wires off every net whose cells are new, resized or moved
