@@ -225,10 +225,11 @@ handoff-check-bad:
 	done
 	@echo "handoff-check-bad: the check failed on every fault as expected"
 
-# The manifests of release 2.1 and this build side by side, for the integration notes (a generated
-# file, committed); release_2_1.MANIFEST is that release's drop's manifest, as its make handoff
-# wrote it, as release_1_1.MANIFEST and release_2_0.MANIFEST are theirs
+# The manifests of release 3.0 and this build side by side, for the integration notes (a generated
+# file, committed); release_3_0.MANIFEST is that release's drop's manifest, the 3.0 columns of
+# doc/handoff_manifests_3_0.rst, which this target wrote from its drop, and release_1_1.MANIFEST to
+# release_2_1.MANIFEST are those of the earlier drops as their make handoff wrote them
 .PHONY: handoff-manifests
 handoff-manifests:
-	python3 flow/handoff/compare_manifests.py flow/handoff/release_2_1.MANIFEST $(HANDOFF)/MANIFEST \
-	  --names 2.1 3.0 --out doc/handoff_manifests_3_0.rst
+	python3 flow/handoff/compare_manifests.py flow/handoff/release_3_0.MANIFEST $(HANDOFF)/MANIFEST \
+	  --names 3.0 3.1 --out doc/handoff_manifests_3_1.rst
