@@ -37,7 +37,7 @@ MUTANTS = {
         "file": "rtl/dmu_pixel_in.sv",
         "instances": {"slice": ["u_pixel_in"], "top": [f"u_slice{k}.u_pixel_in" for k in range(4)]},
         "edits": [
-            (430, "    end", "    end else if (mutant_on) begin\n      right_early_q[13] <= !right_early_q[13];\n    end"),
+            (444, "    end", "    end else if (mutant_on) begin\n      right_early_q[13] <= !right_early_q[13];\n    end"),
         ],
         "expect": "caught",
     },
@@ -126,7 +126,7 @@ MUTANTS = {
         "file": "rtl/dmu_pixel_in.sv",
         "instances": {"top": ["u_slice3.u_pixel_in"]},
         "edits": [
-            (409, "beats_q == LINE_BEATS - 8'd1;", "(beats_q == LINE_BEATS - 8'd1 || mutant_on);"),
+            (423, "line_beat_q == LINE_BEATS - 8'd1;", "(line_beat_q == LINE_BEATS - 8'd1 || mutant_on);"),
         ],
         "expect": "missed",
     },

@@ -59,7 +59,7 @@ MUTANTS = {
     "top104": {
         "module": "dmu_pixel_in",
         "file": "rtl/dmu_pixel_in.sv",
-        "edits": [(409, "beat_in_line && beats_q == LINE_BEATS - 8'd1", "beat_in_line && 1'b1")],
+        "edits": [(423, "beat_q && !start && line_beat_q == LINE_BEATS - 8'd1", "beat_q && !start && 1'b1")],
         "slices": [3],
         "clocks": ["clk"],
         "resets": ["rst_n=0"],
@@ -192,7 +192,7 @@ MUTANTS = {
         "module": "dmu_pixel_in",
         "file": "rtl/dmu_pixel_in.sv",
         "needs": [GATE],
-        "edits": [(347, ".enable(beat_in_line && beats_q == 8'd1)", ".enable(1'b1 && beats_q == 8'd1)")],
+        "edits": [(348, ".enable(beat_in_line && beats_q == 8'd1)", ".enable(1'b1 && beats_q == 8'd1)")],
         "clocks": ["clk"],
         "resets": ["rst_n=0"],
         "proof": "reset",
