@@ -152,37 +152,38 @@ its figures.
 
 Both grades give the same differences at every port, because the period
 moves the view's and the netlist's slack alike. The slice's views agree with
-its netlist to 0.0018 ns optimistic and 0.0028 ns pessimistic with either
+its netlist to 0.0027 ns optimistic and 0.0040 ns pessimistic with either
 driver, in both modes and at every corner. The top's largest differences are
-these, in ns, with the port and the side (release 3.0's views, check run of
-the working build):
+these, in ns, with the port and the side (release 3.1's views, check run of
+the release build):
 
-===== ====== ================ ============================== ===============================
-mode  corner driver           optimistic                     pessimistic
-===== ====== ================ ============================== ===============================
-func  slow   ``sg13g2_buf_2`` 0.0032 hold ``scan_out[19]``   0.0116 setup ``code_data[114]``
-func  slow   ``sg13g2_buf_1`` 0.0030 hold ``scan_out[19]``   0.0090 setup ``code_data[114]``
-func  fast   ``sg13g2_buf_2`` 0.0016 setup ``coef_data[44]`` 0.0031 setup ``code_data[9]``
-func  fast   ``sg13g2_buf_1`` 0.0015 hold ``scan_out[19]``   0.0033 hold ``apb_wdata[7]``
-func  typ    ``sg13g2_buf_2`` 0.0022 hold ``scan_out[19]``   0.0038 setup ``scan_out[11]``
-func  typ    ``sg13g2_buf_1`` 0.0020 hold ``scan_out[19]``   0.0040 setup ``scan_out[11]``
-shift slow   ``sg13g2_buf_2`` 0.0510 setup ``presetn``       0.0116 setup ``code_data[114]``
-shift slow   ``sg13g2_buf_1`` 0.0502 setup ``presetn``       0.0090 setup ``code_data[114]``
-shift fast   ``sg13g2_buf_2`` 0.0151 setup ``presetn``       0.0031 setup ``code_data[9]``
-shift fast   ``sg13g2_buf_1`` 0.0149 setup ``presetn``       0.0033 hold ``apb_wdata[7]``
-shift typ    ``sg13g2_buf_2`` 0.0271 setup ``presetn``       0.0038 setup ``scan_out[11]``
-shift typ    ``sg13g2_buf_1`` 0.0265 setup ``presetn``       0.0040 setup ``scan_out[11]``
-===== ====== ================ ============================== ===============================
+===== ====== ================ =============================== ===============================
+mode  corner driver           optimistic                      pessimistic
+===== ====== ================ =============================== ===============================
+func  slow   ``sg13g2_buf_2`` 0.0024 hold ``scan_out[0]``     0.0115 setup ``code_data[168]``
+func  slow   ``sg13g2_buf_1`` 0.0017 hold ``scan_out[19]``    0.0090 setup ``code_data[168]``
+func  fast   ``sg13g2_buf_2`` 0.0016 setup ``coef_data[147]`` 0.0030 setup ``scan_out[5]``
+func  fast   ``sg13g2_buf_1`` 0.0015 setup ``coef_data[148]`` 0.0030 setup ``scan_out[5]``
+func  typ    ``sg13g2_buf_2`` 0.0021 hold ``scan_out[0]``     0.0043 setup ``scan_out[5]``
+func  typ    ``sg13g2_buf_1`` 0.0022 hold ``scan_out[0]``     0.0044 setup ``scan_out[5]``
+shift slow   ``sg13g2_buf_2`` 0.0527 setup ``presetn``        0.0115 setup ``code_data[168]``
+shift slow   ``sg13g2_buf_1`` 0.0520 setup ``presetn``        0.0090 setup ``code_data[168]``
+shift fast   ``sg13g2_buf_2`` 0.0149 setup ``presetn``        0.0030 setup ``scan_out[5]``
+shift fast   ``sg13g2_buf_1`` 0.0149 setup ``presetn``        0.0030 setup ``scan_out[5]``
+shift typ    ``sg13g2_buf_2`` 0.0301 setup ``presetn``        0.0043 setup ``scan_out[5]``
+shift typ    ``sg13g2_buf_1`` 0.0298 setup ``presetn``        0.0044 setup ``scan_out[5]``
+===== ====== ================ =============================== ===============================
 
 Every top port's buffer stands at its pin and its first register behind it,
 so the views need no correction. One port is listed beyond the optimistic
 bound: ``presetn``'s recovery in the shift mode, which ``openroad`` reads up
-to 0.051 ns worse on the netlist than on the view at the slow corner (0.027 ns
-typical, 0.015 ns fast). Its path from the pin to the bridge's synchronizer
-clears runs through a weak inverter pair that repair placed, and the two
-timers price that wire apart. The check holds it to 0.060 ns of its own and
+to 0.053 ns worse on the netlist than on the view at the slow corner (0.030 ns
+typical, 0.015 ns fast). In release 3.0 its path from the pin to the
+bridge's synchronizer clears ran through a weak inverter pair that repair
+placed, which the two timers price apart; release 3.1's path was not traced
+again. The check holds it to 0.060 ns of its own and
 prints it as listed. When you time the shift mode's reset recovery from the
-view, take 0.051 ns off ``presetn``'s slack, or time it on the netlist.
+view, take 0.053 ns off ``presetn``'s slack, or time it on the netlist.
 
 ``make handoff-check-bad`` runs the check at the slow corner on five copies
 of the folder in ``build/handoff_check``, each with a manifest of its own and
@@ -196,6 +197,48 @@ only when the check fails on each copy with the message that the fault calls
 for. An arc fault counts only when the check names the altered pin with the
 constraints' own driver, since ``sg13g2_buf_1`` can take other ports beyond the
 bounds by itself.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 mends two faults of release 3.0's RTL and is a new layout of both
+levels, with release 3.0's outline, pins, register map and ``ID``
+(0x444D5503), signed off at both grades:
+
+* An APB access that ``rst_n`` meets ends with ``apb_slverr``, reads 0 and
+  has no effect, unless the reset is asserted less than two ``pclk`` cycles
+  before the edge at which ``apb_ready`` is sampled high, when the access
+  completes with the register's value from before the reset (interface
+  description, Where requests meet). Release 3.0 could end such an access
+  OKAY up to three cycles before its end, a read with data 0.
+* Every slice takes a dropped line's right halo for that line. Release 3.0's
+  slice 3 gave a dropped line's pixel 269 to the next line as its pixel 270.
+  Note that a slice can still give a dropped line's left halo to the next line
+  when the stream to its west is late by more than the gap after the dropped
+  line; this stays open.
+
+============ ============== ================================== ========================
+grade        ``clk``        power on the workload (168 Hz at   power at 240 Hz, a line
+                            160 MHz), slice / top with slices  every 271 clocks
+============ ============== ================================== ========================
+160 MHz      6.25 ns        23.99 / 129.83 mW                  31.18 / 161.88 mW
+137 MHz      7.30 ns        20.40 / 110.55 mW                  not run
+============ ============== ================================== ========================
+
+Plan the chip's supply for the 240 Hz figure at the 160 MHz grade.
+
+* Unchanged: the top's outline and every pin of both levels, by name,
+  direction, layer and shape (``make lef-check`` against release 2.1's pin
+  tables); the port budgets; the power feed points; the hand-off's files and
+  their names.
+* Changed in the drop: every file, since both layouts are new.
+* Spares: 280 spare cells and 120 ties a level, as before, at new places
+  (``doc/spares.rst``); none is used.
+
+Both drops' manifests, file by file (``make handoff-manifests``, on release
+3.1's drop from its release build):
+
+.. include:: handoff_manifests_3_1.rst
 
 Changes from release 2.1
 ------------------------
@@ -408,10 +451,11 @@ slices' sign-off from the crossings of the slices' straps with the top's
 straps:
 
 =============================== ============ ============ ==================
-drop (static)                   VDD          VSS          at
+drop (static), release 3.1      VDD          VSS          at
+at 160 MHz
 =============================== ============ ============ ==================
-top, with each slice's current  0.32%        0.31%        103.8 mW
-inside a slice                  0.05%        0.06%        20.0 mW a slice
+top, with each slice's current  0.47%        0.40%        129.8 mW
+inside a slice                  0.07%        0.07%        24.0 mW a slice
 =============================== ============ ============ ==================
 
 The two drops add, and each is within its 1.5% of the supply. A chip grid fed
@@ -437,7 +481,7 @@ Requirements on the chip
 Clocks and timing
 -----------------
 
-``clk`` (137 MHz, 7.30 ns) enters at the north edge centre and ``pclk``
+``clk`` (160 MHz at 6.25 ns or 137 MHz at 7.30 ns) enters at the north edge centre and ``pclk``
 (50 MHz) at the west end. The two clocks are asynchronous, and every crossing
 between them is synchronized inside the macro. ``clk`` runs along the spine as
 a balanced trunk to the four slices and to eight taps of the spine's own
@@ -445,16 +489,16 @@ registers (top floorplan description, Clock tree). The chip drives each clock
 port from one buffer and adds no skew between the macro's ports.
 
 The routed top's clock report (``make top-final``, extracted wires) gives
-these arrivals from the clock port:
+these arrivals from the clock port (release 3.1):
 
 =========================================== ============== ==============
 figure                                      slow corner    fast corner
 =========================================== ============== ==============
-mean arrival, top's ``clk`` registers       3.08 ns        1.22 ns
-``clk`` port registers, farthest from mean  0.171 ns       0.067 ns
-slice registers (pin plus insertion), from  -0.137 to      -0.041 to
-the top's mean                              -0.051 ns      -0.002 ns
-mean arrival, ``pclk`` registers            0.80 ns        0.34 ns
+mean arrival, top's ``clk`` registers       3.19 ns        1.27 ns
+``clk`` port registers, farthest from mean  0.091 ns       0.055 ns
+slice registers (pin plus insertion), from  -0.110 to      -0.036 to
+the top's mean                              -0.080 ns      -0.021 ns
+mean arrival, ``pclk`` registers            0.35 ns        0.15 ns
 =========================================== ============== ==============
 
 The port budgets are those of the specification's limits and count from the
@@ -468,7 +512,9 @@ all registers lies inside a slice, later than the top's own mean at the fast
 corner, and the reference of the output budgets moves with it. The layout
 allows for that shift. Its ``clk`` outputs are repaired to 0.20 ns more hold
 than their budgets ask, and the flat run of the signed-off layouts shows no
-negative slack in any path class, mode or corner (release 2.0, run
+negative slack in any path class, mode or corner (release 3.1, run
+``flat_timing_31`` at 6.25 ns: least setup +0.103 ns at the registers and
+least hold +0.066 ns at the inputs in shift mode; release 2.0, run
 ``flat_timing_20``: least setup +0.310 ns at the inputs and least hold
 +0.061 ns at the registers; release 1.1, ``flat_eco_2``: +0.063 ns and
 +0.059 ns; release 1.0: +0.109 ns and +0.063 ns). The
@@ -478,7 +524,15 @@ bridge.
 Every coefficient read takes four clocks from a bank's address register to
 the lane's operand register. The least setup and hold slack of those four
 cycles, for each bank of each slice over both modes and corners of the flat
-run, is for release 2.0 (run ``flat_timing_20``):
+run, is for release 3.1 at 6.25 ns (run ``flat_timing_31``):
+
+.. include:: flat_worst_release_3.1_f160.rst
+
+and at 7.30 ns:
+
+.. include:: flat_worst_release_3.1_137.rst
+
+for release 2.0 (run ``flat_timing_20``):
 
 .. include:: flat_worst_release_2.0.rst
 

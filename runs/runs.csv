@@ -131,3 +131,16 @@ rebuild_30,both,6_final,0.090,0.000,0.065,,0,,0bb4ec4,make signoff from an empty
 ci_8,both,3_place,,,,,,,0bb4ec4,.ci/run in a clean clone with an empty environment on the replaced machine: all checks passed in 15 min 22 s
 handoff_check_30b,both,6_final,,,,,,,0bb4ec4,hand-off check on the replaced machine's rebuilt drop: PASS with the same figures (presetn shift recovery 0.051 ns listed; others within 0.0032 ns)
 top_extra_drc_30b,dmu_top,6_final,,,,,,,0bb4ec4,kit's extra DRC rules on the rebuilt 3.0 top (byte for byte the release's; slices black boxes) started 25 min into a session with a 420-min time-out: main rules and extra parts 1 2 3 5 clean within 35 min; parts 0 and 4 still running after 5 h 3 min when the session's work was handed in; no verdict
+layout_31a,both,6_final,-0.012,,0.062,,0,,69bf67c,the mended RTL through release 3.0's flow: slice +0.054 ns at 6.25 ns; top -0.012 ns (frame_start_2 to slice_avail[10] through a 310 fF wire into the band under u_slice2); flat -0.013 ns
+layout_31b,dmu_top,6_final,0.018,,0.058,,0,,4093e31,the top's ECO run twice: 571 nets routed again in the second pass; sign-off +0.018 ns on the same path; flat -0.010 ns inside slice 1 (g_lane[2].u_render.second_product_q[17]); 70 spine cells in the band
+layout_31c,dmu_top,6_final,0.033,,0.062,,0,,02edeca,band under the slices blocked for global placement: no spine cell there; top +0.033 ns (coef_load head to input_data[233]); flat still -0.010 ns inside slice 1
+layout_31d,both,6_final,0.142,0.000,0.067,,0,,feab75c,slice ECO timed with each corner's capacitance and setup repaired to 0.10 ns (+0.041 to +0.119 ns in the ECO): slice +0.142 ns and top +0.260 ns at 6.25 ns at sign-off; the release layout
+ci_9,both,3_place,,,,,,,4569e2d,.ci/run in a clean clone with an empty environment: all checks passed in 15 min 7 s
+release_31a,both,6_final,0.142,0.000,0.067,,0,,4569e2d,make signoff in a clean clone: slices SIGNOFF PASS at both grades; tops failed the record only (figures of layout_31c recorded); figures then recorded from this run
+flat_timing_31,both,6_final,0.103,0.000,0.066,,,,4569e2d,flat run of layout_31d at both grades: no negative slack in any class; 6.25 ns least setup +0.103 ns (registers) and hold +0.066 ns (inputs, shift); read pipeline +0.427 ns; 7.30 ns +1.153 ns
+power_240hz_31,both,6_final,,,,,,,4569e2d,make power-240hz on layout_31d: slice 31.18 mW; top's own cells 37.18 mW; top with four slices 161.88 mW
+held_skew_31,dmu_top,6_final,,,,,,,4569e2d,clock arrivals at the slow corner on the routed top: held fields 0.342 to 0.349 ns and request 0.345 ns; request synchronizer's first stage 3.184 ns and the clk registers that read the held fields 3.124 to 3.276 ns; skews 0.004 + 0.092 ns against the 0.5 ns of the bound
+release_31,both,6_final,0.142,0.000,0.067,,0,,fecc58f,make signoff in a clean clone in 24 min 16 s: SIGNOFF PASS on all four (30 30 31 31 checks) with lock levels and record compared; every own check passes; layouts byte for byte the working build's
+handoff_check_31,both,6_final,,,,,,,fecc58f,make handoff (52 files all changed from 3.0's) and make handoff-check PASS at both grades: presetn shift recovery 0.053 ns listed; every other port within 0.0027 ns optimistic; handoff-check-bad caught all five faults; lef-check PASS
+release_bars_31,both,6_final,,,,,,,fecc58f,signoff run --release on all four configurations in the release clone: PASS (30 30 31 31 checks) nothing open
+prove_mutants_31,both,rtl,,,,,,,7da7c8f,make prove-mutants: 7 of 8 as listed; top16_context (top 16 in slice 1's surroundings) ended without a verdict in 31 s; make mutant-replay caught slice 16 27 29 in 67 s
