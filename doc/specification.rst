@@ -611,7 +611,7 @@ that their gate is open, as the crossbar and code registers did in release
 read, ``words_loaded_q`` resets to 1, so the gate opens in the first clock
 after reset.
 
-The following registers stay clocked on every edge (369 flip-flops):
+The following registers stay clocked on every edge (377 flip-flops):
 
 .. list-table::
    :header-rows: 1
@@ -623,8 +623,8 @@ The following registers stay clocked on every edge (369 flip-flops):
    * - pin registers of ``u_pixel_in``, ``u_bank_ctrl`` and ``u_slice_regs`` (``pixels_q``, the halo data, ``base_q``, ``coef_data_q``, ``data_q`` and their valids)
      - 259
      - they load from ports in every clock, and an enable must not decode a port
-   * - line matching and issue state of ``u_pixel_in`` (``open_q``, ``beats_q``, the zero codes owed, the halo ages and flags, the issue flags)
-     - 60
+   * - line matching and issue state of ``u_pixel_in`` (``open_q``, ``beats_q``, the beat count of every line start, the zero codes owed, the halo ages and flags, the issue flags)
+     - 68
      - they feed the enables and change in most clocks of a line, and the halo ages count in every clock
    * - queue counts, bank grants, ``line_avail_q`` and status of ``u_bank_ctrl``
      - 31
