@@ -62,7 +62,8 @@ numbers, passed.
 
 ``.ci/run`` passed in another clean clone of commit 4569e2d, whose checks are
 the release commit's, with an empty environment and ``HOME``, in 15 minutes
-7 seconds.
+7 seconds, and in a clean clone of commit b6f1992, which adds the release's
+records, in 12 minutes 38 seconds.
 
 APB crossing skew
 -----------------

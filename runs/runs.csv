@@ -144,3 +144,4 @@ release_31,both,6_final,0.142,0.000,0.067,,0,,fecc58f,make signoff in a clean cl
 handoff_check_31,both,6_final,,,,,,,fecc58f,make handoff (52 files all changed from 3.0's) and make handoff-check PASS at both grades: presetn shift recovery 0.053 ns listed; every other port within 0.0027 ns optimistic; handoff-check-bad caught all five faults; lef-check PASS
 release_bars_31,both,6_final,,,,,,,fecc58f,signoff run --release on all four configurations in the release clone: PASS (30 30 31 31 checks) nothing open
 prove_mutants_31,both,rtl,,,,,,,7da7c8f,make prove-mutants: 7 of 8 as listed; top16_context (top 16 in slice 1's surroundings) ended without a verdict in 31 s; make mutant-replay caught slice 16 27 29 in 67 s
+ci_10,both,3_place,,,,,,,b6f1992,.ci/run in a clean clone with an empty environment: all checks passed in 12 min 38 s

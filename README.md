@@ -183,8 +183,9 @@ of both levels byte for byte the working build's (`runs/release_3_1.rst`).
 handoff-check` (both grades, both modes, every corner, two drivers), `make
 handoff-check-bad` (all five faults caught) and `make lef-check` then passed
 on it, and `signoff run --release` passed on all four configurations.
-`.ci/run` passed in a clean clone of commit 4569e2d, whose checks are the
-release commit's (15 minutes 7 seconds).
+`.ci/run` passed in clean clones of commit 4569e2d, whose checks are the
+release commit's (15 minutes 7 seconds), and of commit b6f1992, with the
+records of the release (12 minutes 38 seconds).
 
 Release 3.0 is commit dd3a107. A clean clone of it passed `make signoff` in
 34 minutes 7 seconds at `THREADS=4`: both layouts built from RTL, SIGNOFF
