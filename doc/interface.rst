@@ -187,15 +187,22 @@ after ``rst_n`` is released                within the wait, so it is served once
                                            6.25 ns, and at the 14th to 16th at 7.30 ns
 APB access interrupted by ``presetn``      completes as issued or has no effect; never a write of
                                            other address or data
-APB access interrupted by ``rst_n``        ends with ``apb_slverr``, reads 0 and has no effect if
-                                           ``rst_n`` is asserted more than two ``pclk`` cycles before
-                                           the edge at which ``apb_ready`` is sampled high. A reset
-                                           asserted less than two cycles before that edge comes too
-                                           late to change the answer, so the access completes: a
-                                           read returns the register's value from before the reset,
-                                           and a write has been made before the reset, which then
-                                           clears it. A reset asserted exactly two cycles before the
-                                           edge may give either outcome
+APB access interrupted by ``rst_n``        an access whose setup phase ended before the bridge saw
+                                           the ``clk`` side ready (while ``rst_n`` was asserted, or
+                                           before the 8th to 10th ``pclk`` edge after it rose, as
+                                           the row above gives) waits on as the row for an access
+                                           while ``rst_n`` is asserted says, even if ``rst_n`` is
+                                           asserted again while it waits. This row covers the
+                                           others: such an access ends with ``apb_slverr``, reads 0
+                                           and has no effect if ``rst_n`` is asserted more than two
+                                           ``pclk`` cycles before the edge at which ``apb_ready`` is
+                                           sampled high. A reset asserted less than two cycles
+                                           before that edge comes too late to change the answer, so
+                                           the access completes: a read returns the register's
+                                           value from before the reset, and a write has been made
+                                           before the reset, which then clears it. A reset asserted
+                                           exactly two cycles before the edge may give either
+                                           outcome
 APB access that starts a ``pclk`` cycle    waits until the ``clk`` side has re-armed, then is
 or more after a ``rst_n`` pulse in test    served normally; ``rst_n`` also clears the bridge's
 mode                                       view of the ``clk`` side, so that the view from before

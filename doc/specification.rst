@@ -383,11 +383,13 @@ asserted, at the latest, until it is released, ``coef_ready`` is low, pixel
 beats are dropped and ``code_strobe`` is low. It clears the valid flags of
 the coefficient pin registers, the skid entry and the input register, so beats
 in flight are dropped, as a beat at the pins is. An APB access that finds the
-``clk`` domain in reset waits for it, and ends with ``apb_slverr`` high and no
-effect if the domain is not ready within that wait. An access that ``rst_n``
-meets ends with ``apb_slverr`` high and no effect as well, unless the reset
-comes within the access's last two ``pclk`` cycles, too late to change its
-answer (interface description, Where requests meet). ``rst_n`` also clears
+``clk`` domain in reset, or out of reset but not yet seen ready by the bridge,
+waits for it, even if ``rst_n`` is asserted again while it waits, and ends
+with ``apb_slverr`` high and no effect if the domain is not ready within that
+wait. Any other access that ``rst_n`` meets ends with ``apb_slverr`` high and
+no effect as well, unless the reset comes within the access's last two
+``pclk`` cycles, too late to change its answer (interface description, Where
+requests meet). ``rst_n`` also clears
 the APB bridge's view of the ``clk`` side's ready state at once, and one flop
 on ``pclk`` resamples that view, so the bridge sees the reset at its next
 ``pclk`` edge even after a pulse shorter than a clock.
