@@ -15,7 +15,9 @@ module dmu_line_timing (
   output logic [3:0]        slice_line_start,
   output logic [3:0]        slice_frame_start,
   output logic [3:0]        slice_commit,
-  output logic [3:0]        slice_last_beat,
+  output logic              slice_last_beat,
+  output logic [2:0]        halo_left_send,
+  output logic [2:0]        halo_right_send,
   output logic [3:0]        slice_found,
   output logic [3:0][9:0]   slice_base,
   output logic [3:0]        slice_odd,
@@ -56,6 +58,7 @@ module dmu_line_timing (
   localparam logic [4:0] SKEW_LIMIT = 5'd16;
   localparam logic [4:0] COMMIT_WINDOW = 5'd20;
   localparam logic [1:0] WARM_CLOCKS = 2'd3;
+  localparam logic [5:0] HALO_WINDOW = 6'd32;
 
   // ---------------------------------------------------------------------------
   // Stage the slice reports
@@ -537,13 +540,122 @@ module dmu_line_timing (
       slice_line_start <= 4'd0;
       slice_frame_start <= 4'd0;
       slice_commit <= 4'd0;
-      slice_last_beat <= 4'd0;
+      slice_last_beat <= 1'b0;
+      halo_left_send <= 3'd0;
+      halo_right_send <= 3'd0;
     end else begin
       slice_valid <= beat;
       slice_line_start <= line_start;
       slice_frame_start <= frame_start;
       slice_commit <= commit_now ? frame_start : 4'd0;
-      slice_last_beat <= last_beat;
+      slice_last_beat <= last_beat[3];
+      halo_left_send <= left_send;
+      halo_right_send <= right_now | right_late;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tie each halo to the line of the same number in the neighbouring stream
+
+  // Each stream keeps the number of its latest line within its frame, modulo 64, and each boundary
+  // j between streams j and j + 1 notes a frame start that one of the two has had and the other
+  // not yet, for at most HALO_WINDOW clocks. Within the permitted skew no two lines that a halo
+  // could meet are 64 apart, and a frame start marks the old frame's lines apart from the new
+  // one's. Boundary j sends to the slices either side of it:
+  // - the left halo of slice j + 1, pixel 269 after the 135th beat of stream j, only if slice
+  //   j + 1's latest line start before this clock has the same number. The section sends it on a
+  //   path as long as the pixels', so that it reaches the slice in the clock of a line start made
+  //   in this clock, which the slice pairs with the line before that start.
+  // - the right halo of slice j, pixel 0 at the line start of stream j + 1, if slice j's latest
+  //   line start, this clock's included, has the same number. Otherwise the section keeps the pixel
+  //   and the centre sends it with slice j's line start of that number, if that comes within
+  //   HALO_WINDOW clocks and before the next line start of stream j + 1.
+  logic [3:0][5:0] halo_number;
+  logic [3:0][5:0] halo_number_now;
+  logic [2:0]      west_first;
+  logic [2:0]      east_first;
+  logic [2:0]      west_first_next;
+  logic [2:0]      east_first_next;
+  logic [2:0][5:0] frame_age;
+  logic [2:0]      same_frame;
+  logic [2:0]      same_frame_now;
+  logic [2:0]      right_held;
+  logic [2:0][5:0] right_age;
+  logic [2:0]      left_send;
+  logic [2:0]      right_now;
+  logic [2:0]      right_late;
+  logic            halo_clk;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      halo_number_now[k] = frame_start[k] ? 6'd0 : line_start[k] ? halo_number[k] + 6'd1 : halo_number[k];
+    end
+    for (int j = 0; j < 3; j++) begin
+      west_first_next[j] = west_first[j];
+      east_first_next[j] = east_first[j];
+      if (frame_start[j] && frame_start[j + 1]) begin
+        west_first_next[j] = 1'b0;
+        east_first_next[j] = 1'b0;
+      end else if (frame_start[j]) begin
+        west_first_next[j] = !east_first[j];
+        east_first_next[j] = 1'b0;
+      end else if (frame_start[j + 1]) begin
+        west_first_next[j] = 1'b0;
+        east_first_next[j] = !west_first[j];
+      end else if (frame_age[j] == HALO_WINDOW) begin
+        west_first_next[j] = 1'b0;
+        east_first_next[j] = 1'b0;
+      end
+      same_frame[j] = !west_first[j] && !east_first[j];
+      same_frame_now[j] = !west_first_next[j] && !east_first_next[j];
+
+      left_send[j] = last_beat[j] && same_frame[j] && halo_number[j] == halo_number[j + 1];
+      right_now[j] = line_start[j + 1] && same_frame_now[j] && halo_number_now[j + 1] == halo_number_now[j];
+      right_late[j] = right_held[j] && !line_start[j + 1] && line_start[j] && same_frame_now[j] &&
+                      halo_number_now[j] == halo_number[j + 1];
+    end
+  end
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halo_number <= '0;
+    end else begin
+      halo_number <= halo_number_now;
+    end
+  end
+
+  dmu_clock_gate u_halo_gate (
+    .clk(clk),
+    .enable(any_start || west_first != 3'd0 || east_first != 3'd0 || right_held != 3'd0 || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(halo_clk)
+  );
+
+  always_ff @(posedge halo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_first <= 3'd0;
+      east_first <= 3'd0;
+      frame_age <= '0;
+      right_held <= 3'd0;
+      right_age <= '0;
+    end else begin
+      west_first <= west_first_next;
+      east_first <= east_first_next;
+      for (int j = 0; j < 3; j++) begin
+        if ((frame_start[j] && !east_first[j]) != (frame_start[j + 1] && !west_first[j])) begin
+          frame_age[j] <= 6'd1;
+        end else if (west_first[j] || east_first[j]) begin
+          frame_age[j] <= frame_age[j] + 6'd1;
+        end
+        if (line_start[j + 1]) begin
+          right_held[j] <= !right_now[j];
+          right_age[j] <= 6'd1;
+        end else if (right_late[j] || right_age[j] == HALO_WINDOW) begin
+          right_held[j] <= 1'b0;
+        end else if (right_held[j]) begin
+          right_age[j] <= right_age[j] + 6'd1;
+        end
+      end
     end
   end
 

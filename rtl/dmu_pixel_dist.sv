@@ -21,7 +21,9 @@ module dmu_pixel_dist (
   input  logic [3:0]        centre_line_start,
   input  logic [3:0]        centre_frame_start,
   input  logic [3:0]        centre_commit,
-  input  logic [3:0]        centre_last_beat,
+  input  logic              centre_last_beat,
+  input  logic [2:0]        centre_halo_left,
+  input  logic [2:0]        centre_halo_right,
   input  logic [3:0]        centre_found,
   input  logic [3:0][9:0]   centre_base,
   input  logic [3:0]        centre_odd,
@@ -49,7 +51,6 @@ module dmu_pixel_dist (
   logic [3:0][59:0] data_2;
   logic [3:0][59:0] data_3;
   logic [3:0][59:0] data_4;
-  logic [3:0]       last_4;
 
   for (genvar k = 0; k < 4; k++) begin : g_section
 
@@ -157,7 +158,6 @@ module dmu_pixel_dist (
         slice_base[k] <= 10'd0;
         slice_odd[k] <= 1'b0;
         slice_avail[k] <= 9'd0;
-        last_4[k] <= 1'b0;
       end else begin
         slice_valid[k] <= centre_valid[k];
         slice_line_start[k] <= centre_line_start[k];
@@ -167,7 +167,6 @@ module dmu_pixel_dist (
         slice_base[k] <= centre_base[k];
         slice_odd[k] <= centre_odd[k];
         slice_avail[k] <= centre_avail[k];
-        last_4[k] <= centre_last_beat[k];
       end
     end
 
@@ -175,16 +174,50 @@ module dmu_pixel_dist (
   end
 
   // ---------------------------------------------------------------------------
-  // Extract the halos, one register beyond the pixel path
+  // Extract the halos
 
-  logic [3:0] left_source;
-  logic [3:0] right_source;
+  // The centre chooses which halos go to a slice, so that each reaches only the line of the same
+  // number. Stream 3's last beat and the right halos it chooses take a register here, as the
+  // flags do, and the left halos of slices 1 to 3 go straight on.
+  logic       last_4;
+  logic [2:0] right_4;
 
-  // Left halo: pixel 269 of the stream to the west, pixel 0 of its own at the west edge
-  assign left_source = {last_4[2:0], slice_line_start[0]};
+  always_ff @(posedge clk or negedge rst_n[3]) begin
+    if (!rst_n[3]) begin
+      last_4 <= 1'b0;
+    end else begin
+      last_4 <= centre_last_beat;
+    end
+  end
 
-  // Right halo: pixel 0 of the stream to the east, pixel 269 of its own at the east edge
-  assign right_source = {last_4[3], slice_line_start[3:1]};
+  for (genvar k = 0; k < 3; k++) begin : g_right_stage
+    always_ff @(posedge clk or negedge rst_n[k]) begin
+      if (!rst_n[k]) begin
+        right_4[k] <= 1'b0;
+      end else begin
+        right_4[k] <= centre_halo_right[k];
+      end
+    end
+  end
+
+  // Left halo: pixel 269 of the stream to the west, on a path as long as the pixels', so that it
+  // meets the slice's line start of the clock in which the centre chose it; pixel 0 of its own at
+  // the west edge, a register behind its line start
+  logic [3:0]       left_valid;
+  logic [3:0][29:0] left_data;
+
+  assign left_valid = {centre_halo_left, slice_line_start[0]};
+  assign left_data = {data_3[2][59:30], data_3[1][59:30], data_3[0][59:30], data_4[0][29:0]};
+
+  // Right halo: pixel 0 of the stream to the east, taken at its line start and sent when the
+  // centre chooses it; pixel 269 of its own at the east edge
+  logic [3:0]       right_valid;
+  logic [3:0]       right_take;
+  logic [3:0][29:0] right_data;
+
+  assign right_valid = {last_4, right_4};
+  assign right_take = {last_4, slice_line_start[3:1]};
+  assign right_data = {data_4[3][59:30], data_4[3][29:0], data_4[2][29:0], data_4[1][29:0]};
 
   for (genvar k = 0; k < 4; k++) begin : g_halo
     always_ff @(posedge clk or negedge rst_n[k]) begin
@@ -192,33 +225,27 @@ module dmu_pixel_dist (
         slice_halo_left_valid[k] <= 1'b0;
         slice_halo_right_valid[k] <= 1'b0;
       end else begin
-        slice_halo_left_valid[k] <= left_source[k];
-        slice_halo_right_valid[k] <= right_source[k];
+        slice_halo_left_valid[k] <= left_valid[k];
+        slice_halo_right_valid[k] <= right_valid[k];
       end
     end
   end
 
-  // Take each halo only with its valid, which the slice also waits for
-  logic [3:0][29:0] left_data;
-  logic [3:0][29:0] right_data;
-
-  assign left_data = {data_4[2][59:30], data_4[1][59:30], data_4[0][59:30], data_4[0][29:0]};
-  assign right_data = {data_4[3][59:30], data_4[3][29:0], data_4[2][29:0], data_4[1][29:0]};
-
+  // Take each halo's pixel only when it is chosen or, for a right halo, at its line start
   for (genvar k = 0; k < 4; k++) begin : g_halo_data
     logic left_clk;
     logic right_clk;
 
     dmu_clock_gate u_left_gate (
       .clk(clk),
-      .enable(left_source[k]),
+      .enable(left_valid[k]),
       .scan_en(scan_en),
       .clk_gated(left_clk)
     );
 
     dmu_clock_gate u_right_gate (
       .clk(clk),
-      .enable(right_source[k]),
+      .enable(right_take[k]),
       .scan_en(scan_en),
       .clk_gated(right_clk)
     );

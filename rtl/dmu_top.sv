@@ -262,7 +262,9 @@ module dmu_top (
   logic [3:0]       centre_line_start;
   logic [3:0]       centre_frame_start;
   logic [3:0]       centre_commit;
-  logic [3:0]       centre_last_beat;
+  logic             centre_last_beat;
+  logic [2:0]       centre_halo_left;
+  logic [2:0]       centre_halo_right;
   logic [3:0]       centre_found;
   logic [3:0][9:0]  centre_base;
   logic [3:0]       centre_odd;
@@ -283,6 +285,8 @@ module dmu_top (
     .slice_frame_start(centre_frame_start),
     .slice_commit(centre_commit),
     .slice_last_beat(centre_last_beat),
+    .halo_left_send(centre_halo_left),
+    .halo_right_send(centre_halo_right),
     .slice_found(centre_found),
     .slice_base(centre_base),
     .slice_odd(centre_odd),
@@ -345,6 +349,8 @@ module dmu_top (
     .centre_frame_start(centre_frame_start),
     .centre_commit(centre_commit),
     .centre_last_beat(centre_last_beat),
+    .centre_halo_left(centre_halo_left),
+    .centre_halo_right(centre_halo_right),
     .centre_found(centre_found),
     .centre_base(centre_base),
     .centre_odd(centre_odd),
