@@ -56,7 +56,7 @@
       "+test=core_reset",
       "+test=underrun",
       "+test=backtoback",
-      "+test=shortline"
+      "+test=shortline +then=halo_skew"
     ]
   },
   "spec": "doc/specification.rst",

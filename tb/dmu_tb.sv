@@ -16,7 +16,7 @@ module dmu_tb;
 
   // Table sizes
   localparam int MAX_CASE_LINES = 32;
-  localparam int MAX_LINES = 1280;
+  localparam int MAX_LINES = 2700;
   localparam int MAX_FRAMES = 40;
   localparam int MAX_POLLS = 256;
   localparam int MAX_ERRORS = 40;
@@ -2367,8 +2367,9 @@ module dmu_tb;
   localparam int HALO_GAPS = 31;
   localparam int HALO_SPACING = 32;
 
-  // Skews and next line of the halo frame
+  // Skews, lines of each frame and the next line of the halo runs, counted over their frames
   int halo_skew [SLICES] = '{default: 0};
+  int halo_frame_lines = 1;
   int halo_number = 0;
 
   // Zero codes run from the clock after D's line start, A's missing groups first, then D's 135
@@ -2381,31 +2382,53 @@ module dmu_tb;
   endfunction
 
   task automatic wait_coef_line(int number);
-    while (coef_last[coef_index(0, number)] < 0)
+    while (coef_last[coef_index(number / halo_frame_lines, number % halo_frame_lines)] < 0)
       @(posedge clk);
   endtask
 
-  // Plan the next line of the halo frame
+  // Plan the next line of the halo runs, a frame start after every frame_lines lines
   function automatic int halo_line(int start, int beats, int kind);
     int m;
     next_skew = halo_skew;
     next_beats = '{default: beats};
-    m = plan_line(0, halo_number, start, kind);
+    m = plan_line(halo_number / halo_frame_lines, halo_number % halo_frame_lines, start, kind);
     halo_number++;
     watchdog = start + 6 * LINE_CLOCKS;
     return m;
   endfunction
 
-  // Configure, load one frame of the given length and send its line 0
-  task automatic halo_frame(int lines);
+  // Configure, load the coefficient frames of the given number of lines and send line 0
+  task automatic halo_frame(int lines, int frame_lines);
     start_bench();
     configure();
-    write_register(REG_FRAME_LINES, lines);
-    plan_coef_frame(0, lines);
+    halo_frame_lines = frame_lines;
+    write_register(REG_FRAME_LINES, frame_lines);
+    for (int frame = 0; frame * frame_lines < lines; frame++)
+      plan_coef_frame(frame, frame_lines);
     halo_number = 0;
     wait_coef_line(0);
     void'(halo_line(cycle + 8, BEATS, KIND_MODEL));
   endtask
+
+  // Send whole lines until the next line has the given number within its frame
+  task automatic halo_fill(int number);
+    while (halo_number % halo_frame_lines != number) begin
+      wait_received(exp_count - 1);
+      wait_clocks(8);
+      wait_coef_line(halo_number);
+      void'(halo_line(cycle + 8, BEATS, KIND_MODEL));
+    end
+  endtask
+
+  // Whole lines ahead of a trial of the given lines that would otherwise span a frame start without
+  // D as the frame's last line, so that every frame start but the first follows a line D
+  function automatic int halo_fillers(int number, int lines);
+    int position;
+    position = number % halo_frame_lines;
+    if (position + lines <= halo_frame_lines || position >= halo_frame_lines - 2)
+      return 0;
+    return halo_frame_lines - 2 - position;
+  endfunction
 
   // Plan lines A, D and B, and C after a dropped B
   task automatic halo_trial(int length, int gap);
@@ -2413,6 +2436,8 @@ module dmu_tb;
     int m;
     bit dropped;
     dropped = halo_drops_b(length, gap);
+    if (halo_fillers(halo_number, halo_trial_lines(length, gap)) > 0)
+      halo_fill(halo_frame_lines - 2);
 
     // Wait until the earlier lines are received, so that a spare strobe fails, and A, D and B have
     // their coefficients in the ring
@@ -2443,7 +2468,7 @@ module dmu_tb;
     for (int length = HALO_SHORTEST; length <= HALO_LONGEST; length++)
       for (int gap = 1; gap <= HALO_GAPS; gap++)
         lines += halo_trial_lines(length, gap);
-    halo_frame(lines);
+    halo_frame(lines, lines);
 
     // Sweep every length and gap
     for (int length = HALO_SHORTEST; length <= HALO_LONGEST; length++) begin
@@ -2460,36 +2485,87 @@ module dmu_tb;
     expect_empty_ring();
   endtask
 
-  // The same trials with A of 134 beats and one stream late by 1 to 31 clocks, with b from one below
-  // the lag to one above it. Slice k's left halo is pixel 269 of stream k - 1, which the top sends
-  // after D's 135th beat too, so a late stream k - 1 sends D's after B has started when the lag
-  // exceeds b. The late stream also delays the right halo of the slice to its west and brings
-  // forward that of its own slice.
-  task automatic run_halo_skew();
-    int lines;
-    int first;
+  // The same trials with one stream late by 1 to 31 clocks, each stream in turn, b from two below
+  // the lag to one above it, and A of 125 to 134 beats in turn. Slice k's left halo is pixel 269 of
+  // stream k - 1, which the top sends after D's 135th beat too, so a late stream k - 1 brings D's
+  // halo after B has started when the lag exceeds b. The late stream also delays the right halo of
+  // the slice to its west and brings forward that of its own slice. A frame start follows every 65
+  // lines, so that line 64 has the number of the frame start modulo 64. A trial that would span a
+  // frame start gives way to whole lines and a frame trial: A of 134 beats as line 63, D as line
+  // 64 and B as the frame start, with stream 0, 1 or 2 late by 8 to 31 clocks and b two to four
+  // clocks below the lag, so that D's halo comes after B has started.
+  localparam int HALO_SKEW_FRAME = 65;
 
-    // Count the lines of the frame
-    lines = 1;
-    for (int lag = 1; lag <= HALO_GAPS; lag++)
-      for (int late = 0; late < SLICES; late++)
-        for (int gap = lag - 1; gap <= lag + 1; gap++)
-          if (gap >= 1 && gap <= HALO_GAPS)
-            lines += halo_trial_lines(HALO_LONGEST, gap);
-    halo_frame(lines);
+  int halo_frame_trials = 0;
 
-    // Delay each stream in turn
+  function automatic int halo_skew_length(int lag, int late, int gap);
+    return HALO_SHORTEST + (lag + late + gap) % (HALO_LONGEST - HALO_SHORTEST + 1);
+  endfunction
+
+  // One trial of the sweep, or only its lines counted from the given line
+  task automatic halo_skew_trial(int lag, int late, int gap, bit count, inout int lines);
+    int length;
+    int trial;
+    int frame_lag;
+    length = halo_skew_length(lag, late, gap);
+    trial = halo_trial_lines(length, gap);
+    if (lines % halo_frame_lines + trial > halo_frame_lines && lines % halo_frame_lines <= halo_frame_lines - 2) begin
+      frame_lag = 8 + (halo_frame_trials * 5) % 24;
+      if (count) begin
+        lines += halo_frame_lines - 2 - lines % halo_frame_lines;
+        lines += halo_trial_lines(HALO_LONGEST, frame_lag - 2 - halo_frame_trials % 3);
+      end else begin
+        halo_fill(halo_frame_lines - 2);
+        halo_skew = '{default: 0};
+        halo_skew[halo_frame_trials % 3] = frame_lag;
+        halo_trial(HALO_LONGEST, frame_lag - 2 - halo_frame_trials % 3);
+        $display("%s: frame trial, lag %0d on stream %0d, gap %0d, in lines %0d to %0d", run_name, frame_lag,
+                 halo_frame_trials % 3, frame_lag - 2 - halo_frame_trials % 3, halo_number - 3, halo_number - 1);
+        lines = halo_number;
+      end
+      halo_frame_trials++;
+    end
+    if (count) begin
+      lines += trial;
+    end else begin
+      halo_skew = '{default: 0};
+      halo_skew[late] = lag;
+      halo_trial(length, gap);
+      lines = halo_number;
+    end
+  endtask
+
+  task automatic halo_skew_sweep(bit count, inout int lines);
+    halo_frame_trials = 0;
     for (int lag = 1; lag <= HALO_GAPS; lag++)
       for (int late = 0; late < SLICES; late++) begin
-        first = halo_number;
-        halo_skew = '{default: 0};
-        halo_skew[late] = lag;
-        for (int gap = lag - 1; gap <= lag + 1; gap++)
+        int first;
+        first = lines;
+        for (int gap = lag - 2; gap <= lag + 1; gap++)
           if (gap >= 1 && gap <= HALO_GAPS)
-            halo_trial(HALO_LONGEST, gap);
-        $display("%s: lag %0d on stream %0d in lines %0d to %0d", run_name, lag, late, first, halo_number - 1);
+            halo_skew_trial(lag, late, gap, count, lines);
+        if (!count)
+          $display("%s: lag %0d on stream %0d in lines %0d to %0d", run_name, lag, late, first, lines - 1);
       end
     halo_skew = '{default: 0};
+  endtask
+
+  task automatic run_halo_skew();
+    int lines;
+
+    // Count the lines, the last frame filled
+    halo_frame_lines = HALO_SKEW_FRAME;
+    lines = 1;
+    halo_skew_sweep(1'b1, lines);
+    lines += (HALO_SKEW_FRAME - lines % HALO_SKEW_FRAME) % HALO_SKEW_FRAME;
+    halo_frame(lines, HALO_SKEW_FRAME);
+
+    // Delay each stream in turn
+    lines = halo_number;
+    halo_skew_sweep(1'b0, lines);
+    halo_fill(0);
+    $display("%s: %0d lines in %0d frames of %0d, %0d frame trials", run_name, halo_number,
+             halo_number / halo_frame_lines, halo_frame_lines, halo_frame_trials);
 
     // Lags above 16 clocks set SKEW
     finish_traffic();
