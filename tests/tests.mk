@@ -220,7 +220,7 @@ gate-faults: $(TESTS_BUILD)/gate_faults/bench.f $(TESTS_BUILD)/lockstep/files.f
 	python3 tests/gate_faults.py --simulate "$(GATE_SIMULATE)" --bench-files $< \
 	  $(foreach level,$(LOCKSTEP_LEVELS),--lockstep-bench $(level)=$(TESTS_BUILD)/lockstep/files.f) \
 	  --seeds $(LOCKSTEP_SEEDS) --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(LOCKSTEP_TOP_CYCLES) \
-	  --slice-gates 49 --top-gates 56 \
+	  --slice-gates 49 --top-gates 57 \
 	  --jobs $(GATE_JOBS) $(if $(GATE_ONLY),--only '$(GATE_ONLY)') --out $(TESTS_BUILD)/gate_faults
 
 # ---------------------------------------------------------------------------------------------
