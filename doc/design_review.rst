@@ -264,6 +264,18 @@ release 3.1 mends them.
      - The slice counts the beats of every line start, dropped lines included, as the top does,
        and judges the right halo by that count.
      - ``halo_drop`` at both grades; the top's lockstep runs
+   * - B4
+     - serious
+     - Slices 1 to 3 gave a dropped line's left halo to the next line when the stream to their
+       west was late by more than the gap after the dropped line: the top sent pixel 269 after
+       the 135th beat of every line, and the slice took any left halo while a line was open.
+       Nothing in the halo said which line it belonged to, and a right halo was paired by its
+       clock alone as well.
+     - The top numbers each stream's lines within its frame and sends a slice a halo only for the
+       line of the same number, the right halo held until that line starts (specification, Halo
+       and output order).
+     - ``halo_skew`` at both grades, with frame trials that put D last in a frame; the top's
+       lockstep runs
    * - V1
      - serious
      - With the view cleared at any time by ``rst_n`` and read straight into ``raise``, a reset

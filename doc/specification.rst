@@ -269,11 +269,12 @@ Halo and output order
 A slice issues group c (1 to 133) once the beat holding pixel 2c+2 has
 arrived, group 134 once its last beat and the right halo are present, and
 group 0 after group 134 once the left halo is present. It holds pixels 0 to 2
-of the line until then. The top extracts the halos from the streams and sends
-both halos on a path exactly one register longer than the slice's own pixel
-path, so with aligned streams group 0 follows group 134 in the next clock. A
-halo that arrives before the slice can use it is held until its group is
-issued.
+of the line until then. The top extracts the halos from the streams. It sends
+the right halos and slice 0's left halo on a path exactly one register longer
+than the slice's own pixel path, and the left halos of slices 1 to 3 on a path
+as long as it, so with aligned streams group 0 follows group 134 in the next
+clock. A halo that arrives before the slice can use it is held until its
+group is issued.
 
 The slice pairs each halo with a line by the clock in which it arrives at the
 slice's ports, so that no pairing outlasts a line:
@@ -292,6 +293,26 @@ slice's ports, so that no pairing outlasts a line:
   0, the line before takes the left halo if it has none, and the new line
   takes it otherwise. Slice 0 receives its own pixel 0 in the clock after its
   line start.
+
+The top numbers the lines of each stream within its frame, the frame start
+being line 0, and sends a slice the halos of its own lines only. A halo
+belongs to the line of the same number in the neighbouring stream, never to
+the line after it:
+
+* Pixel 269 of stream k - 1 goes to slice k (1 to 3) after the 135th beat of
+  a line only if the latest line start that the top has passed to slice k
+  before that clock has the same number. It arrives in the clock of a line
+  start passed in that clock, which the slice pairs with the line before, so
+  the halo of a line that slice k has dropped or cut is dropped.
+* Pixel 0 of stream k + 1 goes to slice k (0 to 2) at that stream's line start
+  if slice k's latest line start, one in that clock included, has the same
+  number. Otherwise the top keeps it and sends it with slice k's line start of
+  that number, so that it arrives in the clock after that line start, if that
+  start comes within 32 clocks and before the next line start of stream k + 1;
+  else it is dropped.
+* Numbers are compared modulo 64. Two neighbouring streams are in different
+  frames, and no halo passes between them, while one of them has had a frame
+  start that the other has not had yet, for at most 32 clocks.
 
 While the four streams carry the same line starts, and those of neighbouring
 streams lie within 31 clocks of each other, every line that a slice completes
@@ -641,8 +662,8 @@ arrives from the top's synchronizer, and ``test_mode`` is not read.
 Top groups
 ~~~~~~~~~~
 
-The top has 56 clock gates in the 15 groups below, all on ``clk``. They hold
-2,989 of its 3,905 flip-flops. The pixel stages are clocked only behind a
+The top has 57 clock gates in the 16 groups below, all on ``clk``. They hold
+3,058 of its 3,977 flip-flops. The pixel stages are clocked only behind a
 beat, the coefficient words only while the loader is ready or behind a beat
 in flight, the halos only in the clock that sends one, the
 staging set and the frame length only after a write, the ``cfg_`` bus only
@@ -671,8 +692,8 @@ register of these groups.
      - 8
      - ``u_pixel_dist``: ``slice_halo_left_data[k]`` and ``slice_halo_right_data[k]``
      - 240 (30 a gate)
-     - the halo's valid one register ahead: ``left_source[k]`` and ``right_source[k]``
-     - except in the clock that sends the halo, once a line each
+     - the left halo's valid one register ahead, ``left_valid[k]``, and for the right halo the line start of the stream that holds it, ``right_take[k]`` (``slice_line_start[k + 1]``; ``last_4`` for slice 3)
+     - except in the clock that sends or takes the halo, once a line each
    * - ``beat``
      - 2
      - ``u_coef_load``: ``pin_data``, in two halves
@@ -729,8 +750,8 @@ register of these groups.
      - except in the two clocks after a ``FRAME_LINES`` write
    * - ``number``
      - 1
-     - ``u_line_timing``: ``wanted``, ``line_odd``, ``below`` and ``equal``
-     - 84
+     - ``u_line_timing``: ``wanted``, ``line_odd``, ``below``, ``equal`` and ``halo_number``
+     - 108
      - a line or frame start flag of any stream, or a beat that may open a line, or reset: ``any_start || line_opening || !rst_n``
      - except at the four streams' line starts and the first beat of a line of coefficients
    * - ``use``
@@ -751,6 +772,12 @@ register of these groups.
      - 40
      - a line or frame start flag, or an open skew window, or reset: ``any_start || skew_open != 0 || !rst_n``
      - from the last stream's line start of a line to the first stream's next one
+   * - ``pairing``
+     - 1
+     - ``u_line_timing``: ``west_first``, ``east_first``, ``frame_age``, ``right_held`` and ``right_age``
+     - 45
+     - a line or frame start flag, or a frame start or right halo waiting for its neighbour, or reset: ``any_start || west_first != 0 || east_first != 0 || right_held != 0 || !rst_n``
+     - except within 32 clocks of the streams' line starts
 
 ``any_start`` is ``(stream_line_start | stream_frame_start) != 0``, the stream
 flags as they reach the centre, before the acceptance and the beat that the
@@ -784,7 +811,7 @@ release comes from a register of ``clk`` (``west_release``, or the second
 stage of ``u_core_reset``). Without it the staging words would read 0 and not
 their reset values in a simulation that starts in reset.
 
-The following registers stay clocked on every edge (916 flip-flops):
+The following registers stay clocked on every edge (919 flip-flops):
 
 .. list-table::
    :header-rows: 1
@@ -805,8 +832,8 @@ The following registers stay clocked on every edge (916 flip-flops):
    * - ``frame_lines_q``, control flags, commit control, request pulses and the status and ring stages of ``u_regs``, with ``write_select`` and the frame length flags
      - 136
      - ``FRAME_LINES`` must take effect in the clock of its access as in release 1.1, so its load still decodes the bridge's address. The others are pulses, feed the enables, or follow the status on every clock
-   * - acceptance, ``passed``, ``searching``, ``slice_avail``, commit window, status and the report and output stages of ``u_line_timing``
-     - 115
+   * - acceptance, ``passed``, ``searching``, ``slice_avail``, commit window, status and the report and output stages of ``u_line_timing``, the halo choices among them
+     - 118
      - they feed the enables, change with every line or beat, or are too few for a gate
    * - ``u_apb_bridge``
      - 130
@@ -925,13 +952,17 @@ clock. Once the bridge leaves reset it waits at least three ``pclk`` cycles
 before ``raise`` can change the held fields.
 
 At the top, the halo exchange between slices is gated at both ends of its
-path. The stage-4 pixels of a section change only behind a beat, and a halo's
-valid (``last_4`` of the section to the west or ``slice_line_start`` of the
-section to the east) comes with the beat that holds the halo pixel, so in that
-clock ``data_4`` holds exactly the pixel that release 1.1 sent. The halo register
-is then clocked by that same valid, one register ahead of the slice, and the
-slice takes or holds the halo only with its valid. A line cut short or dropped
-in one stream changes nothing here, because the halo valids are unchanged.
+path. The pixel stages of a section change only behind a beat. A left halo of
+slices 1 to 3 is taken from stage 3 of the section to the west in the clock
+after the centre chose it, when that stage holds the beat of pixel 269, and a
+right halo from stage 4 of the section to the east at that stream's line
+start, when it holds pixel 0; slice 0's and slice 3's own pixels are taken as
+before, with ``slice_line_start`` and ``last_4`` of their own section. The
+halo register is clocked by that take, one register ahead of the slice, and
+holds the pixel until the next take. The slice takes or holds a halo only with
+its valid, which for a right halo the centre may send later, while the
+register still holds the pixel. A line cut short or dropped in one stream
+changes nothing here: the centre then sends no valid.
 
 At the top, ``CTRL.RESYNC`` is a control write that ``u_regs`` decodes in the
 clock of its access, as before, and its pulse reaches the loader through the
