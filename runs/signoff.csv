@@ -43,19 +43,19 @@ dmu_slice_f160,timed_endpoints,19372
 dmu_slice_f160,wire_length_um,2.29528e+06
 dmu_top,bench_code_clocks,135
 dmu_top,bench_coef_clocks,270
-dmu_top,cell_area_um2,418544
+dmu_top,cell_area_um2,431034
 dmu_top,core_area_um2,6.99322e+06
 dmu_top,die_area_um2,7.07561e+06
-dmu_top,excepted_endpoints,5976
+dmu_top,excepted_endpoints,6126
 dmu_top,exceptions,18
-dmu_top,hold_slack_ns,0.066523
+dmu_top,hold_slack_ns,0.088717
 dmu_top,max_delays_ns,66
 dmu_top,period_ns,7.3
-dmu_top,power_mw,110.547
-dmu_top,setup_slack_ns,1.30972
-dmu_top,synth_cells,10471
-dmu_top,timed_endpoints,21036
-dmu_top,wire_length_um,2.49686e+06
+dmu_top,power_mw,112.482
+dmu_top,setup_slack_ns,1.32048
+dmu_top,synth_cells,10867
+dmu_top,timed_endpoints,21476
+dmu_top,wire_length_um,2.62277e+06
 dmu_top_eco,bench_code_clocks,135
 dmu_top_eco,bench_coef_clocks,270
 dmu_top_eco,cell_area_um2,369499
@@ -73,16 +73,16 @@ dmu_top_eco,timed_endpoints,19030
 dmu_top_eco,wire_length_um,2.31502e+06
 dmu_top_f160,bench_code_clocks,135
 dmu_top_f160,bench_coef_clocks,270
-dmu_top_f160,cell_area_um2,418544
+dmu_top_f160,cell_area_um2,431034
 dmu_top_f160,core_area_um2,6.99322e+06
 dmu_top_f160,die_area_um2,7.07561e+06
-dmu_top_f160,excepted_endpoints,5976
+dmu_top_f160,excepted_endpoints,6126
 dmu_top_f160,exceptions,18
-dmu_top_f160,hold_slack_ns,0.066523
+dmu_top_f160,hold_slack_ns,0.088717
 dmu_top_f160,max_delays_ns,60.75
 dmu_top_f160,period_ns,6.25
-dmu_top_f160,power_mw,129.83
-dmu_top_f160,setup_slack_ns,0.259716
-dmu_top_f160,synth_cells,10471
-dmu_top_f160,timed_endpoints,21036
-dmu_top_f160,wire_length_um,2.49686e+06
+dmu_top_f160,power_mw,132.086
+dmu_top_f160,setup_slack_ns,0.270484
+dmu_top_f160,synth_cells,10867
+dmu_top_f160,timed_endpoints,21476
+dmu_top_f160,wire_length_um,2.62277e+06
