@@ -111,4 +111,4 @@ clock-power:
 .PHONY: worst-paths
 worst-paths:
 	python3 flow/worst_paths.py "slice 160=$(SLICE_SIGNOFF_F160)" "slice 137=$(SLICE_SIGNOFF)" \
-	  "top 160=$(TOP_SIGNOFF_F160)" "top 137=$(TOP_SIGNOFF)" --out runs/worst_paths_release_3_1.rst
+	  "top 160=$(TOP_SIGNOFF_F160)" "top 137=$(TOP_SIGNOFF)" --out runs/worst_paths_release_3_2.rst
