@@ -74,7 +74,9 @@ module dmu_context #(parameter int SLICE = 3) (
 
   // Line timing at the centre
   logic [3:0] stream_valid, stream_line_start, stream_frame_start;
-  logic [3:0] centre_valid, centre_line_start, centre_frame_start, centre_commit, centre_last_beat, centre_found;
+  logic [3:0] centre_valid, centre_line_start, centre_frame_start, centre_commit, centre_found;
+  logic centre_last_beat;
+  logic [2:0] centre_halo_left, centre_halo_right;
   logic [3:0][9:0] centre_base;
   logic [3:0] centre_odd;
   logic [3:0][8:0] centre_avail;
@@ -85,7 +87,8 @@ module dmu_context #(parameter int SLICE = 3) (
     .clk(clk), .rst_n(core_rst_n), .scan_en(1'b0),
     .stream_valid(stream_valid), .stream_line_start(stream_line_start), .stream_frame_start(stream_frame_start),
     .slice_valid(centre_valid), .slice_line_start(centre_line_start), .slice_frame_start(centre_frame_start),
-    .slice_commit(centre_commit), .slice_last_beat(centre_last_beat), .slice_found(centre_found),
+    .slice_commit(centre_commit), .slice_last_beat(centre_last_beat), .halo_left_send(centre_halo_left),
+    .halo_right_send(centre_halo_right), .slice_found(centre_found),
     .slice_base(centre_base), .slice_odd(centre_odd), .slice_avail(centre_avail),
     .stat_line_done(stat_line_done), .stat_underrun(stat_underrun), .stat_align(stat_align),
     .list_head(list_head), .list_count(list_count), .line_base(line_base), .line_number(line_number),
@@ -108,7 +111,8 @@ module dmu_context #(parameter int SLICE = 3) (
     .pix_data(pix_data), .pix_valid(pix_valid), .pix_line_start(pix_line_start), .pix_frame_start(pix_frame_start),
     .stream_valid(stream_valid), .stream_line_start(stream_line_start), .stream_frame_start(stream_frame_start),
     .centre_valid(centre_valid), .centre_line_start(centre_line_start), .centre_frame_start(centre_frame_start),
-    .centre_commit(centre_commit), .centre_last_beat(centre_last_beat), .centre_found(centre_found),
+    .centre_commit(centre_commit), .centre_last_beat(centre_last_beat), .centre_halo_left(centre_halo_left),
+    .centre_halo_right(centre_halo_right), .centre_found(centre_found),
     .centre_base(centre_base), .centre_odd(centre_odd), .centre_avail(centre_avail),
     .slice_valid(s_valid), .slice_data(s_data), .slice_line_start(s_line_start), .slice_frame_start(s_frame_start),
     .slice_commit(s_commit), .slice_halo_left_valid(s_left_valid), .slice_halo_left_data(s_left_data),

@@ -106,7 +106,7 @@ MUTANTS = {
         "instances": {"top": [""]},
         "edits": [
             (174, "assign valid_in = cfg_valid[k-1];", "assign valid_in = (mutant_on && k == 3) ? 1'b1 : cfg_valid[k-1];"),
-            (454, ".cfg_valid(cfg_valid[2])", ".cfg_valid(cfg_valid[2] || mutant_on)"),
+            (463, ".cfg_valid(cfg_valid[2])", ".cfg_valid(cfg_valid[2] || mutant_on)"),
         ],
         "expect": "missed",
     },
