@@ -49,6 +49,16 @@ MUTANTS = {
         ],
         "expect": "caught",
     },
+    "slice26": {
+        # Release 3.2's draw: the top no longer sends a left halo in the clock in which a line start
+        # waits for group 0, and the slice's lockstep bench, which sends halos at random, misses it too
+        "file": "rtl/dmu_pixel_in.sv",
+        "instances": {"slice": ["u_pixel_in"], "top": [f"u_slice{k}.u_pixel_in" for k in range(4)]},
+        "edits": [
+            (374, "halo_left_q && !left_used && left_open", "halo_left_q && (!left_used || mutant_on) && left_open"),
+        ],
+        "expect": "missed",
+    },
     "slice110": {
         "file": "rtl/dmu_pixel_in.sv",
         "instances": {"slice": ["u_pixel_in"], "top": [f"u_slice{k}.u_pixel_in" for k in range(4)]},

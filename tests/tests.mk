@@ -230,10 +230,13 @@ gate-faults: $(TESTS_BUILD)/gate_faults/bench.f $(TESTS_BUILD)/lockstep/files.f
 .PHONY: mutant-replay
 MUTANT_REPLAY ?=
 REPLAY_JOBS ?= 4
+# The top's runs are three times the lockstep check's: slice 29 shows in seed 2 only after 100,000
+# clocks since release 3.2's halo pairing moved the traffic's events
+REPLAY_TOP_CYCLES ?= 300000
 
 mutant-replay: $(TESTS_BUILD)/lockstep/files.f
 	python3 tests/mutant_replay.py --simulate "$(GATE_SIMULATE)" --files $< --seeds $(LOCKSTEP_SEEDS) \
-	  --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(LOCKSTEP_TOP_CYCLES) --jobs $(REPLAY_JOBS) \
+	  --cycles slice=$(LOCKSTEP_SLICE_CYCLES) --cycles top=$(REPLAY_TOP_CYCLES) --jobs $(REPLAY_JOBS) \
 	  --out $(TESTS_BUILD)/mutant_replay $(MUTANT_REPLAY)
 
 # ---------------------------------------------------------------------------------------------
