@@ -112,3 +112,11 @@ clock-power:
 worst-paths:
 	python3 flow/worst_paths.py "slice 160=$(SLICE_SIGNOFF_F160)" "slice 137=$(SLICE_SIGNOFF)" \
 	  "top 160=$(TOP_SIGNOFF_F160)" "top 137=$(TOP_SIGNOFF)" --out runs/worst_paths_release_3_2.rst
+
+# The clock arrivals behind the held APB fields' bound, on the routed top at the slow corner with the
+# 160 MHz sign-off run's parasitics (design review, V5); a report for the release record
+.PHONY: top-held-skew
+top-held-skew:
+	SKEW_LIBS='$(TOP_SLOW_LIBS)' SKEW_DB=$(TOP_RESULTS)/6_final.odb \
+	  SKEW_SPEF=$(TOP_SIGNOFF_F160)/parasitics/slow_1p08V_125C.spef SKEW_SDC=$(TOP_SDC) CLK_PERIOD=6.25 \
+	  $(PLACE_ROUTE_COMMAND) flow/top/held_skew.tcl 2>&1 | grep "^held_skew:"
