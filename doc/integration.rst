@@ -154,34 +154,34 @@ Both grades give the same differences at every port, because the period
 moves the view's and the netlist's slack alike. The slice's views agree with
 its netlist to 0.0027 ns optimistic and 0.0040 ns pessimistic with either
 driver, in both modes and at every corner. The top's largest differences are
-these, in ns, with the port and the side (release 3.1's views, check run of
+these, in ns, with the port and the side (release 3.2's views, check run of
 the release build):
 
 ===== ====== ================ =============================== ===============================
 mode  corner driver           optimistic                      pessimistic
 ===== ====== ================ =============================== ===============================
-func  slow   ``sg13g2_buf_2`` 0.0024 hold ``scan_out[0]``     0.0115 setup ``code_data[168]``
-func  slow   ``sg13g2_buf_1`` 0.0017 hold ``scan_out[19]``    0.0090 setup ``code_data[168]``
-func  fast   ``sg13g2_buf_2`` 0.0016 setup ``coef_data[147]`` 0.0030 setup ``scan_out[5]``
-func  fast   ``sg13g2_buf_1`` 0.0015 setup ``coef_data[148]`` 0.0030 setup ``scan_out[5]``
-func  typ    ``sg13g2_buf_2`` 0.0021 hold ``scan_out[0]``     0.0043 setup ``scan_out[5]``
-func  typ    ``sg13g2_buf_1`` 0.0022 hold ``scan_out[0]``     0.0044 setup ``scan_out[5]``
-shift slow   ``sg13g2_buf_2`` 0.0527 setup ``presetn``        0.0115 setup ``code_data[168]``
-shift slow   ``sg13g2_buf_1`` 0.0520 setup ``presetn``        0.0090 setup ``code_data[168]``
-shift fast   ``sg13g2_buf_2`` 0.0149 setup ``presetn``        0.0030 setup ``scan_out[5]``
-shift fast   ``sg13g2_buf_1`` 0.0149 setup ``presetn``        0.0030 setup ``scan_out[5]``
-shift typ    ``sg13g2_buf_2`` 0.0301 setup ``presetn``        0.0043 setup ``scan_out[5]``
-shift typ    ``sg13g2_buf_1`` 0.0298 setup ``presetn``        0.0044 setup ``scan_out[5]``
+func  slow   ``sg13g2_buf_2`` 0.0023 hold ``scan_out[3]``     0.0119 setup ``code_data[188]``
+func  slow   ``sg13g2_buf_1`` 0.0019 hold ``scan_out[0]``     0.0099 setup ``code_data[188]``
+func  fast   ``sg13g2_buf_2`` 0.0017 setup ``coef_data[1]``   0.0032 setup ``scan_out[2]``
+func  fast   ``sg13g2_buf_1`` 0.0016 hold ``scan_out[0]``     0.0032 setup ``scan_out[2]``
+func  typ    ``sg13g2_buf_2`` 0.0019 hold ``scan_out[3]``     0.0042 setup ``scan_out[1]``
+func  typ    ``sg13g2_buf_1`` 0.0021 hold ``scan_out[3]``     0.0045 setup ``scan_out[1]``
+shift slow   ``sg13g2_buf_2`` 0.0526 setup ``presetn``        0.0119 setup ``code_data[188]``
+shift slow   ``sg13g2_buf_1`` 0.0520 setup ``presetn``        0.0099 setup ``code_data[188]``
+shift fast   ``sg13g2_buf_2`` 0.0154 setup ``presetn``        0.0032 setup ``scan_out[2]``
+shift fast   ``sg13g2_buf_1`` 0.0154 setup ``presetn``        0.0032 setup ``scan_out[2]``
+shift typ    ``sg13g2_buf_2`` 0.0277 setup ``presetn``        0.0042 setup ``scan_out[1]``
+shift typ    ``sg13g2_buf_1`` 0.0275 setup ``presetn``        0.0045 setup ``scan_out[1]``
 ===== ====== ================ =============================== ===============================
 
 Every top port's buffer stands at its pin and its first register behind it,
 so the views need no correction. One port is listed beyond the optimistic
 bound: ``presetn``'s recovery in the shift mode, which ``openroad`` reads up
-to 0.053 ns worse on the netlist than on the view at the slow corner (0.030 ns
+to 0.053 ns worse on the netlist than on the view at the slow corner (0.028 ns
 typical, 0.015 ns fast). In release 3.0 its path from the pin to the
 bridge's synchronizer clears ran through a weak inverter pair that repair
-placed, which the two timers price apart; release 3.1's path was not traced
-again. The check holds it to 0.060 ns of its own and
+placed, which the two timers price apart; the paths of releases 3.1 and 3.2
+were not traced again. The check holds it to 0.060 ns of its own and
 prints it as listed. When you time the shift mode's reset recovery from the
 view, take 0.053 ns off ``presetn``'s slack, or time it on the netlist.
 
@@ -198,6 +198,47 @@ for. An arc fault counts only when the check names the altered pin with the
 constraints' own driver, since ``sg13g2_buf_1`` can take other ports beyond the
 bounds by itself.
 
+Changes from release 3.1
+------------------------
+
+Release 3.2 mends one fault of release 3.1's top and is a new layout of the
+top on release 3.1's slice, with release 3.1's outline, pins, register map and
+``ID`` (0x444D5503), signed off at both grades:
+
+* A halo goes only to the line of the same number in the neighbouring stream
+  (specification, Halo and output order). Release 3.1's slices 1 to 3 gave a
+  dropped line's left halo to the next line when the stream to their west was
+  late by more than the gap after the dropped line, so that line's group 0 was
+  wrong. The top now numbers each stream's lines within its frame and sends a
+  slice a halo only for its own line, the right halo held until that line
+  starts. Within the permitted skew every line that a slice completes takes
+  its own halos.
+
+============ ============== ================================== ========================
+grade        ``clk``        power on the workload (168 Hz at   power at 240 Hz, a line
+                            160 MHz), slice / top with slices  every 271 clocks
+============ ============== ================================== ========================
+160 MHz      6.25 ns        23.99 / 132.09 mW                  31.18 / 164.09 mW
+137 MHz      7.30 ns        20.40 / 112.48 mW                  not run
+============ ============== ================================== ========================
+
+Plan the chip's supply for the 240 Hz figure at the 160 MHz grade.
+
+* Unchanged: the top's outline and every pin of both levels, by name,
+  direction, layer and shape (``make lef-check`` against release 2.1's pin
+  tables); the port budgets; the power feed points; the hand-off's files and
+  their names; the slice's layout and its files in the drop.
+* Changed in the drop: 28 of the 52 files, the top's 24 and the four budget
+  tables, which also give the top's slack at each slice port. The slice's 24
+  files have release 3.1's bytes.
+* Spares: 280 spare cells and 120 ties a level, as before; the top's at new
+  places (``doc/spares.rst``); none is used.
+
+Both drops' manifests, file by file (``make handoff-manifests``, on release
+3.2's drop from its release build):
+
+.. include:: handoff_manifests_3_2.rst
+
 Changes from release 3.0
 ------------------------
 
@@ -213,9 +254,6 @@ levels, with release 3.0's outline, pins, register map and ``ID``
   OKAY up to three cycles before its end, a read with data 0.
 * Every slice takes a dropped line's right halo for that line. Release 3.0's
   slice 3 gave a dropped line's pixel 269 to the next line as its pixel 270.
-  Note that a slice can still give a dropped line's left halo to the next line
-  when the stream to its west is late by more than the gap after the dropped
-  line; this stays open.
 
 ============ ============== ================================== ========================
 grade        ``clk``        power on the workload (168 Hz at   power at 240 Hz, a line
@@ -451,10 +489,10 @@ slices' sign-off from the crossings of the slices' straps with the top's
 straps:
 
 =============================== ============ ============ ==================
-drop (static), release 3.1      VDD          VSS          at
+drop (static), release 3.2      VDD          VSS          at
 at 160 MHz
 =============================== ============ ============ ==================
-top, with each slice's current  0.47%        0.40%        129.8 mW
+top, with each slice's current  0.47%        0.43%        132.1 mW
 inside a slice                  0.07%        0.07%        24.0 mW a slice
 =============================== ============ ============ ==================
 
@@ -489,16 +527,16 @@ registers (top floorplan description, Clock tree). The chip drives each clock
 port from one buffer and adds no skew between the macro's ports.
 
 The routed top's clock report (``make top-final``, extracted wires) gives
-these arrivals from the clock port (release 3.1):
+these arrivals from the clock port (release 3.2):
 
 =========================================== ============== ==============
 figure                                      slow corner    fast corner
 =========================================== ============== ==============
-mean arrival, top's ``clk`` registers       3.19 ns        1.27 ns
-``clk`` port registers, farthest from mean  0.091 ns       0.055 ns
-slice registers (pin plus insertion), from  -0.110 to      -0.036 to
-the top's mean                              -0.080 ns      -0.021 ns
-mean arrival, ``pclk`` registers            0.35 ns        0.15 ns
+mean arrival, top's ``clk`` registers       3.31 ns        1.32 ns
+``clk`` port registers, farthest from mean  0.178 ns       0.075 ns
+slice registers (pin plus insertion), from  -0.178 to      -0.068 to
+the top's mean                              -0.090 ns      -0.028 ns
+mean arrival, ``pclk`` registers            0.37 ns        0.16 ns
 =========================================== ============== ==============
 
 The port budgets are those of the specification's limits and count from the
@@ -512,9 +550,10 @@ all registers lies inside a slice, later than the top's own mean at the fast
 corner, and the reference of the output budgets moves with it. The layout
 allows for that shift. Its ``clk`` outputs are repaired to 0.20 ns more hold
 than their budgets ask, and the flat run of the signed-off layouts shows no
-negative slack in any path class, mode or corner (release 3.1, run
-``flat_timing_31`` at 6.25 ns: least setup +0.103 ns at the registers and
-least hold +0.066 ns at the inputs in shift mode; release 2.0, run
+negative slack in any path class, mode or corner (release 3.2, run
+``flat_timing_32`` at 6.25 ns: least setup +0.103 ns and least hold +0.080 ns,
+both at the registers; release 3.1, run ``flat_timing_31``: +0.103 ns at the
+registers and +0.066 ns at the inputs in shift mode; release 2.0, run
 ``flat_timing_20``: least setup +0.310 ns at the inputs and least hold
 +0.061 ns at the registers; release 1.1, ``flat_eco_2``: +0.063 ns and
 +0.059 ns; release 1.0: +0.109 ns and +0.063 ns). The
@@ -524,13 +563,13 @@ bridge.
 Every coefficient read takes four clocks from a bank's address register to
 the lane's operand register. The least setup and hold slack of those four
 cycles, for each bank of each slice over both modes and corners of the flat
-run, is for release 3.1 at 6.25 ns (run ``flat_timing_31``):
+run, is for release 3.2 at 6.25 ns (run ``flat_timing_32``):
 
-.. include:: flat_worst_release_3.1_f160.rst
+.. include:: flat_worst_release_3.2_f160.rst
 
 and at 7.30 ns:
 
-.. include:: flat_worst_release_3.1_137.rst
+.. include:: flat_worst_release_3.2_137.rst
 
 for release 2.0 (run ``flat_timing_20``):
 
