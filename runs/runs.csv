@@ -137,7 +137,7 @@ layout_31c,dmu_top,6_final,0.033,,0.062,,0,,02edeca,band under the slices blocke
 layout_31d,both,6_final,0.142,0.000,0.067,,0,,feab75c,slice ECO timed with each corner's capacitance and setup repaired to 0.10 ns (+0.041 to +0.119 ns in the ECO): slice +0.142 ns and top +0.260 ns at 6.25 ns at sign-off; the release layout
 ci_9,both,3_place,,,,,,,4569e2d,.ci/run in a clean clone with an empty environment: all checks passed in 15 min 7 s
 release_31a,both,6_final,0.142,0.000,0.067,,0,,4569e2d,make signoff in a clean clone: slices SIGNOFF PASS at both grades; tops failed the record only (figures of layout_31c recorded); figures then recorded from this run
-flat_timing_31,both,6_final,0.103,0.000,0.066,,,,4569e2d,flat run of layout_31d at both grades: no negative slack in any class; 6.25 ns least setup +0.103 ns (registers) and hold +0.066 ns (inputs, shift); read pipeline +0.427 ns; 7.30 ns +1.153 ns
+flat_timing_31,both,6_final,0.103,0.000,0.066,,,,4569e2d,flat run of layout_31d at both grades: no negative slack in any class; 6.25 ns least setup +0.103 ns (registers) and hold +0.066 ns (inputs in shift mode); read pipeline +0.427 ns; 7.30 ns +1.153 ns
 power_240hz_31,both,6_final,,,,,,,4569e2d,make power-240hz on layout_31d: slice 31.18 mW; top's own cells 37.18 mW; top with four slices 161.88 mW
 held_skew_31,dmu_top,6_final,,,,,,,4569e2d,clock arrivals at the slow corner on the routed top: held fields 0.342 to 0.349 ns and request 0.345 ns; request synchronizer's first stage 3.184 ns and the clk registers that read the held fields 3.124 to 3.276 ns; skews 0.004 + 0.092 ns against the 0.5 ns of the bound
 release_31,both,6_final,0.142,0.000,0.067,,0,,fecc58f,make signoff in a clean clone in 24 min 16 s: SIGNOFF PASS on all four (30 30 31 31 checks) with lock levels and record compared; every own check passes; layouts byte for byte the working build's
@@ -145,3 +145,13 @@ handoff_check_31,both,6_final,,,,,,,fecc58f,make handoff (52 files all changed f
 release_bars_31,both,6_final,,,,,,,fecc58f,signoff run --release on all four configurations in the release clone: PASS (30 30 31 31 checks) nothing open
 prove_mutants_31,both,rtl,,,,,,,7da7c8f,make prove-mutants: 7 of 8 as listed; top16_context (top 16 in slice 1's surroundings) ended without a verdict in 31 s; make mutant-replay caught slice 16 27 29 in 67 s
 ci_10,both,3_place,,,,,,,b6f1992,.ci/run in a clean clone with an empty environment: all checks passed in 12 min 38 s
+bench_halo_32,dmu_top,rtl,,,,,,,6977826,halo_skew (480 trials in frames of 65 lines and 8 frame trials) on release 3.1's RTL: fails (40 errors; group 0 of B in slices 1 to 3); on 50074fb's RTL: passes at 7.30 ns (440565 clocks) and 6.25 ns (440503 clocks) with the whole list; probes: frame flags off 8 errors; left halo without its number 40 errors; late right halo off watchdog; right halo without its number passes
+layout_32a,dmu_top,6_final,0.270,0.000,0.089,,0,431034,cc93d2d,the mended top through release 3.1's flow on release 3.1's slice views: 10867 cells after synthesis; router's timer +0.265 ns setup +0.107 ns hold (func) at 6.25 ns; sign-off +0.270 ns and +1.320 ns at 7.30 ns; the release layout
+ci_11,both,3_place,,,,,,,cc93d2d,.ci/run in a clean clone with an empty environment: all checks passed in 15 min 27 s
+flat_timing_32,both,6_final,0.103,0.000,0.080,,,,cc93d2d,flat run of layout_32a at both grades: no negative slack in any class; 6.25 ns least setup +0.103 ns and hold +0.080 ns (registers); read pipeline +0.427 ns setup +0.102 ns hold; 7.30 ns +1.153 ns
+power_240hz_32,both,6_final,,,,,,,cc93d2d,make power-240hz on layout_32a: slice 31.18 mW; top's own cells 39.39 mW; top with four slices 164.09 mW
+prove_mutants_32,both,rtl,,,,,,,bcaea6a,make prove-mutants: 7 of 8 as listed; top16_context (top 16 in slice 1's surroundings) ended without a verdict in 35 s; make mutant-replay caught slice 16 27 29 (top runs of 300000 clocks; slice 29 missed at 100000) and missed slice 26 (listed)
+release_32,both,6_final,0.142,0.000,0.080,,0,,cc93d2d,make signoff in a clean clone in 32 min 21 s: SIGNOFF PASS on all four (30 30 31 31 checks) with lock levels and record compared; every own check passes; layouts byte for byte the working build's; top setup +0.270 ns hold +0.089 ns at 6.25 ns
+handoff_check_32,both,6_final,,,,,,,cc93d2d,make handoff (52 files; 28 changed from 3.1's; the slice's 24 with 3.1's SHA-256) and make handoff-check PASS at both grades: presetn shift recovery 0.053 ns listed; every other port within 0.0027 ns optimistic; handoff-check-bad caught all five faults; lef-check PASS
+held_skew_32,dmu_top,6_final,,,,,,,eb1825d,make top-held-skew on the release top at the slow corner: held fields 0.372 to 0.381 ns and request 0.373 ns; first stage 3.381 ns and the clk registers that read the fields 3.265 to 3.442 ns; spreads 0.009 + 0.176 = 0.185 ns against the 0.5 ns of the bound
+release_bars_32,both,6_final,,,,,,,cc93d2d,signoff run --release on all four configurations in the release clone: PASS (30 30 31 31 checks) nothing open

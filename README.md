@@ -16,120 +16,120 @@ loader and the line timing.
 The picture is a generated file (`make pictures`, `flow/common/gds_picture.py`);
 the slice's own picture is in the slice floorplan description.
 
-Release 3.1 is release 3.0 with two mends of its RTL, laid out again at both
-levels with release 3.0's flow, outline, pins, register map and `ID`
-(0x444D5503), and signed off at both grades with the sign-off configurations
-`dmu_slice_f160`, `dmu_top_f160` (160 MHz) and `dmu_slice`, `dmu_top`
-(137 MHz). An APB access that `rst_n` meets now ends with `apb_slverr`, read
-data 0 and no effect unless the reset comes in its last two `pclk` cycles,
-when it completes with the register's value (interface description, Where
-requests meet), and every slice takes a dropped line's right halo for that
-line, not for the next (specification, Halo and output order). The layout's
-own changes are a second pass of the top's timing ECO, a placement blockage
-that keeps the spine's logic out of the band under the slices during global
-placement, and the slice's routed ECO timed with each corner's capacitance
-(`runs/layout_release_3_1.rst`). Release 3.0's design is described in
-`runs/layout_release_3_0.rst`.
+Release 3.2 is release 3.1 with one mend of the top's RTL, the top laid out
+again with release 3.1's flow on release 3.1's slice, with release 3.1's
+outline, pins, register map and `ID` (0x444D5503), and signed off at both
+grades with the sign-off configurations `dmu_slice_f160`, `dmu_top_f160`
+(160 MHz) and `dmu_slice`, `dmu_top` (137 MHz). The top now numbers each
+stream's lines within its frame and sends a slice a halo only for the line of
+the same number, the right halo held until that line starts, so that a
+dropped line's halo no longer reaches the next line when a neighbouring
+stream is late (specification, Halo and output order). The slice's RTL and
+layout are release 3.1's (`runs/layout_release_3_2.rst`); release 3.1's
+mends and layout are described in `runs/layout_release_3_1.rst` and release
+3.0's design in `runs/layout_release_3_0.rst`.
 
 | target | specification | 160 MHz | 137 MHz | run |
 |---|---|---|---|---|
 | core clock, slow corner with OCV | 6.25 ns / 7.30 ns | slice setup +0.142 ns, hold +0.080 ns (fast) | slice setup +1.013 ns, hold +0.080 ns | `slice_f160`, `slice_full` |
-| top timing, both modes and corners | met | setup +0.260 ns (func), +4.110 ns (shift); hold +0.096 ns (func, fast), +0.067 ns (shift, fast) | setup +1.310 ns (func), +5.645 ns (shift); hold as at 160 MHz | `top_f160`, `topbe_full` |
+| top timing, both modes and corners | met | setup +0.270 ns (func), +4.005 ns (shift); hold +0.089 ns (func and shift, fast) | setup +1.320 ns (func), +5.694 ns (shift); hold as at 160 MHz | `top_f160`, `topbe_full` |
 | power, slice, whole workload run | at most 29.2 / 25.0 mW | 23.99 mW | 20.40 mW | `slice_f160`, `slice_full` |
-| power, top with four slices | at most 147.0 / 126.0 mW | 129.83 mW | 110.55 mW | `top_f160`, `topbe_full` |
-| power at 240 Hz, a line every 271 clocks (the project's own figure) | none | slice 31.18 mW; top 161.88 mW (37.18 mW own cells and four slices) | | `make power-240hz` |
+| power, top with four slices | at most 147.0 / 126.0 mW | 132.09 mW | 112.48 mW | `top_f160`, `topbe_full` |
+| power at 240 Hz, a line every 271 clocks (the project's own figure) | none | slice 31.18 mW; top 164.09 mW (39.39 mW own cells and four slices) | | `make power-240hz` |
 | port budgets | pixels 2.9 ns, coefficients 3.3 ns in, codes 2.6 ns out, APB 9.0 ns | as specified | as specified | same runs |
-| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.427 ns setup, +0.102 ns hold | +1.477 ns setup | `flat_timing_31` |
-| flat design, every path class, both modes and corners | met | least setup +0.103 ns (registers), hold +0.066 ns (inputs, shift) | least setup +1.153 ns | `flat_timing_31` |
+| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.427 ns setup, +0.102 ns hold | +1.477 ns setup | `flat_timing_32` |
+| flat design, every path class, both modes and corners | met | least setup +0.103 ns (registers), hold +0.080 ns (registers) | least setup +1.153 ns | `flat_timing_32` |
 | line throughput / coefficient line | at most 135 / 270 clocks | 135 / 270 | 135 / 270 | bench `workload` |
-| static IR drop | 1.5% per rail at each level | slice 0.07%, top 0.47% | slice 0.06%, top 0.40% | same runs |
+| static IR drop | 1.5% per rail at each level | slice 0.07%, top 0.47% | slice 0.06%, top 0.41% | same runs |
 | DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top with the signed-off slice as a black box); the kit's extra rules at the top: not run on this release (below) | same GDS | same runs |
-| mutants | 85% (70% in control) | slice 28/30 and 19/20, top 27/30 and 17/20 | same draw | same runs |
-| coverage | 90% lines and branches | slice 100.0% and 99.1%, top 100.0% and 99.4% | | same runs |
-| slice cells / top cells outside the slices | 31,000 / 18,000 limit | 21,546 / 10,471 after synthesis | | same runs |
+| mutants | 85% (70% in control) | slice 27/30 and 19/20, top 26/30 and 17/20 | same draw | same runs |
+| coverage | 90% lines and branches | slice 99.6% and 96.9%, top 99.8% and 98.5% | | same runs |
+| slice cells / top cells outside the slices | 31,000 / 18,000 limit | 21,546 / 10,867 after synthesis | | same runs |
 | die areas | at most 1,456,000 / 7,450,000 um2 | 1,455,938 / 7,075,612 um2 | | same runs |
 | first cell at every top port | within the port-net bound | 785 ports judged, longest port net 15.5 um (bound 34.0 um), farthest first register 73.9 um from its pin (bound 100 um) | | `make top-port-check` |
 | hand-off views against the netlist | at most 0.015 ns optimistic | at most 0.0027 ns optimistic at every port with `sg13g2_buf_2` and `sg13g2_buf_1`, but presetn's shift-mode recovery, 0.053 ns (listed, below) | same | `make handoff-check` |
 | top GDS | each standard cell once | 194 kit cells as in the kit | | `make top-gds-check` |
 
 The figures come from the whole sign-off runs of the release build of commit
-fecc58f, which repeated the working build's layouts byte for byte
-(`runs/release_3_1.rst`); the worst path of each mode and corner is in
-`runs/worst_paths_release_3_1.rst`, and the flat runs by slice and bank in
-`runs/flat_timing_release_3.1_f160.rst` and
-`runs/flat_timing_release_3.1_137.rst`. Every run that decided something has
+cc93d2d, which repeated the working build's layouts byte for byte
+(`runs/release_3_2.rst`); the worst path of each mode and corner is in
+`runs/worst_paths_release_3_2.rst`, and the flat runs by slice and bank in
+`runs/flat_timing_release_3.2_f160.rst` and
+`runs/flat_timing_release_3.2_137.rst`. Every run that decided something has
 a row in `runs/runs.csv`.
 
 ## Status
 
-Release 3.1 is signed off at both levels and both grades. In the release
+Release 3.2 is signed off at both levels and both grades. In the release
 build all four configurations give SIGNOFF PASS, with the lock compared, the
 power goals met and the figures compared with `runs/signoff.csv`; the flat
 runs at both grades show no negative slack, and the project's own checks
 pass: scan shift through all 24 chains, four-state reset at both levels,
-equivalence, the gated-clock report, the floorplan checks of both levels
-(the top's now with the band under the slices), the port-wire check, the GDS
-cell check, the reset-order check, the LEF pin comparison with release 2.1,
-and the lockstep and code cross-check with release 2.1's RTL as mended
-(`tests/README.rst`).
+equivalence, the gated-clock report, the floorplan checks of both levels,
+the port-wire check, the GDS cell check, the reset-order check, the LEF pin
+comparison with release 2.1, and the lockstep and code cross-check with
+release 2.1's RTL as mended (`tests/README.rst`). The bench's run list holds
+every run; none is pending.
 
 Open:
 
-* The bench run `halo_skew` fails and is listed in `tb/pending`: when the
-  stream to the west of slice 1, 2 or 3 is late by more than the gap after a
-  dropped line, that slice gives the dropped line's left halo to the next
-  line, so its group 0 is wrong (81 codes in the run). The slice cannot tell
-  that halo from slice 0's own pixel 0, which arrives in the clock after each
-  line start, so the mend needs a change of the halo protocol at the top
-  (`runs/layout_release_3_1.rst`).
-* The kit's extra DRC rules at the top: not run on release 3.1's top. On
+* The kit's extra DRC rules at the top: not run on release 3.2's top. On
   release 3.0's top the main rules and extra parts 1, 2, 3 and 5 ended clean
   and parts 0 and 4 did not finish in 5 hours 3 minutes
   (`runs/extra_drc_release_3_0.rst`); the cause is in the kit's deck
   (`runs/extra_drc_release_2_1.rst`).
 * The hand-off check lists presetn's recovery in the shift mode, which the
   open timer reads up to 0.053 ns worse on the top's netlist than on its view
-  (slow corner; 0.030 ns typical, 0.015 ns fast). Every other port at both
-  grades, modes, corners and drivers is within 0.0027 ns.
+  (slow corner). Every other port at both grades, modes, corners and drivers
+  is within 0.0027 ns.
 * The strip is 14.2:1 against about 16:1 after three attempts (`tb/pending`);
   not tried again in this release.
 
 ## What was run and what was not
 
-Run: the testbench (16 runs, 15 of them in the design's list) on the RTL at
-both grades and on both levels' netlists, with `apb_rst_sweep`, which sweeps
-the offset between a `rst_n` pulse and the end of an APB access in 0.5 ns
-steps at every phase of `clk` against `pclk` (design review, V1), and
-`halo_drop`; mutants and coverage at both levels; equivalence of each netlist
-with the RTL; the whole sign-off of both levels at both grades; the flat runs
-in both modes at the slow and fast corners at both grades; the 240 Hz power
-runs; the lockstep comparison with release 2.1's RTL with the two mends
-applied (each design with its own coefficient source) and the cross-check of
-both releases' codes on the workload run, cycle by cycle, on RTL (8,640 equal
-code lines); every clock gate's enable stuck at 0; the replay of the
-mutants that the lockstep benches catch; the project's scan, reset,
-gated-clock, floorplan, port-wire, GDS, LEF and reset-order checks; the
-hand-off views with their check at both grades and two drivers.
+Run: the testbench (16 runs, all in the design's list) on the RTL at both
+grades and on both levels' netlists, with `halo_skew`, which sweeps one
+stream late by 1 to 31 clocks against dropped lines and frame starts, and
+`apb_rst_sweep`, which sweeps the offset between a `rst_n` pulse and the end
+of an APB access in 0.5 ns steps at every phase of `clk` against `pclk`
+(design review, B4 and V1); mutants and coverage at both levels; equivalence
+of each netlist with the RTL; the whole sign-off of both levels at both
+grades; the flat runs in both modes at the slow and fast corners at both
+grades; the 240 Hz power runs; the lockstep comparison with release 2.1's RTL
+with the three mends applied (each design with its own coefficient source)
+and the cross-check of both releases' codes on the workload run, cycle by
+cycle, on RTL (8,640 equal code lines); every clock gate's enable stuck at
+0; the replay of the mutants that the lockstep benches catch; the proofs of
+`make prove-mutants`; the project's scan, reset, gated-clock, floorplan,
+port-wire, GDS, LEF and reset-order checks; the hand-off views with their
+check at both grades and two drivers.
 
 Not run: metal density fill (left to the chip); the kit's extra DRC rules on
-release 3.1's top (above); the cross-check on release 2.1's and this
+release 3.2's top (above); the cross-check on release 2.1's and this
 release's routed netlists (`make release-crosscheck-netlists`).
 
 Known weaknesses: the layouts repeat exactly only at the pinned thread count
-(`THREADS = 4`); the spare flip-flops take the clock; of the top's surviving
-mutants, 7, 15, 25, 93 and 97 stay survivors as in release 3.0, and 100, new
-in this draw, is equivalent by reasoning only (`tb/README.rst`); release
-1.x's slice 28 and 97 and release 2.0's top 96, 15 and 24 stay undecided, and
-`make prove-mutants` fails, because its proof of top 16 in the surroundings
-of slice 1 ends without a verdict (no relation found between the registers
-of the synthesized surroundings and their RTL), while top 16 alone is
-refuted and the bench catches it; the bench
-checks that a commit transfer goes on unchanged only through `CTRL.COMMIT`
-and the staging registers, and an unlisted write that aliased `STATUS` would
-not be seen while `STATUS` reads 0; `RING` reads one word fewer than release
-2.1 in the clock after a beat, since a beat reaches the ring a clock later;
-the router tapers 0.3 um of three clock nets' non-default rule near pins (a
-warning, DRT-9919).
+(`THREADS = 4`); the spare flip-flops take the clock; the top now never sends
+a slice a right halo before its line start nor a left halo in the clock in
+which a line start waits for group 0, so the slice's rules for those cases
+are not reached by the top's bench: the slice's coverage reads 99.6% of lines
+and 96.9% of branches, and its mutant 26 survives, missed by both lockstep
+benches as well (`runs/layout_release_3_2.rst`); that a right halo needs its
+line number is reasoned, not simulated, since within the permitted skew the
+bench passes without it; of the top's surviving mutants, 7, 15, 25, 93 and
+97 stay survivors as in release 3.1, 101 (release 3.1's 100) and the new 10
+are equivalent by reasoning only (`tb/README.rst`); release 1.x's slice 28
+and 97 and release 2.0's top 96, 15 and 24 stay undecided, and `make
+prove-mutants` fails, because its proof of top 16 in the surroundings of
+slice 1 ends without a verdict (no relation found between the registers of
+the synthesized surroundings and their RTL), while top 16 alone is refuted
+and the bench catches it; the bench checks that a commit transfer goes on
+unchanged only through `CTRL.COMMIT` and the staging registers, and an
+unlisted write that aliased `STATUS` would not be seen while `STATUS` reads
+0; `RING` reads one word fewer than release 2.1 in the clock after a beat,
+since a beat reaches the ring a clock later; the router writes up to
+61.8 um of 15 nets' non-default-rule wire near pins as taper at the top (a
+warning, DRT-9919, in the second ECO pass).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the
 IHP SG13G2 PDK, Verilator, OpenROAD, KLayout with its Python module, `patch`
@@ -145,7 +145,7 @@ equivalence tools, their versions, and the step each runs are listed in
 | `make handoff`, `make handoff-check` | the hand-off in `build/handoff` (views and, for each grade, constraints and budgets), and its check |
 | `make power-240hz` | the project's own power runs at 240 Hz at both levels |
 | `make top-port-check`, `make top-gds-check`, `make lef-check` | the wire from each top port to its first cell, the merged GDS's kit cells, each level's LEF pins against release 2.1's |
-| `make lockstep`, `make gate-faults`, `make release-crosscheck`, `make release-crosscheck-netlists` | release 2.1's RTL with the two mends beside this one; every gate's enable stuck at 0; both releases' codes on the workload run, RTL and netlists |
+| `make lockstep`, `make gate-faults`, `make release-crosscheck`, `make release-crosscheck-netlists` | release 2.1's RTL with the three mends beside this one; every gate's enable stuck at 0; both releases' codes on the workload run, RTL and netlists |
 | `make top-extra-drc` | the kit's extra DRC rules on the top, under a time-out (`TOP_EXTRA_DRC_MINUTES`, 240 by default) |
 | `make power-table`, `make clock-power`, `make worst-paths`, `make spares-list`, `make flat-tables`, `make handoff-manifests`, `make grade-files` | the generated records and the 160 MHz configurations |
 | `make eco`, `make eco-timing`, `make eco-own-checks` | a metal-only ECO on the main flow's routed top with the patches of `eco/series` (empty on the main line) |
@@ -168,10 +168,24 @@ grades, in each mode and with two drivers on the inputs: a view may read at
 most 0.015 ns more slack than the netlist at any port (presetn's shift-mode
 recovery is listed, with 0.060 ns), and at most 0.080 ns less.
 [doc/integration.rst](doc/integration.rst) says what the chip must provide,
-what changed from release 3.0 to 3.1 and before, the power at each grade for
+what changed from release 3.1 to 3.2 and before, the power at each grade for
 the chip's power plan, and every spare cell.
 
 ## Releases
+
+Release 3.2 is commit cc93d2d. A clean clone of it passed `make signoff` in
+32 minutes 21 seconds at `THREADS=4`: both layouts built from RTL, SIGNOFF
+PASS on `dmu_slice_f160` and `dmu_slice` (30 checks each) and on
+`dmu_top_f160` and `dmu_top` (31 checks each), with the lock, the levels and
+the recorded figures compared, every own check passing, and every final file
+of both levels byte for byte the working build's (`runs/release_3_2.rst`).
+`make handoff` (52 files; 28 changed from release 3.1's drop, the slice's 24
+unchanged), `make handoff-check` (both grades, both modes, every corner, two
+drivers), `make handoff-check-bad` (all five faults caught) and `make
+lef-check` then passed on it, and `signoff run --release` passed on all four
+configurations.
+`.ci/run` passed in another clean clone of commit cc93d2d in 15 minutes 27
+seconds.
 
 Release 3.1 is commit fecc58f. A clean clone of it passed `make signoff` in
 24 minutes 16 seconds at `THREADS=4`: both layouts built from RTL, SIGNOFF
@@ -228,14 +242,15 @@ passed `.ci/run` in a clean clone in 12 minutes 14 seconds
 (`runs/release_2_0.rst`, "Rebuilt on a replaced machine").
 
 Release 1.0 is commit 6f2f99d, release 1.1 is commit 9338eaa, release 2.0
-is commit ee67e94, release 2.1 is commit 5f30808 and release 3.0 is commit
-dd3a107. Release 2.1 is release 2.0 with a metal-only ECO at the top (the
+is commit ee67e94, release 2.1 is commit 5f30808, release 3.0 is commit
+dd3a107, release 3.1 is commit fecc58f and release 3.2 is commit cc93d2d. Release 2.1 is release 2.0 with a metal-only ECO at the top (the
 patches that its commit holds in `eco/`), signed off as `dmu_top_eco`; its
 scripts stay in the tree (`eco.mk`, `flow/eco`) and run at that commit. Each
 builds from a clean checkout of its commit with `make signoff` and `make
 handoff`, with `build/` linked to an empty folder; their records are
 `runs/release_1.rst`, `runs/release_1_1.rst`, `runs/release_2_0.rst`,
-`runs/release_2_1.rst` and `runs/release_3_0.rst`. Each was signed off
+`runs/release_2_1.rst`, `runs/release_3_0.rst`, `runs/release_3_1.rst` and
+`runs/release_3_2.rst`. Each was signed off
 against the locked limits of its time. Their sign-off configurations include
 the locked limits as they stood then, so a sign-off run of an earlier release
 against today's locked limits reports the lock as changed (release 2.0 added
