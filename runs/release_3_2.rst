@@ -56,7 +56,9 @@ release 3.1's figures (cells, cell area, wire, timed and excepted
 endpoints), and the record was then taken from them (commit cc93d2d).
 
 ``.ci/run`` passed in another clean clone of commit cc93d2d, with an empty
-environment and ``HOME``, in 15 minutes 27 seconds.
+environment and ``HOME``, in 15 minutes 27 seconds, and in a clean clone of
+commit 153e582, which adds the release's records and scripts, in 15 minutes
+56 seconds.
 
 APB crossing skew
 -----------------

@@ -155,3 +155,4 @@ release_32,both,6_final,0.142,0.000,0.080,,0,,cc93d2d,make signoff in a clean cl
 handoff_check_32,both,6_final,,,,,,,cc93d2d,make handoff (52 files; 28 changed from 3.1's; the slice's 24 with 3.1's SHA-256) and make handoff-check PASS at both grades: presetn shift recovery 0.053 ns listed; every other port within 0.0027 ns optimistic; handoff-check-bad caught all five faults; lef-check PASS
 held_skew_32,dmu_top,6_final,,,,,,,eb1825d,make top-held-skew on the release top at the slow corner: held fields 0.372 to 0.381 ns and request 0.373 ns; first stage 3.381 ns and the clk registers that read the fields 3.265 to 3.442 ns; spreads 0.009 + 0.176 = 0.185 ns against the 0.5 ns of the bound
 release_bars_32,both,6_final,,,,,,,cc93d2d,signoff run --release on all four configurations in the release clone: PASS (30 30 31 31 checks) nothing open
+ci_12,both,3_place,,,,,,,153e582,.ci/run in a clean clone with an empty environment: all checks passed in 15 min 56 s

@@ -185,7 +185,8 @@ drivers), `make handoff-check-bad` (all five faults caught) and `make
 lef-check` then passed on it, and `signoff run --release` passed on all four
 configurations.
 `.ci/run` passed in another clean clone of commit cc93d2d in 15 minutes 27
-seconds.
+seconds, and in a clean clone of commit 153e582, with the release's records
+and scripts, in 15 minutes 56 seconds.
 
 Release 3.1 is commit fecc58f. A clean clone of it passed `make signoff` in
 24 minutes 16 seconds at `THREADS=4`: both layouts built from RTL, SIGNOFF
