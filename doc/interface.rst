@@ -232,7 +232,12 @@ early line start or frame start            the open line ends with zero codes, t
                                            owed zero codes in the specification, Halo and output
                                            order), ``STATUS.ALIGN``
 long line (more than 135 beats)            extra beats dropped, ``STATUS.ALIGN``
-line starts more than 16 clocks apart      ``STATUS.SKEW``; lines are still rendered per stream
+line starts more than 16 clocks apart      ``STATUS.SKEW``; lines are still rendered per stream, and
+                                           complete only where their halos arrive by the pairing
+                                           rules (specification, Halo and output order)
+a stream that leaves out or adds a line    until the next frame start, its own slice and the slices
+start, or lacks a frame start that the     beside it get no halo across its boundaries, or another
+others have                                row's, so they cut and drop their lines
 pixel frame start with stale lines ahead   the stale unmarked lines are passed and freed; the marked
                                            line is line 0
 short coefficient frame (marks early)      ``STATUS.COEF_ALIGN``; the marked line starts a new frame

@@ -324,9 +324,9 @@ which gives none. The latch array under each slice counts strobes into its
 column groups and must have its counter cleared by ``rst_n``.
 
 A line start that arrives before the open line has issued group 0 cuts that
-line short. With aligned streams and no blanking between lines, the left halo
-arrives in the clock after group 134, so a line start in that clock waits one
-clock for it before it cuts the line. The slice then
+line short. A line start that meets group 134 of the open line, or comes after
+it, waits one clock for group 0 before it cuts the line, so aligned lines can
+follow each other without blanking. The slice then
 
 1. drops the beats of the line that started early,
 2. sends the cut line's missing groups as zero codes, one group a clock, in
@@ -347,8 +347,11 @@ clocks after the first of the four for the same line, which the top tells by
 the line's number within its frame modulo four, sets ``STATUS.SKEW`` and that
 slice's ``STATUS.ALIGN``. A frame start is a line start as well.
 
-Note that a cut line in one stream also costs the slice to its east its left
-halo, so that slice sends group 0 as a zero code and drops its next line.
+Note that while the streams keep the same line counts, a cut line in one
+stream also costs the slice to its east its left halo, so that slice sends
+group 0 as a zero code and drops its next line. What a stream that leaves out
+or adds a line start costs is in the interface description, Where requests
+meet.
 
 Configuration
 -------------
