@@ -187,6 +187,10 @@ configurations.
 `.ci/run` passed in another clean clone of commit cc93d2d in 15 minutes 27
 seconds, and in a clean clone of commit 153e582, with the release's records
 and scripts, in 15 minutes 56 seconds.
+Commit 7ab9d95 after it changes two documents only: the interface
+description (what a stream that leaves out or adds a line start costs its
+slice and the slices beside it) and the specification (when a line start
+waits for group 0). The RTL, bench, layout and figures stay release 3.2's.
 
 Release 3.1 is commit fecc58f. A clean clone of it passed `make signoff` in
 24 minutes 16 seconds at `THREADS=4`: both layouts built from RTL, SIGNOFF
