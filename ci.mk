@@ -3,10 +3,13 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-grades ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating
+.PHONY: ci ci-grades ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating ci-rules
 
-ci: ci-grades ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating
+ci: ci-grades ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-gating ci-rules
 	@echo "ci: all checks passed"
+
+# The project's own DRC rule marks exactly the gaps that break it, on small layouts
+ci-rules: rules-check
 
 # The 160 MHz grade's files match the 137 MHz grade's
 ci-grades: grade-files-check

@@ -1,7 +1,7 @@
 # Project checks: scan shift, reset, equivalence, and the bench's open runs
 
 .PHONY: checks scan-slice scan-top reset-x-slice reset-x-top equivalence-slice bench-pending drc-macros-top \
-        prove-mutants
+        prove-mutants rules-check
 
 TESTS_BUILD := $(BUILD)/verif
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -294,3 +294,10 @@ release-crosscheck: $(CROSS_DIR)/rtl_a/files.f $(CROSS_DIR)/rtl_b.f
 
 release-crosscheck-netlists: $(CROSS_DIR)/netlists_a.f $(CROSS_DIR)/netlists_b.f
 	$(CROSS_CHECK) --design-a $< --design-b $(CROSS_DIR)/netlists_b.f --out $(CROSS_DIR)/netlists
+
+# ---------------------------------------------------------------------------------------------
+# The project's own DRC rule (signoff/rules/wide_metal.drc) on small layouts: it must mark exactly
+# the gaps that break the kit's rule TM2.bR
+
+rules-check:
+	python3 tests/wide_metal_rule.py --work $(TESTS_BUILD)/wide_metal
