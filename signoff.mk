@@ -25,7 +25,8 @@ top-views-final:
 own-checks:
 	$(MAKE) flat-timing
 	$(MAKE) checks CHECK_STAGE=6_final
-	$(MAKE) slice-check slice-check-routed top-check top-gds-check top-port-check top-reset-order
+	$(MAKE) slice-check slice-check-routed top-check top-gds-check top-port-check top-reset-order \
+	  top-wide-metal rules-check
 
 # Each level in a make of its own: the top picks the slice's views when make reads its files, so it
 # must start after the slice's back end has written them

@@ -476,8 +476,9 @@ Power feed
 
 The supplies are VDD and VSS at 1.2 V. The macro's supply pins are its
 TopMetal2 straps, which run east to west over the full width: 6.0 um wide, VDD
-and VSS 2.0 um apart, one pair every 37.8 um, the first pair centred on the
-band under the slices (19 VDD and 19 VSS straps). They reach the slices'
+and VSS 5.0 um apart (the kit's rule TM2.bR for lines wider than 5.0 um), one
+pair every 37.8 um, the first pair's centre lines at y = 7.41 um (VDD) and
+18.41 um (VSS) over the band under the slices (19 VDD and 19 VSS straps). They reach the slices'
 TopMetal1 straps by TopVia2 wherever two straps of one net cross, and the top's
 own rails through TopMetal1.
 

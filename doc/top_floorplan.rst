@@ -236,8 +236,8 @@ Metal1 rails    along     0.44         3.78         every row of the spine and t
 TopMetal1       upright   2.2          75.915 a     spine, band and the gaps, VDD then VSS
                                        pair         2.0 um apart, one pair in the middle of
                                                     every gap
-TopMetal2       along     6.0          37.8 a pair  over the whole core, VDD then VSS 2.0 um
-                                                    apart, the first pair centred on the band
+TopMetal2       along     6.0          37.8 a pair  over the whole core, VDD then VSS 5.0 um
+                                                    apart, the first pair over the band
 =============== ========= ============ ============ ============================================
 
 The slices bring their own TopMetal1 straps, which are their supply pins. A
@@ -257,6 +257,17 @@ The TopMetal1 pitch is the slice pitch divided by 33, 75.915 um, so that one
 pair runs up the middle of every gap. Those three pairs are the only metal
 that joins the band, the straps over the slices and the spine, and without
 them the net falls into three parts that only the chip's rails would join.
+The two straps of a TopMetal2 pair are 5.0 um apart, since the kit's rule
+TM2.bR asks for 5.0 um beside a line wider than 5.0 um over a parallel run of
+more than 50 um. The first pair lies between the core's lower edge and the
+lower ends of the slices' straps, centred in that 18.26 um, so that it crosses
+no slice strap: its centre lines are at y = 7.41 um (VDD) and 18.41 um (VSS).
+The grid step computes that place from the slices' pins. The sign-off DRC runs
+the project's own form of TM2.bR on every level (``signoff/rules/wide_metal.drc``),
+since the kit's deck, as installed, marks no such gap: its check is shielded,
+and a wide line shields its own edge. ``make rules-check`` runs the rule on
+small layouts, and ``make top-wide-metal`` on the merged top.
+
 TopMetal2 carries power only and covers 32% of the area, above the layer's
 minimum density of 25%.
 

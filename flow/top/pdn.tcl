@@ -41,13 +41,43 @@ set tm1_spacing 2.0
 set tm1_pitch [expr {round($slice_pitch / round($slice_pitch / 75.6) / 0.005) * 0.005}]
 set tm1_offset [expr {fmod($gap_centre - ($tm1_width + $tm1_spacing) / 2.0, $tm1_pitch)}]
 
-# Size the TopMetal2 pairs so that the first one lies over the port buffers
-# under the slices and the rest repeat up through the slices and the spine.
+# Size the TopMetal2 pairs. A strap wider than 5.0 um needs 5.0 um of space
+# beside it over a parallel run of more than 50 um (the kit's rule TM2.bR), so
+# the two straps of a pair are 5.0 um apart. The first pair lies over the band
+# under the slices, centred between the core's lower edge and the lower ends of
+# the slices' TopMetal1 straps, so that it crosses none of them; the rest
+# repeat up through the slices and the spine. The offset is the first (VDD)
+# strap's centre line above the core's lower edge.
 set tm2_width 6.0
-set tm2_spacing 2.0
+set tm2_spacing 5.0
 set tm2_pitch 37.8
-set band_centre [expr {$::outline::band_rows * $::outline::row_height / 2.0}]
-set tm2_offset [expr {$band_centre - ($tm2_width + $tm2_spacing) / 2.0}]
+set strap_low {}
+foreach inst $slices {
+  set inst_y [[$inst getBBox] yMin]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend strap_low [expr {$inst_y + [$box yMin]}]
+        }
+      }
+    }
+  }
+}
+if {$strap_low eq {}} {
+  error "pdn: the slices have no TopMetal1 supply pins"
+}
+set strap_low [expr {([tcl::mathfunc::min {*}$strap_low] - [$core yMin]) / double($unit)}]
+set pair_height [expr {2 * $tm2_width + $tm2_spacing}]
+if {$pair_height > $strap_low} {
+  error "pdn: a TopMetal2 pair of $pair_height um does not fit below the slices' straps ($strap_low um)"
+}
+set tm2_offset [expr {round((($strap_low - $pair_height) / 2.0 + $tm2_width / 2.0) / 0.01) * 0.01}]
+puts [format "pdn: TopMetal2 pairs %.2f + %.2f + %.2f um every %.2f um, first strap centre %.2f um above the core" \
+  $tm2_width $tm2_spacing $tm2_width $tm2_pitch $tm2_offset]
 
 # Build the core grid: rails, TopMetal1 pairs beside the slices, TopMetal2
 # pairs over everything

@@ -2,7 +2,7 @@
 
 .PHONY: top-synth top-floorplan top-place-global top-place top-report top-picture top-cts \
         top-clock-report top-global-route top-route top-route-report top-final top-clean flat-timing \
-        top-sources top-sources-check top-check top-port-check top-gds-check top-reset-order
+        top-sources top-sources-check top-slice-sources-check top-wide-metal top-check top-port-check top-gds-check top-reset-order
 
 # ---------------------------------------------------------------------------------------------
 # Slice views
@@ -297,9 +297,21 @@ top-sources: $(TOP_RESULTS)/2_floorplan.odb
 top-sources-check: $(TOP_RESULTS)/2_floorplan.odb
 	python3 flow/top/power_sources.py check --feeds $(TOP_FEEDS) --config signoff/dmu_top.toml
 
+# The slice's sign-off power sources against the routed top: each on the centre line of a TopMetal2
+# strap of its net, and one at every crossing with a slice strap, for all four slices
+top-slice-sources-check: $(TOP_FINAL)/dmu_top.gds
+	python3 flow/slice/power_sources.py check-top --def $(SLICE_FINAL)/dmu_slice.def \
+	  --config signoff/dmu_slice.toml --top-def $(TOP_FINAL)/dmu_top.def
+
+# Space beside wide TopMetal2 lines on the merged GDS, the project's own rule that the sign-off DRC
+# also runs (signoff/rules/wide_metal.drc); rules-check shows the rule on small layouts
+top-wide-metal: $(TOP_FINAL)/dmu_top.gds
+	python3 tests/wide_metal_rule.py --gds $< --top dmu_top --work $(TOP_REPORTS)/wide_metal
+
 # The merged GDS takes the routed slice, so the final top is never built on the early abstract:
 # from a build without the slice's final views, make stops at once and names the step to run first.
-top-final: top-views-final $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORTS_6_final) top-sources-check
+top-final: top-views-final $(TOP_FINAL)/dmu_top.gds $(TOP_FINAL)/dmu_top.png $(TOP_ROUTED_REPORTS_6_final) top-sources-check \
+  top-slice-sources-check
 	@grep -h "^routed:" $(filter %_func_slow.rpt %_func_fast.rpt %_shift_slow.rpt %_shift_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@grep -h "clock: ok\|clock: FAIL\|u_slice" $(filter %_clock_slow.rpt %_clock_fast.rpt,$(TOP_ROUTED_REPORTS_6_final))
 	@ls -l $(TOP_FINAL)
