@@ -469,6 +469,22 @@ a slow edge on a long wire up to 0.9 ns later than the router's timer; for
 this repair the case analysis of ``scan_en`` is lifted, because repair passes
 over a constant net and the scan enable's tree would keep its slow edges.
 
+Before its repairs, the first pass also copies section reset gates
+(``flow/top/reset_gates.tcl``). ``rst_n`` runs from its pin at the strip
+centre along the spine to each section's reset gate, which joins it with the
+section's synchronized release, and the gate's output runs back to every
+register of the section. A register of a stage towards the centre can stand
+between the pin and its gate, and then the raw reset crosses that stretch
+twice within its bound of two periods. Each register whose reset holds less
+than the setup margin and stands more than 1000 um from its gate
+(``TOP_ECO_GATE_REACH``) gets a copy of the gate, and of the inverter between
+gate and register, in the emptiest 20 um square within 100 um of it, clear of
+the slices; the copy takes the raw reset from the net of ``rst_n``'s buffer
+tree, of the same polarity, whose driver stands nearest, and the gate's other
+inputs as they are. Registers of one gate within that reach of each other
+share a copy. The buffers left driving nothing are taken out, and the pass's
+repairs then size and buffer the new nets. The second pass makes no copy.
+
 Functional ECO of release 1.1
 -----------------------------
 

@@ -104,6 +104,8 @@ tighten_reset_bound
 # Buffer the long nets whose edges are slow, in this session only. Sign-off reads such a net up to
 # 0.9 ns slower than the router's timer, and a limit for the whole flow overflows the spine.
 set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+source [file join [file dirname [info script]] reset_gates.tcl]
+reset_gates::copy $::env(ECO_SETUP_MARGIN) $::env(ECO_GATE_REACH)
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 slack_summary "dmu_top_func after"
@@ -160,6 +162,12 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+foreach name $::reset_gate_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

@@ -13,6 +13,11 @@ TOP_ECO_OUTPUT_HOLD_MARGIN ?= 0.20
 # slice's reset tree 0.2 ns slower than its view (runs/flat_timing.rst)
 TOP_ECO_RESET_MARGIN ?= 0.20
 
+# A register whose raw reset misses the setup margin and stands farther than this from its section's
+# reset gate gets a copy of the gate beside it (flow/top/reset_gates.tcl), in um: about 1.2 ns of the
+# raw reset's buffered wire, which it would otherwise cross twice
+TOP_ECO_GATE_REACH ?= 1000
+
 # Largest edge left on a routed net, as the slices' own pins allow
 TOP_ECO_MAX_TRANSITION ?= 0.75
 

@@ -221,7 +221,8 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 include flow/top/settings_eco.mk
 
-TOP_ECO_INPUTS := $(call content,top_eco,flow/top/settings_eco.mk flow/top/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+TOP_ECO_INPUTS := $(call content,top_eco,flow/top/settings_eco.mk flow/top/eco.tcl flow/top/reset_gates.tcl $(TOP_SDC) \
+  $(TOP_SHIFT_SDC))
 
 # One pass of the ECO: $(1) the routed database it starts from, $(2) the database it writes, $(3) its
 # log's name
@@ -233,7 +234,7 @@ $(TOP_RESULTS)/$(2).odb: $(TOP_RESULTS)/$(1).odb $(TOP_REPORTS)/$(1)_func_slow.r
 	  ECO_FUNC_SDC=$(TOP_SDC) ECO_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_OUTPUT_HOLD_MARGIN=$(TOP_ECO_OUTPUT_HOLD_MARGIN) ECO_MAX_TRANSITION=$(TOP_ECO_MAX_TRANSITION) \
-	  ECO_RESET_MARGIN=$(TOP_ECO_RESET_MARGIN) \
+	  ECO_RESET_MARGIN=$(TOP_ECO_RESET_MARGIN) ECO_GATE_REACH=$(TOP_ECO_GATE_REACH) \
 	  ECO_OUT=$(TOP_REPORTS) ECO_RESULT=$$@ ECO_RESULT_SDC=$(TOP_RESULTS)/$(2).sdc \
 	  FILL_CELLS='$(TOP_ECO_FILL_CELLS)' $$(PLACE_ROUTE_COMMAND) flow/top/eco.tcl \
 	  > $(TOP_LOGS)/$(3).log 2>&1 || (tail -20 $(TOP_LOGS)/$(3).log; exit 1)
