@@ -225,11 +225,11 @@ handoff-check-bad:
 	done
 	@echo "handoff-check-bad: the check failed on every fault as expected"
 
-# The manifests of release 3.1 and this build side by side, for the integration notes (a generated
-# file, committed); release_3_1.MANIFEST is that release's drop's manifest, the 3.1 columns of
-# doc/handoff_manifests_3_1.rst, as its release build's make handoff wrote it, and
-# release_1_1.MANIFEST to release_3_0.MANIFEST are those of the earlier drops
+# The manifests of release 3.2 and this build side by side, for the integration notes (a generated
+# file, committed); release_3_2.MANIFEST is that release's drop's manifest, the 3.2 columns of
+# doc/handoff_manifests_3_2.rst, as its release build's make handoff wrote it, and
+# release_1_1.MANIFEST to release_3_1.MANIFEST are those of the earlier drops
 .PHONY: handoff-manifests
 handoff-manifests:
-	python3 flow/handoff/compare_manifests.py flow/handoff/release_3_1.MANIFEST $(HANDOFF)/MANIFEST \
-	  --names 3.1 3.2 --out doc/handoff_manifests_3_2.rst
+	python3 flow/handoff/compare_manifests.py flow/handoff/release_3_2.MANIFEST $(HANDOFF)/MANIFEST \
+	  --names 3.2 3.3 --out doc/handoff_manifests_3_3.rst
