@@ -85,8 +85,11 @@ def main():
     args = parser.parse_args()
     if bool(args.gds) != bool(args.top):
         sys.exit("wide_metal_rule: FAIL, --gds and --top go together")
-    work = args.work or tempfile.mkdtemp(prefix="wide_metal_")
+    # KLayout takes a relative report path from the input's folder, so every path it gets is absolute
+    work = os.path.abspath(args.work or tempfile.mkdtemp(prefix="wide_metal_"))
     os.makedirs(work, exist_ok=True)
+    if args.gds:
+        args.gds = os.path.abspath(args.gds)
 
     if args.gds:
         if not os.path.isfile(args.gds):
