@@ -151,18 +151,27 @@ gated-clocks: gated-clocks-slice gated-clocks-top
 # figures, which follow each layout's own wires. tests/lef_release_1_1.sha256 holds the sums of
 # release 1.1's LEFs without their ANTENNA lines (from that release's hand-off drop). Then every pin,
 # name, direction, use and shape, against release 2.1's pin tables, which name any pin that moved.
+# Release 3.3 moved the top's supply straps (VDD up 0.07 um, VSS up 3.07 um): the top's LEF is
+# compared with its supply shapes moved back by exactly that (tests/lef_supply_back.py), so a strap
+# anywhere else, or any other change, fails.
+LEF_SUPPLY_BACK_dmu_top := --back VDD=0.07 --back VSS=3.07
 
 .PHONY: lef-check
 lef-check:
 	@mkdir -p $(TESTS_BUILD)/lef
 	for level in dmu_slice dmu_top; do \
 	  test -s $(BUILD)/handoff/$$level/$$level.lef || { echo "lef-check: FAIL no $$level.lef in the hand-off"; exit 1; }; \
-	  grep -v '^ *ANTENNA' $(BUILD)/handoff/$$level/$$level.lef > $(TESTS_BUILD)/lef/$$level.lef; \
-	  echo "lef-check: $$level.lef has $$(grep -c '^ *ANTENNA' $(BUILD)/handoff/$$level/$$level.lef) antenna lines"; \
+	  cp $(BUILD)/handoff/$$level/$$level.lef $(TESTS_BUILD)/lef/$$level.full.lef; \
+	done
+	python3 tests/lef_supply_back.py $(BUILD)/handoff/dmu_top/dmu_top.lef $(TESTS_BUILD)/lef/dmu_top.full.lef \
+	  $(LEF_SUPPLY_BACK_dmu_top)
+	for level in dmu_slice dmu_top; do \
+	  grep -v '^ *ANTENNA' $(TESTS_BUILD)/lef/$$level.full.lef > $(TESTS_BUILD)/lef/$$level.lef; \
+	  echo "lef-check: $$level.lef has $$(grep -c '^ *ANTENNA' $(TESTS_BUILD)/lef/$$level.full.lef) antenna lines"; \
 	done
 	cd $(TESTS_BUILD)/lef && sha256sum -c $(CURDIR)/tests/lef_release_1_1.sha256
 	for level in dmu_slice dmu_top; do \
-	  python3 tests/lef_pins.py $(BUILD)/handoff/$$level/$$level.lef tests/fixtures/pins_release_2_1/$$level.pins || exit 1; \
+	  python3 tests/lef_pins.py $(TESTS_BUILD)/lef/$$level.full.lef tests/fixtures/pins_release_2_1/$$level.pins || exit 1; \
 	done
 
 # ---------------------------------------------------------------------------------------------
