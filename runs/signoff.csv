@@ -48,11 +48,11 @@ dmu_top,core_area_um2,6.99322e+06
 dmu_top,die_area_um2,7.07561e+06
 dmu_top,excepted_endpoints,6126
 dmu_top,exceptions,18
-dmu_top,hold_slack_ns,0.088717
+dmu_top,hold_slack_ns,0.061611
 dmu_top,max_delays_ns,66
 dmu_top,period_ns,7.3
 dmu_top,power_mw,112.482
-dmu_top,setup_slack_ns,1.32048
+dmu_top,setup_slack_ns,1.14658
 dmu_top,synth_cells,10867
 dmu_top,timed_endpoints,21476
 dmu_top,wire_length_um,2.62277e+06
@@ -78,11 +78,11 @@ dmu_top_f160,core_area_um2,6.99322e+06
 dmu_top_f160,die_area_um2,7.07561e+06
 dmu_top_f160,excepted_endpoints,6126
 dmu_top_f160,exceptions,18
-dmu_top_f160,hold_slack_ns,0.088717
+dmu_top_f160,hold_slack_ns,0.061611
 dmu_top_f160,max_delays_ns,60.75
 dmu_top_f160,period_ns,6.25
 dmu_top_f160,power_mw,132.086
-dmu_top_f160,setup_slack_ns,0.270484
+dmu_top_f160,setup_slack_ns,0.09658
 dmu_top_f160,synth_cells,10867
 dmu_top_f160,timed_endpoints,21476
 dmu_top_f160,wire_length_um,2.62277e+06
