@@ -8,9 +8,9 @@
 # two periods. For each register whose reset misses the setup margin and
 # stands more than ECO_GATE_REACH um from its gate, this step places a copy of
 # the gate (and of the inverters between gate and register, if they invert)
-# the emptiest place near those registers' centre and feeds it from the net of rst_n's buffer tree
-# nearest to it, with the same polarity, and from the gate's other inputs as
-# they are. The logic is the same. The step runs before the first pass's
+# in the emptiest place near those registers' centre and feeds each input from
+# the net of that signal's buffer tree, of the same polarity, whose driver
+# stands nearest. The logic is the same. The step runs before the first pass's
 # repairs, which then size and buffer the new nets; the new cells are
 # legalized, and their nets routed, with the rest of the ECO's changes.
 #
@@ -64,10 +64,24 @@ proc reset_gates::place {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# rst_n's buffer tree: {net {parity driver_x driver_y}} for every net from the pin through buffers
-# and inverters, parity 1 where an odd number of inverters stands between
-proc reset_gates::tree {block port} {
-  set start [[$block findBTerm $port] getNet]
+# A signal's buffer tree: {net {handle parity {driver_x driver_y}}} for every net from the start net
+# through buffers and inverters, parity 1 where an odd number of inverters stands between
+
+# The net that a signal starts from, up through buffers and inverters: {net parity}
+proc reset_gates::source {net} {
+  set parity 0
+  while {1} {
+    set drive [reset_gates::driver $net]
+    if {$drive eq "" || [reset_gates::kind [$drive getInst]] eq ""} {
+      return [list $net $parity]
+    }
+    if {[reset_gates::kind [$drive getInst]] eq "inv"} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [[reset_gates::input [$drive getInst]] getNet]
+  }
+}
+proc reset_gates::tree {start} {
   set found [dict create [$start getName] [list $start 0 {}]]
   set queue [list $start 0]
   while {[llength $queue]} {
@@ -120,7 +134,6 @@ proc reset_gates::copy {margin reach_um} {
       return
     }
   }
-  set tree [reset_gates::tree $block rst_n]
 
   # Registers whose reset misses the margin, grouped by gate and the polarity between
   set groups [dict create]
@@ -193,9 +206,12 @@ proc reset_gates::copy {margin reach_um} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
       set target [$copy findITerm [[$iterm getMTerm] getName]]
+      # Each input, the raw reset as the others, comes from the net of its signal's buffer tree, of
+      # the same polarity, whose driver stands nearest: a constant such as test_mode, which repair
+      # passes over, must not get a long branch either
+      lassign [reset_gates::source $net] start polarity
+      set tree [reset_gates::tree $start]
       if {[dict exists $tree [$net getName]]} {
-        # The raw reset: the tree's net of the same polarity whose driver stands nearest
-        set polarity [lindex [dict get $tree [$net getName]] 1]
         set best ""
         set best_distance {}
         dict for {name entry} $tree {
