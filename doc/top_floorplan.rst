@@ -479,9 +479,10 @@ twice within its bound of two periods. Each register whose reset holds less
 than the setup margin and stands more than 1000 um from its gate
 (``TOP_ECO_GATE_REACH``) gets a copy of the gate, and of the inverter between
 gate and register, in the emptiest 20 um square within 100 um of it, clear of
-the slices; the copy takes the raw reset from the net of ``rst_n``'s buffer
-tree, of the same polarity, whose driver stands nearest, and the gate's other
-inputs as they are. Registers of one gate within that reach of each other
+the slices. Each input of the copy comes from the net of its signal's buffer
+tree, of the same polarity, whose driver stands nearest: the raw reset from
+``rst_n``'s tree, and ``test_mode``, a constant that repair passes over, from
+the branch nearest to it. Registers of one gate within that reach of each other
 share a copy. The buffers left driving nothing are taken out, and the pass's
 repairs then size and buffer the new nets. The second pass makes no copy.
 

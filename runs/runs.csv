@@ -156,3 +156,18 @@ handoff_check_32,both,6_final,,,,,,,cc93d2d,make handoff (52 files; 28 changed f
 held_skew_32,dmu_top,6_final,,,,,,,eb1825d,make top-held-skew on the release top at the slow corner: held fields 0.372 to 0.381 ns and request 0.373 ns; first stage 3.381 ns and the clk registers that read the fields 3.265 to 3.442 ns; spreads 0.009 + 0.176 = 0.185 ns against the 0.5 ns of the bound
 release_bars_32,both,6_final,,,,,,,cc93d2d,signoff run --release on all four configurations in the release clone: PASS (30 30 31 31 checks) nothing open
 ci_12,both,3_place,,,,,,,153e582,.ci/run in a clean clone with an empty environment: all checks passed in 15 min 56 s
+base_build_33,both,6_final,,,,,,,c9145ca,make slice-views and make top-final on the replaced machine at THREADS=4 in 9 min 30 s: top GDS with release 3.2's SHA-256 (4295aea1...)
+kit_tm2_33,dmu_top,6_final,,,,,0,,c9145ca,the kit's DRC deck with table topmetal2 and its recommended rules on release 3.2's merged top: no marker in deep mode (1 min 47 s) nor in flat mode (19 min 44 s); its shielded TM2.bR misses wide straps 2.0 um apart
+own_tm2_33,dmu_top,6_final,,,,,19,,a101cb5,signoff/rules/wide_metal.drc on release 3.2's merged top (tests/wide_metal_rule.py): 19 TM2.bR markers at x 5004.96 um y 11.34 + 37.8 k um; make rules-check 6 of 6 cases; on a copy with the kit's shielded separation 2 of 6 fail
+slice_signoff_33,dmu_slice,6_final,0.142,0.000,0.080,,0,,69e1dea,whole sign-off of the slice (release 3.2's layout) at both grades with the new sources and the own rule: SIGNOFF PASS both (30 checks); IR 0.074% (160) 0.063% (137); own/wide_metal passes
+layout_33a,dmu_top,6_final,0.019,0.000,0.110,,0,,69e1dea,TopMetal2 pairs 5.0 um apart: new placement (18203 of 20982 cells elsewhere; the grid's TopMetal2 and TopVia2 alone change global placement from its third stage); router's timer +0.019 ns (rst_n to section 3 line_start_2 recovery); no TM2.bR marker; sources checks pass
+top_signoff_33a,dmu_top,6_final,-0.115,,0.062,,0,,69e1dea,whole sign-off of layout_33a: dmu_top_f160 FAIL slack (recovery rst_n to g_section[3].line_start_2 -0.115 ns; 2 endpoints) and record; dmu_top FAIL record only (+1.102 ns); drc with own/wide_metal and every other check pass
+eco_effort_33,dmu_top,6_final,0.019,,,,,,69e1dea+work tree,set_opt_config -effort high before the ECO's setup repair: logs and result unchanged; not kept
+eco_copy_33b,dmu_top,6_final,-0.616,-0.616,0.351,,0,,69e1dea+work tree,reset gate copied at the two registers' centre in both ECO passes: recovery met (+0.16 ns) but the copy crowded the line timing's cells and a register path read -0.616 ns; not kept
+eco_copy_33c,dmu_top,6_final,-0.374,-6.062,0.323,,0,,69e1dea+work tree,copy in the emptiest square near the registers; the second pass copied again for two more registers and took out 15 buffers of the return leg: recovery -0.374 ns; not kept
+eco_copy_33d,dmu_top,6_final,0.185,0.000,0.110,,0,,a3a4036,copy made by the first pass before its repairs only: router's timer +0.185 ns; signoff --only slack +0.097 ns at 6.25 ns and +1.147 ns at 7.30 ns; hold +0.062 ns
+release_33a,both,6_final,,,,,0,,a3a4036,make signoff in a clean clone (87 min 13 s beside CI): slice SIGNOFF PASS both grades (30 checks); top FAIL electrical only: 0.930 ns edge at u_slice3/test_mode (limit 0.75) at the slow corner of both grades; the copy loaded test_mode's net into slice 3
+eco_copy_33e,dmu_top,6_final,0.183,0.000,0.111,,0,,95a086c,"each input of the copy from the nearest net of its buffer tree: router +0.183 ns; signoff --only slack,electrical PASS both grades (+0.109 / +1.161 ns); top GDS byte for byte the release clone's"
+release_33,both,6_final,0.109,0.000,0.062,,0,,95a086c,release clone: make top-final and make top-signoff (26 min 36 s): SIGNOFF PASS dmu_top_f160 and dmu_top (31 checks) with lock levels and record compared; top VSS drop 1.18% (160) 1.00% (137); own checks of make signoff all pass
+flat_timing_33,both,6_final,0.041,0.000,0.062,,,,95a086c,flat run of the release layouts at both grades: no negative slack; 6.25 ns least setup +0.041 ns (inputs rst_n) +0.103 ns (registers); hold +0.062 ns (inputs shift) +0.080 ns (registers); read pipeline +0.427 / +0.102 ns; 7.30 ns +1.153 ns
+ci_33,both,3_place,,,,,,,50ecff7,.ci/run in a clean clone with an empty environment: all checks passed in 36 min 18 s (beside the release build); a run on a3a4036 had failed make rules-check (KLayout took a relative report path from the input's folder)
