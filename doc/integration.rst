@@ -155,7 +155,7 @@ moves the view's and the netlist's slack alike. The slice's views agree with
 its netlist to 0.0027 ns optimistic and 0.0040 ns pessimistic with either
 driver, in both modes and at every corner. The top's largest differences are
 these, in ns, with the port and the side (release 3.2's views, check run of
-the release build):
+its release build; release 3.3's figures follow the table):
 
 ===== ====== ================ =============================== ===============================
 mode  corner driver           optimistic                      pessimistic
@@ -176,14 +176,17 @@ shift typ    ``sg13g2_buf_1`` 0.0275 setup ``presetn``        0.0045 setup ``sca
 
 Every top port's buffer stands at its pin and its first register behind it,
 so the views need no correction. One port is listed beyond the optimistic
-bound: ``presetn``'s recovery in the shift mode, which ``openroad`` reads up
-to 0.053 ns worse on the netlist than on the view at the slow corner (0.028 ns
-typical, 0.015 ns fast). In release 3.0 its path from the pin to the
-bridge's synchronizer clears ran through a weak inverter pair that repair
-placed, which the two timers price apart; the paths of releases 3.1 and 3.2
-were not traced again. The check holds it to 0.060 ns of its own and
-prints it as listed. When you time the shift mode's reset recovery from the
-view, take 0.053 ns off ``presetn``'s slack, or time it on the netlist.
+bound: ``presetn``'s recovery in the shift mode. In release 3.0 its path from
+the pin to the bridge's synchronizer clears ran through a weak inverter pair
+that repair placed, which the two timers price apart; the paths of later
+releases were not traced again. The check holds it to 0.060 ns of its own.
+Release 3.2 read 0.053 ns at the slow corner (0.028 ns typical, 0.015 ns
+fast). Release 3.3's views read 0.066 ns at the slow corner (0.0659 ns with
+``sg13g2_buf_2``, 0.0653 ns with ``sg13g2_buf_1``, at both grades), 0.035 ns
+typical and 0.018 ns fast, so ``make handoff-check`` fails on release 3.3's
+drop on that port alone; every other top port is within 0.0029 ns optimistic
+and 0.0124 ns pessimistic. When you time the shift mode's reset recovery from
+the view, take 0.066 ns off ``presetn``'s slack, or time it on the netlist.
 
 ``make handoff-check-bad`` runs the check at the slow corner on five copies
 of the folder in ``build/handoff_check``, each with a manifest of its own and
@@ -197,6 +200,55 @@ only when the check fails on each copy with the message that the fault calls
 for. An arc fault counts only when the check names the altered pin with the
 constraints' own driver, since ``sg13g2_buf_1`` can take other ports beyond the
 bounds by itself.
+
+Changes from release 3.2
+------------------------
+
+Release 3.3 changes the top's power grid on one layer and is a new layout of
+the top on release 3.2's slice, with release 3.2's RTL, outline, signal pins,
+register map and ``ID`` (0x444D5503), signed off at both grades:
+
+* The two TopMetal2 straps of each pair stand 5.0 um apart, not 2.0 um, as the
+  kit's rule TM2.bR asks beside lines wider than 5.0 um (Power feed below).
+  Width, pitch, count and the feed points' x stay; the straps' centre lines
+  are at y = 7.41 + 37.8 k um (VDD) and 18.41 + 37.8 k um (VSS), where they
+  were at 7.34 and 15.34. The LEF's supply pins move with them.
+* The top's cells stand elsewhere, since the new straps change its global
+  placement. The routed ECO now copies a section's reset gate beside
+  registers far from it (top floorplan description, Timing ECO and hand-off);
+  in this layout it copied one.
+
+============ ============== ================================== ========================
+grade        ``clk``        power on the workload (168 Hz at   power at 240 Hz, a line
+                            160 MHz), slice / top with slices  every 271 clocks
+============ ============== ================================== ========================
+160 MHz      6.25 ns        23.99 / 132.31 mW                  release 3.2's: 31.18 /
+                                                               164.09 mW
+137 MHz      7.30 ns        20.40 / 112.67 mW                  not run
+============ ============== ================================== ========================
+
+* The top's static drop on VSS rose to 1.18% at 160 MHz (1.00% at 137 MHz),
+  within 1.5%: the first VSS strap no longer lies over the band's TopMetal1
+  straps, which the grid step joins to it only in the three gaps (Power feed
+  below). Plan the chip's VSS feed for this figure.
+
+* Unchanged: the top's outline and every signal pin of both levels, by name,
+  direction, layer and shape (``make lef-check`` against release 2.1's pin
+  tables); the port budgets; the hand-off's files and their names; the
+  slice's layout and its files in the drop.
+* Changed in the drop: 28 of the 52 files, the top's 24 and the four budget
+  tables. The slice's 24 files have release 3.2's bytes.
+* ``presetn``'s shift-mode recovery reads 0.066 ns more slack in the top's
+  view than in its netlist at the slow corner, over the 0.060 ns that the
+  hand-off check allows it, and the check fails on that port (Hand-off views
+  above).
+* Spares: 280 spare cells and 120 ties a level, as before; the top's at new
+  places (``doc/spares.rst``); none is used.
+
+Both drops' manifests, file by file (``make handoff-manifests``, on release
+3.3's drop from its release build):
+
+.. include:: handoff_manifests_3_3.rst
 
 Changes from release 3.1
 ------------------------
@@ -490,12 +542,17 @@ slices' sign-off from the crossings of the slices' straps with the top's
 straps:
 
 =============================== ============ ============ ==================
-drop (static), release 3.2      VDD          VSS          at
+drop (static), release 3.3      VDD          VSS          at
 at 160 MHz
 =============================== ============ ============ ==================
-top, with each slice's current  0.47%        0.43%        132.1 mW
+top, with each slice's current  0.47%        1.18%        132.3 mW
 inside a slice                  0.07%        0.07%        24.0 mW a slice
 =============================== ============ ============ ==================
+
+The top's VSS figure is release 3.3's worst point, in the band under slice 3:
+the band's TopMetal1 straps end at the slices' edge, below the first VSS
+strap, so the band's VSS rails are fed through the three gaps (release 3.2,
+whose first VSS strap lay over those straps, read 0.43%).
 
 The two drops add, and each is within its 1.5% of the supply. A chip grid fed
 more sparsely than this is not covered by these figures.

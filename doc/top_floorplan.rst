@@ -277,9 +277,14 @@ points that model the chip's rails: on every TopMetal2 strap, one point every
 That gives 33 points a strap, 627 on VDD (19 straps) and 627 on VSS (19
 straps). The flow writes them after the grid, in the form of the sign-off
 configuration's ``power.sources``, to ``feed_points.toml`` in the top's
-reports, and as source files for the drop analysis beside it. Sign-off reads
-0.39% on VDD and 0.43% on VSS on the routed top from these points, with
-each slice's current (run ``top_signoff_9``, 180.3 mW).
+reports, and as source files for the drop analysis beside it. Release 3.3's
+sign-off reads 0.47% on VDD and 1.18% on VSS on the routed top from these
+points at 160 MHz, with each slice's current (run ``top_f160`` of the release
+build, 132.3 mW). The VSS figure is at the band under slice 3: the band's
+TopMetal1 straps end at the slices' edge, below the first VSS strap, which
+the grid step joins to them only at the three gap pairs, so the band's VSS
+rails are fed through the gaps (release 3.2, whose first VSS strap lay over
+those straps, read 0.43%).
 
 Scan chains
 -----------

@@ -171,3 +171,4 @@ eco_copy_33e,dmu_top,6_final,0.183,0.000,0.111,,0,,95a086c,"each input of the co
 release_33,both,6_final,0.109,0.000,0.062,,0,,95a086c,release clone: make top-final and make top-signoff (26 min 36 s): SIGNOFF PASS dmu_top_f160 and dmu_top (31 checks) with lock levels and record compared; top VSS drop 1.18% (160) 1.00% (137); own checks of make signoff all pass
 flat_timing_33,both,6_final,0.041,0.000,0.062,,,,95a086c,flat run of the release layouts at both grades: no negative slack; 6.25 ns least setup +0.041 ns (inputs rst_n) +0.103 ns (registers); hold +0.062 ns (inputs shift) +0.080 ns (registers); read pipeline +0.427 / +0.102 ns; 7.30 ns +1.153 ns
 ci_33,both,3_place,,,,,,,50ecff7,.ci/run in a clean clone with an empty environment: all checks passed in 36 min 18 s (beside the release build); a run on a3a4036 had failed make rules-check (KLayout took a relative report path from the input's folder)
+handoff_check_33,both,6_final,,,,,,,95a086c,release clone: make handoff (52 files; 28 changed from 3.2's; the slice's 24 with 3.2's SHA-256); make handoff-check FAIL on presetn shift recovery at the slow corner: 0.0659 / 0.0653 ns optimistic against its listed 0.060 ns (3.2: 0.053); every other port within 0.0029 ns; handoff-check-bad caught all five faults; lef-check PASS

@@ -16,100 +16,132 @@ loader and the line timing.
 The picture is a generated file (`make pictures`, `flow/common/gds_picture.py`);
 the slice's own picture is in the slice floorplan description.
 
-Release 3.2 is release 3.1 with one mend of the top's RTL, the top laid out
-again with release 3.1's flow on release 3.1's slice, with release 3.1's
-outline, pins, register map and `ID` (0x444D5503), and signed off at both
-grades with the sign-off configurations `dmu_slice_f160`, `dmu_top_f160`
-(160 MHz) and `dmu_slice`, `dmu_top` (137 MHz). The top now numbers each
-stream's lines within its frame and sends a slice a halo only for the line of
-the same number, the right halo held until that line starts, so that a
-dropped line's halo no longer reaches the next line when a neighbouring
-stream is late (specification, Halo and output order). The slice's RTL and
-layout are release 3.1's (`runs/layout_release_3_2.rst`); release 3.1's
-mends and layout are described in `runs/layout_release_3_1.rst` and release
-3.0's design in `runs/layout_release_3_0.rst`.
+Release 3.3 is release 3.2 with the top's power grid spaced for the kit's
+wide-line rule TM2.bR: the two TopMetal2 straps of each supply pair now stand
+5.0 um apart, not 2.0 um. The top is laid out again with it on release 3.2's
+slice, with release 3.2's RTL, constraints, outline, signal pins, register map
+and `ID` (0x444D5503), and signed off at both grades with the sign-off
+configurations `dmu_slice_f160`, `dmu_top_f160` (160 MHz) and `dmu_slice`,
+`dmu_top` (137 MHz). The sign-off DRC at both levels now runs the project's
+own form of TM2.bR (`signoff/rules/wide_metal.drc`), since the kit's deck as
+installed marks no such gap. The new straps moved the top's placement, and the
+routed ECO now copies a section's reset gate beside registers that stand far
+from it (top floorplan description, Timing ECO and hand-off). The layout
+record is `runs/layout_release_3_3.rst`; release 3.2's halo mend is described
+in `runs/layout_release_3_2.rst`, release 3.1's mends in
+`runs/layout_release_3_1.rst` and release 3.0's design in
+`runs/layout_release_3_0.rst`.
 
 | target | specification | 160 MHz | 137 MHz | run |
 |---|---|---|---|---|
 | core clock, slow corner with OCV | 6.25 ns / 7.30 ns | slice setup +0.142 ns, hold +0.080 ns (fast) | slice setup +1.013 ns, hold +0.080 ns | `slice_f160`, `slice_full` |
-| top timing, both modes and corners | met | setup +0.270 ns (func), +4.005 ns (shift); hold +0.089 ns (func and shift, fast) | setup +1.320 ns (func), +5.694 ns (shift); hold as at 160 MHz | `top_f160`, `topbe_full` |
+| top timing, both modes and corners | met | setup +0.109 ns (func), +4.513 ns (shift); hold +0.089 ns (func, fast), +0.062 ns (shift, fast) | setup +1.161 ns (func), +5.563 ns (shift); hold as at 160 MHz | `top_f160`, `topbe_full` |
 | power, slice, whole workload run | at most 29.2 / 25.0 mW | 23.99 mW | 20.40 mW | `slice_f160`, `slice_full` |
-| power, top with four slices | at most 147.0 / 126.0 mW | 132.09 mW | 112.48 mW | `top_f160`, `topbe_full` |
-| power at 240 Hz, a line every 271 clocks (the project's own figure) | none | slice 31.18 mW; top 164.09 mW (39.39 mW own cells and four slices) | | `make power-240hz` |
+| power, top with four slices | at most 147.0 / 126.0 mW | 132.31 mW | 112.67 mW | `top_f160`, `topbe_full` |
+| power at 240 Hz, a line every 271 clocks (the project's own figure) | none | release 3.2's, not run again: slice 31.18 mW; top 164.09 mW (39.39 mW own cells and four slices) | | `make power-240hz` |
 | port budgets | pixels 2.9 ns, coefficients 3.3 ns in, codes 2.6 ns out, APB 9.0 ns | as specified | as specified | same runs |
-| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.427 ns setup, +0.102 ns hold | +1.477 ns setup | `flat_timing_32` |
-| flat design, every path class, both modes and corners | met | least setup +0.103 ns (registers), hold +0.080 ns (registers) | least setup +1.153 ns | `flat_timing_32` |
+| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.427 ns setup, +0.102 ns hold | +1.477 ns setup | `flat_timing_33` |
+| flat design, every path class, both modes and corners | met | least setup +0.041 ns (inputs: `rst_n`), +0.103 ns (registers); hold +0.062 ns (inputs, shift), +0.080 ns (registers) | least setup +1.153 ns | `flat_timing_33` |
 | line throughput / coefficient line | at most 135 / 270 clocks | 135 / 270 | 135 / 270 | bench `workload` |
-| static IR drop | 1.5% per rail at each level | slice 0.07%, top 0.47% | slice 0.06%, top 0.41% | same runs |
-| DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top with the signed-off slice as a black box); the kit's extra rules at the top: not run on this release (below) | same GDS | same runs |
+| static IR drop | 1.5% per rail at each level | slice 0.07%, top 1.18% (VSS; VDD 0.47%) | slice 0.06%, top 1.00% (VSS) | same runs |
+| DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top with the signed-off slice as a black box; the project's own TM2.bR at both); the kit's extra rules at the top: not run on this release (below) | same GDS | same runs |
 | mutants | 85% (70% in control) | slice 27/30 and 19/20, top 26/30 and 17/20 | same draw | same runs |
 | coverage | 90% lines and branches | slice 99.6% and 96.9%, top 99.8% and 98.5% | | same runs |
 | slice cells / top cells outside the slices | 31,000 / 18,000 limit | 21,546 / 10,867 after synthesis | | same runs |
 | die areas | at most 1,456,000 / 7,450,000 um2 | 1,455,938 / 7,075,612 um2 | | same runs |
 | first cell at every top port | within the port-net bound | 785 ports judged, longest port net 15.5 um (bound 34.0 um), farthest first register 73.9 um from its pin (bound 100 um) | | `make top-port-check` |
-| hand-off views against the netlist | at most 0.015 ns optimistic | at most 0.0027 ns optimistic at every port with `sg13g2_buf_2` and `sg13g2_buf_1`, but presetn's shift-mode recovery, 0.053 ns (listed, below) | same | `make handoff-check` |
+| hand-off views against the netlist | at most 0.015 ns optimistic | at most 0.0029 ns optimistic at every port with `sg13g2_buf_2` and `sg13g2_buf_1`, but presetn's shift-mode recovery: 0.066 ns at the slow corner, over its listed 0.060 ns, so the check fails (open, below) | same | `make handoff-check` |
 | top GDS | each standard cell once | 194 kit cells as in the kit | | `make top-gds-check` |
 
 The figures come from the whole sign-off runs of the release build of commit
-cc93d2d, which repeated the working build's layouts byte for byte
-(`runs/release_3_2.rst`); the worst path of each mode and corner is in
-`runs/worst_paths_release_3_2.rst`, and the flat runs by slice and bank in
-`runs/flat_timing_release_3.2_f160.rst` and
-`runs/flat_timing_release_3.2_137.rst`. Every run that decided something has
+95a086c (`runs/release_3_3.rst`; the slice's runs from the same clone at
+commit a3a4036, whose slice is the same); the worst path of each mode and
+corner is in `runs/worst_paths_release_3_3.rst`, and the flat runs by slice
+and bank in `runs/flat_timing_release_3.3_f160.rst` and
+`runs/flat_timing_release_3.3_137.rst`. Every run that decided something has
 a row in `runs/runs.csv`.
 
 ## Status
 
-Release 3.2 is signed off at both levels and both grades. In the release
+Release 3.3 is signed off at both levels and both grades. In the release
 build all four configurations give SIGNOFF PASS, with the lock compared, the
-power goals met and the figures compared with `runs/signoff.csv`; the flat
-runs at both grades show no negative slack, and the project's own checks
-pass: scan shift through all 24 chains, four-state reset at both levels,
-equivalence, the gated-clock report, the floorplan checks of both levels,
-the port-wire check, the GDS cell check, the reset-order check, the LEF pin
-comparison with release 2.1, and the lockstep and code cross-check with
-release 2.1's RTL as mended (`tests/README.rst`). The bench's run list holds
-every run; none is pending.
+power goals met and the figures compared with `runs/signoff.csv`, and with
+the project's own DRC rule for TM2.bR at both levels; the flat runs at both
+grades show no negative slack, and the project's own checks pass: scan shift
+through all 24 chains, four-state reset at both levels, equivalence, the
+gated-clock report, the floorplan checks of both levels, the port-wire check,
+the GDS cell check, the reset-order check, the wide-line rule on the merged
+top and on its small test layouts, the slice's supply points against the
+top's straps, the LEF comparison with releases 1.1 and 2.1 (the supply
+straps moved back by this release's change), and the lockstep and code
+cross-check with release 2.1's RTL as mended (`tests/README.rst`). The
+bench's run list holds every run; none is pending.
 
 Open:
 
-* The kit's extra DRC rules at the top: not run on release 3.2's top. On
+* The top's static drop on VSS rose from 0.43% to 1.18% at 160 MHz (1.00% at
+  137 MHz), within the specification's 1.5% but short of release 3.2's
+  margin; VDD stays at 0.47%. The worst point is in the band under slice 3
+  (9164.84, 3.99 um). With the pairs 5.0 um apart the first VSS strap
+  (15.41 to 21.41 um) reaches past the band's TopMetal1 straps, which end at
+  the slices' edge, and the grid step joins it to them only in the three gaps
+  (3 TopVia2 arrays, where release 3.2 had 128 over the band's straps), so the
+  band's VSS rails are fed through the gaps and the next strap. A first pair
+  that fits the band, such as straps of 5.0 um at 5.0 um spacing, would need
+  a new layout of the top; not tried in this release
+  (`runs/layout_release_3_3.rst`).
+* The kit's extra DRC rules at the top: not run on release 3.3's top. On
   release 3.0's top the main rules and extra parts 1, 2, 3 and 5 ended clean
   and parts 0 and 4 did not finish in 5 hours 3 minutes
   (`runs/extra_drc_release_3_0.rst`); the cause is in the kit's deck
   (`runs/extra_drc_release_2_1.rst`).
-* The hand-off check lists presetn's recovery in the shift mode, which the
-  open timer reads up to 0.053 ns worse on the top's netlist than on its view
-  (slow corner). Every other port at both grades, modes, corners and drivers
-  is within 0.0027 ns.
+* `make handoff-check` fails on release 3.3's top: `presetn`'s recovery in
+  the shift mode reads 0.066 ns worse on the netlist than on the view at the
+  slow corner (0.0659 ns with `sg13g2_buf_2`, 0.0653 ns with `sg13g2_buf_1`,
+  at both grades), over the 0.060 ns that the check allows this listed port
+  (release 3.2: 0.053 ns); 0.018 ns fast and 0.035 ns typical. Every other
+  port at both grades, modes, corners and drivers is within 0.0029 ns
+  optimistic. When you time the shift mode's reset recovery from the view,
+  take 0.066 ns off `presetn`'s slack, or time it on the netlist. The path
+  was not traced again in this release.
 * The strip is 14.2:1 against about 16:1 after three attempts (`tb/pending`);
   not tried again in this release.
 
 ## What was run and what was not
 
-Run: the testbench (16 runs, all in the design's list) on the RTL at both
-grades and on both levels' netlists, with `halo_skew`, which sweeps one
-stream late by 1 to 31 clocks against dropped lines and frame starts, and
-`apb_rst_sweep`, which sweeps the offset between a `rst_n` pulse and the end
-of an APB access in 0.5 ns steps at every phase of `clk` against `pclk`
-(design review, B4 and V1); mutants and coverage at both levels; equivalence
-of each netlist with the RTL; the whole sign-off of both levels at both
-grades; the flat runs in both modes at the slow and fast corners at both
-grades; the 240 Hz power runs; the lockstep comparison with release 2.1's RTL
-with the three mends applied (each design with its own coefficient source)
-and the cross-check of both releases' codes on the workload run, cycle by
-cycle, on RTL (8,640 equal code lines); every clock gate's enable stuck at
-0; the replay of the mutants that the lockstep benches catch; the proofs of
-`make prove-mutants`; the project's scan, reset, gated-clock, floorplan,
-port-wire, GDS, LEF and reset-order checks; the hand-off views with their
-check at both grades and two drivers.
+Run for release 3.3: the kit's DRC deck with its recommended rules, table
+`topmetal2`, on release 3.2's top (deep and flat, no marker), and the
+project's own TM2.bR rule on it (19 markers) and on its six test layouts;
+both layouts built from RTL in a clean clone and the whole sign-off of both
+levels at both grades; the flat runs in both modes at the slow and fast
+corners at both grades; the project's scan, reset, equivalence, gated-clock,
+floorplan, port-wire, GDS, reset-order, wide-line rule and supply-point
+checks; the hand-off with its check at both grades and two drivers, the check
+of its five planted faults, and the LEF comparison; and CI (`.ci/run`), which
+runs the testbench, coverage and mutants at both levels, the lockstep and
+code cross-check with release 2.1's RTL as mended and every clock gate's
+enable stuck at 0. The testbench (16 runs, all in the design's list) ran on
+the RTL at both grades and on both levels' netlists in the sign-off runs.
+
+Not run for release 3.3, as the RTL and the slice are release 3.2's: the 240
+Hz power runs (release 3.2's figures stand, the top's own cells moved), `make
+prove-mutants` and `make mutant-replay` (release 3.2's results stand), and
+the probes on copies of the RTL described for release 3.2.
 
 Not run: metal density fill (left to the chip); the kit's extra DRC rules on
-release 3.2's top (above); the cross-check on release 2.1's and this
+release 3.3's top (above); the cross-check on release 2.1's and this
 release's routed netlists (`make release-crosscheck-netlists`).
 
-Known weaknesses: the layouts repeat exactly only at the pinned thread count
-(`THREADS = 4`); the spare flip-flops take the clock; the top now never sends
+Known weaknesses: the kit's DRC deck, as installed, marks no gap between
+two wide TopMetal2 straps (its TM2.bR is a shielded separation, and a wide
+line shields its own edge), so that rule rests on the project's own form of
+it (`signoff/rules/wide_metal.drc`, tested on six small layouts); the top's
+placement follows the supply grid's shapes, so a change of the grid alone
+gave a new placement and thinner setup margin at 160 MHz (+0.109 ns
+against release 3.2's +0.270 ns); the routed ECO adds logic (a copy of a
+reset gate and its inverter) that synthesis did not write, held to the RTL by
+the equivalence checks; the layouts repeat exactly only at the pinned thread
+count (`THREADS = 4`); the spare flip-flops take the clock; the top now never sends
 a slice a right halo before its line start nor a left halo in the clock in
 which a line start waits for group 0, so the slice's rules for those cases
 are not reached by the top's bench: the slice's coverage reads 99.6% of lines
@@ -139,12 +171,13 @@ equivalence tools, their versions, and the step each runs are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`) | the test command: the 160 MHz files against the 137 MHz ones, lock, design, testbench, coverage and mutants at both levels (160 MHz) and the testbench at 137 MHz, the slice flow through placement with its checks, equivalence, early sign-off of every level, the floorplan check, the lockstep and code cross-check with release 2.1 and the gate-fault check |
+| `make ci` (or `.ci/run`) | the test command: the 160 MHz files against the 137 MHz ones, lock, design, testbench, coverage and mutants at both levels (160 MHz) and the testbench at 137 MHz, the slice flow through placement with its checks, equivalence, early sign-off of every level, the floorplan check, the project's TM2.bR rule on its test layouts, the lockstep and code cross-check with release 2.1 and the gate-fault check |
 | `make slice-views`, `make top-final` | the layouts: the slice with its views, then the top with the four slices |
 | `make signoff` | both layouts from a clean checkout, sign-off of each level at both grades, and the project's own checks |
 | `make handoff`, `make handoff-check` | the hand-off in `build/handoff` (views and, for each grade, constraints and budgets), and its check |
 | `make power-240hz` | the project's own power runs at 240 Hz at both levels |
 | `make top-port-check`, `make top-gds-check`, `make lef-check` | the wire from each top port to its first cell, the merged GDS's kit cells, each level's LEF pins against release 2.1's |
+| `make top-wide-metal`, `make rules-check`, `make top-slice-sources-check` | the project's TM2.bR rule on the merged top and on six small test layouts; the slice's sign-off supply points against the routed top's straps |
 | `make lockstep`, `make gate-faults`, `make release-crosscheck`, `make release-crosscheck-netlists` | release 2.1's RTL with the three mends beside this one; every gate's enable stuck at 0; both releases' codes on the workload run, RTL and netlists |
 | `make top-extra-drc` | the kit's extra DRC rules on the top, under a time-out (`TOP_EXTRA_DRC_MINUTES`, 240 by default) |
 | `make power-table`, `make clock-power`, `make worst-paths`, `make spares-list`, `make flat-tables`, `make handoff-manifests`, `make grade-files` | the generated records and the 160 MHz configurations |
@@ -168,10 +201,27 @@ grades, in each mode and with two drivers on the inputs: a view may read at
 most 0.015 ns more slack than the netlist at any port (presetn's shift-mode
 recovery is listed, with 0.060 ns), and at most 0.080 ns less.
 [doc/integration.rst](doc/integration.rst) says what the chip must provide,
-what changed from release 3.1 to 3.2 and before, the power at each grade for
+what changed from release 3.2 to 3.3 and before, the power at each grade for
 the chip's power plan, and every spare cell.
 
 ## Releases
+
+Release 3.3 is commit 95a086c. Its clean clone built both layouts from RTL
+with `make signoff` at `THREADS=4` on commit a3a4036: the slice passed
+(SIGNOFF PASS on `dmu_slice_f160` and `dmu_slice`, 30 checks each), and the
+top failed one check (a slow edge at `u_slice3/test_mode`, from the first form
+of the reset gate's copy). On commit 95a086c the same clone built the top's
+ECO and final stages again (the top GDS byte for byte that of the working
+build) and passed `make top-signoff` (SIGNOFF PASS on `dmu_top_f160` and
+`dmu_top`, 31 checks each, with the lock, the levels and the recorded figures
+compared), every own check of `make signoff`, `make handoff` and `make
+lef-check` (`runs/release_3_3.rst`); `make handoff-check` failed on one
+listed port, `presetn`'s shift-mode recovery (0.066 ns against 0.060 ns, open
+above).
+`make handoff-check-bad` caught all five planted faults. `signoff run --release` was not run on this
+release. `.ci/run` passed in a clean clone of commit 50ecff7 in 36 minutes 18
+seconds; the commits after it change the ECO's reset gate copy, the LEF check
+and records, none of which CI runs.
 
 Release 3.2 is commit cc93d2d. A clean clone of it passed `make signoff` in
 32 minutes 21 seconds at `THREADS=4`: both layouts built from RTL, SIGNOFF
@@ -248,14 +298,15 @@ passed `.ci/run` in a clean clone in 12 minutes 14 seconds
 
 Release 1.0 is commit 6f2f99d, release 1.1 is commit 9338eaa, release 2.0
 is commit ee67e94, release 2.1 is commit 5f30808, release 3.0 is commit
-dd3a107, release 3.1 is commit fecc58f and release 3.2 is commit cc93d2d. Release 2.1 is release 2.0 with a metal-only ECO at the top (the
+dd3a107, release 3.1 is commit fecc58f, release 3.2 is commit cc93d2d and release
+3.3 is commit 95a086c. Release 2.1 is release 2.0 with a metal-only ECO at the top (the
 patches that its commit holds in `eco/`), signed off as `dmu_top_eco`; its
 scripts stay in the tree (`eco.mk`, `flow/eco`) and run at that commit. Each
 builds from a clean checkout of its commit with `make signoff` and `make
 handoff`, with `build/` linked to an empty folder; their records are
 `runs/release_1.rst`, `runs/release_1_1.rst`, `runs/release_2_0.rst`,
-`runs/release_2_1.rst`, `runs/release_3_0.rst`, `runs/release_3_1.rst` and
-`runs/release_3_2.rst`. Each was signed off
+`runs/release_2_1.rst`, `runs/release_3_0.rst`, `runs/release_3_1.rst`,
+`runs/release_3_2.rst` and `runs/release_3_3.rst`. Each was signed off
 against the locked limits of its time. Their sign-off configurations include
 the locked limits as they stood then, so a sign-off run of an earlier release
 against today's locked limits reports the lock as changed (release 2.0 added
