@@ -246,7 +246,27 @@ endef
 # the second pass repairs the first pass's routed result with its own extraction.
 $(eval $(call top_eco_pass,5_route,6_0_eco,6_0_eco))
 $(eval $(call top_routed_stage,6_0_eco))
-$(eval $(call top_eco_pass,6_0_eco,6_1_fill,6_0_eco_second))
+$(eval $(call top_eco_pass,6_0_eco,6_0_eco_second,6_0_eco_second))
+$(eval $(call top_routed_stage,6_0_eco_second))
+
+# Then drive each input that a mode holds constant at a gate whose output switches, where its edge is
+# slower than the gate's live inputs, from a buffer beside the gate (flow/top/held_inputs.tcl), on the
+# second pass's routed result. With an edge of up to 1.3 ns at its input and one pin beside it, this
+# buffer's own edge stays below 0.1 ns at the slow corner. The step writes the database that the
+# final stage reads.
+TOP_HELD_BUFFER := sg13g2_buf_2
+TOP_HELD_INPUTS := $(call content,top_held,flow/top/held_eco.tcl flow/top/held_inputs.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_0_eco_second.odb $(TOP_REPORTS)/6_0_eco_second_func_slow.rpt \
+  $(TOP_REPORTS)/6_0_eco_second_func_fast.rpt $(TOP_HELD_INPUTS)
+	HELD_SLOW_LIBS='$(TOP_SLOW_LIBS)' HELD_FAST_LIBS='$(TOP_FAST_LIBS)' HELD_DB=$< \
+	  HELD_SPEF_SLOW=$(TOP_RESULTS)/6_0_eco_second_parasitics/slow.spef \
+	  HELD_SPEF_FAST=$(TOP_RESULTS)/6_0_eco_second_parasitics/fast.spef \
+	  HELD_FUNC_SDC=$(TOP_SDC) HELD_SHIFT_SDC=$(TOP_SHIFT_SDC) HELD_BUFFER=$(TOP_HELD_BUFFER) \
+	  HELD_OUT=$(TOP_REPORTS) HELD_RESULT=$@ HELD_RESULT_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
+	  FILL_CELLS='$(TOP_ECO_FILL_CELLS)' $(PLACE_ROUTE_COMMAND) flow/top/held_eco.tcl \
+	  > $(TOP_LOGS)/6_1_held.log 2>&1 || (tail -20 $(TOP_LOGS)/6_1_held.log; exit 1)
+	@grep "^held:" $(TOP_LOGS)/6_1_held.log
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	$(ORFS_TOP) do-6_final.sdc do-6_report
