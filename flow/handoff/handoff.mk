@@ -168,15 +168,12 @@ handoff-views: $(HANDOFF_FILES)
 # ---------------------------------------------------------------------------------------------
 # The check of the views, as a chip team loads them, in the open timer
 
-# Listed beyond the optimistic bound: presetn's recovery in the shift mode, which the open timer
-# reads up to 0.051 ns worse on the netlist than on the top's view at the slow corner (0.027 ns
-# typical, 0.015 ns fast). The path runs through a weak inverter pair that repair put on its way to
-# the bridge's synchronizer clears, and the two timers price that wire apart. It is held to 0.060 ns
-# and named in the integration notes.
-HANDOFF_LISTED := dmu_top shift setup presetn
+# Ports listed beyond the optimistic bound, each as "level mode side port" with its reason here and
+# held to 0.060 ns instead: none, so every port of both levels is held to the optimistic bound.
+HANDOFF_LISTED :=
 
 HANDOFF_CHECK = CHECK_DIR=$(1) CHECK_OUT=$(2) CHECK_LEVELS='$(HANDOFF_LEVELS)' CHECK_TOP=dmu_top CHECK_BLOCK=dmu_slice \
-  CHECK_LISTED='{$(HANDOFF_LISTED)}' \
+  CHECK_LISTED='$(if $(HANDOFF_LISTED),{$(HANDOFF_LISTED)})' \
   CHECK_GRADES='$(HANDOFF_GRADES)' CHECK_CORNERS='$(HANDOFF_CORNERS)' CHECK_MODES='$(HANDOFF_MODES)' \
   CHECK_KIT_LEFS='$(HANDOFF_KIT_LEFS)' CHECK_KIT_LIBS_SLOW='$(SLICE_SLOW_LIBS)' CHECK_KIT_LIBS_FAST='$(SLICE_FAST_LIBS)' \
   CHECK_KIT_LIBS_TYP='$(SLICE_TYP_LIBS)' CHECK_RUN='$(OPEN_LAYOUT) -no_splash -threads $(THREADS) -exit' $(3) \
