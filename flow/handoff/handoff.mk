@@ -222,11 +222,11 @@ handoff-check-bad:
 	done
 	@echo "handoff-check-bad: the check failed on every fault as expected"
 
-# The manifests of release 3.2 and this build side by side, for the integration notes (a generated
-# file, committed); release_3_2.MANIFEST is that release's drop's manifest, the 3.2 columns of
-# doc/handoff_manifests_3_2.rst, as its release build's make handoff wrote it, and
-# release_1_1.MANIFEST to release_3_1.MANIFEST are those of the earlier drops
+# The manifests of release 3.3 and this build side by side, for the integration notes (a generated
+# file, committed); release_3_3.MANIFEST is that release's drop's manifest, the 3.3 columns of
+# doc/handoff_manifests_3_3.rst, as its release build's make handoff wrote it, and
+# release_1_1.MANIFEST to release_3_2.MANIFEST are those of the earlier drops
 .PHONY: handoff-manifests
 handoff-manifests:
-	python3 flow/handoff/compare_manifests.py flow/handoff/release_3_2.MANIFEST $(HANDOFF)/MANIFEST \
-	  --names 3.2 3.3 --out doc/handoff_manifests_3_3.rst
+	python3 flow/handoff/compare_manifests.py flow/handoff/release_3_3.MANIFEST $(HANDOFF)/MANIFEST \
+	  --names 3.3 3.4 --out doc/handoff_manifests_3_4.rst
