@@ -112,7 +112,7 @@ clock-power:
 .PHONY: worst-paths
 worst-paths:
 	python3 flow/worst_paths.py "slice 160=$(SLICE_SIGNOFF_F160)" "slice 137=$(SLICE_SIGNOFF)" \
-	  "top 160=$(TOP_SIGNOFF_F160)" "top 137=$(TOP_SIGNOFF)" --out runs/worst_paths_release_3_3.rst
+	  "top 160=$(TOP_SIGNOFF_F160)" "top 137=$(TOP_SIGNOFF)" --out runs/worst_paths_release_3_4.rst
 
 # The clock arrivals behind the held APB fields' bound, on the routed top at the slow corner with the
 # 160 MHz sign-off run's parasitics (design review, V5); a report for the release record

@@ -403,7 +403,7 @@ flat-timing:
 FLAT_RUN_NAME ?= flat_timing
 .PHONY: flat-tables
 flat-tables:
-	python3 flow/flat_table.py $(FLAT_DIR)/f160/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 3.3, 160 MHz)" \
-	  --out runs/flat_timing_release_3.3_f160.rst --worst doc/flat_worst_release_3.3_f160.rst
-	python3 flow/flat_table.py $(FLAT_DIR)/137/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 3.3, 137 MHz)" \
-	  --out runs/flat_timing_release_3.3_137.rst --worst doc/flat_worst_release_3.3_137.rst
+	python3 flow/flat_table.py $(FLAT_DIR)/f160/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 3.4, 160 MHz)" \
+	  --out runs/flat_timing_release_3.4_f160.rst --worst doc/flat_worst_release_3.4_f160.rst
+	python3 flow/flat_table.py $(FLAT_DIR)/137/flat_timing.rpt --run "$(FLAT_RUN_NAME) (release 3.4, 137 MHz)" \
+	  --out runs/flat_timing_release_3.4_137.rst --worst doc/flat_worst_release_3.4_137.rst
