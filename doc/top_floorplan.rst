@@ -491,6 +491,28 @@ the branch nearest to it. Registers of one gate within that reach of each other
 share a copy. The buffers left driving nothing are taken out, and the pass's
 repairs then size and buffer the new nets. The second pass makes no copy.
 
+A last scripted step on the second pass's routed result gives sharp edges to
+the held inputs of live gates (``flow/top/held_eco.tcl``,
+``flow/top/held_inputs.tcl``). Both modes hold ``test_mode`` and ``scan_en``
+constant, and repair passes over a constant net, so branches of
+``test_mode``'s tree keep edges of up to 1.2 ns at the slow corner. Five of
+them end at the reset gates, which join ``test_mode`` with a raw reset and
+the section's synchronized release and whose outputs still switch. The open
+timer prices the arc from a held input all the same and gives the gate's
+output the slowest edge of all its arcs, while the router's timer, which
+writes the hand-off views, prices only the arcs that the constants leave
+live, so the two would time the reset's way through such a gate apart (on
+``presetn``'s recovery in shift mode by 0.066 ns at the slow corner). The
+step finds every gate with an input held in either mode and an output that
+is not, compares the held input's edge with the slowest edge of the gate's
+live inputs, both with the case analysis lifted, and puts a buffer
+(``TOP_HELD_BUFFER``, ``sg13g2_buf_2``) beside the gate to drive a held input
+that is slower. The other cells are locked while the buffers are legalized,
+and only the nets of new and moved cells are routed again. In this layout it
+buffers the ``test_mode`` input of all five reset gates (edges of 0.11 to
+1.16 ns against 0.06 to 0.47 ns at their live inputs), and the hand-off's
+views then agree with the netlist at every port within 0.005 ns optimistic.
+
 Functional ECO of release 1.1
 -----------------------------
 
@@ -531,8 +553,9 @@ target                           what it makes
 ``make top-route``               detailed route and fill
 ``make top-route-report``        timing of the routed stage with extracted
                                  wires, both modes and corners
-``make top-final``               the ECO, the final database, the merged GDS,
-                                 their timing, and ``build/dmu_top/final``
+``make top-final``               the ECO, the held inputs' buffers, the final
+                                 database, the merged GDS, their timing, and
+                                 ``build/dmu_top/final``
                                  with ``dmu_top.def``, ``.gds``, ``.v`` and
                                  ``.png``
 ``make flat-timing``             the flat timing of the top with the four
