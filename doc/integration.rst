@@ -154,39 +154,39 @@ Both grades give the same differences at every port, because the period
 moves the view's and the netlist's slack alike. The slice's views agree with
 its netlist to 0.0027 ns optimistic and 0.0040 ns pessimistic with either
 driver, in both modes and at every corner. The top's largest differences are
-these, in ns, with the port and the side (release 3.2's views, check run of
-its release build; release 3.3's figures follow the table):
+these, in ns, with the port and the side (release 3.4's views, check run of
+its release build):
 
 ===== ====== ================ =============================== ===============================
 mode  corner driver           optimistic                      pessimistic
 ===== ====== ================ =============================== ===============================
-func  slow   ``sg13g2_buf_2`` 0.0023 hold ``scan_out[3]``     0.0119 setup ``code_data[188]``
-func  slow   ``sg13g2_buf_1`` 0.0019 hold ``scan_out[0]``     0.0099 setup ``code_data[188]``
-func  fast   ``sg13g2_buf_2`` 0.0017 setup ``coef_data[1]``   0.0032 setup ``scan_out[2]``
-func  fast   ``sg13g2_buf_1`` 0.0016 hold ``scan_out[0]``     0.0032 setup ``scan_out[2]``
-func  typ    ``sg13g2_buf_2`` 0.0019 hold ``scan_out[3]``     0.0042 setup ``scan_out[1]``
-func  typ    ``sg13g2_buf_1`` 0.0021 hold ``scan_out[3]``     0.0045 setup ``scan_out[1]``
-shift slow   ``sg13g2_buf_2`` 0.0526 setup ``presetn``        0.0119 setup ``code_data[188]``
-shift slow   ``sg13g2_buf_1`` 0.0520 setup ``presetn``        0.0099 setup ``code_data[188]``
-shift fast   ``sg13g2_buf_2`` 0.0154 setup ``presetn``        0.0032 setup ``scan_out[2]``
-shift fast   ``sg13g2_buf_1`` 0.0154 setup ``presetn``        0.0032 setup ``scan_out[2]``
-shift typ    ``sg13g2_buf_2`` 0.0277 setup ``presetn``        0.0042 setup ``scan_out[1]``
-shift typ    ``sg13g2_buf_1`` 0.0275 setup ``presetn``        0.0045 setup ``scan_out[1]``
+func  slow   ``sg13g2_buf_2`` 0.0029 hold ``scan_out[10]``    0.0124 setup ``scan_out[10]``
+func  slow   ``sg13g2_buf_1`` 0.0016 hold ``scan_out[6]``     0.0101 setup ``scan_out[10]``
+func  fast   ``sg13g2_buf_2`` 0.0016 setup ``pix_data[38]``   0.0032 setup ``scan_out[10]``
+func  fast   ``sg13g2_buf_1`` 0.0015 hold ``scan_out[6]``     0.0032 setup ``scan_out[10]``
+func  typ    ``sg13g2_buf_2`` 0.0020 hold ``scan_out[6]``     0.0043 setup ``scan_out[10]``
+func  typ    ``sg13g2_buf_1`` 0.0020 hold ``scan_out[6]``     0.0043 setup ``scan_out[10]``
+shift slow   ``sg13g2_buf_2`` 0.0046 setup ``presetn``        0.0124 setup ``scan_out[10]``
+shift slow   ``sg13g2_buf_1`` 0.0039 setup ``presetn``        0.0101 setup ``scan_out[10]``
+shift fast   ``sg13g2_buf_2`` 0.0021 setup ``presetn``        0.0032 setup ``scan_out[10]``
+shift fast   ``sg13g2_buf_1`` 0.0021 setup ``presetn``        0.0032 setup ``scan_out[10]``
+shift typ    ``sg13g2_buf_2`` 0.0030 setup ``presetn``        0.0043 setup ``scan_out[10]``
+shift typ    ``sg13g2_buf_1`` 0.0028 setup ``presetn``        0.0043 setup ``scan_out[10]``
 ===== ====== ================ =============================== ===============================
 
 Every top port's buffer stands at its pin and its first register behind it,
-so the views need no correction. One port is listed beyond the optimistic
-bound: ``presetn``'s recovery in the shift mode. In release 3.0 its path from
-the pin to the bridge's synchronizer clears ran through a weak inverter pair
-that repair placed, which the two timers price apart; the paths of later
-releases were not traced again. The check holds it to 0.060 ns of its own.
-Release 3.2 read 0.053 ns at the slow corner (0.028 ns typical, 0.015 ns
-fast). Release 3.3's views read 0.066 ns at the slow corner (0.0659 ns with
-``sg13g2_buf_2``, 0.0653 ns with ``sg13g2_buf_1``, at both grades), 0.035 ns
-typical and 0.018 ns fast, so ``make handoff-check`` fails on release 3.3's
-drop on that port alone; every other top port is within 0.0029 ns optimistic
-and 0.0124 ns pessimistic. When you time the shift mode's reset recovery from
-the view, take 0.066 ns off ``presetn``'s slack, or time it on the netlist.
+so the views need no correction, and no port is listed beyond the optimistic
+bound. The raw resets pass the reset gates, which join them with
+``test_mode``; both modes hold ``test_mode`` constant, and the open timer
+gives a gate's output the slowest edge of all its arcs, the held input's
+included, where the views' writer prices only the live arcs. Each reset
+gate's ``test_mode`` input is therefore driven from a buffer beside the gate,
+with an edge no slower than the gate's live inputs (top floorplan
+description, Timing ECO and hand-off), and the two agree on ``presetn`` and
+``rst_n``. In the shift mode the open timer also prices the arc from each
+gate's synchronized release, which ``test_mode`` leaves without effect, and
+reads the gates' output edges up to 0.125 ns slower than the views'
+writer; no port's slack moves by more than the 0.0046 ns above.
 
 ``make handoff-check-bad`` runs the check at the slow corner on five copies
 of the folder in ``build/handoff_check``, each with a manifest of its own and
@@ -200,6 +200,31 @@ only when the check fails on each copy with the message that the fault calls
 for. An arc fault counts only when the check names the altered pin with the
 constraints' own driver, since ``sg13g2_buf_1`` can take other ports beyond the
 bounds by itself.
+
+Changes from release 3.3
+------------------------
+
+Release 3.4 is release 3.3's layout with five buffers added on the routed
+top, one at the ``test_mode`` input of each reset gate (top floorplan
+description, Timing ECO and hand-off), signed off at both grades. RTL,
+outline, signal pins, register map, ``ID`` (0x444D5503), port budgets and
+the slice's layout are release 3.3's:
+
+* ``presetn``'s shift-mode recovery now reads at most 0.0046 ns more slack in
+  the top's view than in its netlist (slow corner), and no port is listed
+  beyond the hand-off check's 0.015 ns (Hand-off views above).
+* Every other cell of the top stands where it stood, but one delay cell
+  shifted by 0.48 um; 12 nets are routed again. The top's timing, power and
+  static drop are release 3.3's within 0.002 ns, 0.01 mW and 0.01%.
+* Changed in the drop: 16 of the 52 files, the top's GDS, LEF, netlist,
+  parasitics and timing views, and the four budget tables. The top's
+  constraints and the slice's 24 files have release 3.3's bytes; the LEF's
+  pins are unchanged (``make lef-check``).
+
+Both drops' manifests, file by file (``make handoff-manifests``, on release
+3.4's drop from its release build):
+
+.. include:: handoff_manifests_3_4.rst
 
 Changes from release 3.2
 ------------------------
@@ -238,10 +263,10 @@ grade        ``clk``        power on the workload (168 Hz at   power at 240 Hz, 
   slice's layout and its files in the drop.
 * Changed in the drop: 28 of the 52 files, the top's 24 and the four budget
   tables. The slice's 24 files have release 3.2's bytes.
-* ``presetn``'s shift-mode recovery reads 0.066 ns more slack in the top's
-  view than in its netlist at the slow corner, over the 0.060 ns that the
-  hand-off check allows it, and the check fails on that port (Hand-off views
-  above).
+* In release 3.3's drop ``presetn``'s shift-mode recovery read 0.066 ns more
+  slack in the top's view than in its netlist at the slow corner, over the
+  0.060 ns that the hand-off check then allowed it, and the check failed on
+  that port; release 3.4 mends it (Changes from release 3.3).
 * Spares: 280 spare cells and 120 ties a level, as before; the top's at new
   places (``doc/spares.rst``); none is used.
 
@@ -542,17 +567,17 @@ slices' sign-off from the crossings of the slices' straps with the top's
 straps:
 
 =============================== ============ ============ ==================
-drop (static), release 3.3      VDD          VSS          at
+drop (static), release 3.4      VDD          VSS          at
 at 160 MHz
 =============================== ============ ============ ==================
 top, with each slice's current  0.47%        1.18%        132.3 mW
 inside a slice                  0.07%        0.07%        24.0 mW a slice
 =============================== ============ ============ ==================
 
-The top's VSS figure is release 3.3's worst point, in the band under slice 3:
-the band's TopMetal1 straps end at the slices' edge, below the first VSS
-strap, so the band's VSS rails are fed through the three gaps (release 3.2,
-whose first VSS strap lay over those straps, read 0.43%).
+The top's VSS figure is release 3.4's worst point (as release 3.3's), in the
+band under slice 3: the band's TopMetal1 straps end at the slices' edge,
+below the first VSS strap, so the band's VSS rails are fed through the three
+gaps (release 3.2, whose first VSS strap lay over those straps, read 0.43%).
 
 The two drops add, and each is within its 1.5% of the supply. A chip grid fed
 more sparsely than this is not covered by these figures.
@@ -608,7 +633,10 @@ all registers lies inside a slice, later than the top's own mean at the fast
 corner, and the reference of the output budgets moves with it. The layout
 allows for that shift. Its ``clk`` outputs are repaired to 0.20 ns more hold
 than their budgets ask, and the flat run of the signed-off layouts shows no
-negative slack in any path class, mode or corner (release 3.2, run
+negative slack in any path class, mode or corner (release 3.4, run
+``flat_timing_34`` at 6.25 ns: least setup +0.039 ns at the inputs
+(``rst_n``) and +0.103 ns at the registers, least hold +0.062 ns at the
+inputs in shift mode and +0.080 ns at the registers; release 3.2, run
 ``flat_timing_32`` at 6.25 ns: least setup +0.103 ns and least hold +0.080 ns,
 both at the registers; release 3.1, run ``flat_timing_31``: +0.103 ns at the
 registers and +0.066 ns at the inputs in shift mode; release 2.0, run
@@ -621,7 +649,15 @@ bridge.
 Every coefficient read takes four clocks from a bank's address register to
 the lane's operand register. The least setup and hold slack of those four
 cycles, for each bank of each slice over both modes and corners of the flat
-run, is for release 3.2 at 6.25 ns (run ``flat_timing_32``):
+run, is for release 3.4 at 6.25 ns (run ``flat_timing_34``):
+
+.. include:: flat_worst_release_3.4_f160.rst
+
+and at 7.30 ns:
+
+.. include:: flat_worst_release_3.4_137.rst
+
+for release 3.2 at 6.25 ns (run ``flat_timing_32``):
 
 .. include:: flat_worst_release_3.2_f160.rst
 

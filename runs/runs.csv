@@ -172,3 +172,12 @@ release_33,both,6_final,0.109,0.000,0.062,,0,,95a086c,release clone: make top-fi
 flat_timing_33,both,6_final,0.041,0.000,0.062,,,,95a086c,flat run of the release layouts at both grades: no negative slack; 6.25 ns least setup +0.041 ns (inputs rst_n) +0.103 ns (registers); hold +0.062 ns (inputs shift) +0.080 ns (registers); read pipeline +0.427 / +0.102 ns; 7.30 ns +1.153 ns
 ci_33,both,3_place,,,,,,,50ecff7,.ci/run in a clean clone with an empty environment: all checks passed in 36 min 18 s (beside the release build); a run on a3a4036 had failed make rules-check (KLayout took a relative report path from the input's folder)
 handoff_check_33,both,6_final,,,,,,,95a086c,release clone: make handoff (52 files; 28 changed from 3.2's; the slice's 24 with 3.2's SHA-256); make handoff-check FAIL on presetn shift recovery at the slow corner: 0.0659 / 0.0653 ns optimistic against its listed 0.060 ns (3.2: 0.053); every other port within 0.0029 ns; handoff-check-bad caught all five faults; lef-check PASS
+slew_compare_33,dmu_top,6_final,,,,,,,8bceca5,"release 3.3's hand-off netlists and parasitics, slow corner: every cell output's edge read by the open timer and by the router's timer; top: 9 switching pins differ by more than 5 ps in shift and 7 in func, all at the five reset gates (test_mode on A1, held edges 0.108 to 1.153 ns) and the cells they drive (_07178_/Y falling 0.281 against 0.133 ns; presetn path 0.065 ns apart); slice: none in shift, one in func (0.010 ns)"
+held_34a,dmu_top,6_final,0.003,0.000,0.110,,,,8bceca5+work tree,held-input buffers inside the ECO's first pass: first pass buffered four inputs and the second the copy's; both passes routed other wires; router's timer +0.003 ns (release 3.3 +0.183); not kept
+held_34b,dmu_top,6_final,0.183,0.000,0.111,,0,,041a1b2,"held-input stage of its own on the second ECO pass's result: five sg13g2_buf_2 at the reset gates' test_mode inputs, 12 nets routed again, one delay cell shifted 0.48 um; router's timing release 3.3's to the ps; make top-signoff SIGNOFF PASS dmu_top_f160 (+0.111 ns) and dmu_top (+1.161 ns), hold +0.062 ns"
+handoff_check_34w,both,6_final,,,,,,,0a9c5e8,"working build: make handoff (16 of 52 files changed from 3.3's drop); make handoff-check PASS with no port listed: presetn shift 0.0046 ns optimistic (slow; 0.0030 typ, 0.0021 fast), every other port as in 3.3; on a copy of 3.3's drop the check fails on presetn at 0.066 ns; handoff-check-bad caught all five faults"
+release_34,both,6_final,0.111,0.000,0.062,,0,,0a9c5e8,"release clone: make signoff THREADS=4 SIGNOFF_CORES=4 (92 min 34 s): SIGNOFF PASS dmu_slice_f160 and dmu_slice (30 checks), dmu_top_f160 and dmu_top (31 checks), lock levels and record compared; top GDS DEF and netlist byte for byte the working build's; own checks of make signoff all pass"
+flat_timing_34,both,6_final,0.039,0.000,0.062,,,,0a9c5e8,flat run of the release layouts at both grades: no negative slack; 6.25 ns least setup +0.039 ns (inputs rst_n) +0.103 ns (registers); hold +0.062 ns (inputs shift) +0.080 ns (registers); read pipeline +0.427 / +0.102 ns; 7.30 ns +1.153 ns
+handoff_check_34,both,6_final,,,,,,,0a9c5e8,"release clone: make handoff (52 files, manifest the working build's; 16 changed from 3.3's drop); make handoff-check PASS in 35 min 53 s, no port listed, presetn shift 0.0046 ns optimistic; summary table the working build's byte for byte; lef-check PASS"
+release_bars_34,both,6_final,,,,,,,0a9c5e8,"release clone: signoff run --release PASS on dmu_slice_f160 and dmu_slice (30 checks) and dmu_top_f160 and dmu_top (31 checks), nothing open; the kit's extra rules not run (over 10,000 cells)"
+ci_34,both,3_place,,,,,,,32bc3c6,.ci/run in a clean clone with an empty environment: all checks passed in 39 min 28 s (beside the release build)

@@ -16,32 +16,37 @@ loader and the line timing.
 The picture is a generated file (`make pictures`, `flow/common/gds_picture.py`);
 the slice's own picture is in the slice floorplan description.
 
-Release 3.3 is release 3.2 with the top's power grid spaced for the kit's
-wide-line rule TM2.bR: the two TopMetal2 straps of each supply pair now stand
-5.0 um apart, not 2.0 um. The top is laid out again with it on release 3.2's
-slice, with release 3.2's RTL, constraints, outline, signal pins, register map
-and `ID` (0x444D5503), and signed off at both grades with the sign-off
-configurations `dmu_slice_f160`, `dmu_top_f160` (160 MHz) and `dmu_slice`,
-`dmu_top` (137 MHz). The sign-off DRC at both levels now runs the project's
-own form of TM2.bR (`signoff/rules/wide_metal.drc`), since the kit's deck as
-installed marks no such gap. The new straps moved the top's placement, and the
-routed ECO now copies a section's reset gate beside registers that stand far
-from it (top floorplan description, Timing ECO and hand-off). The layout
-record is `runs/layout_release_3_3.rst`; release 3.2's halo mend is described
-in `runs/layout_release_3_2.rst`, release 3.1's mends in
+Release 3.4 is release 3.3 with five buffers added on the routed top, one at
+the `test_mode` input of each reset gate, so that the hand-off's timing views
+agree with the netlist at every port. Both modes hold `test_mode` constant,
+and its tree kept edges of up to 1.2 ns; the open timer carried the held
+input's slow edge into each gate's output, the router's timer, which writes
+the views, did not, and `presetn`'s shift-mode recovery read 0.066 ns more
+slack in the view than in the netlist. A scripted stage after the routed ECO
+now drives each held input that is slower than its gate's live inputs from a
+buffer beside the gate (top floorplan description, Timing ECO and hand-off).
+Every other cell and wire of the top is release 3.3's but one delay cell,
+shifted by 0.48 um, and 12 nets routed again; RTL, constraints, outline,
+signal pins, register map, `ID` (0x444D5503) and the slice are release
+3.3's. It is signed off at both grades with the sign-off configurations
+`dmu_slice_f160`, `dmu_top_f160` (160 MHz) and `dmu_slice`, `dmu_top`
+(137 MHz). The layout record is `runs/layout_release_3_4.rst`; release 3.3's
+wide-line mend and new top layout are described in
+`runs/layout_release_3_3.rst`, release 3.2's halo mend in
+`runs/layout_release_3_2.rst`, release 3.1's mends in
 `runs/layout_release_3_1.rst` and release 3.0's design in
 `runs/layout_release_3_0.rst`.
 
 | target | specification | 160 MHz | 137 MHz | run |
 |---|---|---|---|---|
 | core clock, slow corner with OCV | 6.25 ns / 7.30 ns | slice setup +0.142 ns, hold +0.080 ns (fast) | slice setup +1.013 ns, hold +0.080 ns | `slice_f160`, `slice_full` |
-| top timing, both modes and corners | met | setup +0.109 ns (func), +4.513 ns (shift); hold +0.089 ns (func, fast), +0.062 ns (shift, fast) | setup +1.161 ns (func), +5.563 ns (shift); hold as at 160 MHz | `top_f160`, `topbe_full` |
+| top timing, both modes and corners | met | setup +0.111 ns (func), +4.512 ns (shift); hold +0.089 ns (func, fast), +0.062 ns (shift, fast) | setup +1.161 ns (func), +5.562 ns (shift); hold as at 160 MHz | `top_f160`, `topbe_full` |
 | power, slice, whole workload run | at most 29.2 / 25.0 mW | 23.99 mW | 20.40 mW | `slice_f160`, `slice_full` |
 | power, top with four slices | at most 147.0 / 126.0 mW | 132.31 mW | 112.67 mW | `top_f160`, `topbe_full` |
 | power at 240 Hz, a line every 271 clocks (the project's own figure) | none | release 3.2's, not run again: slice 31.18 mW; top 164.09 mW (39.39 mW own cells and four slices) | | `make power-240hz` |
 | port budgets | pixels 2.9 ns, coefficients 3.3 ns in, codes 2.6 ns out, APB 9.0 ns | as specified | as specified | same runs |
-| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.427 ns setup, +0.102 ns hold | +1.477 ns setup | `flat_timing_33` |
-| flat design, every path class, both modes and corners | met | least setup +0.041 ns (inputs: `rst_n`), +0.103 ns (registers); hold +0.062 ns (inputs, shift), +0.080 ns (registers) | least setup +1.153 ns | `flat_timing_33` |
+| read latency, every bank (requirement 6) | 4 clocks | 4 clocks; least slack of the four cycles +0.427 ns setup, +0.102 ns hold | +1.477 ns setup | `flat_timing_34` |
+| flat design, every path class, both modes and corners | met | least setup +0.039 ns (inputs: `rst_n`), +0.103 ns (registers); hold +0.062 ns (inputs, shift), +0.080 ns (registers) | least setup +1.153 ns | `flat_timing_34` |
 | line throughput / coefficient line | at most 135 / 270 clocks | 135 / 270 | 135 / 270 | bench `workload` |
 | static IR drop | 1.5% per rail at each level | slice 0.07%, top 1.18% (VSS; VDD 0.47%) | slice 0.06%, top 1.00% (VSS) | same runs |
 | DRC and LVS | clean, no waiver | clean at both levels (all rules in the slice; main rules at the top with the signed-off slice as a black box; the project's own TM2.bR at both); the kit's extra rules at the top: not run on this release (below) | same GDS | same runs |
@@ -50,32 +55,32 @@ in `runs/layout_release_3_2.rst`, release 3.1's mends in
 | slice cells / top cells outside the slices | 31,000 / 18,000 limit | 21,546 / 10,867 after synthesis | | same runs |
 | die areas | at most 1,456,000 / 7,450,000 um2 | 1,455,938 / 7,075,612 um2 | | same runs |
 | first cell at every top port | within the port-net bound | 785 ports judged, longest port net 15.5 um (bound 34.0 um), farthest first register 73.9 um from its pin (bound 100 um) | | `make top-port-check` |
-| hand-off views against the netlist | at most 0.015 ns optimistic | at most 0.0029 ns optimistic at every port with `sg13g2_buf_2` and `sg13g2_buf_1`, but presetn's shift-mode recovery: 0.066 ns at the slow corner, over its listed 0.060 ns, so the check fails (open, below) | same | `make handoff-check` |
+| hand-off views against the netlist | at most 0.015 ns optimistic | at most 0.0046 ns optimistic at every port (presetn's shift-mode recovery, slow corner; every other port 0.0029 ns) and 0.0124 ns pessimistic, with `sg13g2_buf_2` and `sg13g2_buf_1`; no port listed | same | `make handoff-check` |
 | top GDS | each standard cell once | 194 kit cells as in the kit | | `make top-gds-check` |
 
 The figures come from the whole sign-off runs of the release build of commit
-95a086c (`runs/release_3_3.rst`; the slice's runs from the same clone at
-commit a3a4036, whose slice is the same); the worst path of each mode and
-corner is in `runs/worst_paths_release_3_3.rst`, and the flat runs by slice
-and bank in `runs/flat_timing_release_3.3_f160.rst` and
-`runs/flat_timing_release_3.3_137.rst`. Every run that decided something has
+0a9c5e8 (`runs/release_3_4.rst`); the worst path of each mode and corner is
+in `runs/worst_paths_release_3_4.rst`, and the flat runs by slice and bank in
+`runs/flat_timing_release_3.4_f160.rst` and
+`runs/flat_timing_release_3.4_137.rst`. Every run that decided something has
 a row in `runs/runs.csv`.
 
 ## Status
 
-Release 3.3 is signed off at both levels and both grades. In the release
+Release 3.4 is signed off at both levels and both grades. In the release
 build all four configurations give SIGNOFF PASS, with the lock compared, the
 power goals met and the figures compared with `runs/signoff.csv`, and with
 the project's own DRC rule for TM2.bR at both levels; the flat runs at both
-grades show no negative slack, and the project's own checks pass: scan shift
-through all 24 chains, four-state reset at both levels, equivalence, the
-gated-clock report, the floorplan checks of both levels, the port-wire check,
-the GDS cell check, the reset-order check, the wide-line rule on the merged
-top and on its small test layouts, the slice's supply points against the
-top's straps, the LEF comparison with releases 1.1 and 2.1 (the supply
-straps moved back by this release's change), and the lockstep and code
-cross-check with release 2.1's RTL as mended (`tests/README.rst`). The
-bench's run list holds every run; none is pending.
+grades show no negative slack, the hand-off's views agree with the netlists
+at every port within the check's bounds, with no port listed, and the
+project's own checks pass: scan shift through all 24 chains, four-state reset
+at both levels, equivalence, the gated-clock report, the floorplan checks of
+both levels, the port-wire check, the GDS cell check, the reset-order check,
+the wide-line rule on the merged top and on its small test layouts, the
+slice's supply points against the top's straps, the LEF comparison with
+releases 1.1 and 2.1 (the supply straps moved back by release 3.3's change),
+and the lockstep and code cross-check with release 2.1's RTL as mended
+(`tests/README.rst`). The bench's run list holds every run; none is pending.
 
 Open:
 
@@ -88,48 +93,42 @@ Open:
   (3 TopVia2 arrays, where release 3.2 had 128 over the band's straps), so the
   band's VSS rails are fed through the gaps and the next strap. A first pair
   that fits the band, such as straps of 5.0 um at 5.0 um spacing, would need
-  a new layout of the top; not tried in this release
+  a new layout of the top; not tried in releases 3.3 and 3.4
   (`runs/layout_release_3_3.rst`).
-* The kit's extra DRC rules at the top: not run on release 3.3's top. On
-  release 3.0's top the main rules and extra parts 1, 2, 3 and 5 ended clean
-  and parts 0 and 4 did not finish in 5 hours 3 minutes
+* The kit's extra DRC rules at the top: not run on the tops of releases 3.3
+  and 3.4. On release 3.0's top the main rules and extra parts 1, 2, 3 and 5
+  ended clean and parts 0 and 4 did not finish in 5 hours 3 minutes
   (`runs/extra_drc_release_3_0.rst`); the cause is in the kit's deck
   (`runs/extra_drc_release_2_1.rst`).
-* `make handoff-check` fails on release 3.3's top: `presetn`'s recovery in
-  the shift mode reads 0.066 ns worse on the netlist than on the view at the
-  slow corner (0.0659 ns with `sg13g2_buf_2`, 0.0653 ns with `sg13g2_buf_1`,
-  at both grades), over the 0.060 ns that the check allows this listed port
-  (release 3.2: 0.053 ns); 0.018 ns fast and 0.035 ns typical. Every other
-  port at both grades, modes, corners and drivers is within 0.0029 ns
-  optimistic. When you time the shift mode's reset recovery from the view,
-  take 0.066 ns off `presetn`'s slack, or time it on the netlist. The path
-  was not traced again in this release.
 * The strip is 14.2:1 against about 16:1 after three attempts (`tb/pending`);
   not tried again in this release.
 
 ## What was run and what was not
 
-Run for release 3.3: the kit's DRC deck with its recommended rules, table
-`topmetal2`, on release 3.2's top (deep and flat, no marker), and the
-project's own TM2.bR rule on it (19 markers) and on its six test layouts;
-both layouts built from RTL in a clean clone and the whole sign-off of both
-levels at both grades; the flat runs in both modes at the slow and fast
-corners at both grades; the project's scan, reset, equivalence, gated-clock,
-floorplan, port-wire, GDS, reset-order, wide-line rule and supply-point
-checks; the hand-off with its check at both grades and two drivers, the check
-of its five planted faults, and the LEF comparison; and CI (`.ci/run`), which
-runs the testbench, coverage and mutants at both levels, the lockstep and
-code cross-check with release 2.1's RTL as mended and every clock gate's
-enable stuck at 0. The testbench (16 runs, all in the design's list) ran on
-the RTL at both grades and on both levels' netlists in the sign-off runs.
+Run for release 3.4: both timers' edges at every cell output of release 3.3's
+hand-off netlists (slow corner, both modes), which found the five reset gates
+and no other cell; the held-input stage on release 3.3's routed top, and a
+first form of it inside the ECO (not kept); both layouts built from RTL in a
+clean clone and the whole sign-off of both levels at both grades; the flat
+runs in both modes at the slow and fast corners at both grades; the project's
+scan, reset, equivalence, gated-clock, floorplan, port-wire, GDS,
+reset-order, wide-line rule and supply-point checks; the hand-off with its
+check at both grades and two drivers, the check on a copy of release 3.3's
+drop (fails on `presetn`), the check of its five planted faults, and the LEF
+comparison; `signoff run --release` on all four configurations; and CI (`.ci/run`), which runs the testbench, coverage and
+mutants at both levels, the lockstep and code cross-check with release 2.1's
+RTL as mended and every clock gate's enable stuck at 0. The testbench (16
+runs, all in the design's list) ran on the RTL at both grades and on both
+levels' netlists in the sign-off runs.
 
-Not run for release 3.3, as the RTL and the slice are release 3.2's: the 240
-Hz power runs (release 3.2's figures stand, the top's own cells moved), `make
-prove-mutants` and `make mutant-replay` (release 3.2's results stand), and
-the probes on copies of the RTL described for release 3.2.
+Not run for release 3.4, as the RTL and the slice are release 3.3's: the 240
+Hz power runs (release 3.2's figures stand), `make prove-mutants` and `make
+mutant-replay` (release 3.2's results stand), and the probes on copies of the
+RTL described for release 3.2.
 
-Not run: metal density fill (left to the chip); the kit's extra DRC rules on
-release 3.3's top (above); the cross-check on release 2.1's and this
+Not run: `signoff run --release` (the release bars) on release 3.3 (on
+release 3.4 it passed on all four configurations); metal density fill (left to the chip); the kit's extra DRC rules on the tops
+of releases 3.3 and 3.4 (above); the cross-check on release 2.1's and this
 release's routed netlists (`make release-crosscheck-netlists`).
 
 Known weaknesses: the kit's DRC deck, as installed, marks no gap between
@@ -137,10 +136,16 @@ two wide TopMetal2 straps (its TM2.bR is a shielded separation, and a wide
 line shields its own edge), so that rule rests on the project's own form of
 it (`signoff/rules/wide_metal.drc`, tested on six small layouts); the top's
 placement follows the supply grid's shapes, so a change of the grid alone
-gave a new placement and thinner setup margin at 160 MHz (+0.109 ns
+gave a new placement and thinner setup margin at 160 MHz (+0.111 ns
 against release 3.2's +0.270 ns); the routed ECO adds logic (a copy of a
-reset gate and its inverter) that synthesis did not write, held to the RTL by
-the equivalence checks; the layouts repeat exactly only at the pinned thread
+reset gate and its inverter) and the held-input stage five buffers that
+synthesis did not write, held to the RTL by the equivalence checks; in the
+shift mode the open timer still prices the arc from each reset gate's
+synchronized release, which `test_mode` leaves without effect, and reads the
+gates' output edges up to 0.125 ns slower than the router's timer,
+which writes the views, though no port's slack moves by more than 0.0046 ns
+(`runs/layout_release_3_4.rst`); the held-input stage's legalization moved
+one locked delay cell by 0.48 um; the layouts repeat exactly only at the pinned thread
 count (`THREADS = 4`); the spare flip-flops take the clock; the top now never sends
 a slice a right halo before its line start nor a left halo in the clock in
 which a line start waits for group 0, so the slice's rules for those cases
@@ -159,9 +164,10 @@ and the bench catches it; the bench checks that a commit transfer goes on
 unchanged only through `CTRL.COMMIT` and the staging registers, and an
 unlisted write that aliased `STATUS` would not be seen while `STATUS` reads
 0; `RING` reads one word fewer than release 2.1 in the clock after a beat,
-since a beat reaches the ring a clock later; the router writes up to
-61.8 um of 15 nets' non-default-rule wire near pins as taper at the top (a
-warning, DRT-9919, in the second ECO pass).
+since a beat reaches the ring a clock later; the router writes 559.7 um of
+21 nets' non-default-rule wire near pins as taper in the top's last routing
+(a warning, DRT-9919, in the held-input stage; 743.6 um of 23 nets in the
+ECO's first pass).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the
 IHP SG13G2 PDK, Verilator, OpenROAD, KLayout with its Python module, `patch`
@@ -198,13 +204,26 @@ manifest lists every file with its size and SHA-256. `make handoff-check`
 loads the views as a chip team would and fails on a missing or unread view,
 an unconstrained port or a mismatch between a view and its netlist, at both
 grades, in each mode and with two drivers on the inputs: a view may read at
-most 0.015 ns more slack than the netlist at any port (presetn's shift-mode
-recovery is listed, with 0.060 ns), and at most 0.080 ns less.
+most 0.015 ns more slack than the netlist at any port, and at most 0.080 ns
+less; no port is listed beyond these bounds.
 [doc/integration.rst](doc/integration.rst) says what the chip must provide,
-what changed from release 3.2 to 3.3 and before, the power at each grade for
+what changed from release 3.3 to 3.4 and before, the power at each grade for
 the chip's power plan, and every spare cell.
 
 ## Releases
+
+Release 3.4 is commit 0a9c5e8. Its clean clone built both layouts from RTL
+with `make signoff` at `THREADS=4`: SIGNOFF PASS on `dmu_slice_f160` and
+`dmu_slice` (30 checks each) and on `dmu_top_f160` and `dmu_top` (31 checks
+each), with the lock, the levels and the recorded figures compared, every own
+check passing, and the top's GDS, DEF and netlist byte for byte the working
+build's (`runs/release_3_4.rst`). `make handoff` (52 files; 16 changed from
+release 3.3's drop), `make handoff-check` (both grades, both modes, every
+corner, two drivers, no port listed) and `make lef-check` then passed on it;
+`make handoff-check-bad` caught all five planted faults on the working
+build's identical drop. `signoff run --release` passed on all four
+configurations. `.ci/run` passed in a clean clone of commit
+32bc3c6, whose checks are the release commit's, in 39 minutes 28 seconds.
 
 Release 3.3 is commit 95a086c. Its clean clone built both layouts from RTL
 with `make signoff` at `THREADS=4` on commit a3a4036: the slice passed
@@ -216,8 +235,8 @@ build) and passed `make top-signoff` (SIGNOFF PASS on `dmu_top_f160` and
 `dmu_top`, 31 checks each, with the lock, the levels and the recorded figures
 compared), every own check of `make signoff`, `make handoff` and `make
 lef-check` (`runs/release_3_3.rst`); `make handoff-check` failed on one
-listed port, `presetn`'s shift-mode recovery (0.066 ns against 0.060 ns, open
-above).
+listed port, `presetn`'s shift-mode recovery (0.066 ns against 0.060 ns;
+mended in release 3.4).
 `make handoff-check-bad` caught all five planted faults. `signoff run --release` was not run on this
 release. `.ci/run` passed in a clean clone of commit 50ecff7 in 36 minutes 18
 seconds; the commits after it change the ECO's reset gate copy, the LEF check
@@ -298,16 +317,17 @@ passed `.ci/run` in a clean clone in 12 minutes 14 seconds
 
 Release 1.0 is commit 6f2f99d, release 1.1 is commit 9338eaa, release 2.0
 is commit ee67e94, release 2.1 is commit 5f30808, release 3.0 is commit
-dd3a107, release 3.1 is commit fecc58f, release 3.2 is commit cc93d2d and release
-3.3 is commit 95a086c. Release 2.1 is release 2.0 with a metal-only ECO at the top (the
-patches that its commit holds in `eco/`), signed off as `dmu_top_eco`; its
+dd3a107, release 3.1 is commit fecc58f, release 3.2 is commit cc93d2d,
+release 3.3 is commit 95a086c and release 3.4 is commit 0a9c5e8. Release
+2.1 is release 2.0 with a metal-only ECO at the top (the patches that its
+commit holds in `eco/`), signed off as `dmu_top_eco`; its
 scripts stay in the tree (`eco.mk`, `flow/eco`) and run at that commit. Each
 builds from a clean checkout of its commit with `make signoff` and `make
 handoff`, with `build/` linked to an empty folder; their records are
 `runs/release_1.rst`, `runs/release_1_1.rst`, `runs/release_2_0.rst`,
 `runs/release_2_1.rst`, `runs/release_3_0.rst`, `runs/release_3_1.rst`,
-`runs/release_3_2.rst` and `runs/release_3_3.rst`. Each was signed off
-against the locked limits of its time. Their sign-off configurations include
+`runs/release_3_2.rst`, `runs/release_3_3.rst` and `runs/release_3_4.rst`.
+Each was signed off against the locked limits of its time. Their sign-off configurations include
 the locked limits as they stood then, so a sign-off run of an earlier release
 against today's locked limits reports the lock as changed (release 2.0 added
 the power goals and the bench's list of open items; release 3.0 added the
