@@ -181,3 +181,4 @@ flat_timing_34,both,6_final,0.039,0.000,0.062,,,,0a9c5e8,flat run of the release
 handoff_check_34,both,6_final,,,,,,,0a9c5e8,"release clone: make handoff (52 files, manifest the working build's; 16 changed from 3.3's drop); make handoff-check PASS in 35 min 53 s, no port listed, presetn shift 0.0046 ns optimistic; summary table the working build's byte for byte; lef-check PASS"
 release_bars_34,both,6_final,,,,,,,0a9c5e8,"release clone: signoff run --release PASS on dmu_slice_f160 and dmu_slice (30 checks) and dmu_top_f160 and dmu_top (31 checks), nothing open; the kit's extra rules not run (over 10,000 cells)"
 ci_34,both,3_place,,,,,,,32bc3c6,.ci/run in a clean clone with an empty environment: all checks passed in 39 min 28 s (beside the release build)
+ci_34b,both,3_place,,,,,,,4606497,.ci/run in a clean clone with an empty environment on the commit with release 3.4's records: all checks passed in 36 min 45 s

@@ -223,7 +223,9 @@ corner, two drivers, no port listed) and `make lef-check` then passed on it;
 `make handoff-check-bad` caught all five planted faults on the working
 build's identical drop. `signoff run --release` passed on all four
 configurations. `.ci/run` passed in a clean clone of commit
-32bc3c6, whose checks are the release commit's, in 39 minutes 28 seconds.
+32bc3c6, whose checks are the release commit's, in 39 minutes 28 seconds, and
+in a clean clone of commit 4606497, with the release's records, in 36 minutes
+45 seconds.
 
 Release 3.3 is commit 95a086c. Its clean clone built both layouts from RTL
 with `make signoff` at `THREADS=4` on commit a3a4036: the slice passed
